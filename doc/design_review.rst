@@ -1,0 +1,128 @@
+..
+   ============================================================================
+   design_review.rst
+   Review findings on the plan and their fixes
+   ============================================================================
+
+========================
+Feijoa-OIT Design Review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work from the requirements and the plan
+alone, and each finding was shown with a concrete failing case. Rows R1 to R10
+come from that review and rows S1 to S5 from a second review of the plan.
+The fixes are part of *Feijoa-OIT Specification* and *Feijoa-OIT
+Interface*. The findings, their fixes and the covering tests or runs are listed
+below.
+
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| ID  | Failing case                               | Severity | Fix, or reason for none                    | Covered by                     |
++=====+============================================+==========+============================================+================================+
+| R1  | The head tables are never cleared. From    | high     | Each lane writes zero to its 32 head words | ``+test=reset``,               |
+|     | all-ones memory a pixel's first fragment   |          | after a core reset and after BIST, with    | ``+test=bist``, gatesim from   |
+|     | reads count 511 and wraps to 0, and from   |          | ``frag_ready`` low until done.             | random and all-ones starts     |
+|     | random memory a pixel walks 203 nodes.     |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R2  | The resolve path has no stop. At one       | high     | Slot credits from tile to walker, blender  | ``+test=random +seed=1``,      |
+|     | fragment per pixel the tiles finish 256    |          | waits on a full FIFO, stalled walker reads | ``+test=random +seed=2`` (0, 1 |
+|     | pixels in 32 cycles against one per cycle  |          | its held address again.                    | and mixed fragments per pixel, |
+|     | at the port, a slot is reused while the    |          |                                            | random and long ``pix_ready``  |
+|     | blender reads it, and ``pix_ready`` low    |          |                                            | stalls)                        |
+|     | overflows the FIFOs.                       |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R3  | A full bank stalled the whole port three   | high     | 9-bit reserved count per lane holds only a | ``+test=virus`` (no stall),    |
+|     | beats late. Eight fragments per pixel in   |          | beat that needs a full lane. Only          | ``+test=full`` (257 fragments  |
+|     | raster order deadlocked before the last    |          | ``frag_last`` or the resolve command       | in one lane, hold, count,      |
+|     | beat, four fragments into a lane at 255    |          | starts a pass, with the outcome specified. | resolve command, no            |
+|     | wrapped the pointer, and a held            |          |                                            | corruption)                    |
+|     | ``frag_last`` beat started a second        |          |                                            |                                |
+|     | resolve.                                   |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R4  | ``reg_req`` was synchronized straight from | medium   | All ``reg_*`` inputs are registered on     | ``+test=registers`` at several |
+|     | the port, so the access could be made 104  |          | ``clk_reg`` first, and the qualified data  | clock phases, crossings check  |
+|     | ps before ``reg_addr`` settled.            |          | is bounded by one core period.             |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R5  | A core reset during a read lets            | high     | Each reset is seen in both domains,        | ``+test=reset`` (each reset    |
+|     | ``reg_ack`` rise with lost data, and a     |          | ``reg_ack`` is low and ``reg_req`` ignored | alone in every phase of a      |
+|     | one-cycle ``rst_reg_n`` pulse during a     |          | while either is in reset, and each reset   | transfer, both together, an    |
+|     | BIST start write lets the core make the    |          | has a derived minimum length.              | access in the first cycle      |
+|     | write and raise ``reg_ack`` with no        |          |                                            | after each)                    |
+|     | request pending.                           |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R6  | A flop behind a gate that is closed in     | medium   | The clock gate wrapper opens its gate      | gatesim from random starts,    |
+|     | reset is never reset, so an allocation     |          | while its domain is in reset, and the      | four-state reset simulation    |
+|     | pointer keeps its power-up value.          |          | minimum reset length counts the latch.     |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R7  | A BIST start during a resolve or an append | medium   | Commands are accepted only in the states   | ``+test=bist``,                |
+|     | corrupts the walk or loses fragments, and  |          | of the command acceptance rules, other     | ``+test=registers``            |
+|     | a resolve command during a resolve returns |          | writes set ``command_error``, and          |                                |
+|     | 256 extra pixels.                          |          | ``frag_ready`` is low during BIST.         |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R8  | Power averaged over the whole virus run    | high     | Power is taken over the resolve window     | power and IR checks over the   |
+|     | includes the 512-cycle append, in which    |          | printed by the virus run, at both levels.  | resolve window                 |
+|     | the tiles idle. Their mean activity is     |          |                                            |                                |
+|     | then at most 36% of that in the resolve,   |          |                                            |                                |
+|     | and a tile within 0.5% could drop about    |          |                                            |                                |
+|     | 1.4% during the resolve.                   |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R9  | The specification's cell ceilings are      | medium   | None. The ceiling bounds the synthesized   | first synthesis cell count,    |
+|     | twice the estimates, so a tile three times |          | count, which synthesis settings alone move | utilization check              |
+|     | too large would pass the size check.       |          | by half. The tile is sized by              |                                |
+|     |                                            |          | ``SORT_DEPTH`` and its outline set from    |                                |
+|     |                                            |          | the measured cell area.                    |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R10 | Four chains of 600 flops hold 2,400 flops, | medium   | Chains per tile are the flop count divided | scan target check, scan shift  |
+|     | but the tile has about 2,411 at depth 10   |          | by 600, rounded up, and the top's pin plan | simulation                     |
+|     | and 2,859 at depth 12.                     |          | reserves six per tile.                     |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S1  | ``rst_reg_n`` falls alone during a         | high     | Fixed. The other domain's reset reaches    | ``+test=reset``, gatesim,      |
+|     | configuration write and its asynchronous   |          | live logic only through a two-flop         | crossings check                |
+|     | synchronizer output reaches live           |          | synchronizer of plain flops, and its       |                                |
+|     | ``clk_core`` logic mid-cycle, leaving a    |          | latency is in the minimum reset length.    |                                |
+|     | register partly written. The same holds    |          |                                            |                                |
+|     | for ``rst_core_n`` in the ``clk_reg``      |          |                                            |                                |
+|     | logic.                                     |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S2  | Red then green, both opaque at the same    | medium   | Fixed by the tie rule. The earlier arrival | ``+test=ties`` (in one beat,   |
+|     | depth, give red or green depending on the  |          | is in front, by beat and then fragment     | across beats, with a full      |
+|     | insertion compare, since the walk returns  |          | index, and the compare places a new        | array)                         |
+|     | green first.                               |          | fragment ahead of equal entries.           |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S3  | A resolve command is accepted during BIST  | high     | Fixed by the acceptance rules. No command  | ``+test=bist``,                |
+|     | or the head clear, and a BIST start erases |          | is accepted during the head clear or BIST, | ``+test=reset`` (command       |
+|     | 100 stored quads, because only the         |          | and a BIST start needs every bank empty    | during the head clear)         |
+|     | pipeline and tiles were checked.           |          | and no beat accepted in that cycle.        |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S4  | A ``frag_last`` beat held by a full bank   | medium   | Fixed. ``frag_last`` acts after all its    | ``+test=full``                 |
+|     | either hangs the drain, joins the next     |          | fragments are steered, so after a          |                                |
+|     | tile, or starts a second resolve of 256    |          | command-started pass the beat's fragments  |                                |
+|     | pixels.                                    |          | start the next tile and its ``frag_last``  |                                |
+|     |                                            |          | resolves it.                               |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S5  | The next tile's first quad, one cycle      | high     | Fixed. No beat is accepted from pass start | ``+test=random +seed=1``,      |
+|     | after ``frag_last`` of a sparse tile, is   |          | to pass end, the wait is not counted as a  | ``+test=random +seed=2``,      |
+|     | appended to the old lists or collides with |          | hold, and the resolve command is refused   | ``+test=full``,                |
+|     | the walker, and on a full tile it is       |          | then.                                      | ``+test=virus`` (hold count 0) |
+|     | counted as a full-bank hold.               |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+
+The names gatesim, crossings, power and IR refer to the checks of the sign-off
+tool, and gatesim repeats the bench runs on the synthesized and final
+netlists from random and all-ones starts. The four-state reset simulation and
+the scan shift simulation are the project's own scripts. None of the covering
+tests or runs has been made yet, and the covering test names may be adjusted
+once the testbench lands.
+
+2 Checked Without a Fault
+=========================
+
+The first review also worked through the following and found no fault: that
+aligned quads reach four lanes, head table forwarding one and two cycles
+apart, the walker's next-pointer loop, the three merge cases, a two-entry
+blend by hand, the resolve budget (282 to 283 of 300 cycles), the append
+budget, the tile core and die height, the IR split and the top's port count.
+The one-cycle insertion with merge could not be shown to fail by hand, and it
+remains the main timing risk.

@@ -1,0 +1,715 @@
+..
+   ============================================================================
+   specification.rst
+   Feijoa-OIT specification with floorplan and clocking
+   ============================================================================
+
+========================
+Feijoa-OIT Specification
+========================
+
+1 Design
+========
+
+Feijoa-OIT resolves order-independent transparency for one shader core of a
+tile-based GPU. The shaded fragments of one 16x16 screen tile arrive as 2x2
+quads and are appended to per-pixel linked lists in SRAM. When the screen tile
+ends, each list is walked, its fragments are sorted by depth into a short
+array per pixel, and the array is blended front to back into one RGBA8 pixel.
+The block is built in ASAP7 for a 943 ps clock (1.06 GHz).
+
+The pixels of a screen tile are interleaved over eight lanes. Each lane has an
+append controller, a head table holding the list head and count of its 32
+pixels, a node bank of 256 fragments, a list walker and a sort-and-blend tile.
+The ports, data formats and registers are specified in *Feijoa-OIT Interface*.
+Sizes and timing figures in this document are planned or estimated, since no
+synthesis or layout run of the design has been made yet.
+
+1.1 Levels
+----------
+
+The design is built and signed off at the two levels listed below.
+
++--------------+------------------------+------------------------+--------------------------------------------+
+| Level        | Placed                 | Estimated size         | Contents                                   |
++==============+========================+========================+============================================+
+| ``oit_tile`` | 8 times, hardened, as  | 24,000 cells at        | insertion unit, four pixel slots, merge,   |
+|              | ``g_lane[i].u_tile``   | ``SORT_DEPTH`` 8       | blender, output FIFO, credit return        |
++--------------+------------------------+------------------------+--------------------------------------------+
+| ``oit_top``  | once                   | 13,000 cells plus 16   | port register, steering, eight lanes       |
+|              |                        | SRAM macros            | (append controller, head table, node bank, |
+|              |                        |                        | walker), output arbiter, register port,    |
+|              |                        |                        | BIST, reset and test control               |
++--------------+------------------------+------------------------+--------------------------------------------+
+
+The sort depth is the parameter ``SORT_DEPTH`` of ``oit_tile`` (planned 8,
+accepted 6 to 12). The tile takes it from its default in ``oit_pkg`` and the
+instance never overrides it, because a hardened block must be instantiated
+without parameter overrides. After the first synthesis the default is set to
+the depth that brings the tile nearest 24,000 cells.
+
+1.2 Shared Parameters
+---------------------
+
+The shared package ``oit_pkg`` holds the sizes below.
+
++--------------------------+----------+--------------------------------------------------+
+| Parameter                | Value    | Meaning                                          |
++==========================+==========+==================================================+
+| ``LANES``                | 8        | lanes and tiles                                  |
++--------------------------+----------+--------------------------------------------------+
+| ``SORT_DEPTH``           | 8        | entries per pixel in the sorted array (default)  |
++--------------------------+----------+--------------------------------------------------+
+| ``SLOTS``                | 4        | pixel slots per tile, and credits per lane       |
++--------------------------+----------+--------------------------------------------------+
+| ``LANE_PIXELS``          | 32       | pixels per lane                                  |
++--------------------------+----------+--------------------------------------------------+
+| ``BANK_WORDS``           | 256      | nodes per node bank                              |
++--------------------------+----------+--------------------------------------------------+
+| ``TILE_SCAN_CHAINS``     | 4        | scan chains per tile at the default depth        |
++--------------------------+----------+--------------------------------------------------+
+| ``TOP_CORE_SCAN_CHAINS`` | 7        | chains of the top's ``clk_core`` flops outside   |
+|                          |          | the tiles                                        |
++--------------------------+----------+--------------------------------------------------+
+| ``TOP_REG_SCAN_CHAINS``  | 1        | chains of the top's ``clk_reg`` flops            |
++--------------------------+----------+--------------------------------------------------+
+| ``SCAN_CHAINS``          | 40       | width of the top's scan ports                    |
++--------------------------+----------+--------------------------------------------------+
+
+2 Data Formats and Arithmetic
+=============================
+
+2.1 Stored Words
+----------------
+
+The fragment and pixel formats at the ports, and the mapping of a pixel to its
+lane and address, are given in *Feijoa-OIT Interface*, section 2. Inside the
+block, fragments are held in the words below.
+
++------------------------+----------+------------------------------------------------------+
+| Word                   | Bits     | Layout                                               |
++========================+==========+======================================================+
+| Node (node bank)       | 64       | ``{next[7:0], depth[23:0], color[31:0]}``            |
++------------------------+----------+------------------------------------------------------+
+| Head (head table)      | 46       | ``[7:0]`` head pointer, ``[16:8]`` count,            |
+|                        |          | ``[45:17]`` written 0 and ignored on read            |
++------------------------+----------+------------------------------------------------------+
+| Entry (tile slot)      | 56       | ``{depth[23:0], color[31:0]}``                       |
++------------------------+----------+------------------------------------------------------+
+
+The count has 9 bits so that a pixel can hold all 256 nodes of its bank.
+
+2.2 Multiply and Over
+---------------------
+
+Colors are premultiplied RGBA8. The product of two 8-bit values ``x`` and
+``y`` is rounded to the nearest multiple of 1/255 as follows::
+
+   t         = x * y + 128
+   mul255    = (t + (t >> 8)) >> 8
+
+This equals round(x * y / 255) for all 8-bit inputs. Two entries,
+``near`` in front of ``far``, are combined by the over operator::
+
+   T         = 255 - near.A
+   out.c     = min(255, near.c + mul255(T, far.c))     for c in R, G, B, A
+   out.depth = near.depth
+
+The reference model and the RTL must agree bit for bit in each step of this
+section.
+
+2.3 Depth Order and Ties
+------------------------
+
+A smaller depth is nearer. When ``CONFIG.reverse_depth`` is 1, the walker
+sends the bitwise complement of the 24-bit depth to the tile, so a larger
+original depth is nearer. The tile always treats the smaller value it receives
+as nearer. ``reverse_depth`` is latched when the walkers start a pass and holds
+for the whole pass.
+
+Of two fragments with equal depth after this transform, the one that arrived
+first is in front. Arrival order is the order of beats, and within a beat the
+fragment index 0 to 3. A list is walked newest first, so the insertion unit
+places a new fragment in front of all entries whose depth is equal to or
+greater than its own. Its position is the number of entries with a depth
+strictly less than its own.
+
+2.4 Insertion and Merge
+-----------------------
+
+Each pixel has a sorted array of at most ``SORT_DEPTH`` (D) entries, nearest
+first. While the array holds fewer than D entries, a fragment f is inserted at
+its position and the array grows by one. When the array is full, the D + 1
+fragments are put in order, the farthest one (F) falls off, and the new last
+entry L at index D - 1 is replaced by over(L, F). This is one merge. Which
+entries play L and F depends on the position p of f, as shown below.
+
++------------------+--------------------------------+----------------+----------------+
+| Case             | Position p of f                | L              | F              |
++==================+================================+================+================+
+| a                | D (beyond the array)           | old[D-1]       | f              |
++------------------+--------------------------------+----------------+----------------+
+| b                | D - 1                          | f              | old[D-1]       |
++------------------+--------------------------------+----------------+----------------+
+| c                | below D - 1                    | old[D-2]       | old[D-1]       |
++------------------+--------------------------------+----------------+----------------+
+
+Each merge is signalled by the tile and increments the lane's
+``MERGE_COUNT``.
+
+2.5 Blend
+---------
+
+The entries of a pixel, e\ :sub:`0` (nearest) to e\ :sub:`n-1`, are blended
+front to back into an accumulator that starts with R, G, B and A at zero::
+
+   acc = 0
+   for k in 0 .. n-1:
+       acc = over(acc, e[k])
+
+A pixel with no fragments returns R = G = B = A = 0.
+
+3 Append
+========
+
+3.1 Steering
+------------
+
+A beat accepted at the fragment port is captured in the port register. In each
+cycle each lane takes at most one fragment of the beat, namely the
+lowest-indexed remaining present fragment for that lane, and only while the
+lane has room. The four pixels of an aligned 2x2 quad lie in four different
+lanes, so such a quad leaves the port register in one cycle. A beat whose
+fragments share a lane is split over as many cycles as it has fragments in
+its busiest lane.
+
+3.2 Lane Pipeline
+-----------------
+
+A fragment passes through the stages below after the port register (A0).
+
++----------+------------------------------------------------------------------------+
+| Cycle    | Step                                                                   |
++==========+========================================================================+
+| A1       | lane register after steering                                           |
++----------+------------------------------------------------------------------------+
+| A2       | head table read at the pixel address                                   |
++----------+------------------------------------------------------------------------+
+| A3       | head word taken from the head table, or from the previous cycle's A3   |
+|          | when it wrote the same pixel                                           |
++----------+------------------------------------------------------------------------+
+| A3       | new head = allocation pointer, count + 1, head table write             |
++----------+------------------------------------------------------------------------+
+| A3       | node bank write of ``{old head, depth, color}`` at the allocation      |
+|          | pointer, pointer + 1                                                   |
++----------+------------------------------------------------------------------------+
+
+The head table returns the old word when a read and a write of the same
+address meet at one edge. A fragment for the same pixel in the next cycle
+therefore takes its head and count from the A3 write register. A write two
+cycles earlier is read normally, so one stage of forwarding is all that is
+needed. This one-cycle loop cannot be pipelined away. The node write is issued
+three cycles after the port register, within the six cycles that the shader
+pipeline allows.
+
+3.3 Reserved Count and Full Bank
+--------------------------------
+
+Each lane keeps a 9-bit reserved count of the fragments steered into it since
+the last pass ended, which is the nodes written plus the fragments in A1 to A3.
+A lane has room while its reserved count is below 256, so the allocation
+pointer cannot wrap. A beat that needs a full lane is held in the port
+register, with the outcome given in *Feijoa-OIT Interface*, section 8. At
+eight fragments per pixel each bank ends full with its last fragment, so a
+well-formed screen tile is never held.
+
+3.4 Pass Start
+--------------
+
+A pass is started by ``frag_last`` or by an accepted resolve command, under
+the rules of *Feijoa-OIT Interface*, section 8. The append pipeline then
+drains (A1 to A3 empty) and all eight walkers start.
+
+4 Resolve
+=========
+
+4.1 List Walk
+-------------
+
+Each lane's walker visits its pixel addresses 0 to 31 in order. For each pixel
+it reads the head word, which was prefetched during the previous pixel, writes
+zero to that head word, and then reads count nodes, one per cycle, following
+the next pointers. The next pointer on ``rd_out`` drives the node bank address
+in the same cycle, which takes about 400 ps of the 915 ps left after
+uncertainty (estimate). A pixel with count 0 is sent as one empty token.
+
+4.2 Credits
+-----------
+
+A walker starts a pixel only while it holds a slot credit. Each lane has
+``SLOTS`` credits after reset. The tile returns a credit when its blender has
+read a slot out, so no credit is lost and all four are home when a pass
+has drained. The blender waits while the output FIFO is full, and the FIFO
+empties as the arbiter and ``pix_ready`` allow. A stalled walker keeps its node
+address and reads it again, because ``rd_out`` is unknown after a cycle with
+``ce_in`` low.
+
+4.3 Sort and Blend Tile
+-----------------------
+
+One insertion unit serves the four slots of a tile. In one cycle it reads the
+addressed slot, compares the fragment's depth with every entry, selects,
+shifts and writes the slot back. The three merges of section 2.4 are computed
+in parallel with the compare and chosen by it, so no multiplier follows the
+compare. On the last token of a pixel the slot is handed to the blender, which
+takes one entry per cycle through a one-cycle multiply-accumulate loop and
+writes the pixel to a small output FIFO. The top's arbiter takes pixels round
+robin from the eight tiles into a two-entry output buffer ahead of the pixel
+port.
+
+4.4 Pass End
+------------
+
+A pass ends when all eight walkers have finished their 32 pixels. The
+allocation pointers and reserved counts of all lanes then return to 0 and the
+unit returns to the append state. The tiles may still be blending pixels of
+the ended pass, so appending the next screen tile overlaps them.
+
+4.5 Throughput
+--------------
+
+The walker, the insertion unit and the blender must each sustain one fragment
+per cycle with no bubble between pixels, and the output FIFOs must absorb all
+eight lanes finishing a pixel in the same cycle. At eight fragments per pixel
+each lane walks 256 nodes and the pixel port carries 256 pixels, both at one
+per cycle. The budget from the accepted ``frag_last`` beat to the accepted last
+pixel, with ``pix_ready`` held high and eight fragments in each pixel, is
+shown below.
+
++------------------------------------------------------+------------+
+| Step                                                 | Cycles     |
++======================================================+============+
+| Append drain and first head read                     | 5          |
++------------------------------------------------------+------------+
+| First pixel walked, inserted, blended and arbitrated | 22         |
++------------------------------------------------------+------------+
+| Remaining 255 pixels at one per cycle on the pixel   | 255        |
+| port                                                 |            |
++------------------------------------------------------+------------+
+| Total (planned)                                      | 282        |
++------------------------------------------------------+------------+
+| Limit                                                | 300        |
++------------------------------------------------------+------------+
+
+Appending must run at one quad per cycle whenever the quads have no lane
+conflicts, so the virus run of section 10 must show no append stall.
+
+5 Clocks, Resets and Modes
+==========================
+
+5.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other.
+
++--------------+--------------------+----------------+----------------------------------------+
+| Clock        | Func and bist      | Shift          | Drives                                 |
++==============+====================+================+========================================+
+| ``clk_core`` | 943 ps (1.06 GHz)  | 10 ns          | everything except the register port    |
+|              |                    |                | front end                              |
++--------------+--------------------+----------------+----------------------------------------+
+| ``clk_reg``  | 4.0 ns (250 MHz)   | 10 ns          | register port front end                |
++--------------+--------------------+----------------+----------------------------------------+
+
+5.2 Modes
+---------
+
+The modes below are timed and constrained separately.
+
++----------+--------------+------------+--------------------------------------------------+
+| Mode     | test_mode    | scan_en    | Use                                              |
++==========+==============+============+==================================================+
+| func     | 0            | 0          | normal operation                                 |
++----------+--------------+------------+--------------------------------------------------+
+| shift    | 1            | 1          | scan shift on both clocks                        |
++----------+--------------+------------+--------------------------------------------------+
+| bist     | 0            | 0          | top only, with BIST running and its multiplexers |
+|          |              |            | selecting the macro inputs                       |
++----------+--------------+------------+--------------------------------------------------+
+
+5.3 Reset Structure
+-------------------
+
+Each reset port (``rst_core_n``, ``rst_reg_n``) passes through a two-flop
+reset synchronizer (``oit_reset_sync``) in its own domain, with asynchronous
+assertion and synchronous release. These are the only flops with an
+asynchronous reset, and they are kept off the scan chains. In ``test_mode``
+the synchronizer output is bypassed by the reset port itself.
+
+Each domain learns that the other is in reset through a two-flop synchronizer
+of plain flops (``oit_sync``) fed from the other domain's synchronized reset.
+Live logic never uses the other domain's reset asynchronously, because an
+assertion near a clock edge would leave part of a register written.
+
+All other flops have a synchronous reset to a known value, since the ASAP7
+scan flops have no asynchronous reset. The clock gate wrapper forces its gate
+open while its domain is in reset, so that flops behind a closed gate are also
+reset. The tile has no synchronizer. Its ``rst_n`` is driven by a flop in the
+top, and the tile registers it once more at its input before use.
+
+After a core reset, each lane writes zero to its 32 head words (32 cycles, all
+lanes in parallel) and resets its allocation pointer and reserved count. The
+head clear is needed because SRAM contents are unknown at power-up.
+
+5.4 Minimum Reset Length
+------------------------
+
+A reset must last until each flop it clears has seen it and the other domain
+has registered it. The stages on each path are listed below.
+
++------------------------------------------+----------------------+----------------------+
+| Stage                                    | ``rst_core_n``       | ``rst_reg_n``        |
++==========================================+======================+======================+
+| Synchronizer in its own domain           | 2 ``clk_core``       | 2 ``clk_reg``        |
++------------------------------------------+----------------------+----------------------+
+| Top reset register, or register port     | 1 ``clk_core``       | 1 ``clk_reg``        |
+| input register                           |                      |                      |
++------------------------------------------+----------------------+----------------------+
+| Tile input reset register                | 1 ``clk_core``       | none                 |
++------------------------------------------+----------------------+----------------------+
+| Clock gate latch                         | 1 ``clk_core``       | none                 |
++------------------------------------------+----------------------+----------------------+
+| Own domain, total                        | 4.7 ns               | 12 ns                |
++------------------------------------------+----------------------+----------------------+
+| Plain synchronizer into the other domain | 3 ``clk_reg``, 12 ns | 3 ``clk_core``, 2.8  |
+| plus one register (register handshake)   |                      | ns                   |
++------------------------------------------+----------------------+----------------------+
+| Longest path                             | 12 ns                | 12 ns                |
++------------------------------------------+----------------------+----------------------+
+| Margin of one ``clk_reg`` period         | 4 ns                 | 4 ns                 |
++------------------------------------------+----------------------+----------------------+
+| Minimum length                           | 16 ns                | 16 ns                |
++------------------------------------------+----------------------+----------------------+
+
+The margin covers the unknown phase of the reset port against ``clk_reg``,
+which can lose up to one period before the first sampling edge. 16 ns is four
+``clk_reg`` periods and 17 ``clk_core`` cycles.
+
+5.5 Register Port Crossing
+--------------------------
+
+The registers live in the ``clk_core`` domain. Each ``reg_*`` input is first
+registered on ``clk_reg`` at the port. The registered request crosses into
+``clk_core`` through a two-flop synchronizer, and the access is made once, on
+the rising edge of the synchronized request. An acknowledge level returns
+through a two-flop synchronizer into ``clk_reg``. The address, write data and
+read data cross as qualified data. The handshake holds them stable for several
+cycles of the receiving clock, so they are bounded by a maximum delay of one
+core period instead of being synchronized.
+
+The ``clk_reg`` side captures read data into a register. It raises
+``reg_ack`` only after the synchronized core-in-reset indication, sampled no
+earlier than the capture, shows that the core was not in reset when the data
+was captured.
+
+6 Memories
+==========
+
+Each lane has one node bank and one head table, both ASAP7 platform macros
+behind wrappers.
+
++-------------+-----------------------+----------------------+----------------+------------------------+
+| Use         | Macro                 | Size (um)            | Ports          | Timing view            |
++=============+=======================+======================+================+========================+
+| Node bank   | ``fakeram_256x64``    | 16.72 x 42.0         | 1RW            | typical only, 218 ps   |
+|             |                       |                      |                | clock to ``rd_out``    |
++-------------+-----------------------+----------------------+----------------+------------------------+
+| Head table  | ``fakeregfile_32x46`` | 6.08 x 16.8          | 1R1W           | typical only           |
++-------------+-----------------------+----------------------+----------------+------------------------+
+
+The node bank has the pins ``clk``, ``ce_in``, ``we_in``, ``addr_in[7:0]``,
+``wd_in[63:0]`` and ``rd_out[63:0]``. Read data appears after the rising edge
+of a cycle with ``ce_in`` high, and a read of the address being written
+returns the old data. ``rd_out`` is unknown after a cycle with ``ce_in`` low.
+
+The head table has a read port (``rclk``, ``ren_in``, ``raddr_in[4:0]``,
+``rdata_out[45:0]``) and a write port (``wclk``, ``wen_in``, ``waddr_in[4:0]``,
+``wdata_in[45:0]``, ``wmask_in[45:0]``, where a mask bit of 1 writes that
+bit). Both clocks are ``clk_core``. The read is registered at ``rclk`` when
+``ren_in`` is high and returns the old word when the same address is written
+at that edge. ``rdata_out`` is unknown after a cycle with ``ren_in`` low.
+
+The platform's timing views are typical only. They are used with a 10% derate,
+and timing or power figures that rest on them are estimates. The
+platform's simulation model of ``fakeregfile_32x46`` does not match its ports,
+so both macros are simulated with the project's own models, which also carry
+a stuck-bit fault hook for BIST tests.
+
+The macros, clock gates and synchronizers are used only through the wrappers
+below.
+
++--------------------+--------------------------------+-----------------------------------------+
+| Wrapper            | Contains                       | Instance or pins                        |
++====================+================================+=========================================+
+| ``oit_node_bank``  | ``fakeram_256x64``             | ``g_lane[i].u_lane.u_node_bank.u_ram``  |
++--------------------+--------------------------------+-----------------------------------------+
+| ``oit_head_table`` | ``fakeregfile_32x46``          | ``g_lane[i].u_lane.u_head_table.u_ram`` |
++--------------------+--------------------------------+-----------------------------------------+
+| ``oit_clock_gate`` | ``ICGx1_ASAP7_75t_L``          | ``ENA`` = enable OR in reset, ``SE`` =  |
+|                    |                                | ``scan_en``, ``CLK``, ``GCLK``          |
++--------------------+--------------------------------+-----------------------------------------+
+| ``oit_reset_sync`` | two flops with asynchronous    | asynchronous assertion, synchronous     |
+|                    | reset                          | release                                 |
++--------------------+--------------------------------+-----------------------------------------+
+| ``oit_sync``       | two plain flops                | no reset                                |
++--------------------+--------------------------------+-----------------------------------------+
+
+7 Design for Test
+=================
+
+7.1 Scan
+--------
+
+The design is full scan, with mux-D scan flops inserted by the flow. A chain
+holds at most 600 flops, all of one clock domain, so no lockup latches are
+needed. No chain ends on the first stage of a synchronizer. The scan ports
+are declared in the RTL. The outputs of the top's chains and of the tile's
+chains are tied low there until the flow stitches the chains.
+
+The chain count of a tile is its flop count divided by 600, rounded up. The
+tile holds about 4 x 56 x ``SORT_DEPTH`` flops in its slots plus about 171
+others (estimate), which gives the counts below.
+
++----------------+--------------------+------------------+
+| ``SORT_DEPTH`` | Flops (estimate)   | Chains           |
++================+====================+==================+
+| 6              | 1,515              | 3                |
++----------------+--------------------+------------------+
+| 8              | 1,963              | 4                |
++----------------+--------------------+------------------+
+| 10             | 2,411              | 5                |
++----------------+--------------------+------------------+
+| 12             | 2,859              | 5                |
++----------------+--------------------+------------------+
+
+The top's pin plan reserves six chains per tile, so a change of depth within
+the accepted range does not move the top's pins. The top's other flops form
+``TOP_CORE_SCAN_CHAINS`` chains on ``clk_core`` and ``TOP_REG_SCAN_CHAINS`` on
+``clk_reg``. These counts are checked against the synthesized flop count.
+
+Every flop resets to a known state and every feedback loop can be broken in
+test, following *Design for Testability: Practical Recommendations*,
+section 5, recommendations 6 and 7. Scan breaks the sequential
+loops, and the reset bypass in ``test_mode`` gives the tester direct control of
+reset.
+
+Clock gates are ASAP7 ICG cells behind ``oit_clock_gate``, with the test
+enable driven by ``scan_en``. In the tile each slot, the blender and the
+insertion unit's working array (where there is one) have separate gates. In
+the top each lane's walker and append controller have separate gates.
+
+7.2 Memory BIST
+---------------
+
+One controller runs March C-, a march test as described in *Technical
+Diagnostics of Electronic Equipment*, section 5.3, on all 16 macros in
+parallel at ``clk_core``. The sequence is::
+
+   {⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}
+
+The data words are solid all-0 and all-1. Each macro performs one operation
+per cycle, which is 10 x 256 operations for a node bank and 10 x 32 for a
+head table, using both of its ports. The run therefore lasts about 2,560
+cycles. Each read is compared in the following cycle, and a mismatch sets that
+macro's sticky fail bit. Multiplexers ahead of the macro inputs select the
+BIST controller.
+
+After the run the done bit is set, the head clear runs for 32 cycles, the
+allocation pointers and reserved counts are reset and the unit returns to the
+append state. BIST must pass on the final netlist. The run ``+test=bist_fault``
+injects a stuck bit into one macro model and expects that macro's fail bit
+alone.
+
+8 Floorplan
+===========
+
+8.1 Tile
+--------
+
+The tile is a 1:1.6 rectangle at 58% utilization, with its long edge vertical.
+Its core size is derived below (planned). Once the RTL is frozen, the outline
+will be set from the measured cell area at this utilization.
+
++----------------------------+------------------------+------------------------------+
+| Quantity                   | Value                  | Derivation                   |
++============================+========================+==============================+
+| Cells                      | about 24,000           | estimate at ``SORT_DEPTH`` 8 |
++----------------------------+------------------------+------------------------------+
+| Cell area                  | about 2,600 um2        | 24,000 x 0.11 um2            |
++----------------------------+------------------------+------------------------------+
+| Core area                  | about 4,500 um2        | 2,600 / 0.58                 |
++----------------------------+------------------------+------------------------------+
+| Core width x height        | about 53 x 85 um       | 1:1.6 at 4,500 um2           |
++----------------------------+------------------------+------------------------------+
+
+All pins are on the west long edge with the tile in R0. Input and output
+registers sit at the pins. The four slots lie in a band beside the insertion
+unit, which is next to the input registers, and the blender and output FIFO
+lie between the slots and the output pins.
+
+Routing uses M1 to M6. One M6 track in three is kept free for the top's
+steering and writeback buses crossing the tile. Supply straps run on M5 and
+M6, and the tile's supply pins are its M6 straps.
+
+8.2 Top
+-------
+
+The eight tiles stand in two columns of four, tile i beside the macros of lane
+i, with lanes 0 to 3 in the west column and 4 to 7 in the east column, lane 0
+and lane 4 at the south. The west column is mirrored (MY) so that the pins of
+all tiles face the central spine. From west to east a row reads tile, node
+bank and head table with their pins facing the centre, lane logic at the macro
+pins, shared logic, and then the same in mirror image. The channels between
+tiles are at most 10 um wide.
+
+The walker-to-tile buses cross the macro columns on M6. The ports are on the
+south edge, under the spine and the bottom tiles, and their buses reach the
+port registers at the foot of the spine on M7 and on the tiles' free M6
+tracks. Signals route on M1 to M7, and M8 and M9 carry power only. The die
+size follows from the row and column build-up below (planned).
+
++------------+------------------------------------------------------+------------------+
+| Axis       | Build-up                                             | Size             |
++============+======================================================+==================+
+| Width      | 2 x (53 um tile + 16.7 um macro column + about 20 um | about 180 um     |
+|            | for channel, lane and shared logic)                  |                  |
++------------+------------------------------------------------------+------------------+
+| Height     | 4 x 85 um tiles + 3 x 10 um channels + south edge    | about 375 um     |
+|            | rows                                                 |                  |
++------------+------------------------------------------------------+------------------+
+
+The node bank and head table of a lane are stacked in a column 16.7 um wide
+and 58.8 um tall, which fits beside an 85 um tile. The top's 13,000 cells need
+about 2,500 um2 at 58% utilization, well within the spine.
+
+8.3 Power Grid and IR Drop
+--------------------------
+
+The top is fed only from a bump array at 50 um pitch over the block, with VDD
+and VSS alternating in a checkerboard. The feed points are on the M9 straps
+under each bump. M7, M8 and M9 form the top mesh, which connects to the tiles'
+M6 straps and to the macro grids.
+
+The static drop limit is 3% per rail at 1.25 times the power of the virus run.
+Drop is computed at 1.0 times the power and is linear in current, so the limit
+becomes 2.4%. The drops of the two levels add, and the limit is shared as shown
+below.
+
++----------------+--------------------+------------------------------------------+
+| Level          | Drop limit         | Supply layers                            |
++================+====================+==========================================+
+| ``oit_top``    | 1.9% per rail      | M7 to M9 mesh, fed at the M9 straps      |
++----------------+--------------------+------------------------------------------+
+| ``oit_tile``   | 0.5% per rail      | M5 and M6 straps, fed at its M6 pins     |
++----------------+--------------------+------------------------------------------+
+
+The macros are modelled at 3.0 mW per ``fakeram_256x64`` and 0.8 mW per
+``fakeregfile_32x46`` (estimates), which is 30.4 mW for all 16. The tiles idle
+while a screen tile is appended, so power is taken over the resolve window of
+the virus run only. Averaged over the whole run, a tile's activity would be at
+most 282 / 794 = 36% of its activity during the resolve, and its drop would be
+understated by that factor.
+
+9 Timing
+========
+
+9.1 Targets
+-----------
+
+Timing is closed in all modes against the targets below.
+
++--------------------------+------------------------------------------------------+
+| Item                     | Target                                               |
++==========================+======================================================+
+| Setup corner             | SS, 0.63 V, 100 C, 5% OCV on cells and nets          |
++--------------------------+------------------------------------------------------+
+| Hold corners             | SS and FF                                            |
++--------------------------+------------------------------------------------------+
+| Setup uncertainty        | 28 ps                                                |
++--------------------------+------------------------------------------------------+
+| Hold uncertainty         | 8 ps                                                 |
++--------------------------+------------------------------------------------------+
+| SRAM views               | typical, 10% derate (estimate)                       |
++--------------------------+------------------------------------------------------+
+| SLVT share               | at most 32% of cells, LVT unrestricted               |
++--------------------------+------------------------------------------------------+
+
+9.2 Port Budgets
+----------------
+
+The budgets below give the share of the clock period that lies outside the
+block. They count from the mean clock arrival at the port registers. Each
+port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
++----------------+----------------+----------------------+----------------------+
+| Ports          | Modes          | Input                | Output               |
++================+================+======================+======================+
+| ``frag_*``     | func, bist     | 45% (424 ps)         | 45% (424 ps)         |
++----------------+----------------+----------------------+----------------------+
+| ``pix_*``      | func, bist     | 40% (377 ps)         | 40% (377 ps)         |
++----------------+----------------+----------------------+----------------------+
+| ``reg_*``      | func, bist     | 50% (2.0 ns)         | 50% (2.0 ns)         |
++----------------+----------------+----------------------+----------------------+
+| ``scan_*``     | func, bist     | 50% of its clock     | 50% of its clock     |
++----------------+----------------+----------------------+----------------------+
+| all            | shift          | 50% (5.0 ns)         | 50% (5.0 ns)         |
++----------------+----------------+----------------------+----------------------+
+
+The ``frag_*`` inputs go straight into the port register, and ``frag_ready``
+comes from flops through at most a few gates. ``pix_valid`` and ``pix_data``
+come from the output register. ``pix_ready`` reaches only flops near the port,
+because the two-entry output buffer keeps the arbiter independent of it.
+
+The port budgets of the tile are given in the tile constraints and derived
+there.
+
+9.3 Critical Paths
+------------------
+
+The one-cycle insertion with merge is the tightest path by estimate, about
+60 ps short of margin, and it is the first unit to be synthesized and timed.
+The head table forwarding loop of section 3.2 and the walker's next-pointer
+loop of section 4.1 are the other single-cycle loops.
+
+10 Verification
+===============
+
+The reference model is written from this specification before the RTL. The
+self-checking testbench ``oit_top_tb`` holds
+the design as ``dut`` and is written by someone other than the RTL's author.
+It takes ``+period_ns=X`` as the ``clk_core`` period in nanoseconds and runs
+``clk_reg`` at 4.0 ns unless a test moves its phase.
+
+The virus run (``+test=virus``) appends one screen tile with eight fragments
+in each pixel of all lanes, front to back with random colors, and resolves it.
+Each list is therefore walked back to front and each insertion shifts all
+stored entries. The run prints the figures below, and its activity over the
+resolve window drives power and IR analysis with all tiles in place.
+
++------------------------------------+------------------------------------------+
+| Figure                             | Meaning                                  |
++====================================+==========================================+
+| ``FIGURE resolve_cycles N``        | cycles from the accepted ``frag_last``   |
+|                                    | beat to the accepted last pixel (section |
+|                                    | 4.5)                                     |
++------------------------------------+------------------------------------------+
+| ``FIGURE append_stall_cycles N``   | cycles in which an offered beat waited   |
+|                                    | for ``frag_ready``                       |
++------------------------------------+------------------------------------------+
+| ``FIGURE resolve_start_ns N``      | start of the power window                |
++------------------------------------+------------------------------------------+
+| ``FIGURE resolve_end_ns N``        | end of the power window                  |
++------------------------------------+------------------------------------------+
+
+The other runs and the failing cases they cover are listed in *Feijoa-OIT
+Design Review*.

@@ -1,0 +1,105 @@
+# ============================================================================
+# oit_tile.toml
+# Sign-off configuration of the sort-and-blend tile
+# ============================================================================
+
+include = "signoff/oit_tile.limits.toml"
+design  = "designs/oit_tile.json"
+
+[files]
+synth = "build/oit_tile/results/asap7/oit_tile/base/1_2_yosys.v"
+odb   = "build/oit_tile/stages/6_final.odb"
+gds   = "build/oit_tile/stages/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/oit_tile_func.sdc", "constraints/test_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/oit_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The walker tokens and the pixel port are registered at both ends, so the
+# top keeps 70% of the period for its wires. out_ready leaves the top's
+# arbiter through logic, which takes 60%.
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name       = "in_*"
+modes      = ["func"]
+input_pct  = [0, 70]
+
+[[timing.port]]
+name       = "rst_n"
+modes      = ["func"]
+input_pct  = [0, 70]
+
+[[timing.port]]
+name       = "out_ready"
+modes      = ["func"]
+input_pct  = [0, 60]
+
+[[timing.port]]
+name       = "out_*"
+modes      = ["func"]
+output_pct = [0, 70]
+
+[[timing.port]]
+name       = "credit"
+modes      = ["func"]
+output_pct = [0, 70]
+
+[[timing.port]]
+name       = "merge"
+modes      = ["func"]
+output_pct = [0, 70]
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "test_mode"
+modes      = ["func"]
+input_pct  = [0, 50]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# ----------------------------------------------------------------------------
+# Macros of the bench
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
