@@ -382,8 +382,8 @@ or resource, or states that their order is free.
 | CONFIG write during a    | Applies from the next pass, because ``reverse_depth`` is   |
 | pass                     | latched at pass start.                                     |
 +--------------------------+------------------------------------------------------------+
-| Clearing write to a      | The clear takes precedence and the increment is not        |
-| counter and an increment | counted.                                                   |
+| Clearing write to a      | The count restarts at 1, so the event of that cycle is     |
+| counter and an increment | kept.                                                      |
 | in the same cycle        |                                                            |
 +--------------------------+------------------------------------------------------------+
 | Resets alone and         | As in section 7.                                           |

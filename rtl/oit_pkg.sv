@@ -28,8 +28,8 @@ package oit_pkg;
   // Lane steering and addressing
   localparam int BEAT_FRAGMENTS     = 4;
   localparam int LANE_BITS          = 3;
-  localparam int PIXEL_ADDRESS_BITS = 5;
-  localparam int NODE_ADDRESS_BITS  = 8;
+  localparam int PIXEL_ADDRESS_BITS = $clog2(LANE_PIXELS);
+  localparam int NODE_ADDRESS_BITS  = $clog2(BANK_WORDS);
   localparam int HEAD_USED_BITS     = NODE_ADDRESS_BITS + COUNT_BITS;
 
   // Register map (word addresses)
