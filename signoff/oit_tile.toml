@@ -95,6 +95,15 @@ name  = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no reset synchronizer to bypass, and the port stays for the fixed tile interface"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,173 @@
+# ============================================================================
+# Makefile
+# Synthesis, own flow stages and checks per level
+# ============================================================================
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES  := 4
+BUILD      := $(CURDIR)/build
+OPENROAD   := openroad -threads $(NUM_CORES) -no_init -exit
+
+# The platform's own list, plus DFFHQx4, which has no scan twin, and every
+# RVT cell, whose buffer library is read only for the SDC's port driver.
+# It is given here because the platform overwrites one set in config.mk.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+.PHONY: all synth floorplan pdn scan place ci ci-flow ci-early clean
+.DELETE_ON_ERROR:
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Per-level paths and commands
+# ----------------------------------------------------------------------------
+
+work    = $(BUILD)/$(1)
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+stages  = $(BUILD)/$(1)/stages
+logs    = $(BUILD)/$(1)/stages/logs
+orfs    = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+            DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+            WORK_HOME=$(call work,$(1)) \
+            NUM_CORES=$(NUM_CORES) \
+            DONT_USE_CELLS="$(DONT_USE)"
+
+# Runs one own stage with the level's ORFS settings, timed, with its log.
+# $(1) level, $(2) script, $(3) output database, $(4) extra environment.
+define stage
+mkdir -p $(call logs,$(1)) && env \
+  VARS_TCL=$(call stages,$(1))/vars.tcl \
+  STAGE_DB=$(3) \
+  REPORT_DIR=$(call stages,$(1))/reports \
+  SYNTH_ODB=$(call results,$(1))/1_synth.odb \
+  FLOORPLAN_ODB=$(call stages,$(1))/2_floorplan.odb \
+  PDN_ODB=$(call stages,$(1))/3_pdn.odb \
+  SCAN_ODB=$(call stages,$(1))/4_scan.odb \
+  GLOBAL_ODB=$(call stages,$(1))/5_1_global.odb \
+  STITCH_ODB=$(call stages,$(1))/5_2_stitch.odb \
+  $(4) \
+  /usr/bin/time -f "$(notdir $(3)) %e s" -a -o $(call stages,$(1))/times.txt \
+  $(OPENROAD) $(2) > $(call logs,$(1))/$(basename $(notdir $(3))).log 2>&1 \
+  || { tail -30 $(call logs,$(1))/$(basename $(notdir $(3))).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+TILE       := oit_tile
+TILE_RES   := $(call results,$(TILE))
+TILE_ST    := $(call stages,$(TILE))
+TILE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/oit_tile.json"))["files"]))')
+TILE_SDC   := constraints/oit_tile_func.sdc
+
+$(TILE_RES)/1_synth.odb: $(TILE_RTL) flow/oit_tile/config.mk
+	@mkdir -p $(TILE_ST)
+	/usr/bin/time -f "1_synth.odb %e s" -a -o $(TILE_ST)/times.txt $(call orfs,$(TILE)) synth
+
+$(TILE_ST)/vars.tcl: flow/oit_tile/config.mk
+	@mkdir -p $(TILE_ST)
+	$(call orfs,$(TILE)) vars
+	cp $(call work,$(TILE))/objects/asap7/$(TILE)/base/vars.tcl $@
+
+$(TILE_ST)/2_floorplan.odb: $(TILE_RES)/1_synth.odb $(TILE_ST)/vars.tcl $(TILE_SDC) flow/oit_tile/floorplan.tcl flow/common/load.tcl
+	$(call stage,$(TILE),flow/oit_tile/floorplan.tcl,$@)
+
+$(TILE_ST)/3_pdn.odb: $(TILE_ST)/2_floorplan.odb flow/oit_tile/pdn.tcl
+	$(call stage,$(TILE),flow/oit_tile/pdn.tcl,$@)
+
+$(TILE_ST)/4_scan.odb: $(TILE_ST)/3_pdn.odb flow/common/scan_swap.tcl
+	$(call stage,$(TILE),flow/common/scan_swap.tcl,$@)
+
+$(TILE_ST)/5_1_global.odb: $(TILE_ST)/4_scan.odb flow/common/place_global.tcl
+	$(call stage,$(TILE),flow/common/place_global.tcl,$@)
+
+$(TILE_ST)/5_2_stitch.odb: $(TILE_ST)/5_1_global.odb flow/common/scan_stitch.tcl
+	$(call stage,$(TILE),flow/common/scan_stitch.tcl,$@,SCAN_BAND=5.4 SCAN_DOMAINS="clk_core 0 4" SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L)
+
+$(TILE_ST)/5_3_place.odb: $(TILE_ST)/5_2_stitch.odb flow/common/place_detail.tcl
+	$(call stage,$(TILE),flow/common/place_detail.tcl,$@)
+
+# Timing views, one corner a session, and the abstract with the typical one.
+# They come from the placed database until the tile is routed.
+TILE_VIEWS := $(call work,$(TILE))/views
+
+$(TILE_VIEWS)/oit_tile_%.lib: $(TILE_ST)/5_3_place.odb flow/oit_tile/views.tcl
+	$(call stage,$(TILE),flow/oit_tile/views.tcl,$@,VIEW_CORNER=$* VIEW_ODB=$< VIEW_LIB=$@ VIEW_LEF=$(TILE_VIEWS)/oit_tile.lef)
+
+$(TILE_VIEWS)/oit_tile.lef: $(TILE_VIEWS)/oit_tile_typical.lib
+
+.PHONY: views-tile
+views-tile: $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib $(TILE_VIEWS)/oit_tile_typical.lib $(TILE_VIEWS)/oit_tile.lef
+
+.PHONY: synth-tile floorplan-tile pdn-tile scan-tile global-tile place-tile
+synth-tile:     $(TILE_RES)/1_synth.odb
+floorplan-tile: $(TILE_ST)/2_floorplan.odb
+pdn-tile:       $(TILE_ST)/3_pdn.odb
+scan-tile:      $(TILE_ST)/4_scan.odb
+global-tile:    $(TILE_ST)/5_1_global.odb
+place-tile:     $(TILE_ST)/5_3_place.odb
+
+synth:     synth-tile synth-top
+floorplan: floorplan-tile floorplan-top
+pdn:       pdn-tile
+scan:      scan-tile
+place:     place-tile
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP        := oit_top
+TOP_RES    := $(call results,$(TOP))
+TOP_ST     := $(call stages,$(TOP))
+TOP_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/oit_top.json"))["files"]))')
+TOP_SDC    := constraints/oit_top_func.sdc
+
+# The tile is a black box in synthesis, so the own stages start from the
+# Yosys netlist and link it with the tile's views, not from ORFS's database.
+$(TOP_RES)/1_2_yosys.v: $(TOP_RTL) flow/oit_top/config.mk
+	@mkdir -p $(TOP_ST)
+	/usr/bin/time -f "1_2_yosys.v %e s" -a -o $(TOP_ST)/times.txt $(call orfs,$(TOP)) $@
+
+# Yosys writes the black box's parameters onto each tile instance, which the
+# tile never takes and OpenSTA can't read, so they are dropped here.
+$(TOP_ST)/1_synth.v: $(TOP_RES)/1_2_yosys.v
+	perl -0pe 's/\boit_tile\s+#\(.*?\n\s*\)\s*(\\g_lane)/oit_tile $$1/gs' $< > $@
+
+.PHONY: synth-top
+synth-top: $(TOP_ST)/1_synth.v
+
+$(TOP_ST)/vars.tcl: flow/oit_top/config.mk
+	@mkdir -p $(TOP_ST)
+	$(call orfs,$(TOP)) vars
+	cp $(call work,$(TOP))/objects/asap7/$(TOP)/base/vars.tcl $@
+
+TOP_BLOCKS := BLOCK_LEFS=$(TILE_VIEWS)/oit_tile.lef BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_slow.lib
+
+$(TOP_ST)/2_floorplan.odb: $(TOP_ST)/1_synth.v $(TOP_ST)/vars.tcl $(TOP_SDC) $(TILE_VIEWS)/oit_tile.lef $(TILE_VIEWS)/oit_tile_slow.lib flow/oit_top/floorplan.tcl flow/common/load.tcl
+	$(call stage,$(TOP),flow/oit_top/floorplan.tcl,$@,SYNTH_NETLIST=$< $(TOP_BLOCKS))
+
+.PHONY: floorplan-top
+floorplan-top: $(TOP_ST)/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan-tile
+check-floorplan-tile: $(TILE_ST)/5_2_stitch.odb
+	env VARS_TCL=$(TILE_ST)/vars.tcl CHECK_DB=$< \
+	  SYNTH_STAT=$(call work,$(TILE))/reports/asap7/$(TILE)/base/synth_stat.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+ci: ci-flow ci-early
+
+ci-flow: check-floorplan-tile
+
+ci-early: $(TILE_ST)/5_2_stitch.odb $(TOP_ST)/1_synth.v
+	signoff run signoff/oit_tile.toml --early $(TILE_ST)/5_2_stitch.odb
+	signoff run signoff/oit_top.toml --early $(TOP_ST)/1_synth.v
+
+clean:
+	rm -rf $(BUILD)/oit_tile $(BUILD)/oit_top

@@ -1,0 +1,129 @@
+# ============================================================================
+# oit_top_func.sdc
+# Resolve unit top level, functional timing
+# ============================================================================
+
+# Times in ps, capacitance in fF. The bist mode reads this file too.
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Analysis conditions
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The node bank and head table have a typical view only.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_32x46}]
+if {[llength $typical_only] > 0} {
+  set_timing_derate -early 0.90 -cell_delay $typical_only
+  set_timing_derate -late  1.10 -cell_delay $typical_only
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period 943
+set reg_period  4000
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_reg  -period $reg_period  [get_ports clk_reg]
+
+set_clock_uncertainty -setup 28 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_reg}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk_core clk_reg}]
+}
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set core_outside [at_mean_arrival clk_core]
+set reg_outside  [at_mean_arrival clk_reg]
+
+# ----------------------------------------------------------------------------
+# Fragment port (clk_core)
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports {frag_valid frag_data* frag_mask* frag_last}]
+set_input_delay  {*}$core_outside -min 0                            [get_ports {frag_valid frag_data* frag_mask* frag_last}]
+set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports frag_ready]
+set_output_delay {*}$core_outside -min 0                            [get_ports frag_ready]
+
+# ----------------------------------------------------------------------------
+# Pixel port (clk_core)
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports pix_ready]
+set_input_delay  {*}$core_outside -min 0                            [get_ports pix_ready]
+set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports {pix_valid pix_data*}]
+set_output_delay {*}$core_outside -min 0                            [get_ports {pix_valid pix_data*}]
+
+# ----------------------------------------------------------------------------
+# Register port (clk_reg)
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$reg_outside -max [expr {0.50 * $reg_period}] [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay  {*}$reg_outside -min 0                           [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$reg_outside -max [expr {0.50 * $reg_period}] [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$reg_outside -min 0                           [get_ports {reg_ack reg_rdata*}]
+
+# ----------------------------------------------------------------------------
+# Test control and scan
+# ----------------------------------------------------------------------------
+
+# The last chain holds the clk_reg flops, every other chain clk_core flops.
+set chains       [llength [get_ports scan_in*]]
+set reg_scan_in  [get_ports "scan_in\[[expr {$chains - 1}]\]"]
+set reg_scan_out [get_ports "scan_out\[[expr {$chains - 1}]\]"]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < $chains - 1} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] [concat [get_ports {test_mode scan_en}] $core_scan_in]
+set_input_delay  {*}$core_outside -min 0                            [concat [get_ports {test_mode scan_en}] $core_scan_in]
+set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -min 0                            $core_scan_out
+
+set_input_delay  {*}$reg_outside -max [expr {0.50 * $reg_period}] $reg_scan_in
+set_input_delay  {*}$reg_outside -min 0                           $reg_scan_in
+set_output_delay {*}$reg_outside -max [expr {0.50 * $reg_period}] $reg_scan_out
+set_output_delay {*}$reg_outside -min 0                           $reg_scan_out
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# Both resets are asynchronous and enter two-flop synchronizers, whose first
+# stage may go metastable. Each is bounded by one period of its own clock so
+# that release reaches the synchronizer in the next cycle. Hold is not checked
+# because the release is resolved by the synchronizer.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay $reg_period -ignore_clock_latency -from [get_ports rst_reg_n]
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# ----------------------------------------------------------------------------
+# Register port crossings
+# ----------------------------------------------------------------------------
+
+# clk_reg and clk_core are asynchronous. The request, acknowledge and reset
+# indications cross through two-flop synchronizers, and address, write data
+# and read data are held stable by the handshake while they are sampled.
+# Every crossing is bounded by one core period so that qualified data has
+# settled before the synchronized request or acknowledge that qualifies it.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -1,0 +1,98 @@
+{
+  "top": "oit_top",
+  "files": [
+    "rtl/oit_pkg.sv",
+    "rtl/oit_clock_gate.sv",
+    "rtl/oit_over.sv",
+    "rtl/oit_insert.sv",
+    "rtl/oit_slot.sv",
+    "rtl/oit_blend.sv",
+    "rtl/oit_pixel_fifo.sv",
+    "rtl/oit_tile.sv",
+    "rtl/oit_sync.sv",
+    "rtl/oit_reset_sync.sv",
+    "rtl/oit_node_bank.sv",
+    "rtl/oit_head_table.sv",
+    "rtl/oit_append.sv",
+    "rtl/oit_walker.sv",
+    "rtl/oit_lane.sv",
+    "rtl/oit_march.sv",
+    "rtl/oit_bist.sv",
+    "rtl/oit_port_register.sv",
+    "rtl/oit_control.sv",
+    "rtl/oit_register_port.sv",
+    "rtl/oit_registers.sv",
+    "rtl/oit_pixel_arbiter.sv",
+    "rtl/oit_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "oit_top_tb",
+    "files": [
+      "tb/models/oit_memory_fault_pkg.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeregfile_32x46.sv",
+      "tb/oit_ref_pkg.sv",
+      "tb/oit_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=virus",
+      "+test=random +seed=1",
+      "+test=fullbank",
+      "+test=registers",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=resets",
+      "+test=ties"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/oit_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_32x46",
+    "oit_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/oit_top/config.mk",
+    "sdc": [
+      "constraints/oit_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,108 @@
+# ============================================================================
+# scan_stitch.tcl
+# Scan chains stitched by location
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage $::env(GLOBAL_ODB)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+# Flops are taken in a serpentine over horizontal bands of the core, so each
+# link is short, and the list is cut into equal chains in port order.
+# SCAN_DOMAINS lists, per clock, its first scan port and chain count.
+set band [ord::microns_to_dbu $::env(SCAN_BAND)]
+set buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+
+# Every scan port gets its own buffer beside its pin, as buffer_ports gave
+# the other ports before the chains existed.
+proc buffer_port {bterm input_net output_net name} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  set pin  [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+foreach {clock first_chain chains} $::env(SCAN_DOMAINS) {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      set row [expr {$y / $band}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend flops [list $row $key $inst]
+    }
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index 0 $flops]
+
+  set count [llength $flops]
+  set length [expr {($count + $chains - 1) / $chains}]
+  puts "Clock $clock: $count scan flops in $chains chains of at most $length"
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port  [expr {$first_chain + $chain}]
+    set links [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+    # Chain head
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$port\]"]
+      $scan_in connect $net
+    }
+    set buffered [odb::dbNet_create $block scan_in_${port}_buffered]
+    buffer_port $scan_in $net $buffered scan_in_$port
+    set net $buffered
+
+    foreach link $links {
+      set inst [lindex $link 2]
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        $output connect $net
+      }
+    }
+
+    # Chain tail, replacing the RTL's tie and its port buffer
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    set dead_net [$scan_out getNet]
+    $scan_out disconnect
+    while {$dead_net ne "NULL" && [llength [$dead_net getBTerms]] == 0 && [llength [$dead_net getITerms]] == 1} {
+      set driver [[lindex [$dead_net getITerms] 0] getInst]
+      set input [$driver findITerm A]
+      set next [expr {$input ne "NULL" ? [$input getNet] : "NULL"}]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $dead_net
+      set dead_net $next
+    }
+    set port_net [odb::dbNet_create $block scan_out_$port]
+    $scan_out connect $port_net
+    buffer_port $scan_out $net $port_net scan_out_$port
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+connect_supplies
+
+# The SI pins stay open from the swap until here, so this is the first stage
+# at which every endpoint can be constrained.
+check_stage
+
+save_stage $::env(STAGE_DB)

@@ -1,0 +1,56 @@
+# ============================================================================
+# oit_top.toml
+# Sign-off configuration of the resolve unit top level
+# ============================================================================
+
+include = "signoff/oit_top.limits.toml"
+design  = "designs/oit_top.json"
+
+[files]
+synth = "build/oit_top/stages/1_synth.v"
+odb   = "build/oit_top/stages/6_final.odb"
+gds   = "build/oit_top/stages/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/oit_top_func.sdc", "constraints/test_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/oit_top_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/oit_top_func.sdc", "constraints/test_off.sdc", "constraints/oit_top_bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "oit_tile"
+lef  = "build/oit_tile/views/oit_tile.lef"
+gds  = "build/oit_tile/stages/6_final.gds"
+lib  = { slow = "build/oit_tile/views/oit_tile_slow.lib", fast = "build/oit_tile/views/oit_tile_fast.lib", typical = "build/oit_tile/views/oit_tile_typical.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop but the reset synchronizers for its scan twin and stitches the chains after global placement"
