@@ -35,16 +35,111 @@ module oit_insert
 
   logic                                  gclk;
   logic [D-1:0][DEPTH_BITS-1:0]          work_depth;
+
+  logic [D-1:0][DEPTH_BITS-1:0]          ahead_depth;
+  logic [D-1:0][COLOR_BITS-1:0]          ahead_color;
+  logic [D-1:0]                          ahead_valid;
+  logic [D-1:0]                          ahead_live;
+  logic [D-1:0]                          ahead_nearer;
+  logic [COLOR_BITS-1:0]                 ahead_near;
+  logic [17:0]                           ahead_near_triple;
+  logic [3:0][17:0]                      ahead_triple;
+
+  logic                                  insert_valid;
+  logic [1:0]                            insert_slot;
+  logic                                  insert_last;
+  logic                                  insert_empty;
+  logic [INDEX_BITS-1:0]                 insert_index;
+  logic [DEPTH_BITS-1:0]                 insert_depth;
+  logic [COLOR_BITS-1:0]                 insert_color;
   logic [D-1:0]                          live;
   logic [D-1:0]                          nearer;
+  logic [COLOR_BITS-1:0]                 behind_near;
+  logic [17:0]                           behind_triple;
+  logic [3:0][17:0]                      insert_triple;
+
   logic                                  full;
-  logic [COLOR_BITS-1:0]                 merge_beyond;
-  logic [COLOR_BITS-1:0]                 merge_new_last;
-  logic [COLOR_BITS-1:0]                 merge_old_last;
-  logic [COLOR_BITS-1:0]                 merge_color;
+  logic [COLOR_BITS-1:0]                 merge_front;
+  logic [COLOR_BITS-1:0]                 merge_behind;
   logic [D-1:0][DEPTH_BITS-1:0]          next_depth;
   logic [D-1:0][COLOR_BITS-1:0]          next_color;
   logic [D-1:0]                          next_valid;
+
+  function automatic logic [17:0] triple(logic [7:0] value);
+    return 18'(value * 10'd771);
+  endfunction
+
+  // ==========================================================================
+  // Compare ahead
+  // ==========================================================================
+
+  // The token is compared one cycle before its insertion, against the array
+  // as it will stand after the current token, so the insertion cycle sees
+  // its shift and merge selects straight from flops.
+  assign ahead_depth = insert_valid ? next_depth : work_depth;
+  assign ahead_color = insert_valid ? next_color : work_color;
+  assign ahead_valid = insert_valid ? next_valid : work_valid;
+
+  // A first token sees an empty array
+  assign ahead_live = token_first ? '0 : ahead_valid;
+
+  // Strictly nearer only. The list walk returns the newest fragment first,
+  // so a new fragment goes in front of entries at equal depth.
+  for (genvar i = 0; i < D; i++) begin : g_compare
+    assign ahead_nearer[i] = ahead_live[i] & (ahead_depth[i] < token_depth);
+  end
+
+  // Near side of the merge that keeps the last entry behind
+  assign ahead_near = ahead_nearer[D-2] ? token_color : ahead_color[D-2];
+
+  // Factor multiples for the merges, taken ahead of the compare result
+  always_comb begin
+    if (ahead_nearer[D-2]) begin
+      ahead_near_triple = triple(~token_color[7:0]);
+    end else begin
+      ahead_near_triple = triple(~ahead_color[D-2][7:0]);
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_triple
+    assign ahead_triple[c] = triple(token_color[8*c +: 8]);
+  end
+
+  // ==========================================================================
+  // Insertion register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      insert_valid  <= 1'b0;
+      insert_slot   <= '0;
+      insert_last   <= 1'b0;
+      insert_empty  <= 1'b0;
+      insert_index  <= '0;
+      insert_depth  <= '0;
+      insert_color  <= '0;
+      live          <= '0;
+      nearer        <= '0;
+      behind_near   <= '0;
+      behind_triple <= '0;
+      insert_triple <= '0;
+    end else begin
+      insert_valid  <= token_valid;
+      insert_slot   <= token_slot;
+      insert_last   <= token_last;
+      insert_empty  <= token_empty;
+      insert_index  <= token_index;
+      insert_depth  <= token_depth;
+      insert_color  <= token_color;
+      live          <= ahead_live;
+      nearer        <= ahead_nearer;
+      behind_near   <= ahead_near;
+      behind_triple <= ahead_near_triple;
+      insert_triple <= ahead_triple;
+    end
+  end
+
+  assign full = live[D-1];
 
   // ==========================================================================
   // Working array clock gate
@@ -52,56 +147,36 @@ module oit_insert
 
   oit_clock_gate u_gate (
     .clk      (clk),
-    .enable   (token_valid),
+    .enable   (insert_valid),
     .in_reset (reset),
     .scan_en  (scan_en),
     .gclk     (gclk)
   );
 
   // ==========================================================================
-  // Compare
-  // ==========================================================================
-
-  // A first token sees an empty array
-  assign live = token_first ? '0 : work_valid;
-  assign full = live[D-1];
-
-  // Strictly nearer only. The list walk returns the newest fragment first,
-  // so a new fragment goes in front of entries at equal depth.
-  for (genvar i = 0; i < D; i++) begin : g_compare
-    assign nearer[i] = live[i] & (work_depth[i] < token_depth);
-  end
-
-  // ==========================================================================
   // Merges beyond the array
   // ==========================================================================
 
-  oit_over u_over_beyond (
-    .near_color (work_color[D-1]),
-    .far_color  (token_color),
-    .color      (merge_beyond)
-  );
+  // The last entry is the loop operand of both merges, so it picks the rows
+  // and the registered operand supplies the factor.
+  for (genvar c = 0; c < 4; c++) begin : g_merge
+    // The new fragment falls off behind the last entry
+    oit_over u_over_front (
+      .near          (work_color[D-1][8*c +: 8]),
+      .scale         (~work_color[D-1][7:0]),
+      .factor        (insert_color[8*c +: 8]),
+      .factor_triple (insert_triple[c]),
+      .color         (merge_front[8*c +: 8])
+    );
 
-  oit_over u_over_new_last (
-    .near_color (token_color),
-    .far_color  (work_color[D-1]),
-    .color      (merge_new_last)
-  );
-
-  oit_over u_over_old_last (
-    .near_color (work_color[D-2]),
-    .far_color  (work_color[D-1]),
-    .color      (merge_old_last)
-  );
-
-  always_comb begin
-    if (nearer[D-1]) begin
-      merge_color = merge_beyond;
-    end else if (nearer[D-2]) begin
-      merge_color = merge_new_last;
-    end else begin
-      merge_color = merge_old_last;
-    end
+    // The last entry falls off behind the new fragment or the entry before it
+    oit_over u_over_behind (
+      .near          (behind_near[8*c +: 8]),
+      .scale         (work_color[D-1][8*c +: 8]),
+      .factor        (~behind_near[7:0]),
+      .factor_triple (behind_triple),
+      .color         (merge_behind[8*c +: 8])
+    );
   end
 
   // ==========================================================================
@@ -112,12 +187,12 @@ module oit_insert
     logic                  front;
     logic [DEPTH_BITS-1:0] behind_depth;
     logic [COLOR_BITS-1:0] behind_color;
-    logic [COLOR_BITS-1:0] insert_color;
+    logic [COLOR_BITS-1:0] shift_color;
 
     if (i == 0) begin : g_head
       assign front        = 1'b1;
-      assign behind_depth = token_depth;
-      assign behind_color = token_color;
+      assign behind_depth = insert_depth;
+      assign behind_color = insert_color;
     end else begin : g_body
       assign front        = nearer[i-1];
       assign behind_depth = work_depth[i-1];
@@ -127,25 +202,33 @@ module oit_insert
     always_comb begin
       if (nearer[i]) begin
         next_depth[i] = work_depth[i];
-        insert_color  = work_color[i];
+        shift_color   = work_color[i];
       end else if (front) begin
-        next_depth[i] = token_depth;
-        insert_color  = token_color;
+        next_depth[i] = insert_depth;
+        shift_color   = insert_color;
       end else begin
         next_depth[i] = behind_depth;
-        insert_color  = behind_color;
+        shift_color   = behind_color;
       end
     end
 
     // The last entry takes the merge when the array is full
     if (i == D-1) begin : g_last
-      assign next_color[i] = full ? merge_color : insert_color;
+      always_comb begin
+        if (!full) begin
+          next_color[i] = shift_color;
+        end else if (nearer[i]) begin
+          next_color[i] = merge_front;
+        end else begin
+          next_color[i] = merge_behind;
+        end
+      end
     end else begin : g_other
-      assign next_color[i] = insert_color;
+      assign next_color[i] = shift_color;
     end
   end
 
-  assign next_valid = token_empty ? '0 : {live[D-2:0], 1'b1};
+  assign next_valid = insert_empty ? '0 : {live[D-2:0], 1'b1};
 
   // ==========================================================================
   // Working array
@@ -161,7 +244,7 @@ module oit_insert
       work_depth <= next_depth;
       work_color <= next_color;
       work_valid <= next_valid;
-      work_index <= token_index;
+      work_index <= insert_index;
     end
   end
 
@@ -177,9 +260,9 @@ module oit_insert
       copy_slot  <= '0;
       merge      <= 1'b0;
     end else begin
-      copy_valid <= token_valid & token_last;
-      copy_slot  <= token_slot;
-      merge      <= token_valid & full;
+      copy_valid <= insert_valid & insert_last;
+      copy_slot  <= insert_slot;
+      merge      <= insert_valid & full;
     end
   end
 
