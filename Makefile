@@ -60,6 +60,7 @@ TILE_RES   := $(call results,$(TILE))
 TILE_ST    := $(call stages,$(TILE))
 TILE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/oit_tile.json"))["files"]))')
 TILE_SDC   := constraints/oit_tile_func.sdc
+TILE_CHAINS := $(shell sed -n 's/.*TILE_SCAN_CHAINS *= *\([0-9]*\);/\1/p' rtl/oit_pkg.sv)
 
 $(TILE_RES)/1_synth.odb: $(TILE_RTL) flow/oit_tile/config.mk
 	@mkdir -p $(TILE_ST)
@@ -83,7 +84,7 @@ $(TILE_ST)/5_1_global.odb: $(TILE_ST)/4_scan.odb flow/common/place_global.tcl
 	$(call stage,$(TILE),flow/common/place_global.tcl,$@)
 
 $(TILE_ST)/5_2_stitch.odb: $(TILE_ST)/5_1_global.odb flow/common/scan_stitch.tcl
-	$(call stage,$(TILE),flow/common/scan_stitch.tcl,$@,SCAN_BAND=5.4 SCAN_DOMAINS="clk_core 0 4" SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L)
+	$(call stage,$(TILE),flow/common/scan_stitch.tcl,$@,SCAN_BAND=5.4 SCAN_DOMAINS="clk_core 0 $(TILE_CHAINS)" SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L)
 
 $(TILE_ST)/5_3_place.odb: $(TILE_ST)/5_2_stitch.odb flow/common/place_detail.tcl
 	$(call stage,$(TILE),flow/common/place_detail.tcl,$@)
@@ -110,9 +111,9 @@ place-tile:     $(TILE_ST)/5_3_place.odb
 
 synth:     synth-tile synth-top
 floorplan: floorplan-tile floorplan-top
-pdn:       pdn-tile
-scan:      scan-tile
-place:     place-tile
+pdn:       pdn-tile pdn-top
+scan:      scan-tile scan-top
+place:     place-tile place-top
 
 # ----------------------------------------------------------------------------
 # Top
@@ -148,8 +149,65 @@ TOP_BLOCKS := BLOCK_LEFS=$(TILE_VIEWS)/oit_tile.lef BLOCK_LIBS=$(TILE_VIEWS)/oit
 $(TOP_ST)/2_floorplan.odb: $(TOP_ST)/1_synth.v $(TOP_ST)/vars.tcl $(TOP_SDC) $(TILE_VIEWS)/oit_tile.lef $(TILE_VIEWS)/oit_tile_slow.lib flow/oit_top/floorplan.tcl flow/common/load.tcl
 	$(call stage,$(TOP),flow/oit_top/floorplan.tcl,$@,SYNTH_NETLIST=$< $(TOP_BLOCKS))
 
-.PHONY: floorplan-top
+$(TOP_ST)/3_pdn.odb: $(TOP_ST)/2_floorplan.odb flow/oit_top/pdn.tcl
+	$(call stage,$(TOP),flow/oit_top/pdn.tcl,$@,$(TOP_BLOCKS))
+
+$(TOP_ST)/4_scan.odb: $(TOP_ST)/3_pdn.odb flow/common/scan_swap.tcl
+	$(call stage,$(TOP),flow/common/scan_swap.tcl,$@,$(TOP_BLOCKS))
+
+$(TOP_ST)/5_1_global.odb: $(TOP_ST)/4_scan.odb flow/common/place_global.tcl
+	$(call stage,$(TOP),flow/common/place_global.tcl,$@,$(TOP_BLOCKS))
+
+# The top's own chains follow the tiles' on the scan ports: clk_core chains
+# first, then clk_reg chains. Each synchronizer's first stage is stitched
+# right ahead of its second stage.
+pkg_value       = $(shell sed -n 's/.*localparam int $(1) *= *\([0-9]*\);/\1/p' rtl/oit_pkg.sv)
+TOP_CORE_CHAIN  := $(shell expr $(call pkg_value,LANES) \* $(TILE_CHAINS))
+TOP_REG_CHAIN   := $(shell expr $(TOP_CORE_CHAIN) + $(call pkg_value,TOP_CORE_SCAN_CHAINS))
+TOP_SCAN        := SCAN_BAND=5.4 SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L SCAN_FIRST_STAGES="*_sync/meta_q*" \
+                   SCAN_DOMAINS="clk_core $(TOP_CORE_CHAIN) $(call pkg_value,TOP_CORE_SCAN_CHAINS) clk_reg $(TOP_REG_CHAIN) $(call pkg_value,TOP_REG_SCAN_CHAINS)"
+
+$(TOP_ST)/5_2_stitch.odb: $(TOP_ST)/5_1_global.odb flow/common/scan_stitch.tcl rtl/oit_pkg.sv
+	$(call stage,$(TOP),flow/common/scan_stitch.tcl,$@,$(TOP_BLOCKS) $(TOP_SCAN))
+
+$(TOP_ST)/5_3_place.odb: $(TOP_ST)/5_2_stitch.odb flow/common/place_detail.tcl
+	$(call stage,$(TOP),flow/common/place_detail.tcl,$@,$(TOP_BLOCKS))
+
+.PHONY: floorplan-top pdn-top scan-top global-top place-top
 floorplan-top: $(TOP_ST)/2_floorplan.odb
+pdn-top:       $(TOP_ST)/3_pdn.odb
+scan-top:      $(TOP_ST)/4_scan.odb
+global-top:    $(TOP_ST)/5_1_global.odb
+place-top:     $(TOP_ST)/5_3_place.odb
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+# Each level's picture comes from its latest stage's DEF and the LEFs.
+PICTURE_STAGE ?= 5_3_place
+PLATFORM_LEF  := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS  := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                 $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+                 $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef
+
+# $(1) LEFs of hardened blocks
+define picture
+printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def) | $(OPENROAD) > $(@:.png=.log) 2>&1
+klayout -zz -r scripts/layout_picture.py -rd design=$(@:.png=.def) -rd png=$@ \
+  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(PICTURE_LEFS) $(1)" >> $(@:.png=.log) 2>&1
+endef
+
+$(call work,$(TILE))/layout.png: $(TILE_ST)/$(PICTURE_STAGE).odb scripts/layout_picture.py
+	$(call picture)
+
+$(call work,$(TOP))/layout.png: $(TOP_ST)/$(PICTURE_STAGE).odb $(TILE_VIEWS)/oit_tile.lef scripts/layout_picture.py
+	$(call picture,$(TILE_VIEWS)/oit_tile.lef)
+
+.PHONY: pictures picture-tile picture-top
+picture-tile: $(call work,$(TILE))/layout.png
+picture-top:  $(call work,$(TOP))/layout.png
+pictures:     picture-tile picture-top
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -157,7 +215,7 @@ floorplan-top: $(TOP_ST)/2_floorplan.odb
 
 .PHONY: check-floorplan-tile
 check-floorplan-tile: $(TILE_ST)/5_2_stitch.odb
-	env VARS_TCL=$(TILE_ST)/vars.tcl CHECK_DB=$< \
+	env VARS_TCL=$(TILE_ST)/vars.tcl CHECK_DB=$< SCAN_CHAINS=$(TILE_CHAINS) \
 	  SYNTH_STAT=$(call work,$(TILE))/reports/asap7/$(TILE)/base/synth_stat.txt \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 

@@ -70,7 +70,7 @@ set_input_delay {*}$outside -min 0                            [get_ports out_rea
 # Test control and scan
 # ----------------------------------------------------------------------------
 
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $test_inputs
 set_input_delay {*}$outside -min 0                            $test_inputs
 

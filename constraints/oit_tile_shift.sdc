@@ -33,8 +33,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test control
 # ----------------------------------------------------------------------------
 
-# Shift holds test mode and the scan enable asserted for the whole mode.
-set_case_analysis 1 [get_ports test_mode]
+# Shift holds the scan enable asserted for the whole mode.
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -50,7 +49,7 @@ set outside [at_mean_arrival clk_core]
 # Every port, half the shift period outside
 # ----------------------------------------------------------------------------
 
-set data_inputs [get_ports {in_* rst_n out_ready test_mode scan_en scan_in*}]
+set data_inputs [get_ports {in_* rst_n out_ready scan_en scan_in*}]
 set_input_delay {*}$outside -max [expr {0.50 * $shift_period}] $data_inputs
 set_input_delay {*}$outside -min 0                             $data_inputs
 

@@ -413,8 +413,6 @@ Each ``oit_tile`` has the ports below. It has only the parameter
 | ``rst_n``     | in    | 1                    | synchronous reset, active low, from a flop in    |
 |               |       |                      | the top, registered again at the tile input      |
 +---------------+-------+----------------------+--------------------------------------------------+
-| ``test_mode`` | in    | 1                    | test mode, static                                |
-+---------------+-------+----------------------+--------------------------------------------------+
 | ``scan_en``   | in    | 1                    | scan enable, drives the clock gate test enables  |
 +---------------+-------+----------------------+--------------------------------------------------+
 | ``scan_in``   | in    | ``TILE_SCAN_CHAINS`` | scan chain inputs, unused in the RTL and         |

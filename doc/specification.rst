@@ -257,13 +257,26 @@ address and reads it again, because ``rd_out`` is unknown after a cycle with
 4.3 Sort and Blend Tile
 -----------------------
 
-One insertion unit serves the four slots of a tile. In one cycle it reads the
-addressed slot, compares the fragment's depth with every entry, selects,
-shifts and writes the slot back. The three merges of section 2.4 are computed
-in parallel with the compare and chosen by it, so no multiplier follows the
-compare. On the last token of a pixel the slot is handed to the blender, which
-takes one entry per cycle through a one-cycle multiply-accumulate loop and
-writes the pixel to a small output FIFO. The top's arbiter takes pixels round
+One insertion unit serves the four slots of a tile. It holds the pixel being
+sorted in a working array of ``SORT_DEPTH`` entries of 56 bits (depth and
+color), and inserts one fragment per cycle: compare, select, shift and, with a
+full array, the merge of section 2.4. The depth compare runs one stage ahead,
+after the tile's input register, against the array as it will stand after the
+fragment now being inserted. The shift and merge selects therefore come from
+flops, and the insertion loop holds only the select, the shift and the over
+arithmetic of the new farthest entry. The over unit forms each channel in one
+carry-save tree with a carry-select final sum.
+
+A first token starts a fresh array in the same cycle that the previous pixel's
+array is handed on. On the last token the finished array is copied into the
+slot named by the token. A slot holds the colors, the entry count and the pixel
+index, because the blender needs no depth. The blender takes one entry per
+cycle. Its loop register is the transmittance T = 255 - A, updated as
+T' = mul255(T, 255 - a), which equals the alpha update of section 2.4 exactly
+because alpha never saturates and T x a / 255 never has a fraction of exactly
+one half. R, G and B are accumulated one cycle behind T. The pixel goes to a
+four-entry output FIFO, and the blender reserves its FIFO entry when it starts
+a pixel, so it waits only between pixels. The top's arbiter takes pixels round
 robin from the eight tiles into a two-entry output buffer ahead of the pixel
 port.
 
@@ -291,12 +304,12 @@ shown below.
 +======================================================+============+
 | Append drain and first head read                     | 5          |
 +------------------------------------------------------+------------+
-| First pixel walked, inserted, blended and arbitrated | 22         |
+| First pixel walked, inserted, blended and arbitrated | 23         |
 +------------------------------------------------------+------------+
 | Remaining 255 pixels at one per cycle on the pixel   | 255        |
 | port                                                 |            |
 +------------------------------------------------------+------------+
-| Total (planned)                                      | 282        |
+| Total (planned)                                      | 283        |
 +------------------------------------------------------+------------+
 | Limit                                                | 300        |
 +------------------------------------------------------+------------+

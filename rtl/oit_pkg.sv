@@ -7,7 +7,7 @@ package oit_pkg;
 
   // Lanes and tile
   localparam int LANES       = 8;
-  localparam int SORT_DEPTH  = 8;
+  localparam int SORT_DEPTH  = 12;
   localparam int SLOTS       = 4;
   localparam int LANE_PIXELS = 32;
   localparam int BANK_WORDS  = 256;
@@ -42,7 +42,7 @@ package oit_pkg;
   localparam logic [7:0] REG_MERGE_COUNT = 8'h08;
 
   // Scan chains
-  localparam int TILE_SCAN_CHAINS     = 4;
+  localparam int TILE_SCAN_CHAINS     = 5;
   localparam int TOP_CORE_SCAN_CHAINS = 7;
   localparam int TOP_REG_SCAN_CHAINS  = 1;
   localparam int SCAN_CHAINS          = LANES * TILE_SCAN_CHAINS

@@ -15,7 +15,6 @@ module oit_tile
 ) (
   input  logic                         clk_core,
   input  logic                         rst_n,
-  input  logic                         test_mode,
   input  logic                         scan_en,
   input  logic [TILE_SCAN_CHAINS-1:0]  scan_in,
   output logic [TILE_SCAN_CHAINS-1:0]  scan_out,

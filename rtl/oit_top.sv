@@ -332,7 +332,6 @@ module oit_top
     oit_tile u_tile (
       .clk_core  (clk_core),
       .rst_n     (tile_rst_n_q[i]),
-      .test_mode (test_mode),
       .scan_en   (scan_en),
       .scan_in   (scan_in[i*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
       .scan_out  (scan_out[i*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),

@@ -16,7 +16,7 @@ set max_placed_utilization 72.0
 set target_top_layer       M6
 set free_track_step        3
 set max_chain_length       600
-set scan_chains            4
+set scan_chains            $::env(SCAN_CHAINS)
 
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
@@ -279,6 +279,12 @@ foreach bterm [$block getBTerms] {
   } else {
     pass "chain $chain: $length flops"
   }
+}
+set chains_needed [expr {($scan_flops + $max_chain_length - 1) / $max_chain_length}]
+if {$scan_chains != $chains_needed} {
+  fail "$scan_chains chains planned, $scan_flops flops need $chains_needed"
+} else {
+  pass "$scan_chains chains for $scan_flops flops"
 }
 if {$stitched == 0} {
   puts "note  chains not stitched yet"

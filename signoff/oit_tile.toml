@@ -17,7 +17,7 @@ gds   = "build/oit_tile/stages/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/oit_tile_func.sdc", "constraints/test_off.sdc"]
+sdc  = ["constraints/oit_tile_func.sdc", "constraints/oit_tile_scan_off.sdc"]
 
 [[mode]]
 name = "shift"
@@ -72,11 +72,6 @@ input_pct  = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
-name       = "test_mode"
-modes      = ["func"]
-input_pct  = [0, 50]
-
-[[timing.port]]
 name       = "*"
 modes      = ["shift"]
 input_pct  = [0, 50]
@@ -93,15 +88,6 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the tile has no reset synchronizer to bypass, and the port stays for the fixed tile interface"
 
 # ----------------------------------------------------------------------------
 # Scan
