@@ -108,8 +108,9 @@ module oit_port_register
   // ==========================================================================
 
   // A beat carrying frag_last keeps frag_ready low, because its pass starts
-  // as soon as its fragments have left.
-  assign frag_ready = append & ~command & ~last_q & drained;
+  // as soon as its fragments have left. The synchronized reset asserts
+  // asynchronously, so frag_ready falls as soon as a core reset starts.
+  assign frag_ready = rst_n & append & ~command & ~last_q & drained;
   assign accept     = frag_valid & frag_ready;
   assign last_done  = append & last_q & drained;
   assign empty      = (remaining_q == '0) & ~last_q;

@@ -1,0 +1,1511 @@
+`timescale 1ns/1ps
+// ============================================================================
+// oit_top_tb.sv
+// Self-checking testbench of the resolve unit
+// ============================================================================
+
+module oit_top_tb;
+
+  import oit_pkg::LANES;
+  import oit_pkg::SORT_DEPTH;
+  import oit_pkg::LANE_PIXELS;
+  import oit_pkg::NODE_BITS;
+  import oit_pkg::PIXEL_BITS;
+  import oit_pkg::SCAN_CHAINS;
+  import oit_ref_pkg::*;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic                   clk_core   = 1'b0;
+  logic                   clk_reg    = 1'b0;
+  logic                   rst_core_n = 1'b1;
+  logic                   rst_reg_n  = 1'b1;
+
+  logic                   frag_valid = 1'b0;
+  logic                   frag_ready;
+  logic [4*NODE_BITS-1:0] frag_data  = '0;
+  logic [3:0]             frag_mask  = '0;
+  logic                   frag_last  = 1'b0;
+
+  logic                   pix_valid;
+  logic                   pix_ready  = 1'b1;
+  logic [PIXEL_BITS-1:0]  pix_data;
+
+  logic                   reg_req    = 1'b0;
+  logic                   reg_ack;
+  logic                   reg_write  = 1'b0;
+  logic [7:0]             reg_addr   = '0;
+  logic [31:0]            reg_wdata  = '0;
+  logic [31:0]            reg_rdata;
+
+  logic                   test_mode  = 1'b0;
+  logic                   scan_en    = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in    = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  oit_top dut (
+    .clk_core   (clk_core),
+    .clk_reg    (clk_reg),
+    .rst_core_n (rst_core_n),
+    .rst_reg_n  (rst_reg_n),
+    .frag_valid (frag_valid),
+    .frag_ready (frag_ready),
+    .frag_data  (frag_data),
+    .frag_mask  (frag_mask),
+    .frag_last  (frag_last),
+    .pix_valid  (pix_valid),
+    .pix_ready  (pix_ready),
+    .pix_data   (pix_data),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+
+  string test_name      = "virus";
+  int    seed           = 1;
+  real   period_ns      = 0.943;
+  real   reg_start_ns   = 1.0;
+  real   watchdog_ns    = 100000.0;
+  bit    run_configured = 1'b0;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps   = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk_core = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // A test moves the clk_reg phase against clk_core by stretching one low phase
+  real reg_phase_shift_ns = 0.0;
+
+  initial begin
+    wait (run_configured);
+    #(reg_start_ns);
+    forever begin
+      clk_reg = 1'b1;
+      #2.0;
+      clk_reg = 1'b0;
+      #2.0;
+      if (reg_phase_shift_ns > 0.0) begin
+        #(reg_phase_shift_ns);
+        reg_phase_shift_ns = 0.0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  oit_reference model;
+  int           errors         = 0;
+  bit           checks_armed   = 1'b0;
+  bit           config_value   = 1'b0;
+
+  longint       core_cycle     = 0;
+  longint       reg_cycle      = 0;
+
+  int           beats_accepted = 0;
+  int           last_count     = 0;
+  longint       last_cycle     = 0;
+  real          last_time      = 0.0;
+  int           pixels_seen    = 0;
+  longint       pixel_cycle    = 0;
+  real          pixel_time     = 0.0;
+
+  bit           stall_window   = 1'b0;
+  int           stall_cycles   = 0;
+
+  real          core_reset_time     = 0.0;
+  int           core_reset_edges    = 0;
+  int           core_release_edges  = 0;
+  int           reg_reset_edges     = 0;
+  int           core_reset_reg_view = 0;
+  bit           previous_ack        = 1'b0;
+  bit           previous_req        = 1'b0;
+  logic [31:0]  previous_rdata      = '0;
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s (at %0.3f ns, clk_core cycle %0d)", message, $realtime, core_cycle);
+    $error("%s", message);
+  endfunction
+
+  function automatic void expect_equal(logic [31:0] got, logic [31:0] wanted, string what);
+    if (got !== wanted) begin
+      fail($sformatf("%s: got %h, expected %h", what, got, wanted));
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Fragment driver
+  // ==========================================================================
+
+  typedef struct {
+    logic [4*NODE_BITS-1:0] data;
+    logic [3:0]             mask;
+    bit                     last;
+    int                     gap;
+  } beat_t;
+
+  beat_t beats [$];
+  bit    beat_taken  = 1'b0;
+  bit    offer_pause = 1'b0;
+  int    gap_count   = 0;
+
+  // Inputs change at the falling edge, so the design and its netlist both
+  // sample them a half period later without a race.
+  always @(negedge clk_core) begin
+    if (beat_taken) begin
+      beat_taken = 1'b0;
+      void'(beats.pop_front());
+      frag_valid = 1'b0;
+      gap_count  = 0;
+    end
+
+    if (!frag_valid) begin
+      if (beats.size() != 0 && !offer_pause && gap_count >= beats[0].gap) begin
+        frag_valid = 1'b1;
+        frag_data  = beats[0].data;
+        frag_mask  = beats[0].mask;
+        frag_last  = beats[0].last;
+      end
+      else begin
+        if (beats.size() != 0 && !offer_pause) begin
+          gap_count++;
+        end
+        for (int i = 0; i < 8; i++) begin
+          frag_data[32*i +: 32] = $urandom;
+        end
+        frag_mask = 4'($urandom);
+        frag_last = 1'($urandom);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pixel ready pattern
+  // ==========================================================================
+
+  localparam int PIX_HIGH   = 0;
+  localparam int PIX_RANDOM = 1;
+  localparam int PIX_SPARSE = 2;
+  localparam int PIX_LOW    = 3;
+
+  int pix_mode = PIX_HIGH;
+
+  always @(negedge clk_core) begin
+    case (pix_mode)
+      PIX_RANDOM: pix_ready = ($urandom_range(3) != 0);
+      PIX_SPARSE: pix_ready = ($urandom_range(3) == 0);
+      PIX_LOW:    pix_ready = 1'b0;
+      default:    pix_ready = 1'b1;
+    endcase
+  end
+
+  // ==========================================================================
+  // Core port monitor
+  // ==========================================================================
+
+  always @(negedge rst_core_n) begin
+    core_reset_time = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    string message;
+    core_cycle++;
+    core_reset_edges   = rst_core_n ? 0 : core_reset_edges + 1;
+    core_release_edges = rst_core_n ? core_release_edges + 1 : 0;
+
+    // Fragment port
+    if (checks_armed && frag_valid && frag_ready) begin
+      if (!rst_core_n) begin
+        fail($sformatf("beat accepted while rst_core_n is low (low since %0.3f ns)", core_reset_time));
+      end
+      else begin
+        beat_taken = 1'b1;
+        beats_accepted++;
+        model.accept_beat(frag_data, frag_mask, frag_last, config_value);
+        if (frag_last) begin
+          last_count++;
+          last_cycle   = core_cycle;
+          last_time    = $realtime;
+          stall_window = 1'b0;
+        end
+      end
+    end
+    if (stall_window && frag_valid && !frag_ready) begin
+      stall_cycles++;
+    end
+
+    // The head clear takes 32 cycles after the reset synchronizer releases
+    if (checks_armed && frag_ready && !rst_core_n) begin
+      fail($sformatf("frag_ready high while rst_core_n is low (low since %0.3f ns)", core_reset_time));
+    end
+    else if (checks_armed && frag_ready && core_release_edges <= 32) begin
+      fail($sformatf("frag_ready high %0d cycles after rst_core_n rose", core_release_edges));
+    end
+
+    // Pixel port, with two edges for the reset to reach the output register
+    if (checks_armed && pix_valid && core_reset_edges > 3) begin
+      fail("pix_valid high during core reset");
+    end
+    if (checks_armed && pix_valid && pix_ready && rst_core_n) begin
+      if (!model.check_pixel(pix_data, message)) begin
+        fail(message);
+      end
+      pixels_seen++;
+      pixel_cycle = core_cycle;
+      pixel_time  = $realtime;
+    end
+  end
+
+  // ==========================================================================
+  // Register port monitor
+  // ==========================================================================
+
+  // Each domain learns of the other one's reset through a two-flop
+  // synchronizer and a register, so reg_ack is only required low four clk_reg
+  // edges into a core reset and two edges into a register reset.
+  always @(posedge clk_reg) begin
+    reg_cycle++;
+    if (checks_armed) begin
+      if (reg_ack && reg_reset_edges >= 2) begin
+        fail("reg_ack high during register reset");
+      end
+      if (reg_ack && core_reset_reg_view >= 4) begin
+        fail("reg_ack high during core reset");
+      end
+      if (reg_ack && !previous_ack && !previous_req) begin
+        fail("reg_ack rose with no request");
+      end
+      if (reg_rdata !== previous_rdata && !(reg_ack && !previous_ack) &&
+          !(reg_reset_edges >= 1 && reg_rdata == '0)) begin
+        fail($sformatf("reg_rdata changed from %h to %h without reg_ack rising",
+                       previous_rdata, reg_rdata));
+      end
+    end
+    reg_reset_edges     = rst_reg_n ? 0 : reg_reset_edges + 1;
+    core_reset_reg_view = rst_core_n ? 0 : core_reset_reg_view + 1;
+    previous_ack        = reg_ack;
+    previous_req        = reg_req;
+    previous_rdata      = reg_rdata;
+  end
+
+  // ==========================================================================
+  // Register host
+  // ==========================================================================
+
+  localparam int REG_LIMIT = 160;
+
+  task automatic reg_raise(bit write, logic [7:0] address, logic [31:0] data);
+    @(negedge clk_reg);
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+  endtask
+
+  task automatic reg_lower();
+    @(negedge clk_reg);
+    reg_req   = 1'b0;
+    reg_write = 1'($urandom);
+    reg_addr  = 8'($urandom);
+    reg_wdata = $urandom;
+  endtask
+
+  task automatic reg_wait_ack(bit level, int limit, string what);
+    int count;
+    count = 0;
+    while (reg_ack !== level) begin
+      @(negedge clk_reg);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("reg_ack did not go %0d within %0d clk_reg cycles (%s)", level, limit, what));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data);
+    string what;
+    what = $sformatf("%s of address %h", write ? "write" : "read", address);
+    reg_raise(write, address, data);
+    reg_wait_ack(1'b1, REG_LIMIT, what);
+    read_data = reg_rdata;
+    reg_lower();
+    reg_wait_ack(1'b0, REG_LIMIT, what);
+  endtask
+
+  task automatic reg_store(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+    if (address == REG_CONFIG) begin
+      config_value = data[0];
+    end
+  endtask
+
+  task automatic reg_load(logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic reg_check(logic [7:0] address, logic [31:0] wanted);
+    logic [31:0] data;
+    reg_load(address, data);
+    expect_equal(data, wanted, $sformatf("register %h", address));
+  endtask
+
+  task automatic reg_check_bits(logic [7:0] address, logic [31:0] mask, logic [31:0] wanted, string what);
+    logic [31:0] data;
+    reg_load(address, data);
+    if ((data & mask) !== wanted) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, wanted, mask));
+    end
+  endtask
+
+  // A resolve command that is expected to be accepted closes the pass in the
+  // model before the request is raised, ahead of any pixel it produces.
+  task automatic reg_command(logic [31:0] command, bit accepted);
+    if (accepted && command == COMMAND_RESOLVE) begin
+      model.resolve_command(config_value);
+    end
+    reg_store(REG_COMMAND, command);
+    reg_check_bits(REG_STATUS, 32'(1) << STATUS_ERROR, accepted ? '0 : 32'(1) << STATUS_ERROR,
+                   $sformatf("command_error after command %h", command));
+    if (!accepted) begin
+      reg_store(REG_STATUS, 32'(1) << STATUS_ERROR);
+      reg_check_bits(REG_STATUS, 32'(1) << STATUS_ERROR, '0, "command_error after clearing");
+    end
+  endtask
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int count;
+    count = 0;
+    do begin
+      @(posedge clk_core);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("frag_ready did not rise within %0d cycles", limit));
+        finish_run();
+      end
+    end while (frag_ready !== 1'b1);
+  endtask
+
+  task automatic wait_lasts(int count, int limit);
+    int cycles;
+    cycles = 0;
+    while (last_count < count) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("frag_last %0d not accepted within %0d cycles", count, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(int count, int limit);
+    int cycles;
+    cycles = 0;
+    while (beats_accepted < count) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("beat %0d not accepted within %0d cycles", count, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_pixels(int count, int limit);
+    int cycles;
+    cycles = 0;
+    while (pixels_seen < count) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("pixel %0d not returned within %0d cycles", count, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Every queued beat taken and every expected pixel returned, then quiet
+  task automatic wait_drained(int limit);
+    int cycles;
+    cycles = 0;
+    while (beats.size() != 0 || model.outstanding() != 0) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("not drained within %0d cycles: %0d beats queued, %0d pixels outstanding",
+                       limit, beats.size(), model.outstanding()));
+        finish_run();
+      end
+    end
+    repeat (24) begin
+      @(posedge clk_core);
+      if (pix_valid) begin
+        fail("pix_valid high after every pixel was returned");
+      end
+    end
+    if (!model.holding() && frag_ready !== 1'b1) begin
+      fail("frag_ready low while the unit is idle");
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  localparam real RESET_MIN_NS = 16.0;
+
+  // Reset edges keep 10 ps away from a clock edge that a test step has just
+  // waited for, so the monitors never see them in the same time step.
+  task automatic assert_resets(bit core, bit registers);
+    #0.01;
+    if (core) begin
+      rst_core_n   = 1'b0;
+      model.clear();
+      config_value = 1'b0;
+    end
+    if (registers) begin
+      rst_reg_n = 1'b0;
+    end
+  endtask
+
+  task automatic release_resets(bit core, bit registers);
+    #0.01;
+    if (core) begin
+      rst_core_n = 1'b1;
+    end
+    if (registers) begin
+      rst_reg_n = 1'b1;
+    end
+  endtask
+
+  task automatic pulse_reset(bit core, bit registers, real length_ns, bit offer = 1'b0);
+    assert_resets(core, registers);
+    if (offer) begin
+      offer_one_beat();
+    end
+    #(length_ns - 0.01);
+    release_resets(core, registers);
+  endtask
+
+  function automatic void offer_one_beat();
+    fragment_t group [$];
+    for (int i = 0; i < 4; i++) begin
+      group.push_back(make_fragment(8'($urandom), 24'($urandom), premultiplied_color()));
+    end
+    queue_beat(group, 4'($urandom_range(15, 1)), 1'b0, 0);
+  endfunction
+
+  task automatic fill_memories();
+    oit_memory_fault_pkg::fill_seed = $urandom;
+    oit_memory_fault_pkg::fill_generation++;
+  endtask
+
+  // Both resets from the start, memories filled with noise
+  task automatic start_unit(bit offer = 1'b0);
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    fill_memories();
+    #(30.0 + real'($urandom_range(900)) / 100.0);
+    if (offer) begin
+      offer_one_beat();
+    end
+    rst_core_n   = 1'b1;
+    rst_reg_n    = 1'b1;
+    checks_armed = 1'b1;
+    wait_ready(400);
+  endtask
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  function automatic logic [31:0] premultiplied_color();
+    logic [7:0] alpha;
+    alpha = 8'($urandom_range(255));
+    return {8'($urandom_range(alpha)), 8'($urandom_range(alpha)), 8'($urandom_range(alpha)), alpha};
+  endfunction
+
+  function automatic fragment_t make_fragment(logic [7:0] index, logic [23:0] depth, logic [31:0] color);
+    fragment_t fragment;
+    fragment.index = index;
+    fragment.depth = depth;
+    fragment.color = color;
+    return fragment;
+  endfunction
+
+  function automatic logic [7:0] pixel_at(int x, int y);
+    return {4'(y), 4'(x)};
+  endfunction
+
+  function automatic logic [4*NODE_BITS-1:0] noise();
+    logic [4*NODE_BITS-1:0] data;
+    for (int i = 0; i < 8; i++) begin
+      data[32*i +: 32] = $urandom;
+    end
+    return data;
+  endfunction
+
+  function automatic void queue_beat(fragment_t fragments[$], logic [3:0] mask, bit last, int gap);
+    beat_t beat;
+    int    next;
+    beat.data = noise();
+    beat.mask = mask;
+    beat.last = last;
+    beat.gap  = gap;
+    next      = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (mask[i]) begin
+        beat.data[NODE_BITS*i +: NODE_BITS] = fragments[next];
+        next++;
+      end
+    end
+    beats.push_back(beat);
+  endfunction
+
+  localparam int PACK_FULL   = 0;
+  localparam int PACK_RANDOM = 1;
+
+  // Packs fragments into beats in order, the last one carrying frag_last.
+  // The random packing leaves holes, empty beats and idle gaps.
+  function automatic void queue_fragments(fragment_t fragments[$], int packing, bit last);
+    int next;
+    next = 0;
+    while (next < fragments.size()) begin
+      fragment_t  group [$];
+      logic [3:0] mask;
+      int         gap;
+      gap  = 0;
+      mask = 4'hF;
+      if (packing == PACK_RANDOM) begin
+        mask = ($urandom_range(19) == 0) ? 4'h0 : 4'($urandom_range(15, 1));
+        gap  = ($urandom_range(9) == 0) ? $urandom_range(4, 1) : 0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (mask[i] && next < fragments.size()) begin
+          group.push_back(fragments[next]);
+          next++;
+        end
+        else begin
+          mask[i] = 1'b0;
+        end
+      end
+      queue_beat(group, mask, last && next == fragments.size(), gap);
+    end
+    if (last && fragments.size() == 0) begin
+      fragment_t none [$];
+      queue_beat(none, 4'h0, 1'b1, 0);
+    end
+  endfunction
+
+  localparam int SHAPE_EMPTY = 0;
+  localparam int SHAPE_ONE   = 1;
+  localparam int SHAPE_MIXED = 2;
+  localparam int SHAPE_HEAVY = 3;
+  localparam int SHAPE_FULL  = 4;
+
+  // A tile of fragments in arrival order. Pixels are drawn at random and
+  // emitted in runs of one to three, so one pixel often appears twice in a
+  // beat or in back-to-back beats. A lane never holds more than the bank.
+  function automatic void make_tile(output fragment_t fragments[$], input int shape,
+                                    input int depth_span, input int wild_percent);
+    int count      [256];
+    int lane_total [LANES];
+    int active     [$];
+    fragments.delete();
+    foreach (lane_total[lane]) begin
+      lane_total[lane] = 0;
+    end
+    for (int pixel = 0; pixel < 256; pixel++) begin
+      int lane;
+      case (shape)
+        SHAPE_EMPTY: count[pixel] = 0;
+        SHAPE_ONE:   count[pixel] = 1;
+        SHAPE_MIXED: count[pixel] = ($urandom_range(4) == 0) ? 0 : $urandom_range(12);
+        SHAPE_HEAVY: count[pixel] = ($urandom_range(5) == 0) ? $urandom_range(SORT_DEPTH + 8, SORT_DEPTH + 1)
+                                                             : $urandom_range(6);
+        default:     count[pixel] = 8;
+      endcase
+      lane = lane_of(8'(pixel));
+      if (lane_total[lane] + count[pixel] > BANK_LIMIT) begin
+        count[pixel] = BANK_LIMIT - lane_total[lane];
+      end
+      lane_total[lane] += count[pixel];
+      if (count[pixel] != 0) begin
+        active.push_back(pixel);
+      end
+    end
+    while (active.size() != 0) begin
+      int pick;
+      int pixel;
+      int run;
+      pick  = $urandom_range(active.size() - 1);
+      pixel = active[pick];
+      run   = $urandom_range(3, 1);
+      if (run > count[pixel]) begin
+        run = count[pixel];
+      end
+      repeat (run) begin
+        logic [23:0] depth;
+        logic [31:0] color;
+        depth = (depth_span == 0) ? 24'($urandom) : 24'($urandom_range(depth_span - 1));
+        color = ($urandom_range(99) < wild_percent) ? $urandom : premultiplied_color();
+        fragments.push_back(make_fragment(8'(pixel), depth, color));
+      end
+      count[pixel] -= run;
+      if (count[pixel] == 0) begin
+        active.delete(pick);
+      end
+    end
+  endfunction
+
+  // Aligned 2x2 quads, layer after layer, nearest layer first
+  function automatic void make_quad_layers(output fragment_t fragments[$], input int layers);
+    fragments.delete();
+    for (int layer = 0; layer < layers; layer++) begin
+      for (int quad_y = 0; quad_y < 8; quad_y++) begin
+        for (int quad_x = 0; quad_x < 8; quad_x++) begin
+          for (int i = 0; i < 4; i++) begin
+            logic [23:0] depth;
+            depth = {3'(layer), 21'($urandom)};
+            fragments.push_back(make_fragment(pixel_at(2 * quad_x + i % 2, 2 * quad_y + i / 2),
+                                              depth, premultiplied_color()));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Counters against the model
+  // ==========================================================================
+
+  task automatic check_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_check(REG_MERGE_COUNT + 8'(lane), 32'(model.merge_count[lane]));
+    end
+    reg_check(REG_HOLD_COUNT, 32'(model.hold_count));
+  endtask
+
+  // ==========================================================================
+  // Test: power virus
+  // ==========================================================================
+
+  task automatic test_virus();
+    fragment_t fragments [$];
+    int        resolve_cycles;
+
+    start_unit();
+
+    make_quad_layers(fragments, 8);
+    stall_window = 1'b1;
+    queue_fragments(fragments, PACK_FULL, 1'b1);
+    wait_lasts(1, 1200);
+    wait_drained(1200);
+
+    resolve_cycles = int'(pixel_cycle - last_cycle);
+    $display("FIGURE resolve_cycles %0d", resolve_cycles);
+    $display("FIGURE append_stall_cycles %0d", stall_cycles);
+    $display("FIGURE resolve_start_ns %0d", $rtoi(last_time));
+    $display("FIGURE resolve_end_ns %0d", $rtoi($ceil(pixel_time)));
+    if (resolve_cycles > 300) begin
+      fail($sformatf("resolve took %0d cycles, limit 300", resolve_cycles));
+    end
+    if (stall_cycles != 0) begin
+      fail($sformatf("%0d append stall cycles at one quad per cycle", stall_cycles));
+    end
+    expect_equal(32'(pixels_seen), 32'd256, "pixels returned");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: random traffic
+  // ==========================================================================
+
+  task automatic test_random();
+    fragment_t fragments [$];
+    logic [31:0] data;
+
+    start_unit();
+    pix_mode = PIX_RANDOM;
+
+    // Empty, single and mixed tiles back to back
+    make_tile(fragments, SHAPE_EMPTY, 0, 0);
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    make_tile(fragments, SHAPE_ONE, 0, 20);
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    make_tile(fragments, SHAPE_MIXED, 16, 20);
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+
+    // Reverse depth for one heavy tile, set while the previous pass runs
+    wait_lasts(3, 4000);
+    wait_cycles(16);
+    reg_store(REG_CONFIG, 32'h1);
+    make_tile(fragments, SHAPE_HEAVY, 0, 20);
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_lasts(4, 4000);
+    wait_cycles(16);
+    reg_store(REG_CONFIG, 32'h0);
+
+    // Long pix_ready low during a resolve, then a full tile right behind it
+    make_tile(fragments, SHAPE_MIXED, 0, 20);
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    make_quad_layers(fragments, 3);
+    queue_fragments(fragments, PACK_FULL, 1'b1);
+    make_tile(fragments, SHAPE_HEAVY, 4, 50);
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_lasts(5, 4000);
+    pix_mode = PIX_LOW;
+    wait_cycles(600);
+    pix_mode = PIX_SPARSE;
+    wait_cycles(200);
+    pix_mode = PIX_RANDOM;
+    wait_drained(8000);
+
+    // Counters, then clear by writes
+    expect_equal(32'(model.hold_count), 32'd0, "model hold count");
+    check_counters();
+    reg_store(REG_MERGE_COUNT + 8'd2, $urandom);
+    model.clear_merge_count(2);
+    reg_store(REG_MERGE_COUNT + 8'd7, 32'h0);
+    model.clear_merge_count(7);
+    check_counters();
+    reg_load(REG_STATUS, data);
+    expect_equal(data, 32'h1, "STATUS when idle");
+  endtask
+
+  // ==========================================================================
+  // Test: full bank
+  // ==========================================================================
+
+  // Fills one lane to the bank size, four fragments a beat, either eight per
+  // pixel or every one into a single pixel
+  function automatic void queue_lane_fill(int lane, int single_address = -1);
+    for (int beat = 0; beat < BANK_LIMIT / 4; beat++) begin
+      fragment_t group [$];
+      for (int i = 0; i < 4; i++) begin
+        int address;
+        address = (single_address < 0) ? (4 * beat + i) % LANE_PIXELS : single_address;
+        group.push_back(make_fragment(index_of(lane, address), 24'($urandom), premultiplied_color()));
+      end
+      queue_beat(group, 4'hF, 1'b0, 0);
+    end
+  endfunction
+
+  task automatic watch_hold(int cycles);
+    int accepted;
+    accepted = beats_accepted;
+    repeat (cycles) begin
+      @(posedge clk_core);
+      if (frag_ready) begin
+        fail("frag_ready high while a beat is held by a full bank");
+      end
+    end
+    expect_equal(32'(beats_accepted), 32'(accepted), "beats accepted during a hold");
+  endtask
+
+  task automatic test_full_bank();
+    fragment_t fragments [$];
+    fragment_t group     [$];
+    int        holds;
+
+    start_unit();
+    pix_mode = PIX_RANDOM;
+
+    // Lane 0 full, then a beat with two more for it and two for other lanes
+    fragments.delete();
+    while (fragments.size() < 40) begin
+      logic [7:0] pixel;
+      pixel = 8'($urandom);
+      if (lane_of(pixel) != 0) begin
+        fragments.push_back(make_fragment(pixel, 24'($urandom), premultiplied_color()));
+      end
+    end
+    queue_fragments(fragments, PACK_FULL, 1'b0);
+    queue_lane_fill(0);
+    group.delete();
+    group.push_back(make_fragment(index_of(0, 5),  24'($urandom), premultiplied_color()));
+    group.push_back(make_fragment(index_of(2, 7),  24'($urandom), premultiplied_color()));
+    group.push_back(make_fragment(index_of(0, 9),  24'($urandom), premultiplied_color()));
+    group.push_back(make_fragment(index_of(5, 30), 24'($urandom), premultiplied_color()));
+    queue_beat(group, 4'hF, 1'b0, 0);
+    make_quad_layers(fragments, 1);
+    fragments = fragments[0:3];
+    queue_fragments(fragments, PACK_FULL, 1'b0);
+
+    wait_accepted(10 + 64 + 1, 2000);
+    wait_cycles(4);
+    if (!model.holding()) begin
+      fail("model did not hold the beat");
+    end
+    watch_hold(60);
+    reg_check_bits(REG_STATUS, 32'(1) << STATUS_HOLD | 32'(1) << STATUS_PASS,
+                   32'(1) << STATUS_HOLD, "STATUS during a full-bank hold");
+    reg_check(REG_HOLD_COUNT, 32'd1);
+    watch_hold(10);
+
+    // Resolve command releases the hold, the rest starts the next tile
+    reg_command(COMMAND_RESOLVE, 1'b1);
+    make_tile(fragments, SHAPE_MIXED, 0, 0);
+    fragments = fragments[0:199];
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_drained(3000);
+    check_counters();
+    reg_store(REG_HOLD_COUNT, 32'h0);
+    model.clear_hold_count();
+
+    // Held beat carrying frag_last behind one pixel with a chain of 256
+    queue_lane_fill(3, 17);
+    group.delete();
+    group.push_back(make_fragment(index_of(3, 1), 24'($urandom), premultiplied_color()));
+    group.push_back(make_fragment(index_of(6, 2), 24'($urandom), premultiplied_color()));
+    group.push_back(make_fragment(index_of(3, 4), 24'($urandom), premultiplied_color()));
+    queue_beat(group, 4'b1011, 1'b1, 0);
+    make_tile(fragments, SHAPE_ONE, 0, 0);
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    holds = beats_accepted + 65;
+    wait_accepted(holds, 2000);
+    wait_cycles(4);
+    watch_hold(40);
+    reg_check_bits(REG_STATUS, 32'(1) << STATUS_HOLD, 32'(1) << STATUS_HOLD, "STATUS during a held frag_last");
+    reg_check(REG_HOLD_COUNT, 32'd1);
+    reg_command(COMMAND_RESOLVE, 1'b1);
+    wait_drained(4000);
+    check_counters();
+
+    // Eight per pixel, pixel after pixel in raster order
+    fragments.delete();
+    for (int pixel = 0; pixel < 256; pixel++) begin
+      for (int layer = 0; layer < 8; layer++) begin
+        fragments.push_back(make_fragment(8'(pixel), 24'($urandom), premultiplied_color()));
+      end
+    end
+    queue_fragments(fragments, PACK_FULL, 1'b1);
+    wait_drained(6000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: registers
+  // ==========================================================================
+
+  task automatic test_registers();
+    fragment_t   fragments [$];
+    logic [31:0] value;
+    logic [7:0]  address;
+    int          accepted;
+
+    start_unit();
+
+    // Every register at several clock phases
+    for (int phase = 0; phase < 6; phase++) begin
+      reg_phase_shift_ns = 0.05 + 0.15 * phase + real'($urandom_range(100)) / 1000.0;
+      wait_cycles(8);
+      reg_check(REG_ID, ID_VALUE);
+      value = $urandom;
+      reg_store(REG_CONFIG, value);
+      reg_check(REG_CONFIG, {31'h0, value[0]});
+      reg_store(REG_CONFIG, ~value);
+      reg_check(REG_CONFIG, {31'h0, ~value[0]});
+      reg_check(REG_STATUS, 32'h1);
+      reg_check(REG_COMMAND, 32'h0);
+      reg_check(REG_BIST_RESULT, 32'h0);
+      reg_check(REG_HOLD_COUNT, 32'h0);
+      reg_check(REG_MERGE_COUNT + 8'(phase), 32'h0);
+      reg_check(REG_MERGE_COUNT + 8'(phase + 2), 32'h0);
+
+      // Read-only registers ignore writes
+      reg_store(REG_ID, $urandom);
+      reg_check(REG_ID, ID_VALUE);
+      reg_store(REG_BIST_RESULT, 32'hFFFF_FFFF);
+      reg_check(REG_BIST_RESULT, 32'h0);
+
+      // Unknown addresses, including aliases of real ones
+      do begin
+        address = 8'($urandom);
+      end while (register_known(address));
+      reg_store(address, 32'hFFFF_FFFF);
+      reg_check(address, 32'h0);
+      address = REG_CONFIG | (8'h80 >> (phase % 4));
+      reg_store(address, 32'hFFFF_FFFF);
+      reg_check(address, 32'h0);
+      reg_check(8'h06, 32'h0);
+      reg_check(8'h07, 32'h0);
+      reg_check(8'h10 + 8'(phase), 32'h0);
+      reg_check(REG_CONFIG, {31'h0, ~value[0]});
+    end
+    reg_store(REG_CONFIG, 32'h0);
+
+    // An empty command does nothing
+    reg_store(REG_COMMAND, 32'h0);
+    reg_check(REG_STATUS, 32'h1);
+
+    // Both command bits at once, then clearing command_error
+    reg_store(REG_COMMAND, COMMAND_RESOLVE | COMMAND_BIST);
+    reg_check(REG_STATUS, 32'h101);
+    reg_store(REG_STATUS, 32'hFFFF_FEFF);
+    reg_check(REG_STATUS, 32'h101);
+    reg_store(REG_STATUS, 32'h100);
+    reg_check(REG_STATUS, 32'h001);
+    wait_cycles(40);
+    expect_equal(32'(model.outstanding()), 32'd0, "pixels outstanding after a refused command");
+
+    // Resolve refused while beats stream in
+    make_quad_layers(fragments, 3);
+    fragments = fragments[0:479];
+    accepted = beats_accepted;
+    queue_fragments(fragments, PACK_FULL, 1'b0);
+    wait_accepted(accepted + 8, 200);
+    reg_store(REG_COMMAND, COMMAND_RESOLVE);
+    if (beats.size() < 10) begin
+      fail("beat stream ended before the refused resolve was acknowledged");
+    end
+    reg_check_bits(REG_STATUS, 32'(1) << STATUS_ERROR, 32'(1) << STATUS_ERROR, "resolve during append");
+    reg_store(REG_STATUS, 32'(1) << STATUS_ERROR);
+    wait_drained(1000);
+
+    // BIST refused with stored fragments
+    reg_command(COMMAND_BIST, 1'b0);
+
+    // Resolve of the stored fragments, commands refused during the pass
+    pix_mode = PIX_LOW;
+    reg_command(COMMAND_RESOLVE, 1'b1);
+    wait_cycles(40);
+    reg_check_bits(REG_STATUS, 32'h3F, 32'(1) << STATUS_PASS | 32'(1) << STATUS_BUSY, "STATUS during a pass");
+    reg_command(COMMAND_RESOLVE, 1'b0);
+    reg_command(COMMAND_BIST, 1'b0);
+    reg_command(COMMAND_RESOLVE | COMMAND_BIST, 1'b0);
+    pix_mode = PIX_RANDOM;
+    wait_drained(2000);
+    reg_check(REG_STATUS, 32'h1);
+
+    // Resolve of an empty unit returns every pixel empty
+    reg_command(COMMAND_RESOLVE, 1'b1);
+    wait_drained(2000);
+    reg_check(REG_STATUS, 32'h1);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: BIST
+  // ==========================================================================
+
+  task automatic run_bist(logic [31:0] wanted);
+    logic [31:0] data;
+    int          polls;
+    reg_command(COMMAND_BIST, 1'b1);
+    reg_load(REG_BIST_RESULT, data);
+    if (data[BIST_DONE]) begin
+      fail("BIST_RESULT done still set after BIST start");
+    end
+    polls = 0;
+    do begin
+      wait_cycles(150);
+      reg_load(REG_BIST_RESULT, data);
+      polls++;
+      if (polls > 40) begin
+        fail("BIST did not finish");
+        finish_run();
+      end
+    end while (!data[BIST_DONE]);
+    expect_equal(data, wanted, "BIST_RESULT");
+  endtask
+
+  task automatic test_bist();
+    fragment_t   fragments [$];
+    logic [31:0] data;
+    int          accepted;
+
+    start_unit();
+
+    // Beat offered while BIST runs waits for it and the head clear
+    reg_command(COMMAND_BIST, 1'b1);
+    make_quad_layers(fragments, 2);
+    queue_fragments(fragments, PACK_FULL, 1'b1);
+    accepted = beats_accepted;
+    for (int poll = 0; poll < 4; poll++) begin
+      reg_check_bits(REG_STATUS, 32'h0F, 32'(1) << STATUS_BIST, "STATUS while BIST runs");
+      expect_equal(32'(beats_accepted), 32'(accepted), "beats accepted while BIST runs");
+      wait_cycles(100);
+    end
+    do begin
+      wait_cycles(150);
+      reg_load(REG_BIST_RESULT, data);
+    end while (!data[BIST_DONE] && core_cycle < 20000);
+    expect_equal(data, 32'(1) << BIST_DONE, "BIST_RESULT");
+    wait_drained(2000);
+
+    // Second run ends clean, third is cut by a core reset
+    run_bist(32'(1) << BIST_DONE);
+    reg_command(COMMAND_BIST, 1'b1);
+    wait_cycles(700);
+    #(real'($urandom_range(900)) / 1000.0);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_ready(400);
+    reg_check(REG_BIST_RESULT, 32'h0);
+    reg_check(REG_STATUS, 32'h1);
+    make_tile(fragments, SHAPE_MIXED, 0, 0);
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_drained(3000);
+    check_counters();
+  endtask
+
+  task automatic inject_fault(string macro, int lane, int word, int bit_index, bit value);
+    oit_memory_fault_pkg::fault_enable = 1'b1;
+    oit_memory_fault_pkg::fault_macro  = macro;
+    oit_memory_fault_pkg::fault_lane   = lane;
+    oit_memory_fault_pkg::fault_word   = word;
+    oit_memory_fault_pkg::fault_bit    = bit_index;
+    oit_memory_fault_pkg::fault_value  = value;
+    oit_memory_fault_pkg::fault_generation++;
+  endtask
+
+  task automatic test_bist_fault();
+    fragment_t fragments [$];
+
+    start_unit();
+
+    inject_fault("node_bank", 3, 8'h5A, 17, 1'b1);
+    run_bist(32'(1) << BIST_DONE | 32'(1) << 3);
+
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_ready(400);
+    reg_check(REG_BIST_RESULT, 32'h0);
+    inject_fault("head_table", 6, 19, 12, 1'b0);
+    run_bist(32'(1) << BIST_DONE | 32'(1) << (8 + 6));
+
+    oit_memory_fault_pkg::fault_enable = 1'b0;
+    oit_memory_fault_pkg::fault_generation++;
+    make_tile(fragments, SHAPE_ONE, 0, 0);
+    queue_fragments(fragments, PACK_FULL, 1'b1);
+    wait_drained(2000);
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  localparam int KIND_CORE = 0;
+  localparam int KIND_REG  = 1;
+  localparam int KIND_BOTH = 2;
+
+  localparam int PHASE_BEFORE_ACK   = 0;
+  localparam int PHASE_ACK_HIGH     = 1;
+  localparam int PHASE_AFTER_REQ    = 2;
+  localparam int PHASE_DURING_RESET = 3;
+  localparam int PHASE_AFTER_RESET  = 4;
+
+  task automatic random_delay(real limit_ns);
+    #(real'($urandom_range(1000)) * limit_ns / 1000.0);
+  endtask
+
+  // One register transfer with a reset of the given kind in the given phase.
+  // CONFIG holds 1 before, so a read tells a core reset from none.
+  task automatic reset_in_transfer(int kind, int phase, bit write);
+    bit          core;
+    bit          registers;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] wanted_data;
+    bit          wanted_config;
+    string       what;
+
+    core      = (kind != KIND_REG);
+    registers = (kind != KIND_CORE);
+    what      = $sformatf("reset kind %0d phase %0d %s", kind, phase, write ? "write" : "read");
+    reg_store(REG_CONFIG, 32'h1);
+    value = $urandom;
+
+    case (phase)
+      PHASE_BEFORE_ACK: begin
+        reg_raise(write, REG_CONFIG, value);
+        repeat ($urandom_range(1)) @(negedge clk_reg);
+        if (reg_ack) begin
+          fail({what, ": reg_ack already high"});
+        end
+        random_delay(3.9);
+        pulse_reset(core, registers, RESET_MIN_NS, core);
+        reg_wait_ack(1'b1, REG_LIMIT, what);
+        data = reg_rdata;
+        reg_lower();
+        reg_wait_ack(1'b0, REG_LIMIT, what);
+        wanted_data   = {31'h0, !core};
+        wanted_config = write ? value[0] : !core;
+      end
+      PHASE_ACK_HIGH: begin
+        reg_raise(write, REG_CONFIG, value);
+        reg_wait_ack(1'b1, REG_LIMIT, what);
+        random_delay(3.9);
+        pulse_reset(core, registers, RESET_MIN_NS, core);
+        reg_wait_ack(1'b0, 4, {what, ": reg_ack low after the reset"});
+        reg_wait_ack(1'b1, REG_LIMIT, what);
+        data = reg_rdata;
+        reg_lower();
+        reg_wait_ack(1'b0, REG_LIMIT, what);
+        wanted_data   = {31'h0, !core};
+        wanted_config = write ? value[0] : !core;
+      end
+      PHASE_AFTER_REQ: begin
+        reg_raise(write, REG_CONFIG, value);
+        reg_wait_ack(1'b1, REG_LIMIT, what);
+        data = reg_rdata;
+        reg_lower();
+        random_delay(1.0);
+        pulse_reset(core, registers, RESET_MIN_NS, core);
+        repeat (12) @(negedge clk_reg);
+        if (reg_ack) begin
+          fail({what, ": reg_ack high with no request after the reset"});
+        end
+        wanted_data   = 32'h1;
+        wanted_config = core ? 1'b0 : (write ? value[0] : 1'b1);
+      end
+      PHASE_DURING_RESET: begin
+        fork
+          pulse_reset(core, registers, RESET_MIN_NS, core);
+          begin
+            #(4.0 + real'($urandom_range(800)) / 100.0);
+            reg_raise(write, REG_CONFIG, value);
+          end
+        join
+        reg_wait_ack(1'b1, REG_LIMIT, what);
+        data = reg_rdata;
+        reg_lower();
+        reg_wait_ack(1'b0, REG_LIMIT, what);
+        wanted_data   = {31'h0, !core};
+        wanted_config = write ? value[0] : !core;
+      end
+      default: begin
+        pulse_reset(core, registers, RESET_MIN_NS, core);
+        reg_raise(write, REG_CONFIG, value);
+        reg_wait_ack(1'b1, REG_LIMIT, what);
+        data = reg_rdata;
+        reg_lower();
+        reg_wait_ack(1'b0, REG_LIMIT, what);
+        wanted_data   = {31'h0, !core};
+        wanted_config = write ? value[0] : !core;
+      end
+    endcase
+
+    if (!write) begin
+      expect_equal(data, wanted_data, {what, ": read data"});
+    end
+    reg_check(REG_CONFIG, {31'h0, wanted_config});
+    config_value = wanted_config;
+    if (core) begin
+      wait_ready(400);
+    end
+  endtask
+
+  task automatic test_resets();
+    fragment_t fragments [$];
+    int        accepted;
+    int        seen;
+
+    // Beat offered in the first cycle after the first reset
+    start_unit(1'b1);
+
+    // Core reset during append, memories refilled meanwhile
+    make_tile(fragments, SHAPE_MIXED, 0, 0);
+    fragments = fragments[0:599];
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_accepted(beats_accepted + 60, 1000);
+    random_delay(0.9);
+    fill_memories();
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_drained(4000);
+
+    // Core reset during resolve
+    pix_mode = PIX_RANDOM;
+    make_quad_layers(fragments, 4);
+    queue_fragments(fragments, PACK_FULL, 1'b1);
+    seen = pixels_seen;
+    wait_lasts(last_count + 1, 2000);
+    wait_pixels(seen + 80, 2000);
+    random_delay(0.9);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    make_tile(fragments, SHAPE_MIXED, 0, 0);
+    fragments = fragments[0:299];
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_drained(4000);
+
+    // Register reset alone in mid traffic, CONFIG kept
+    reg_store(REG_CONFIG, 32'h1);
+    make_tile(fragments, SHAPE_MIXED, 0, 0);
+    fragments = fragments[0:499];
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_accepted(beats_accepted + 50, 1000);
+    random_delay(3.9);
+    pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+    reg_check(REG_CONFIG, 32'h1);
+    wait_drained(4000);
+    check_counters();
+
+    // Both resets during a resolve, beat and request right after
+    make_quad_layers(fragments, 3);
+    queue_fragments(fragments, PACK_FULL, 1'b1);
+    seen = pixels_seen;
+    wait_lasts(last_count + 1, 2000);
+    wait_pixels(seen + 40, 2000);
+    random_delay(3.9);
+    pulse_reset(1'b1, 1'b1, RESET_MIN_NS, 1'b1);
+    reg_check(REG_CONFIG, 32'h0);
+    pix_mode = PIX_HIGH;
+
+    // Each reset in each phase of a register transfer
+    for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++) begin
+      for (int phase = PHASE_BEFORE_ACK; phase <= PHASE_AFTER_RESET; phase++) begin
+        reset_in_transfer(kind, phase, 1'b1);
+        reset_in_transfer(kind, phase, 1'b0);
+      end
+    end
+    queue_fragments(fragments[0:3], PACK_FULL, 1'b1);
+    wait_drained(2000);
+
+    // STATUS as the first access after a core reset shows the head clear or
+    // append state and nothing else
+    repeat (3) begin
+      logic [31:0] status;
+      random_delay(3.9);
+      pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+      reg_load(REG_STATUS, status);
+      if ((status & 32'h13F) != 32'(1) << STATUS_CLEAR && (status & 32'h13F) != 32'(1) << STATUS_APPEND) begin
+        fail($sformatf("STATUS %h as the first read after a core reset", status));
+      end
+      wait_ready(400);
+    end
+
+    // Reset synchronizers bypassed in test mode
+    assert_resets(1'b1, 1'b1);
+    #(RESET_MIN_NS);
+    test_mode = 1'b1;
+    @(negedge clk_core);
+    release_resets(1'b1, 1'b1);
+    wait_ready(400);
+    reg_check(REG_ID, ID_VALUE);
+    make_tile(fragments, SHAPE_ONE, 0, 0);
+    queue_fragments(fragments, PACK_FULL, 1'b1);
+    wait_drained(2000);
+    assert_resets(1'b1, 1'b1);
+    #(RESET_MIN_NS);
+    test_mode = 1'b0;
+    pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
+    wait_ready(400);
+    make_tile(fragments, SHAPE_MIXED, 8, 0);
+    fragments = fragments[0:199];
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_drained(2000);
+  endtask
+
+  // ==========================================================================
+  // Test: ties and back-to-back appends
+  // ==========================================================================
+
+  function automatic void queue_single(logic [7:0] index, logic [23:0] depth);
+    fragment_t group [$];
+    group.push_back(make_fragment(index, depth, premultiplied_color()));
+    queue_beat(group, 4'h1 << $urandom_range(3), 1'b0, 0);
+  endfunction
+
+  // One fragment that arrives first, then eight at depths 10 to 80 nearest
+  // first. The list returns the first one last, so it meets a full array.
+  function automatic void queue_crafted(int lane, int address, logic [23:0] first_depth);
+    queue_single(index_of(lane, address), first_depth);
+    for (int k = 1; k <= 8; k++) begin
+      queue_single(index_of(lane, address), 24'(10 * k));
+    end
+  endfunction
+
+  task automatic queue_tie_tile();
+    fragment_t group [$];
+    logic [7:0] pixel;
+
+    // Equal depths, one per beat on consecutive cycles
+    for (int k = 0; k < 12; k++) begin
+      queue_single(index_of(1, 3), 24'h000100);
+    end
+
+    // Equal depths within beats, past the array
+    pixel = index_of(4, 10);
+    for (int beat = 0; beat < 3; beat++) begin
+      group.delete();
+      for (int i = 0; i < 4; i++) begin
+        group.push_back(make_fragment(pixel, 24'h7FFFFF, premultiplied_color()));
+      end
+      queue_beat(group, 4'hF, 1'b0, 0);
+    end
+
+    // The three merge cases, with and without a tie
+    queue_crafted(0, 6, 24'd75);
+    queue_crafted(2, 6, 24'd80);
+    queue_crafted(3, 6, 24'd70);
+    queue_crafted(5, 6, 24'd90);
+    queue_crafted(7, 6, 24'd5);
+
+    // Back to front and front to back past the array
+    for (int k = 0; k < 12; k++) begin
+      queue_single(index_of(6, 20), 24'(1000 - 10 * k));
+    end
+    for (int k = 0; k < 12; k++) begin
+      queue_single(index_of(6, 21), 24'(1000 + 10 * k));
+    end
+
+    // Same pixel one, two and three beats apart
+    for (int k = 0; k < 6; k++) begin
+      queue_single(index_of(2, 12), 24'($urandom_range(3)));
+      queue_single(index_of(2, 13), 24'($urandom_range(3)));
+      queue_single(index_of(2, 12), 24'($urandom_range(3)));
+      queue_single(index_of(2, 14), 24'($urandom_range(3)));
+      queue_single(index_of(2, 15), 24'($urandom_range(3)));
+      queue_single(index_of(2, 14), 24'($urandom_range(3)));
+    end
+
+    // Extreme depths
+    group.delete();
+    group.push_back(make_fragment(index_of(5, 31), 24'hFFFFFF, premultiplied_color()));
+    group.push_back(make_fragment(index_of(5, 31), 24'h000000, premultiplied_color()));
+    group.push_back(make_fragment(index_of(5, 31), 24'hFFFFFF, premultiplied_color()));
+    group.push_back(make_fragment(index_of(5, 31), 24'h000000, premultiplied_color()));
+    queue_beat(group, 4'hF, 1'b1, 0);
+  endtask
+
+  task automatic test_ties();
+    fragment_t fragments [$];
+
+    start_unit();
+
+    queue_tie_tile();
+    wait_drained(3000);
+    reg_store(REG_CONFIG, 32'h1);
+    queue_tie_tile();
+    wait_drained(3000);
+    reg_store(REG_CONFIG, 32'h0);
+
+    // Ties with a full array in every pixel
+    pix_mode = PIX_RANDOM;
+    make_tile(fragments, SHAPE_HEAVY, 2, 30);
+    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_drained(4000);
+
+    // Eight per pixel in raster rows of four
+    pix_mode = PIX_HIGH;
+    fragments.delete();
+    for (int layer = 0; layer < 8; layer++) begin
+      for (int pixel = 0; pixel < 256; pixel++) begin
+        fragments.push_back(make_fragment(8'(pixel), {3'(layer), 21'($urandom)}, premultiplied_color()));
+      end
+    end
+    queue_fragments(fragments, PACK_FULL, 1'b1);
+    wait_drained(3000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int name_sum;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+
+    name_sum = 0;
+    for (int i = 0; i < test_name.len(); i++) begin
+      name_sum += test_name[i];
+    end
+    reg_start_ns = 0.25 + 0.17 * real'((name_sum + seed) % 20);
+    case (test_name)
+      "virus":      watchdog_ns = 4000.0;
+      "random":     watchdog_ns = 40000.0;
+      "fullbank":   watchdog_ns = 20000.0;
+      "registers":  watchdog_ns = 20000.0;
+      "bist":       watchdog_ns = 20000.0;
+      "bist_fault": watchdog_ns = 20000.0;
+      "resets":     watchdog_ns = 30000.0;
+      "ties":       watchdog_ns = 12000.0;
+      default:      watchdog_ns = 1000.0;
+    endcase
+    run_configured = 1'b1;
+
+    case (test_name)
+      "virus":      test_virus();
+      "random":     test_random();
+      "fullbank":   test_full_bank();
+      "registers":  test_registers();
+      "bist":       test_bist();
+      "bist_fault": test_bist_fault();
+      "resets":     test_resets();
+      "ties":       test_ties();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("run %s seed %0d: %0d beats, %0d pixels, %0d passes, %0d clk_core cycles",
+             test_name, seed, beats_accepted, pixels_seen, model.passes, core_cycle);
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    wait (run_configured);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+endmodule
