@@ -193,9 +193,10 @@ PICTURE_LEFS  := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 
 # $(1) LEFs of hardened blocks
 define picture
-printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def) | $(OPENROAD) > $(@:.png=.log) 2>&1
-klayout -zz -r scripts/layout_picture.py -rd design=$(@:.png=.def) -rd png=$@ \
-  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(PICTURE_LEFS) $(1)" >> $(@:.png=.log) 2>&1
+printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def) | $(OPENROAD) > $(@:.png=.log) 2>&1 \
+  && klayout -zz -r scripts/layout_picture.py -rd design=$(@:.png=.def) -rd png=$@ \
+       -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(PICTURE_LEFS) $(1)" >> $(@:.png=.log) 2>&1 \
+  || { tail -20 $(@:.png=.log); exit 1; }
 endef
 
 $(call work,$(TILE))/layout.png: $(TILE_ST)/$(PICTURE_STAGE).odb scripts/layout_picture.py

@@ -6,6 +6,8 @@
 # VARS_TCL is written by ORFS's 'make vars' and holds the level's settings.
 source $::env(VARS_TCL)
 
+set ::flow_scan_sdc [file normalize [file join [file dirname [info script]] ../../constraints/flow_scan_enable.sdc]]
+
 # BLOCK_LIBS and BLOCK_LEFS hold the views of hardened blocks, which the
 # Makefile passes to the top's stages only.
 proc env_list {name} {
@@ -32,12 +34,18 @@ proc read_lefs {} {
 proc read_constraints {sdc} {
   utl::teeStringBegin
   read_sdc $sdc
+  read_sdc $::flow_scan_sdc
   set log [utl::teeStringEnd]
   set misses [regexp -all -line {^\[WARNING STA-\d+\].*} $log]
   if {$misses > 0} {
     utl::error FLW 1 "$sdc: $misses constraint warnings, see above"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance, which stops the drop
+  # analysis (PSM-0021), so they take the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 proc load_stage {odb} {

@@ -33,6 +33,45 @@ proc buffer_port {bterm input_net output_net name} {
   $buffer setPlacementStatus PLACED
 }
 
+# A synchronizer's first stage is stitched right ahead of the flop that it
+# feeds, its own second stage, so that its output reaches no other flop and
+# no chain ends on it. SCAN_FIRST_STAGES names them by pattern.
+proc fed_flops {inst depth} {
+  set flops {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set next [$load getInst]
+      if {[[$next getMaster] isSequential]} {
+        lappend flops $next
+      } elseif {$depth > 0} {
+        lappend flops {*}[fed_flops $next [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+set second_stages [dict create]
+foreach pattern [env_list SCAN_FIRST_STAGES] {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set loads [fed_flops $inst 2]
+    if {[llength $loads] != 1} {
+      utl::error FLW 21 "[$inst getName] feeds [llength $loads] flops, not one second stage"
+    }
+    dict set second_stages [[lindex $loads 0] getName] $inst
+    puts "Synchronizer [$inst getName] stitched ahead of [[lindex $loads 0] getName]"
+  }
+}
+
 foreach {clock first_chain chains} $::env(SCAN_DOMAINS) {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
@@ -47,13 +86,36 @@ foreach {clock first_chain chains} $::env(SCAN_DOMAINS) {
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
 
+  set first_stages [dict values $second_stages]
+  set order {}
+  foreach flop $flops {
+    set inst [lindex $flop 2]
+    if {$inst in $first_stages} {
+      continue
+    }
+    if {[dict exists $second_stages [$inst getName]]} {
+      lappend order [list [dict get $second_stages [$inst getName]] $inst]
+    } else {
+      lappend order [list $inst]
+    }
+  }
+
+  # Chains are cut only between such pairs, so one may hold a flop more.
   set count [llength $flops]
   set length [expr {($count + $chains - 1) / $chains}]
+  set chain_links [lrepeat $chains {}]
+  set position 0
+  foreach group $order {
+    set chain [expr {$position / $length}]
+    lset chain_links $chain [concat [lindex $chain_links $chain] $group]
+    incr position [llength $group]
+  }
   puts "Clock $clock: $count scan flops in $chains chains of at most $length"
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set port  [expr {$first_chain + $chain}]
-    set links [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set links [lindex $chain_links $chain]
+    puts "  chain $port: [llength $links] flops"
 
     # Chain head
     set scan_in [$block findBTerm "scan_in\[$port\]"]
@@ -66,8 +128,7 @@ foreach {clock first_chain chains} $::env(SCAN_DOMAINS) {
     buffer_port $scan_in $net $buffered scan_in_$port
     set net $buffered
 
-    foreach link $links {
-      set inst [lindex $link 2]
+    foreach inst $links {
       [$inst findITerm SI] connect $net
       set output [$inst findITerm QN]
       set net [$output getNet]

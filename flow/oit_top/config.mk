@@ -52,3 +52,17 @@ export TOP_TILE_CHANNEL        = 4
 export TOP_PORT_BAND           = 16
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export TOP_BUMP_PITCH          = 50
+export TOP_BUMP_PAD            = 16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY           = 0.60
+export SETUP_SLACK_MARGIN      = 0
