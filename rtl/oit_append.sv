@@ -26,8 +26,6 @@ module oit_append
   output logic [NODE_ADDRESS_BITS-1:0]  node_address,
   output logic [NODE_BITS-1:0]          node_write_data,
 
-  output logic                          room,
-  output logic                          reserved_zero,
   output logic                          a1_busy,
   output logic                          busy,
   output logic                          active
@@ -49,7 +47,6 @@ module oit_append
   logic [COUNT_BITS-1:0]         forward_count_q;
 
   logic [NODE_ADDRESS_BITS-1:0]  allocation_q;
-  logic [COUNT_BITS-1:0]         reserved_q;
 
   logic                          forward;
   logic [NODE_ADDRESS_BITS-1:0]  old_head;
@@ -132,25 +129,19 @@ module oit_append
   end
 
   // ==========================================================================
-  // Allocation pointer and reserved count
+  // Allocation pointer
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocation_q <= '0;
-      reserved_q   <= '0;
     end else if (reset_pointers) begin
       allocation_q <= '0;
-      reserved_q   <= '0;
     end else begin
       allocation_q <= allocation_q + NODE_ADDRESS_BITS'(a3_valid_q);
-      reserved_q   <= reserved_q + COUNT_BITS'(steer_valid);
     end
   end
 
-  // The count never passes 256, so its top bit marks a full bank
-  assign room          = ~reserved_q[COUNT_BITS-1];
-  assign reserved_zero = reserved_q == '0;
   assign a1_busy       = a1_valid_q;
   assign busy          = a1_valid_q | a3_valid_q;
   assign active        = a1_valid_q | a3_valid_q | forward_valid_q;

@@ -45,6 +45,10 @@ module oit_control
   logic                          bist_q;
   logic [PIXEL_ADDRESS_BITS-1:0] clear_address_q;
   logic                          reverse_q;
+  logic                          a1_empty_q;
+  logic                          walkers_idle_q;
+  logic                          start_q;
+  logic                          started_q;
 
   logic                          resolve_allowed;
   logic                          bist_allowed;
@@ -53,6 +57,7 @@ module oit_control
   logic                          clear_end;
   logic                          pass_end;
   logic                          drain_begin;
+  logic                          drain_end;
 
   // ==========================================================================
   // Command acceptance
@@ -70,11 +75,30 @@ module oit_control
   // State
   // ==========================================================================
 
-  // Drain ends once A1 is empty, because the last A3 write then lands at the
-  // same edge that starts the walkers, one edge before their first head read.
+  // The lanes' busy flags are registered here and the start pulse is
+  // registered on its way out, so no path crosses the die twice in one
+  // cycle. A1 is sampled only while draining, because the last beat's
+  // fragments enter A1 at the edge that starts the drain.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a1_empty_q     <= 1'b0;
+      walkers_idle_q <= 1'b1;
+      start_q        <= 1'b0;
+      started_q      <= 1'b0;
+    end else begin
+      a1_empty_q     <= a1_empty & drain_q;
+      walkers_idle_q <= ~walkers_busy;
+      start_q        <= drain_end;
+      started_q      <= start_q;
+    end
+  end
+
+  // walkers_idle_q still shows the walkers idle for two cycles after the
+  // start pulse, so the pass cannot end in those cycles.
   assign drain_begin = append_q & (last_done | accept_resolve);
-  assign start       = drain_q & a1_empty;
-  assign pass_end    = pass_q & ~walkers_busy;
+  assign drain_end   = drain_q & a1_empty_q;
+  assign start       = start_q;
+  assign pass_end    = pass_q & walkers_idle_q & ~start_q & ~started_q;
   assign clear_end   = clear_q & (clear_address_q == '1);
   assign bist_end    = bist_q & ~bist_running;
 
@@ -88,8 +112,8 @@ module oit_control
     end else begin
       clear_q  <= (clear_q & ~clear_end) | bist_end;
       append_q <= (append_q & ~drain_begin & ~accept_bist) | clear_end | pass_end;
-      drain_q  <= (drain_q & ~start) | drain_begin;
-      pass_q   <= (pass_q & ~pass_end) | start;
+      drain_q  <= (drain_q & ~drain_end) | drain_begin;
+      pass_q   <= (pass_q & ~pass_end) | drain_end;
       bist_q   <= (bist_q & ~bist_end) | accept_bist;
     end
   end

@@ -23,8 +23,6 @@ module oit_lane
   input  logic [PIXEL_ADDRESS_BITS-1:0] steer_address,
   input  logic [DEPTH_BITS-1:0]         steer_depth,
   input  logic [COLOR_BITS-1:0]         steer_color,
-  output logic                          room,
-  output logic                          reserved_zero,
   output logic                          a1_busy,
   output logic                          append_busy,
   output logic                          walker_busy,
@@ -131,8 +129,6 @@ module oit_lane
     .node_write         (append_node_write),
     .node_address       (append_node_address),
     .node_write_data    (append_node_write_data),
-    .room               (room),
-    .reserved_zero      (reserved_zero),
     .a1_busy            (a1_busy),
     .busy               (append_busy),
     .active             (append_active)

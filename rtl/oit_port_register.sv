@@ -17,7 +17,8 @@ module oit_port_register
 
   input  logic                                         append,
   input  logic                                         command,
-  input  logic [LANES-1:0]                             lane_room,
+  input  logic                                         reset_pointers,
+  output logic                                         reserved_zero,
 
   output logic [LANES-1:0]                             steer_valid,
   output logic [LANES-1:0][PIXEL_ADDRESS_BITS-1:0]     steer_address,
@@ -34,6 +35,8 @@ module oit_port_register
   logic [BEAT_FRAGMENTS-1:0]                           remaining_q;
   logic                                                last_q;
   logic                                                hold_counted_q;
+  logic [LANES-1:0][COUNT_BITS-1:0]                    reserved_q;
+  logic [LANES-1:0]                                    lane_room;
 
   logic [BEAT_FRAGMENTS-1:0][INDEX_BITS-1:0]           index;
   logic [BEAT_FRAGMENTS-1:0][LANE_BITS-1:0]            lane;
@@ -102,6 +105,29 @@ module oit_port_register
       end
     end
   end
+
+  // ==========================================================================
+  // Reserved counts
+  // ==========================================================================
+
+  // Each lane's count of fragments steered since its pointers were reset is
+  // kept here beside the steering, because frag_ready depends on it.
+  for (genvar l = 0; l < LANES; l++) begin : g_reserved
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reserved_q[l] <= '0;
+      end else if (reset_pointers) begin
+        reserved_q[l] <= '0;
+      end else begin
+        reserved_q[l] <= reserved_q[l] + COUNT_BITS'(steer_valid[l]);
+      end
+    end
+
+    // The count never passes 256, so its top bit marks a full bank
+    assign lane_room[l] = ~reserved_q[l][COUNT_BITS-1];
+  end
+
+  assign reserved_zero = reserved_q == '0;
 
   // ==========================================================================
   // Handshake and hold

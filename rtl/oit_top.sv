@@ -82,8 +82,7 @@ module oit_top
   logic                                         hold_event;
 
   // Lanes
-  logic [LANES-1:0]                             lane_room;
-  logic [LANES-1:0]                             reserved_zero;
+  logic                                         reserved_zero;
   logic [LANES-1:0]                             a1_busy;
   logic [LANES-1:0]                             append_busy;
   logic [LANES-1:0]                             walker_busy;
@@ -211,7 +210,7 @@ module oit_top
     .pipeline_empty     (~(|append_busy)),
     .walkers_busy       (|walker_busy),
     .tiles_idle         (tiles_idle),
-    .reserved_zero      (&reserved_zero),
+    .reserved_zero      (reserved_zero),
     .bist_running       (bist_running),
     .reverse_depth      (config_reverse_depth),
     .command            (command),
@@ -255,24 +254,25 @@ module oit_top
   // ==========================================================================
 
   oit_port_register u_port_register (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .frag_valid    (frag_valid),
-    .frag_ready    (frag_ready),
-    .frag_data     (frag_data),
-    .frag_mask     (frag_mask),
-    .frag_last     (frag_last),
-    .append        (append),
-    .command       (command),
-    .lane_room     (lane_room),
-    .steer_valid   (steer_valid),
-    .steer_address (steer_address),
-    .steer_depth   (steer_depth),
-    .steer_color   (steer_color),
-    .last_done     (last_done),
-    .empty         (port_empty),
-    .held          (held),
-    .hold_event    (hold_event)
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .frag_valid     (frag_valid),
+    .frag_ready     (frag_ready),
+    .frag_data      (frag_data),
+    .frag_mask      (frag_mask),
+    .frag_last      (frag_last),
+    .append         (append),
+    .command        (command),
+    .reset_pointers (reset_pointers),
+    .reserved_zero  (reserved_zero),
+    .steer_valid    (steer_valid),
+    .steer_address  (steer_address),
+    .steer_depth    (steer_depth),
+    .steer_color    (steer_color),
+    .last_done      (last_done),
+    .empty          (port_empty),
+    .held           (held),
+    .hold_event     (hold_event)
   );
 
   // ==========================================================================
@@ -296,8 +296,6 @@ module oit_top
       .steer_address     (steer_address[i]),
       .steer_depth       (steer_depth[i]),
       .steer_color       (steer_color[i]),
-      .room              (lane_room[i]),
-      .reserved_zero     (reserved_zero[i]),
       .a1_busy           (a1_busy[i]),
       .append_busy       (append_busy[i]),
       .walker_busy       (walker_busy[i]),
