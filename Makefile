@@ -13,7 +13,7 @@ OPENROAD   := openroad -threads $(NUM_CORES) -no_init -exit
 # It is given here because the platform overwrites one set in config.mk.
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-.PHONY: all synth floorplan pdn scan place ci ci-flow ci-early clean
+.PHONY: all synth floorplan pdn scan place ci ci-function ci-flow ci-early clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -220,7 +220,17 @@ check-floorplan-tile: $(TILE_ST)/5_2_stitch.odb
 	  SYNTH_STAT=$(call work,$(TILE))/reports/asap7/$(TILE)/base/synth_stat.txt \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-ci: ci-flow ci-early
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Each level's function checks run in a folder of their own, beside the tile
+# flow, which takes its own four threads.
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/oit_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_oit_tile
+	signoff run signoff/oit_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_oit_top
 
 ci-flow: check-floorplan-tile
 

@@ -6,7 +6,7 @@
 # VARS_TCL is written by ORFS's 'make vars' and holds the level's settings.
 source $::env(VARS_TCL)
 
-set ::flow_scan_sdc [file normalize [file join [file dirname [info script]] ../../constraints/flow_scan_enable.sdc]]
+set ::flow_scan_sdc [file normalize [file join [file dirname [info script]] ../../constraints/flow_test_pins.sdc]]
 
 # BLOCK_LIBS and BLOCK_LEFS hold the views of hardened blocks, which the
 # Makefile passes to the top's stages only.

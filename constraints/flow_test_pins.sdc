@@ -1,11 +1,16 @@
 # ============================================================================
-# flow_scan_enable.sdc
-# Scan enable setup relief for the flow only
+# flow_test_pins.sdc
+# Test pin settings read by the flow only
 # ============================================================================
 
 # The flow times one mode with scan_en left free, so that the shift paths get
 # hold repair. scan_en is held constant in func and bist and switches only at
 # the 10 ns shift period, where sign-off times it in the shift mode, so its
-# setup at the functional period is not a real path. Sign-off never reads
-# this file.
+# setup at the functional period is not a real path.
 set_false_path -setup -from [get_ports scan_en]
+
+# test_mode is static in every mode. Left free, it put the reset bypass
+# multiplexers on the functional paths to every flop's reset.
+if {[llength [get_ports -quiet test_mode]] > 0} {
+  set_case_analysis 0 [get_ports test_mode]
+}
