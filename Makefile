@@ -186,6 +186,7 @@ place-top:     $(TOP_ST)/5_3_place.odb
 
 # Each level's picture comes from its latest stage's DEF and the LEFs.
 PICTURE_STAGE ?= 5_3_place
+PICTURE_WIDTH ?= 320
 PLATFORM_LEF  := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS  := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
                  $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
@@ -194,7 +195,7 @@ PICTURE_LEFS  := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 # $(1) LEFs of hardened blocks
 define picture
 printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def) | $(OPENROAD) > $(@:.png=.log) 2>&1 \
-  && klayout -zz -r scripts/layout_picture.py -rd design=$(@:.png=.def) -rd png=$@ \
+  && klayout -zz -r scripts/layout_picture.py -rd design=$(@:.png=.def) -rd png=$@ -rd width=$(PICTURE_WIDTH) \
        -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(PICTURE_LEFS) $(1)" >> $(@:.png=.log) 2>&1 \
   || { tail -20 $(@:.png=.log); exit 1; }
 endef

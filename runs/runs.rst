@@ -1,0 +1,36 @@
+..
+   ============================================================================
+   runs.rst
+   Table of flow runs
+   ============================================================================
+
+==========
+Flow Runs
+==========
+
+The table lists every flow run that decided something, newest last. Slack is
+at SS with 5% OCV and 28 ps setup uncertainty in the functional mode, with
+ideal clocks until a clock tree is built. Overflow and DRC count stay empty
+until a level is routed. Area is the standard-cell area without macros,
+tiles and tap cells. Each run with a record has its own file beside this one.
+
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| #  | Commit      | Level    | Stage     | WNS (ps)  | TNS     | Hold    | Overflow | DRC  | Area (um2) | Record               |
+|    |             |          | reached   |           | (ns)    | (ps)    |          |      |            |                      |
++====+=============+==========+===========+===========+=========+=========+==========+======+============+======================+
+| 1  | 836c646     | oit_tile | placement | +51.5     | 0       | +12.0   |          |      | 2,298.5    | tile_sort_depth.rst  |
+|    |             | depth 8  |           |           |         |         |          |      | (synth)    |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 2  | 759bf0f     | oit_tile | placement | +58.2     | 0       |         |          |      | 2,823.5    | tile_sort_depth.rst, |
+|    |             | depth 12 |           |           |         |         |          |      | (synth)    | tile_loop_timing.rst |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 3  | 9991a7a     | oit_top  | placement | -27.6     | -0.30   | +31.0   |          |      | 2,965      | top_placement.rst    |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 4  | c03c56d     | oit_tile | placement | +42.8     | 0       | +11.7   |          |      | 2,983.8    |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 5  | c03c56d     | oit_top  | placement | +42.3     | 0       | +30.8   |          |      | 2,948.0    | top_placement.rst    |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+
+The pictures ``oit_top_placed.png`` and ``oit_tile_placed.png`` are generated
+by ``make pictures`` (``scripts/layout_picture.py``) from the placed databases
+of runs 4 and 5.
