@@ -45,6 +45,7 @@
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeregfile_32x46.sv",
       "tb/oit_ref_pkg.sv",
+      "tb/oit_stimulus_pkg.sv",
       "tb/oit_top_tb.sv"
     ],
     "inc": [],
@@ -54,6 +55,7 @@
     "plusargs": [
       "+test=virus",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=fullbank",
       "+test=registers",
       "+test=bist",

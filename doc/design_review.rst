@@ -14,6 +14,8 @@ Feijoa-OIT Design Review
 The plan was reviewed before design work from the requirements and the plan
 alone, and each finding was shown with a concrete failing case. Rows R1 to R10
 come from that review and rows S1 to S5 from a second review of the plan.
+Rows C1 and C2 review later changes of the architecture: the look-ahead
+compare of the insertion unit and the registered pass start.
 The fixes are part of *Feijoa-OIT Specification* and *Feijoa-OIT
 Interface*. The findings, their fixes and the covering tests or runs are listed
 below.
@@ -107,6 +109,20 @@ below.
 |     | appended to the old lists or collides with |          | hold, and the resolve command is refused   | ``+test=full``,                |
 |     | the walker, and on a full tile it is       |          | then.                                      | ``+test=virus`` (hold count 0) |
 |     | counted as a full-bank hold.               |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| C1  | The look-ahead compare of the insertion    | high     | The look-ahead compares against the array  | ``+test=ties``,                |
+|     | unit runs one stage before the fragment is |          | as it will stand after the fragment in     | ``+test=random +seed=1``,      |
+|     | inserted. Compared against the array as it |          | flight, including a merge, and a first     | ``+test=virus`` (every         |
+|     | stands, a fragment that follows one of the |          | token compares against an empty array.     | insertion at position 0)       |
+|     | same depth, or the first fragment after a  |          |                                            |                                |
+|     | pixel boundary, lands in a stale position. |          |                                            |                                |
++-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| C2  | With the lanes' A1 flag registered in the  | high     | The flag is sampled only while draining,   | ``+test=bist``,                |
+|     | unit control, a drain that starts in the   |          | so the pass starts two edges after A1 is   | ``+test=resets`` (both failed  |
+|     | cycle the last beat's fragments enter A1   |          | seen empty. The resolve takes 287 cycles.  | before the fix)                |
+|     | sees a stale empty flag and hands the      |          |                                            |                                |
+|     | macros to the walkers before the last      |          |                                            |                                |
+|     | appends are written.                       |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 
 The names gatesim, crossings, power and IR refer to the checks of the sign-off

@@ -180,11 +180,9 @@ package oit_ref_pkg;
     int        merge_count[LANES];
     int        hold_count;
     int        passes;
-    int        pixels_checked;
 
     function new();
-      passes         = 0;
-      pixels_checked = 0;
+      passes = 0;
       clear();
     endfunction
 
@@ -213,10 +211,6 @@ package oit_ref_pkg;
 
     function bit holding();
       return held.size() != 0;
-    endfunction
-
-    function int stored(int lane);
-      return reserved[lane];
     endfunction
 
     // Returns 1 when the fragment found its lane full
@@ -296,7 +290,6 @@ package oit_ref_pkg;
         return 1'b0;
       end
       wanted = expected[lane].pop_front();
-      pixels_checked++;
       if (pixel !== wanted) begin
         message = $sformatf("lane %0d pixel %h, expected %h", lane, pixel, wanted);
         return 1'b0;

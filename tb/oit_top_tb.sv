@@ -1,8 +1,9 @@
-`timescale 1ns/1ps
 // ============================================================================
 // oit_top_tb.sv
 // Self-checking testbench of the resolve unit
 // ============================================================================
+
+`timescale 1ns/1ps
 
 module oit_top_tb;
 
@@ -13,6 +14,7 @@ module oit_top_tb;
   import oit_pkg::PIXEL_BITS;
   import oit_pkg::SCAN_CHAINS;
   import oit_ref_pkg::*;
+  import oit_stimulus_pkg::*;
 
   // ==========================================================================
   // Ports
@@ -85,25 +87,30 @@ module oit_top_tb;
   // Clocks
   // ==========================================================================
 
+  // Rising edges of clk_core fall at low_ps + k * period_ps
+  int period_ps = 943;
+  int low_ps    = 472;
+
   initial begin
-    int period_ps;
-    int high_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = int'(period_ns * 1000.0);
-    high_ps   = period_ps / 2;
+    low_ps    = period_ps - period_ps / 2;
     forever begin
-      #(real'(period_ps - high_ps) / 1000.0);
+      #(real'(low_ps) / 1000.0);
       clk_core = 1'b1;
-      #(real'(high_ps) / 1000.0);
+      #(real'(period_ps - low_ps) / 1000.0);
       clk_core = 1'b0;
     end
   end
 
-  // A test moves the clk_reg phase against clk_core by stretching one low phase
+  // A test moves the clk_reg phase against clk_core by stretching one low
+  // phase. The origin keeps the time of some clk_reg rising edge.
   real reg_phase_shift_ns = 0.0;
+  real reg_origin_ns      = 0.0;
 
   initial begin
     wait (run_configured);
+    reg_origin_ns = reg_start_ns;
     #(reg_start_ns);
     forever begin
       clk_reg = 1'b1;
@@ -111,11 +118,25 @@ module oit_top_tb;
       clk_reg = 1'b0;
       #2.0;
       if (reg_phase_shift_ns > 0.0) begin
+        reg_origin_ns += reg_phase_shift_ns;
         #(reg_phase_shift_ns);
         reg_phase_shift_ns = 0.0;
       end
     end
   end
+
+  function automatic bit near_clock_edge(real time_ns);
+    longint core_offset;
+    real    reg_offset;
+    core_offset = longint'(time_ns * 1000.0) % longint'(period_ps);
+    if (core_offset < 20 || core_offset > period_ps - 20 ||
+        (core_offset > low_ps - 20 && core_offset < low_ps + 20)) begin
+      return 1'b1;
+    end
+    reg_offset = time_ns - reg_origin_ns;
+    reg_offset = reg_offset - 2.0 * $floor(reg_offset / 2.0);
+    return reg_offset < 0.02 || reg_offset > 1.98;
+  endfunction
 
   // ==========================================================================
   // Bench state
@@ -127,7 +148,6 @@ module oit_top_tb;
   bit           config_value   = 1'b0;
 
   longint       core_cycle     = 0;
-  longint       reg_cycle      = 0;
 
   int           beats_accepted = 0;
   int           last_count     = 0;
@@ -179,37 +199,29 @@ module oit_top_tb;
   // Fragment driver
   // ==========================================================================
 
-  typedef struct {
-    logic [4*NODE_BITS-1:0] data;
-    logic [3:0]             mask;
-    bit                     last;
-    int                     gap;
-  } beat_t;
-
-  beat_t beats [$];
-  bit    beat_taken  = 1'b0;
-  bit    offer_pause = 1'b0;
-  int    gap_count   = 0;
+  oit_stimulus stimulus;
+  bit          beat_taken = 1'b0;
+  int          gap_count  = 0;
 
   // Inputs change at the falling edge, so the design and its netlist both
   // sample them a half period later without a race.
   always @(negedge clk_core) begin
     if (beat_taken) begin
       beat_taken = 1'b0;
-      void'(beats.pop_front());
+      void'(stimulus.beats.pop_front());
       frag_valid = 1'b0;
       gap_count  = 0;
     end
 
     if (!frag_valid) begin
-      if (beats.size() != 0 && !offer_pause && gap_count >= beats[0].gap) begin
+      if (stimulus.beats.size() != 0 && gap_count >= stimulus.beats[0].gap) begin
         frag_valid = 1'b1;
-        frag_data  = beats[0].data;
-        frag_mask  = beats[0].mask;
-        frag_last  = beats[0].last;
+        frag_data  = stimulus.beats[0].data;
+        frag_mask  = stimulus.beats[0].mask;
+        frag_last  = stimulus.beats[0].last;
       end
       else begin
-        if (beats.size() != 0 && !offer_pause) begin
+        if (stimulus.beats.size() != 0) begin
           gap_count++;
         end
         for (int i = 0; i < 8; i++) begin
@@ -229,14 +241,24 @@ module oit_top_tb;
   localparam int PIX_RANDOM = 1;
   localparam int PIX_SPARSE = 2;
   localparam int PIX_LOW    = 3;
+  localparam int PIX_BURST  = 4;
 
-  int pix_mode = PIX_HIGH;
+  int pix_mode  = PIX_HIGH;
+  int pix_burst = 0;
 
+  // Bursts hold pix_ready low long enough to fill every output FIFO
   always @(negedge clk_core) begin
     case (pix_mode)
       PIX_RANDOM: pix_ready = ($urandom_range(3) != 0);
       PIX_SPARSE: pix_ready = ($urandom_range(3) == 0);
       PIX_LOW:    pix_ready = 1'b0;
+      PIX_BURST: begin
+        if (pix_burst == 0) begin
+          pix_ready = !pix_ready;
+          pix_burst = pix_ready ? $urandom_range(30, 5) : $urandom_range(60, 20);
+        end
+        pix_burst--;
+      end
       default:    pix_ready = 1'b1;
     endcase
   end
@@ -276,7 +298,7 @@ module oit_top_tb;
       stall_cycles++;
     end
 
-    // The head clear takes 32 cycles after the reset synchronizer releases
+    // Ready stays low in reset and through the 32-cycle head clear after it
     if (checks_armed && frag_ready && !rst_core_n) begin
       fail($sformatf("frag_ready high while rst_core_n is low (low since %0.3f ns)", core_reset_time));
     end
@@ -284,7 +306,7 @@ module oit_top_tb;
       fail($sformatf("frag_ready high %0d cycles after rst_core_n rose", core_release_edges));
     end
 
-    // Pixel port, with two edges for the reset to reach the output register
+    // Pixel port, with three edges for the reset to reach the output register
     if (checks_armed && pix_valid && core_reset_edges > 3) begin
       fail("pix_valid high during core reset");
     end
@@ -306,7 +328,6 @@ module oit_top_tb;
   // synchronizer and a register, so reg_ack is only required low four clk_reg
   // edges into a core reset and two edges into a register reset.
   always @(posedge clk_reg) begin
-    reg_cycle++;
     if (checks_armed) begin
       if (reg_ack && reg_reset_edges >= 2) begin
         fail("reg_ack high during register reset");
@@ -365,14 +386,47 @@ module oit_top_tb;
     end
   endtask
 
+  typedef struct {
+    bit          write;
+    logic [7:0]  address;
+    logic [31:0] data;
+  } reg_request_t;
+
+  reg_request_t reg_requests [$];
+  logic [31:0]  reg_result = '0;
+  int           reg_issued = 0;
+  int           reg_served = 0;
+
+  // One process makes every ordinary access, so the handshake is compiled
+  // once instead of being expanded at each call.
+  initial begin
+    forever begin
+      reg_request_t request;
+      string        what;
+      wait (reg_requests.size() != 0);
+      request = reg_requests[0];
+      what    = $sformatf("%s of address %h", request.write ? "write" : "read", request.address);
+      reg_raise(request.write, request.address, request.data);
+      reg_wait_ack(1'b1, REG_LIMIT, what);
+      reg_result = reg_rdata;
+      reg_lower();
+      reg_wait_ack(1'b0, REG_LIMIT, what);
+      void'(reg_requests.pop_front());
+      reg_served++;
+    end
+  end
+
   task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data);
-    string what;
-    what = $sformatf("%s of address %h", write ? "write" : "read", address);
-    reg_raise(write, address, data);
-    reg_wait_ack(1'b1, REG_LIMIT, what);
-    read_data = reg_rdata;
-    reg_lower();
-    reg_wait_ack(1'b0, REG_LIMIT, what);
+    reg_request_t request;
+    int           ticket;
+    request.write   = write;
+    request.address = address;
+    request.data    = data;
+    reg_requests.push_back(request);
+    reg_issued++;
+    ticket = reg_issued;
+    wait (reg_served >= ticket);
+    read_data = reg_result;
   endtask
 
   task automatic reg_store(logic [7:0] address, logic [31:0] data);
@@ -480,12 +534,12 @@ module oit_top_tb;
   task automatic wait_drained(int limit);
     int cycles;
     cycles = 0;
-    while (beats.size() != 0 || model.outstanding() != 0) begin
+    while (stimulus.beats.size() != 0 || model.outstanding() != 0) begin
       @(posedge clk_core);
       cycles++;
       if (cycles > limit) begin
         fail($sformatf("not drained within %0d cycles: %0d beats queued, %0d pixels outstanding",
-                       limit, beats.size(), model.outstanding()));
+                       limit, stimulus.beats.size(), model.outstanding()));
         finish_run();
       end
     end
@@ -506,10 +560,13 @@ module oit_top_tb;
 
   localparam real RESET_MIN_NS = 16.0;
 
-  // Reset edges keep 10 ps away from a clock edge that a test step has just
-  // waited for, so the monitors never see them in the same time step.
-  task automatic assert_resets(bit core, bit registers);
-    #0.01;
+  // Reset edges keep 20 ps clear of every clock edge, so no monitor meets a
+  // reset edge and a clock edge in the same time step. The release of a
+  // pulse of the given length is kept clear as well.
+  task automatic assert_resets(bit core, bit registers, real length_ns = 0.0);
+    do begin
+      #0.013;
+    end while (near_clock_edge($realtime) || (length_ns > 0.0 && near_clock_edge($realtime + length_ns)));
     if (core) begin
       rst_core_n   = 1'b0;
       model.clear();
@@ -521,7 +578,9 @@ module oit_top_tb;
   endtask
 
   task automatic release_resets(bit core, bit registers);
-    #0.01;
+    while (near_clock_edge($realtime)) begin
+      #0.013;
+    end
     if (core) begin
       rst_core_n = 1'b1;
     end
@@ -531,21 +590,13 @@ module oit_top_tb;
   endtask
 
   task automatic pulse_reset(bit core, bit registers, real length_ns, bit offer = 1'b0);
-    assert_resets(core, registers);
+    assert_resets(core, registers, length_ns);
     if (offer) begin
-      offer_one_beat();
+      stimulus.queue_random_beat();
     end
-    #(length_ns - 0.01);
+    #(length_ns);
     release_resets(core, registers);
   endtask
-
-  function automatic void offer_one_beat();
-    fragment_t group [$];
-    for (int i = 0; i < 4; i++) begin
-      group.push_back(make_fragment(8'($urandom), 24'($urandom), premultiplied_color()));
-    end
-    queue_beat(group, 4'($urandom_range(15, 1)), 1'b0, 0);
-  endfunction
 
   task automatic fill_memories();
     oit_memory_fault_pkg::fill_seed = $urandom;
@@ -560,173 +611,13 @@ module oit_top_tb;
     fill_memories();
     #(30.0 + real'($urandom_range(900)) / 100.0);
     if (offer) begin
-      offer_one_beat();
+      stimulus.queue_random_beat();
     end
     rst_core_n   = 1'b1;
     rst_reg_n    = 1'b1;
     checks_armed = 1'b1;
     wait_ready(400);
   endtask
-
-  // ==========================================================================
-  // Stimulus
-  // ==========================================================================
-
-  function automatic logic [31:0] premultiplied_color();
-    logic [7:0] alpha;
-    alpha = 8'($urandom_range(255));
-    return {8'($urandom_range(alpha)), 8'($urandom_range(alpha)), 8'($urandom_range(alpha)), alpha};
-  endfunction
-
-  function automatic fragment_t make_fragment(logic [7:0] index, logic [23:0] depth, logic [31:0] color);
-    fragment_t fragment;
-    fragment.index = index;
-    fragment.depth = depth;
-    fragment.color = color;
-    return fragment;
-  endfunction
-
-  function automatic logic [7:0] pixel_at(int x, int y);
-    return {4'(y), 4'(x)};
-  endfunction
-
-  function automatic logic [4*NODE_BITS-1:0] noise();
-    logic [4*NODE_BITS-1:0] data;
-    for (int i = 0; i < 8; i++) begin
-      data[32*i +: 32] = $urandom;
-    end
-    return data;
-  endfunction
-
-  function automatic void queue_beat(fragment_t fragments[$], logic [3:0] mask, bit last, int gap);
-    beat_t beat;
-    int    next;
-    beat.data = noise();
-    beat.mask = mask;
-    beat.last = last;
-    beat.gap  = gap;
-    next      = 0;
-    for (int i = 0; i < 4; i++) begin
-      if (mask[i]) begin
-        beat.data[NODE_BITS*i +: NODE_BITS] = fragments[next];
-        next++;
-      end
-    end
-    beats.push_back(beat);
-  endfunction
-
-  localparam int PACK_FULL   = 0;
-  localparam int PACK_RANDOM = 1;
-
-  // Packs fragments into beats in order, the last one carrying frag_last.
-  // The random packing leaves holes, empty beats and idle gaps.
-  function automatic void queue_fragments(fragment_t fragments[$], int packing, bit last);
-    int next;
-    next = 0;
-    while (next < fragments.size()) begin
-      fragment_t  group [$];
-      logic [3:0] mask;
-      int         gap;
-      gap  = 0;
-      mask = 4'hF;
-      if (packing == PACK_RANDOM) begin
-        mask = ($urandom_range(19) == 0) ? 4'h0 : 4'($urandom_range(15, 1));
-        gap  = ($urandom_range(9) == 0) ? $urandom_range(4, 1) : 0;
-      end
-      for (int i = 0; i < 4; i++) begin
-        if (mask[i] && next < fragments.size()) begin
-          group.push_back(fragments[next]);
-          next++;
-        end
-        else begin
-          mask[i] = 1'b0;
-        end
-      end
-      queue_beat(group, mask, last && next == fragments.size(), gap);
-    end
-    if (last && fragments.size() == 0) begin
-      fragment_t none [$];
-      queue_beat(none, 4'h0, 1'b1, 0);
-    end
-  endfunction
-
-  localparam int SHAPE_EMPTY = 0;
-  localparam int SHAPE_ONE   = 1;
-  localparam int SHAPE_MIXED = 2;
-  localparam int SHAPE_HEAVY = 3;
-  localparam int SHAPE_FULL  = 4;
-
-  // A tile of fragments in arrival order. Pixels are drawn at random and
-  // emitted in runs of one to three, so one pixel often appears twice in a
-  // beat or in back-to-back beats. A lane never holds more than the bank.
-  function automatic void make_tile(output fragment_t fragments[$], input int shape,
-                                    input int depth_span, input int wild_percent);
-    int count      [256];
-    int lane_total [LANES];
-    int active     [$];
-    fragments.delete();
-    foreach (lane_total[lane]) begin
-      lane_total[lane] = 0;
-    end
-    for (int pixel = 0; pixel < 256; pixel++) begin
-      int lane;
-      case (shape)
-        SHAPE_EMPTY: count[pixel] = 0;
-        SHAPE_ONE:   count[pixel] = 1;
-        SHAPE_MIXED: count[pixel] = ($urandom_range(4) == 0) ? 0 : $urandom_range(12);
-        SHAPE_HEAVY: count[pixel] = ($urandom_range(5) == 0) ? $urandom_range(SORT_DEPTH + 8, SORT_DEPTH + 1)
-                                                             : $urandom_range(6);
-        default:     count[pixel] = 8;
-      endcase
-      lane = lane_of(8'(pixel));
-      if (lane_total[lane] + count[pixel] > BANK_LIMIT) begin
-        count[pixel] = BANK_LIMIT - lane_total[lane];
-      end
-      lane_total[lane] += count[pixel];
-      if (count[pixel] != 0) begin
-        active.push_back(pixel);
-      end
-    end
-    while (active.size() != 0) begin
-      int pick;
-      int pixel;
-      int run;
-      pick  = $urandom_range(active.size() - 1);
-      pixel = active[pick];
-      run   = $urandom_range(3, 1);
-      if (run > count[pixel]) begin
-        run = count[pixel];
-      end
-      repeat (run) begin
-        logic [23:0] depth;
-        logic [31:0] color;
-        depth = (depth_span == 0) ? 24'($urandom) : 24'($urandom_range(depth_span - 1));
-        color = ($urandom_range(99) < wild_percent) ? $urandom : premultiplied_color();
-        fragments.push_back(make_fragment(8'(pixel), depth, color));
-      end
-      count[pixel] -= run;
-      if (count[pixel] == 0) begin
-        active.delete(pick);
-      end
-    end
-  endfunction
-
-  // Aligned 2x2 quads, layer after layer, nearest layer first
-  function automatic void make_quad_layers(output fragment_t fragments[$], input int layers);
-    fragments.delete();
-    for (int layer = 0; layer < layers; layer++) begin
-      for (int quad_y = 0; quad_y < 8; quad_y++) begin
-        for (int quad_x = 0; quad_x < 8; quad_x++) begin
-          for (int i = 0; i < 4; i++) begin
-            logic [23:0] depth;
-            depth = {3'(layer), 21'($urandom)};
-            fragments.push_back(make_fragment(pixel_at(2 * quad_x + i % 2, 2 * quad_y + i / 2),
-                                              depth, premultiplied_color()));
-          end
-        end
-      end
-    end
-  endfunction
 
   // ==========================================================================
   // Counters against the model
@@ -749,9 +640,9 @@ module oit_top_tb;
 
     start_unit();
 
-    make_quad_layers(fragments, 8);
+    stimulus.make_quad_layers(fragments, 8);
     stall_window = 1'b1;
-    queue_fragments(fragments, PACK_FULL, 1'b1);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
     wait_lasts(1, 1200);
     wait_drained(1200);
 
@@ -782,30 +673,30 @@ module oit_top_tb;
     pix_mode = PIX_RANDOM;
 
     // Empty, single and mixed tiles back to back
-    make_tile(fragments, SHAPE_EMPTY, 0, 0);
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
-    make_tile(fragments, SHAPE_ONE, 0, 20);
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
-    make_tile(fragments, SHAPE_MIXED, 16, 20);
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_EMPTY, 0, 0);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_ONE, 0, 20);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_MIXED, 16, 20);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
 
     // Reverse depth for one heavy tile, set while the previous pass runs
     wait_lasts(3, 4000);
     wait_cycles(16);
     reg_store(REG_CONFIG, 32'h1);
-    make_tile(fragments, SHAPE_HEAVY, 0, 20);
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_HEAVY, 0, 20);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
     wait_lasts(4, 4000);
     wait_cycles(16);
     reg_store(REG_CONFIG, 32'h0);
 
     // Long pix_ready low during a resolve, then a full tile right behind it
-    make_tile(fragments, SHAPE_MIXED, 0, 20);
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
-    make_quad_layers(fragments, 3);
-    queue_fragments(fragments, PACK_FULL, 1'b1);
-    make_tile(fragments, SHAPE_HEAVY, 4, 50);
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_MIXED, 0, 20);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.make_quad_layers(fragments, 3);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_HEAVY, 4, 50);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
     wait_lasts(5, 4000);
     pix_mode = PIX_LOW;
     wait_cycles(600);
@@ -813,6 +704,13 @@ module oit_top_tb;
     wait_cycles(200);
     pix_mode = PIX_RANDOM;
     wait_drained(8000);
+
+    // Every merge case in every lane, with bursts of back pressure
+    pix_mode = PIX_BURST;
+    stimulus.make_merge_storm(fragments);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_drained(8000);
+    pix_mode = PIX_RANDOM;
 
     // Counters, then clear by writes
     expect_equal(32'(model.hold_count), 32'd0, "model hold count");
@@ -830,20 +728,6 @@ module oit_top_tb;
   // Test: full bank
   // ==========================================================================
 
-  // Fills one lane to the bank size, four fragments a beat, either eight per
-  // pixel or every one into a single pixel
-  function automatic void queue_lane_fill(int lane, int single_address = -1);
-    for (int beat = 0; beat < BANK_LIMIT / 4; beat++) begin
-      fragment_t group [$];
-      for (int i = 0; i < 4; i++) begin
-        int address;
-        address = (single_address < 0) ? (4 * beat + i) % LANE_PIXELS : single_address;
-        group.push_back(make_fragment(index_of(lane, address), 24'($urandom), premultiplied_color()));
-      end
-      queue_beat(group, 4'hF, 1'b0, 0);
-    end
-  endfunction
-
   task automatic watch_hold(int cycles);
     int accepted;
     accepted = beats_accepted;
@@ -856,15 +740,39 @@ module oit_top_tb;
     expect_equal(32'(beats_accepted), 32'(accepted), "beats accepted during a hold");
   endtask
 
+  task automatic wait_hold(int limit);
+    int cycles;
+    cycles = 0;
+    while (!model.holding()) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("no beat held by a full bank within %0d cycles", limit));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // An aligned quad at the given quad position, one fragment in each of its
+  // four lanes
+  function automatic void queue_quad(int quad_x, int quad_y, bit last);
+    fragment_t group [$];
+    for (int i = 0; i < 4; i++) begin
+      group.push_back(make_fragment(pixel_at(2 * quad_x + i % 2, 2 * quad_y + i / 2),
+                                    24'($urandom), premultiplied_color()));
+    end
+    stimulus.queue_beat(group, 4'hF, last, 0);
+  endfunction
+
   task automatic test_full_bank();
     fragment_t fragments [$];
     fragment_t group     [$];
-    int        holds;
 
     start_unit();
     pix_mode = PIX_RANDOM;
 
-    // Lane 0 full, then a beat with two more for it and two for other lanes
+    // Lane 0 full, then a beat held by its fragment 1 alone
     fragments.delete();
     while (fragments.size() < 40) begin
       logic [7:0] pixel;
@@ -873,23 +781,17 @@ module oit_top_tb;
         fragments.push_back(make_fragment(pixel, 24'($urandom), premultiplied_color()));
       end
     end
-    queue_fragments(fragments, PACK_FULL, 1'b0);
-    queue_lane_fill(0);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b0);
+    stimulus.queue_lane_fill(0);
     group.delete();
-    group.push_back(make_fragment(index_of(0, 5),  24'($urandom), premultiplied_color()));
     group.push_back(make_fragment(index_of(2, 7),  24'($urandom), premultiplied_color()));
-    group.push_back(make_fragment(index_of(0, 9),  24'($urandom), premultiplied_color()));
+    group.push_back(make_fragment(index_of(0, 5),  24'($urandom), premultiplied_color()));
+    group.push_back(make_fragment(index_of(6, 9),  24'($urandom), premultiplied_color()));
     group.push_back(make_fragment(index_of(5, 30), 24'($urandom), premultiplied_color()));
-    queue_beat(group, 4'hF, 1'b0, 0);
-    make_quad_layers(fragments, 1);
-    fragments = fragments[0:3];
-    queue_fragments(fragments, PACK_FULL, 1'b0);
+    stimulus.queue_beat(group, 4'hF, 1'b0, 0);
+    queue_quad(1, 1, 1'b0);
 
-    wait_accepted(10 + 64 + 1, 2000);
-    wait_cycles(4);
-    if (!model.holding()) begin
-      fail("model did not hold the beat");
-    end
+    wait_hold(2000);
     watch_hold(60);
     reg_check_bits(REG_STATUS, 32'(1) << STATUS_HOLD | 32'(1) << STATUS_PASS,
                    32'(1) << STATUS_HOLD, "STATUS during a full-bank hold");
@@ -898,31 +800,82 @@ module oit_top_tb;
 
     // Resolve command releases the hold, the rest starts the next tile
     reg_command(COMMAND_RESOLVE, 1'b1);
-    make_tile(fragments, SHAPE_MIXED, 0, 0);
+    stimulus.make_tile(fragments, SHAPE_MIXED, 0, 0);
     fragments = fragments[0:199];
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
     wait_drained(3000);
     check_counters();
     reg_store(REG_HOLD_COUNT, 32'h0);
     model.clear_hold_count();
 
-    // Held beat carrying frag_last behind one pixel with a chain of 256
-    queue_lane_fill(3, 17);
+    // Lane 5 full, then a beat held by its fragment 2 alone
+    stimulus.queue_lane_fill(5);
     group.delete();
-    group.push_back(make_fragment(index_of(3, 1), 24'($urandom), premultiplied_color()));
-    group.push_back(make_fragment(index_of(6, 2), 24'($urandom), premultiplied_color()));
-    group.push_back(make_fragment(index_of(3, 4), 24'($urandom), premultiplied_color()));
-    queue_beat(group, 4'b1011, 1'b1, 0);
-    make_tile(fragments, SHAPE_ONE, 0, 0);
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
-    holds = beats_accepted + 65;
-    wait_accepted(holds, 2000);
-    wait_cycles(4);
-    watch_hold(40);
+    group.push_back(make_fragment(index_of(5, 11), 24'($urandom), premultiplied_color()));
+    stimulus.queue_beat(group, 4'b0100, 1'b0, 0);
+    wait_hold(2000);
+    watch_hold(20);
+    reg_command(COMMAND_RESOLVE, 1'b1);
+    queue_quad(6, 6, 1'b1);
+    wait_drained(3000);
+
+    // Lane 7 full, then a beat held by its fragment 0 alone
+    stimulus.queue_lane_fill(7);
+    group.delete();
+    group.push_back(make_fragment(index_of(7, 20), 24'($urandom), premultiplied_color()));
+    group.push_back(make_fragment(index_of(1, 20), 24'($urandom), premultiplied_color()));
+    stimulus.queue_beat(group, 4'b0011, 1'b0, 0);
+    wait_hold(2000);
+    watch_hold(20);
+    reg_command(COMMAND_RESOLVE, 1'b1);
+    queue_quad(7, 7, 1'b1);
+    wait_drained(3000);
+
+    // Every bank full, then a quad held in all four of its lanes
+    stimulus.make_quad_layers(fragments, 8);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b0);
+    queue_quad(2, 5, 1'b0);
+    queue_quad(0, 0, 1'b0);
+    wait_hold(2000);
+    watch_hold(20);
+    reg_check(REG_HOLD_COUNT, 32'(model.hold_count));
+    reg_command(COMMAND_RESOLVE, 1'b1);
+    queue_quad(3, 3, 1'b1);
+    wait_drained(3000);
+
+    // The same for the other four lanes, the held quad carrying frag_last
+    stimulus.make_quad_layers(fragments, 8);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b0);
+    queue_quad(5, 2, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_ONE, 0, 0);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_hold(2000);
+    watch_hold(20);
     reg_check_bits(REG_STATUS, 32'(1) << STATUS_HOLD, 32'(1) << STATUS_HOLD, "STATUS during a held frag_last");
-    reg_check(REG_HOLD_COUNT, 32'd1);
+    reg_check(REG_HOLD_COUNT, 32'(model.hold_count));
     reg_command(COMMAND_RESOLVE, 1'b1);
     wait_drained(4000);
+    check_counters();
+
+    // One pixel with a chain as long as the bank, then a beat held by its
+    // fragment 3 alone, carrying frag_last
+    stimulus.queue_lane_fill(3, 17);
+    group.delete();
+    group.push_back(make_fragment(index_of(3, 17), 24'($urandom), premultiplied_color()));
+    stimulus.queue_beat(group, 4'b1000, 1'b1, 0);
+    wait_hold(2000);
+    watch_hold(20);
+    reg_command(COMMAND_RESOLVE, 1'b1);
+    wait_drained(3000);
+    check_counters();
+
+    // Chains of 256 in every lane in each merge order, enough passes to
+    // carry the merge counts past 4096
+    pix_mode = PIX_HIGH;
+    for (int pass = 0; pass < 17; pass++) begin
+      stimulus.queue_long_chains(pass % LANE_PIXELS, pass % 3, (pass % 2 == 0) ? 100 : -25, 1'b1);
+    end
+    wait_drained(20000);
     check_counters();
 
     // Eight per pixel, pixel after pixel in raster order
@@ -932,7 +885,7 @@ module oit_top_tb;
         fragments.push_back(make_fragment(8'(pixel), 24'($urandom), premultiplied_color()));
       end
     end
-    queue_fragments(fragments, PACK_FULL, 1'b1);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
     wait_drained(6000);
     check_counters();
   endtask
@@ -1003,13 +956,13 @@ module oit_top_tb;
     expect_equal(32'(model.outstanding()), 32'd0, "pixels outstanding after a refused command");
 
     // Resolve refused while beats stream in
-    make_quad_layers(fragments, 3);
+    stimulus.make_quad_layers(fragments, 3);
     fragments = fragments[0:479];
     accepted = beats_accepted;
-    queue_fragments(fragments, PACK_FULL, 1'b0);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b0);
     wait_accepted(accepted + 8, 200);
     reg_store(REG_COMMAND, COMMAND_RESOLVE);
-    if (beats.size() < 10) begin
+    if (stimulus.beats.size() < 10) begin
       fail("beat stream ended before the refused resolve was acknowledged");
     end
     reg_check_bits(REG_STATUS, 32'(1) << STATUS_ERROR, 32'(1) << STATUS_ERROR, "resolve during append");
@@ -1072,8 +1025,8 @@ module oit_top_tb;
 
     // Beat offered while BIST runs waits for it and the head clear
     reg_command(COMMAND_BIST, 1'b1);
-    make_quad_layers(fragments, 2);
-    queue_fragments(fragments, PACK_FULL, 1'b1);
+    stimulus.make_quad_layers(fragments, 2);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
     accepted = beats_accepted;
     for (int poll = 0; poll < 4; poll++) begin
       reg_check_bits(REG_STATUS, 32'h0F, 32'(1) << STATUS_BIST, "STATUS while BIST runs");
@@ -1096,8 +1049,8 @@ module oit_top_tb;
     wait_ready(400);
     reg_check(REG_BIST_RESULT, 32'h0);
     reg_check(REG_STATUS, 32'h1);
-    make_tile(fragments, SHAPE_MIXED, 0, 0);
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_MIXED, 0, 0);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
     wait_drained(3000);
     check_counters();
   endtask
@@ -1117,19 +1070,29 @@ module oit_top_tb;
 
     start_unit();
 
-    inject_fault("node_bank", 3, 8'h5A, 17, 1'b1);
+    // One macro each, faults on the last word of the march
+    inject_fault("node_bank", 3, 255, 17, 1'b1);
     run_bist(32'(1) << BIST_DONE | 32'(1) << 3);
-
     pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
     wait_ready(400);
     reg_check(REG_BIST_RESULT, 32'h0);
-    inject_fault("head_table", 6, 19, 12, 1'b0);
+    inject_fault("head_table", 6, 31, 12, 1'b0);
     run_bist(32'(1) << BIST_DONE | 32'(1) << (8 + 6));
+
+    // Every lane at once, faults on the first word, so each fail bit is seen
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_ready(400);
+    inject_fault("node_bank", -1, 0, 63, 1'b0);
+    run_bist(32'(1) << BIST_DONE | 32'h0000_00FF);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_ready(400);
+    inject_fault("head_table", -1, 0, 40, 1'b1);
+    run_bist(32'(1) << BIST_DONE | 32'h0000_FF00);
 
     oit_memory_fault_pkg::fault_enable = 1'b0;
     oit_memory_fault_pkg::fault_generation++;
-    make_tile(fragments, SHAPE_ONE, 0, 0);
-    queue_fragments(fragments, PACK_FULL, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_ONE, 0, 0);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
     wait_drained(2000);
   endtask
 
@@ -1257,9 +1220,9 @@ module oit_top_tb;
     start_unit(1'b1);
 
     // Core reset during append, memories refilled meanwhile
-    make_tile(fragments, SHAPE_MIXED, 0, 0);
+    stimulus.make_tile(fragments, SHAPE_MIXED, 0, 0);
     fragments = fragments[0:599];
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
     wait_accepted(beats_accepted + 60, 1000);
     random_delay(0.9);
     fill_memories();
@@ -1268,23 +1231,37 @@ module oit_top_tb;
 
     // Core reset during resolve
     pix_mode = PIX_RANDOM;
-    make_quad_layers(fragments, 4);
-    queue_fragments(fragments, PACK_FULL, 1'b1);
+    stimulus.make_quad_layers(fragments, 4);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
     seen = pixels_seen;
     wait_lasts(last_count + 1, 2000);
     wait_pixels(seen + 80, 2000);
     random_delay(0.9);
     pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
-    make_tile(fragments, SHAPE_MIXED, 0, 0);
+    stimulus.make_tile(fragments, SHAPE_MIXED, 0, 0);
     fragments = fragments[0:299];
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_drained(4000);
+
+    // Core reset while pix_ready holds every slot and FIFO full, so idle
+    // clock gates must open for the reset
+    pix_mode = PIX_LOW;
+    stimulus.make_quad_layers(fragments, 6);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
+    wait_lasts(last_count + 1, 2000);
+    wait_cycles(120);
+    random_delay(0.9);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    pix_mode = PIX_RANDOM;
+    stimulus.make_tile(fragments, SHAPE_HEAVY, 0, 30);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
     wait_drained(4000);
 
     // Register reset alone in mid traffic, CONFIG kept
     reg_store(REG_CONFIG, 32'h1);
-    make_tile(fragments, SHAPE_MIXED, 0, 0);
+    stimulus.make_tile(fragments, SHAPE_MIXED, 0, 0);
     fragments = fragments[0:499];
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
     wait_accepted(beats_accepted + 50, 1000);
     random_delay(3.9);
     pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
@@ -1293,8 +1270,8 @@ module oit_top_tb;
     check_counters();
 
     // Both resets during a resolve, beat and request right after
-    make_quad_layers(fragments, 3);
-    queue_fragments(fragments, PACK_FULL, 1'b1);
+    stimulus.make_quad_layers(fragments, 3);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
     seen = pixels_seen;
     wait_lasts(last_count + 1, 2000);
     wait_pixels(seen + 40, 2000);
@@ -1306,11 +1283,12 @@ module oit_top_tb;
     // Each reset in each phase of a register transfer
     for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++) begin
       for (int phase = PHASE_BEFORE_ACK; phase <= PHASE_AFTER_RESET; phase++) begin
-        reset_in_transfer(kind, phase, 1'b1);
-        reset_in_transfer(kind, phase, 1'b0);
+        for (int write = 1; write >= 0; write--) begin
+          reset_in_transfer(kind, phase, write[0]);
+        end
       end
     end
-    queue_fragments(fragments[0:3], PACK_FULL, 1'b1);
+    stimulus.queue_fragments(fragments[0:3], PACK_FULL, 1'b1);
     wait_drained(2000);
 
     // STATUS as the first access after a core reset shows the head clear or
@@ -1334,17 +1312,17 @@ module oit_top_tb;
     release_resets(1'b1, 1'b1);
     wait_ready(400);
     reg_check(REG_ID, ID_VALUE);
-    make_tile(fragments, SHAPE_ONE, 0, 0);
-    queue_fragments(fragments, PACK_FULL, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_ONE, 0, 0);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
     wait_drained(2000);
     assert_resets(1'b1, 1'b1);
     #(RESET_MIN_NS);
     test_mode = 1'b0;
     pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
     wait_ready(400);
-    make_tile(fragments, SHAPE_MIXED, 8, 0);
+    stimulus.make_tile(fragments, SHAPE_MIXED, 8, 0);
     fragments = fragments[0:199];
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
     wait_drained(2000);
   endtask
 
@@ -1352,90 +1330,29 @@ module oit_top_tb;
   // Test: ties and back-to-back appends
   // ==========================================================================
 
-  function automatic void queue_single(logic [7:0] index, logic [23:0] depth);
-    fragment_t group [$];
-    group.push_back(make_fragment(index, depth, premultiplied_color()));
-    queue_beat(group, 4'h1 << $urandom_range(3), 1'b0, 0);
-  endfunction
-
-  // One fragment that arrives first, then eight at depths 10 to 80 nearest
-  // first. The list returns the first one last, so it meets a full array.
-  function automatic void queue_crafted(int lane, int address, logic [23:0] first_depth);
-    queue_single(index_of(lane, address), first_depth);
-    for (int k = 1; k <= 8; k++) begin
-      queue_single(index_of(lane, address), 24'(10 * k));
-    end
-  endfunction
-
-  task automatic queue_tie_tile();
-    fragment_t group [$];
-    logic [7:0] pixel;
-
-    // Equal depths, one per beat on consecutive cycles
-    for (int k = 0; k < 12; k++) begin
-      queue_single(index_of(1, 3), 24'h000100);
-    end
-
-    // Equal depths within beats, past the array
-    pixel = index_of(4, 10);
-    for (int beat = 0; beat < 3; beat++) begin
-      group.delete();
-      for (int i = 0; i < 4; i++) begin
-        group.push_back(make_fragment(pixel, 24'h7FFFFF, premultiplied_color()));
-      end
-      queue_beat(group, 4'hF, 1'b0, 0);
-    end
-
-    // The three merge cases, with and without a tie
-    queue_crafted(0, 6, 24'd75);
-    queue_crafted(2, 6, 24'd80);
-    queue_crafted(3, 6, 24'd70);
-    queue_crafted(5, 6, 24'd90);
-    queue_crafted(7, 6, 24'd5);
-
-    // Back to front and front to back past the array
-    for (int k = 0; k < 12; k++) begin
-      queue_single(index_of(6, 20), 24'(1000 - 10 * k));
-    end
-    for (int k = 0; k < 12; k++) begin
-      queue_single(index_of(6, 21), 24'(1000 + 10 * k));
-    end
-
-    // Same pixel one, two and three beats apart
-    for (int k = 0; k < 6; k++) begin
-      queue_single(index_of(2, 12), 24'($urandom_range(3)));
-      queue_single(index_of(2, 13), 24'($urandom_range(3)));
-      queue_single(index_of(2, 12), 24'($urandom_range(3)));
-      queue_single(index_of(2, 14), 24'($urandom_range(3)));
-      queue_single(index_of(2, 15), 24'($urandom_range(3)));
-      queue_single(index_of(2, 14), 24'($urandom_range(3)));
-    end
-
-    // Extreme depths
-    group.delete();
-    group.push_back(make_fragment(index_of(5, 31), 24'hFFFFFF, premultiplied_color()));
-    group.push_back(make_fragment(index_of(5, 31), 24'h000000, premultiplied_color()));
-    group.push_back(make_fragment(index_of(5, 31), 24'hFFFFFF, premultiplied_color()));
-    group.push_back(make_fragment(index_of(5, 31), 24'h000000, premultiplied_color()));
-    queue_beat(group, 4'hF, 1'b1, 0);
-  endtask
-
   task automatic test_ties();
     fragment_t fragments [$];
 
     start_unit();
 
-    queue_tie_tile();
+    stimulus.queue_tie_tile();
     wait_drained(3000);
     reg_store(REG_CONFIG, 32'h1);
-    queue_tie_tile();
+    stimulus.queue_tie_tile();
     wait_drained(3000);
+    reg_store(REG_CONFIG, 32'h0);
+
+    // Merges of every case under reverse depth
+    reg_store(REG_CONFIG, 32'h1);
+    stimulus.make_merge_storm(fragments);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
+    wait_drained(4000);
     reg_store(REG_CONFIG, 32'h0);
 
     // Ties with a full array in every pixel
     pix_mode = PIX_RANDOM;
-    make_tile(fragments, SHAPE_HEAVY, 2, 30);
-    queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    stimulus.make_tile(fragments, SHAPE_HEAVY, 2, 30);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
     wait_drained(4000);
 
     // Eight per pixel in raster rows of four
@@ -1446,7 +1363,7 @@ module oit_top_tb;
         fragments.push_back(make_fragment(8'(pixel), {3'(layer), 21'($urandom)}, premultiplied_color()));
       end
     end
-    queue_fragments(fragments, PACK_FULL, 1'b1);
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
     wait_drained(3000);
     check_counters();
   endtask
@@ -1460,7 +1377,8 @@ module oit_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    model = new();
+    model    = new();
+    stimulus = new();
 
     name_sum = 0;
     for (int i = 0; i < test_name.len(); i++) begin
@@ -1470,7 +1388,7 @@ module oit_top_tb;
     case (test_name)
       "virus":      watchdog_ns = 4000.0;
       "random":     watchdog_ns = 40000.0;
-      "fullbank":   watchdog_ns = 20000.0;
+      "fullbank":   watchdog_ns = 60000.0;
       "registers":  watchdog_ns = 20000.0;
       "bist":       watchdog_ns = 20000.0;
       "bist_fault": watchdog_ns = 20000.0;

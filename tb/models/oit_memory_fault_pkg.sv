@@ -9,8 +9,9 @@ package oit_memory_fault_pkg;
   // Stuck bit
   // ==========================================================================
 
-  // Lane and macro name ("node_bank" or "head_table") select one model.
-  // A negative word applies the stuck bit to every word.
+  // Lane and macro name ("node_bank" or "head_table") select one model, or
+  // that macro in every lane when the lane is negative. A negative word
+  // applies the stuck bit to every word.
   bit    fault_enable = 1'b0;
   int    fault_lane   = 0;
   string fault_macro  = "node_bank";
@@ -72,8 +73,10 @@ package oit_memory_fault_pkg;
       return 1'b0;
     end
     normal_path = normalize(path);
-    return contains(normal_path, normalize($sformatf("g_lane[%0d]", fault_lane))) &&
-           contains(normal_path, normalize(fault_macro));
+    if (fault_lane >= 0 && !contains(normal_path, normalize($sformatf("g_lane[%0d]", fault_lane)))) begin
+      return 1'b0;
+    end
+    return contains(normal_path, normalize(fault_macro));
   endfunction
 
   // ==========================================================================
