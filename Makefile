@@ -101,6 +101,50 @@ $(TILE_VIEWS)/oit_tile.lef: $(TILE_VIEWS)/oit_tile_typical.lib
 .PHONY: views-tile
 views-tile: $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib $(TILE_VIEWS)/oit_tile_typical.lib $(TILE_VIEWS)/oit_tile.lef
 
+# Clock tree, routing and GDS, timed at the slow and fast corners. The hold
+# margin covers the 4 to 6 ps that the tile loses when the top is timed flat.
+TILE_TREE  := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=10
+
+$(TILE_ST)/6_1_cts.odb: $(TILE_ST)/5_3_place.odb flow/common/clock_tree.tcl flow/common/corners.tcl
+	$(call stage,$(TILE),flow/common/clock_tree.tcl,$@,PLACE_ODB=$< $(TILE_TREE))
+
+# Global-route adjustments follow the congestion map. M6 keeps the top's
+# reserved tracks and its supply straps as obstructions, which the router
+# already counts.
+TILE_ROUTE := GROUTE_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15" DROUTE_END_ITERATION=64
+
+$(TILE_ST)/7_1_groute.odb: $(TILE_ST)/6_1_cts.odb flow/common/route_global.tcl flow/common/corners.tcl
+	$(call stage,$(TILE),flow/common/route_global.tcl,$@,CTS_ODB=$< $(TILE_TREE) $(TILE_ROUTE))
+
+$(TILE_ST)/7_2_droute.odb: $(TILE_ST)/7_1_groute.odb flow/common/route_detail.tcl flow/common/corners.tcl
+	$(call stage,$(TILE),flow/common/route_detail.tcl,$@,GROUTE_ODB=$< $(TILE_ROUTE))
+
+$(TILE_ST)/8_final.odb: $(TILE_ST)/7_2_droute.odb flow/common/finish.tcl flow/common/corners.tcl
+	$(call stage,$(TILE),flow/common/finish.tcl,$@,ROUTE_ODB=$<)
+
+$(TILE_ST)/8_final.def: $(TILE_ST)/8_final.odb
+
+# The stream follows the flow's: the kit's technology names the LEFs
+# relative to the DEF's folder, or the vias are lost with a warning only.
+STREAM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+               asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+STREAM_GDS  := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
+               asap7sc7p5t_28_SL_220121a.gds)
+
+$(TILE_ST)/8_final.gds: $(TILE_ST)/8_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TILE_ST)/klayout.lyt \
+	  --lef-files $(STREAM_LEFS) --reference-dir $(TILE_ST)
+	klayout -zz -rd design_name=$(TILE) -rd in_def=$< -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE_ST)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(call logs,$(TILE))/8_final_gds.log 2>&1 \
+	  || { tail -20 $(call logs,$(TILE))/8_final_gds.log; exit 1; }
+
+.PHONY: cts-tile route-tile final-tile
+cts-tile:   $(TILE_ST)/6_1_cts.odb
+route-tile: $(TILE_ST)/7_2_droute.odb
+final-tile: $(TILE_ST)/8_final.gds
+
 .PHONY: synth-tile floorplan-tile pdn-tile scan-tile global-tile place-tile
 synth-tile:     $(TILE_RES)/1_synth.odb
 floorplan-tile: $(TILE_ST)/2_floorplan.odb
@@ -215,9 +259,14 @@ pictures:     picture-tile picture-top
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan-tile
+# check-floorplan-tile-only judges the stitched database as it stands,
+# without remaking it, so that a damaged copy can be shown to fail.
+.PHONY: check-floorplan-tile check-floorplan-tile-only
 check-floorplan-tile: $(TILE_ST)/5_2_stitch.odb
-	env VARS_TCL=$(TILE_ST)/vars.tcl CHECK_DB=$< SCAN_CHAINS=$(TILE_CHAINS) \
+	$(MAKE) --no-print-directory check-floorplan-tile-only
+
+check-floorplan-tile-only:
+	env VARS_TCL=$(TILE_ST)/vars.tcl CHECK_DB=$(TILE_ST)/5_2_stitch.odb SCAN_CHAINS=$(TILE_CHAINS) \
 	  SYNTH_STAT=$(call work,$(TILE))/reports/asap7/$(TILE)/base/synth_stat.txt \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 

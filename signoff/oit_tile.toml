@@ -98,3 +98,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "pin_off_edge"
+build   = "openroad -no_init -exit tests/cases/pin_off_edge.tcl"
+command = "make check-floorplan-tile-only"
+says    = "FLOORPLAN CHECK FAILED"
