@@ -23,7 +23,7 @@ below.
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | ID  | Failing case                               | Severity | Fix, or reason for none                    | Covered by                     |
 +=====+============================================+==========+============================================+================================+
-| R1  | The head tables are never cleared. From    | high     | Each lane writes zero to its 32 head words | ``+test=reset``,               |
+| R1  | The head tables are never cleared. From    | high     | Each lane writes zero to its 32 head words | ``+test=resets``,              |
 |     | all-ones memory a pixel's first fragment   |          | after a core reset and after BIST, with    | ``+test=bist``, gatesim from   |
 |     | reads count 511 and wraps to 0, and from   |          | ``frag_ready`` low until done.             | random and all-ones starts     |
 |     | random memory a pixel walks 203 nodes.     |          |                                            |                                |
@@ -36,9 +36,9 @@ below.
 |     | overflows the FIFOs.                       |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | R3  | A full bank stalled the whole port three   | high     | 9-bit reserved count per lane holds only a | ``+test=virus`` (no stall),    |
-|     | beats late. Eight fragments per pixel in   |          | beat that needs a full lane. Only          | ``+test=full`` (257 fragments  |
-|     | raster order deadlocked before the last    |          | ``frag_last`` or the resolve command       | in one lane, hold, count,      |
-|     | beat, four fragments into a lane at 255    |          | starts a pass, with the outcome specified. | resolve command, no            |
+|     | beats late. Eight fragments per pixel in   |          | beat that needs a full lane. Only          | ``+test=fullbank`` (257        |
+|     | raster order deadlocked before the last    |          | ``frag_last`` or the resolve command       | fragments in one lane, hold,   |
+|     | beat, four fragments into a lane at 255    |          | starts a pass, with the outcome specified. | count, resolve command, no     |
 |     | wrapped the pointer, and a held            |          |                                            | corruption)                    |
 |     | ``frag_last`` beat started a second        |          |                                            |                                |
 |     | resolve.                                   |          |                                            |                                |
@@ -47,7 +47,7 @@ below.
 |     | the port, so the access could be made 104  |          | ``clk_reg`` first, and the qualified data  | clock phases, crossings check  |
 |     | ps before ``reg_addr`` settled.            |          | is bounded by one core period.             |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| R5  | A core reset during a read lets            | high     | Each reset is seen in both domains,        | ``+test=reset`` (each reset    |
+| R5  | A core reset during a read lets            | high     | Each reset is seen in both domains,        | ``+test=resets`` (each reset   |
 |     | ``reg_ack`` rise with lost data, and a     |          | ``reg_ack`` is low and ``reg_req`` ignored | alone in every phase of a      |
 |     | one-cycle ``rst_reg_n`` pulse during a     |          | while either is in reset, and each reset   | transfer, both together, an    |
 |     | BIST start write lets the core make the    |          | has a derived minimum length.              | access in the first cycle      |
@@ -80,7 +80,7 @@ below.
 |     | but the tile has about 2,411 at depth 10   |          | by 600, rounded up, and the top's pin plan | simulation                     |
 |     | and 2,859 at depth 12.                     |          | reserves six per tile.                     |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| S1  | ``rst_reg_n`` falls alone during a         | high     | Fixed. The other domain's reset reaches    | ``+test=reset``, gatesim,      |
+| S1  | ``rst_reg_n`` falls alone during a         | high     | Fixed. The other domain's reset reaches    | ``+test=resets``, gatesim,     |
 |     | configuration write and its asynchronous   |          | live logic only through a two-flop         | crossings check                |
 |     | synchronizer output reaches live           |          | synchronizer of plain flops, and its       |                                |
 |     | ``clk_core`` logic mid-cycle, leaving a    |          | latency is in the minimum reset length.    |                                |
@@ -94,11 +94,11 @@ below.
 |     | green first.                               |          | fragment ahead of equal entries.           |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | S3  | A resolve command is accepted during BIST  | high     | Fixed by the acceptance rules. No command  | ``+test=bist``,                |
-|     | or the head clear, and a BIST start erases |          | is accepted during the head clear or BIST, | ``+test=reset`` (command       |
-|     | 100 stored quads, because only the         |          | and a BIST start needs every bank empty    | during the head clear)         |
+|     | or the head clear, and a BIST start erases |          | is accepted during the head clear or BIST, | ``+test=registers`` (commands  |
+|     | 100 stored quads, because only the         |          | and a BIST start needs every bank empty    | during a pass)                 |
 |     | pipeline and tiles were checked.           |          | and no beat accepted in that cycle.        |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| S4  | A ``frag_last`` beat held by a full bank   | medium   | Fixed. ``frag_last`` acts after all its    | ``+test=full``                 |
+| S4  | A ``frag_last`` beat held by a full bank   | medium   | Fixed. ``frag_last`` acts after all its    | ``+test=fullbank``             |
 |     | either hangs the drain, joins the next     |          | fragments are steered, so after a          |                                |
 |     | tile, or starts a second resolve of 256    |          | command-started pass the beat's fragments  |                                |
 |     | pixels.                                    |          | start the next tile and its ``frag_last``  |                                |
@@ -106,7 +106,7 @@ below.
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | S5  | The next tile's first quad, one cycle      | high     | Fixed. No beat is accepted from pass start | ``+test=random +seed=1``,      |
 |     | after ``frag_last`` of a sparse tile, is   |          | to pass end, the wait is not counted as a  | ``+test=random +seed=2``,      |
-|     | appended to the old lists or collides with |          | hold, and the resolve command is refused   | ``+test=full``,                |
+|     | appended to the old lists or collides with |          | hold, and the resolve command is refused   | ``+test=fullbank``,            |
 |     | the walker, and on a full tile it is       |          | then.                                      | ``+test=virus`` (hold count 0) |
 |     | counted as a full-bank hold.               |          |                                            |                                |
 +-----+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
@@ -128,9 +128,12 @@ below.
 The names gatesim, crossings, power and IR refer to the checks of the sign-off
 tool, and gatesim repeats the bench runs on the synthesized and final
 netlists from random and all-ones starts. The four-state reset simulation and
-the scan shift simulation are the project's own scripts. None of the covering
-tests or runs has been made yet, and the covering test names may be adjusted
-once the testbench lands.
+the scan shift simulation are the project's own scripts. The bench runs named
+here pass on the RTL (nine runs with ``+test=merges`` added for the merge
+arithmetic). Gatesim, crossings, power, IR, the four-state reset simulation
+and the scan shift simulation have not been run yet, so the rows that rest on
+them are not yet covered. No directed test sends a command during BIST or the
+head clear; those cases rest on the acceptance rule alone.
 
 2 Checked Without a Fault
 =========================

@@ -33,8 +33,8 @@ The design is built and signed off at the two levels listed below.
 +--------------+------------------------+------------------------+--------------------------------------------+
 | Level        | Placed                 | Estimated size         | Contents                                   |
 +==============+========================+========================+============================================+
-| ``oit_tile`` | 8 times, hardened, as  | 24,000 cells at        | insertion unit, four pixel slots, merge,   |
-|              | ``g_lane[i].u_tile``   | ``SORT_DEPTH`` 8       | blender, output FIFO, credit return        |
+| ``oit_tile`` | 8 times, hardened, as  | 24,000 cells (23,097   | insertion unit, four pixel slots, merge,   |
+|              | ``g_lane[i].u_tile``   | at ``SORT_DEPTH`` 12)  | blender, output FIFO, credit return        |
 +--------------+------------------------+------------------------+--------------------------------------------+
 | ``oit_top``  | once                   | 13,000 cells plus 16   | port register, steering, eight lanes       |
 |              |                        | SRAM macros            | (append controller, head table, node bank, |
@@ -45,8 +45,9 @@ The design is built and signed off at the two levels listed below.
 The sort depth is the parameter ``SORT_DEPTH`` of ``oit_tile`` (planned 8,
 accepted 6 to 12). The tile takes it from its default in ``oit_pkg`` and the
 instance never overrides it, because a hardened block must be instantiated
-without parameter overrides. After the first synthesis the default is set to
-the depth that brings the tile nearest 24,000 cells.
+without parameter overrides. After the first synthesis the default was set to
+12, the depth that brings the tile nearest 24,000 cells (23,097 cells in the
+flow's synthesis, see the run record on the tile size and sort depth).
 
 1.2 Shared Parameters
 ---------------------
@@ -58,7 +59,7 @@ The shared package ``oit_pkg`` holds the sizes below.
 +==========================+==========+==================================================+
 | ``LANES``                | 8        | lanes and tiles                                  |
 +--------------------------+----------+--------------------------------------------------+
-| ``SORT_DEPTH``           | 8        | entries per pixel in the sorted array (default)  |
+| ``SORT_DEPTH``           | 12       | entries per pixel in the sorted array (default)  |
 +--------------------------+----------+--------------------------------------------------+
 | ``SLOTS``                | 4        | pixel slots per tile, and credits per lane       |
 +--------------------------+----------+--------------------------------------------------+
@@ -66,7 +67,7 @@ The shared package ``oit_pkg`` holds the sizes below.
 +--------------------------+----------+--------------------------------------------------+
 | ``BANK_WORDS``           | 256      | nodes per node bank                              |
 +--------------------------+----------+--------------------------------------------------+
-| ``TILE_SCAN_CHAINS``     | 4        | scan chains per tile at the default depth        |
+| ``TILE_SCAN_CHAINS``     | 5        | scan chains per tile at the default depth        |
 +--------------------------+----------+--------------------------------------------------+
 | ``TOP_CORE_SCAN_CHAINS`` | 7        | chains of the top's ``clk_core`` flops outside   |
 |                          |          | the tiles                                        |
@@ -474,7 +475,7 @@ below.
 | ``oit_reset_sync`` | two flops with asynchronous    | asynchronous assertion, synchronous     |
 |                    | reset                          | release                                 |
 +--------------------+--------------------------------+-----------------------------------------+
-| ``oit_sync``       | two plain flops                | no reset                                |
+| ``oit_sync``       | two plain flops                | synchronous reset of its own domain     |
 +--------------------+--------------------------------+-----------------------------------------+
 
 7 Design for Test
@@ -489,21 +490,24 @@ needed. No chain ends on the first stage of a synchronizer. The scan ports
 are declared in the RTL. The outputs of the top's chains and of the tile's
 chains are tied low there until the flow stitches the chains.
 
-The chain count of a tile is its flop count divided by 600, rounded up. The
-tile holds about 4 x 56 x ``SORT_DEPTH`` flops in its slots plus about 171
-others (estimate), which gives the counts below.
+The chain count of a tile is its flop count divided by 600, rounded up. At
+``SORT_DEPTH`` 12 the tile has 2,975 flops, so it has five chains of 595 flops.
+The table gives the counts that the first synthesis of each depth showed.
 
 +----------------+--------------------+------------------+
-| ``SORT_DEPTH`` | Flops (estimate)   | Chains           |
+| ``SORT_DEPTH`` | Flops              | Chains           |
 +================+====================+==================+
-| 6              | 1,515              | 3                |
+| 6              | 1,513              | 3                |
 +----------------+--------------------+------------------+
-| 8              | 1,963              | 4                |
+| 8              | 2,194              | 4                |
 +----------------+--------------------+------------------+
-| 10             | 2,411              | 5                |
+| 10             | 2,270              | 4                |
 +----------------+--------------------+------------------+
-| 12             | 2,859              | 5                |
+| 12             | 2,975              | 5                |
 +----------------+--------------------+------------------+
+
+The counts at depths 6 and 10 come from the first RTL, before the look-ahead
+compare added a copy of the incoming token.
 
 The top's pin plan reserves six chains per tile, so a change of depth within
 the accepted range does not move the top's pins. The top's other flops form
@@ -550,19 +554,22 @@ alone.
 --------
 
 The tile is a 1:1.6 rectangle at 58% utilization, with its long edge vertical.
-Its core size is derived below (planned). Once the RTL is frozen, the outline
-will be set from the measured cell area at this utilization.
+Its core was first derived from the estimate and is now set by the flow from
+the synthesized cell area at this utilization, as the table shows. The
+outline is fixed at RTL freeze.
 
 +----------------------------+------------------------+------------------------------+
-| Quantity                   | Value                  | Derivation                   |
+| Quantity                   | Planned                | Synthesized at depth 12      |
 +============================+========================+==============================+
-| Cells                      | about 24,000           | estimate at ``SORT_DEPTH`` 8 |
+| Cells                      | about 24,000           | 23,097                       |
 +----------------------------+------------------------+------------------------------+
-| Cell area                  | about 2,600 um2        | 24,000 x 0.11 um2            |
+| Cell area                  | 24,000 x 0.11 =        | 2,824 um2                    |
+|                            | about 2,600 um2        |                              |
 +----------------------------+------------------------+------------------------------+
-| Core area                  | about 4,500 um2        | 2,600 / 0.58                 |
+| Core area                  | 2,600 / 0.58 =         | 2,824 / 0.58 = 4,867 um2     |
+|                            | about 4,500 um2        |                              |
 +----------------------------+------------------------+------------------------------+
-| Core width x height        | about 53 x 85 um       | 1:1.6 at 4,500 um2           |
+| Core width x height        | about 53 x 85 um       | 55.3 x 88.0 um               |
 +----------------------------+------------------------+------------------------------+
 
 All pins are on the west long edge with the tile in R0. Input and output
