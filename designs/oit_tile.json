@@ -61,7 +61,8 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=resets",
-      "+test=ties"
+      "+test=ties",
+      "+test=merges"
     ]
   },
   "spec": "doc/specification.rst",

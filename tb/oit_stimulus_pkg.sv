@@ -10,6 +10,9 @@ package oit_stimulus_pkg;
   import oit_pkg::LANE_PIXELS;
   import oit_pkg::NODE_BITS;
   import oit_ref_pkg::fragment_t;
+  import oit_ref_pkg::entry_t;
+  import oit_ref_pkg::insert_entry;
+  import oit_ref_pkg::mul255;
   import oit_ref_pkg::lane_of;
   import oit_ref_pkg::index_of;
   import oit_ref_pkg::BANK_LIMIT;
@@ -408,6 +411,216 @@ package oit_stimulus_pkg;
           group.push_back(chains[(4 * beat + i) % LANES].pop_front());
         end
         queue_beat(group, 4'hF, last && beat == BANK_LIMIT * LANES / 4 - 1, 0);
+      end
+    endfunction
+
+    // ========================================================================
+    // Merge soak
+    // ========================================================================
+
+    int inverse [256];
+
+    // Inverses modulo 255, 0 where the value shares a factor with 255
+    function new();
+      foreach (inverse[value]) begin
+        inverse[value] = 0;
+        for (int candidate = 1; candidate < 255; candidate++) begin
+          if ((value * candidate) % 255 == 1) begin
+            inverse[value] = candidate;
+          end
+        end
+      end
+    endfunction
+
+    // A partner whose product with value is 127 modulo 255, or a little
+    // less, so that mul255 rounds a fraction just under one half. Returns -1
+    // when value has no inverse.
+    function int boundary_partner(logic [7:0] value);
+      int draw;
+      int residue;
+      if (inverse[value] == 0) begin
+        return -1;
+      end
+      draw    = $urandom_range(9);
+      residue = (draw < 5) ? 127 : (draw < 8) ? 128 : $urandom_range(126, 112);
+      return (residue * inverse[value]) % 255;
+    endfunction
+
+    function logic [31:0] dim_color();
+      return {8'($urandom_range(7)), 8'($urandom_range(7)), 8'($urandom_range(7)), 8'($urandom_range(7))};
+    endfunction
+
+    // One pixel built in walk order against its own sorted array and returned
+    // in arrival order. Entries ahead of the last one stay dim, so that an
+    // error in the merged entry still reaches the blended pixel. The last
+    // entry starts with an arbitrary color and is steered to new values, so
+    // the boundary pairs cover the whole 8-bit range.
+    function void make_boundary_pixel(output fragment_t order[$], input logic [7:0] index, input int count);
+      entry_t array [$];
+      int     merges;
+      order.delete();
+      merges = 0;
+      for (int k = 0; k < count; k++) begin
+        entry_t      entry;
+        entry_t      last;
+        entry_t      next_to_last;
+        logic [31:0] color;
+        int          kind;
+        int          partner;
+        int          start;
+        logic [7:0]  target;
+
+        color = dim_color();
+        if (array.size() < SORT_DEPTH - 1) begin
+          entry.depth = 24'h7F_F000 + 24'($urandom_range(8191));
+        end
+        else if (array.size() < SORT_DEPTH) begin
+          entry.depth = 24'h80_1000 + 24'($urandom_range(4095));
+          color       = $urandom;
+        end
+        else begin
+          last         = array[SORT_DEPTH-1];
+          next_to_last = array[SORT_DEPTH-2];
+          kind         = $urandom_range(19);
+
+          // Beyond the array, with the last entry as the near side
+          if (kind < 7) begin
+            entry.depth = last.depth + 24'($urandom_range(4096, 1));
+            for (int c = 0; c < 4; c++) begin
+              logic [7:0] near;
+              logic [7:0] scale;
+              near    = last[8*c +: 8];
+              scale   = 8'hFF - last.alpha;
+              partner = boundary_partner(scale);
+              if (partner >= 0 && $urandom_range(3) != 0 && int'(near) + int'(mul255(scale, 8'(partner))) <= 255) begin
+                color[8*c +: 8] = 8'(partner);
+              end
+              else begin
+                color[8*c +: 8] = 8'($urandom_range(15));
+              end
+            end
+          end
+
+          // On the last entry, ties included. The new fragment is the near
+          // side, and its alpha is matched to one channel of the last entry.
+          else if (kind < 16 && next_to_last.depth < last.depth) begin
+            if ($urandom_range(3) == 0) begin
+              entry.depth = last.depth;
+            end
+            else begin
+              entry.depth = next_to_last.depth + 24'($urandom_range(int'(last.depth - next_to_last.depth), 1));
+            end
+            color[7:0] = 8'($urandom);
+            start      = $urandom_range(3);
+            for (int i = 0; i < 4; i++) begin
+              partner = boundary_partner(last[8*((start + i) % 4) +: 8]);
+              if (partner >= 0) begin
+                color[7:0] = 8'hFF - 8'(partner);
+                break;
+              end
+            end
+
+            // Color channels small, or picked to give the merged entry a
+            // fresh value, the same in all three at times
+            target = 8'($urandom);
+            for (int c = 1; c < 4; c++) begin
+              int rest;
+              rest = int'(mul255(8'hFF - color[7:0], last[8*c +: 8]));
+              if ($urandom_range(3) == 0) begin
+                color[8*c +: 8] = ($urandom_range(2) == 0) ? 8'h00 : 8'($urandom_range(7));
+              end
+              else begin
+                if ($urandom_range(1) == 0) begin
+                  target = 8'($urandom);
+                end
+                color[8*c +: 8] = (int'(target) > rest) ? 8'(int'(target) - rest) : 8'h00;
+              end
+            end
+          end
+
+          // In front of the last entry, sometimes level with an entry
+          else begin
+            if ($urandom_range(3) == 0) begin
+              entry.depth = array[$urandom_range(SORT_DEPTH - 2)].depth;
+            end
+            else begin
+              entry.depth = array[0].depth - 24'd2048 + 24'($urandom_range(int'(next_to_last.depth - array[0].depth) + 2048));
+            end
+          end
+        end
+
+        {entry.red, entry.green, entry.blue, entry.alpha} = color;
+        insert_entry(array, entry, merges);
+        order.push_front(make_fragment(index, entry.depth, color));
+      end
+    endfunction
+
+    // Uniform colors at random depths, often level
+    function void make_uniform_pixel(output fragment_t order[$], input logic [7:0] index, input int count);
+      int span;
+      order.delete();
+      span = $urandom_range(2);
+      repeat (count) begin
+        logic [23:0] depth;
+        depth = (span == 0) ? 24'($urandom_range(15)) : (span == 1) ? 24'($urandom_range(4095)) : 24'($urandom);
+        order.push_back(make_fragment(index, depth, $urandom));
+      end
+    endfunction
+
+    // One pass with every bank full. A lane holds a single chain of the bank
+    // size or pixels of SORT_DEPTH + 1 to 64 fragments, mostly short ones, a
+    // quarter of them uniform and the rest on rounding boundaries. Beats take
+    // one fragment from each of four lanes.
+    function void queue_merge_pass();
+      fragment_t lanes [LANES][$];
+      for (int lane = 0; lane < LANES; lane++) begin
+        fragment_t pending   [$][$];
+        int        addresses [$];
+        int        remaining;
+        for (int address = 0; address < LANE_PIXELS; address++) begin
+          addresses.push_back(address);
+        end
+        addresses.shuffle();
+        remaining = BANK_LIMIT;
+        if ($urandom_range(7) == 0) begin
+          fragment_t order [$];
+          make_boundary_pixel(order, index_of(lane, addresses.pop_front()), BANK_LIMIT);
+          pending.push_back(order);
+          remaining = 0;
+        end
+        while (remaining > 0) begin
+          fragment_t order [$];
+          logic [7:0] index;
+          int         count;
+          count = ($urandom_range(3) == 0) ? $urandom_range(64, SORT_DEPTH + 1) : $urandom_range(32, SORT_DEPTH + 1);
+          if (remaining - count <= SORT_DEPTH) begin
+            count = remaining;
+          end
+          index = index_of(lane, addresses.pop_front());
+          if ($urandom_range(3) == 0) begin
+            make_uniform_pixel(order, index, count);
+          end
+          else begin
+            make_boundary_pixel(order, index, count);
+          end
+          pending.push_back(order);
+          remaining -= count;
+        end
+        while (pending.size() != 0) begin
+          int pick;
+          pick = $urandom_range(pending.size() - 1);
+          lanes[lane].push_back(pending[pick].pop_front());
+          if (pending[pick].size() == 0) begin
+            pending.delete(pick);
+          end
+        end
+      end
+      for (int beat = 0; beat < BANK_LIMIT * LANES / 4; beat++) begin
+        fragment_t group [$];
+        for (int i = 0; i < 4; i++) begin
+          group.push_back(lanes[(4 * beat + i) % LANES].pop_front());
+        end
+        queue_beat(group, 4'hF, beat == BANK_LIMIT * LANES / 4 - 1, 0);
       end
     endfunction
 

@@ -1369,6 +1369,25 @@ module oit_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: merge soak
+  // ==========================================================================
+
+  localparam int MERGE_PASSES = 80;
+  localparam int MERGE_GROUP  = 10;
+
+  task automatic test_merges();
+    start_unit();
+    for (int group = 0; group < MERGE_PASSES / MERGE_GROUP; group++) begin
+      pix_mode = (group % 2 == 0) ? PIX_HIGH : PIX_RANDOM;
+      repeat (MERGE_GROUP) begin
+        stimulus.queue_merge_pass();
+      end
+      wait_drained(1500 * MERGE_GROUP);
+      check_counters();
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1394,6 +1413,7 @@ module oit_top_tb;
       "bist_fault": watchdog_ns = 20000.0;
       "resets":     watchdog_ns = 30000.0;
       "ties":       watchdog_ns = 12000.0;
+      "merges":     watchdog_ns = 100000.0;
       default:      watchdog_ns = 1000.0;
     endcase
     run_configured = 1'b1;
@@ -1407,6 +1427,7 @@ module oit_top_tb;
       "bist_fault": test_bist_fault();
       "resets":     test_resets();
       "ties":       test_ties();
+      "merges":     test_merges();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
