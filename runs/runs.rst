@@ -30,7 +30,10 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 | 5  | c03c56d     | oit_top  | placement | +42.3     | 0       | +30.8   |          |      | 2,948.0    | top_placement.rst    |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 6  | 23b3fb1     | oit_tile | GDS       | +24.5     | 0       | +21.8   | 0        | 0    | 3,178.2    | tile_route.rst       |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_top_placed.png`` and ``oit_tile_placed.png`` are generated
 by ``make pictures`` (``scripts/layout_picture.py``) from the placed databases
-of runs 4 and 5.
+of runs 4 and 5. ``oit_tile_routed.png`` comes from the final database of run 6
+(``make picture-tile PICTURE_STAGE=8_final``).

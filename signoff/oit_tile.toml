@@ -8,8 +8,8 @@ design  = "designs/oit_tile.json"
 
 [files]
 synth = "build/oit_tile/results/asap7/oit_tile/base/1_2_yosys.v"
-odb   = "build/oit_tile/stages/6_final.odb"
-gds   = "build/oit_tile/stages/6_final.gds"
+odb   = "build/oit_tile/stages/8_final.odb"
+gds   = "build/oit_tile/stages/8_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

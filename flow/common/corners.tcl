@@ -1,0 +1,88 @@
+# ============================================================================
+# corners.tcl
+# Slow and fast corners for the stages after placement
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+# The RVT buffer of each corner is read for the SDC's port driver only.
+proc read_corner_libraries {} {
+  source $::env(PLATFORM_TCL)
+  define_corners slow fast
+  set invbuf $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT
+  foreach lib [concat $::env(WC_NLDM_LIB_FILES) ${invbuf}_SS_nldm_220122.lib.gz] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(BC_NLDM_LIB_FILES) ${invbuf}_FF_nldm_220122.lib.gz] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# The platform estimates clock wires at 51 ohm/um, and the tree runs on M5
+# (19 ohm/um), so every read of the RC settings is followed by this.
+proc read_corner_constraints {} {
+  read_constraints $::env(SDC_FILE)
+  set_wire_rc -clock -layer M5
+}
+
+proc load_corners {odb} {
+  read_corner_libraries
+  read_db $odb
+  set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] > 0}]
+  read_corner_constraints
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# The largest slew over both corners is the slow one's.
+proc clock_pin_slew {} {
+  set worst 0.0
+  set worst_pin ""
+  set pins [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */CLK -filter "direction == input"]]
+  foreach pin [lsort -unique $pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# Slack at both corners, the clock tree and the largest clock-pin slew, in
+# the log and in REPORT_DIR/STAGE_timing.rpt.
+proc report_corners {stage} {
+  set reports $::env(REPORT_DIR)
+  file mkdir $reports
+  set lines {}
+  lappend lines [format "%-8s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner {slow fast} {
+    lappend lines [format "%-8s %12.1f %12.1f %12.1f %12.1f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  if {$::clock_tree_built} {
+    lassign [clock_pin_slew] slew pin
+    lappend lines [format "Largest clock-pin slew %.1f ps at %s" $slew $pin]
+  }
+  set text [join $lines \n]
+  puts $text
+  set file [open $reports/${stage}_timing.rpt w]
+  puts $file $text
+  close $file
+
+  if {$::clock_tree_built} {
+    foreach corner {slow fast} {
+      report_clock_latency -scenes $corner -digits 1 >> $reports/${stage}_timing.rpt
+      report_clock_skew -setup -scenes $corner -digits 1 >> $reports/${stage}_timing.rpt
+      report_clock_skew -hold -scenes $corner -digits 1 >> $reports/${stage}_timing.rpt
+    }
+  }
+  foreach {corner delay} {slow max fast min} {
+    report_checks -path_delay $delay -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 1 > $reports/${stage}_${delay}_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+}

@@ -73,6 +73,7 @@ off.
 | `make place` | both levels from RTL through detailed placement, a database per stage under `build/` |
 | `make ci` | the test command: lock, design, bench and mutants at both levels, the tile through global placement and scan stitch with the floorplan and scan target check, and the early sign-off of both levels |
 | `make pictures` | layout pictures of the latest placed databases |
+| `make final-tile` | the tile's clock tree, global and detailed route, fill and GDS after placement (`cts-tile` and `route-tile` stop earlier) |
 
 `.ci/run` installs what it needs and runs `make ci`. `build/` may be a link to a cache folder;
 everything in it is rebuilt from committed files.
