@@ -129,7 +129,7 @@ The names gatesim, crossings, power and IR refer to the checks of the sign-off
 tool, and gatesim repeats the bench runs on the synthesized and final
 netlists from random and all-ones starts. The four-state reset simulation and
 the scan shift simulation are the project's own scripts. The bench runs named
-here pass on the RTL (nine runs with ``+test=merges`` added for the merge
+here pass on the RTL (ten runs, with ``+test=merges`` for the merge
 arithmetic). Gatesim, crossings, power, IR, the four-state reset simulation
 and the scan shift simulation have not been run yet, so the rows that rest on
 them are not yet covered. No directed test sends a command during BIST or the

@@ -42,7 +42,7 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 [[macro]]
 name = "oit_tile"
 lef  = "build/oit_tile/views/oit_tile.lef"
-gds  = "build/oit_tile/stages/6_final.gds"
+gds  = "build/oit_tile/stages/8_final.gds"
 lib  = { slow = "build/oit_tile/views/oit_tile_slow.lib", fast = "build/oit_tile/views/oit_tile_fast.lib", typical = "build/oit_tile/views/oit_tile_typical.lib" }
 
 # ----------------------------------------------------------------------------
