@@ -13,8 +13,9 @@ timing in every mode and for static IR drop under a power-virus workload.
 *The placed top (run 5 of runs/runs.rst): tiles left and right, the spine of node banks, head
 tables and lane logic between them, ports on the south edge.*
 
-The design is **not signed off**. Both levels are synthesized at full size and placed; clock
-trees, routing, GDS and the whole sign-off run are still open.
+The design is **not signed off**. Both levels are synthesized at full size and placed, and the
+tile is routed to a GDS. The top's clock tree, routing and GDS, and the whole sign-off run of
+either level, are still open.
 
 ## Targets and measured results
 
@@ -25,9 +26,10 @@ signed off.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +42.8 ps at placement | c03c56d, run 4 | open (no tree, no routing) |
-| Core clock, setup, `oit_top` | 943 ps at SS with OCV | +42.3 ps at placement | c03c56d, run 5 | open (no tree, no routing) |
-| Hold at SS and FF | no negative slack | +11.7 ps tile, +30.8 ps top, SS only | c03c56d, runs 4 and 5 | open (FF not timed) |
+| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +24.5 ps routed and extracted | c52c0f4, run 6 | met in the flow, not signed off |
+| Core clock, setup, `oit_top` | 943 ps at SS with OCV | +42.3 ps at placement, ideal clocks | c03c56d, run 5 | open (no tree, no routing) |
+| Hold at SS and FF | no negative slack | tile +21.8 ps SS, +6.7 ps FF (routed); top +30.8 ps SS at placement | c52c0f4 run 6, c03c56d run 5 | tile met, top FF not timed |
+| Clock-pin slew, tile | 60 ps at typical | 30.6 ps typical, 36.3 ps SS | c52c0f4, run 6 | met in the flow |
 | Placed timing at trial netlist | WNS no worse than -47 ps | +42.8 ps tile, +42.3 ps top | c03c56d, runs 4 and 5 | met |
 | Tile size | about 24,000 cells (at most 48,000) | 23,097 cells at `SORT_DEPTH` 12 | 759bf0f, runs/tile_sort_depth.rst | met |
 | Top size | about 13,000 cells plus 16 macros (at most 26,000) | 21,662 cells | c03c56d, run 5 | over the estimate, under the limit |
@@ -35,12 +37,15 @@ signed off.
 | Tile outline | 1:1.6, 58% at RTL freeze | 55.3 x 88.0 um core, 1:1.592, 58.0% | c03c56d, `make check-floorplan-tile` | met (RTL not frozen) |
 | Top die | about 180 x 375 um | 189.6 x 391.0 um | c03c56d, run 5 | planned size, not a limit |
 | Scan chains | at most 600 flops, one clock each | tile 5 x 595; top 7 x 444 or less and 1 x 119 | c03c56d, floorplan check and stitch log | met, shift not simulated |
-| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | 665e05b, bench `+test=virus` | met |
-| Append stall in the virus run | 0 cycles | 0 | 665e05b, bench `+test=virus` | met |
-| Bench on RTL | every run passes | 8 of 8 | 665e05b, `signoff run --only bench` | met |
-| Mutants | 85% of 30 and 70% of 20 | tile 70% and 70%, top 80% and 70% (first draw) | d5f22c0, `signoff run --only mutants` | open, tests being extended |
+| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | d0e2840, bench `+test=virus` | met |
+| Append stall in the virus run | 0 cycles | 0 | d0e2840, bench `+test=virus` | met |
+| Bench on RTL | every run passes | 10 of 10, 6.5 s together | d0e2840, `signoff run --only bench` | met |
+| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 90% (27 of 30) and 75% (15 of 20) | d0e2840, `signoff run --only mutants` | met |
+| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | d30eba5, `make ci` on a clean clone | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.2% branches (top, one trial run) | cc40e63, trial run | measured, not in CI until RTL freeze |
+| DRC and routing, tile | no error beyond a stock block | 0 router violations, 0 overflow; a hand run of sign-off's drc (36 of 60 windows) and metal lvs passed, report not kept | c52c0f4, run 6 | open until a whole sign-off run |
 | Static IR drop | 1.9% top, 0.5% tile per rail | not measured | | open |
-| DRC, LVS, antennas | none beyond a stock block | not run | | open |
+| DRC, LVS, GDS, top | none beyond a stock block | not built | | open |
 
 The top is 67% over its cell estimate. Every flop has a synchronous reset (3,229 flops), the
 port register holds a whole 256-bit beat, and each head table's unused write-mask bits take tie
