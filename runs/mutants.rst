@@ -38,9 +38,9 @@ clean clone of commit d30eba5.
 +----------+---------------+-------------------+-------------------+-------------------+
 | Level    | Draw          | d5f22c0           | cc40e63           | d30eba5           |
 +==========+===============+===================+===================+===================+
-| oit_tile | all (bar 85%) | 21 of 30          | 26 of 30          | 29 of 30          |
+| oit_tile | all (bar 85%) | 21 of 30          | 29 of 30          | 29 of 30          |
 +----------+---------------+-------------------+-------------------+-------------------+
-| oit_tile | control (70%) | 14 of 20          | not recorded      | 15 of 20          |
+| oit_tile | control (70%) | 14 of 20          | 15 of 20          | 15 of 20          |
 +----------+---------------+-------------------+-------------------+-------------------+
 | oit_top  | all (bar 85%) | 24 of 30          | 25 of 30          | 27 of 30          |
 +----------+---------------+-------------------+-------------------+-------------------+
