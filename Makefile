@@ -51,6 +51,23 @@ mkdir -p $(call logs,$(1)) && env \
   || { tail -30 $(call logs,$(1))/$(basename $(notdir $(3))).log; exit 1; }
 endef
 
+# Committed inputs are tracked by content. Each has a checksum under
+# build/hash that is rewritten only when the content changes, so a new
+# checkout redoes only the stages whose inputs differ. A checksum made for
+# the first time is dated to the epoch and so never outdates a stage that is
+# already built.
+src = $(patsubst %,$(BUILD)/hash/%.md5,$(1))
+
+$(BUILD)/hash/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new
+	@if [ ! -f $@ ]; then mv $@.new $@ && touch -d @0 $@; \
+	 elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+.PRECIOUS: $(BUILD)/hash/%.md5
+FORCE:
+
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
@@ -62,39 +79,39 @@ TILE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 TILE_SDC   := constraints/oit_tile_func.sdc
 TILE_CHAINS := $(shell sed -n 's/.*TILE_SCAN_CHAINS *= *\([0-9]*\);/\1/p' rtl/oit_pkg.sv)
 
-$(TILE_RES)/1_synth.odb: $(TILE_RTL) flow/oit_tile/config.mk
+$(TILE_RES)/1_synth.odb: $(call src,$(TILE_RTL)) $(call src,flow/oit_tile/config.mk)
 	@mkdir -p $(TILE_ST)
 	/usr/bin/time -f "1_synth.odb %e s" -a -o $(TILE_ST)/times.txt $(call orfs,$(TILE)) synth
 
-$(TILE_ST)/vars.tcl: flow/oit_tile/config.mk
+$(TILE_ST)/vars.tcl: $(call src,flow/oit_tile/config.mk)
 	@mkdir -p $(TILE_ST)
 	$(call orfs,$(TILE)) vars
 	cp $(call work,$(TILE))/objects/asap7/$(TILE)/base/vars.tcl $@
 
-$(TILE_ST)/2_floorplan.odb: $(TILE_RES)/1_synth.odb $(TILE_ST)/vars.tcl $(TILE_SDC) flow/oit_tile/floorplan.tcl flow/common/load.tcl
+$(TILE_ST)/2_floorplan.odb: $(TILE_RES)/1_synth.odb $(TILE_ST)/vars.tcl $(call src,$(TILE_SDC)) $(call src,flow/oit_tile/floorplan.tcl) $(call src,flow/common/load.tcl)
 	$(call stage,$(TILE),flow/oit_tile/floorplan.tcl,$@)
 
-$(TILE_ST)/3_pdn.odb: $(TILE_ST)/2_floorplan.odb flow/oit_tile/pdn.tcl
+$(TILE_ST)/3_pdn.odb: $(TILE_ST)/2_floorplan.odb $(call src,flow/oit_tile/pdn.tcl)
 	$(call stage,$(TILE),flow/oit_tile/pdn.tcl,$@)
 
-$(TILE_ST)/4_scan.odb: $(TILE_ST)/3_pdn.odb flow/common/scan_swap.tcl
+$(TILE_ST)/4_scan.odb: $(TILE_ST)/3_pdn.odb $(call src,flow/common/scan_swap.tcl)
 	$(call stage,$(TILE),flow/common/scan_swap.tcl,$@)
 
-$(TILE_ST)/5_1_global.odb: $(TILE_ST)/4_scan.odb flow/common/place_global.tcl
+$(TILE_ST)/5_1_global.odb: $(TILE_ST)/4_scan.odb $(call src,flow/common/place_global.tcl)
 	$(call stage,$(TILE),flow/common/place_global.tcl,$@)
 
-$(TILE_ST)/5_2_stitch.odb: $(TILE_ST)/5_1_global.odb flow/common/scan_stitch.tcl
+$(TILE_ST)/5_2_stitch.odb: $(TILE_ST)/5_1_global.odb $(call src,flow/common/scan_stitch.tcl)
 	$(call stage,$(TILE),flow/common/scan_stitch.tcl,$@,SCAN_BAND=5.4 SCAN_DOMAINS="clk_core 0 $(TILE_CHAINS)" SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L)
 
-$(TILE_ST)/5_3_place.odb: $(TILE_ST)/5_2_stitch.odb flow/common/place_detail.tcl
+$(TILE_ST)/5_3_place.odb: $(TILE_ST)/5_2_stitch.odb $(call src,flow/common/place_detail.tcl)
 	$(call stage,$(TILE),flow/common/place_detail.tcl,$@)
 
-# Timing views, one corner a session, and the abstract with the typical one.
-# They come from the placed database until the tile is routed.
+# Timing views of the routed tile, one corner a session, and the abstract
+# with the typical one.
 TILE_VIEWS := $(call work,$(TILE))/views
 
-$(TILE_VIEWS)/oit_tile_%.lib: $(TILE_ST)/5_3_place.odb flow/oit_tile/views.tcl
-	$(call stage,$(TILE),flow/oit_tile/views.tcl,$@,VIEW_CORNER=$* VIEW_ODB=$< VIEW_LIB=$@ VIEW_LEF=$(TILE_VIEWS)/oit_tile.lef)
+$(TILE_VIEWS)/oit_tile_%.lib: $(TILE_ST)/8_final.odb $(call src,flow/oit_tile/views.tcl) $(call src,$(TILE_SDC))
+	$(call stage,$(TILE),flow/oit_tile/views.tcl,$@,VIEW_CORNER=$* VIEW_ODB=$< VIEW_SPEF=$(TILE_ST)/8_final.spef VIEW_LIB=$@ VIEW_LEF=$(TILE_VIEWS)/oit_tile.lef)
 
 $(TILE_VIEWS)/oit_tile.lef: $(TILE_VIEWS)/oit_tile_typical.lib
 
@@ -105,7 +122,7 @@ views-tile: $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib $(TI
 # margin covers the 4 to 6 ps that the tile loses when the top is timed flat.
 TILE_TREE  := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=10
 
-$(TILE_ST)/6_1_cts.odb: $(TILE_ST)/5_3_place.odb flow/common/clock_tree.tcl flow/common/corners.tcl
+$(TILE_ST)/6_1_cts.odb: $(TILE_ST)/5_3_place.odb $(call src,flow/common/clock_tree.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/clock_tree.tcl,$@,PLACE_ODB=$< $(TILE_TREE))
 
 # Global-route adjustments follow the congestion map. M6 keeps the top's
@@ -113,13 +130,13 @@ $(TILE_ST)/6_1_cts.odb: $(TILE_ST)/5_3_place.odb flow/common/clock_tree.tcl flow
 # already counts.
 TILE_ROUTE := GROUTE_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15" DROUTE_END_ITERATION=64
 
-$(TILE_ST)/7_1_groute.odb: $(TILE_ST)/6_1_cts.odb flow/common/route_global.tcl flow/common/corners.tcl
+$(TILE_ST)/7_1_groute.odb: $(TILE_ST)/6_1_cts.odb $(call src,flow/common/route_global.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/route_global.tcl,$@,CTS_ODB=$< $(TILE_TREE) $(TILE_ROUTE))
 
-$(TILE_ST)/7_2_droute.odb: $(TILE_ST)/7_1_groute.odb flow/common/route_detail.tcl flow/common/corners.tcl
+$(TILE_ST)/7_2_droute.odb: $(TILE_ST)/7_1_groute.odb $(call src,flow/common/route_detail.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/route_detail.tcl,$@,GROUTE_ODB=$< $(TILE_ROUTE))
 
-$(TILE_ST)/8_final.odb: $(TILE_ST)/7_2_droute.odb flow/common/finish.tcl flow/common/corners.tcl
+$(TILE_ST)/8_final.odb: $(TILE_ST)/7_2_droute.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/finish.tcl,$@,ROUTE_ODB=$<)
 
 $(TILE_ST)/8_final.def: $(TILE_ST)/8_final.odb
@@ -131,14 +148,20 @@ STREAM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
 STREAM_GDS  := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
                asap7sc7p5t_28_SL_220121a.gds)
 
+# $(1) level, $(2) GDS of its blocks, $(3) LEFs of its blocks and memories,
+# $(4) cells allowed without a layout
+define stream
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(call stages,$(1))/klayout.lyt \
+  --lef-files $(STREAM_LEFS) $(3) --reference-dir $(call stages,$(1))
+GDS_ALLOW_EMPTY="$(4)" klayout -zz -rd design_name=$(1) -rd in_def=$< -rd in_files="$(STREAM_GDS) $(2)" \
+  -rd seal_file= -rd out_file=$@ -rd tech_file=$(call stages,$(1))/klayout.lyt -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py > $(call logs,$(1))/8_final_gds.log 2>&1 \
+  || { tail -20 $(call logs,$(1))/8_final_gds.log; exit 1; }
+endef
+
 $(TILE_ST)/8_final.gds: $(TILE_ST)/8_final.def
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TILE_ST)/klayout.lyt \
-	  --lef-files $(STREAM_LEFS) --reference-dir $(TILE_ST)
-	klayout -zz -rd design_name=$(TILE) -rd in_def=$< -rd in_files="$(STREAM_GDS)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE_ST)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(call logs,$(TILE))/8_final_gds.log 2>&1 \
-	  || { tail -20 $(call logs,$(TILE))/8_final_gds.log; exit 1; }
+	$(call stream,$(TILE))
 
 .PHONY: cts-tile route-tile final-tile
 cts-tile:   $(TILE_ST)/6_1_cts.odb
@@ -171,7 +194,7 @@ TOP_SDC    := constraints/oit_top_func.sdc
 
 # The tile is a black box in synthesis, so the own stages start from the
 # Yosys netlist and link it with the tile's views, not from ORFS's database.
-$(TOP_RES)/1_2_yosys.v: $(TOP_RTL) flow/oit_top/config.mk
+$(TOP_RES)/1_2_yosys.v: $(call src,$(TOP_RTL)) $(call src,flow/oit_top/config.mk)
 	@mkdir -p $(TOP_ST)
 	/usr/bin/time -f "1_2_yosys.v %e s" -a -o $(TOP_ST)/times.txt $(call orfs,$(TOP)) $@
 
@@ -183,23 +206,24 @@ $(TOP_ST)/1_synth.v: $(TOP_RES)/1_2_yosys.v
 .PHONY: synth-top
 synth-top: $(TOP_ST)/1_synth.v
 
-$(TOP_ST)/vars.tcl: flow/oit_top/config.mk
+$(TOP_ST)/vars.tcl: $(call src,flow/oit_top/config.mk)
 	@mkdir -p $(TOP_ST)
 	$(call orfs,$(TOP)) vars
 	cp $(call work,$(TOP))/objects/asap7/$(TOP)/base/vars.tcl $@
 
-TOP_BLOCKS := BLOCK_LEFS=$(TILE_VIEWS)/oit_tile.lef BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_slow.lib
+TOP_BLOCKS := BLOCK_LEFS=$(TILE_VIEWS)/oit_tile.lef BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_slow.lib \
+              BLOCK_LIBS_SLOW=$(TILE_VIEWS)/oit_tile_slow.lib BLOCK_LIBS_FAST=$(TILE_VIEWS)/oit_tile_fast.lib
 
-$(TOP_ST)/2_floorplan.odb: $(TOP_ST)/1_synth.v $(TOP_ST)/vars.tcl $(TOP_SDC) $(TILE_VIEWS)/oit_tile.lef $(TILE_VIEWS)/oit_tile_slow.lib flow/oit_top/floorplan.tcl flow/common/load.tcl
+$(TOP_ST)/2_floorplan.odb: $(TOP_ST)/1_synth.v $(TOP_ST)/vars.tcl $(call src,$(TOP_SDC)) $(TILE_VIEWS)/oit_tile.lef $(TILE_VIEWS)/oit_tile_slow.lib $(call src,flow/oit_top/floorplan.tcl) $(call src,flow/common/load.tcl)
 	$(call stage,$(TOP),flow/oit_top/floorplan.tcl,$@,SYNTH_NETLIST=$< $(TOP_BLOCKS))
 
-$(TOP_ST)/3_pdn.odb: $(TOP_ST)/2_floorplan.odb flow/oit_top/pdn.tcl
+$(TOP_ST)/3_pdn.odb: $(TOP_ST)/2_floorplan.odb $(call src,flow/oit_top/pdn.tcl)
 	$(call stage,$(TOP),flow/oit_top/pdn.tcl,$@,$(TOP_BLOCKS))
 
-$(TOP_ST)/4_scan.odb: $(TOP_ST)/3_pdn.odb flow/common/scan_swap.tcl
+$(TOP_ST)/4_scan.odb: $(TOP_ST)/3_pdn.odb $(call src,flow/common/scan_swap.tcl)
 	$(call stage,$(TOP),flow/common/scan_swap.tcl,$@,$(TOP_BLOCKS))
 
-$(TOP_ST)/5_1_global.odb: $(TOP_ST)/4_scan.odb flow/common/place_global.tcl
+$(TOP_ST)/5_1_global.odb: $(TOP_ST)/4_scan.odb $(call src,flow/common/place_global.tcl)
 	$(call stage,$(TOP),flow/common/place_global.tcl,$@,$(TOP_BLOCKS))
 
 # The top's own chains follow the tiles' on the scan ports: clk_core chains
@@ -211,11 +235,43 @@ TOP_REG_CHAIN   := $(shell expr $(TOP_CORE_CHAIN) + $(call pkg_value,TOP_CORE_SC
 TOP_SCAN        := SCAN_BAND=5.4 SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L SCAN_FIRST_STAGES="*_sync/meta_q*" \
                    SCAN_DOMAINS="clk_core $(TOP_CORE_CHAIN) $(call pkg_value,TOP_CORE_SCAN_CHAINS) clk_reg $(TOP_REG_CHAIN) $(call pkg_value,TOP_REG_SCAN_CHAINS)"
 
-$(TOP_ST)/5_2_stitch.odb: $(TOP_ST)/5_1_global.odb flow/common/scan_stitch.tcl rtl/oit_pkg.sv
+$(TOP_ST)/5_2_stitch.odb: $(TOP_ST)/5_1_global.odb $(call src,flow/common/scan_stitch.tcl) $(call src,rtl/oit_pkg.sv)
 	$(call stage,$(TOP),flow/common/scan_stitch.tcl,$@,$(TOP_BLOCKS) $(TOP_SCAN))
 
-$(TOP_ST)/5_3_place.odb: $(TOP_ST)/5_2_stitch.odb flow/common/place_detail.tcl
+$(TOP_ST)/5_3_place.odb: $(TOP_ST)/5_2_stitch.odb $(call src,flow/common/place_detail.tcl)
 	$(call stage,$(TOP),flow/common/place_detail.tcl,$@,$(TOP_BLOCKS))
+
+# The tiles and clock gates stay on the macro tree, each behind a buffer of
+# its own, and the SRAMs are clocked from their lanes' clock gate inputs.
+TOP_TREE   := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=10 \
+              CTS_MACRO_CLOCKS=flow/oit_top/macro_clocks.tcl CTS_MEMORY_STAGES=2 \
+              CTS_BLOCK_CLOCK_PINS="oit_tile/clk_core ICGx1_ASAP7_75t_L/CLK" \
+              CTS_MEMORY_CLOCK_PINS="fakeram_256x64/clk fakeregfile_32x46/rclk fakeregfile_32x46/wclk"
+TOP_ROUTE  := GROUTE_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2" DROUTE_END_ITERATION=64
+TOP_VIEWS  := $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib
+
+$(TOP_ST)/6_1_cts.odb: $(TOP_ST)/5_3_place.odb $(TOP_VIEWS) $(call src,flow/common/clock_tree.tcl) $(call src,flow/oit_top/macro_clocks.tcl) $(call src,flow/common/corners.tcl)
+	$(call stage,$(TOP),flow/common/clock_tree.tcl,$@,PLACE_ODB=$< $(TOP_BLOCKS) $(TOP_TREE))
+
+$(TOP_ST)/7_1_groute.odb: $(TOP_ST)/6_1_cts.odb $(call src,flow/common/route_global.tcl) $(call src,flow/common/corners.tcl)
+	$(call stage,$(TOP),flow/common/route_global.tcl,$@,CTS_ODB=$< $(TOP_BLOCKS) $(TOP_TREE) $(TOP_ROUTE))
+
+$(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_detail.tcl) $(call src,flow/common/corners.tcl)
+	$(call stage,$(TOP),flow/common/route_detail.tcl,$@,GROUTE_ODB=$< $(TOP_BLOCKS) $(TOP_ROUTE))
+
+$(TOP_ST)/8_final.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
+	$(call stage,$(TOP),flow/common/finish.tcl,$@,ROUTE_ODB=$< $(TOP_BLOCKS))
+
+$(TOP_ST)/8_final.def: $(TOP_ST)/8_final.odb
+
+# The SRAMs' kit has no layout for them, so they stream as empty cells.
+$(TOP_ST)/8_final.gds: $(TOP_ST)/8_final.def $(TILE_ST)/8_final.gds
+	$(call stream,$(TOP),$(TILE_ST)/8_final.gds,$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef $(TILE_VIEWS)/oit_tile.lef,fake.*)
+
+.PHONY: cts-top route-top final-top
+cts-top:   $(TOP_ST)/6_1_cts.odb
+route-top: $(TOP_ST)/7_2_droute.odb
+final-top: $(TOP_ST)/8_final.gds
 
 .PHONY: floorplan-top pdn-top scan-top global-top place-top
 floorplan-top: $(TOP_ST)/2_floorplan.odb
@@ -223,6 +279,56 @@ pdn-top:       $(TOP_ST)/3_pdn.odb
 scan-top:      $(TOP_ST)/4_scan.odb
 global-top:    $(TOP_ST)/5_1_global.odb
 place-top:     $(TOP_ST)/5_3_place.odb
+
+# ----------------------------------------------------------------------------
+# Power sources
+# ----------------------------------------------------------------------------
+
+# The bump feed points that the grid stage writes become the sign-off
+# configuration's power sources.
+.PHONY: power-sources
+power-sources: $(TOP_ST)/3_pdn.odb $(call src,scripts/power_sources.py)
+	python3 scripts/power_sources.py $(TOP_ST)/reports/bump_points.txt signoff/oit_top.power.toml
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The block's GDS, abstract, Liberty of each corner, netlist, SPEF and SDC
+# of each mode, with the tile's netlist and SPEF for flat timing.
+HANDOFF      := $(BUILD)/handoff
+TOP_MODES    := func shift bist
+SDC_func     := constraints/oit_top_func.sdc constraints/test_off.sdc
+SDC_shift    := constraints/oit_top_shift.sdc
+SDC_bist     := $(SDC_func) constraints/oit_top_bist.sdc
+HANDOFF_TOP  := HANDOFF_ODB=$(TOP_ST)/8_final.odb HANDOFF_SPEF=$(TOP_ST)/8_final.spef HANDOFF_DIR=$(HANDOFF)
+
+$(HANDOFF)/oit_top_%.lib: $(TOP_ST)/8_final.odb $(TILE_VIEWS)/oit_tile_%.lib $(call src,flow/common/handoff.tcl) $(call src,$(SDC_func))
+	$(call stage,$(TOP),flow/common/handoff.tcl,$@,$(HANDOFF_TOP) HANDOFF_CORNER=$* \
+	  HANDOFF_BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_$*.lib HANDOFF_SDC="$(SDC_func)")
+
+$(HANDOFF)/oit_top.lef $(HANDOFF)/oit_top.v $(HANDOFF)/oit_top.spef: $(HANDOFF)/oit_top_typical.lib
+
+$(HANDOFF)/oit_top_%.sdc: $(TOP_ST)/8_final.odb $(call src,flow/common/handoff.tcl) $(call src,$(SDC_bist)) $(call src,$(SDC_shift))
+	$(call stage,$(TOP),flow/common/handoff.tcl,$@,$(HANDOFF_TOP) HANDOFF_CORNER=typical \
+	  HANDOFF_BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_typical.lib HANDOFF_MODE=$* HANDOFF_SDC="$(SDC_$*)")
+
+$(HANDOFF)/oit_top.gds: $(TOP_ST)/8_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/oit_tile.v: $(TILE_ST)/8_final.odb
+	@mkdir -p $(HANDOFF)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | $(OPENROAD) > $(call logs,$(TILE))/handoff_netlist.log 2>&1
+
+$(HANDOFF)/oit_tile.spef: $(TILE_ST)/8_final.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF)/,oit_top.gds oit_top.lef oit_top.v oit_top.spef oit_tile.v oit_tile.spef) \
+         $(foreach corner,slow fast typical,$(HANDOFF)/oit_top_$(corner).lib) \
+         $(foreach mode,$(TOP_MODES),$(HANDOFF)/oit_top_$(mode).sdc)
 
 # ----------------------------------------------------------------------------
 # Layout pictures
@@ -244,10 +350,10 @@ printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def) | $(OPENROAD) > $(@:.png=.
   || { tail -20 $(@:.png=.log); exit 1; }
 endef
 
-$(call work,$(TILE))/layout.png: $(TILE_ST)/$(PICTURE_STAGE).odb scripts/layout_picture.py
+$(call work,$(TILE))/layout.png: $(TILE_ST)/$(PICTURE_STAGE).odb $(call src,scripts/layout_picture.py)
 	$(call picture)
 
-$(call work,$(TOP))/layout.png: $(TOP_ST)/$(PICTURE_STAGE).odb $(TILE_VIEWS)/oit_tile.lef scripts/layout_picture.py
+$(call work,$(TOP))/layout.png: $(TOP_ST)/$(PICTURE_STAGE).odb $(TILE_VIEWS)/oit_tile.lef $(call src,scripts/layout_picture.py)
 	$(call picture,$(TILE_VIEWS)/oit_tile.lef)
 
 .PHONY: pictures picture-tile picture-top
@@ -271,6 +377,15 @@ check-floorplan-tile-only:
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Own checks after layout
+# ----------------------------------------------------------------------------
+
+include scripts/coverage.mk
+
+.PHONY: own-checks
+own-checks: coverage
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -290,3 +405,18 @@ ci-early: $(TILE_ST)/5_2_stitch.odb $(TOP_ST)/1_synth.v
 
 clean:
 	rm -rf $(BUILD)/oit_tile $(BUILD)/oit_top
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS and the hand-off views, then the sign-off command at
+# each level and the project's own checks. Every part runs even when an
+# earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: final-tile views-tile final-top handoff
+	status=0; \
+	signoff run signoff/oit_tile.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/oit_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status

@@ -43,8 +43,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Drive and load
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# The hand-off timing views are written with ::handoff_views set, and
+# without a driver on the clocks, which write_timing_model would add to
+# every arc.
+if {![info exists ::handoff_views] || !$::handoff_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_reg}]
+}
 
 set core_outside [at_mean_arrival clk_core]
 set reg_outside  [at_mean_arrival clk_reg]

@@ -132,8 +132,10 @@ the scan shift simulation are the project's own scripts. The bench runs named
 here pass on the RTL (ten runs, with ``+test=merges`` for the merge
 arithmetic). Gatesim, crossings, power, IR, the four-state reset simulation
 and the scan shift simulation have not been run yet, so the rows that rest on
-them are not yet covered. No directed test sends a command during BIST or the
-head clear; those cases rest on the acceptance rule alone.
+them are not yet covered. The run ``+test=refusals`` sends every command
+during BIST, in the head clear after BIST and after a core reset, and as a
+pass starts. Each command is refused with ``command_error`` set, and BIST and
+the pass still end with the expected results and length.
 
 2 Checked Without a Fault
 =========================

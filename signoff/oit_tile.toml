@@ -108,3 +108,4 @@ name    = "pin_off_edge"
 build   = "openroad -no_init -exit tests/cases/pin_off_edge.tcl"
 command = "make check-floorplan-tile-only"
 says    = "FLOORPLAN CHECK FAILED"
+needs   = ["build/oit_tile/stages/5_2_stitch.odb"]

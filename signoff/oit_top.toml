@@ -3,13 +3,13 @@
 # Sign-off configuration of the resolve unit top level
 # ============================================================================
 
-include = "signoff/oit_top.limits.toml"
+include = ["signoff/oit_top.limits.toml", "signoff/oit_top.power.toml"]
 design  = "designs/oit_top.json"
 
 [files]
 synth = "build/oit_top/stages/1_synth.v"
-odb   = "build/oit_top/stages/6_final.odb"
-gds   = "build/oit_top/stages/6_final.gds"
+odb   = "build/oit_top/stages/8_final.odb"
+gds   = "build/oit_top/stages/8_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -54,3 +54,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop but the reset synchronizers for its scan twin and stitches the chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "coverage_virus_only"
+build   = "python3 tests/cases/coverage_virus_only.py"
+command = "make -f scripts/coverage.mk coverage"
+says    = "is below the floor"

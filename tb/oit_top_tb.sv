@@ -10,6 +10,7 @@ module oit_top_tb;
   import oit_pkg::LANES;
   import oit_pkg::SORT_DEPTH;
   import oit_pkg::LANE_PIXELS;
+  import oit_pkg::BANK_WORDS;
   import oit_pkg::NODE_BITS;
   import oit_pkg::PIXEL_BITS;
   import oit_pkg::SCAN_CHAINS;
@@ -1388,6 +1389,222 @@ module oit_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: commands refused while busy
+  // ==========================================================================
+
+  localparam int HEAD_CLEAR_CYCLES = LANE_PIXELS;
+  localparam int MARCH_CYCLES      = 10 * BANK_WORDS;
+
+  logic [31:0] refusal_commands [3] = '{COMMAND_RESOLVE, COMMAND_BIST, COMMAND_RESOLVE | COMMAND_BIST};
+
+  // This test keeps a cycle count of its own, so that its samples never race
+  // the port monitor's count at the same edge.
+  longint busy_cycle       = 0;
+  longint request_cycle    = 0;
+  longint ready_fall_cycle = 0;
+  longint ready_rise_cycle = 0;
+  bit     ready_level      = 1'b0;
+  int     latency_low      = 0;
+  int     latency_high     = 0;
+  int     bist_cycles      = 0;
+
+  always @(posedge clk_core) begin
+    bit ready_now;
+    busy_cycle++;
+    ready_now = (frag_ready === 1'b1);
+    if (ready_now && !ready_level) begin
+      ready_rise_cycle = busy_cycle;
+    end
+    if (!ready_now && ready_level) begin
+      ready_fall_cycle = busy_cycle;
+    end
+    ready_level = ready_now;
+  end
+
+  always @(posedge reg_req) begin
+    request_cycle = busy_cycle;
+  end
+
+  // An empty COMMAND write lowers frag_ready in its evaluation cycle alone,
+  // which gives the delay from reg_req to the evaluation
+  task automatic measure_command_latency();
+    int latency;
+    latency_low  = 1000;
+    latency_high = 0;
+    repeat (8) begin
+      wait_cycles($urandom_range(20));
+      reg_store(REG_COMMAND, 32'h0);
+      latency = int'(ready_fall_cycle - request_cycle);
+      if (ready_fall_cycle <= request_cycle || ready_rise_cycle != ready_fall_cycle + 1) begin
+        fail($sformatf("empty command: frag_ready low from cycle %0d to %0d, request at %0d",
+                       ready_fall_cycle, ready_rise_cycle, request_cycle));
+      end
+      latency_low  = (latency < latency_low) ? latency : latency_low;
+      latency_high = (latency > latency_high) ? latency : latency_high;
+    end
+    if (latency_high - latency_low > 1) begin
+      fail($sformatf("command latency spread %0d to %0d cycles", latency_low, latency_high));
+    end
+
+    // The synchronizer's cycle of jitter may not have shown in the samples
+    if (latency_high == latency_low) begin
+      latency_low--;
+      latency_high++;
+    end
+  endtask
+
+  // Waits for this test's own monitor to see frag_ready rise after a cycle
+  task automatic wait_rise(longint since, int limit);
+    longint cycles;
+    cycles = 0;
+    while (ready_rise_cycle <= since || !ready_level) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("frag_ready did not rise within %0d cycles", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Accepted BIST start, the cycle of its evaluation returned
+  task automatic start_bist(output longint start);
+    reg_store(REG_COMMAND, COMMAND_BIST);
+    start = ready_fall_cycle;
+    if (start < request_cycle + latency_low || start > request_cycle + latency_high) begin
+      fail($sformatf("BIST start evaluated %0d cycles after the request", start - request_cycle));
+    end
+  endtask
+
+  // frag_ready rises exactly one BIST run and head clear after the start
+  task automatic finish_bist(longint start, string what);
+    wait_rise(start, 2 * MARCH_CYCLES);
+    expect_equal(32'(ready_rise_cycle - start), 32'(bist_cycles), {"cycles of BIST and head clear, ", what});
+    reg_check(REG_BIST_RESULT, 32'(1) << BIST_DONE);
+    reg_check(REG_STATUS, 32'h1);
+  endtask
+
+  task automatic access_through_reset(bit write, logic [7:0] address, logic [31:0] value,
+                                      output logic [31:0] read_data);
+    fork
+      pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+      begin
+        #(4.0 + real'($urandom_range(800)) / 100.0);
+        reg_raise(write, address, value);
+      end
+    join
+    reg_wait_ack(1'b1, REG_LIMIT, "access held through a core reset");
+    read_data = reg_rdata;
+    reg_lower();
+    reg_wait_ack(1'b0, REG_LIMIT, "access held through a core reset");
+  endtask
+
+  task automatic refused_command(logic [31:0] command, logic [31:0] status, string what);
+    reg_check_bits(REG_STATUS, 32'h13F, status | 32'(1) << STATUS_ERROR,
+                   $sformatf("STATUS after command %h %s", command, what));
+    reg_store(REG_STATUS, 32'(1) << STATUS_ERROR);
+  endtask
+
+  task automatic test_refusals();
+    fragment_t   fragments [$];
+    longint      start;
+    longint      target;
+    longint      accepted;
+    longint      first;
+    longint      last;
+    int          reg_cycles;
+    logic [31:0] data;
+
+    // A request rises at the next falling clk_reg edge, up to one clk_reg
+    // period after it is made
+    reg_cycles = int'($ceil(4.0 / period_ns));
+    start_unit();
+    measure_command_latency();
+
+    // Length of a BIST run and its head clear, undisturbed
+    start_bist(start);
+    wait_rise(start, 2 * MARCH_CYCLES);
+    bist_cycles = int'(ready_rise_cycle - start);
+    if (bist_cycles < MARCH_CYCLES + HEAD_CLEAR_CYCLES || bist_cycles > MARCH_CYCLES + HEAD_CLEAR_CYCLES + 8) begin
+      fail($sformatf("BIST and head clear took %0d cycles", bist_cycles));
+    end
+    reg_check(REG_BIST_RESULT, 32'(1) << BIST_DONE);
+
+    // Every command during BIST
+    start_bist(start);
+    reg_check(REG_BIST_RESULT, 32'h0);
+    foreach (refusal_commands[i]) begin
+      reg_store(REG_COMMAND, refusal_commands[i]);
+      refused_command(refusal_commands[i], 32'(1) << STATUS_BIST, "during BIST");
+    end
+    reg_check(REG_BIST_RESULT, 32'h0);
+    finish_bist(start, "commands during BIST");
+
+    // One command in the middle of each head clear after BIST
+    foreach (refusal_commands[i]) begin
+      start_bist(start);
+      target = start + bist_cycles - HEAD_CLEAR_CYCLES / 2;
+      while (busy_cycle < target - (latency_low + latency_high + reg_cycles) / 2) begin
+        @(posedge clk_core);
+      end
+      reg_store(REG_COMMAND, refusal_commands[i]);
+      first = request_cycle + latency_low;
+      last  = request_cycle + latency_high;
+      wait_rise(start, 2 * MARCH_CYCLES);
+      if (first < ready_rise_cycle - HEAD_CLEAR_CYCLES + 2 || last > ready_rise_cycle - 2) begin
+        fail($sformatf("command %h evaluated in cycles %0d to %0d, head clear ends at %0d",
+                       refusal_commands[i], first, last, ready_rise_cycle));
+      end
+      refused_command(refusal_commands[i], 32'(1) << STATUS_APPEND, "during the head clear after BIST");
+      finish_bist(start, "command during the head clear");
+    end
+
+    // A request held through a core reset is made in the head clear that
+    // follows, as a STATUS read shows, and so is each command
+    access_through_reset(1'b0, REG_STATUS, 32'h0, data);
+    if ((data & 32'h13F) != 32'(1) << STATUS_CLEAR) begin
+      fail($sformatf("STATUS %h when read through a core reset", data));
+    end
+    wait_ready(400);
+    foreach (refusal_commands[i]) begin
+      start = busy_cycle;
+      access_through_reset(1'b1, REG_COMMAND, refusal_commands[i], data);
+      wait_rise(start, 400);
+      refused_command(refusal_commands[i], 32'(1) << STATUS_APPEND, "during the head clear after a core reset");
+      reg_check(REG_BIST_RESULT, 32'h0);
+    end
+
+    // Each command as a pass starts, while the walkers read and clear the
+    // first head words
+    pix_mode = PIX_RANDOM;
+    foreach (refusal_commands[i]) begin
+      stimulus.make_quad_layers(fragments, 3);
+      stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
+      wait_lasts(last_count + 1, 2000);
+      accepted = busy_cycle;
+      reg_store(REG_COMMAND, refusal_commands[i]);
+      last = request_cycle + latency_high;
+      if (last > accepted + reg_cycles + latency_high + 2) begin
+        fail($sformatf("command %h evaluated %0d cycles after frag_last", refusal_commands[i], last - accepted));
+      end
+      reg_check_bits(REG_STATUS, 32'(1) << STATUS_BIST | 32'(1) << STATUS_ERROR, 32'(1) << STATUS_ERROR,
+                     $sformatf("STATUS after command %h at the start of a pass", refusal_commands[i]));
+      reg_store(REG_STATUS, 32'(1) << STATUS_ERROR);
+      wait_drained(3000);
+    end
+
+    // Normal traffic and BIST afterwards
+    stimulus.make_tile(fragments, SHAPE_MIXED, 0, 20);
+    stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b1);
+    wait_drained(4000);
+    check_counters();
+    start_bist(start);
+    finish_bist(start, "after the commands");
+    reg_load(REG_STATUS, data);
+    expect_equal(data, 32'h1, "STATUS at the end");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1414,6 +1631,7 @@ module oit_top_tb;
       "resets":     watchdog_ns = 30000.0;
       "ties":       watchdog_ns = 12000.0;
       "merges":     watchdog_ns = 100000.0;
+      "refusals":   watchdog_ns = 30000.0;
       default:      watchdog_ns = 1000.0;
     endcase
     run_configured = 1'b1;
@@ -1428,6 +1646,7 @@ module oit_top_tb;
       "resets":     test_resets();
       "ties":       test_ties();
       "merges":     test_merges();
+      "refusals":   test_refusals();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -16,6 +16,15 @@ set_cell_choices
 # at the slow corner, under the specification's 60 ps at typical.
 set clock_buffer BUFx12_ASAP7_75t_L
 
+# A level with macros passes their clock handling as CTS_MACRO_CLOCKS,
+# which takes the memories' clock pins off before the tree and clocks them,
+# and buffers the tiles' clock pins, after it.
+set macro_clocks [expr {[info exists ::env(CTS_MACRO_CLOCKS)] && $::env(CTS_MACRO_CLOCKS) ne ""}]
+if {$macro_clocks} {
+  source $::env(CTS_MACRO_CLOCKS)
+  detach_memory_clocks
+}
+
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf $clock_buffer \
@@ -24,6 +33,11 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_SINKS) \
   -sink_clustering_max_diameter $::env(CTS_DIAMETER) \
   -repair_clock_nets
+
+if {$macro_clocks} {
+  attach_memory_clocks $clock_buffer
+  buffer_block_clocks $clock_buffer
+}
 
 connect_supplies
 detailed_placement

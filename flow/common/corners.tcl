@@ -6,14 +6,17 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # The RVT buffer of each corner is read for the SDC's port driver only.
+# The SRAMs have one typical view, which serves both corners, and the
+# tile has a view of each (BLOCK_LIBS_SLOW, BLOCK_LIBS_FAST).
 proc read_corner_libraries {} {
   source $::env(PLATFORM_TCL)
   define_corners slow fast
   set invbuf $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT
-  foreach lib [concat $::env(WC_NLDM_LIB_FILES) ${invbuf}_SS_nldm_220122.lib.gz] {
+  set memories [lsearch -all -inline -not -glob [env_list ADDITIONAL_LIBS] *INVBUF*]
+  foreach lib [concat $::env(WC_NLDM_LIB_FILES) ${invbuf}_SS_nldm_220122.lib.gz $memories [env_list BLOCK_LIBS_SLOW]] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $::env(BC_NLDM_LIB_FILES) ${invbuf}_FF_nldm_220122.lib.gz] {
+  foreach lib [concat $::env(BC_NLDM_LIB_FILES) ${invbuf}_FF_nldm_220122.lib.gz $memories [env_list BLOCK_LIBS_FAST]] {
     read_liberty -corner fast $lib
   }
 }

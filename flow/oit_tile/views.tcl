@@ -18,9 +18,11 @@ foreach lib $::env(${orfs_corner}_NLDM_LIB_FILES) {
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${lib_corner}_nldm_220122.lib.gz
 read_db $::env(VIEW_ODB)
 
+# The routed tile is timed with its tree and its extracted wires.
 set ::tile_views 1
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-estimate_parasitics -placement
+read_spef $::env(VIEW_SPEF)
 
 set views [file dirname $::env(VIEW_LIB)]
 file mkdir $views

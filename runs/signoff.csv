@@ -1,0 +1,17 @@
+name,figure,value
+oit_tile,bench_append_stall_cycles,0
+oit_tile,bench_resolve_cycles,287
+oit_tile,bench_resolve_end_ns,820
+oit_tile,bench_resolve_start_ns,549
+oit_tile,cell_area_um2,3178.16
+oit_tile,core_area_um2,4867.15
+oit_tile,die_area_um2,5142.42
+oit_tile,excepted_endpoints,0
+oit_tile,exceptions,2
+oit_tile,hold_slack_ns,0.006698
+oit_tile,period_ns,0.943
+oit_tile,power_mw,10.5116
+oit_tile,setup_slack_ns,0.024266
+oit_tile,synth_cells,23097
+oit_tile,timed_endpoints,12008
+oit_tile,wire_length_um,108638

@@ -1,0 +1,18 @@
+#!/usr/bin/env python3
+# ============================================================================
+# coverage_virus_only.py
+# Deliberate test bug: top bench cut to the virus run
+# ============================================================================
+
+# The virus run leaves the register port, BIST and resets idle, so the top's
+# coverage must fall under its floors.
+import json
+
+with open("designs/oit_top.json") as handle:
+    design = json.load(handle)
+
+design["bench"]["plusargs"] = ["+test=virus"]
+
+with open("designs/oit_top.json", "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
