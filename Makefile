@@ -243,7 +243,9 @@ $(TOP_ST)/5_3_place.odb: $(TOP_ST)/5_2_stitch.odb $(call src,flow/common/place_d
 
 # The tiles and clock gates stay on the macro tree, each behind a buffer of
 # its own, and the SRAMs are clocked from their lanes' clock gate inputs.
-TOP_TREE   := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=10 \
+# Register leaves are smaller than the tile's, since at 20 sinks and 30 um
+# two flops by the spine's edge saw 62 ps of clock slew at typical.
+TOP_TREE   := CTS_SINKS=16 CTS_DIAMETER=24 TREE_HOLD_MARGIN=10 \
               CTS_MACRO_CLOCKS=flow/oit_top/macro_clocks.tcl CTS_MEMORY_STAGES=2 \
               CTS_BLOCK_CLOCK_PINS="oit_tile/clk_core ICGx1_ASAP7_75t_L/CLK" \
               CTS_MEMORY_CLOCK_PINS="fakeram_256x64/clk fakeregfile_32x46/rclk fakeregfile_32x46/wclk"
@@ -259,7 +261,13 @@ $(TOP_ST)/7_1_groute.odb: $(TOP_ST)/6_1_cts.odb $(call src,flow/common/route_glo
 $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_detail.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/route_detail.tcl,$@,GROUTE_ODB=$< $(TOP_BLOCKS) $(TOP_ROUTE))
 
-$(TOP_ST)/8_final.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
+# Repair on the extracted routed database, as its own stage.
+TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+
+$(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
+	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_2_droute.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))
+
+$(TOP_ST)/8_final.odb: $(TOP_ST)/7_3_eco.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/finish.tcl,$@,ROUTE_ODB=$< $(TOP_BLOCKS))
 
 $(TOP_ST)/8_final.def: $(TOP_ST)/8_final.odb
@@ -268,8 +276,9 @@ $(TOP_ST)/8_final.def: $(TOP_ST)/8_final.odb
 $(TOP_ST)/8_final.gds: $(TOP_ST)/8_final.def $(TILE_ST)/8_final.gds
 	$(call stream,$(TOP),$(TILE_ST)/8_final.gds,$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef $(TILE_VIEWS)/oit_tile.lef,fake.*)
 
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 cts-top:   $(TOP_ST)/6_1_cts.odb
+eco-top:   $(TOP_ST)/7_3_eco.odb
 route-top: $(TOP_ST)/7_2_droute.odb
 final-top: $(TOP_ST)/8_final.gds
 
@@ -380,18 +389,18 @@ check-floorplan-tile-only:
 # Own checks after layout
 # ----------------------------------------------------------------------------
 
-include scripts/coverage.mk
+include scripts/coverage.mk scripts/gatesim.mk
 
 .PHONY: own-checks
-own-checks: coverage
+own-checks: check-floorplan-tile gatesim figures coverage
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Each level's function checks run in a folder of their own, beside the tile
-# flow, which takes its own four threads.
-ci: ci-function ci-flow ci-early
+# flow, which takes its own four threads. Coverage runs from RTL freeze on.
+ci: ci-function ci-flow ci-early coverage
 
 ci-function:
 	signoff run signoff/oit_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_oit_tile
@@ -420,3 +429,5 @@ signoff: final-tile views-tile final-top handoff
 	signoff run signoff/oit_top.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
+
+include scripts/figures.mk

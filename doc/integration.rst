@@ -22,7 +22,7 @@ design in *Feijoa-OIT Specification*.
 ===============
 
 The block has no parameters. The scan port width ``SCAN_CHAINS`` comes from
-``oit_pkg`` (40 at the default sort depth). An instance in functional use
+``oit_pkg`` (48 at the default sort depth). An instance in functional use
 looks as follows::
 
    oit_top u_oit (
@@ -150,32 +150,35 @@ than the array holds. Each counter is cleared by any write to its address.
 5 Hand-off Views
 ================
 
-The Makefile builds the views below for both levels. None of them has been
-built yet, so each entry is planned.
+``make handoff`` writes the views below into ``build/handoff/`` from the final
+databases of both levels. Each Liberty file is written in a session with one
+corner loaded, and without a driving cell on the clocks.
 
-+------------------+----------------------------------------------+------------+
-| View             | Content                                      | Status     |
-+==================+==============================================+============+
-| GDS              | layout of ``oit_top``, with the tiles, and   | planned    |
-|                  | of ``oit_tile``                              |            |
-+------------------+----------------------------------------------+------------+
-| LEF              | abstract of each level                       | planned    |
-+------------------+----------------------------------------------+------------+
-| Liberty          | one timing model per corner (SS and FF), for | planned    |
-|                  | each level                                   |            |
-+------------------+----------------------------------------------+------------+
-| Netlist          | final Verilog netlist of each level          | planned    |
-+------------------+----------------------------------------------+------------+
-| SPEF             | extracted parasitics per corner              | planned    |
-+------------------+----------------------------------------------+------------+
-| SDC              | one constraint file per mode (func, shift,   | planned    |
-|                  | bist)                                        |            |
-+------------------+----------------------------------------------+------------+
-| Activity         | switching activity of the virus run over its | planned    |
-|                  | resolve window                               |            |
-+------------------+----------------------------------------------+------------+
-| IR results       | static drop per rail at each level           | planned    |
-+------------------+----------------------------------------------+------------+
++----------------------------------+---------------------------------------------------+
+| File                             | Content                                           |
++==================================+===================================================+
+| ``oit_top.gds``                  | layout of the block with the tiles merged; the    |
+|                                  | SRAMs are empty cells, as their kit has no layout |
++----------------------------------+---------------------------------------------------+
+| ``oit_top.lef``                  | abstract of the block                             |
++----------------------------------+---------------------------------------------------+
+| ``oit_top_slow.lib``,            | timing model at SS, FF and TT (functional mode)   |
+| ``oit_top_fast.lib``,            |                                                   |
+| ``oit_top_typical.lib``          |                                                   |
++----------------------------------+---------------------------------------------------+
+| ``oit_top.v``, ``oit_tile.v``    | final netlists; the top instantiates ``oit_tile`` |
++----------------------------------+---------------------------------------------------+
+| ``oit_top.spef``,                | extracted parasitics; the kit has one set of      |
+| ``oit_tile.spef``                | extraction rules for every corner, and the tile's |
+|                                  | file is read once for each instance by path       |
++----------------------------------+---------------------------------------------------+
+| ``oit_top_func.sdc``,            | constraints of each mode, written flat with the   |
+| ``oit_top_shift.sdc``,           | clock tree's latencies in place                   |
+| ``oit_top_bist.sdc``             |                                                   |
++----------------------------------+---------------------------------------------------+
+
+The switching activity of the virus run and the static drop per rail come
+from the sign-off run of each level (``build/signoff/<level>/``).
 
 The repository holds the RTL in ``rtl/``, the testbench, reference model and
 macro models in ``tb/``, the constraints by mode in ``constraints/``, the flow

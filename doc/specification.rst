@@ -22,8 +22,12 @@ The pixels of a screen tile are interleaved over eight lanes. Each lane has an
 append controller, a head table holding the list head and count of its 32
 pixels, a node bank of 256 fragments, a list walker and a sort-and-blend tile.
 The ports, data formats and registers are specified in *Feijoa-OIT Interface*.
-Sizes and timing figures in this document are planned or estimated, since no
-synthesis or layout run of the design has been made yet.
+Sizes in this document are planned, and measured figures are kept with the run
+that made them in the project's run table.
+
+The RTL is frozen at commit 665e05b. Every later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, given in its commit
+message and in the run records.
 
 1.1 Levels
 ----------

@@ -109,3 +109,10 @@ build   = "openroad -no_init -exit tests/cases/pin_off_edge.tcl"
 command = "make check-floorplan-tile-only"
 says    = "FLOORPLAN CHECK FAILED"
 needs   = ["build/oit_tile/stages/5_2_stitch.odb"]
+
+[[fault]]
+name    = "scan_enable_tied"
+build   = "openroad -no_init -exit tests/cases/scan_enable_tied.tcl"
+command = "make gatesim-scan-tile GATESIM_TILE_ODB=build/gatesim/cases/scan_enable_tied.odb"
+says    = "SCAN FLUSH oit_tile FAIL"
+needs   = ["build/oit_tile/stages/8_final.odb"]

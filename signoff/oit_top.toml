@@ -64,3 +64,45 @@ name    = "coverage_virus_only"
 build   = "python3 tests/cases/coverage_virus_only.py"
 command = "make -f scripts/coverage.mk coverage"
 says    = "is below the floor"
+
+[[fault]]
+name    = "scan_link_broken"
+build   = "openroad -no_init -exit tests/cases/scan_link_broken.tcl"
+command = "make gatesim-scan-top GATESIM_TOP_ODB=build/gatesim/cases/scan_link_broken.odb"
+says    = "SCAN FLUSH oit_top FAIL"
+needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_top/stages/8_final.odb"]
+
+[[fault]]
+name    = "node_bank_bit_tied"
+build   = "openroad -no_init -exit tests/cases/node_bank_bit_tied.tcl"
+command = "make gatesim-bist GATESIM_TOP_ODB=build/gatesim/cases/node_bank_bit_tied.odb"
+says    = "GATE BIST FAIL"
+needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_top/stages/8_final.odb"]
+
+[[fault]]
+name    = "flop_without_reset"
+build   = "openroad -no_init -exit tests/cases/flop_without_reset.tcl"
+command = "make gatesim-reset GATESIM_TOP_ODB=build/gatesim/cases/flop_without_reset.odb"
+says    = "RESET X CHECK netlist FAIL"
+needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_top/stages/8_final.odb"]
+
+[[fault]]
+name    = "flat_short_period"
+build   = "tclsh tests/cases/short_core_period.tcl"
+command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=typical"
+says    = "FAIL  setup WNS"
+needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_tile/stages/8_final.spef", "build/oit_top/stages/8_final.odb", "build/oit_top/stages/8_final.spef"]
+
+[[fault]]
+name    = "slvt_swap"
+build   = "openroad -no_init -exit tests/cases/slvt_swap.tcl"
+command = "make slvt-share"
+says    = "SLVT SHARE FAIL"
+needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_tile/stages/8_final.spef", "build/oit_top/stages/8_final.odb", "build/oit_top/stages/8_final.spef"]
+
+[[fault]]
+name    = "weak_clock_tree"
+build   = "openroad -no_init -exit tests/cases/weak_clock_tree.tcl"
+command = "make design-figures FIGURE_CORNERS=typical"
+says    = "over 60 ps"
+needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_tile/stages/8_final.spef", "build/oit_top/stages/8_final.odb", "build/oit_top/stages/8_final.spef"]

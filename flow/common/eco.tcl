@@ -1,0 +1,138 @@
+# ============================================================================
+# eco.tcl
+# Timing and clock slew repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corners $::env(ROUTE_ODB)
+set_cell_choices
+set reports $::env(REPORT_DIR)
+set block   [ord::get_db_block]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ROUTE_SPEF)
+}
+report_corners 7_3_eco_before
+
+# ----------------------------------------------------------------------------
+# Net signatures
+# ----------------------------------------------------------------------------
+
+# A net is routed again when its pins or their cells changed, so each net's
+# pins and cell positions are noted before the edits.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# A flop at the far end of a long leaf gets a buffer of its own beside its
+# clock pin when its extracted clock slew at the slow corner is above
+# ECO_CLOCK_SLEW ps, which keeps it under the 60 ps limit at typical.
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set count  0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst  [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net   [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master clkbuf_eco_$count]
+  set output [odb::dbNet_create $block clknet_eco_$count]
+  $output setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s behind %s, %.1f ps" [get_full_name $pin] [$buffer getName] [get_property $pin slew_max]]
+  incr count
+}
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -hold \
+  -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+connect_supplies
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "Nets routed again: $changed"
+
+global_route -end_incremental -congestion_report_file $reports/7_3_congestion.rpt
+detailed_route \
+  -output_drc $reports/7_3_eco_drc.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITERATION) \
+  -verbose 1
+
+if {![design_is_routed]} {
+  utl::error FLW 41 "unrouted nets after the ECO route"
+}
+connect_supplies
+report_design_area
+save_stage $::env(STAGE_DB)
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+set spef [file rootname $::env(STAGE_DB)].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_corners 7_3_eco

@@ -1,0 +1,36 @@
+# ============================================================================
+# scan_enable_tied.tcl
+# Deliberate test bug: one tile scan enable tied low
+# ============================================================================
+
+# The first scan flop of the routed tile takes its scan enable from a tie-low
+# cell. Its chain still traces, but the flush must show the flop capturing
+# its functional input.
+set source build/oit_tile/stages/8_final.odb
+if {[info exists ::env(GATESIM_TILE_ODB)]} {
+  set source $::env(GATESIM_TILE_ODB)
+}
+read_db $source
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[string match TIELO* [[$inst getMaster] getName]]} {
+    set low [[$inst findITerm L] getNet]
+    break
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set flop $inst
+    break
+  }
+}
+
+set enable [$flop findITerm SE]
+$enable disconnect
+$enable connect $low
+puts "tied the scan enable of [$flop getName] to [$low getName]"
+
+file mkdir build/gatesim/cases
+write_db build/gatesim/cases/scan_enable_tied.odb
