@@ -106,3 +106,40 @@ build   = "openroad -no_init -exit tests/cases/weak_clock_tree.tcl"
 command = "make design-figures FIGURE_CORNERS=typical"
 says    = "over 60 ps"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_tile/stages/8_final.spef", "build/oit_top/stages/8_final.odb", "build/oit_top/stages/8_final.spef"]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request", "u_registers.acknowledge"]
+reason = "four-phase handshake of the register port, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_reg_reset_sync.stage_q"]
+reason = "asynchronous assertion, release through the clk_reg reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage_q"]
+reason = "asynchronous assertion, release through the clk_core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage_q[1]", "u_reg_reset_sync.stage_q[1]"]
+reason = "each domain sees the other's synchronized reset only through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.address", "u_register_port.write", "u_register_port.write_data"]
+reason = "held by the register port from the request until the acknowledge returns, and used in clk_core only after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.read_data"]
+to     = ["u_register_port.capture_q"]
+reason = "held by the registers while the acknowledge is high, and captured in clk_reg only after the acknowledge's synchronizer"

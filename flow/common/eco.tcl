@@ -9,11 +9,12 @@ load_corners $::env(ROUTE_ODB)
 set_cell_choices
 set reports $::env(REPORT_DIR)
 set block   [ord::get_db_block]
+set stage   [file rootname [file tail $::env(STAGE_DB)]]
 
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ROUTE_SPEF)
 }
-report_corners 7_3_eco_before
+report_corners ${stage}_before
 
 # ----------------------------------------------------------------------------
 # Net signatures
@@ -36,6 +37,16 @@ foreach net [$block getNets] {
     continue
   }
   dict set signatures [$net getName] [net_signature $net]
+}
+
+# ECO_PIN_COLUMN names a script, a block master and a width. The script's
+# block_pin_columns adds obstructions to the master and returns the nets that
+# must be routed again whatever their signature.
+set forced {}
+if {[info exists ::env(ECO_PIN_COLUMN)]} {
+  lassign $::env(ECO_PIN_COLUMN) script master width
+  source $script
+  set forced [lmap net [block_pin_columns $master $width] {$net getName}]
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -64,8 +75,8 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set net   [$iterm getNet]
-  set buffer [odb::dbInst_create $block $master clkbuf_eco_$count]
-  set output [odb::dbNet_create $block clknet_eco_$count]
+  set buffer [odb::dbInst_create $block $master clkbuf_${stage}_$count]
+  set output [odb::dbNet_create $block clknet_${stage}_$count]
   $output setSigType CLOCK
   $iterm disconnect
   [$buffer findITerm A] connect $net
@@ -102,7 +113,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]
+      || $name in $forced} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -111,9 +123,9 @@ foreach net [$block getNets] {
 }
 puts "Nets routed again: $changed"
 
-global_route -end_incremental -congestion_report_file $reports/7_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 detailed_route \
-  -output_drc $reports/7_3_eco_drc.rpt \
+  -output_drc $reports/${stage}_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITERATION) \
   -verbose 1
 
@@ -135,4 +147,4 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-report_corners 7_3_eco
+report_corners $stage
