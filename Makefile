@@ -265,24 +265,19 @@ $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_
 # first round's new nets are timed without wires, and the long scan-in nets
 # to the northern tiles came out 30 ps worse once routed, so the second
 # round repairs setup with a larger margin on the first round's extraction.
+# It also closes the tiles' pin column, which the abstract leaves open, and
+# routes the tiles' nets again.
 TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
-TOP_ECO2   := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
+TOP_ECO2   := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 \
+              ECO_PIN_COLUMN="flow/oit_top/pin_column.tcl oit_tile 0.5" PIN_COLUMN_MARGIN=0.1
 
 $(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_2_droute.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))
 
-$(TOP_ST)/7_4_eco.odb: $(TOP_ST)/7_3_eco.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
+$(TOP_ST)/7_4_eco.odb: $(TOP_ST)/7_3_eco.odb $(call src,flow/common/eco.tcl) $(call src,flow/oit_top/pin_column.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_3_eco.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO2))
 
-# The third round closes the tiles' pin column, which the first abstract
-# left open, and routes the tiles' nets again.
-TOP_ECO3   := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-              ECO_PIN_COLUMN="flow/oit_top/pin_column.tcl oit_tile 0.5"
-
-$(TOP_ST)/7_5_eco.odb: $(TOP_ST)/7_4_eco.odb $(call src,flow/common/eco.tcl) $(call src,flow/oit_top/pin_column.tcl)
-	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_4_eco.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO3))
-
-$(TOP_ST)/8_final.odb: $(TOP_ST)/7_5_eco.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
+$(TOP_ST)/8_final.odb: $(TOP_ST)/7_4_eco.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/finish.tcl,$@,ROUTE_ODB=$< $(TOP_BLOCKS))
 
 $(TOP_ST)/8_final.def: $(TOP_ST)/8_final.odb
@@ -293,7 +288,7 @@ $(TOP_ST)/8_final.gds: $(TOP_ST)/8_final.def $(TILE_ST)/8_final.gds
 
 .PHONY: cts-top route-top eco-top final-top
 cts-top:   $(TOP_ST)/6_1_cts.odb
-eco-top:   $(TOP_ST)/7_5_eco.odb
+eco-top:   $(TOP_ST)/7_4_eco.odb
 route-top: $(TOP_ST)/7_2_droute.odb
 final-top: $(TOP_ST)/8_final.gds
 

@@ -113,6 +113,6 @@ needs   = ["build/oit_tile/stages/5_2_stitch.odb"]
 [[fault]]
 name    = "scan_enable_tied"
 build   = "openroad -no_init -exit tests/cases/scan_enable_tied.tcl"
-command = "make gatesim-scan-tile GATESIM_TILE_ODB=build/gatesim/cases/scan_enable_tied.odb"
+command = "make gatesim-scan-tile"
 says    = "SCAN FLUSH oit_tile FAIL"
 needs   = ["build/oit_tile/stages/8_final.odb"]

@@ -68,21 +68,21 @@ says    = "is below the floor"
 [[fault]]
 name    = "scan_link_broken"
 build   = "openroad -no_init -exit tests/cases/scan_link_broken.tcl"
-command = "make gatesim-scan-top GATESIM_TOP_ODB=build/gatesim/cases/scan_link_broken.odb"
+command = "make gatesim-scan-top"
 says    = "SCAN FLUSH oit_top FAIL"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_top/stages/8_final.odb"]
 
 [[fault]]
 name    = "node_bank_bit_tied"
 build   = "openroad -no_init -exit tests/cases/node_bank_bit_tied.tcl"
-command = "make gatesim-bist GATESIM_TOP_ODB=build/gatesim/cases/node_bank_bit_tied.odb"
+command = "make gatesim-bist"
 says    = "GATE BIST FAIL"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_top/stages/8_final.odb"]
 
 [[fault]]
 name    = "flop_without_reset"
 build   = "openroad -no_init -exit tests/cases/flop_without_reset.tcl"
-command = "make gatesim-reset GATESIM_TOP_ODB=build/gatesim/cases/flop_without_reset.odb"
+command = "make gatesim-reset"
 says    = "RESET X CHECK netlist FAIL"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_top/stages/8_final.odb"]
 

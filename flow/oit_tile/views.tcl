@@ -81,6 +81,47 @@ if {$corner eq "typical"} {
     lappend rects [list [$free getName] $left $low [$die xMax] [$die yMax]]
   }
 
+  # The tile's own wires to its pins run in the pin column too, and top
+  # wires there shorted pins to each other. The column is closed on M1 to M5
+  # but for bands around the pins of a layer and of the layer below it, each
+  # with 0.1 um on either side, which the detailed router needs to reach
+  # the clock pin. The top's routing stage adds the same obstructions to
+  # layouts made with an older abstract.
+  set bands [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend bands [[$box getTechLayer] getName] [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set below ""
+  foreach name {M1 M2 M3 M4 M5} {
+    set layer  [$tech findLayer $name]
+    set margin [expr {max([$layer getSpacing], [ord::microns_to_dbu 0.1])}]
+    set open   {}
+    foreach source [list $below $name] {
+      if {[dict exists $bands $source]} {
+        lappend open {*}[dict get $bands $source]
+      }
+    }
+    set below $name
+    set low [$die yMin]
+    foreach band [lsort -integer -index 0 $open] {
+      lassign $band bottom top
+      if {$bottom - $margin > $low} {
+        lappend rects [list $name [$die xMin] $low $left [expr {$bottom - $margin}]]
+      }
+      set low [expr {max($low, $top + $margin)}]
+    }
+    if {[$die yMax] > $low} {
+      lappend rects [list $name [$die xMin] $low $left [$die yMax]]
+    }
+  }
+
   write_abstract_lef $::env(VIEW_LEF)
 
   # write_abstract_lef merges each layer's obstructions into one rectangle,

@@ -6,9 +6,9 @@
 # The tile's abstract left M1 to M5 open in a 0.5 um column along its pin
 # edge, where the tile's own wires to its pins also run. Top wires there
 # shorted pins to each other in the merged GDS. This closes the column on
-# every layer but for each pin's own band on its layer, with the layer's
-# spacing around it, and returns the nets on the block's pins, which must
-# be routed again.
+# every layer but for the pins' bands, with the layer's spacing around
+# them, and returns the nets on the block's pins, which must be routed
+# again.
 proc block_pin_columns {master_name width} {
   set master [[ord::get_db] findMaster $master_name]
   set tech   [ord::get_db_tech]
@@ -27,20 +27,32 @@ proc block_pin_columns {master_name width} {
     }
   }
 
+  # A layer stays open over the pins of the layer below it too, and each
+  # band keeps PIN_COLUMN_MARGIN um on either side. With only the layer's
+  # spacing there, the detailed router found no access point for the tiles'
+  # clock pins (DRT-0073).
   set count 0
+  set below ""
   foreach name {M1 M2 M3 M4 M5} {
     set layer   [$tech findLayer $name]
-    set spacing [$layer getSpacing]
+    set margin  [expr {max([$layer getSpacing], [ord::microns_to_dbu $::env(PIN_COLUMN_MARGIN)])}]
+    set open    {}
+    foreach source [list $below $name] {
+      if {[dict exists $bands $source]} {
+        lappend open {*}[dict get $bands $source]
+      }
+    }
+    set below $name
     set low 0
-    if {[dict exists $bands $name]} {
-      foreach band [lsort -integer -index 0 [dict get $bands $name]] {
+    if {[llength $open] > 0} {
+      foreach band [lsort -integer -index 0 $open] {
         lassign $band bottom top
-        set high [expr {$bottom - $spacing}]
+        set high [expr {$bottom - $margin}]
         if {$high > $low} {
           odb::dbBox_create $master $layer 0 $low $column $high
           incr count
         }
-        set low [expr {max($low, $top + $spacing)}]
+        set low [expr {max($low, $top + $margin)}]
       }
     }
     if {$height > $low} {

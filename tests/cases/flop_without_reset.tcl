@@ -35,5 +35,6 @@ $data disconnect
 $data connect [[$flop findITerm QN] getNet]
 puts "[$flop getName] now holds its own inverted output"
 
-file mkdir build/gatesim/cases
-write_db build/gatesim/cases/flop_without_reset.odb
+# The damaged database replaces the built one, as in a copy of the
+# project that a fault run makes.
+write_db $source

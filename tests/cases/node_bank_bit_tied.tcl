@@ -32,5 +32,6 @@ $data disconnect
 $data connect $low
 puts "tied wd_in\[17\] of [$bank getName] to [$low getName]"
 
-file mkdir build/gatesim/cases
-write_db build/gatesim/cases/node_bank_bit_tied.odb
+# The damaged database replaces the built one, as in a copy of the
+# project that a fault run makes.
+write_db $source

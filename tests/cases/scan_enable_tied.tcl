@@ -32,5 +32,6 @@ $enable disconnect
 $enable connect $low
 puts "tied the scan enable of [$flop getName] to [$low getName]"
 
-file mkdir build/gatesim/cases
-write_db build/gatesim/cases/scan_enable_tied.odb
+# The damaged database replaces the built one, as in a copy of the
+# project that a fault run makes.
+write_db $source

@@ -32,5 +32,6 @@ $link disconnect
 $link connect [[$skipped findITerm SI] getNet]
 puts "[$flop getName] now skips [$skipped getName]"
 
-file mkdir build/gatesim/cases
-write_db build/gatesim/cases/scan_link_broken.odb
+# The damaged database replaces the built one, as in a copy of the
+# project that a fault run makes.
+write_db $source
