@@ -32,8 +32,17 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 | 6  | 23b3fb1     | oit_tile | GDS       | +24.5     | 0       | +21.8   | 0        | 0    | 3,178.2    | tile_route.rst       |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 7  | 453532e     | oit_tile | sign-off  | +24.3     | 0       | +6.7 FF | 0        | 0    | 3,178.2    | oit_tile_signoff.txt |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 8  | 6203015     | oit_top  | GDS,      | -1.4      | -0.001  | +5.4 FF | 0        | 0    | 3,175.2    | top_clock_tree.rst,  |
+|    |             |          | sign-off  |           |         |         |          |      |            | top_route.rst,       |
+|    |             |          |           |           |         |         |          |      |            | oit_top_signoff.txt  |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_top_placed.png`` and ``oit_tile_placed.png`` are generated
 by ``make pictures`` (``scripts/layout_picture.py``) from the placed databases
 of runs 4 and 5. ``oit_tile_routed.png`` comes from the final database of run 6
-(``make picture-tile PICTURE_STAGE=8_final``).
+(``make picture-tile PICTURE_STAGE=8_final``) and ``oit_top_routed.png`` from
+that of run 8 (``make picture-top PICTURE_STAGE=8_final``). From run 7 on,
+slack, hold and DRC are sign-off's own figures on the extracted layout, with
+the worst hold at any corner.

@@ -4,9 +4,9 @@
    Clock tree of the top level
    ============================================================================
 
-======================================
+=======================================
 Run Record: Clock Tree of the Top Level
-======================================
+=======================================
 
 1 Cause
 =======

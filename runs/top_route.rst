@@ -4,9 +4,9 @@
    Routing, repair and GDS of the top level
    ============================================================================
 
-==========================================
+============================================
 Run Record: Routing and GDS of the Top Level
-==========================================
+============================================
 
 1 Cause
 =======
@@ -72,5 +72,53 @@ pass over the whole block).
 
 The repair timed the new buffers' nets without wires and expected +5.2 ps of
 setup. Once routed, ``scan_in[38]`` to tile 7 still missed by 24.8 ps, and the
-flop whose clock was buffered now missed hold by 8.1 ps at FF. A second round
-starts from the first round's extraction with a setup margin of 20 ps.
+flop whose clock was buffered now missed hold by 8.1 ps at FF.
+
+4 Pin Column Shorts
+===================
+
+A whole sign-off run on the first round's layout found ten shorts in lvs,
+each between top nets at a tile's pin edge:
+
+::
+
+    fail shorts: 10 shorts: net3868 to net4342 to net4941 to net4992, net731 to
+    net839 to tile_merge[4] to tile_out_data[174], tile_in_color[5] to
+    tile_in_color[6], ...
+
+The tile's abstract left M1 to M5 open in a 0.5 um column along its pin edge.
+The tile's own wires to its pins run there too (272 segments on M2 to M4
+within 0.5 um of the edge, all on pin nets), and the top's router used the
+column for jogs between pins. The second repair round therefore also adds
+obstructions to the tile master that close the column except for a band
+around each pin (``pin_column.tcl``) and routes the tiles' 1,049 nets again.
+With only the layers' spacing around each pin the router found no access
+point for the tiles' clock pins (DRT-0073), so each band keeps 0.1 um on
+either side, and a layer stays open over the pins of the layer below it.
+``views.tcl`` now writes the same obstructions into the abstract.
+
+5 Second Round and Results
+==========================
+
+The second round starts from the first round's extraction with a setup margin
+of 20 ps. It resized 28 cells, added one slew and three hold buffers, and
+routed 1,049 nets again in 33 minutes to no router violation.
+
++----------------------+----------+----------+----------+-----------------+
+| Database             | Setup SS | Hold SS  | Hold FF  | Largest clock   |
+|                      | (ps)     | (ps)     | (ps)     | pin slew SS (ps)|
++======================+==========+==========+==========+=================+
+| After the second     | +7.2     | +7.2     | +5.4     | 51.1            |
+| round (flow)         |          |          |          |                 |
++----------------------+----------+----------+----------+-----------------+
+| Sign-off, run 8      | -1.4     | +14.9    | +5.4     | 51.1 (37.0 TT)  |
++----------------------+----------+----------+----------+-----------------+
+
+Sign-off read one path 8.6 ps worse than the flow: ``scan_in[17]`` to the
+scan input of tile 3 misses by 1.4 ps in the func and bist modes. Flat timing
+with the eight tiles' netlists and SPEF (``make flat-timing``) reads the scan
+inputs of the northern tiles up to 30.6 ps short at SS and a tile output
+14.9 ps short. The 29 ps between flat timing and sign-off's timing through
+the tile's view has not been analysed yet. Lvs, drc and routing pass on
+this layout. The static drop of 2.2% is left for a change of the spine's
+grid, which needs the top placed and routed again.
