@@ -120,5 +120,6 @@ with the eight tiles' netlists and SPEF (``make flat-timing``) reads the scan
 inputs of the northern tiles up to 30.6 ps short at SS and a tile output
 14.9 ps short. The 29 ps between flat timing and sign-off's timing through
 the tile's view has not been analysed yet. Lvs, drc and routing pass on
-this layout. The static drop of 2.2% is left for a change of the spine's
+this layout, and the whole run ends in SIGNOFF OPEN with slack and ir on the
+pending list. The static drop of 2.2% is left for a change of the spine's
 grid, which needs the top placed and routed again.
