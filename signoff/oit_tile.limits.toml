@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline fixed at RTL freeze: 1:1.6 at 58% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 5143

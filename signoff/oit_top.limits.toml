@@ -77,3 +77,8 @@ max = 300
 [[goal]]
 figure = "bench_append_stall_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: eight tiles, the spine and the port band
+[[goal]]
+figure = "die_area_um2"
+max = 74150
