@@ -261,23 +261,16 @@ $(TOP_ST)/7_1_groute.odb: $(TOP_ST)/6_1_cts.odb $(call src,flow/common/route_glo
 $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_detail.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/route_detail.tcl,$@,GROUTE_ODB=$< $(TOP_BLOCKS) $(TOP_ROUTE))
 
-# Two rounds of repair on the extracted routed database, each a stage. The
-# first round's new nets are timed without wires, and the long scan-in nets
-# to the northern tiles came out 30 ps worse once routed, so the second
-# round repairs setup with a larger margin on the first round's extraction.
-# It also closes the tiles' pin column, which the abstract leaves open, and
-# routes the tiles' nets again.
-TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
-TOP_ECO2   := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 \
-              ECO_PIN_COLUMN="flow/oit_top/pin_column.tcl oit_tile 0.5" PIN_COLUMN_MARGIN=0.1
+# One round of repair on the extracted routed database. The stages before
+# routing repair setup with SETUP_SLACK_MARGIN (config.mk), which covers what
+# the long scan-in nets to the northern tiles lost once routed, so the round
+# is left with slew and a few hold paths.
+TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
 
 $(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_2_droute.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))
 
-$(TOP_ST)/7_4_eco.odb: $(TOP_ST)/7_3_eco.odb $(call src,flow/common/eco.tcl) $(call src,flow/oit_top/pin_column.tcl)
-	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_3_eco.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO2))
-
-$(TOP_ST)/8_final.odb: $(TOP_ST)/7_4_eco.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
+$(TOP_ST)/8_final.odb: $(TOP_ST)/7_3_eco.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/finish.tcl,$@,ROUTE_ODB=$< $(TOP_BLOCKS))
 
 $(TOP_ST)/8_final.def: $(TOP_ST)/8_final.odb
@@ -288,7 +281,7 @@ $(TOP_ST)/8_final.gds: $(TOP_ST)/8_final.def $(TILE_ST)/8_final.gds
 
 .PHONY: cts-top route-top eco-top final-top
 cts-top:   $(TOP_ST)/6_1_cts.odb
-eco-top:   $(TOP_ST)/7_4_eco.odb
+eco-top:   $(TOP_ST)/7_3_eco.odb
 route-top: $(TOP_ST)/7_2_droute.odb
 final-top: $(TOP_ST)/8_final.gds
 
@@ -353,32 +346,47 @@ handoff: $(addprefix $(HANDOFF)/,oit_top.gds oit_top.lef oit_top.v oit_top.spef 
 # Layout pictures
 # ----------------------------------------------------------------------------
 
-# Each level's picture comes from its latest stage's DEF and the LEFs.
-PICTURE_STAGE ?= 5_3_place
-PICTURE_WIDTH ?= 320
-PLATFORM_LEF  := $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS  := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
-                 $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
-                 $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef
+# Each level's final DEF with its standard cells coloured by unit, written
+# straight to runs/, where the pictures are committed. The run numbers of
+# runs/runs.rst that the databases and the last whole sign-off runs belong
+# to are printed on the pictures and in the IR report.
+TILE_RUN     ?= 7
+TOP_RUN      ?= 8
+UNIT_WIDTH   := 640
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+                $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef
 
-# $(1) LEFs of hardened blocks
-define picture
-printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def) | $(OPENROAD) > $(@:.png=.log) 2>&1 \
-  && klayout -zz -r scripts/layout_picture.py -rd design=$(@:.png=.def) -rd png=$@ -rd width=$(PICTURE_WIDTH) \
-       -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(PICTURE_LEFS) $(1)" >> $(@:.png=.log) 2>&1 \
-  || { tail -20 $(@:.png=.log); exit 1; }
+# $(1) title, $(2) LEFs of hardened blocks
+define unit_picture
+@mkdir -p $(BUILD)/pictures
+klayout -zz -r scripts/unit_picture.py -rd design=$< -rd png=$@ -rd width=$(UNIT_WIDTH) -rd title="$(1)" \
+  -rd lefs="$(PICTURE_LEFS) $(2)" > $(BUILD)/pictures/$(notdir $(@:.png=.log)) 2>&1 \
+  || { tail -20 $(BUILD)/pictures/$(notdir $(@:.png=.log)); exit 1; }
 endef
 
-$(call work,$(TILE))/layout.png: $(TILE_ST)/$(PICTURE_STAGE).odb $(call src,scripts/layout_picture.py)
-	$(call picture)
+runs/oit_tile_units.png: $(TILE_ST)/8_final.def $(call src,scripts/unit_picture.py)
+	$(call unit_picture,$(TILE) run $(TILE_RUN))
 
-$(call work,$(TOP))/layout.png: $(TOP_ST)/$(PICTURE_STAGE).odb $(TILE_VIEWS)/oit_tile.lef $(call src,scripts/layout_picture.py)
-	$(call picture,$(TILE_VIEWS)/oit_tile.lef)
+runs/oit_top_units.png: $(TOP_ST)/8_final.def $(TILE_VIEWS)/oit_tile.lef $(call src,scripts/unit_picture.py)
+	$(call unit_picture,$(TOP) run $(TOP_RUN),$(TILE_VIEWS)/oit_tile.lef)
 
-.PHONY: pictures picture-tile picture-top
-picture-tile: $(call work,$(TILE))/layout.png
-picture-top:  $(call work,$(TOP))/layout.png
-pictures:     picture-tile picture-top
+.PHONY: pictures
+pictures: runs/oit_tile_units.png runs/oit_top_units.png
+
+# Drop maps and the ten worst instances of each rail from the last whole
+# sign-off run of each level
+IR_FILES = $(foreach net,VDD VSS,$(BUILD)/signoff/$(1)/ir/$(net).voltage.csv) $(BUILD)/signoff/$(1)/layout/final.v
+
+.PHONY: ir-report
+ir-report: runs/ir_hotspots.rst
+
+runs/ir_hotspots.rst runs/oit_tile_drop.png runs/oit_top_drop.png &: \
+    $(call IR_FILES,$(TILE)) $(call IR_FILES,$(TOP)) $(call src,scripts/ir_report.py)
+	python3 scripts/ir_report.py --supply 0.7 --rst runs/ir_hotspots.rst \
+	  --level $(BUILD)/signoff/$(TILE) runs/oit_tile_drop.png "run $(TILE_RUN)" \
+	  --level $(BUILD)/signoff/$(TOP) runs/oit_top_drop.png "run $(TOP_RUN)"
 
 # ----------------------------------------------------------------------------
 # Checks

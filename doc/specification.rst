@@ -40,9 +40,9 @@ The design is built and signed off at the two levels listed below.
 | ``oit_tile`` | 8 times, hardened, as  | 24,000 cells (23,097   | insertion unit, four pixel slots, merge,   |
 |              | ``g_lane[i].u_tile``   | at ``SORT_DEPTH`` 12)  | blender, output FIFO, credit return        |
 +--------------+------------------------+------------------------+--------------------------------------------+
-| ``oit_top``  | once                   | 13,000 cells plus 16   | port register, steering, eight lanes       |
-|              |                        | SRAM macros            | (append controller, head table, node bank, |
-|              |                        |                        | walker), output arbiter, register port,    |
+| ``oit_top``  | once                   | 21,279 cells (planned  | port register, steering, eight lanes       |
+|              |                        | 13,000) plus 16 SRAM   | (append controller, head table, node bank, |
+|              |                        | macros                 | walker), output arbiter, register port,    |
 |              |                        |                        | BIST, reset and test control               |
 +--------------+------------------------+------------------------+--------------------------------------------+
 
@@ -355,6 +355,13 @@ The modes below are timed and constrained separately.
 |          |              |            | selecting the macro inputs                       |
 +----------+--------------+------------+--------------------------------------------------+
 
+In func and bist, ``scan_in`` may carry any value, because ``scan_en`` is 0
+and no scan flop selects its scan input. The constraints of both modes still
+time ``test_mode``, ``scan_en`` and ``scan_in`` at the chain's clock with the
+50% port budget of section 9.2, without case analysis, so the scan paths are
+closed in these modes as well and take no timing exception. In shift, every
+port is timed at 10 ns.
+
 5.3 Reset Structure
 -------------------
 
@@ -613,8 +620,37 @@ size follows from the row and column build-up below (planned).
 +------------+------------------------------------------------------+------------------+
 
 The node bank and head table of a lane are stacked in a column 16.7 um wide
-and 58.8 um tall, which fits beside an 85 um tile. The top's 13,000 cells need
-about 2,500 um2 at 58% utilization, well within the spine.
+and 58.8 um tall, which fits beside an 85 um tile.
+
+The top was planned at 13,000 cells, and synthesis gave 21,279 (run 8). The
+table below gives the synthesized cells by module. The top is synthesized
+without Yosys's generic ABC pass and without the platform's adder map, and
+mapped for speed. These settings met 943 ps but expand each arithmetic
+operator into plain gates. Every lane also keeps its own hierarchy, so that equal registers of different lanes are not merged. The
+counts come from the synthesis report and leave out the tiles and SRAMs. The
+walkers and append controllers, which the plan had sized as small state
+machines, hold more than half of the cells.
+
++--------------------------------------+-----------+-------------------+
+| Module                               | Instances | Cells             |
++======================================+===========+===================+
+| ``oit_walker``                       | 8         | 6,494 (812 each)  |
++--------------------------------------+-----------+-------------------+
+| ``oit_append``                       | 8         | 5,736 (717 each)  |
++--------------------------------------+-----------+-------------------+
+| ``oit_port_register``                | 1         | 3,347             |
++--------------------------------------+-----------+-------------------+
+| ``oit_lane`` (own logic)             | 8         | 2,520 (315 each)  |
++--------------------------------------+-----------+-------------------+
+| ``oit_registers``                    | 1         | 1,191             |
++--------------------------------------+-----------+-------------------+
+| ``oit_pixel_arbiter``                | 1         | 1,089             |
++--------------------------------------+-----------+-------------------+
+| other modules                        |           | 902               |
++--------------------------------------+-----------+-------------------+
+
+Scan, the clock tree and repair brought the routed top of run 8 to 23,288
+cells on 3,175 um2, which still leaves the spine at a low utilization.
 
 8.3 Power Grid and IR Drop
 --------------------------

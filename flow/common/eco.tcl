@@ -123,11 +123,15 @@ foreach net [$block getNets] {
 }
 puts "Nets routed again: $changed"
 
+# The detailed router's first pass covers the whole block even for a few
+# nets, so a round that changed nothing keeps its wires as they are.
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
-detailed_route \
-  -output_drc $reports/${stage}_drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITERATION) \
-  -verbose 1
+if {$changed > 0} {
+  detailed_route \
+    -output_drc $reports/${stage}_drc.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) \
+    -verbose 1
+}
 
 if {![design_is_routed]} {
   utl::error FLW 41 "unrouted nets after the ECO route"

@@ -65,4 +65,7 @@ export TOP_BUMP_PAD            = 16
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY           = 0.60
-export SETUP_SLACK_MARGIN      = 0
+
+# Repair before routing keeps this margin, because the long scan-in nets to
+# the northern tiles read 30 to 37 ps worse once routed and extracted.
+export SETUP_SLACK_MARGIN      = 20

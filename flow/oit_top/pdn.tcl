@@ -92,20 +92,23 @@ proc add_pair_stripes {layer_name width pairs bump_line core_edge} {
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M1, M2, M5 and M6 follow the tile's own grid, so the spine's cells see
-# the same rails and straps. M7 to M9 form the mesh over the whole block and
-# carry the block pins on M9. Each has eight pairs per bump pitch, so every
-# pad covers two whole M9 straps of its own net.
+# M1, M2 and M6 follow the tile's own grid, so the spine's cells see the
+# same rails and straps. M5 has twice the tile's straps, because the rails
+# between them carry the SRAMs' clock buffers. M7 to M9 form the mesh over
+# the whole block and carry the block pins on M9. Each has eight pairs per
+# bump pitch, so every pad covers two whole M9 straps of its own net. M8 and
+# M9 carry no signals and take the widest strap that keeps 1 um from the
+# other net at this pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pair_stripes M7 0.544 8 $first_column [um [$core xMin]]
-add_pair_stripes M8 1.6   8 $first_row    [um [$core yMin]]
-add_pair_stripes M9 1.6   8 $first_column [um [$core xMin]]
+add_pair_stripes M8 2.0   8 $first_row    [um [$core yMin]]
+add_pair_stripes M9 2.0   8 $first_column [um [$core xMin]]
 
 # pdngen's default via arrays break the deck's 45 nm cut spacing on V6 and
 # the GDS check on V8, so both get an explicit cut pitch.
@@ -130,18 +133,30 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # Memories
 # ----------------------------------------------------------------------------
 
-# The memories' rails run on M4 across the whole macro. Their grid crosses
-# the rails with dense M5 straps, which join the core's M6 straps that pass
-# over the memories, since their obstructions end at M4. The grid keeps no
-# halo above and below, so that the core's M5 straps still reach the short
-# row between a node bank and its head table.
-define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE \
-  -halo [list $::env(MACRO_ROWS_HALO_X) 0]
+# The memories' rails run on M4 across the whole macro, and their obstructions
+# end at M4. Each grid crosses the rails with M5 straps every 0.54 um and
+# joins them to the core's M6 straps that pass over. A head
+# table draws as much as a node bank on a seventh of its area, so its grid
+# adds dense M6 straps down from the M7 mesh. The node banks keep M6 free
+# for the walker buses that cross them. The grids keep no halo above and
+# below, so that the core's M5 straps still reach the short row between a
+# node bank and its head table.
+foreach {grid master m6_pitch} {node_banks fakeram_256x64 0 head_tables fakeregfile_32x46 1.08} {
+  if {$master ni $memory_masters} {
+    utl::error FLW 42 "$master is not among the memories: $memory_masters"
+  }
+  define_pdn_grid -name $grid -macro -cells $master -voltage_domains CORE \
+    -halo [list $::env(MACRO_ROWS_HALO_X) 0]
 
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.200
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.200
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
 
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+  if {$m6_pitch > 0} {
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.300
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+  }
+}
 
 pdngen
 
