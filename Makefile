@@ -4,7 +4,7 @@
 # ============================================================================
 
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES  := 4
+NUM_CORES  := 8
 BUILD      := $(CURDIR)/build
 OPENROAD   := openroad -threads $(NUM_CORES) -no_init -exit
 
