@@ -265,7 +265,7 @@ $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_
 # routing repair setup with SETUP_SLACK_MARGIN (config.mk), which covers what
 # the long scan-in nets to the northern tiles lost once routed, so the round
 # is left with slew and a few hold paths.
-TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5
 
 $(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_2_droute.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))

@@ -50,6 +50,12 @@ write_timing_model -library_name oit_tile_$corner $::env(VIEW_LIB)
 set check_slews {5 20 40 80 160 320}
 set inputs [all_inputs -no_clocks]
 
+# Each data input also carries a slew limit, so that the top drives the long
+# nets to the northern tiles through repeaters. Without it a single buffer
+# drove 200 um of wire into a scan input at 322 ps.
+set input_slew_limit 80
+set data_pins [lmap port $inputs {get_full_name $port}]
+
 # OpenSTA has no command that removes a driving cell, and the cell would
 # hold the pin slew. A driver without a cell leaves the slew to
 # set_input_transition.
@@ -109,9 +115,14 @@ set pin   ""
 set check ""
 set key   ""
 set replaced 0
+set limited  0
 foreach line [split $lib \n] {
   if {[regexp {^\s*pin\("(.*)"\)} $line -> pin]} {
     set check ""
+  } elseif {$pin in $data_pins && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend lines $line "${indent}max_transition : $input_slew_limit;"
+    incr limited
+    continue
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
     set check [expr {$type eq "setup_rising" ? "max" : $type eq "hold_rising" ? "min" : ""}]
     if {$check eq "" && [regexp {^(setup|hold|recovery|removal)_} $type]} {
@@ -135,11 +146,14 @@ foreach line [split $lib \n] {
 if {$replaced != [dict size $measured]} {
   utl::error FLW 34 "[dict size $measured] checks measured, $replaced in $::env(VIEW_LIB)"
 }
+if {$limited != [llength $data_pins]} {
+  utl::error FLW 35 "[llength $data_pins] data inputs, $limited slew limits in $::env(VIEW_LIB)"
+}
 
 set file [open $::env(VIEW_LIB) w]
 puts -nonewline $file [join $lines \n]
 close $file
-puts "Input checks: $replaced derated tables over pin slews of [join $check_slews {, }] ps"
+puts "Input checks: $replaced derated tables over pin slews of [join $check_slews {, }] ps, $limited inputs limited to $input_slew_limit ps"
 
 # ----------------------------------------------------------------------------
 # Abstract
