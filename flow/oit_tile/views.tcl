@@ -117,7 +117,7 @@ set key   ""
 set replaced 0
 set limited  0
 foreach line [split $lib \n] {
-  if {[regexp {^\s*pin\("(.*)"\)} $line -> pin]} {
+  if {[regexp {^\s*(?:pin|bus)\("(.*)"\)} $line -> pin]} {
     set check ""
   } elseif {$pin in $data_pins && [regexp {^(\s*)direction : input;} $line -> indent]} {
     lappend lines $line "${indent}max_transition : $input_slew_limit;"
