@@ -446,6 +446,17 @@ signoff: final-tile views-tile final-top handoff
 	signoff run signoff/oit_tile.toml -j $(NUM_CORES) || status=1; \
 	signoff run signoff/oit_top.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-virus ir-report || status=1; \
 	exit $$status
+
+# The virus run's activity on the top's final netlist, as sign-off counted it
+# over the resolve window, joins the hand-off with that window.
+.PHONY: handoff-virus
+handoff-virus: $(BUILD)/signoff/$(TOP)/activity/activity.tcl $(BUILD)/signoff/$(TOP)/report.json
+	@mkdir -p $(HANDOFF)
+	cp $< $(HANDOFF)/oit_top_virus_activity.tcl
+	python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
+	  print("resolve_start_ns %g\nresolve_end_ns %g" % (f["bench_resolve_start_ns"], f["bench_resolve_end_ns"]))' \
+	  $(BUILD)/signoff/$(TOP)/report.json > $(HANDOFF)/oit_top_virus_window.txt
 
 include scripts/figures.mk

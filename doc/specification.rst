@@ -658,7 +658,37 @@ cells on 3,175 um2, which still leaves the spine at a low utilization.
 The top is fed only from a bump array at 50 um pitch over the block, with VDD
 and VSS alternating in a checkerboard. The feed points are on the M9 straps
 under each bump. M7, M8 and M9 form the top mesh, which connects to the tiles'
-M6 straps and to the macro grids.
+M6 straps and to the macro grids. The straps of each layer are given below.
+
++-------+---------------------------------------------+-------------------------------------+
+| Layer | Straps (width, pitch of one rail)           | Where                               |
++=======+=============================================+=====================================+
+| M9    | 2.0 um every 6.25 um, vertical              | whole die, two under each bump pad  |
++-------+---------------------------------------------+-------------------------------------+
+| M8    | 2.0 um every 6.25 um, horizontal            | whole die                           |
++-------+---------------------------------------------+-------------------------------------+
+| M7    | 0.544 um every 6.25 um, vertical            | whole die                           |
++-------+---------------------------------------------+-------------------------------------+
+| M6    | 0.288 um every 5.4 um (tile grid)           | spine and channels                  |
++-------+---------------------------------------------+-------------------------------------+
+| M6    | 0.288 um every 1.08 um                      | over each head table                |
++-------+---------------------------------------------+-------------------------------------+
+| M5    | 0.12 um every 2.7 um                        | spine and channels                  |
++-------+---------------------------------------------+-------------------------------------+
+| M5    | 0.12 um every 0.54 um                       | over each node bank and head table, |
+|       |                                             | joined to the macros' M4 rails      |
++-------+---------------------------------------------+-------------------------------------+
+| M1/M2 | rails on every row                          | spine and channels                  |
++-------+---------------------------------------------+-------------------------------------+
+
+M8 and M9 carry no signals and take the widest strap that keeps 1 um from
+the other rail at this pitch. M7 keeps one strap pair every 6.25 um, so that
+the spine's vertical signal tracks stay free, and the node banks take no M6
+straps of their own, because the walker buses cross them on M6. A head table
+draws about twice a node bank's power on a seventh of its area, which is why
+only the head tables get dense M6 straps. The grid was sized against the drop
+that sign-off read on the first routed top, as described in the run record on
+the static drop and the top grid.
 
 The static drop limit is 3% per rail at 1.25 times the power of the virus run.
 Drop is computed at 1.0 times the power and is linear in current, so the limit
@@ -674,7 +704,21 @@ below.
 +----------------+--------------------+------------------------------------------+
 
 The macros are modelled at 3.0 mW per ``fakeram_256x64`` and 0.8 mW per
-``fakeregfile_32x46`` (estimates), which is 30.4 mW for all 16. The tiles idle
+``fakeregfile_32x46`` (estimates), which is 30.4 mW for all 16. Sign-off adds
+these figures to the power that the macros' Liberty views give for their clock
+pins, so it draws more than the estimates, as the table below shows for the
+first routed top (run 8). Both figures are estimates, because the SRAM views
+are typical only.
+
++------------------------+-----------+----------------------+------------------------+
+| Macro                  | Instances | Estimate             | Drawn in sign-off      |
++========================+===========+======================+========================+
+| ``fakeram_256x64``     | 8         | 3.0 mW               | 3.05 mW each           |
++------------------------+-----------+----------------------+------------------------+
+| ``fakeregfile_32x46``  | 8         | 0.8 mW               | 5.86 mW each           |
++------------------------+-----------+----------------------+------------------------+
+
+The grid is designed for the power drawn in sign-off, 71.3 mW for all 16. The tiles idle
 while a screen tile is appended, so power is taken over the resolve window of
 the virus run only. Averaged over the whole run, a tile's activity would be at
 most 282 / 794 = 36% of its activity during the resolve, and its drop would be

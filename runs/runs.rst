@@ -39,10 +39,11 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    |             |          |           |           |         |         |          |      |            | oit_top_signoff.txt  |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
-The pictures ``oit_top_placed.png`` and ``oit_tile_placed.png`` are generated
-by ``make pictures`` (``scripts/layout_picture.py``) from the placed databases
-of runs 4 and 5. ``oit_tile_routed.png`` comes from the final database of run 6
-(``make picture-tile PICTURE_STAGE=8_final``) and ``oit_top_routed.png`` from
-that of run 8 (``make picture-top PICTURE_STAGE=8_final``). From run 7 on,
-slack, hold and DRC are sign-off's own figures on the extracted layout, with
-the worst hold at any corner.
+The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
+level's final layout with the standard cells coloured by unit, and
+``oit_tile_drop.png`` and ``oit_top_drop.png`` the static drop that the last
+whole sign-off run of each level read. ``make pictures`` and ``make
+ir-report`` generate them (``scripts/unit_picture.py`` and
+``scripts/ir_report.py``), with the run numbers given as ``TILE_RUN`` and
+``TOP_RUN``. From run 7 on, slack, hold and DRC are sign-off's own figures on
+the extracted layout, with the worst hold at any corner.

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import json
 import os
 import re
 import struct
@@ -254,6 +255,11 @@ def drop_map(path, rails, extent):
 # Levels
 # ----------------------------------------------------------------------------
 
+power_groups = ["power", "clock_power", "sequential_power", "combinational_power",
+                "macro_power", "leakage_power"]
+power_names = ["total", "clock network", "sequential", "combinational",
+               "macros and tiles", "leakage (part of the above)"]
+
 levels = []
 for folder, png, run in arguments.level:
     module, masters = read_netlist(os.path.join(folder, "layout", "final.v"))
@@ -289,10 +295,19 @@ for folder, png, run in arguments.level:
         extent = [min(extent[0], x.min()), min(extent[1], y.min()),
                   max(extent[2], x.max()), max(extent[3], y.max())]
 
+    # Power by group comes from the figures of the same sign-off run.
+    report = os.path.join(folder, "report.json")
+    try:
+        with open(report) as file:
+            figures = json.load(file)["figures"]
+        power = {group: figures[f"{group}_mw"] for group in power_groups}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"{report}: no power figures ({error})")
+
     width, height, bin_size = drop_map(png, rails, extent)
     estimate = any(sram.match(master) for master in masters.values())
     levels.append({"module": module, "run": run, "png": png, "width": width,
-                   "bin": bin_size, "rails": rails, "estimate": estimate})
+                   "bin": bin_size, "rails": rails, "estimate": estimate, "power": power})
     print(f"Wrote {png}, {width} x {height} pixels")
 
 # ----------------------------------------------------------------------------
@@ -386,8 +401,23 @@ for number, level in enumerate(levels, 1):
         rows = [[str(rank), f"``{name}``", master, kind, f"{value * 1000:.2f}", f"{value / supply * 100:.3f}"]
                 for rank, (name, master, kind, value) in enumerate(rail["table"], 1)]
         out += grid_table(["Rank", "Instance", "Master", "Class", "Drop (mV)", "Drop (%)"], rows)
+    out += paragraph("Sign-off's power in the virus window, by group, is given below.")
+    out += grid_table(["Group", "Power (mW)"],
+                      [[name, f"{level['power'][group]:.2f}"] for group, name in zip(power_groups, power_names)])
 
-out += heading(f"{len(levels) + 1} Not Checked", "=")
+# The levels' drops add on each rail, against the specification's 3% at 1.25
+# times the virus power, which is 2.4% at the power analysed here.
+if len(levels) > 1:
+    out += heading(f"{len(levels) + 1} Sum of the Levels", "=")
+    out += paragraph("The drops of the levels add on each rail. The specification allows 3% at "
+                     "1.25 times the virus power, which is 2.4% at the power analysed here.")
+    rows = []
+    for index, net in enumerate(arguments.nets):
+        shares = [level["rails"][index]["worst"] / supply * 100 for level in levels]
+        rows.append([net] + [f"{share:.2f}%" for share in shares] + [f"{sum(shares):.2f}%", "2.4%"])
+    out += grid_table(["Rail"] + [f"``{level['module']}``" for level in levels] + ["Sum", "Limit"], rows)
+
+out += heading(f"{len(levels) + (2 if len(levels) > 1 else 1)} Not Checked", "=")
 out += paragraph(
     "The voltage files hold static drop under sign-off's power-virus activity only. "
     "Dynamic drop was not analysed, and the segment currents (``ir/*.current.csv``) were "

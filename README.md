@@ -8,10 +8,10 @@ back into one RGBA8 pixel. The sort-and-blend tile (`oit_tile`) is hardened and 
 times in the top level (`oit_top`). The target is ASAP7 at 1.06 GHz (943 ps), signed off for
 timing in every mode and for static IR drop under a power-virus workload.
 
-<img src="runs/oit_top_routed.png" width="200" alt="oit_top routed: eight tiles in two columns beside the spine of macros and lane logic">
+<img src="runs/oit_top_units.png" width="320" alt="oit_top routed: eight tiles in two columns beside the spine of macros and lane logic, cells coloured by unit">
 
-*The routed top (run 8 of runs/runs.rst): tiles left and right, the spine of node banks, head
-tables and lane logic between them, ports on the south edge.*
+*The routed top (run 8 of runs/runs.rst), cells coloured by unit: tiles left and right, the spine
+of node banks, head tables and lane logic between them, ports on the south edge.*
 
 The design is **not signed off**. Both levels are routed to a GDS. The tile's whole sign-off run
 ends in SIGNOFF PASS. The top's whole run ends in SIGNOFF OPEN: 29 checks pass, and slack (a
@@ -86,7 +86,7 @@ Other open points:
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/` | ORFS settings per level and the own Tcl stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's limits |
-| `scripts/` | the project's own checks (floorplan and scan targets, gate-level scan flush, BIST and reset simulations, flat timing, SLVT share, design figures, coverage), the power source generator and the layout picture script |
+| `scripts/` | the project's own checks (floorplan and scan targets, gate-level scan flush, BIST and reset simulations, flat timing, SLVT share, design figures, coverage), the power source generator, the layout picture and the IR report scripts |
 | `tests/cases/` | bad inputs that each own check is seen to fail on |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | run table, run records and layout pictures |
@@ -104,7 +104,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 |---|---|
 | `make place` | both levels from RTL through detailed placement, a database per stage under `build/` |
 | `make ci` | the test command: lock, design, bench and mutants at both levels, the tile through global placement and scan stitch with the floorplan and scan target check, and the early sign-off of both levels |
-| `make pictures` | layout pictures of the latest placed databases |
+| `make pictures`, `make ir-report` | unit-coloured layout pictures of the final databases; drop maps, hot spots and power by group from the last whole sign-off runs |
 | `make final-tile`, `make final-top` | clock tree, global and detailed route, fill and GDS of a level (`cts-*`, `route-*` and, at the top, `eco-top` stop earlier) |
 | `make handoff` | the block's hand-off views in `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode) |
 | `make signoff` | both levels to GDS and the hand-off views, then `signoff run` whole at each level and the own checks (`make own-checks`) |
