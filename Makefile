@@ -407,7 +407,7 @@ check-floorplan-tile-only:
 # Own checks after layout
 # ----------------------------------------------------------------------------
 
-include scripts/coverage.mk scripts/gatesim.mk
+include scripts/coverage.mk scripts/gatesim.mk scripts/equivalence.mk
 
 .PHONY: own-checks
 own-checks: check-floorplan-tile gatesim figures coverage
@@ -418,7 +418,7 @@ own-checks: check-floorplan-tile gatesim figures coverage
 
 # Each level's function checks run in a folder of their own, beside the tile
 # flow, which takes its own four threads. Coverage runs from RTL freeze on.
-ci: ci-function ci-flow ci-early coverage
+ci: ci-function ci-flow ci-early coverage equivalence
 
 ci-function:
 	signoff run signoff/oit_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_oit_tile

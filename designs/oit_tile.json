@@ -62,7 +62,8 @@
       "+test=bist_fault",
       "+test=resets",
       "+test=ties",
-      "+test=merges"
+      "+test=merges",
+      "+test=refusals"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1017,10 +1017,32 @@ module oit_top_tb;
     expect_equal(data, wanted, "BIST_RESULT");
   endtask
 
+  // March C- gives every node bank 10 accesses a word and every head table 5
+  // reads and 5 writes a word, one access a cycle. The head clear adds one
+  // write a head word.
+  localparam int MARCH_NODE_ACCESSES = LANES * 10 * BANK_WORDS;
+  localparam int MARCH_HEAD_READS    = LANES * 5 * LANE_PIXELS;
+  localparam int MARCH_HEAD_WRITES   = LANES * 6 * LANE_PIXELS;
+
+  task automatic check_march_accesses(int node_accesses, int head_reads, int head_writes, int head_both);
+    expect_equal(32'(oit_memory_fault_pkg::node_accesses - node_accesses), 32'(MARCH_NODE_ACCESSES),
+                 "node bank accesses of a BIST run");
+    expect_equal(32'(oit_memory_fault_pkg::head_reads - head_reads), 32'(MARCH_HEAD_READS),
+                 "head table reads of a BIST run and head clear");
+    expect_equal(32'(oit_memory_fault_pkg::head_writes - head_writes), 32'(MARCH_HEAD_WRITES),
+                 "head table writes of a BIST run and head clear");
+    expect_equal(32'(oit_memory_fault_pkg::head_both - head_both), 32'd0,
+                 "head table cycles with both ports enabled in a BIST run");
+  endtask
+
   task automatic test_bist();
     fragment_t   fragments [$];
     logic [31:0] data;
     int          accepted;
+    int          node_accesses;
+    int          head_reads;
+    int          head_writes;
+    int          head_both;
 
     start_unit();
 
@@ -1041,8 +1063,18 @@ module oit_top_tb;
     expect_equal(data, 32'(1) << BIST_DONE, "BIST_RESULT");
     wait_drained(2000);
 
-    // Second run ends clean, third is cut by a core reset
+    // Second run starts from noise in every macro, ends clean and makes
+    // exactly the accesses of the march and the head clear
+    fill_memories();
+    node_accesses = oit_memory_fault_pkg::node_accesses;
+    head_reads    = oit_memory_fault_pkg::head_reads;
+    head_writes   = oit_memory_fault_pkg::head_writes;
+    head_both     = oit_memory_fault_pkg::head_both;
     run_bist(32'(1) << BIST_DONE);
+    wait_ready(400);
+    check_march_accesses(node_accesses, head_reads, head_writes, head_both);
+
+    // Third run is cut by a core reset
     reg_command(COMMAND_BIST, 1'b1);
     wait_cycles(700);
     #(real'($urandom_range(900)) / 1000.0);

@@ -12,6 +12,8 @@ module fakeram_256x64 (
   output logic [63:0] rd_out
 );
 
+  import oit_memory_fault_pkg::count_node_access;
+
   logic [63:0] memory [256];
   logic [63:0] scramble = 64'h9E37_79B9_7F4A_7C15;
   string       instance_path;
@@ -56,6 +58,7 @@ module fakeram_256x64 (
 
     if (ce_in) begin
       rd_out <= stored_word(addr_in);
+      count_node_access();
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end

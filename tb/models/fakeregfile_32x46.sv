@@ -15,6 +15,9 @@ module fakeregfile_32x46 (
   input  logic [45:0] wmask_in
 );
 
+  import oit_memory_fault_pkg::count_head_read;
+  import oit_memory_fault_pkg::count_head_write;
+
   logic [45:0] memory [32];
   logic [45:0] scramble = 46'h2D5A_3C96_E1F0;
   string       instance_path;
@@ -51,6 +54,7 @@ module fakeregfile_32x46 (
     scramble <= {scramble[44:0], scramble[45] ^ scramble[44] ^ scramble[40] ^ scramble[39]};
     if (ren_in) begin
       rdata_out <= stored_word(raddr_in);
+      count_head_read(wen_in);
     end
     else begin
       // Unknown in four-state simulators, scrambled in two-state ones
@@ -69,6 +73,7 @@ module fakeregfile_32x46 (
 
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      count_head_write();
     end
   end
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // oit_memory_fault_pkg.sv
-// Stuck-bit and random-fill controls for macro models
+// Stuck-bit, fill and access-count hooks of macro models
 // ============================================================================
 
 package oit_memory_fault_pkg;
@@ -29,6 +29,32 @@ package oit_memory_fault_pkg;
 
   int          fill_generation = 0;
   int unsigned fill_seed       = 32'h1234_5678;
+
+  // ==========================================================================
+  // Access counts
+  // ==========================================================================
+
+  // Sums over all models of each macro. A head table cycle with both ports
+  // enabled adds to head_reads, head_writes and head_both. Models count
+  // through these functions, because Icarus cannot assign a package
+  // variable by its scoped name.
+  int node_accesses = 0;
+  int head_reads    = 0;
+  int head_writes   = 0;
+  int head_both     = 0;
+
+  function automatic void count_node_access();
+    node_accesses = node_accesses + 1;
+  endfunction
+
+  function automatic void count_head_read(bit write_too);
+    head_reads = head_reads + 1;
+    head_both  = head_both + int'(write_too);
+  endfunction
+
+  function automatic void count_head_write();
+    head_writes = head_writes + 1;
+  endfunction
 
   // ==========================================================================
   // Instance matching
