@@ -337,10 +337,34 @@ $(HANDOFF)/oit_tile.spef: $(TILE_ST)/8_final.spef
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+# The tile's own views are the ones the top was built and signed off with.
+$(HANDOFF)/oit_tile.gds: $(TILE_ST)/8_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/oit_tile.lef: $(TILE_VIEWS)/oit_tile.lef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/oit_tile_%.lib: $(TILE_VIEWS)/oit_tile_%.lib
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+TILE_MODES      := func shift
+TILE_SDC_func   := constraints/oit_tile_func.sdc constraints/oit_tile_scan_off.sdc
+TILE_SDC_shift  := constraints/oit_tile_shift.sdc
+
+$(HANDOFF)/oit_tile_%.sdc: $(TILE_ST)/8_final.odb $(call src,flow/common/handoff.tcl) $(call src,$(TILE_SDC_func)) $(call src,$(TILE_SDC_shift))
+	$(call stage,$(TILE),flow/common/handoff.tcl,$@,HANDOFF_ODB=$< HANDOFF_SPEF=$(TILE_ST)/8_final.spef HANDOFF_DIR=$(HANDOFF) \
+	  HANDOFF_CORNER=typical HANDOFF_MODE=$* HANDOFF_SDC="$(TILE_SDC_$*)")
+
 .PHONY: handoff
 handoff: $(addprefix $(HANDOFF)/,oit_top.gds oit_top.lef oit_top.v oit_top.spef oit_tile.v oit_tile.spef) \
          $(foreach corner,slow fast typical,$(HANDOFF)/oit_top_$(corner).lib) \
-         $(foreach mode,$(TOP_MODES),$(HANDOFF)/oit_top_$(mode).sdc)
+         $(foreach mode,$(TOP_MODES),$(HANDOFF)/oit_top_$(mode).sdc) \
+         $(addprefix $(HANDOFF)/,oit_tile.gds oit_tile.lef) \
+         $(foreach corner,slow fast typical,$(HANDOFF)/oit_tile_$(corner).lib) \
+         $(foreach mode,$(TILE_MODES),$(HANDOFF)/oit_tile_$(mode).sdc)
 
 # ----------------------------------------------------------------------------
 # Layout pictures

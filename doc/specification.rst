@@ -355,12 +355,14 @@ The modes below are timed and constrained separately.
 |          |              |            | selecting the macro inputs                       |
 +----------+--------------+------------+--------------------------------------------------+
 
-In func and bist, ``scan_in`` may carry any value, because ``scan_en`` is 0
-and no scan flop selects its scan input. The constraints of both modes still
-time ``test_mode``, ``scan_en`` and ``scan_in`` at the chain's clock with the
-50% port budget of section 9.2, without case analysis, so the scan paths are
-closed in these modes as well and take no timing exception. In shift, every
-port is timed at 10 ns.
+In func and bist, ``test_mode`` and ``scan_en`` are held at 0 by case
+analysis, and ``scan_in`` may carry any value, because no scan flop selects
+its scan input. The constraints still time ``scan_in`` at the chain's clock
+with the 50% port budget of section 9.2, because the tile's timing view
+checks its scan inputs in every mode, so the scan-input paths are closed in
+these modes as well and take no timing exception. The flow's own stages read
+the constraints without the case analysis, so that the shift paths through
+the scan inputs get hold repair. In shift, every port is timed at 10 ns.
 
 5.3 Reset Structure
 -------------------
