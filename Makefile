@@ -431,7 +431,7 @@ check-floorplan-tile-only:
 # Own checks after layout
 # ----------------------------------------------------------------------------
 
-include scripts/coverage.mk scripts/gatesim.mk scripts/equivalence.mk
+include scripts/coverage.mk scripts/gatesim.mk scripts/gatesim_sdf.mk scripts/equivalence.mk
 
 .PHONY: own-checks
 own-checks: check-floorplan-tile gatesim figures coverage

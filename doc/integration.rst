@@ -13,16 +13,21 @@ Feijoa-OIT Integration Notes
 
 Feijoa-OIT is delivered as one hard block, ``oit_top``, which contains eight
 placed instances of the hardened ``oit_tile``. One block serves one shader
-core. The die is planned at about 180 x 375 um with all ports on the south
-edge, and the block uses all metal layers up to M9, with M8 and M9 for power
-only. The ports and registers are specified in *Feijoa-OIT Interface* and the
-design in *Feijoa-OIT Specification*.
+core. Signals are routed on M2 to M7, M8 and M9 carry only the supply mesh,
+and every signal port is on the south edge. The ports and registers are
+specified in *Feijoa-OIT Interface* and the design in *Feijoa-OIT
+Specification*.
+
+Every measured figure in this document names its run in the project's run
+table. Run 8 is the routed top at commit 6203015 and run 7 the routed tile at
+commit 453532e. The hand-off views of section 9 come from these two runs.
+Figures that rest on the typical-only SRAM views are marked as estimates.
 
 2 Instantiation
 ===============
 
 The block has no parameters. The scan port width ``SCAN_CHAINS`` comes from
-``oit_pkg`` (48 at the default sort depth). An instance in functional use
+``oit_pkg`` and is 48 at the default sort depth. An instance in functional use
 looks as follows::
 
    oit_top u_oit (
@@ -50,155 +55,491 @@ looks as follows::
      .scan_out   (scan_out)
    );
 
-The share of each port's clock period that is left to the chip, and the
-driver and load assumed at the ports, are given in *Feijoa-OIT
-Specification*, section 9.2.
+In functional use ``test_mode`` and ``scan_en`` are tied low, ``scan_in`` can
+be tied low and ``scan_out`` left open.
 
-3 Clocks, Resets and Modes
+3 Outline and Pins
+==================
+
+3.1 Top Level
+-------------
+
+The top level of run 8 has the outline below. The tiles stand in two columns
+of four with lane 0 and lane 4 at the south, and the west column is mirrored
+so that all tile pins face the central spine of macros and lane logic.
+
++------------------------------+----------------------------------------------------+
+| Item                         | Run 8                                              |
++==============================+====================================================+
+| Die                          | 189.648 x 390.960 um (74,145 um2)                  |
++------------------------------+----------------------------------------------------+
+| Core                         | die less 1.08 um on each side                      |
++------------------------------+----------------------------------------------------+
+| Port band                    | 16 um at the south edge, below the lowest tiles    |
++------------------------------+----------------------------------------------------+
+| West tiles, lanes 0 to 3     | x = 1.080 um, orientation MY                       |
++------------------------------+----------------------------------------------------+
+| East tiles, lanes 4 to 7     | x = 131.544 um, orientation R0                     |
++------------------------------+----------------------------------------------------+
+| Tile rows, south to north    | y = 17.088, 111.264, 205.440 and 299.664 um        |
++------------------------------+----------------------------------------------------+
+| Signal routing               | M2 to M7                                           |
++------------------------------+----------------------------------------------------+
+| Supply                       | M1, M2 and M5 to M9, block pins on M9 only         |
++------------------------------+----------------------------------------------------+
+
+All 482 signal pins lie on the south edge, 242 on M5 and 240 on M7, at least
+two tracks apart. The pin placer of the floorplan stage chose their order,
+so the pins of one bus are grouped but not in bit order. The
+groups of run 8 are listed below from west to east.
+
++-----------------------------------------------+------------+------------------------+
+| Pins                                          | Layers     | x on the south edge    |
+|                                               |            | (um)                   |
++===============================================+============+========================+
+| ``scan_in[40]`` to ``scan_in[47]``            | M5         | 0.73 to 1.40           |
++-----------------------------------------------+------------+------------------------+
+| ``scan_in``, ``scan_out`` [0] to [19] (west   | M7         | 55.50 to 60.50         |
+| tiles)                                        |            |                        |
++-----------------------------------------------+------------+------------------------+
+| ``clk_core``, ``scan_en``                     | M5         | 58.33 to 58.43         |
++-----------------------------------------------+------------+------------------------+
+| ``clk_reg``, ``test_mode``, ``rst_core_n``,   | M5, M7     | 77.78 to 79.45         |
+| ``rst_reg_n``, ``scan_out[40]`` to            |            |                        |
+| ``scan_out[47]``                              |            |                        |
++-----------------------------------------------+------------+------------------------+
+| Register port ``reg_*``                       | M5         | 79.45 to 86.56         |
++-----------------------------------------------+------------+------------------------+
+| Pixel port ``pix_*``                          | M5         | 86.65 to 90.30, and    |
+|                                               |            | 96.44 to 96.64         |
++-----------------------------------------------+------------+------------------------+
+| ``frag_ready``, ``frag_mask``, ``frag_last``, | M5         | 90.40 to 96.35         |
+| ``frag_valid``                                |            |                        |
++-----------------------------------------------+------------+------------------------+
+| ``frag_data``                                 | M7, and M5 | 77.90 to 103.25        |
+|                                               | between    |                        |
+|                                               | 90.9 and   |                        |
+|                                               | 96.2       |                        |
++-----------------------------------------------+------------+------------------------+
+| ``scan_in``, ``scan_out`` [20] to [39] (east  | M5         | 129.76 to 133.50       |
+| tiles)                                        |            |                        |
++-----------------------------------------------+------------+------------------------+
+
+3.2 Tile
+--------
+
+The tile of run 7 is 57.024 x 90.180 um, with a core of 55.296 x 88.020 um at
+58% utilization. All 127 signal pins are on M4 at the west edge, 0.528 um
+apart, in five groups separated by eight pin steps. The groups are placed as
+listed below, from north to south, each in dictionary order of its names.
+
++-----------------------------------------------+----------------------+
+| Pins                                          | y (um)               |
++===============================================+======================+
+| ``in_color``, ``in_depth``, ``in_empty``,     | 86.80 to 50.36       |
+| ``in_first``, ``in_index``, ``in_last``,      |                      |
+| ``in_slot``, ``in_valid``                     |                      |
++-----------------------------------------------+----------------------+
+| ``rst_n``                                     | 45.61                |
++-----------------------------------------------+----------------------+
+| ``clk_core``                                  | 40.86                |
++-----------------------------------------------+----------------------+
+| ``scan_en``, ``scan_in``, ``scan_out``        | 36.11 to 30.83       |
++-----------------------------------------------+----------------------+
+| ``credit``, ``merge``, ``out_data``,          | 26.08 to 3.37        |
+| ``out_ready``, ``out_valid``                  |                      |
++-----------------------------------------------+----------------------+
+
+The tile's supply pins are its 17 VDD and 17 VSS straps on M6, 0.288 um wide
+at 5.4 um pitch. Its abstract closes M1 to M3 over the whole tile. M4 and M5
+are closed too, except for a band around each pin in the 0.5 um column along
+the pin edge, and M6 is closed except for that column and the free tracks of
+section 3.3.
+
+3.3 Free M6 Tracks over the Tiles
+---------------------------------
+
+The tile's grid stage blocks one M6 track in three of those clear of the
+supply straps across the whole tile, 402 of 1,205 tracks at 0.064 um pitch in
+run 7, so that the tile's router never uses them. The abstract leaves exactly these
+tracks open on M6, so the top can route over a tile only there and on M7.
+
+In run 8 nothing crosses a tile. No top-level wire on any layer lies more than
+1 um inside a tile outline. Within that 1 um the top reaches the pins of the
+west tiles with M7 runs along their pin edge (up to 82 um on tile 0) and short
+M6 jogs, and the east tiles see only the M4 stubs of their own pins.
+
+4 Power
+=======
+
+4.1 Supply Pins and Bumps
+-------------------------
+
+The block's only supply connection is its M9 straps, which are its VDD and
+VSS pins (29 VDD and 30 VSS straps in run 8). The chip must place a bump
+array over the block as given below, from the top's grid stage of run 8.
+
++------------------------------+-----------------------------------------------------+
+| Item                         | Value                                               |
++==============================+=====================================================+
+| Pitch                        | 50 um in x and y                                    |
++------------------------------+-----------------------------------------------------+
+| Pad                          | 16 um square                                        |
++------------------------------+-----------------------------------------------------+
+| Array                        | 4 columns x 8 rows, 32 bumps, centred on the die    |
++------------------------------+-----------------------------------------------------+
+| Bump centres                 | x = 19.824 + 50 i um (i = 0 to 3), y = 20.480 + 50  |
+|                              | j um (j = 0 to 7)                                   |
++------------------------------+-----------------------------------------------------+
+| Nets                         | checkerboard, VDD where i + j is even, so the bump  |
+|                              | in the south-west corner is VDD, 16 bumps of each   |
+|                              | net                                                 |
++------------------------------+-----------------------------------------------------+
+
+Each pad covers two whole M9 straps of its own net, and the sign-off drop
+analysis feeds each of them at four points under the pad, 128 points per net
+(``signoff/oit_top.power.toml``, written by ``make power-sources``). The
+straps of run 8 below the bumps are listed next. The grid stage of the
+current flow keeps the bump array and the strap pitches of M7 to M9, but
+widens the M8 and M9 straps and adds straps over the SRAMs, as given in
+*Feijoa-OIT Specification*, section 8.3.
+
++------------+------------+----------------+------------------------------------------+
+| Layer      | Width (um) | Pitch (um)     | Connects                                 |
++============+============+================+==========================================+
+| M9         | 1.6        | 6.25 per VSS   | bumps, M8                                |
+|            |            | and VDD pair   |                                          |
++------------+------------+----------------+------------------------------------------+
+| M8         | 1.6        | 6.25 per pair  | M9, M7                                   |
++------------+------------+----------------+------------------------------------------+
+| M7         | 0.544      | 6.25 per pair  | M8, the tiles' M6 straps, the core's M6  |
+|            |            |                | straps                                   |
++------------+------------+----------------+------------------------------------------+
+| M6         | 0.288      | 5.4            | M5, and over the SRAMs their M5 grid     |
++------------+------------+----------------+------------------------------------------+
+| M5         | 0.12       | 5.4, and 1.08  | M2 rails, and over the SRAMs their M4    |
+|            |            | over the SRAMs | rails                                    |
++------------+------------+----------------+------------------------------------------+
+| M1, M2     | 0.018      | 0.54           | standard-cell rails                      |
++------------+------------+----------------+------------------------------------------+
+
+4.2 Static IR Drop
+------------------
+
+The static drop limit is 3% per rail from the bumps to any cell at 1.25 times
+the power of the virus run. Drop is linear in current, so the two levels
+together may drop 2.4% at the virus power, shared as given in *Feijoa-OIT
+Specification*, section 8.3. The sign-off figures at the virus power are
+compared with the shares below.
+
++--------------+-------------+----------------------+----------------------+---------+
+| Level        | Limit       | VDD                  | VSS                  | Run     |
++==============+=============+======================+======================+=========+
+| ``oit_top``  | 1.9%        | 2.22% (15.5 mV),     | 2.16% (15.1 mV),     | run 8   |
+|              |             | estimate             | estimate             |         |
++--------------+-------------+----------------------+----------------------+---------+
+| ``oit_tile`` | 0.5%        | 0.25% (1.74 mV)      | 0.23% (1.64 mV)      | run 7   |
++--------------+-------------+----------------------+----------------------+---------+
+| Sum          | 2.4%        | 2.47%, estimate      | 2.39%, estimate      |         |
++--------------+-------------+----------------------+----------------------+---------+
+
+The top's figures rest on the SRAM powers of *Feijoa-OIT Specification*,
+section 8.3, and are estimates. Its worst points are at the head-table SRAMs,
+and the sum adds the two levels' worst points, which need not coincide.
+
+5 Clocks, Resets and Modes
 ==========================
 
-The chip must supply the clocks and resets below.
+The chip must supply the clocks and resets below. The minimum reset lengths
+are derived in *Feijoa-OIT Specification*, section 5.4, and the effect of
+each reset alone is given in *Feijoa-OIT Interface*, section 7.
 
 +----------------+----------------------------------------------------------------+
 | Pin            | Requirement                                                    |
 +================+================================================================+
-| ``clk_core``   | 943 ps in functional use, 10 ns in scan shift                  |
+| ``clk_core``   | 943 ps in the func and bist modes, 10 ns in the shift mode     |
 +----------------+----------------------------------------------------------------+
-| ``clk_reg``    | 4.0 ns in functional use, 10 ns in scan shift, no phase        |
-|                | relation to ``clk_core``                                       |
+| ``clk_reg``    | 4.0 ns in the func and bist modes, 10 ns in the shift mode, no |
+|                | phase relation to ``clk_core``                                 |
 +----------------+----------------------------------------------------------------+
-| ``rst_core_n`` | active low, may be asserted asynchronously, low for at least   |
-|                | 16 ns with both clocks running                                 |
+| ``rst_core_n`` | active low, asserted asynchronously, low for at least 16 ns    |
+|                | (four ``clk_reg`` periods) with both clocks running, released  |
+|                | at any time                                                    |
 +----------------+----------------------------------------------------------------+
 | ``rst_reg_n``  | as ``rst_core_n``, and may be asserted alone                   |
 +----------------+----------------------------------------------------------------+
 
-The reset lengths are derived in *Feijoa-OIT Specification*, section 5.4, and
-the effect of each reset alone is given in *Feijoa-OIT Interface*, section 7.
+Each reset passes through a two-flop synchronizer of its own clock. In
+``test_mode`` the reset port drives its domain directly, so a tester must then
+release it clear of the clock edges. The clock tree of run 8 reaches the
+top's own registers with 455 ps of insertion delay and 73.9 ps of skew at SS.
 
-The mode pins are set as follows.
+The mode pins are set as listed below.
 
-+----------+--------------+------------+------------------------------------------+
-| Mode     | test_mode    | scan_en    | Note                                     |
-+==========+==============+============+==========================================+
-| func     | 0            | 0          | normal operation                         |
-+----------+--------------+------------+------------------------------------------+
-| shift    | 1            | 1          | scan shift through all chains            |
-+----------+--------------+------------+------------------------------------------+
-| bist     | 0            | 0          | BIST started through the register port   |
-+----------+--------------+------------+------------------------------------------+
++----------+--------------+------------+----------------------------------------------+
+| Mode     | test_mode    | scan_en    | Use                                          |
++==========+==============+============+==============================================+
+| func     | 0            | 0          | normal operation                             |
++----------+--------------+------------+----------------------------------------------+
+| shift    | 1            | 1          | scan shift on both clocks, both resets held  |
+|          |              |            | high                                         |
++----------+--------------+------------+----------------------------------------------+
+| bist     | 0            | 0          | BIST started through the register port       |
++----------+--------------+------------+----------------------------------------------+
 
-In functional use ``scan_in`` can be tied low and ``scan_out`` left open.
+6 Port Budgets
+==============
 
-4 Register Programming
+6.1 Top Level
+-------------
+
+The budgets of the top are the share of the clock period that lies outside
+the block. They count from the mean arrival of the clock at the port
+registers, not from the clock pins, so the chip's clock must reach its own
+port registers balanced with the block's tree (section 5). The hand-off SDC
+files state this with a ``-reference_pin`` on a register clock pin inside the
+block. Each input is driven by ``BUFx4_ASAP7_75t_R`` and each output is
+loaded with 10 fF. The func and bist modes use the budgets below.
+
++---------------------------------------------+-----------+---------------------+---------------------+
+| Ports                                       | Clock     | Input delay         | Output delay        |
++=============================================+===========+=====================+=====================+
+| ``frag_valid``, ``frag_data``,              | clk_core  | 45% (424 ps)        | 45% (424 ps)        |
+| ``frag_mask``, ``frag_last``, and           |           |                     |                     |
+| ``frag_ready``                              |           |                     |                     |
++---------------------------------------------+-----------+---------------------+---------------------+
+| ``pix_ready``, and ``pix_valid``,           | clk_core  | 40% (377 ps)        | 40% (377 ps)        |
+| ``pix_data``                                |           |                     |                     |
++---------------------------------------------+-----------+---------------------+---------------------+
+| ``reg_req``, ``reg_write``, ``reg_addr``,   | clk_reg   | 50% (2.0 ns)        | 50% (2.0 ns)        |
+| ``reg_wdata``, and ``reg_ack``,             |           |                     |                     |
+| ``reg_rdata``                               |           |                     |                     |
++---------------------------------------------+-----------+---------------------+---------------------+
+| ``scan_in`` and ``scan_out`` [0] to [46]    | clk_core  | 50% (472 ps)        | 50% (472 ps)        |
++---------------------------------------------+-----------+---------------------+---------------------+
+| ``test_mode``, ``scan_en``                  |           | held at 0 by case   |                     |
+|                                             |           | analysis            |                     |
++---------------------------------------------+-----------+---------------------+---------------------+
+| ``scan_in[47]``, ``scan_out[47]``           | clk_reg   | 50% (2.0 ns)        | 50% (2.0 ns)        |
++---------------------------------------------+-----------+---------------------+---------------------+
+| ``rst_core_n``                              | clk_core  | at most 943 ps from |                     |
+|                                             |           | the port, hold not  |                     |
+|                                             |           | checked             |                     |
++---------------------------------------------+-----------+---------------------+---------------------+
+| ``rst_reg_n``                               | clk_reg   | at most 4.0 ns from |                     |
+|                                             |           | the port, hold not  |                     |
+|                                             |           | checked             |                     |
++---------------------------------------------+-----------+---------------------+---------------------+
+
+In the shift mode every port has 50% of the 10 ns period (5.0 ns) on its own
+clock, which is ``clk_reg`` for the ``reg_*`` ports and chain 47, and
+``clk_core`` for all others. ``test_mode``, ``scan_en`` and both resets are
+held at 1 there. All modes take 28 ps of setup and 8 ps of hold uncertainty
+and 5% OCV on cells and wires, with 10% in place of the 5% on the SRAMs.
+
+6.2 Tile
+--------
+
+The tile's budgets give the share of the period that its constraints leave to
+the top. They use the same driver, load, uncertainty and OCV as the top.
+
++---------------------------------------------+---------------------+---------------------+
+| Ports                                       | Input delay         | Output delay        |
++=============================================+=====================+=====================+
+| ``in_*`` and ``rst_n``                      | 70% (660 ps)        |                     |
++---------------------------------------------+---------------------+---------------------+
+| ``out_valid``, ``out_data``, ``credit``,    |                     | 70% (660 ps)        |
+| ``merge``                                   |                     |                     |
++---------------------------------------------+---------------------+---------------------+
+| ``out_ready``                               | 60% (566 ps)        |                     |
++---------------------------------------------+---------------------+---------------------+
+| ``scan_en``, ``scan_in``, and ``scan_out``  | 50% (472 ps)        | 50% (472 ps)        |
++---------------------------------------------+---------------------+---------------------+
+
+In the tile's shift mode every port has 50% of 10 ns, with ``scan_en`` held
+at 1.
+
+7 Scan
+======
+
+The block is full scan with mux-D scan flops, and each chain holds flops of
+one clock only. Scan bit ``i`` of ``scan_in`` and ``scan_out`` is chain
+``i``. The chains below were traced from the final netlists of run 8 and run
+7 by ``make gatesim``, which then flushed every chain with the length and
+parity it found.
+
++------------+--------------------------+--------------+--------------+---------+
+| Chains     | Flops of                 | Clock        | Flops per    | Parity  |
+|            |                          |              | chain        |         |
++============+==========================+==============+==============+=========+
+| 0 to 39    | tile of lane ``t`` in    | ``clk_core`` | 595          | 1       |
+|            | chains ``5t`` to         |              |              |         |
+|            | ``5t + 4``               |              |              |         |
++------------+--------------------------+--------------+--------------+---------+
+| 40 to 45   | top's own                | ``clk_core`` | 444          | 0       |
++------------+--------------------------+--------------+--------------+---------+
+| 46         | top's own                | ``clk_core`` | 442          | 0       |
++------------+--------------------------+--------------+--------------+---------+
+| 47         | register port front end  | ``clk_reg``  | 119          | 1       |
++------------+--------------------------+--------------+--------------+---------+
+
+A parity of 1 means that ``scan_out`` returns the inverse of the bit shifted
+in at ``scan_in``. The chains hold 27,025 flops. The four flops of the two
+reset synchronizers are the only flops off the chains. Shifting needs the
+shift mode of section 5, at most 595 cycles per load, and both clocks at
+10 ns.
+
+8 Register Programming
 ======================
 
-4.1 After Reset
+8.1 After Reset
 ---------------
 
-Read ID at 0x00 to confirm the block and its sort depth. Wait until STATUS
-bit 0 (append) is high before writing COMMAND, because a command during the
-head clear is refused.
+Read ID at 0x00 to confirm the block and its sort depth (0x4F49_010C at depth
+12). Wait until STATUS bit 0 (append) is high before writing COMMAND, because
+a command during the head clear is refused.
 
-4.2 Depth Order
+8.2 Depth Order
 ---------------
 
-Write CONFIG bit 0 (``reverse_depth``) to 1 when a larger depth is nearer.
-The value is taken when a pass starts, so it must be written before the
-``frag_last`` beat of the screen tile that needs it.
+Write CONFIG bit 0 (``reverse_depth``) to 1 when a larger depth is nearer. The
+value is taken when a pass starts, so it must be acknowledged before the
+``frag_last`` beat of the screen tile that needs it is offered.
 
-4.3 Resolve Command
+8.3 Resolve Command
 -------------------
 
 A screen tile normally ends with ``frag_last``. The resolve command is for two
 other cases, a partial tile that must be resolved without ``frag_last`` and a
-beat held by a full bank (STATUS bit 4). The sequence is:
+beat held by a full bank (STATUS bit 4). The sequence is as follows:
 
-1. Write 0x100 to STATUS to clear ``command_error``.
-2. Write 0x1 to COMMAND.
-3. Read STATUS. If bit 8 is set, the command was refused.
+1. Stop offering beats.
+2. Write 0x100 to STATUS to clear ``command_error``.
+3. Write 0x1 to COMMAND.
+4. Read STATUS. If bit 8 is set, the command was refused.
 
 A held beat carries on as the start of the next screen tile once the pass
 ends.
 
-4.4 Memory BIST
+8.4 Memory BIST
 ---------------
 
-BIST erases the node banks and head tables, so it is accepted only while the
-block holds no fragments and no pixels are in flight. The sequence is:
+BIST runs March C- on all 16 SRAMs at ``clk_core`` in the bist mode. It
+erases the node banks and head tables, so it is accepted only while the block
+holds no fragments and no pixels are in flight. The sequence is as follows:
 
-1. Send no beat after the last ``frag_last``, and wait until STATUS shows
-   append high and pass and tiles_busy low.
+1. Send no beat after the last ``frag_last``, keep ``pix_ready`` high, and
+   wait until STATUS reads 0x1 (append high, pass, BIST, head clear, hold and
+   tiles_busy low).
 2. Write 0x100 to STATUS to clear ``command_error``.
 3. Write 0x2 to COMMAND.
-4. Read STATUS. If bit 8 is set, the start was refused.
+4. Read STATUS. If bit 8 is set, the start was refused, and bit 2 is high
+   while BIST runs.
 5. Poll BIST_RESULT until bit 16 (done) is set.
-6. Read BIST_RESULT bits 15:0. Bit i marks a failure in the node bank of
-   lane i, and bit 8 + i in its head table. All zero is a pass.
+6. Read the result from BIST_RESULT as given below.
 
-The block then clears its head tables and returns to the append state by
-itself.
+The run takes about 2,560 ``clk_core`` cycles, and the head clear of 32 more
+cycles follows before the block returns to the append state by itself. The
+fields of BIST_RESULT (0x04) are listed below.
 
-4.5 Counters
++-----------+----------------------------------------------------------------+
+| Bits      | Meaning                                                        |
++===========+================================================================+
+| 7:0       | bit ``i`` set: a read of lane ``i``'s node bank mismatched     |
++-----------+----------------------------------------------------------------+
+| 15:8      | bit ``8 + i`` set: a read of lane ``i``'s head table           |
+|           | mismatched                                                     |
++-----------+----------------------------------------------------------------+
+| 16        | done                                                           |
++-----------+----------------------------------------------------------------+
+
+BIST_RESULT reads 0x0001_0000 on a pass. The fail bits are sticky during the
+run and are cleared, with the done bit, when the next BIST starts. A core
+reset stops a run and clears BIST_RESULT.
+
+8.5 Counters
 ------------
 
 HOLD_COUNT (0x05) counts beats held by a full bank, and MERGE_COUNT0 to
 MERGE_COUNT7 (0x08 to 0x0F) count fragments merged beyond the sorted array in
 each lane. A nonzero merge count means that some pixels had more fragments
-than the array holds. Each counter is cleared by any write to its address.
+than the array holds. Each counter saturates at 0xFFFF and is cleared by any
+write to its address.
 
-5 Hand-off Views
+9 Hand-off Views
 ================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the final
-databases of both levels. Each Liberty file is written in a session with one
-corner loaded, and without a driving cell on the clocks.
+databases of run 8 and run 7, and ``make handoff-virus`` adds the activity of
+the virus run from the top's sign-off. Each view is also its own make target
+under ``build/handoff/``. Every port of the block is registered at the port or
+driven from flops, so no arc of the timing models passes through an SRAM. Each
+Liberty file is written in a session with one corner loaded, and without a
+driving cell on the clocks. The table lists the views of the top first and
+those of the tile after them.
 
-+----------------------------------+---------------------------------------------------+
-| File                             | Content                                           |
-+==================================+===================================================+
-| ``oit_top.gds``                  | layout of the block with the tiles merged; the    |
-|                                  | SRAMs are empty cells, as their kit has no layout |
-+----------------------------------+---------------------------------------------------+
-| ``oit_top.lef``                  | abstract of the block                             |
-+----------------------------------+---------------------------------------------------+
-| ``oit_top_slow.lib``,            | timing model at SS, FF and TT (functional mode)   |
-| ``oit_top_fast.lib``,            |                                                   |
-| ``oit_top_typical.lib``          |                                                   |
-+----------------------------------+---------------------------------------------------+
-| ``oit_top.v``, ``oit_tile.v``    | final netlists; the top instantiates ``oit_tile`` |
-+----------------------------------+---------------------------------------------------+
-| ``oit_top.spef``,                | extracted parasitics; the kit has one set of      |
-| ``oit_tile.spef``                | extraction rules for every corner, and the tile's |
-|                                  | file is read once for each instance by path       |
-+----------------------------------+---------------------------------------------------+
-| ``oit_top_func.sdc``,            | constraints of each mode, written flat with the   |
-| ``oit_top_shift.sdc``,           | clock tree's latencies in place                   |
-| ``oit_top_bist.sdc``             |                                                   |
-+----------------------------------+---------------------------------------------------+
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| File                             | Make target                              | Run        | Content                            |
++==================================+==========================================+============+====================================+
+| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 8,     | layout with the tiles merged; the  |
+|                                  |                                          | tile of    | SRAMs are empty cells, as their    |
+|                                  |                                          | run 7      | kit has no layout                  |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 8      | abstract of the block, written     |
+|                                  |                                          |            | with the typical model             |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 8,     | timing model of the func mode at   |
+| ``oit_top_fast.lib``,            |                                          | tile views | SS, FF and TT, port arcs only      |
+| ``oit_top_typical.lib``          |                                          | of run 7   |                                    |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 8      | final netlist; it instantiates     |
+|                                  |                                          |            | ``oit_tile`` eight times           |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 8      | parasitics of the top; the kit has |
+|                                  |                                          |            | one set of extraction rules for    |
+|                                  |                                          |            | every corner                       |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 8      | constraints of each mode, flat,    |
+| ``oit_top_shift.sdc``,           |                                          |            | port delays against a register     |
+| ``oit_top_bist.sdc``             |                                          |            | clock pin inside the block         |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_top_virus_activity.tcl``,  | ``handoff-virus``                        | sign-off   | switching activity of the virus    |
+| ``oit_top_virus_window.txt``     |                                          | of run 8   | run and its resolve window, as the |
+|                                  |                                          |            | top's sign-off counted them        |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_tile.v``                   | ``build/handoff/oit_tile.v``             | run 7      | final netlist of the tile          |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_tile.spef``                | ``build/handoff/oit_tile.spef``          | run 7      | parasitics of the tile, read once  |
+|                                  |                                          |            | for each instance by path          |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_tile.gds``,                | ``build/handoff/oit_tile.gds``,          | run 7      | the tile's layout and abstract     |
+| ``oit_tile.lef``                 | ``build/handoff/oit_tile.lef``           |            |                                    |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_tile_slow.lib``,           | ``build/handoff/oit_tile_<corner>.lib``  | run 7      | the tile's timing models at SS, FF |
+| ``oit_tile_fast.lib``,           |                                          |            | and TT                             |
+| ``oit_tile_typical.lib``         |                                          |            |                                    |
++----------------------------------+------------------------------------------+------------+------------------------------------+
+| ``oit_tile_func.sdc``,           | ``build/handoff/oit_tile_<mode>.sdc``    | run 7      | the tile's constraints of each     |
+| ``oit_tile_shift.sdc``           |                                          |            | mode                               |
++----------------------------------+------------------------------------------+------------+------------------------------------+
 
-The switching activity of the virus run and the static drop per rail come
-from the sign-off run of each level (``build/signoff/<level>/``).
+The tile's GDS, abstract, Liberty and SDC joined ``make handoff`` after the
+hand-off of run 8 was written, so that hand-off holds none of them.
 
-The repository holds the RTL in ``rtl/``, the testbench, reference model and
-macro models in ``tb/``, the constraints by mode in ``constraints/``, the flow
-configuration and stage scripts in ``flow/``, the design description in
-``designs/``, the sign-off configuration in ``signoff/``, these documents in
-``doc/``, the run records in ``runs/``, the project's own checks in
-``scripts/`` and its test inputs in ``tests/cases/``.
+The views themselves carry no SRAM timing. The block's own timing sign-off
+behind them, the SRAM power, and the power and IR figures of the sign-off
+run of each level (``build/signoff/<level>/``) rest on the typical-only SRAM
+views and are estimates.
 
-6 Estimates
-===========
+10 Estimates
+============
 
 The SRAM macros have typical-only views. Timing on paths through a macro, the
 macro power, and the power and IR figures that use it are therefore
 estimates. The derate and the macro powers are given in *Feijoa-OIT
 Specification*, sections 6 and 8.3.
 
-7 Power Grid Connection
-=======================
+11 Open Items
+=============
 
-The chip must place VDD and VSS bumps at 50 um pitch over the block, in the
-checkerboard of *Feijoa-OIT Specification*, section 8.3, each landing on an
-M9 strap of the block. The block has no other supply connection, and its IR
-drop budget counts from the bumps.
+*Placeholder. The open items of this hand-off are to be entered here.*

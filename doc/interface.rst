@@ -116,18 +116,19 @@ block.
 | ``scan_en``    | in    | 1                    | static per   | scan enable                      |
 |                |       |                      | mode         |                                  |
 +----------------+-------+----------------------+--------------+----------------------------------+
-| ``scan_in``    | in    | ``SCAN_CHAINS`` (40) | chain's      | scan chain inputs                |
+| ``scan_in``    | in    | ``SCAN_CHAINS`` (48) | chain's      | scan chain inputs                |
 |                |       |                      | clock        |                                  |
 +----------------+-------+----------------------+--------------+----------------------------------+
-| ``scan_out``   | out   | ``SCAN_CHAINS`` (40) | chain's      | scan chain outputs               |
+| ``scan_out``   | out   | ``SCAN_CHAINS`` (48) | chain's      | scan chain outputs               |
 |                |       |                      | clock        |                                  |
 +----------------+-------+----------------------+--------------+----------------------------------+
 
 The scan bits are ordered by chain. Tile t uses bits ``[t*TILE_SCAN_CHAINS +:
 TILE_SCAN_CHAINS]``, then follow ``TOP_CORE_SCAN_CHAINS`` chains on
-``clk_core`` and ``TOP_REG_SCAN_CHAINS`` on ``clk_reg``. In the RTL the
-outputs of the top's chains are tied low and the tile chains are wired to the
-tiles.
+``clk_core`` and ``TOP_REG_SCAN_CHAINS`` on ``clk_reg``. At the default sort
+depth these are bits 0 to 39 for the tiles, 40 to 46 for the top's
+``clk_core`` flops and 47 for its ``clk_reg`` flops. In the RTL the outputs of
+the top's chains are tied low and the tile chains are wired to the tiles.
 
 4 Fragment Port
 ===============
@@ -137,8 +138,10 @@ A beat is accepted at a rising edge of ``clk_core`` when ``frag_valid`` and
 ``frag_valid``, so a beat that has not been accepted can be changed or
 withdrawn. ``frag_ready`` is high only when all of the following hold:
 
+* the core domain is out of reset,
 * the unit is in the append state (no pass, BIST or head clear running),
 * no register command is being evaluated in that cycle,
+* the beat in the port register, if any, does not carry ``frag_last``,
 * the port register is empty, or its remaining fragments all leave in that
   cycle.
 
@@ -148,22 +151,27 @@ beat can be accepted in each cycle. Apart from the states above,
 cycles or held by a full bank.
 
 ``frag_last`` marks the last beat of a screen tile. It acts only once all
-fragments of its beat have been steered, and then starts a pass. The pass ends
-when the lists have been walked, which can be before its last pixels have
-left the pixel port.
+fragments of its beat have been steered, and then starts a pass, so
+``frag_ready`` stays low from the acceptance of a ``frag_last`` beat to the
+end of its pass. The pass ends when the lists have been walked, which can be
+before its last pixels have left the pixel port.
 
 5 Pixel Port
 ============
 
 A pixel is taken at a rising edge of ``clk_core`` when ``pix_valid`` and
 ``pix_ready`` are both high. Once ``pix_valid`` is high it stays high and
-``pix_data`` stays unchanged until the pixel is taken. ``pix_data`` has no
-defined value while ``pix_valid`` is low. ``pix_ready`` can be held low for
-any time without loss, and the resolve then stalls.
+``pix_data`` stays unchanged until the pixel is taken or a core reset starts.
+``pix_data`` has no defined value while ``pix_valid`` is low. ``pix_ready``
+can be held low for any time without loss, and the resolve then stalls.
 
-Each pass returns each of its 256 pixels exactly once. Within a lane, pixels
-leave in pass order and then in address order 0 to 31. The order between lanes
-is free.
+Each pass returns each of its 256 pixels exactly once, 32 from each lane.
+Within a lane, pixels leave in pass order and then in address order 0 to 31.
+The order between lanes is free, and the pixels of two passes can interleave
+between lanes, because each tile returns its pixels on its own and a lane
+that has finished one pass can return pixels of the next while another lane
+is still returning the first. A receiver that needs the end of a pass counts
+32 pixels per lane, the lane being given by the index as in section 2.2.
 
 6 Register Port
 ===============
@@ -183,8 +191,9 @@ An access is a four-phase handshake on ``clk_reg``:
 The host must keep ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while
 ``reg_req`` is high. The time from ``reg_req`` to ``reg_ack`` is a few
 ``clk_reg`` cycles and is not fixed. When ``reg_ack`` is low, ``reg_rdata``
-holds its last value, which is 0 after a register port reset. Accesses are
-made one at a time, so two accesses never meet.
+holds its last value, which is 0 after a register port reset, and a write
+leaves it unchanged. Accesses are made one at a time, so two accesses never
+meet.
 
 6.2 Register Map
 ----------------
@@ -197,7 +206,7 @@ registers are listed below. Other addresses read 0 and ignore writes.
 +===========+==================+======================+===============+================================+
 | 0x00      | ID               | RO                   | 0x4F49_01xx   | [31:16] 0x4F49, [15:8] 0x01,   |
 |           |                  |                      |               | [7:0] ``SORT_DEPTH``           |
-|           |                  |                      |               | (0x4F49_0108 at depth 8)       |
+|           |                  |                      |               | (0x4F49_010C at depth 12)      |
 +-----------+------------------+----------------------+---------------+--------------------------------+
 | 0x01      | CONFIG           | RW                   | 0             | [0] ``reverse_depth``, other   |
 |           |                  |                      |               | bits read 0                    |
@@ -241,15 +250,24 @@ The STATUS bits are listed below. Bits not listed read 0.
 +--------+----------------------+----------------------------------------------------+
 
 HOLD_COUNT and MERGE_COUNT saturate at 0xFFFF. The fail bits and the done bit
-of BIST_RESULT are cleared when BIST starts, and the done bit is set when the
-run completes.
+of BIST_RESULT are cleared when BIST starts. A fail bit is set at the first
+mismatch in its macro and stays set, so a read during the run shows the
+failures found so far, and the done bit is set when the run completes.
+
+A read returns the values that the registers hold in the ``clk_core`` cycle in
+which the access is made, all bits of one register from that same cycle. A
+register that changes at the edge ending that cycle shows its new value only
+to a later read. Reads of several registers are not taken together, so two
+counters read one after the other come from different cycles.
 
 6.3 Command Acceptance
 ----------------------
 
 A write to COMMAND is evaluated with ``frag_ready`` held low in that cycle, so
-no beat is accepted in the same cycle. A command is accepted under the
-conditions below and otherwise ignored with ``command_error`` set.
+no beat is accepted in the same cycle. Bits 31:2 of the write are ignored,
+and a write with bits 1:0 both 0 does nothing beyond that one cycle of
+``frag_ready`` low. A command is accepted under the conditions below and
+otherwise ignored with ``command_error`` set.
 
 +----------------+----------------------------------------------------------------+
 | Command        | Accepted only when                                             |
@@ -267,8 +285,17 @@ conditions below and otherwise ignored with ``command_error`` set.
 +----------------+----------------------------------------------------------------+
 
 An accepted resolve command with an empty port register resolves a partial
-screen tile. A BIST start that is refused does not disturb the stored
-fragments.
+screen tile, and on an empty unit it returns 256 pixels without fragments. A
+refused command changes nothing but ``command_error``, and a refused BIST
+start does not disturb the stored fragments.
+
+The evaluation cycle comes at least one ``clk_reg`` period and two
+``clk_core`` periods after ``reg_req`` rises. At the clocks of *Feijoa-OIT
+Specification*, section 5.1, that is later than the six cycles a beat needs
+to leave the port register and the append pipeline, so a resolve command
+whose ``reg_req`` rises after the last beat was accepted finds both empty. If
+that beat carried ``frag_last``, its own pass has started and the command is
+refused.
 
 7 Resets
 ========
@@ -276,10 +303,14 @@ fragments.
 7.1 Reset of One or Both Domains
 --------------------------------
 
-No port accepts a transfer while the logic behind it is in reset.
-``frag_ready`` and ``pix_valid`` are low while the core domain is in reset.
-While either domain is in reset, ``reg_ack`` is low and ``reg_req`` is
-ignored. The effect of each reset is given below.
+No port accepts a transfer while the logic behind it is in reset, and a
+transfer at an edge while ``rst_core_n`` is low does not count.
+``frag_ready`` falls within one ``clk_core`` period of ``rst_core_n``
+falling, without waiting for a clock edge, and ``pix_valid`` is low from the
+second rising edge of ``clk_core`` after it. ``reg_ack`` is low from the
+fourth rising edge of ``clk_reg`` after ``rst_core_n`` falls and from the
+second after ``rst_reg_n`` falls, and ``reg_req`` is ignored while either
+domain is in reset. The effect of each reset is given below.
 
 +------------------+--------------------------------------------------------------+
 | Reset            | Effect                                                       |
@@ -289,12 +320,13 @@ ignored. The effect of each reset is given below.
 |                  | buffer and all registers of section 6.2. Stored fragments    |
 |                  | and pixels in flight are lost. After release the head clear  |
 |                  | runs for 32 cycles and ``frag_ready`` stays low until it     |
-|                  | ends. The ``clk_reg`` front end keeps its state but holds    |
-|                  | ``reg_ack`` low.                                             |
+|                  | ends. A BIST run stops and BIST_RESULT reads 0. The          |
+|                  | ``clk_reg`` front end keeps its state but holds ``reg_ack``  |
+|                  | low.                                                         |
 +------------------+--------------------------------------------------------------+
 | ``rst_reg_n``    | Only the register port front end is reset, and ``reg_rdata`` |
-| alone            | returns to 0. Appending, resolving and the pixel port        |
-|                  | continue, and the registers keep their values.               |
+| alone            | returns to 0. Appending, resolving, a BIST run and the pixel |
+|                  | port continue, and the registers keep their values.          |
 +------------------+--------------------------------------------------------------+
 | both             | The state after power-up, followed by the head clear.        |
 +------------------+--------------------------------------------------------------+
@@ -312,7 +344,9 @@ still high when both resets have ended, is made again and then acknowledged.
 This includes an access whose ``reg_ack`` was already high. ``reg_ack`` never
 rises for an access whose read data was lost. A write made before the reset
 is made a second time, so a repeated COMMAND write is evaluated again under
-section 6.3, and a command that arrives during the head clear is refused.
+section 6.3, and a command that arrives during the head clear is refused. An
+access that completed its handshake before ``reg_ack`` fell for the reset was
+made before the reset, and a core reset clears whatever it wrote.
 
 A request raised in the first cycle after a reset ends, or held through it, is
 made once both domains are out of reset. A beat offered in the first cycle
@@ -321,8 +355,15 @@ after a core reset ends is accepted only after the head clear.
 8 Ordering and Concurrent Requests
 ==================================
 
-The table below gives the outcome wherever two requests meet on one address
-or resource, or states that their order is free.
+The tables of this section give the outcome wherever two requests meet on one
+address or resource, or state that their order is free.
+
+8.1 Fragments and Appending
+---------------------------
+
+Fragments of one pixel always meet in one lane, because each pixel belongs to
+exactly one lane (section 2.2). The cases of the fragment port and the append
+pipeline are listed below.
 
 +--------------------------+------------------------------------------------------------+
 | Case                     | Outcome                                                    |
@@ -331,47 +372,40 @@ or resource, or states that their order is free.
 | consecutive cycles       | takes the head and count forwarded from the first.         |
 +--------------------------+------------------------------------------------------------+
 | Same pixel twice in one  | Both fragments are in one lane, so the beat is split. The  |
-| beat                     | lower index is steered first and the other in the next     |
+| beat                     | lower index is steered first and the other in a later      |
 |                          | cycle.                                                     |
 +--------------------------+------------------------------------------------------------+
 | Beat whose fragments     | Each lane takes its lowest-indexed remaining fragment per  |
 | share a lane             | cycle, and the beat takes as many cycles as it has         |
 |                          | fragments in its busiest lane. ``frag_ready`` rises in the |
-|                          | cycle that the last fragments leave.                       |
+|                          | cycle that the last fragments leave, so the next beat is   |
+|                          | accepted at the edge at which they leave.                  |
++--------------------------+------------------------------------------------------------+
+| Beat offered while a     | Not accepted in the cycle that the last fragments of the   |
+| ``frag_last`` beat       | ``frag_last`` beat leave, nor until the pass that it       |
+| drains                   | starts has ended.                                          |
 +--------------------------+------------------------------------------------------------+
 | Full bank (256 fragments | The beat is held in the port register with ``frag_ready``  |
 | reserved in a lane)      | low, and its fragments for other lanes still leave.        |
 |                          | HOLD_COUNT is incremented once per beat, when the beat     |
 |                          | first becomes held, and STATUS.hold is high. No fragment   |
 |                          | is dropped or overwritten. The beat stays until a resolve  |
-|                          | command.                                                   |
+|                          | command or a core reset.                                   |
 +--------------------------+------------------------------------------------------------+
-| Resolve command while a  | The pass resolves the banks as they are. After it ends,    |
-| beat is held             | the held beat's remaining fragments are steered as the     |
-|                          | start of the next screen tile.                             |
+| Resolve command while a  | The pass resolves the banks as they are. STATUS.hold reads |
+| beat is held             | 0 during the pass although the beat waits in the port      |
+|                          | register. After the pass the beat's remaining fragments    |
+|                          | are steered as the start of the next screen tile.          |
 +--------------------------+------------------------------------------------------------+
 | ``frag_last`` on a held  | No pass starts while the beat is held. After the pass      |
 | beat                     | started by a resolve command, the beat's remaining         |
 |                          | fragments are steered and its ``frag_last`` then starts    |
 |                          | the next pass.                                             |
 +--------------------------+------------------------------------------------------------+
-| Next screen tile's beat  | Not accepted from pass start to pass end, and a beat       |
-| during a pass            | already in the port register stays there. The wait is not  |
-|                          | a full-bank hold and is not counted. A resolve command in  |
-|                          | this time is refused. Appending resumes at pass end while  |
-|                          | the tiles still return pixels of the ended pass.           |
-+--------------------------+------------------------------------------------------------+
-| Resolve or BIST start    | Refused under section 6.3.                                 |
-| during a pass, BIST or   |                                                            |
-| head clear               |                                                            |
-+--------------------------+------------------------------------------------------------+
-| BIST start with          | Refused under section 6.3.                                 |
-| fragments stored or      |                                                            |
-| pixels in flight         |                                                            |
-+--------------------------+------------------------------------------------------------+
-| Beat offered in a        | Not accepted in that cycle (section 6.3).                  |
-| command's evaluation     |                                                            |
-| cycle                    |                                                            |
+| Next screen tile's beat  | Not accepted from pass start to pass end, and a held beat  |
+| during a pass            | stays in the port register. The wait is not a full-bank    |
+|                          | hold and is not counted. Appending resumes at pass end     |
+|                          | while the tiles still return pixels of the ended pass.     |
 +--------------------------+------------------------------------------------------------+
 | ``frag_last`` with       | Starts a pass and appends nothing.                         |
 | ``frag_mask`` = 0        |                                                            |
@@ -379,21 +413,124 @@ or resource, or states that their order is free.
 | Fragments of equal depth | The one that arrived first is in front (*Feijoa-OIT        |
 |                          | Specification*, section 2.3).                              |
 +--------------------------+------------------------------------------------------------+
-| CONFIG write during a    | Applies from the next pass, because ``reverse_depth`` is   |
-| pass                     | latched at pass start.                                     |
+
+8.2 Commands and Registers
+--------------------------
+
+The cases of the register port and of commands against traffic are listed
+below.
+
++--------------------------+------------------------------------------------------------+
+| Case                     | Outcome                                                    |
++==========================+============================================================+
+| Beat offered in a        | Not accepted in that cycle, whatever the command.          |
+| command's evaluation     |                                                            |
+| cycle                    |                                                            |
++--------------------------+------------------------------------------------------------+
+| Resolve command while    | Refused with ``command_error`` set. Apart from the one     |
+| beats are being appended | cycle of ``frag_ready`` low, the beats carry on as if no   |
+| (port register or        | command had been written. Section 6.3 gives the timing     |
+| pipeline not empty, no   | under which a command written after the last beat finds    |
+| beat held)               | both empty.                                                |
++--------------------------+------------------------------------------------------------+
+| Resolve command as a     | Refused, because the port register still holds the         |
+| ``frag_last`` beat       | ``frag_last`` beat. The pass starts from ``frag_last``.    |
+| drains                   |                                                            |
++--------------------------+------------------------------------------------------------+
+| Resolve or BIST start    | Refused under section 6.3.                                 |
+| during a pass, BIST or   |                                                            |
+| head clear               |                                                            |
++--------------------------+------------------------------------------------------------+
+| Resolve command after a  | Accepted once the unit is back in the append state, even   |
+| pass, while the tiles    | while pixels of the earlier pass are still in flight.      |
+| return its pixels        |                                                            |
++--------------------------+------------------------------------------------------------+
+| Resolve command on an    | Accepted, and the pass returns 256 pixels without          |
+| empty unit               | fragments.                                                 |
++--------------------------+------------------------------------------------------------+
+| Both command bits, or    | A write with both bits is refused with ``command_error``   |
+| neither                  | set. A write with neither bit changes nothing and sets no  |
+|                          | error.                                                     |
++--------------------------+------------------------------------------------------------+
+| CONFIG write and the     | A write acknowledged before the ``frag_last`` beat is      |
+| start of a pass          | offered applies to that pass, because ``reverse_depth`` is |
+|                          | latched at pass start. A write made during a pass applies  |
+|                          | from the next pass. For a write still in flight when the   |
+|                          | pass starts, the order is free.                            |
 +--------------------------+------------------------------------------------------------+
 | Clearing write to a      | The count restarts at 1, so the event of that cycle is     |
 | counter and an increment | kept.                                                      |
 | in the same cycle        |                                                            |
 +--------------------------+------------------------------------------------------------+
-| Resets alone and         | As in section 7.                                           |
-| together                 |                                                            |
+| Clearing write to a      | The counter restarts from 0 and counts the rest of the     |
+| counter during a pass    | pass.                                                      |
 +--------------------------+------------------------------------------------------------+
-| Pixel order between      | Free.                                                      |
-| lanes                    |                                                            |
+| Read of a register in    | Returns the value from before the update (section 6.2).    |
+| the cycle it updates     |                                                            |
++--------------------------+------------------------------------------------------------+
+| Write to STATUS bit 8    | Cannot meet. A command sets ``command_error`` in its own   |
+| and a refused command    | evaluation cycle, and the next access starts only after    |
+|                          | that command's access has ended.                           |
++--------------------------+------------------------------------------------------------+
+
+8.3 BIST
+--------
+
+The cases of a BIST run against traffic and register accesses are listed
+below.
+
++--------------------------+------------------------------------------------------------+
+| Case                     | Outcome                                                    |
++==========================+============================================================+
+| BIST start with          | Refused under section 6.3, and nothing is disturbed. This  |
+| fragments stored, a beat | includes pixels held back by ``pix_ready`` low and the     |
+| in the port register or  | cycles after a pass in which the tiles still blend.        |
+| pixels in flight         |                                                            |
++--------------------------+------------------------------------------------------------+
+| Beat offered during BIST | Not accepted until the head clear after BIST has ended.    |
+| or its head clear        |                                                            |
++--------------------------+------------------------------------------------------------+
+| Register access during   | Made normally. STATUS shows bist, BIST_RESULT shows done   |
+| BIST                     | at 0 and the failures found so far, and every command is   |
+|                          | refused.                                                   |
++--------------------------+------------------------------------------------------------+
+| Core reset during BIST   | The run stops, BIST_RESULT reads 0 and the head clear      |
+|                          | follows. The node banks keep the march data, which no pass |
+|                          | reads, because the allocation pointers restart at 0.       |
++--------------------------+------------------------------------------------------------+
+| Register reset during    | The run continues. BIST_RESULT keeps its value and can be  |
+| BIST                     | read once the register reset has ended.                    |
++--------------------------+------------------------------------------------------------+
+
+8.4 Resets and Pixels
+---------------------
+
+The cases of resets against transfers and of the pixel port are listed below.
+
++--------------------------+------------------------------------------------------------+
+| Case                     | Outcome                                                    |
++==========================+============================================================+
+| Core reset during a beat | The beat, the fragments stored so far and the pixels in    |
+| or a pass                | flight are lost, and no pixel of the interrupted pass is   |
+|                          | returned after the reset. A pixel at the port at an edge   |
+|                          | while ``rst_core_n`` is low does not count as taken.       |
++--------------------------+------------------------------------------------------------+
+| Beat offered during a    | Not accepted until the head clear after the reset has      |
+| core reset               | ended.                                                     |
++--------------------------+------------------------------------------------------------+
+| Reset during a register  | As in section 7.2.                                         |
+| access                   |                                                            |
++--------------------------+------------------------------------------------------------+
+| Register reset during a  | Appending, the pass and the pixel port carry on.           |
+| pass                     |                                                            |
++--------------------------+------------------------------------------------------------+
+| Pixels of several lanes  | Taken round robin, and the order between lanes is free.    |
+| ready in one cycle       |                                                            |
 +--------------------------+------------------------------------------------------------+
 | Pixel order within a     | Pass order, then address order.                            |
 | lane                     |                                                            |
++--------------------------+------------------------------------------------------------+
+| Pixels of two passes     | Can interleave between lanes (section 5).                  |
 +--------------------------+------------------------------------------------------------+
 
 9 Tile Interface

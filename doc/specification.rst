@@ -78,7 +78,7 @@ The shared package ``oit_pkg`` holds the sizes below.
 +--------------------------+----------+--------------------------------------------------+
 | ``TOP_REG_SCAN_CHAINS``  | 1        | chains of the top's ``clk_reg`` flops            |
 +--------------------------+----------+--------------------------------------------------+
-| ``SCAN_CHAINS``          | 40       | width of the top's scan ports                    |
+| ``SCAN_CHAINS``          | 48       | width of the top's scan ports                    |
 +--------------------------+----------+--------------------------------------------------+
 
 2 Data Formats and Arithmetic
@@ -522,8 +522,8 @@ The table gives the counts that the first synthesis of each depth showed.
 The counts at depths 6 and 10 come from the first RTL, before the look-ahead
 compare added a copy of the incoming token.
 
-The top's pin plan reserves six chains per tile, so a change of depth within
-the accepted range does not move the top's pins. The top's other flops form
+The top's pin plan gives each tile ``TILE_SCAN_CHAINS`` chains, 40 scan ports
+for the eight tiles. The top's other flops form
 ``TOP_CORE_SCAN_CHAINS`` chains on ``clk_core`` and ``TOP_REG_SCAN_CHAINS`` on
 ``clk_reg``. These counts are checked against the synthesized flop count.
 
