@@ -94,13 +94,40 @@ connect_supplies
 # Timing
 # ----------------------------------------------------------------------------
 
+# ECO_MAX_SLEW tightens the slew limit of this round only. The long nets
+# between the south ports and the northern tiles meet timing only through
+# more repeaters than the timing repair adds by itself.
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
 repair_design
 repair_timing -setup -hold \
   -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
   -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
 connect_supplies
+
+# Cells that the repair left as they were stay where they are, so that only
+# new and resized cells move and their neighbours keep their pin access.
+set masters [dict create]
+foreach net [dict keys $signatures] {
+  foreach pin [dict get $signatures $net] {
+    dict set masters [lindex $pin 0] [lindex $pin 2]
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -126,11 +153,34 @@ puts "Nets routed again: $changed"
 # The detailed router's first pass covers the whole block even for a few
 # nets, so a round that changed nothing keeps its wires as they are.
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
-if {$changed > 0} {
-  detailed_route \
-    -output_drc $reports/${stage}_drc.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) \
-    -verbose 1
+
+# The router can stop on a pin of an untouched net that lost its access
+# point beside a new cell (DRT-1231). That net is then routed again too.
+for {set attempt 1} {$changed > 0} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/${stage}_drc.rpt \
+      -droute_end_iter $::env(DROUTE_END_ITERATION) \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt >= 3 || [llength $blocked] == 0} {
+    error $message
+  }
+  global_route -start_incremental
+  foreach {line pin} $blocked {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    puts "Routed again for the access of $pin: [$net getName]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
 }
 
 if {![design_is_routed]} {

@@ -1,0 +1,127 @@
+..
+   ============================================================================
+   top_closure.rst
+   Scan-input timing, repair rounds and the clean rebuild
+   ============================================================================
+
+=================================================
+Run Record: Scan-Input Timing and the Top Rebuild
+=================================================
+
+1 Cause
+=======
+
+With the tile views corrected (``top_flat_timing.rst``), the top of run 8
+misses setup at SS by 36.8 ps on 16 endpoints, fourteen of them scan inputs
+of the northern tiles. The scan ports lie on the south edge under each tile
+column, so each of these nets runs about 350 um up the channel between the
+macro column and the tiles. Run 9 placed and routed the top with the new views
+and the new grid (commit d967751) and read the tool's own lines below after
+detailed routing::
+
+    place5054/Y (BUFx16f_ASAP7_75t_SL)          cap 54.8 fF  delay  41.4
+    g_lane[7].u_tile/scan_in[1] (oit_tile)      slew 494.9   delay 163.6
+    -126.4   slack (VIOLATED)
+
+One buffer drove the last 300 um of wire. Nothing limited the slew at a tile
+pin: the view had no limit, and the cells' own limit lies at the driver.
+The budget of the path is set by the clock. Inputs launch at the mean arrival
+of the top's registers (about 540 ps at SS), while the tiles' clock pins are
+clocked at about 275 ps, and the view adds the tile's own 173 ps. This leaves
+about 180 ps from the port buffer to a northern tile's pin.
+
+2 Trials
+========
+
+Each idea was judged at the tree and at global routing on run 9's clock-tree
+database, with the new views, in scratch sessions that repeat the flow's
+repair (``repair_design``, then ``repair_timing`` at a 20 ps margin, global
+routing and the same repair again). The first row is the database as loaded
+in such a session, and run 9's own global-route stage. The table gives the worst scan-input slack of the northern tiles at
+SS after each step.
+
++-----------------------------------------------+-------------+---------------+
+| Trial                                         | After tree  | After global  |
+|                                               | repair (ps) | route and     |
+|                                               |             | repair (ps)   |
++===============================================+=============+===============+
+| Run 9 as built (global route: its own stage)  | -55.8       | -47.0         |
++-----------------------------------------------+-------------+---------------+
+| 80 ps slew limit on the tile's data inputs    | -22.0       | -10.7         |
++-----------------------------------------------+-------------+---------------+
+| and ``global_route -critical_nets_percentage  | -22.0       | -10.7         |
+| 20``                                          |             |               |
++-----------------------------------------------+-------------+---------------+
+| and ``repair_design -max_wire_length 100``    | -9.8        | -38.8         |
++-----------------------------------------------+-------------+---------------+
+| and ``repair_design -max_wire_length 60``     | -15.0       | -28.6         |
++-----------------------------------------------+-------------+---------------+
+
+The slew limit alone gave the best result at global routing. A fixed wire
+length added 632 and 1,836 buffers across the top, and once routed their
+chains read worse than the timing repair's own. The limit stands in the tile
+views (``views.tcl``, 80 ps on every data input), so the top's repair meets
+it at every stage and sign-off checks it. Delaying the northern tiles' clock
+would have moved the miss onto their outputs, which kept only 29 and 34 ps.
+
+3 Repair Rounds and Router Passes
+=================================
+
+The top used to take three detailed-router passes: the route itself and two
+repair rounds, each of which ran the router's first pass over the whole
+block (12 to 15 minutes and 17 to 19 GB on four to six threads, even for 134
+nets). The rounds were needed because setup was missed by 37 ps once routed,
+and the second round also routed the tiles' 1,049 nets again to close the
+pin column. The flow now keeps a 20 ps setup margin before routing, the
+views give the true checks and slew limit, and the abstract already carries
+the pin-column obstructions, so one repair round remains, and it skips the
+router when no net changed.
+
+4 Second Repair Round
+=====================
+
+Run 10 (``make signoff`` on a clean checkout, section 5) routed the top with
+the slew limit and read -16.6 ps at SS after extraction. The misses are now
+both ways between the south ports and the northern tiles: into tile 3's scan
+inputs (-8.7 ps) and from tile 7's scan outputs to their ports (-16.6 ps).
+The tile's own scan paths are long (125 ps from ``scan_in`` to its first
+flop, 382 ps from the clock pin to ``scan_out`` at SS), so a later or earlier
+clock at one tile only moves the miss from one direction to the other. The
+first repair round left -8.7 ps (``RSZ-0062 Unable to repair all setup
+violations``).
+
+On run 10's routed and extracted database, a session with a slew limit on
+every net, followed by the same timing repair, gave the figures below. The
+repair's own estimate of the new nets is shown, so they still had to be
+routed.
+
++---------------------+-------------------+-----------------+------------------+
+| Slew limit at SS    | Buffers (nets)    | Setup after     | Setup after      |
+|                     |                   | slew repair     | timing repair    |
++=====================+===================+=================+==================+
+| none (first round)  | 21 (19)           | -16.6 ps        | -8.7 ps          |
++---------------------+-------------------+-----------------+------------------+
+| 100 ps              | 3,685 (1,906)     | -10.9 ps        | +15.0 ps         |
++---------------------+-------------------+-----------------+------------------+
+| 60 ps               | 7,888 (3,736)     | -97.9 ps        | +15.1 ps         |
++---------------------+-------------------+-----------------+------------------+
+
+The repair round now limits the slew to 100 ps (``ECO_MAX_SLEW``). The limit
+holds only in that round and is not part of the constraints that sign-off
+reads.
+
+Run 10's first repair round also stopped in the detailed router after 20
+minutes::
+
+    [ERROR DRT-1231] Pin g_lane\[4\].u_lane/u_walker/pixel_address_q\[0\]$_SDFFE_PN0P_/SI
+    does not have access point
+
+The flop's net was untouched, but legalization had moved its neighbours for
+the new cells. The round now locks every cell that the repair left as it was
+while it legalizes, and if the router still stops on a pin without access,
+it routes that pin's net again as well and repeats, up to three times.
+
+5 Results
+=========
+
+.. Run 10 figures follow once its sign-off has run.
