@@ -262,11 +262,9 @@ $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_
 	$(call stage,$(TOP),flow/common/route_detail.tcl,$@,GROUTE_ODB=$< $(TOP_BLOCKS) $(TOP_ROUTE))
 
 # One round of repair on the extracted routed database. The stages before
-# routing repair setup with SETUP_SLACK_MARGIN (config.mk). The round limits
-# the slew of every net to 100 ps at SS, which gives the scan nets between
-# the south ports and the northern tiles the repeaters that the timing
-# repair alone did not find.
-TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_MAX_SLEW=100
+# routing repair setup with SETUP_SLACK_MARGIN (config.mk), so the round is
+# left with slew, hold and the last setup misses.
+TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5
 
 $(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_2_droute.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))

@@ -94,12 +94,6 @@ connect_supplies
 # Timing
 # ----------------------------------------------------------------------------
 
-# ECO_MAX_SLEW tightens the slew limit of this round only. The long nets
-# between the south ports and the northern tiles meet timing only through
-# more repeaters than the timing repair adds by itself.
-if {[info exists ::env(ECO_MAX_SLEW)]} {
-  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
-}
 repair_design
 repair_timing -setup -hold \
   -setup_margin $::env(ECO_SETUP_MARGIN) \
