@@ -160,7 +160,9 @@ GDS_ALLOW_EMPTY="$(4)" klayout -zz -rd design_name=$(1) -rd in_def=$< -rd in_fil
   || { tail -20 $(call logs,$(1))/8_final_gds.log; exit 1; }
 endef
 
-$(TILE_ST)/8_final.gds: $(TILE_ST)/8_final.def
+# The DEF has no recipe of its own, so make keeps its old date within a run:
+# each stream also depends on the database that writes it.
+$(TILE_ST)/8_final.gds: $(TILE_ST)/8_final.def $(TILE_ST)/8_final.odb
 	$(call stream,$(TILE))
 
 .PHONY: cts-tile route-tile final-tile
@@ -275,7 +277,7 @@ $(TOP_ST)/8_final.odb: $(TOP_ST)/7_3_eco.odb $(call src,flow/common/finish.tcl) 
 $(TOP_ST)/8_final.def: $(TOP_ST)/8_final.odb
 
 # The SRAMs' kit has no layout for them, so they stream as empty cells.
-$(TOP_ST)/8_final.gds: $(TOP_ST)/8_final.def $(TILE_ST)/8_final.gds
+$(TOP_ST)/8_final.gds: $(TOP_ST)/8_final.def $(TILE_ST)/8_final.gds $(TOP_ST)/8_final.odb
 	$(call stream,$(TOP),$(TILE_ST)/8_final.gds,$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef $(TILE_VIEWS)/oit_tile.lef,fake.*)
 
 .PHONY: cts-top route-top eco-top final-top
