@@ -176,8 +176,9 @@ M6 jogs, and the east tiles see only the M4 stubs of their own pins.
 -------------------------
 
 The block's only supply connection is its M9 straps, which are its VDD and
-VSS pins (29 VDD and 30 VSS straps in run 8). The chip must place a bump
-array over the block as given below, from the top's grid stage of run 8.
+VSS pins (29 VDD and 30 VSS straps). The chip must place a bump array over
+the block as given below, from the top's grid stage of run 10, which keeps
+the bump array of run 8.
 
 +------------------------------+-----------------------------------------------------+
 | Item                         | Value                                               |
@@ -199,25 +200,25 @@ array over the block as given below, from the top's grid stage of run 8.
 Each pad covers two whole M9 straps of its own net, and the sign-off drop
 analysis feeds each of them at four points under the pad, 128 points per net
 (``signoff/oit_top.power.toml``, written by ``make power-sources``). The
-straps of run 8 below the bumps are listed next. The grid stage of the
-current flow keeps the bump array and the strap pitches of M7 to M9, but
-widens the M8 and M9 straps and adds straps over the SRAMs, as given in
-*Feijoa-OIT Specification*, section 8.3.
+straps of run 10 are listed next, as *Feijoa-OIT Specification*, section
+8.3, derives them.
 
 +------------+------------+----------------+------------------------------------------+
 | Layer      | Width (um) | Pitch (um)     | Connects                                 |
 +============+============+================+==========================================+
-| M9         | 1.6        | 6.25 per VSS   | bumps, M8                                |
+| M9         | 2.0        | 6.25 per VSS   | bumps, M8                                |
 |            |            | and VDD pair   |                                          |
 +------------+------------+----------------+------------------------------------------+
-| M8         | 1.6        | 6.25 per pair  | M9, M7                                   |
+| M8         | 2.0        | 6.25 per pair  | M9, M7                                   |
 +------------+------------+----------------+------------------------------------------+
 | M7         | 0.544      | 6.25 per pair  | M8, the tiles' M6 straps, the core's M6  |
-|            |            |                | straps                                   |
+|            |            |                | straps, the head tables' M6 straps       |
 +------------+------------+----------------+------------------------------------------+
-| M6         | 0.288      | 5.4            | M5, and over the SRAMs their M5 grid     |
+| M6         | 0.288      | 5.4, and 1.08  | M5, and over the head tables their M5    |
+|            |            | over the head  | grid                                     |
+|            |            | tables         |                                          |
 +------------+------------+----------------+------------------------------------------+
-| M5         | 0.12       | 5.4, and 1.08  | M2 rails, and over the SRAMs their M4    |
+| M5         | 0.12       | 2.7, and 0.54  | M2 rails, and over the SRAMs their M4    |
 |            |            | over the SRAMs | rails                                    |
 +------------+------------+----------------+------------------------------------------+
 | M1, M2     | 0.018      | 0.54           | standard-cell rails                      |
@@ -235,12 +236,12 @@ compared with the shares below.
 +--------------+-------------+----------------------+----------------------+---------+
 | Level        | Limit       | VDD                  | VSS                  | Run     |
 +==============+=============+======================+======================+=========+
-| ``oit_top``  | 1.9%        | 2.22% (15.5 mV),     | 2.16% (15.1 mV),     | run 8   |
+| ``oit_top``  | 1.9%        | 1.37% (9.6 mV),      | 1.31% (9.2 mV),      | run 10  |
 |              |             | estimate             | estimate             |         |
 +--------------+-------------+----------------------+----------------------+---------+
-| ``oit_tile`` | 0.5%        | 0.25% (1.74 mV)      | 0.23% (1.64 mV)      | run 7   |
+| ``oit_tile`` | 0.5%        | 0.25% (1.74 mV)      | 0.23% (1.64 mV)      | run 10  |
 +--------------+-------------+----------------------+----------------------+---------+
-| Sum          | 2.4%        | 2.47%, estimate      | 2.39%, estimate      |         |
+| Sum          | 2.4%        | 1.62%, estimate      | 1.54%, estimate      |         |
 +--------------+-------------+----------------------+----------------------+---------+
 
 The top's figures rest on the SRAM powers of *Feijoa-OIT Specification*,
@@ -470,7 +471,7 @@ write to its address.
 ================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the final
-databases of run 8 and run 7, and ``make handoff-virus`` adds the activity of
+databases of run 10, and ``make handoff-virus`` adds the activity of
 the virus run from the top's sign-off. Each view is also its own make target
 under ``build/handoff/``. Every port of the block is registered at the port or
 driven from flops, so no arc of the timing models passes through an SRAM. Each
@@ -481,30 +482,30 @@ those of the tile after them.
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | File                             | Make target                              | Run        | Content                            |
 +==================================+==========================================+============+====================================+
-| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 8,     | layout with the tiles merged; the  |
+| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 10,    | layout with the tiles merged; the  |
 |                                  |                                          | tile of    | SRAMs are empty cells, as their    |
 |                                  |                                          | run 7      | kit has no layout                  |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 8      | abstract of the block, written     |
+| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 10     | abstract of the block, written     |
 |                                  |                                          |            | with the typical model             |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 8,     | timing model of the func mode at   |
+| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 10,    | timing model of the func mode at   |
 | ``oit_top_fast.lib``,            |                                          | tile views | SS, FF and TT, port arcs only      |
 | ``oit_top_typical.lib``          |                                          | of run 7   |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 8      | final netlist; it instantiates     |
+| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 10     | final netlist; it instantiates     |
 |                                  |                                          |            | ``oit_tile`` eight times           |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 8      | parasitics of the top; the kit has |
+| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 10     | parasitics of the top; the kit has |
 |                                  |                                          |            | one set of extraction rules for    |
 |                                  |                                          |            | every corner                       |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 8      | constraints of each mode, flat,    |
+| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 10     | constraints of each mode, flat,    |
 | ``oit_top_shift.sdc``,           |                                          |            | port delays against a register     |
 | ``oit_top_bist.sdc``             |                                          |            | clock pin inside the block         |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | ``oit_top_virus_activity.tcl``,  | ``handoff-virus``                        | sign-off   | switching activity of the virus    |
-| ``oit_top_virus_window.txt``     |                                          | of run 8   | run and its resolve window, as the |
+| ``oit_top_virus_window.txt``     |                                          | of run 10  | run and its resolve window, as the |
 |                                  |                                          |            | top's sign-off counted them        |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | ``oit_tile.v``                   | ``build/handoff/oit_tile.v``             | run 7      | final netlist of the tile          |
@@ -523,8 +524,7 @@ those of the tile after them.
 | ``oit_tile_shift.sdc``           |                                          |            | mode                               |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 
-The tile's GDS, abstract, Liberty and SDC joined ``make handoff`` after the
-hand-off of run 8 was written, so that hand-off holds none of them.
+The hand-off of run 10 holds every view listed, the tile's included.
 
 The views themselves carry no SRAM timing. The block's own timing sign-off
 behind them, the SRAM power, and the power and IR figures of the sign-off
@@ -542,4 +542,26 @@ Specification*, sections 6 and 8.3.
 11 Open Items
 =============
 
-*Placeholder. The open items of this hand-off are to be entered here.*
+The block is not signed off. Run 10's whole sign-off run of the top misses
+three slack items, each listed in ``signoff/pending``:
+
++--------------------------------+--------------------------+------------------------------------------+
+| Item                           | Worst (run 10)           | Where                                    |
++================================+==========================+==========================================+
+| Setup at SS, func and bist     | -2.4 ps                  | ``scan_in[15]`` to tile 3's scan input   |
++--------------------------------+--------------------------+------------------------------------------+
+| Output setup at SS, func and   | -2.6 ps                  | tile 7's ``scan_out[0]`` to              |
+| bist                           |                          | ``scan_out[35]``                         |
++--------------------------------+--------------------------+------------------------------------------+
+| Hold at FF and TT, every mode  | -8.1 ps FF, -3.0 ps TT   | the scan input of ``tile_rst_n_q[0]``    |
+|                                |                          | and six endpoints on its chain           |
++--------------------------------+--------------------------+------------------------------------------+
+
+The setup misses lie on scan paths, which the func and bist modes time with
+the 50% port budget although no scan flop selects its scan input there. The
+hand-off Liberty of the top is written by ``write_timing_model`` alone, so its
+setup and hold checks are single values at the port driver's slew and carry
+no derate. The tile's views avoid this with derated tables over the pin
+slew. The top should therefore be timed with its netlist and SPEF, or its
+Liberty used with margin. The SRAMs' views are typical only, so every figure
+that involves them is an estimate.

@@ -38,6 +38,17 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    |             |          | sign-off  |           |         |         |          |      |            | top_route.rst,       |
 |    |             |          |           |           |         |         |          |      |            | oit_top_signoff.txt  |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 9  | d967751     | oit_top  | detailed  | -126.4    |         |         | 0        | 0    |            | top_closure.rst,     |
+|    |             |          | route     | (flow)    |         |         |          |      |            | top_flat_timing.rst, |
+|    |             |          |           |           |         |         |          |      |            | top_ir_grid.rst      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 10 | d967751 to  | oit_tile | sign-off  | +24.3     | 0       | +6.7 FF | 0        | 0    | 3,178.2    | oit_tile_signoff.txt |
+|    | 383b26f     |          |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 10 | d967751 to  | oit_top  | GDS,      | -2.6      | @TNS@   | -8.1 FF | 0        | 0    | @AREA@     | top_closure.rst,     |
+|    | 383b26f     |          | sign-off  |           |         |         |          |      |            | top_ir_grid.rst,     |
+|    |             |          |           |           |         |         |          |      |            | oit_top_signoff.txt  |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

@@ -106,9 +106,19 @@ routed.
 | 60 ps               | 7,888 (3,736)     | -97.9 ps        | +15.1 ps         |
 +---------------------+-------------------+-----------------+------------------+
 
-The repair round now limits the slew to 100 ps (``ECO_MAX_SLEW``). The limit
-holds only in that round and is not part of the constraints that sign-off
-reads.
+The repair round was then run with that limit (100 ps, commit 206195c). It
+added 3,685 buffers and 83 hold buffers and routed 6,541 nets again, to no
+router violation, and the extracted layout read far worse than the estimate::
+
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow           -121.8      -4224.2         -3.7        -13.3
+    fast            138.4          0.0         -9.4        -71.5
+
+``repair_design`` had met the limit on the nets from the tiles to the pixel
+arbiter with chains of ``BUFx2`` (three in a row at 30 to 35 ps each), and
+the tile-to-tile path from tile 4 to tile 5 went from +46.7 to -121.8 ps.
+The limit was taken out again (commit 9e6dcc8), and the round repairs at
+the cells' own limits as before.
 
 Run 10's first repair round also stopped in the detailed router after 20
 minutes::
@@ -121,7 +131,58 @@ the new cells. The round now locks every cell that the repair left as it was
 while it legalizes, and if the router still stops on a pin without access,
 it routes that pin's net again as well and repeats, up to three times.
 
-5 Results
-=========
+5 Run 10 and Results
+====================
 
-.. Run 10 figures follow once its sign-off has run.
+Run 10 is ``make signoff`` in a clean clone whose build started empty at
+commit d967751. Its tile stages ran once from there, in 27 minutes on eight
+threads, and gave the same final DEF as run 7, line for line. The make was
+stopped and resumed after four commits: the slew limit in the views
+(a3c0484) and its bus fix (c5ecd92), the repair round (206195c, then
+9e6dcc8 after the trial above) and the stream rule (383b26f), after which the
+top's GDS was written again from the final database. Each time, make rebuilt
+only the stages whose inputs had changed. The whole sign-off runs of both
+levels and ``make own-checks`` ran on the final state.
+
++--------------------------+--------------------+--------------------+
+| Step of the top          | Run 8              | Run 10             |
++==========================+====================+====================+
+| Detailed route           | 47 min, 4 threads  | 35 min, 8 threads  |
++--------------------------+--------------------+--------------------+
+| Router passes            | 3                  | 2 (the last over   |
+|                          |                    | 172 nets)          |
++--------------------------+--------------------+--------------------+
+| Repair rounds            | 35 min + 33 min    | 21 min             |
++--------------------------+--------------------+--------------------+
+| Setup at SS, flow        | +7.2 ps            | -9.4 ps            |
++--------------------------+--------------------+--------------------+
+| Setup at SS, sign-off    | -1.4 ps (old view) | -2.6 ps            |
++--------------------------+--------------------+--------------------+
+| Hold, sign-off           | +5.4 ps FF         | -8.1 ps FF         |
++--------------------------+--------------------+--------------------+
+| Flat timing, setup at SS | -30.6 ps           | -3.9 ps            |
++--------------------------+--------------------+--------------------+
+| LVS                      | 10 shorts before   | pass, with no      |
+|                          | the pin-column     | pin-column repair  |
+|                          | repair             |                    |
++--------------------------+--------------------+--------------------+
+
+The repair round moved 172 nets once the unchanged cells were locked,
+against 572 before, and met no DRT-1231. LVS passes without the pin-column
+repair, because the abstract carries the obstructions, so the repair and its
+script were taken out of the flow (the hook was inactive in run 10).
+
+Sign-off and flat timing now agree within 1.5 ps. Sign-off's slack check
+reads three open misses, each in ``signoff/pending``::
+
+    fail output_setup/func/SS: -0.002602 ns, g_lane[7].u_tile/scan_out[0] to scan_out[35]
+    fail hold/func/FF: -0.008084 ns, g_lane[2].u_lane/u_append/a1_color_q[14]$_SDFFE_PN0P_/QN
+         to tile_rst_n_q[0]$_DFF_P_/SI; 7 of 8128 endpoints miss
+    fail setup/func/SS: -0.002351 ns, scan_in[15] to g_lane[3].u_tile/scan_in[0]
+
+The two setup misses are the scan paths of the northern tiles in both
+directions, after the repair round reported ``RSZ-0062`` at -8.7 ps. The hold
+miss is on the flop whose clock pin the repair round buffered for its 69 ps
+of clock slew: the round's hold repair timed the new clock net without wires
+and expected +5.0 ps. Both want a further repair round on the routed
+database with the new clock buffer routed first, which was not run.

@@ -114,4 +114,28 @@ database, analysed in the same way with run 8's power per instance, read
 1.40% on VDD and 1.34% on VSS. Global routing of the new grid ended without
 overflow, with M5 at 25.5% of its resource (run 10), against 21.8% in run 8.
 
-.. Run 10's sign-off figures follow.
+Run 10 routed the top with this grid, and sign-off read the drop below on
+its final layout (commit 383b26f). The figures rest on the SRAMs'
+typical-only views and are estimates.
+
++----------------------------+--------------+--------------+
+| Figure                     | VDD          | VSS          |
++============================+==============+==============+
+| Run 8, sign-off            | 2.22%        | 2.16%        |
+|                            | (15.5 mV)    | (15.1 mV)    |
++----------------------------+--------------+--------------+
+| Hand estimate, section 3   | 1.2%         | not made     |
++----------------------------+--------------+--------------+
+| Analysis on run 8's layout | 1.48%        | 1.43%        |
++----------------------------+--------------+--------------+
+| Analysis on run 9's layout | 1.40%        | 1.34%        |
++----------------------------+--------------+--------------+
+| Run 10, sign-off           | 1.37%        | 1.31%        |
+|                            | (9.6 mV)     | (9.2 mV)     |
++----------------------------+--------------+--------------+
+
+The worst instances are still the head tables, lane 7's on VDD and lane 3's
+on VSS. With the tile's 0.25% the levels sum to 1.62% on VDD, against 2.4%
+at the virus power. The ten worst instances of each level, their classes and
+the drop maps are in ``ir_hotspots.rst``. Timing on this grid, with the
+misses that are still open, is given in ``top_closure.rst``.

@@ -39,16 +39,6 @@ foreach net [$block getNets] {
   dict set signatures [$net getName] [net_signature $net]
 }
 
-# ECO_PIN_COLUMN names a script, a block master and a width. The script's
-# block_pin_columns adds obstructions to the master and returns the nets that
-# must be routed again whatever their signature.
-set forced {}
-if {[info exists ::env(ECO_PIN_COLUMN)]} {
-  lassign $::env(ECO_PIN_COLUMN) script master width
-  source $script
-  set forced [lmap net [block_pin_columns $master $width] {$net getName}]
-}
-
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
@@ -134,8 +124,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]
-      || $name in $forced} {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

@@ -10,72 +10,79 @@ timing in every mode and for static IR drop under a power-virus workload.
 
 <img src="runs/oit_top_units.png" width="320" alt="oit_top routed: eight tiles in two columns beside the spine of macros and lane logic, cells coloured by unit">
 
-*The routed top (run 8 of runs/runs.rst), cells coloured by unit: tiles left and right, the spine
-of node banks, head tables and lane logic between them, ports on the south edge.*
+*The routed top (run 10 of runs/runs.rst), cells coloured by unit: tiles left and right, the
+spine of node banks, head tables and lane logic between them, ports on the south edge.*
 
-The design is **not signed off**. Both levels are routed to a GDS. The tile's whole sign-off run
-ends in SIGNOFF PASS. The top's whole run ends in SIGNOFF OPEN: 29 checks pass, and slack (a
-1.4 ps setup miss on one path) and static IR drop are open, each with its row in
-`signoff/pending`. The RTL is frozen
-at commit 665e05b (declared in the specification at f79c000): every later change to `rtl/` needs a reason from a
-report, a review finding or a failing test.
+The design is **not signed off**. Both levels are routed to a GDS (run 10). The tile's whole
+sign-off run ends in SIGNOFF PASS. The top's whole run ends in SIGNOFF FAIL: every check passes
+except slack, whose misses of 2.4 to 8.1 ps are listed in `signoff/pending` (see Open items).
+Static IR drop now passes at the top (1.37%). The RTL is frozen at commit 665e05b (declared in
+the specification at f79c000): every later change to `rtl/` needs a reason from a report, a
+review finding or a failing test.
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. Slack figures are sign-off's, on the
-extracted layout with 5% OCV and 28 ps setup uncertainty, unless marked otherwise. Figures of
-the top that involve the SRAMs rest on their typical-only views with a 10% derate and are
-estimates.
+Each figure names the commit and the run that produced it. Run 10 is `make signoff` in a clean
+clone whose `build/` started empty at d967751; its tile stages ran once from there (same layout
+as run 7), and its views and top stages were rebuilt after later commits, the last at 383b26f
+(see runs/top_closure.rst). Slack figures are sign-off's, on the extracted layout with 5% OCV
+and 28 ps setup uncertainty, unless marked otherwise. Figures of the top that involve the SRAMs
+rest on their typical-only views with a 10% derate and are estimates.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +24.3 ps | 453532e, tile sign-off (run 7) | met, signed off (SIGNOFF PASS) |
-| Hold, `oit_tile` | no negative slack at any corner | +21.8 ps SS, +13.0 ps TT, +6.7 ps FF | 453532e, run 7 | met, signed off |
-| Core clock, setup, `oit_top` | 943 ps at SS with OCV, every mode | -1.4 ps func and bist (one path, `scan_in[17]` to tile 3); shift +444 ps; +101.8 ps func at TT | 6203015, run 8 | open: one path, in signoff/pending |
-| Hold, `oit_top` | no negative slack at any corner | +14.9 ps SS, +11.9 ps TT, +5.4 ps FF | 6203015, run 8 | met |
-| Flat timing, top with eight tiles | no negative slack | func and bist at SS: -30.6 ps setup (scan inputs of the northern tiles), hold +10.7 ps; FF and TT pass (+3.6 ps hold at FF); shift passes at every corner | 6203015, run 8, `make flat-timing` | open: setup at SS |
-| Clock-pin slew | 60 ps at typical | tile 30.6 ps; top 37.0 ps (51.1 ps at SS) | run 7; 6203015, run 8 | met |
-| Clock skew and insertion | within the port budgets | tile 21.6 ps skew, 201 ps insertion (SS); top 73.9 ps skew, 455 ps insertion (SS, the top's own registers) | run 7; 6203015, run 8 | measured |
-| Static IR drop | 0.5% tile, 1.9% top per rail | tile 0.25%; top 2.22% VDD, 2.16% VSS (estimate, typical-only SRAM views) | run 7; 6203015, run 8 | tile met; top open: in signoff/pending |
-| Power in the virus window | none set | tile 10.5 mW; top 194.6 mW (estimate, typical-only SRAM views) | run 7; 6203015, run 8 | measured |
-| DRC, LVS, routing | clean | tile clean; top 0 router violations, drc and lvs pass (after the pin-column fix) | run 7; 6203015, run 8 | met |
-| Clock domain crossings | every crossing listed and checked | tile none; top 6 entries, 10 of 10 items pass | a391a6f, `signoff run --only crossings` | met |
+| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +24.3 ps | run 10 (tile sign-off) | met, signed off (SIGNOFF PASS) |
+| Hold, `oit_tile` | no negative slack at any corner | +6.7 ps FF | run 10 | met, signed off |
+| Core clock, setup, `oit_top` | 943 ps at SS with OCV, every mode | func and bist -2.4 ps (`scan_in[15]` to tile 3) and -2.6 ps (tile 7 `scan_out[0]` to its port); shift passes | 383b26f, run 10 | open: in signoff/pending |
+| Hold, `oit_top` | no negative slack at any corner | -8.1 ps FF, -3.0 ps TT (func, bist), -6.0 ps FF (shift), one flop's scan input and its chain; SS passes | 383b26f, run 10 | open: in signoff/pending |
+| Flat timing, top with eight tiles | no negative slack | func and bist at SS: setup -3.9 ps (into and out of the northern tiles' scan pins); hold -8.1 ps FF, -3.0 ps TT (the same flop as in sign-off); shift: setup passes, hold -6.0 ps FF, -1.4 ps TT; the worst setup reads 1.5 ps below sign-off's | 383b26f, run 10, `make flat-timing` | open: the same paths as sign-off's |
+| Clock-pin slew | 60 ps at typical | tile 30.6 ps; top 36.8 ps (51.1 ps at SS) | run 10, `make design-figures` | met |
+| Clock skew and insertion | within the port budgets | tile 54.5 ps skew, 229 ps insertion; top 162.5 ps skew, 536 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 10, `make design-figures` | measured |
+| Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.25%; top 1.37% VDD, 1.31% VSS; summed 1.62% VDD (estimate, typical-only SRAM views) | run 10, runs/top_ir_grid.rst | met |
+| Power in the virus window | none set | tile 10.5 mW; top 194.6 mW, of it 71.3 mW in the 16 SRAMs (estimate) | run 10 | measured |
+| SRAM power drawn in sign-off | 3.0 mW per node bank, 0.8 mW per head table (estimates) | 3.05 mW per node bank, 5.86 mW per head table | run 8, doc/specification.rst section 8.3 | grid sized for the drawn power |
+| DRC, LVS, routing | clean | tile clean; top 0 router violations, lvs and routing pass, drc @DRC@ | run 10 | @DRCSTATE@ |
+| Clock domain crossings | every crossing listed and checked | top 6 entries, 10 of 10 items pass | run 10 | met |
 | Tile size | about 24,000 cells (at most 48,000) | 23,097 cells at `SORT_DEPTH` 12 | 759bf0f, runs/tile_sort_depth.rst | met |
-| Top size | about 13,000 cells plus 16 macros (at most 26,000) | 21,279 cells | 6203015, run 8 | over the estimate, under the limit |
-| SLVT share | at most 32% of cells | tile 22.7%, top 21.8%, whole 22.6% | 6203015, run 8, `make slvt-share` | met |
-| Tile outline | 1:1.6, 58% at RTL freeze | 55.3 x 88.0 um core, 1:1.592, 58.0% | c03c56d, `make check-floorplan-tile` | met, RTL frozen |
-| Top die | about 180 x 375 um | 189.6 x 391.0 um | run 5 | planned size, not a limit |
-| Scan chains | at most 600 flops, one clock each, flushed | tile 5 x 595; top 48 chains, 27,025 flops, all flushed | 6203015, `make gatesim` on run 8's netlists | met |
-| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass | 6203015, `make gatesim` on run 8's netlists | met |
-| No unknown output after reset | four-state simulation | every output known, RTL and netlist | 6203015, `make gatesim` on run 8's netlists | met |
-| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 7 | met |
-| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 7 | met |
-| Bench on RTL | every run passes | 11 of 11 runs (15 items) | 6203015, run 8 | met |
-| Coverage | 90% of lines and branches | top 99.4% lines, 99.7% branches; tile 100% and 100% | f79c000, `make coverage` (in CI) | met |
-| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 90% (27 of 30) and 75% (15 of 20) | 6203015, run 8 | met |
-| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 7 | met |
+| Top size | about 13,000 cells planned (at most 26,000) | 21,279 cells | run 10 | over the plan, under the limit; reason in the specification, section 8.2 |
+| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,145 um2 | run 10 | met |
+| Scan chains | at most 600 flops, one clock each, flushed | tile 5 x 595; top 48 chains, 27,025 flops, all flushed | run 10, `make gatesim` | met |
+| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass on the final netlists | run 10, `make gatesim` | met |
+| BIST with extracted delays | at 943 ps | passes on run 8's netlists with SS delays in Icarus; no timing checks run, so the at-speed claim rests on the bist mode's static timing | 2b09ea9, `make gatesim-bist-sdf` (70 minutes, not in own-checks) | measured on run 8 |
+| No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 10, `make gatesim` | met |
+| SLVT share | at most 32% of cells | tile 22.7%, top 21.8%, whole 22.6% | run 10, `make slvt-share` | met |
+| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 10 | met |
+| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 10 | met |
+| Coverage | 90% of lines and branches | top 99.4% lines, 99.7% branches; tile 100% and 100% | run 10, `make coverage` (in CI) | met |
+| Mutants, `oit_top` | 85% of 30 and 70% of 20 | @MUT@ | run 10 | met |
+| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 10 | met |
 
 ## Open items
 
-Sign-off items of the top left open, each with its row in `signoff/pending` (run 8, SIGNOFF OPEN):
+Sign-off items of the top left open, each with its row in `signoff/pending` (run 10):
 
-- Setup: one path, `scan_in[17]` to the scan input of tile 3, misses by 1.4 ps in the func and
-  bist modes. Flat timing with the tiles' netlists (`make flat-timing`) reads the scan inputs of
-  the northern tiles up to 30.6 ps short at SS, and one tile output 14.9 ps short. The scan
-  ports sit on the south edge, up to 390 um from the tiles they feed.
-- Static IR drop: 2.22% on VDD and 2.16% on VSS against 1.9%, at the head-table SRAMs. Sign-off
-  draws 5.9 mW at each of them, against the 0.8 mW planned, and the spine's grid over the SRAMs
-  needs denser straps. This needs the top placed and routed again.
+- Setup at SS, func and bist: `scan_in[15]` to the scan input of tile 3 (-2.4 ps) and `scan_out[0]`
+  of tile 7 to its port (-2.6 ps). The scan ports sit on the south edge, 350 um from the
+  northern tiles, and the tile's own scan paths are long, so these paths have about 180 ps for
+  the wire in each direction. A tighter slew limit in the repair round made things worse
+  (runs/top_closure.rst).
+- Hold at FF and TT in every mode: one flop (`tile_rst_n_q[0]`) whose clock pin the repair round
+  buffered for clock slew, and six more endpoints on its chain, -8.1 ps at worst. The round's
+  hold repair timed the new clock net without wires.
 
 Other open points:
 
-- The top's repair stage adds the pin-column obstructions to the tile master and routes the
-  tiles' 1,049 nets again even when the abstract already carries them; a rebuild from the new
-  abstract has not been run.
-- The tile's hold at FF is +6.7 ps, under the 10 ps aimed for; flat timing reads the same.
-- A rebuild of the top from its floorplan takes about three hours on four threads, most of it in
-  three passes of the detailed router.
-- Mutant survivors are listed in runs/mutants.rst; survivor 105 is not analysed.
+- `make signoff` has not yet run once from a clean checkout of the final commit without
+  interruption: run 10 was resumed four times after commits that changed the views, the repair
+  round and the stream rule.
+- The top's hand-off Liberty is written by `write_timing_model` alone, so its checks are single
+  values at the port driver's slew and without derates, the weakness that the tile's views now
+  avoid. An integrator should time the top with its netlist and SPEF.
+- The tile's hold at FF is +6.7 ps, under the 10 ps aimed for.
+- Flat timing takes its port reference from the mean clock arrival of all registers, tiles'
+  flops included, which launches inputs about 8 ps earlier at SS than sign-off's hierarchical
+  run does (runs/top_flat_timing.rst).
+- Survivors 102 and 109 are shown equivalent partly by simulation, not proof (runs/mutants.rst).
 
 ## Repository
 
