@@ -45,7 +45,7 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 | 10 | d967751 to  | oit_tile | sign-off  | +24.3     | 0       | +6.7 FF | 0        | 0    | 3,178.2    | oit_tile_signoff.txt |
 |    | 383b26f     |          |           |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
-| 10 | d967751 to  | oit_top  | GDS,      | -2.6      | @TNS@   | -8.1 FF | 0        | 0    | @AREA@     | top_closure.rst,     |
+| 10 | d967751 to  | oit_top  | GDS,      | -2.6      | -0.005  | -8.1 FF | 0        | 0    | 3,220      | top_closure.rst,     |
 |    | 383b26f     |          | sign-off  |           |         |         |          |      |            | top_ir_grid.rst,     |
 |    |             |          |           |           |         |         |          |      |            | oit_top_signoff.txt  |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+

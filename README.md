@@ -39,9 +39,9 @@ rest on their typical-only views with a 10% derate and are estimates.
 | Clock-pin slew | 60 ps at typical | tile 30.6 ps; top 36.8 ps (51.1 ps at SS) | run 10, `make design-figures` | met |
 | Clock skew and insertion | within the port budgets | tile 54.5 ps skew, 229 ps insertion; top 162.5 ps skew, 536 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 10, `make design-figures` | measured |
 | Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.25%; top 1.37% VDD, 1.31% VSS; summed 1.62% VDD (estimate, typical-only SRAM views) | run 10, runs/top_ir_grid.rst | met |
-| Power in the virus window | none set | tile 10.5 mW; top 194.6 mW, of it 71.3 mW in the 16 SRAMs (estimate) | run 10 | measured |
+| Power in the virus window | none set | tile 10.5 mW; top 194.8 mW, of it 71.3 mW in the 16 SRAMs (estimate) | run 10 | measured |
 | SRAM power drawn in sign-off | 3.0 mW per node bank, 0.8 mW per head table (estimates) | 3.05 mW per node bank, 5.86 mW per head table | run 8, doc/specification.rst section 8.3 | grid sized for the drawn power |
-| DRC, LVS, routing | clean | tile clean; top 0 router violations, lvs and routing pass, drc @DRC@ | run 10 | @DRCSTATE@ |
+| DRC, LVS, routing | clean | tile clean; top 0 router violations, drc, lvs and routing pass, with no pin-column repair | run 10 | met |
 | Clock domain crossings | every crossing listed and checked | top 6 entries, 10 of 10 items pass | run 10 | met |
 | Tile size | about 24,000 cells (at most 48,000) | 23,097 cells at `SORT_DEPTH` 12 | 759bf0f, runs/tile_sort_depth.rst | met |
 | Top size | about 13,000 cells planned (at most 26,000) | 21,279 cells | run 10 | over the plan, under the limit; reason in the specification, section 8.2 |
@@ -54,7 +54,7 @@ rest on their typical-only views with a 10% derate and are estimates.
 | Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 10 | met |
 | Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 10 | met |
 | Coverage | 90% of lines and branches | top 99.4% lines, 99.7% branches; tile 100% and 100% | run 10, `make coverage` (in CI) | met |
-| Mutants, `oit_top` | 85% of 30 and 70% of 20 | @MUT@ | run 10 | met |
+| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20); the six survivors are shown equivalent in `make equivalence` (runs/mutants.rst) | 6c6264f, `signoff run --only mutants` | met |
 | Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 10 | met |
 
 ## Open items
