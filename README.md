@@ -83,6 +83,10 @@ Other open points:
   flops included, which launches inputs about 8 ps earlier at SS than sign-off's hierarchical
   run does (runs/top_flat_timing.rst).
 - Survivors 102 and 109 are shown equivalent partly by simulation, not proof (runs/mutants.rst).
+- The fault case `flat_short_period` of the top's sign-off cannot be judged while flat timing
+  fails on the design itself; it has its row in `signoff/pending`.
+- The figures of runs/signoff.csv were recorded by the top's whole run of run 10 (`--record`);
+  the tile's are those of run 7, which run 10 repeated.
 
 ## Repository
 
@@ -110,12 +114,13 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Command | Result |
 |---|---|
 | `make place` | both levels from RTL through detailed placement, a database per stage under `build/` |
-| `make ci` | the test command: lock, design, bench and mutants at both levels, the tile through global placement and scan stitch with the floorplan and scan target check, and the early sign-off of both levels |
+| `make ci` | the test command: lock, design, bench and mutants at both levels, the tile through global placement and scan stitch with the floorplan and scan target check, the early sign-off of both levels, coverage and the equivalence proofs of the surviving mutants |
 | `make pictures`, `make ir-report` | unit-coloured layout pictures of the final databases; drop maps, hot spots and power by group from the last whole sign-off runs |
 | `make final-tile`, `make final-top` | clock tree, global and detailed route, fill and GDS of a level (`cts-*`, `route-*` and, at the top, `eco-top` stop earlier) |
-| `make handoff` | the block's hand-off views in `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode) |
-| `make signoff` | both levels to GDS and the hand-off views, then `signoff run` whole at each level and the own checks (`make own-checks`) |
-| `make coverage`, `make gatesim`, `make figures` | the own checks one by one |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode); `make handoff-virus` adds the virus activity and its window from the top's sign-off |
+| `make signoff` | both levels to GDS and the hand-off views, then `signoff run` whole at each level, the own checks (`make own-checks`), the virus activity and the IR report |
+| `make coverage`, `make gatesim`, `make figures`, `make equivalence` | the own checks one by one |
+| `make gatesim-bist-sdf` | BIST on the final netlists with extracted SS delays in Icarus (about 70 minutes, outside own-checks) |
 
 `.ci/run` installs what it needs and runs `make ci`, which also runs coverage since RTL freeze.
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
