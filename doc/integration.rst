@@ -241,7 +241,7 @@ compared with the shares below.
 +--------------+-------------+----------------------+----------------------+---------+
 | ``oit_tile`` | 0.5%        | 0.25% (1.74 mV)      | 0.23% (1.64 mV)      | run 10  |
 +--------------+-------------+----------------------+----------------------+---------+
-| Sum          | 2.4%        | 1.62%, estimate      | 1.54%, estimate      |         |
+| Sum          | 2.4%        | 1.62%, estimate      | 1.55%, estimate      |         |
 +--------------+-------------+----------------------+----------------------+---------+
 
 The top's figures rest on the SRAM powers of *Feijoa-OIT Specification*,

@@ -137,5 +137,11 @@ typical-only views and are estimates.
 The worst instances are still the head tables, lane 7's on VDD and lane 3's
 on VSS. With the tile's 0.25% the levels sum to 1.62% on VDD, against 2.4%
 at the virus power. The ten worst instances of each level, their classes and
-the drop maps are in ``ir_hotspots.rst``. Timing on this grid, with the
+the drop maps are in ``ir_hotspots.rst``. At the top of run 10 they are
+seven head tables and three clock buffers on VDD, and seven head tables, one
+clock buffer and two other cells on VSS; no clock gate is among them. The
+clock buffers are those that clock the SRAMs beside the head tables, whose
+rails the core M5 straps at 2.7 um now reach within 1.4 um. In the tile the
+worst are clock buffers and insertion-unit flops at 0.25%, half the tile's
+limit, and the tile was left as signed off. Timing on this grid, with the
 misses that are still open, is given in ``top_closure.rst``.
