@@ -14,9 +14,10 @@ timing in every mode and for static IR drop under a power-virus workload.
 spine of node banks, head tables and lane logic between them, ports on the south edge.*
 
 The design is **not signed off**. Both levels are routed to a GDS (run 10). The tile's whole
-sign-off run ends in SIGNOFF PASS. The top's whole run ends in SIGNOFF FAIL: every check passes
-except slack, whose misses of 2.4 to 8.1 ps are listed in `signoff/pending` (see Open items).
-Static IR drop now passes at the top (1.37%). The RTL is frozen at commit 665e05b (declared in
+sign-off run ends in SIGNOFF PASS. The top's whole run ends in SIGNOFF OPEN: 28 checks pass, and
+slack (misses of 2.4 to 8.1 ps) and one fault case that needs flat timing to pass are open, each
+with its row in `signoff/pending` (see Open items). Static IR drop now passes at the top
+(1.37%). The RTL is frozen at commit 665e05b (declared in
 the specification at f79c000): every later change to `rtl/` needs a reason from a report, a
 review finding or a failing test.
 
