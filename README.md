@@ -98,8 +98,9 @@ Other open points:
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/` | ORFS settings per level and the own Tcl stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's limits |
-| `scripts/` | the project's own checks (floorplan and scan targets, gate-level scan flush, BIST and reset simulations, flat timing, SLVT share, design figures, coverage), the power source generator, the layout picture and the IR report scripts |
+| `scripts/` | the project's own checks (floorplan and scan targets, gate-level scan flush, BIST and reset simulations, flat timing, SLVT share, design figures, coverage, delayed BIST), the power source generator, the layout picture and the IR report scripts |
 | `tests/cases/` | bad inputs that each own check is seen to fail on |
+| `tests/equivalence/` | proofs and simulations that show the surviving mutants equivalent, each with a control that must fail (`make equivalence`) |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | run table, run records and layout pictures |
 
