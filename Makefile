@@ -110,7 +110,7 @@ $(TILE_ST)/5_3_place.odb: $(TILE_ST)/5_2_stitch.odb $(call src,flow/common/place
 # with the typical one.
 TILE_VIEWS := $(call work,$(TILE))/views
 
-$(TILE_VIEWS)/oit_tile_%.lib: $(TILE_ST)/8_final.odb $(call src,flow/oit_tile/views.tcl) $(call src,$(TILE_SDC))
+$(TILE_VIEWS)/oit_tile_%.lib: $(TILE_ST)/8_final.odb $(call src,flow/oit_tile/views.tcl) $(call src,flow/common/input_checks.tcl) $(call src,$(TILE_SDC))
 	$(call stage,$(TILE),flow/oit_tile/views.tcl,$@,VIEW_CORNER=$* VIEW_ODB=$< VIEW_SPEF=$(TILE_ST)/8_final.spef VIEW_LIB=$@ VIEW_LEF=$(TILE_VIEWS)/oit_tile.lef)
 
 $(TILE_VIEWS)/oit_tile.lef: $(TILE_VIEWS)/oit_tile_typical.lib
@@ -251,7 +251,8 @@ TOP_TREE   := CTS_SINKS=16 CTS_DIAMETER=24 TREE_HOLD_MARGIN=10 \
               CTS_MACRO_CLOCKS=flow/oit_top/macro_clocks.tcl CTS_MEMORY_STAGES=2 \
               CTS_BLOCK_CLOCK_PINS="oit_tile/clk_core ICGx1_ASAP7_75t_L/CLK" \
               CTS_MEMORY_CLOCK_PINS="fakeram_256x64/clk fakeregfile_32x46/rclk fakeregfile_32x46/wclk"
-TOP_ROUTE  := GROUTE_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2" DROUTE_END_ITERATION=64
+TOP_ROUTE  := GROUTE_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2" DROUTE_END_ITERATION=64 \
+              GROUTE_RESISTANCE_AWARE=1
 TOP_VIEWS  := $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib
 
 $(TOP_ST)/6_1_cts.odb: $(TOP_ST)/5_3_place.odb $(TOP_VIEWS) $(call src,flow/common/clock_tree.tcl) $(call src,flow/oit_top/macro_clocks.tcl) $(call src,flow/common/corners.tcl)
@@ -263,15 +264,21 @@ $(TOP_ST)/7_1_groute.odb: $(TOP_ST)/6_1_cts.odb $(call src,flow/common/route_glo
 $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_detail.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/route_detail.tcl,$@,GROUTE_ODB=$< $(TOP_BLOCKS) $(TOP_ROUTE))
 
-# One round of repair on the extracted routed database. The stages before
-# routing repair setup with SETUP_SLACK_MARGIN (config.mk), so the round is
-# left with slew, hold and the last setup misses.
+# Two rounds of repair on the extracted routed database. The stages before
+# routing repair setup with SETUP_SLACK_MARGIN (config.mk), so the first
+# round is left with slew, hold and the last setup misses. Its clock-pin
+# buffers are timed without wires until they are routed, which left a hold
+# miss of 8.1 ps at the fast corner in run 10, so the second round repairs
+# again with those buffers routed and extracted.
 TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5
 
 $(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_2_droute.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))
 
-$(TOP_ST)/8_final.odb: $(TOP_ST)/7_3_eco.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
+$(TOP_ST)/7_4_eco.odb: $(TOP_ST)/7_3_eco.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
+	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_3_eco.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))
+
+$(TOP_ST)/8_final.odb: $(TOP_ST)/7_4_eco.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/finish.tcl,$@,ROUTE_ODB=$< $(TOP_BLOCKS))
 
 $(TOP_ST)/8_final.def: $(TOP_ST)/8_final.odb
@@ -282,7 +289,7 @@ $(TOP_ST)/8_final.gds: $(TOP_ST)/8_final.def $(TILE_ST)/8_final.gds $(TOP_ST)/8_
 
 .PHONY: cts-top route-top eco-top final-top
 cts-top:   $(TOP_ST)/6_1_cts.odb
-eco-top:   $(TOP_ST)/7_3_eco.odb
+eco-top:   $(TOP_ST)/7_4_eco.odb
 route-top: $(TOP_ST)/7_2_droute.odb
 final-top: $(TOP_ST)/8_final.gds
 
@@ -316,7 +323,7 @@ SDC_shift    := constraints/oit_top_shift.sdc
 SDC_bist     := $(SDC_func) constraints/oit_top_bist.sdc
 HANDOFF_TOP  := HANDOFF_ODB=$(TOP_ST)/8_final.odb HANDOFF_SPEF=$(TOP_ST)/8_final.spef HANDOFF_DIR=$(HANDOFF)
 
-$(HANDOFF)/oit_top_%.lib: $(TOP_ST)/8_final.odb $(TILE_VIEWS)/oit_tile_%.lib $(call src,flow/common/handoff.tcl) $(call src,$(SDC_func))
+$(HANDOFF)/oit_top_%.lib: $(TOP_ST)/8_final.odb $(TILE_VIEWS)/oit_tile_%.lib $(call src,flow/common/handoff.tcl) $(call src,flow/common/input_checks.tcl) $(call src,$(SDC_func))
 	$(call stage,$(TOP),flow/common/handoff.tcl,$@,$(HANDOFF_TOP) HANDOFF_CORNER=$* \
 	  HANDOFF_BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_$*.lib HANDOFF_SDC="$(SDC_func)")
 

@@ -74,7 +74,8 @@
       "+test=resets",
       "+test=ties",
       "+test=merges",
-      "+test=refusals"
+      "+test=refusals",
+      "+test=races"
     ]
   },
   "spec": "doc/specification.rst",

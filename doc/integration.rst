@@ -476,8 +476,16 @@ the virus run from the top's sign-off. Each view is also its own make target
 under ``build/handoff/``. Every port of the block is registered at the port or
 driven from flops, so no arc of the timing models passes through an SRAM. Each
 Liberty file is written in a session with one corner loaded, and without a
-driving cell on the clocks. The table lists the views of the top first and
-those of the tile after them.
+driving cell on the clocks. The setup and hold checks of every data input, the
+top's and the tile's, are tables over the pin slew at 5, 20, 40, 80, 160 and
+320 ps. They are measured with the OCV derates of the constraints, which
+``write_timing_model`` leaves out of its single values. The top's reset inputs
+have only a setup check on the rising edge, which is the release at their
+synchronizers. The tile's data inputs carry a ``max_transition`` of 80 ps, so
+that the top buffers its long nets to the northern tiles. The top's data
+inputs carry none, because the budgets of section 6.1 give a driver and a load
+but no slew. The table lists the views of the top first and those of the tile
+after them.
 
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | File                             | Make target                              | Run        | Content                            |
@@ -524,7 +532,10 @@ those of the tile after them.
 | ``oit_tile_shift.sdc``           |                                          |            | mode                               |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 
-The hand-off of run 10 holds every view listed, the tile's included.
+The hand-off of run 10 holds every view listed, the tile's included. Its
+three Liberty files of the top were written before the check tables were
+added, so they hold single values until ``make handoff`` writes them again
+from the same databases.
 
 The views themselves carry no SRAM timing. The block's own timing sign-off
 behind them, the SRAM power, and the power and IR figures of the sign-off
@@ -559,9 +570,5 @@ three slack items, each listed in ``signoff/pending``:
 
 The setup misses lie on scan paths, which the func and bist modes time with
 the 50% port budget although no scan flop selects its scan input there. The
-hand-off Liberty of the top is written by ``write_timing_model`` alone, so its
-setup and hold checks are single values at the port driver's slew and carry
-no derate. The tile's views avoid this with derated tables over the pin
-slew. The top should therefore be timed with its netlist and SPEF, or its
-Liberty used with margin. The SRAMs' views are typical only, so every figure
-that involves them is an estimate.
+SRAMs' views are typical only, so every figure that involves them is an
+estimate.

@@ -177,12 +177,18 @@ package oit_ref_pkg;
     fragment_t held [$];
     bit        held_last;
     pixel_t    expected   [LANES][$];
+    pixel_t    alternate  [LANES][$];
     int        merge_count[LANES];
     int        hold_count;
     int        passes;
 
+    // Value that a free pass took, 0 for the first and 1 for the other, -1
+    // until one of its pixels shows it
+    int        free_choice;
+
     function new();
-      passes = 0;
+      passes      = 0;
+      free_choice = -1;
       clear();
     endfunction
 
@@ -193,6 +199,7 @@ package oit_ref_pkg;
       end
       foreach (expected[lane]) begin
         expected[lane].delete();
+        alternate[lane].delete();
         reserved[lane]    = 0;
         merge_count[lane] = 0;
       end
@@ -227,8 +234,10 @@ package oit_ref_pkg;
     endfunction
 
     // An accepted beat. A beat with a fragment for a full lane keeps that
-    // fragment, and its frag_last, until a resolve command.
-    function void accept_beat(logic [4*NODE_BITS-1:0] data, logic [3:0] mask, bit last, bit reverse);
+    // fragment, and its frag_last, until a resolve command. A second
+    // reverse_depth value of 0 or 1 lets the pass take either one.
+    function void accept_beat(logic [4*NODE_BITS-1:0] data, logic [3:0] mask, bit last, bit reverse,
+                              int other_reverse = -1);
       bit blocked;
       blocked = 1'b0;
       for (int i = 0; i < 4; i++) begin
@@ -243,7 +252,7 @@ package oit_ref_pkg;
         end
       end
       else if (last) begin
-        start_pass(reverse);
+        start_pass(reverse, other_reverse);
       end
     endfunction
 
@@ -264,13 +273,29 @@ package oit_ref_pkg;
       end
     endfunction
 
-    function void start_pass(bit reverse);
+    // A pass that may take either reverse_depth value must take one for all
+    // of its pixels. Only one such pass is outstanding at a time.
+    function void start_pass(bit reverse, int other_reverse = -1);
+      bit free;
+      free = (other_reverse == 0 || other_reverse == 1) && other_reverse != int'(reverse);
+      if (free) begin
+        free_choice = -1;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         for (int address = 0; address < LANE_PIXELS; address++) begin
-          int merges;
-          merges = 0;
-          expected[lane].push_back({index_of(lane, address),
-                                    resolve_pixel(pixel_list[lane][address], reverse, merges)});
+          int     merges;
+          int     other_merges;
+          pixel_t pixel;
+          pixel_t other;
+          merges       = 0;
+          other_merges = 0;
+          pixel        = {index_of(lane, address), resolve_pixel(pixel_list[lane][address], reverse, merges)};
+          other        = pixel;
+          if (free) begin
+            other = {index_of(lane, address), resolve_pixel(pixel_list[lane][address], !reverse, other_merges)};
+          end
+          expected[lane].push_back(pixel);
+          alternate[lane].push_back(other);
           merge_count[lane] = (merge_count[lane] + merges > COUNT_LIMIT) ? COUNT_LIMIT
                                                                           : merge_count[lane] + merges;
           pixel_list[lane][address].delete();
@@ -284,18 +309,31 @@ package oit_ref_pkg;
     function bit check_pixel(pixel_t pixel, output string message);
       int     lane;
       pixel_t wanted;
+      pixel_t other;
       lane = lane_of(pixel[PIXEL_BITS-1 -: INDEX_BITS]);
       if (expected[lane].size() == 0) begin
         message = $sformatf("unexpected pixel %h (lane %0d has none outstanding)", pixel, lane);
         return 1'b0;
       end
       wanted = expected[lane].pop_front();
-      if (pixel !== wanted) begin
-        message = $sformatf("lane %0d pixel %h, expected %h", lane, pixel, wanted);
-        return 1'b0;
-      end
+      other  = alternate[lane].pop_front();
       message = "";
-      return 1'b1;
+      if (other === wanted) begin
+        if (pixel !== wanted) begin
+          message = $sformatf("lane %0d pixel %h, expected %h", lane, pixel, wanted);
+        end
+      end
+      else if (pixel === wanted && free_choice != 1) begin
+        free_choice = 0;
+      end
+      else if (pixel === other && free_choice != 0) begin
+        free_choice = 1;
+      end
+      else begin
+        message = $sformatf("lane %0d pixel %h, expected %h or %h, one reverse_depth for the pass (so far %0d)",
+                            lane, pixel, wanted, other, free_choice);
+      end
+      return message == "";
     endfunction
 
     function int outstanding();

@@ -145,8 +145,10 @@ module oit_top_tb;
 
   oit_reference model;
   int           errors         = 0;
+  string        phase_name     = "";
   bit           checks_armed   = 1'b0;
   bit           config_value   = 1'b0;
+  int           config_other   = -1;
 
   longint       core_cycle     = 0;
 
@@ -176,6 +178,9 @@ module oit_top_tb;
 
   function automatic void fail(string message);
     errors++;
+    if (phase_name != "") begin
+      message = {phase_name, ": ", message};
+    end
     $display("BENCH FAIL %s (at %0.3f ns, clk_core cycle %0d)", message, $realtime, core_cycle);
     $error("%s", message);
   endfunction
@@ -243,9 +248,11 @@ module oit_top_tb;
   localparam int PIX_SPARSE = 2;
   localparam int PIX_LOW    = 3;
   localparam int PIX_BURST  = 4;
+  localparam int PIX_KEEP   = 5;
 
   int pix_mode  = PIX_HIGH;
   int pix_burst = 0;
+  int pix_keep  = 0;
 
   // Bursts hold pix_ready low long enough to fill every output FIFO
   always @(negedge clk_core) begin
@@ -253,6 +260,7 @@ module oit_top_tb;
       PIX_RANDOM: pix_ready = ($urandom_range(3) != 0);
       PIX_SPARSE: pix_ready = ($urandom_range(3) == 0);
       PIX_LOW:    pix_ready = 1'b0;
+      PIX_KEEP:   pix_ready = (model.outstanding() > pix_keep);
       PIX_BURST: begin
         if (pix_burst == 0) begin
           pix_ready = !pix_ready;
@@ -286,7 +294,7 @@ module oit_top_tb;
       else begin
         beat_taken = 1'b1;
         beats_accepted++;
-        model.accept_beat(frag_data, frag_mask, frag_last, config_value);
+        model.accept_beat(frag_data, frag_mask, frag_last, config_value, config_other);
         if (frag_last) begin
           last_count++;
           last_cycle   = core_cycle;
@@ -1637,6 +1645,434 @@ module oit_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: concurrent requests
+  // ==========================================================================
+
+  localparam int SENSITIVE_PIXELS = 200;
+
+  // Pixels whose blend differs between the two reverse_depth values
+  function automatic int order_sensitive(fragment_t fragments[$]);
+    fragment_t lists [256][$];
+    int        merges;
+    int        count;
+    foreach (fragments[i]) begin
+      lists[fragments[i].index].push_back(fragments[i]);
+    end
+    count  = 0;
+    merges = 0;
+    foreach (lists[pixel]) begin
+      if (resolve_pixel(lists[pixel], 1'b0, merges) != resolve_pixel(lists[pixel], 1'b1, merges)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Two layers of quads appended without frag_last
+  task automatic append_layers();
+    fragment_t fragments [$];
+    int        accepted;
+    stimulus.make_quad_layers(fragments, 2);
+    if (order_sensitive(fragments) < SENSITIVE_PIXELS) begin
+      fail($sformatf("only %0d pixels tell reverse_depth apart", order_sensitive(fragments)));
+    end
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b0);
+    accepted = beats_accepted + stimulus.beats.size();
+    wait_accepted(accepted, 1000);
+    wait_cycles(4);
+  endtask
+
+  function automatic void queue_last();
+    fragment_t none [$];
+    stimulus.queue_fragments(none, PACK_FULL, 1'b1);
+  endfunction
+
+  task automatic wait_outstanding(int count, int limit);
+    int cycles;
+    cycles = 0;
+    while (model.outstanding() > count) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("%0d pixels still outstanding after %0d cycles", model.outstanding(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register reset while BIST runs
+  // --------------------------------------------------------------------------
+
+  task automatic register_reset_at(longint start, int offset, real length_ns);
+    while (busy_cycle < start + offset) begin
+      @(posedge clk_core);
+    end
+    pulse_reset(1'b0, 1'b1, length_ns);
+    expect_equal(reg_rdata, 32'h0, "reg_rdata after the register reset");
+  endtask
+
+  task automatic phase_register_reset();
+    longint      start;
+    logic [31:0] lane_fail;
+
+    phase_name = "register reset in BIST";
+    lane_fail  = 32'(1) << 2;
+
+    // Undisturbed length
+    start_bist(start);
+    wait_rise(start, 2 * MARCH_CYCLES);
+    bist_cycles = int'(ready_rise_cycle - start);
+    reg_check(REG_BIST_RESULT, 32'(1) << BIST_DONE);
+    reg_store(REG_CONFIG, 32'h1);
+
+    // A stuck bit that the first read element finds, then a reset in mid
+    // march
+    inject_fault("node_bank", 2, 0, 63, 1'b1);
+    start_bist(start);
+    register_reset_at(start, MARCH_CYCLES / 2, RESET_MIN_NS);
+    reg_check_bits(REG_STATUS, 32'h13F, 32'(1) << STATUS_BIST, "STATUS after the register reset");
+    reg_check(REG_BIST_RESULT, lane_fail);
+    reg_check(REG_CONFIG, 32'h1);
+    wait_rise(start, 2 * MARCH_CYCLES);
+    expect_equal(32'(ready_rise_cycle - start), 32'(bist_cycles), "cycles of BIST and head clear, reset in mid march");
+    reg_check(REG_BIST_RESULT, 32'(1) << BIST_DONE | lane_fail);
+
+    // A reset from before the end of the march into the head clear
+    start_bist(start);
+    register_reset_at(start, bist_cycles - HEAD_CLEAR_CYCLES - 30, 48.0);
+    reg_check(REG_BIST_RESULT, 32'(1) << BIST_DONE | lane_fail);
+    wait_rise(start, 2 * MARCH_CYCLES);
+    expect_equal(32'(ready_rise_cycle - start), 32'(bist_cycles), "cycles of BIST and head clear, reset at the march end");
+    reg_check(REG_BIST_RESULT, 32'(1) << BIST_DONE | lane_fail);
+    reg_check(REG_STATUS, 32'h1);
+
+    oit_memory_fault_pkg::fault_enable = 1'b0;
+    oit_memory_fault_pkg::fault_generation++;
+
+    // A BIST start whose reg_ack is high when a register reset comes. The
+    // write is made again after the reset and refused, since BIST runs.
+    reg_raise(1'b1, REG_COMMAND, COMMAND_BIST);
+    reg_wait_ack(1'b1, REG_LIMIT, "BIST start");
+    start = ready_fall_cycle;
+    if (start <= request_cycle) begin
+      fail("BIST start acknowledged without frag_ready falling");
+    end
+    random_delay(3.9);
+    pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+    reg_wait_ack(1'b0, 4, "BIST start, reg_ack low after the register reset");
+    reg_wait_ack(1'b1, REG_LIMIT, "BIST start made again");
+    reg_lower();
+    reg_wait_ack(1'b0, REG_LIMIT, "BIST start made again");
+    reg_check_bits(REG_STATUS, 32'h13F, 32'(1) << STATUS_BIST | 32'(1) << STATUS_ERROR,
+                   "STATUS after the BIST start was made again");
+    reg_store(REG_STATUS, 32'(1) << STATUS_ERROR);
+    reg_check(REG_BIST_RESULT, 32'h0);
+    wait_rise(start, 2 * MARCH_CYCLES);
+    expect_equal(32'(ready_rise_cycle - start), 32'(bist_cycles), "cycles of BIST and head clear, start made again");
+    reg_check(REG_BIST_RESULT, 32'(1) << BIST_DONE);
+    reg_store(REG_CONFIG, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // CONFIG writes against the start of a pass
+  // --------------------------------------------------------------------------
+
+  task automatic phase_config();
+    bit value;
+
+    phase_name = "CONFIG at pass start";
+    pix_mode   = PIX_HIGH;
+
+    // Acknowledged before frag_last is offered, so the pass takes it
+    for (int round = 0; round < 2; round++) begin
+      append_layers();
+      value = !config_value;
+      reg_raise(1'b1, REG_CONFIG, {31'h0, value});
+      wait (reg_ack === 1'b1);
+      config_value = value;
+      if (round == 0) begin
+        queue_last();
+      end
+      else begin
+        queue_quad(3, 5, 1'b1);
+      end
+      reg_lower();
+      reg_wait_ack(1'b0, REG_LIMIT, "CONFIG write");
+      wait_drained(3000);
+    end
+
+    // Requested after frag_last was taken, so the next pass takes it
+    for (int delay = 1; delay <= 4; delay++) begin
+      append_layers();
+      value = !config_value;
+      queue_last();
+      wait_lasts(last_count + 1, 400);
+      wait_cycles(delay);
+      reg_store(REG_CONFIG, {31'h0, value});
+      wait_drained(3000);
+    end
+
+    // Written while the walkers wait for pix_ready
+    append_layers();
+    value = !config_value;
+    pix_mode = PIX_LOW;
+    queue_last();
+    wait_lasts(last_count + 1, 400);
+    wait_cycles(200);
+    reg_check_bits(REG_STATUS, 32'(1) << STATUS_PASS, 32'(1) << STATUS_PASS, "STATUS before the CONFIG write");
+    reg_store(REG_CONFIG, {31'h0, value});
+    reg_check_bits(REG_STATUS, 32'(1) << STATUS_PASS, 32'(1) << STATUS_PASS, "STATUS after the CONFIG write");
+    pix_mode = PIX_HIGH;
+    wait_drained(3000);
+
+    // CONFIG write, then a resolve command
+    append_layers();
+    value = !config_value;
+    reg_store(REG_CONFIG, {31'h0, value});
+    reg_command(COMMAND_RESOLVE, 1'b1);
+    wait_drained(3000);
+
+    // Resolve command, then a CONFIG write for the pass after it
+    append_layers();
+    value = !config_value;
+    model.resolve_command(config_value);
+    reg_store(REG_COMMAND, COMMAND_RESOLVE);
+    reg_store(REG_CONFIG, {31'h0, value});
+    reg_check_bits(REG_STATUS, 32'(1) << STATUS_ERROR, '0, "command_error after a resolve command");
+    wait_drained(3000);
+    append_layers();
+    queue_last();
+    wait_drained(3000);
+
+    // Still in flight as frag_last is offered. The pass takes either value,
+    // but one value for all of its pixels.
+    for (int delay = 0; delay < 12; delay++) begin
+      bit in_flight;
+      append_layers();
+      value = !config_value;
+      reg_raise(1'b1, REG_CONFIG, {31'h0, value});
+      wait_cycles(delay);
+      queue_last();
+      wait (frag_valid === 1'b1);
+      in_flight = (reg_ack !== 1'b1);
+      if (in_flight) begin
+        config_other = value;
+      end
+      else begin
+        config_value = value;
+      end
+      wait_lasts(last_count + 1, 400);
+      config_other = -1;
+      reg_wait_ack(1'b1, REG_LIMIT, "CONFIG write");
+      reg_lower();
+      reg_wait_ack(1'b0, REG_LIMIT, "CONFIG write");
+      wait_drained(3000);
+      if (in_flight) begin
+        if (model.free_choice < 0) begin
+          fail("no pixel of the pass told reverse_depth apart");
+        end
+        $display("CONFIG write in flight, frag_last offered %0d cycles after reg_req: the pass took the %s value",
+                 delay, model.free_choice == 1 ? "new" : "old");
+      end
+      config_value = value;
+    end
+    reg_store(REG_CONFIG, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counter clears during a pass
+  // --------------------------------------------------------------------------
+
+  localparam int EARLY_PIXELS = 2;
+  localparam int LATE_PIXELS  = 12;
+
+  task automatic phase_counter_clear();
+    fragment_t fragments [$];
+    fragment_t group     [$];
+    int        count [LANES][LANE_PIXELS];
+    int        early [LANES];
+    int        late  [LANES];
+    int        cleared [3] = '{1, 4, 6};
+    int        deepest;
+
+    phase_name = "counter clear in a pass";
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_store(REG_MERGE_COUNT + 8'(lane), 32'h0);
+      model.clear_merge_count(lane);
+    end
+    reg_store(REG_HOLD_COUNT, 32'h0);
+    model.clear_hold_count();
+
+    // Merges in the first pixels and the last ones of each lane only. With
+    // pix_ready low a lane stops within its slots, FIFO and the output
+    // buffer, far short of the last pixels.
+    deepest = 0;
+    foreach (count[lane, address]) begin
+      if (address < EARLY_PIXELS) begin
+        count[lane][address] = SORT_DEPTH + 1 + (lane + address) % 3;
+      end
+      else if (address >= LANE_PIXELS - LATE_PIXELS) begin
+        count[lane][address] = SORT_DEPTH + 1 + (lane + address) % 2;
+      end
+      else begin
+        count[lane][address] = $urandom_range(3);
+      end
+      deepest = (count[lane][address] > deepest) ? count[lane][address] : deepest;
+    end
+    foreach (early[lane]) begin
+      early[lane] = 0;
+      late[lane]  = 0;
+      for (int address = 0; address < EARLY_PIXELS; address++) begin
+        early[lane] += count[lane][address] - SORT_DEPTH;
+      end
+      for (int address = LANE_PIXELS - LATE_PIXELS; address < LANE_PIXELS; address++) begin
+        late[lane] += count[lane][address] - SORT_DEPTH;
+      end
+    end
+    fragments.delete();
+    for (int layer = 0; layer < deepest; layer++) begin
+      foreach (count[lane, address]) begin
+        if (count[lane][address] > layer) begin
+          fragments.push_back(make_fragment(index_of(lane, address), 24'($urandom), premultiplied_color()));
+        end
+      end
+    end
+
+    pix_mode = PIX_LOW;
+    stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
+    wait_lasts(last_count + 1, 3000);
+    wait_cycles(300);
+    reg_check_bits(REG_STATUS, 32'(1) << STATUS_PASS, 32'(1) << STATUS_PASS, "STATUS before the clears");
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_check(REG_MERGE_COUNT + 8'(lane), 32'(early[lane]));
+    end
+    foreach (cleared[i]) begin
+      reg_store(REG_MERGE_COUNT + 8'(cleared[i]), $urandom);
+      model.merge_count[cleared[i]] = late[cleared[i]];
+    end
+    foreach (cleared[i]) begin
+      reg_check(REG_MERGE_COUNT + 8'(cleared[i]), 32'h0);
+    end
+    reg_check_bits(REG_STATUS, 32'(1) << STATUS_PASS, 32'(1) << STATUS_PASS, "STATUS after the clears");
+    pix_mode = PIX_HIGH;
+    wait_drained(4000);
+    check_counters();
+
+    // HOLD_COUNT cleared in the pass that releases a held beat
+    stimulus.queue_lane_fill(3);
+    group.delete();
+    group.push_back(make_fragment(index_of(3, 9), 24'($urandom), premultiplied_color()));
+    stimulus.queue_beat(group, 4'b0010, 1'b0, 0);
+    wait_hold(2000);
+    reg_check(REG_HOLD_COUNT, 32'(model.hold_count));
+    pix_mode = PIX_LOW;
+    reg_command(COMMAND_RESOLVE, 1'b1);
+    wait_cycles(200);
+    reg_store(REG_HOLD_COUNT, $urandom);
+    model.clear_hold_count();
+    reg_check(REG_HOLD_COUNT, 32'h0);
+    reg_check_bits(REG_STATUS, 32'(1) << STATUS_PASS, 32'(1) << STATUS_PASS, "STATUS after the HOLD_COUNT clear");
+    pix_mode = PIX_HIGH;
+    queue_last();
+    wait_drained(4000);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST start while pixels are held or in flight
+  // --------------------------------------------------------------------------
+
+  task automatic phase_bist_refused();
+    fragment_t   fragments [$];
+    int          keep_counts [2] = '{1, 16};
+    longint      start;
+    logic [31:0] result;
+    logic [31:0] held_status;
+    int          pending;
+    bit          evaluated;
+
+    phase_name  = "BIST start with pixels held";
+    held_status = 32'(1) << STATUS_APPEND | 32'(1) << STATUS_BUSY;
+    reg_load(REG_BIST_RESULT, result);
+
+    // Pass ended, its last pixels held back by pix_ready low
+    foreach (keep_counts[i]) begin
+      pix_keep = keep_counts[i];
+      pix_mode = PIX_KEEP;
+      stimulus.make_tile(fragments, SHAPE_ONE, 0, 0);
+      stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
+      wait_lasts(last_count + 1, 2000);
+      wait_ready(2000);
+      wait_outstanding(pix_keep, 2000);
+      wait_cycles(60);
+      if (pix_valid !== 1'b1) begin
+        fail("no pixel offered while pix_ready is held low");
+      end
+      reg_check_bits(REG_STATUS, 32'h13F, held_status, "STATUS with pixels held");
+      reg_store(REG_COMMAND, COMMAND_BIST);
+      refused_command(COMMAND_BIST, held_status, $sformatf("with %0d pixels held", pix_keep));
+      reg_check(REG_BIST_RESULT, result);
+      expect_equal(32'(model.outstanding()), 32'(pix_keep), "pixels outstanding after the refused BIST start");
+      if (frag_ready !== 1'b1) begin
+        fail("frag_ready low after a refused BIST start");
+      end
+      pix_mode = PIX_HIGH;
+      wait_drained(2000);
+      start_bist(start);
+      finish_bist(start, "after the held pixels left");
+      result = 32'(1) << BIST_DONE;
+    end
+
+    // Start evaluated just after the pass ends, with pix_ready high, while
+    // the port still carries empty pixels, then while the tiles still blend
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 0) begin
+        stimulus.make_tile(fragments, SHAPE_EMPTY, 0, 0);
+      end
+      else begin
+        stimulus.make_quad_layers(fragments, 8);
+      end
+      stimulus.queue_fragments(fragments, PACK_FULL, 1'b1);
+      wait_lasts(last_count + 1, 2000);
+      wait_ready(2000);
+      evaluated = 1'b0;
+      fork
+        begin
+          @(negedge frag_ready);
+          pending   = model.outstanding();
+          evaluated = 1'b1;
+        end
+      join_none
+      reg_store(REG_COMMAND, COMMAND_BIST);
+      if (!evaluated) begin
+        fail("frag_ready did not fall for the BIST start");
+      end
+      else if (pending == 0) begin
+        fail("BIST start evaluated after the last pixel, so the case was not reached");
+      end
+      reg_check_bits(REG_STATUS, 32'(1) << STATUS_BIST | 32'(1) << STATUS_ERROR, 32'(1) << STATUS_ERROR,
+                     $sformatf("STATUS after a BIST start with %0d pixels in flight", pending));
+      reg_store(REG_STATUS, 32'(1) << STATUS_ERROR);
+      reg_check(REG_BIST_RESULT, result);
+      wait_drained(2000);
+      start_bist(start);
+      finish_bist(start, "after the pixels in flight left");
+    end
+  endtask
+
+  task automatic test_races();
+    start_unit();
+    measure_command_latency();
+    phase_register_reset();
+    phase_config();
+    phase_counter_clear();
+    phase_bist_refused();
+    phase_name = "";
+    reg_check(REG_STATUS, 32'h1);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1664,6 +2100,7 @@ module oit_top_tb;
       "ties":       watchdog_ns = 12000.0;
       "merges":     watchdog_ns = 100000.0;
       "refusals":   watchdog_ns = 30000.0;
+      "races":      watchdog_ns = 80000.0;
       default:      watchdog_ns = 1000.0;
     endcase
     run_configured = 1'b1;
@@ -1679,6 +2116,7 @@ module oit_top_tb;
       "ties":       test_ties();
       "merges":     test_merges();
       "refusals":   test_refusals();
+      "races":      test_races();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -44,6 +44,9 @@ set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYE
 foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[env_list GROUTE_RESISTANCE_AWARE] eq "1"} {
+  grt::set_resistance_aware 1
+}
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------

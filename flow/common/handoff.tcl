@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] input_checks.tcl]
 
 set corner  $::env(HANDOFF_CORNER)
 set views   $::env(HANDOFF_DIR)
@@ -54,6 +55,11 @@ foreach sdc $::env(HANDOFF_SDC) {
   read_sdc $sdc
 }
 write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+
+# The data inputs get no slew limit, because the port budgets (Feijoa-OIT
+# Integration Notes, section 6.1) give the chip a driver and a load but no
+# slew.
+write_input_checks $views/${name}_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Layout views

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common load.tcl]
+source [file join [file dirname [info script]] .. common input_checks.tcl]
 
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock-to-output, which hides hold misses at the top.
@@ -40,120 +41,10 @@ write_timing_model -library_name oit_tile_$corner $::env(VIEW_LIB)
 # Input checks
 # ----------------------------------------------------------------------------
 
-# write_timing_model clears the derates while it measures and gives each
-# setup and hold check one value, at the slew of the SDC's port driver. The
-# top derates delay arcs only, and its wires bring up to 350 ps of slew to
-# the pins. On scan_in[2] at the slow corner the lost derates made the setup
-# check 14 ps optimistic, and the driver's 14 ps of slew, against 154 ps in
-# the top, another 25 ps. The checks are measured again here with the
-# derates at each slew of the index, and replace the written ones as tables.
-set check_slews {5 20 40 80 160 320}
-set inputs [all_inputs -no_clocks]
-
 # Each data input also carries a slew limit, so that the top drives the long
 # nets to the northern tiles through repeaters. Without it a single buffer
 # drove 200 um of wire into a scan input at 322 ps.
-set input_slew_limit 80
-set data_pins [lmap port $inputs {get_full_name $port}]
-
-# OpenSTA has no command that removes a driving cell, and the cell would
-# hold the pin slew. A driver without a cell leaves the slew to
-# set_input_transition.
-foreach port $inputs {
-  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
-}
-
-# Check of the worst path from one pin edge, against the clock at the pin.
-# Setup is the data delay plus the flop's setup less the clock latency, and
-# hold the clock latency plus the flop's hold less the data delay.
-proc check_value {port edge delay} {
-  set ends [find_timing_paths -path_delay $delay -${edge}_from $port \
-    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-  if {[llength $ends] == 0} {
-    return {}
-  }
-  set end   [lindex $ends 0]
-  set start [get_property [lindex [get_property $end points] 0] arrival]
-  set data  [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
-  set check [sta::time_sta_ui [$end margin]]
-  set clock [sta::time_sta_ui [$end target_clk_delay]]
-  if {$delay eq "max"} {
-    return [expr {$data + $check - $clock}]
-  }
-  return [expr {$clock + $check - $data}]
-}
-
-# Checks at each pin slew
-set measured [dict create]
-foreach slew $check_slews {
-  set_input_transition $slew $inputs
-  foreach port $inputs {
-    foreach edge {rise fall} {
-      foreach delay {max min} {
-        set value [check_value $port $edge $delay]
-        if {$value ne ""} {
-          dict lappend measured [list [get_full_name $port] $delay $edge] [format %.5f $value]
-        }
-      }
-    }
-  }
-}
-
-# Tables in place of the written checks
-set file [open $::env(VIEW_LIB)]
-set lib [read $file]
-close $file
-
-set index "index_1(\"[join $check_slews {, }]\");"
-set template "  lu_table_template(check_slew) {\n    variable_1 : constrained_pin_transition;\n    $index\n  }\n"
-if {![regsub {\n  lu_table_template\(} $lib "\n$template  lu_table_template(" lib]} {
-  utl::error FLW 31 "no table template in $::env(VIEW_LIB)"
-}
-
-set lines {}
-set pin   ""
-set check ""
-set key   ""
-set replaced 0
-set limited  0
-foreach line [split $lib \n] {
-  if {[regexp {^\s*(?:pin|bus)\("(.*)"\)} $line -> pin]} {
-    set check ""
-  } elseif {$pin in $data_pins && [regexp {^(\s*)direction : input;} $line -> indent]} {
-    lappend lines $line "${indent}max_transition : $input_slew_limit;"
-    incr limited
-    continue
-  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-    set check [expr {$type eq "setup_rising" ? "max" : $type eq "hold_rising" ? "min" : ""}]
-    if {$check eq "" && [regexp {^(setup|hold|recovery|removal)_} $type]} {
-      utl::error FLW 32 "$pin: $type checks are not measured"
-    }
-  } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
-    set key [list $pin $check $edge]
-    if {![dict exists $measured $key]} {
-      utl::error FLW 33 "$pin: no $edge path for the $check check"
-    }
-    lappend lines "$indent${edge}_constraint(check_slew) \{" "$indent  $index"
-    continue
-  } elseif {$key ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
-    lappend lines "${indent}values(\"[join [dict get $measured $key] {, }]\");"
-    set key ""
-    incr replaced
-    continue
-  }
-  lappend lines $line
-}
-if {$replaced != [dict size $measured]} {
-  utl::error FLW 34 "[dict size $measured] checks measured, $replaced in $::env(VIEW_LIB)"
-}
-if {$limited != [llength $data_pins]} {
-  utl::error FLW 35 "[llength $data_pins] data inputs, $limited slew limits in $::env(VIEW_LIB)"
-}
-
-set file [open $::env(VIEW_LIB) w]
-puts -nonewline $file [join $lines \n]
-close $file
-puts "Input checks: $replaced derated tables over pin slews of [join $check_slews {, }] ps, $limited inputs limited to $input_slew_limit ps"
+write_input_checks $::env(VIEW_LIB) 80
 
 # ----------------------------------------------------------------------------
 # Abstract
