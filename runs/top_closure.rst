@@ -186,3 +186,67 @@ miss is on the flop whose clock pin the repair round buffered for its 69 ps
 of clock slew: the round's hold repair timed the new clock net without wires
 and expected +5.0 ps. Both want a further repair round on the routed
 database with the new clock buffer routed first, which was not run.
+
+6 Run 11: Layer Assignment and the Second Round
+===============================================
+
+Run 11 is a set of scratch sessions on run 10's databases at commit c3411c9
+and its successors. The first continued run 10's repaired database
+(``7_3_eco.odb``) with a second repair round, ``7_4_eco``, which timed the
+first round's clock-pin buffer with its wires. The hold miss closed. For
+the setup misses the round also put buffers halfway along every net of more
+than 80 um on the paths under the setup margin (12 buffers on six paths),
+since the repair itself inserts none on an extracted database
+(``EST-0027``). The flow's own report after routing the round::
+
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    slow            -19.9        -23.1         11.7          0.0
+    fast            129.5          0.0          4.6          0.0
+
+The split made the scan paths slower, not faster. On ``scan_in[39]`` to
+tile 7 the first half of one 115 um net took 62.9 ps where the whole net
+had taken 55.3 ps. The DEF shows why: these nets run on M3, the thin
+vertical layer, over almost their whole length, both in run 10 and after
+the split.
+
++----------------------------------+-------------+-------------+
+| Net (run 10 names)               | M3 (um)     | M5 (um)     |
++==================================+=============+=============+
+| ``place6192`` to ``place6191``   | 113.2       | 0           |
++----------------------------------+-------------+-------------+
+| ``place6190`` to ``wire6457``    | 105.7       | 0           |
++----------------------------------+-------------+-------------+
+| ``wire6459`` to ``wire6458``     | 91.0        | 66.2        |
++----------------------------------+-------------+-------------+
+| ``wire6458`` to tile 3           | 55.0        | 0           |
++----------------------------------+-------------+-------------+
+
+The split was therefore dropped. The global router can lay the nets with
+the least slack on the layers of least resistance
+(``grt::set_resistance_aware``). A second session repeated the top's global
+route on run 10's clock-tree database with it set. Before any repair:
+
++----------------------------------+---------------+---------------+
+| First global route, run 10 tree  | Stock layers  | Resistance    |
+|                                  |               | aware         |
++==================================+===============+===============+
+| Setup WNS at SS                  | -16.0 ps      | +1.1 ps       |
++----------------------------------+---------------+---------------+
+| Setup TNS at SS                  | -17.2 ps      | 0             |
++----------------------------------+---------------+---------------+
+| Hold WNS at FF                   | -0.6 ps       | -10.5 ps      |
++----------------------------------+---------------+---------------+
+| M5 / M6 / M7 usage               | 25.5 / 2.1 /  | 24.1 / 2.5 /  |
+|                                  | 7.9%          | 9.7%          |
++----------------------------------+---------------+---------------+
+| Wire length                      | 352,360 um    | 350,080 um    |
++----------------------------------+---------------+---------------+
+| Overflow                         | 0             | 0             |
++----------------------------------+---------------+---------------+
+| Run time of the global route     | 9 s           | 53 s          |
++----------------------------------+---------------+---------------+
+
+The hold misses that it opens are short paths made faster, which the
+stage's own repair and the two rounds mend. The top's route stages and its
+repair rounds now set it (``GROUTE_RESISTANCE_AWARE``, top only), and the
+second round (``7_4_eco``) stays, without the split.

@@ -44,10 +44,10 @@ set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYE
 foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {[env_list GROUTE_RESISTANCE_AWARE] eq "1"} {
-  grt::set_resistance_aware 1
-}
-global_route -start_incremental
+# Every call of the router takes the resistance flag of the route stages,
+# since a call without it clears the setting.
+set resistance [expr {[env_list GROUTE_RESISTANCE_AWARE] eq "1" ? "-resistance_aware" : ""}]
+global_route {*}$resistance -start_incremental
 
 # ----------------------------------------------------------------------------
 # Clock slew
@@ -138,7 +138,7 @@ puts "Nets routed again: $changed"
 
 # The detailed router's first pass covers the whole block even for a few
 # nets, so a round that changed nothing keeps its wires as they are.
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+global_route {*}$resistance -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # The router can stop on a pin of an untouched net that lost its access
 # point beside a new cell (DRT-1231). That net is then routed again too.
@@ -158,7 +158,7 @@ for {set attempt 1} {$changed > 0} {incr attempt} {
   if {$attempt >= 3 || [llength $blocked] == 0} {
     error $message
   }
-  global_route -start_incremental
+  global_route {*}$resistance -start_incremental
   foreach {line pin} $blocked {
     set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
     puts "Routed again for the access of $pin: [$net getName]"
@@ -166,7 +166,7 @@ for {set attempt 1} {$changed > 0} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  global_route {*}$resistance -end_incremental
 }
 
 if {![design_is_routed]} {

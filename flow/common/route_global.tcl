@@ -26,21 +26,21 @@ foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
 # Route
 # ----------------------------------------------------------------------------
 
-proc route_incremental {name} {
-  global reports
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/7_1_congestion_$name.rpt
-}
-
 # With GROUTE_RESISTANCE_AWARE set, the nets with the least slack are laid on
 # the layers of least resistance. The top's scan nets run 350 um between the
-# south edge and the northern tiles, and on M3 one of 115 um took 55 ps.
-if {[env_list GROUTE_RESISTANCE_AWARE] eq "1"} {
-  grt::set_resistance_aware 1
+# south edge and the northern tiles, and on M3 one of 115 um took 55 ps. Every
+# call takes the flag, since a call without it clears the setting.
+set resistance [expr {[env_list GROUTE_RESISTANCE_AWARE] eq "1" ? "-resistance_aware" : ""}]
+
+proc route_incremental {name} {
+  global reports resistance
+  global_route {*}$resistance -start_incremental
+  detailed_placement
+  global_route {*}$resistance -end_incremental -congestion_report_file $reports/7_1_congestion_$name.rpt
 }
+
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/7_1_congestion.rpt -verbose
+global_route {*}$resistance -congestion_iterations 30 -congestion_report_file $reports/7_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners 7_1_route
 
