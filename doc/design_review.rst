@@ -129,13 +129,16 @@ The names gatesim, crossings, power and IR refer to the checks of the sign-off
 tool, and gatesim repeats the bench runs on the synthesized and final
 netlists from random and all-ones starts. The four-state reset simulation and
 the scan shift simulation are the project's own scripts. The bench runs named
-here pass on the RTL (ten runs, with ``+test=merges`` for the merge
-arithmetic). Gatesim, crossings, power, IR, the four-state reset simulation
-and the scan shift simulation have not been run yet, so the rows that rest on
-them are not yet covered. The run ``+test=refusals`` sends every command
-during BIST, in the head clear after BIST and after a core reset, and as a
-pass starts. Each command is refused with ``command_error`` set, and BIST and
-the pass still end with the expected results and length.
+here pass on the RTL (twelve runs, with ``+test=merges`` for the merge
+arithmetic), and gatesim, crossings, power, IR, the four-state reset
+simulation and the scan shift simulation pass on the final netlists of run 10.
+The run ``+test=refusals`` sends every command during BIST, in the head clear
+after BIST and after a core reset, and as a pass starts. Each command is
+refused with ``command_error`` set, and BIST and the pass still end with the
+expected results and length. The run ``+test=races`` checks four more places
+where requests meet, with the outcomes that the interface document gives: a
+register reset during BIST, a CONFIG write at the start of a pass, a counter
+clear during a pass, and a BIST start while pixels are still held.
 
 2 Checked Without a Fault
 =========================

@@ -49,6 +49,9 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | 383b26f     |          | sign-off  |           |         |         |          |      |            | top_ir_grid.rst,     |
 |    |             |          |           |           |         |         |          |      |            | oit_top_signoff.txt  |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 11 | c3411c9 to  | oit_top  | GDS,      | +8.7      | 0       | +2.3    | 0        |      |            | top_closure.rst      |
+|    | c0b0ffc     | (scratch)| slack     |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

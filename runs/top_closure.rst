@@ -246,7 +246,59 @@ route on run 10's clock-tree database with it set. Before any repair:
 | Run time of the global route     | 9 s           | 53 s          |
 +----------------------------------+---------------+---------------+
 
-The hold misses that it opens are short paths made faster, which the
-stage's own repair and the two rounds mend. The top's route stages and its
-repair rounds now set it (``GROUTE_RESISTANCE_AWARE``, top only), and the
-second round (``7_4_eco``) stays, without the split.
+The top's route stages and its repair rounds now pass the flag on every
+call of the router (``GROUTE_RESISTANCE_AWARE``, top only), since a call
+without it clears the setting. A first commit set it once ahead of the first
+call, and its global route read -16.0 ps as before. The second round
+(``7_4_eco``) stays, without the split.
+
+The last session of run 11 rebuilt the top from run 10's clock-tree database
+at commit c0b0ffc with ``make final-top`` (eight threads), and timed it with
+``signoff run --only slack`` and ``make flat-timing``. The tile's views of
+that commit are byte-identical to run 10's.
+
++--------------------------+--------------------+--------------------+
+| Top, flow's own report   | Run 10             | Run 11             |
++==========================+====================+====================+
+| Global route, after its  | -2.1 ps setup SS,  | +25.6 ps setup SS, |
+| repair                   | +10.0 ps hold FF   | +10.0 ps hold FF   |
++--------------------------+--------------------+--------------------+
+| Detailed route           | -16.6 ps setup,    | -26.5 ps setup (a  |
+|                          | -2.0 ps hold       | clock-gate enable),|
+|                          |                    | -8.9 ps hold       |
++--------------------------+--------------------+--------------------+
+| First repair round       | -9.4 ps setup,     | +6.4 ps setup,     |
+|                          | -8.1 ps hold FF    | -11.8 ps hold FF   |
++--------------------------+--------------------+--------------------+
+| Second repair round      |                    | +6.5 ps setup,     |
+|                          |                    | +4.8 ps hold FF    |
++--------------------------+--------------------+--------------------+
+| Run time, detailed route | 35 min             | 29 min             |
+| and rounds               | and 21 min         | and 35 + 35 min    |
++--------------------------+--------------------+--------------------+
+
+The first round again buffered the clock pin of ``tile_rst_n_q[0]`` and left
+it 11.8 ps short of hold, and the second round mended it with four hold
+buffers. The rounds took longer than run 10's because a second machine job
+shared the cores and the first round met one ``DRT-1231``, which its retry
+cleared. Sign-off's slack check of run 11 passes in every mode and corner,
+with setup at +8.7 ps and hold at +2.3 ps::
+
+    figures: period_ns=0.943 setup_slack_ns=0.008668 hold_slack_ns=0.002254
+
+Flat timing passes in the func and bist modes at every corner, and in shift
+mode at TT and FF, but reads -2.4 ps of hold at SS in shift mode::
+
+    Startpoint: scan_in[42] (input port clocked by clk_core)
+    Endpoint: g_lane[0].u_lane/u_walker/entry_q[30]$_SDFFE_PN0P_
+                          414.6  414.6   clock network delay (propagated)
+                            0.0  414.6 v input external delay
+                                  -2.4   slack (VIOLATED)
+
+Sign-off reads +6.0 ps on the same path. Its port reference arrives at
+423.1 ps, the flat session's at 414.6 ps, since in the flat netlist the
+mean clock arrival that the SDC takes as reference includes the tiles'
+23,800 flops (Run Record: Flat Timing and Sign-off on the Top's Tile Pins,
+section 3). The path itself is the same in both. The fault case
+``flat_short_period`` needs flat timing to pass on the design, so it stays in
+``signoff/pending``.

@@ -76,9 +76,6 @@ Other open points:
 - `make signoff` has not yet run once from a clean checkout of the final commit without
   interruption: run 10 was resumed four times after commits that changed the views, the repair
   round and the stream rule.
-- The top's hand-off Liberty is written by `write_timing_model` alone, so its checks are single
-  values at the port driver's slew and without derates, the weakness that the tile's views now
-  avoid. An integrator should time the top with its netlist and SPEF.
 - The tile's hold at FF is +6.7 ps, under the 10 ps aimed for.
 - Flat timing takes its port reference from the mean clock arrival of all registers, tiles'
   flops included, which launches inputs about 8 ps earlier at SS than sign-off's hierarchical
