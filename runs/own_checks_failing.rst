@@ -35,3 +35,41 @@ does not exist, the output delays removed (43 unconstrained endpoints), a
 macro placed outside the core and a disconnected VDD pin. The supply check
 also found three real cases of repair buffers left off the supply nets,
 which were fixed in the flow. These cases are not kept as scripted faults.
+
+3 Input Checks of the Timing Views
+==================================
+
+The views of the tile and the top's hand-off Liberty rewrite every data
+input's setup and hold check as a table (``flow/common/input_checks.tcl``),
+and stop on a check that could not be measured. In a scratch copy of the
+hand-off script, the input buffer of ``frag_data[10]`` (``input414``) was
+disabled after the model had been written, and the top's slow view then
+stopped as it must::
+
+    [ERROR FLW-0033] frag_data[10]: no rise path to clk_core for the min check
+
+The same script, given run 10's databases, wrote the tile's three views and
+its abstract byte for byte equal to run 10's.
+
+4 Bench Run races
+=================
+
+Each of the 34 expectations of ``+test=races`` was inverted in turn in a
+scratch copy of the testbench, selected by a plusarg, and each run failed on
+its own check while the unchanged copy passed. Five scratch copies of the
+RTL, each with one fault and none in ``rtl/``, all failed the run, three of
+them caught by no other bench run:
+
++------------------------------------------------+------------------------+
+| Fault in the scratch RTL                       | Other runs that fail   |
++================================================+========================+
+| ``reverse_depth`` read live, not latched       | random (both seeds)    |
++------------------------------------------------+------------------------+
+| BIST start does not wait for idle tiles        | none                   |
++------------------------------------------------+------------------------+
+| idle test ignores the output buffer            | none                   |
++------------------------------------------------+------------------------+
+| MERGE_COUNT write does not clear               | random (both seeds)    |
++------------------------------------------------+------------------------+
+| register reset clears the BIST done bit        | none                   |
++------------------------------------------------+------------------------+

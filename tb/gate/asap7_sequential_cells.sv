@@ -31,6 +31,23 @@ module SDFHx4_ASAP7_75t_L (output logic QN, input logic D, SE, SI, CLK);
   always @(posedge CLK) QN <= ~(SE ? SI : D);
 endmodule
 
+// The flow allows the SLVT twins, and its repair's Vt swap places some.
+module SDFHx1_ASAP7_75t_SL (output logic QN, input logic D, SE, SI, CLK);
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx2_ASAP7_75t_SL (output logic QN, input logic D, SE, SI, CLK);
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx3_ASAP7_75t_SL (output logic QN, input logic D, SE, SI, CLK);
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+module SDFHx4_ASAP7_75t_SL (output logic QN, input logic D, SE, SI, CLK);
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
 // ----------------------------------------------------------------------------
 // Reset synchronizer flop
 // ----------------------------------------------------------------------------
