@@ -52,6 +52,14 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 | 11 | c3411c9 to  | oit_top  | GDS,      | +8.7      | 0       | +2.3    | 0        |      |            | top_closure.rst      |
 |    | c0b0ffc     | (scratch)| slack     |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 12 | c0b0ffc     | oit_tile | sign-off, | +24.3     | 0       | +6.7 FF | 0        | 0    | 3,178.2    | oit_tile_signoff.txt |
+|    |             |          | release   |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 12 | c0b0ffc     | oit_top  | GDS,      | +8.7      | 0       | +2.3 FF | 0        | 0    | 3,240.4    | top_closure.rst,     |
+|    | (sign-off   |          | sign-off  |           |         |         |          |      |            | oit_top_signoff.txt  |
+|    | again at    |          |           |           |         |         |          |      |            |                      |
+|    | 83ca0c8)    |          |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

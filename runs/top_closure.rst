@@ -302,3 +302,75 @@ mean clock arrival that the SDC takes as reference includes the tiles'
 section 3). The path itself is the same in both. The fault case
 ``flat_short_period`` needs flat timing to pass on the design, so it stays in
 ``signoff/pending``.
+
+7 Run 12 and Results
+====================
+
+Run 12 is ``make signoff`` in a clean clone whose ``build/`` started empty at
+commit c0b0ffc, on eight threads. It ran without a stop from 16:10 to 19:27
+(3 h 17 min). Before its sign-off step began, its checkout was moved to
+b4aa4bd, which changes only ``signoff/pending`` and documents, so that the
+pending list matched run 11's results. The tile's final DEF and its four
+views equal run 10's byte for byte, and the top's stage reports equal run
+11's, so the flow repeats exactly at eight threads.
+
++----------------------------+-----------+-------------------------------+
+| Part of ``make signoff``   | Time      | Result                        |
++============================+===========+===============================+
+| Tile, synthesis to views   | 25 min    | same layout as run 10         |
++----------------------------+-----------+-------------------------------+
+| Top, synthesis to GDS      | 1 h 49 min| the layout of run 11          |
++----------------------------+-----------+-------------------------------+
+| Hand-off views             | 7 min     | every view built              |
++----------------------------+-----------+-------------------------------+
+| Whole run, tile            | 9 min     | SIGNOFF PASS                  |
++----------------------------+-----------+-------------------------------+
+| Whole run, top             | 31 min    | SIGNOFF FAIL on faults        |
++----------------------------+-----------+-------------------------------+
+| ``make own-checks``        | 16 min    | gate-level checks and flat    |
+|                            |           | timing fail                   |
++----------------------------+-----------+-------------------------------+
+
+The repair rounds had placed four ``SDFHx1_ASAP7_75t_SL``, a cell that the
+flow allows but that the project's zero-delay sequential models lacked. The
+scan flush, the four-state reset check and the gate-level BIST of the top
+therefore stopped at elaboration, and so did three fault cases of the top's
+sign-off run that build on them::
+
+    error flop_without_reset: the command fails without the fault: ...
+          oit_top_8_final.v:183924: error: Unknown module type: SDFHx1_ASAP7_75t_SL
+    SIGNOFF FAIL oit_top (not signed off): 29 passed; failed: faults
+
+Commit 83ca0c8 adds the SLVT twins of the scan flops to the models. The top's
+whole run and ``make own-checks`` were then repeated at that commit on a copy
+of run 12's build, which no stage rebuilt. There the scan flush, the reset
+check and the gate-level BIST pass, and the top's only open item is the flat
+fault case of section 6. ``signoff run --release`` of the tile passes in
+run 12; that of the top was not run, since its whole run is open.
+
++-----------------------------+--------------------+--------------------+
+| Top                         | Run 10             | Run 12             |
++=============================+====================+====================+
+| Setup, sign-off, SS         | -2.6 ps            | +8.7 ps            |
++-----------------------------+--------------------+--------------------+
+| Hold, sign-off              | -8.1 ps FF         | +2.3 ps FF         |
++-----------------------------+--------------------+--------------------+
+| Flat timing, worst          | -3.9 ps setup SS,  | -2.4 ps hold SS,   |
+|                             | -8.1 ps hold FF    | shift mode only    |
++-----------------------------+--------------------+--------------------+
+| Worst data-pin slew         |                    | 79.7 ps of 80      |
++-----------------------------+--------------------+--------------------+
+| IR drop, VDD and VSS        | 1.37% and 1.31%    | 1.37% and 1.31%    |
++-----------------------------+--------------------+--------------------+
+| Cell area                   | 3,220 um2          | 3,240 um2          |
++-----------------------------+--------------------+--------------------+
+| Wire length                 | 307,683 um         | 308,320 um         |
++-----------------------------+--------------------+--------------------+
+| Power, virus window         | 194.8 mW           | 195.0 mW           |
++-----------------------------+--------------------+--------------------+
+| Clock-pin slew, TT and SS   | 36.8 and 51.1 ps   | 43.2 and 54.2 ps   |
++-----------------------------+--------------------+--------------------+
+
+Nothing was done about the flat miss in this run. A port reference that the
+flat and the hierarchical sessions share, or hold margin on the scan inputs
+in the repair rounds, would close it, and either needs a rebuild of the top.

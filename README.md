@@ -10,81 +10,86 @@ timing in every mode and for static IR drop under a power-virus workload.
 
 <img src="runs/oit_top_units.png" width="320" alt="oit_top routed: eight tiles in two columns beside the spine of macros and lane logic, cells coloured by unit">
 
-*The routed top (run 10 of runs/runs.rst), cells coloured by unit: tiles left and right, the
+*The routed top (run 12 of runs/runs.rst), cells coloured by unit: tiles left and right, the
 spine of node banks, head tables and lane logic between them, ports on the south edge.*
 
-The design is **not signed off**. Both levels are routed to a GDS (run 10). The tile's whole
-sign-off run ends in SIGNOFF PASS. The top's whole run ends in SIGNOFF OPEN: 28 checks pass, and
-slack (misses of 2.4 to 8.1 ps) and one fault case that needs flat timing to pass are open, each
-with its row in `signoff/pending` (see Open items). Static IR drop now passes at the top
-(1.37%). The RTL is frozen at commit 665e05b (declared in
-the specification at f79c000): every later change to `rtl/` needs a reason from a report, a
-review finding or a failing test.
+The design is **not signed off** as a whole, and release 1.0 has not been made. Run 12 built
+both levels to GDS and the hand-off views with one `make signoff` from a clean clone and an
+empty `build/`. The tile is signed off: its whole run ends in SIGNOFF PASS, and so does its
+`signoff run --release`. The top passes sign-off's timing in every mode and corner (setup
++8.7 ps, hold +2.3 ps), IR drop (1.37%), DRC, LVS and every other check but one. One fault case
+of the project's own flat timing is still open, because flat timing misses one hold path by
+2.4 ps in shift mode at SS, so the top's whole run ends in SIGNOFF OPEN (see Open items). The RTL
+is frozen at commit 665e05b (declared in the specification at f79c000): every later change to
+`rtl/` needs a reason from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. Run 10 is `make signoff` in a clean
-clone whose `build/` started empty at d967751; its tile stages ran once from there (same layout
-as run 7), and its views and top stages were rebuilt after later commits, the last at 383b26f
-(see runs/top_closure.rst). Slack figures are sign-off's, on the extracted layout with 5% OCV
-and 28 ps setup uncertainty, unless marked otherwise. Figures of the top that involve the SRAMs
-rest on their typical-only views with a 10% derate and are estimates.
+Each figure names the commit and the run that produced it. Run 12 is `make signoff` in a clean
+clone whose `build/` started empty at c0b0ffc. It ran without a stop, in 3 h 17 min on eight
+threads. Before its sign-off step began, its checkout was moved to b4aa4bd, which changes only
+`signoff/pending` and documents, so no stage was rebuilt. Its own gate-level checks then failed
+on a missing cell model, which 83ca0c8 added; the top's whole sign-off run and `make
+own-checks` were repeated at 83ca0c8 on a copy of run 12's build (runs/top_closure.rst, section
+7). Slack figures are sign-off's, on the extracted layout with 5% OCV and 28 ps setup
+uncertainty, unless marked otherwise. Figures of the top that involve the SRAMs rest on their
+typical-only views with a 10% derate and are estimates.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +24.3 ps | run 10 (tile sign-off) | met, signed off (SIGNOFF PASS) |
-| Hold, `oit_tile` | no negative slack at any corner | +6.7 ps FF | run 10 | met, signed off |
-| Core clock, setup, `oit_top` | 943 ps at SS with OCV, every mode | func and bist -2.4 ps (`scan_in[15]` to tile 3) and -2.6 ps (tile 7 `scan_out[0]` to its port); shift passes | 383b26f, run 10 | open: in signoff/pending |
-| Hold, `oit_top` | no negative slack at any corner | -8.1 ps FF, -3.0 ps TT (func, bist), -6.0 ps FF (shift), one flop's scan input and its chain; SS passes | 383b26f, run 10 | open: in signoff/pending |
-| Flat timing, top with eight tiles | no negative slack | func and bist at SS: setup -3.9 ps (into and out of the northern tiles' scan pins); hold -8.1 ps FF, -3.0 ps TT (the same flop as in sign-off); shift: setup passes, hold -6.0 ps FF, -1.4 ps TT; the worst setup reads 1.5 ps below sign-off's | 383b26f, run 10, `make flat-timing` | open: the same paths as sign-off's |
-| Clock-pin slew | 60 ps at typical | tile 30.6 ps; top 36.8 ps (51.1 ps at SS) | run 10, `make design-figures` | met |
-| Clock skew and insertion | within the port budgets | tile 54.5 ps skew, 229 ps insertion; top 162.5 ps skew, 536 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 10, `make design-figures` | measured |
-| Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.25%; top 1.37% VDD, 1.31% VSS; summed 1.62% VDD (estimate, typical-only SRAM views) | run 10, runs/top_ir_grid.rst | met |
-| Power in the virus window | none set | tile 10.5 mW; top 194.8 mW, of it 71.3 mW in the 16 SRAMs (estimate) | run 10 | measured |
+| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +24.3 ps | run 12 (tile sign-off) | met, signed off (SIGNOFF PASS) |
+| Hold, `oit_tile` | no negative slack at any corner | +6.7 ps FF | run 12 | met, signed off |
+| Core clock, setup, `oit_top` | 943 ps at SS with OCV, every mode | +8.7 ps (`scan_in[35]` to tile 7), every mode | run 12 | met |
+| Hold, `oit_top` | no negative slack at any corner | +2.3 ps FF (`frag_data[124]` to its port register), every mode | run 12 | met |
+| Flat timing, top with eight tiles | no negative slack | func and bist pass at SS, TT and FF (setup +11.7 ps SS, hold +0.1 ps SS); shift passes at TT and FF, and misses hold at SS by 2.4 ps on `scan_in[42]`, where sign-off reads +6.0 ps | 83ca0c8 on run 12's layout, `make flat-timing` | open |
+| Clock-pin slew | 60 ps at typical | tile 30.6 ps; top 43.2 ps (54.2 ps at SS) | run 12, `make design-figures` | met |
+| Clock skew and insertion | within the port budgets | tile 54.5 ps skew, 229 ps insertion; top 167.1 ps skew, 530 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 12, `make design-figures` | measured |
+| Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.25%; top 1.37% VDD, 1.31% VSS; summed 1.62% VDD (estimate, typical-only SRAM views) | run 12, runs/ir_hotspots.rst | met |
+| Power in the virus window | none set | tile 10.5 mW; top 195.0 mW, of it 71.3 mW in the 16 SRAMs (estimate) | run 12 | measured |
 | SRAM power drawn in sign-off | 3.0 mW per node bank, 0.8 mW per head table (estimates) | 3.05 mW per node bank, 5.86 mW per head table | run 8, doc/specification.rst section 8.3 | grid sized for the drawn power |
-| DRC, LVS, routing | clean | tile clean; top 0 router violations, drc, lvs and routing pass, with no pin-column repair | run 10 | met |
-| Clock domain crossings | every crossing listed and checked | top 6 entries, 10 of 10 items pass | run 10 | met |
+| DRC, LVS, routing | clean | tile clean; top 0 router violations, drc, lvs and routing pass | run 12 | met |
+| Clock domain crossings | every crossing listed and checked | top 6 entries, 10 of 10 items pass | run 12 | met |
 | Tile size | about 24,000 cells (at most 48,000) | 23,097 cells at `SORT_DEPTH` 12 | 759bf0f, runs/tile_sort_depth.rst | met |
-| Top size | about 13,000 cells planned (at most 26,000) | 21,279 cells | run 10 | over the plan, under the limit; reason in the specification, section 8.2 |
-| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,145 um2 | run 10 | met |
-| Scan chains | at most 600 flops, one clock each, flushed | tile 5 x 595; top 48 chains, 27,025 flops, all flushed | run 10, `make gatesim` | met |
-| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass on the final netlists | run 10, `make gatesim` | met |
+| Top size | about 13,000 cells planned (at most 26,000) | 21,279 cells | run 12 | over the plan, under the limit; reason in the specification, section 8.2 |
+| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,145 um2 | run 12 | met |
+| Scan chains | at most 600 flops, one clock each, flushed | tile 5 x 595; top 48 chains, 27,025 flops, all flushed | 83ca0c8 on run 12, `make gatesim` | met |
+| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass on the final netlists | 83ca0c8 on run 12, `make gatesim` | met |
 | BIST with extracted delays | at 943 ps | passes on run 8's netlists with SS delays in Icarus; no timing checks run, so the at-speed claim rests on the bist mode's static timing | 2b09ea9, `make gatesim-bist-sdf` (70 minutes, not in own-checks) | measured on run 8 |
-| No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 10, `make gatesim` | met |
-| SLVT share | at most 32% of cells | tile 22.7%, top 21.8%, whole 22.6% | run 10, `make slvt-share` | met |
-| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 10 | met |
-| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 10 | met |
-| Coverage | 90% of lines and branches | top 99.4% lines, 99.7% branches; tile 100% and 100% | run 10, `make coverage` (in CI) | met |
-| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20); the six survivors are shown equivalent in `make equivalence` (runs/mutants.rst) | 6c6264f, `signoff run --only mutants` | met |
-| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 10 | met |
+| No unknown output after reset | four-state simulation | every output known, RTL and netlist | 83ca0c8 on run 12, `make gatesim` | met |
+| SLVT share | at most 32% of cells | tile 22.7%, top 21.5%, whole 22.5% | 83ca0c8 on run 12, `make slvt-share` | met |
+| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 12 | met |
+| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 12 | met |
+| Coverage | 90% of lines and branches | top 99.4% lines, 99.7% branches; tile 100% and 100% (12 runs) | 83ca0c8, `make coverage` (in CI) | met |
+| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20); the six survivors are shown equivalent in `make equivalence` (runs/mutants.rst) | run 12 | met |
+| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 12 | met |
 
 ## Open items
 
-Sign-off items of the top left open, each with its row in `signoff/pending` (run 10):
+One sign-off item of the top is left open, with its row in `signoff/pending`:
 
-- Setup at SS, func and bist: `scan_in[15]` to the scan input of tile 3 (-2.4 ps) and `scan_out[0]`
-  of tile 7 to its port (-2.6 ps). The scan ports sit on the south edge, 350 um from the
-  northern tiles, and the tile's own scan paths are long, so these paths have about 180 ps for
-  the wire in each direction. A tighter slew limit in the repair round made things worse
-  (runs/top_closure.rst).
-- Hold at FF and TT in every mode: one flop (`tile_rst_n_q[0]`) whose clock pin the repair round
-  buffered for clock slew, and six more endpoints on its chain, -8.1 ps at worst. The round's
-  hold repair timed the new clock net without wires.
+- The fault case `flat_short_period` plants a short clock period and expects the project's flat
+  timing to fail. It can only be judged while flat timing passes on the design itself, and flat
+  timing misses one hold path in shift mode at SS by 2.4 ps: `scan_in[42]` to the scan input of
+  a walker flop of lane 0. Sign-off reads +6.0 ps on the same path. The SDC takes the port
+  reference from the mean clock arrival at the registers, and in the flat netlist that mean
+  includes the tiles' 23,800 flops, so the flat session launches the input 8.5 ps earlier. A
+  fix needs either a port reference that both sessions share or hold margin on the scan inputs,
+  and then a rebuild of the top; neither was made (runs/top_closure.rst, section 7).
 
 Other open points:
 
-- `make signoff` has not yet run once from a clean checkout of the final commit without
-  interruption: run 10 was resumed four times after commits that changed the views, the repair
-  round and the stream rule.
-- The tile's hold at FF is +6.7 ps, under the 10 ps aimed for.
-- Flat timing takes its port reference from the mean clock arrival of all registers, tiles'
-  flops included, which launches inputs about 8 ps earlier at SS than sign-off's hierarchical
-  run does (runs/top_flat_timing.rst).
+- Release 1.0 is not made: `signoff run --release` passes at the tile (run 12) and was not run at
+  the top, whose whole run is open.
+- Run 12's own `make signoff` ended with errors: the project's gate-level models lacked the SLVT
+  scan flop that its repair rounds placed (four instances), so its scan flush, reset check and
+  gate-level BIST, and three fault cases of the top's sign-off, stopped at elaboration. The
+  models were completed at 83ca0c8 and those checks pass there; run 12 itself stays as it ran.
+- Hold at the top is +2.3 ps at FF, and the tile's is +6.7 ps, under the 10 ps aimed for.
+- The worst data-pin slew at the top is 79.7 ps against the tile views' 80 ps limit
+  (`g_lane[5].u_tile/scan_in[3]`, SS).
 - Survivors 102 and 109 are shown equivalent partly by simulation, not proof (runs/mutants.rst).
-- The fault case `flat_short_period` of the top's sign-off cannot be judged while flat timing
-  fails on the design itself; it has its row in `signoff/pending`.
 - The figures of runs/signoff.csv were recorded by the top's whole run of run 10 (`--record`);
-  the tile's are those of run 7, which run 10 repeated.
+  run 12's lie within the 2% that sign-off's record check allows.
 
 ## Repository
 
