@@ -551,10 +551,9 @@ Specification*, sections 6 and 8.3.
 11 Open Items
 =============
 
-The tile is signed off. The top passes every check of its sign-off run in
-run 12 but one fault case of the project's own flat timing, which is listed
-in ``signoff/pending``. Flat timing of the top with the eight tile netlists
-misses one hold path by 2.4 ps in shift mode at SS, from ``scan_in[42]`` to
+Both levels pass every check of their sign-off runs on run 12's layout. The
+project's own flat timing of the top with the eight tile netlists misses one
+hold path by 2.4 ps in shift mode at SS, from ``scan_in[42]`` to
 the scan input of a walker flop of lane 0, where sign-off reads +6.0 ps. The
 two sessions read the same SDC, whose port delays count from the mean clock
 arrival at the registers. In the flat netlist that mean includes the tiles'

@@ -56,9 +56,11 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    |             |          | release   |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 | 12 | c0b0ffc     | oit_top  | GDS,      | +8.7      | 0       | +2.3 FF | 0        | 0    | 3,240.4    | top_closure.rst,     |
-|    | (sign-off   |          | sign-off  |           |         |         |          |      |            | oit_top_signoff.txt  |
-|    | again at    |          |           |           |         |         |          |      |            |                      |
-|    | 83ca0c8)    |          |           |           |         |         |          |      |            |                      |
+|    | (sign-off   |          | sign-off, |           |         |         |          |      |            | oit_top_signoff.txt  |
+|    | again at    |          | release   |           |         |         |          |      |            |                      |
+|    | 83ca0c8,    |          |           |           |         |         |          |      |            |                      |
+|    | release at  |          |           |           |         |         |          |      |            |                      |
+|    | 5194a13)    |          |           |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each

@@ -299,9 +299,9 @@ Sign-off reads +6.0 ps on the same path. Its port reference arrives at
 423.1 ps, the flat session's at 414.6 ps, since in the flat netlist the
 mean clock arrival that the SDC takes as reference includes the tiles'
 23,800 flops (Run Record: Flat Timing and Sign-off on the Top's Tile Pins,
-section 3). The path itself is the same in both. The fault case
-``flat_short_period`` needs flat timing to pass on the design, so it stays in
-``signoff/pending``.
+section 3). The path itself is the same in both. On this reading the pending
+row of the fault case ``flat_short_period`` was kept, which section 7
+corrects.
 
 7 Run 12 and Results
 ====================
@@ -344,9 +344,23 @@ sign-off run that build on them::
 Commit 83ca0c8 adds the SLVT twins of the scan flops to the models. The top's
 whole run and ``make own-checks`` were then repeated at that commit on a copy
 of run 12's build, which no stage rebuilt. There the scan flush, the reset
-check and the gate-level BIST pass, and the top's only open item is the flat
-fault case of section 6. ``signoff run --release`` of the tile passes in
-run 12; that of the top was not run, since its whole run is open.
+check and the gate-level BIST pass. The whole run failed on one item only,
+the pending row of the fault case ``flat_short_period``, which had become
+stale::
+
+    fail pending/flat_short_period: nothing fails under the pending row
+         oit_top:faults:flat_short_period: remove the row
+    SIGNOFF FAIL oit_top (not signed off): 30 passed; failed: faults
+
+That fault case times only the func mode at TT, which passes on this layout,
+so the planted short period does turn a pass into a fail. The row was removed
+at 5194a13, which leaves ``signoff/pending`` empty, and ``signoff run
+--release`` of the top ran there on the same build::
+
+    SIGNOFF PASS oit_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+That of the tile passes in run 12 as well. The project's own flat timing of every mode and corner still
+misses shift-mode hold at SS by 2.4 ps (section 6).
 
 +-----------------------------+--------------------+--------------------+
 | Top                         | Run 10             | Run 12             |
