@@ -54,8 +54,23 @@ set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-set core_outside [at_mean_arrival clk_core]
-set reg_outside  [at_mean_arrival clk_reg]
+# The budgets count from the top's own registers, with the tiles left out as
+# blocks. Flat timing, where the tiles' flops would move the mean, names the
+# register that a session of the routed top with the tiles' views chose
+# (scripts/port_reference.tcl), in ::port_reference.
+proc port_outside {clock} {
+  if {![info exists ::port_reference]} {
+    return [at_mean_arrival $clock]
+  }
+  set pins [get_pins -quiet [dict get $::port_reference $clock]]
+  if {[llength $pins] != 1} {
+    error "port reference of $clock: [llength $pins] pins match [dict get $::port_reference $clock]"
+  }
+  return [list -clock $clock -reference_pin $pins]
+}
+
+set core_outside [port_outside clk_core]
+set reg_outside  [port_outside clk_reg]
 
 # ----------------------------------------------------------------------------
 # Ports of each clock, half the shift period outside

@@ -757,6 +757,12 @@ The budgets below give the share of the clock period that lies outside the
 block. They count from the mean clock arrival at the port registers. Each
 port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
 
+At the top the mean is that of the top's own registers: the tiles and the
+SRAMs are blocks and stay out of it. Flat timing of the top, where the
+tiles' flops are registers too, takes the reference register that the
+routed top with the tiles' timing views gives at the same mode and corner,
+so that both count the budgets from one register.
+
 +----------------+----------------+----------------------+----------------------+
 | Ports          | Modes          | Input                | Output               |
 +================+================+======================+======================+

@@ -65,6 +65,10 @@ FLAT_BLOCK_SPEF  ?= $(FIGURE_TILE_SPEF)
 FLAT_MACRO_LIBS  ?= $(SRAM_LIBS)
 FLAT_VARS        ?= $(FIGURE_TOP_VARS)
 FLAT_PATHS       ?= 10
+# The routed top and its tiles' views, from which each session takes the
+# register that the port budgets count from; empty for a block alone.
+FLAT_REFERENCE_ODB   ?= $(FIGURE_TOP_ODB)
+FLAT_REFERENCE_VIEWS ?= $(FIGURE_TILE_VIEWS)
 FLAT_CORNERS     ?= slow fast typical
 FLAT_MODES       ?= func shift bist
 FLAT_SDC_func    ?= $(TOP_FUNC_SDC)
@@ -76,11 +80,24 @@ FLAT_SDC  := $(sort $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode))))
 
 flat_spef = $(subst {corner},$(1),$(FLAT_SPEF) $(FLAT_BLOCK_SPEF))
 
+# The reference session of one mode at one corner. $(1) corner, $(2) its
+# library tag.
+define flat_reference
+@env VARS_TCL=$(FLAT_VARS) REFERENCE_CORNER=$(1) REFERENCE_FILE=$(@:.row=.ref) REFERENCE_ODB=$(FLAT_REFERENCE_ODB) \
+  REFERENCE_SPEF=$(subst {corner},$(2),$(FLAT_SPEF)) REFERENCE_SDC="$(FLAT_SDC_$*)" \
+  REFERENCE_MACRO_LIBS="$(FLAT_MACRO_LIBS) $(FLAT_REFERENCE_VIEWS)/$(FLAT_BLOCK)_$(1).lib" \
+  timeout $(FIGURE_TIMEOUT) $(FIGURE_OPENROAD) scripts/port_reference.tcl > $(@:.row=.ref.log) 2>&1 \
+  || { tail -20 $(@:.row=.ref.log); exit 1; }
+endef
+
 # One mode at one corner a session. $(1) corner, $(2) its library tag.
 define flat_session
 @mkdir -p $(@D)
+@rm -f $@ $(@:.row=.ref)
 @echo "flat timing: $* at $(1)"
+$(if $(FLAT_REFERENCE_ODB),$(flat_reference))
 @env VARS_TCL=$(FLAT_VARS) FLAT_CORNER=$(1) FLAT_MODE=$* FLAT_SDC="$(FLAT_SDC_$*)" FLAT_ROW=$@ \
+  FLAT_REFERENCE=$(if $(FLAT_REFERENCE_ODB),$(@:.row=.ref)) \
   FLAT_TOP=$(FLAT_TOP) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
   FLAT_SPEF=$(subst {corner},$(2),$(FLAT_SPEF)) FLAT_BLOCK=$(FLAT_BLOCK) FLAT_BLOCK_COUNT=$(FLAT_BLOCK_COUNT) \
   FLAT_BLOCK_SPEF=$(subst {corner},$(2),$(FLAT_BLOCK_SPEF)) FLAT_PATHS=$(FLAT_PATHS) \
@@ -89,13 +106,13 @@ define flat_session
   || { tail -20 $(@:.row=.log); exit 1; }
 endef
 
-$(FLAT_DIR)/%_slow.row: $(FLAT_NETLISTS) $(call flat_spef,SS) $(FLAT_SDC) scripts/flat_timing.tcl
+$(FLAT_DIR)/%_slow.row: $(FLAT_NETLISTS) $(call flat_spef,SS) $(FLAT_SDC) scripts/flat_timing.tcl scripts/port_reference.tcl $(FLAT_REFERENCE_ODB) $(if $(FLAT_REFERENCE_ODB),$(FLAT_REFERENCE_VIEWS)/$(FLAT_BLOCK)_slow.lib)
 	$(call flat_session,slow,SS)
 
-$(FLAT_DIR)/%_fast.row: $(FLAT_NETLISTS) $(call flat_spef,FF) $(FLAT_SDC) scripts/flat_timing.tcl
+$(FLAT_DIR)/%_fast.row: $(FLAT_NETLISTS) $(call flat_spef,FF) $(FLAT_SDC) scripts/flat_timing.tcl scripts/port_reference.tcl $(FLAT_REFERENCE_ODB) $(if $(FLAT_REFERENCE_ODB),$(FLAT_REFERENCE_VIEWS)/$(FLAT_BLOCK)_fast.lib)
 	$(call flat_session,fast,FF)
 
-$(FLAT_DIR)/%_typical.row: $(FLAT_NETLISTS) $(call flat_spef,TT) $(FLAT_SDC) scripts/flat_timing.tcl
+$(FLAT_DIR)/%_typical.row: $(FLAT_NETLISTS) $(call flat_spef,TT) $(FLAT_SDC) scripts/flat_timing.tcl scripts/port_reference.tcl $(FLAT_REFERENCE_ODB) $(if $(FLAT_REFERENCE_ODB),$(FLAT_REFERENCE_VIEWS)/$(FLAT_BLOCK)_typical.lib)
 	$(call flat_session,typical,TT)
 
 # The sessions run in a make of their own, so that they share FIGURE_JOBS
@@ -109,7 +126,7 @@ flat-timing: $(FLAT_NETLISTS)
 flat-timing-tile: $(FIGURES)/oit_tile.v
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing FLAT_DIR=$(FIGURES)/flat_tile FLAT_TOP=oit_tile \
 	  FLAT_NETLISTS=$(FIGURES)/oit_tile.v FLAT_SPEF=$(FIGURE_TILE_SPEF) FLAT_BLOCK= FLAT_BLOCK_COUNT=0 \
-	  FLAT_BLOCK_SPEF= FLAT_MACRO_LIBS= FLAT_VARS=$(FIGURE_TILE_VARS) FLAT_MODES="func shift" \
+	  FLAT_BLOCK_SPEF= FLAT_MACRO_LIBS= FLAT_VARS=$(FIGURE_TILE_VARS) FLAT_MODES="func shift" FLAT_REFERENCE_ODB= \
 	  FLAT_SDC_func="$(TILE_FUNC_SDC)" FLAT_SDC_shift=constraints/oit_tile_shift.sdc
 
 # ----------------------------------------------------------------------------

@@ -127,6 +127,18 @@ if {$unannotated > 0} {
 # Constraints of the mode
 # ----------------------------------------------------------------------------
 
+# The port budgets count from the register that the top, timed with its
+# tiles as blocks, chose at this mode and corner (scripts/port_reference.tcl).
+# Without it the tiles' flops would move the mean.
+if {[info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) ne ""} {
+  set file [open $::env(FLAT_REFERENCE)]
+  set ::port_reference [string trim [read $file]]
+  close $file
+  if {[dict size $::port_reference] == 0} {
+    lappend errors "no port reference in $::env(FLAT_REFERENCE)"
+  }
+}
+
 set ::clock_tree_built 1
 sta::redirect_string_begin
 foreach sdc $::env(FLAT_SDC) {
@@ -289,6 +301,11 @@ if {$linked > 0} {
   lappend lines "              $::env(FLAT_BLOCK_SPEF) on $linked $::env(FLAT_BLOCK) instances"
 }
 lappend lines "Constraints:  $::env(FLAT_SDC)"
+if {[info exists ::port_reference]} {
+  dict for {clock pin} $::port_reference {
+    lappend lines "Port reference of $clock: $pin"
+  }
+}
 lappend lines "Clock gates held open by their test enable: $opened"
 lappend lines "Unconstrained endpoints: $unconstrained"
 lappend lines ""

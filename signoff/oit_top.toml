@@ -91,7 +91,7 @@ name    = "flat_short_period"
 build   = "tclsh tests/cases/short_core_period.tcl"
 command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=typical"
 says    = "FAIL  setup WNS"
-needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_tile/stages/8_final.spef", "build/oit_top/stages/8_final.odb", "build/oit_top/stages/8_final.spef"]
+needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_tile/stages/8_final.spef", "build/oit_tile/views/oit_tile_typical.lib", "build/oit_top/stages/8_final.odb", "build/oit_top/stages/8_final.spef"]
 
 [[fault]]
 name    = "slvt_swap"
