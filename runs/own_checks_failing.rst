@@ -73,3 +73,20 @@ them caught by no other bench run:
 +------------------------------------------------+------------------------+
 | register reset clears the BIST done bit        | none                   |
 +------------------------------------------------+------------------------+
+
+5 Port Reference of Flat Timing
+===============================
+
+Flat timing takes each clock's port reference from a session of the routed
+top (``scripts/port_reference.tcl``). Two bad inputs were given on run 12's
+build at 7cfe4be:
+
+- A reference file that names a flop that does not exist. The flat session
+  of shift mode at TT stopped while it read the SDC and wrote no result
+  row, which the summary counts as a failed session::
+
+      Error: oit_top_shift.sdc, 72 port reference of clk_core: 0 pins match u_port_register/no_such_flop/CLK
+
+- An empty SDC for the reference session, which then has no clock::
+
+      [ERROR FLW-0041] no clock in /tmp/bad/empty.sdc

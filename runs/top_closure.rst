@@ -388,3 +388,65 @@ misses shift-mode hold at SS by 2.4 ps (section 6).
 Nothing was done about the flat miss in this run. A port reference that the
 flat and the hierarchical sessions share, or hold margin on the scan inputs
 in the repair rounds, would close it, and either needs a rebuild of the top.
+
+8 Flat Timing: One Port Reference
+=================================
+
+Commit 7cfe4be, on run 12's layout (``build/`` of run 12, with the flat
+sessions of ``make flat-timing`` run again).
+
+The port budgets count from the register nearest the mean clock arrival,
+which the SDC finds with ``at_mean_arrival``. Sign-off times the top with
+the tiles as blocks, which the mean leaves out. The flat session differed in
+two ways, found by comparing the reference register of each session with
+the one in sign-off's ``effective.sdc`` of each mode and corner:
+
+- The tiles' flops are registers in the flat netlist and moved the mean
+  (section 6).
+- In shift mode ``test_mode`` holds the test enable of the 64 clock gates at
+  1, and OpenSTA then passes no rising edge through them, so the flops
+  behind them had no clock arrival in the flat session while the SDC was
+  read. Sign-off times those flops and counts them in the mean. The flat
+  session opens those gates only after the SDC (``scripts/flat_timing.tcl``),
+  too late for the reference.
+
+The top's two SDCs now take an optional ``::port_reference``, which only
+flat timing sets; sign-off, the flow and the hand-off sessions still call
+``at_mean_arrival``. A new session of each mode and corner
+(``scripts/port_reference.tcl``) reads the routed top with the tiles'
+timing views of that corner, reads the mode's SDC, opens the held clock
+gates as the flat session does, and names each clock's reference register.
+The flat session then reads the SDC with that register.
+
+A first version without the gate step picked ``u_control/append`` in shift
+mode at FF, where sign-off picks ``u_port_register/remaining_q[1]``, and
+shift mode then failed at all three corners (-5.4 ps at FF on
+``frag_data[124]``). With the gate step, the reference register equals
+sign-off's in all nine sessions, and so does the worst hold slack::
+
+    shift  slow   setup 370.3  hold 6.0  PASS
+    shift  fast   setup 626.1  hold 2.3  PASS
+    shift  typical setup 537.3 hold 7.1  PASS
+    FLAT TIMING PASS
+
++---------------------------------+------------------+------------------+
+| Flat timing, run 12's layout    | Before (83ca0c8) | After (7cfe4be)  |
++=================================+==================+==================+
+| Reference of ``clk_core``,      | 414.6 ps         | 423.1 ps, as     |
+| shift, SS                       |                  | sign-off         |
++---------------------------------+------------------+------------------+
+| Worst hold, shift, SS           | -2.4 ps          | +6.0 ps          |
++---------------------------------+------------------+------------------+
+| Worst hold, every mode, FF      | +2.3 ps          | +2.3 ps          |
++---------------------------------+------------------+------------------+
+| Worst setup, func and bist, SS  | +11.7 ps         | +6.3 ps          |
++---------------------------------+------------------+------------------+
+| Sessions passed                 | 8 of 9           | 9 of 9           |
++---------------------------------+------------------+------------------+
+
+Flat setup in func mode at SS is 2.4 ps under sign-off's +8.7 ps, because
+the flat session times the paths inside and through the tiles on their
+netlists. Sign-off's timing checks were run again on run 12's build with
+the new SDCs (``--only sdc,clocks,slack,exceptions,constrained``): all
+five pass, with the same slack as before (+8.7 ps setup, +2.3 ps hold). Two
+bad inputs were seen to fail (Own Checks Seen Failing, section 5).
