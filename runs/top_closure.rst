@@ -403,8 +403,9 @@ the one in sign-off's ``effective.sdc`` of each mode and corner:
 
 - The tiles' flops are registers in the flat netlist and moved the mean
   (section 6).
-- In shift mode ``test_mode`` holds the test enable of the 64 clock gates at
-  1, and OpenSTA then passes no rising edge through them, so the flops
+- In shift mode ``test_mode`` holds the test enable of every clock gate at
+  1 (16 at the top, 64 with the tiles'), and OpenSTA then passes no rising
+  edge through them, so the top's flops
   behind them had no clock arrival in the flat session while the SDC was
   read. Sign-off times those flops and counts them in the mean. The flat
   session opens those gates only after the SDC (``scripts/flat_timing.tcl``),
