@@ -131,7 +131,7 @@ netlists from random and all-ones starts. The four-state reset simulation and
 the scan shift simulation are the project's own scripts. The bench runs named
 here pass on the RTL (twelve runs, with ``+test=merges`` for the merge
 arithmetic), and gatesim, crossings, power, IR, the four-state reset
-simulation and the scan shift simulation pass on the final netlists of run 12.
+simulation and the scan shift simulation pass on the final netlists of run 13.
 The run ``+test=refusals`` sends every command during BIST, in the head clear
 after BIST and after a core reset, and as a pass starts. Each command is
 refused with ``command_error`` set, and BIST and the pass still end with the

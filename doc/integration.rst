@@ -177,7 +177,7 @@ M6 jogs, and the east tiles see only the M4 stubs of their own pins.
 
 The block's only supply connection is its M9 straps, which are its VDD and
 VSS pins (29 VDD and 30 VSS straps). The chip must place a bump array over
-the block as given below, from the top's grid stage of run 12, which keeps
+the block as given below, from the top's grid stage of run 13, which keeps
 the bump array of run 8.
 
 +------------------------------+-----------------------------------------------------+
@@ -200,7 +200,7 @@ the bump array of run 8.
 Each pad covers two whole M9 straps of its own net, and the sign-off drop
 analysis feeds each of them at four points under the pad, 128 points per net
 (``signoff/oit_top.power.toml``, written by ``make power-sources``). The
-straps of run 12 are listed next, as *Feijoa-OIT Specification*, section
+straps of run 13 are listed next, as *Feijoa-OIT Specification*, section
 8.3, derives them.
 
 +------------+------------+----------------+------------------------------------------+
@@ -236,10 +236,10 @@ compared with the shares below.
 +--------------+-------------+----------------------+----------------------+---------+
 | Level        | Limit       | VDD                  | VSS                  | Run     |
 +==============+=============+======================+======================+=========+
-| ``oit_top``  | 1.9%        | 1.37% (9.6 mV),      | 1.31% (9.2 mV),      | run 12  |
+| ``oit_top``  | 1.9%        | 1.37% (9.6 mV),      | 1.31% (9.2 mV),      | run 13  |
 |              |             | estimate             | estimate             |         |
 +--------------+-------------+----------------------+----------------------+---------+
-| ``oit_tile`` | 0.5%        | 0.25% (1.74 mV)      | 0.23% (1.64 mV)      | run 12  |
+| ``oit_tile`` | 0.5%        | 0.25% (1.74 mV)      | 0.23% (1.64 mV)      | run 13  |
 +--------------+-------------+----------------------+----------------------+---------+
 | Sum          | 2.4%        | 1.62%, estimate      | 1.55%, estimate      |         |
 +--------------+-------------+----------------------+----------------------+---------+
@@ -471,7 +471,7 @@ write to its address.
 ================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the final
-databases of run 12, and ``make handoff-virus`` adds the activity of
+databases of run 13, and ``make handoff-virus`` adds the activity of
 the virus run from the top's sign-off. Each view is also its own make target
 under ``build/handoff/``. Every port of the block is registered at the port or
 driven from flops, so no arc of the timing models passes through an SRAM. Each
@@ -490,50 +490,54 @@ after them.
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | File                             | Make target                              | Run        | Content                            |
 +==================================+==========================================+============+====================================+
-| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 12     | layout with the tiles merged; the  |
+| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 13     | layout with the tiles merged; the  |
 |                                  |                                          |            | SRAMs are empty cells, as their    |
 |                                  |                                          |            | kit has no layout                  |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 12     | abstract of the block, written     |
+| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 13     | abstract of the block, written     |
 |                                  |                                          |            | with the typical model             |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 12     | timing model of the func mode at   |
+| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 13     | timing model of the func mode at   |
 | ``oit_top_fast.lib``,            |                                          |            | SS, FF and TT, port arcs only      |
 | ``oit_top_typical.lib``          |                                          |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 12     | final netlist; it instantiates     |
+| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 13     | final netlist; it instantiates     |
 |                                  |                                          |            | ``oit_tile`` eight times           |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 12     | parasitics of the top; the kit has |
+| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 13     | parasitics of the top; the kit has |
 |                                  |                                          |            | one set of extraction rules for    |
 |                                  |                                          |            | every corner                       |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 12     | constraints of each mode, flat,    |
+| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 13     | constraints of each mode, flat,    |
 | ``oit_top_shift.sdc``,           |                                          |            | port delays against a register     |
 | ``oit_top_bist.sdc``             |                                          |            | clock pin inside the block         |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | ``oit_top_virus_activity.tcl``,  | ``handoff-virus``                        | sign-off   | switching activity of the virus    |
-| ``oit_top_virus_window.txt``     |                                          | of run 12  | run and its resolve window, as the |
+| ``oit_top_virus_window.txt``     |                                          | of run 13  | run and its resolve window, as the |
 |                                  |                                          |            | top's sign-off counted them        |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.v``                   | ``build/handoff/oit_tile.v``             | run 12     | final netlist of the tile          |
+| ``oit_tile.v``                   | ``build/handoff/oit_tile.v``             | run 13     | final netlist of the tile          |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.spef``                | ``build/handoff/oit_tile.spef``          | run 12     | parasitics of the tile, read once  |
+| ``oit_tile.spef``                | ``build/handoff/oit_tile.spef``          | run 13     | parasitics of the tile, read once  |
 |                                  |                                          |            | for each instance by path          |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.gds``,                | ``build/handoff/oit_tile.gds``,          | run 12     | the tile's layout and abstract     |
+| ``oit_tile.gds``,                | ``build/handoff/oit_tile.gds``,          | run 13     | the tile's layout and abstract     |
 | ``oit_tile.lef``                 | ``build/handoff/oit_tile.lef``           |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile_slow.lib``,           | ``build/handoff/oit_tile_<corner>.lib``  | run 12     | the tile's timing models at SS, FF |
+| ``oit_tile_slow.lib``,           | ``build/handoff/oit_tile_<corner>.lib``  | run 13     | the tile's timing models at SS, FF |
 | ``oit_tile_fast.lib``,           |                                          |            | and TT                             |
 | ``oit_tile_typical.lib``         |                                          |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile_func.sdc``,           | ``build/handoff/oit_tile_<mode>.sdc``    | run 12     | the tile's constraints of each     |
+| ``oit_tile_func.sdc``,           | ``build/handoff/oit_tile_<mode>.sdc``    | run 13     | the tile's constraints of each     |
 | ``oit_tile_shift.sdc``           |                                          |            | mode                               |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 
-The hand-off of run 12 holds every view listed, the tile's included, built
-by ``make signoff`` from an empty ``build/``.
+The hand-off of run 13 holds every view listed, the tile's included, built
+by ``make signoff`` from an empty ``build/``. The top's SDCs count the port
+budgets from the register that ``at_mean_arrival`` picks. A session that sets
+``::port_reference`` to a list of clocks and register clock pins before it
+reads them counts from those registers instead; the project's flat timing
+does so, with the registers that the routed top with the tiles' views gives.
 
 The views themselves carry no SRAM timing. The block's own timing sign-off
 behind them, the SRAM power, and the power and IR figures of the sign-off
@@ -551,13 +555,14 @@ Specification*, sections 6 and 8.3.
 11 Open Items
 =============
 
-Both levels pass every check of their sign-off runs on run 12's layout. The
-project's own flat timing of the top with the eight tile netlists misses one
-hold path by 2.4 ps in shift mode at SS, from ``scan_in[42]`` to
-the scan input of a walker flop of lane 0, where sign-off reads +6.0 ps. The
-two sessions read the same SDC, whose port delays count from the mean clock
-arrival at the registers. In the flat netlist that mean includes the tiles'
-flops, and the input launches 8.5 ps earlier. An integrator who drives the
-scan inputs with zero hold margin against the reference register of the
-hand-off SDC should allow for this. The SRAMs' views are typical only, so
+Both levels pass every check of their sign-off runs, whole and with
+``--release``, on run 13's layout, and the project's own checks pass there,
+flat timing of the top with the eight tile netlists included. Flat timing
+counts the port budgets from the same reference register as sign-off
+(*Feijoa-OIT Specification*, section 9.2), and its worst hold equals
+sign-off's at every corner. Hold margins are small: +2.3 ps at the top's
+port register at FF and +6.7 ps inside the tile, so an integrator who drives
+``frag_data`` with zero hold margin against the reference register of the
+hand-off SDC has little to spare. The worst tile scan pin slew is 79.7 ps
+against the tile views' 80 ps limit. The SRAMs' views are typical only, so
 every figure that involves them is an estimate.

@@ -62,6 +62,14 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | release at  |          |           |           |         |         |          |      |            |                      |
 |    | 5194a13)    |          |           |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 13 | 7cfe4be     | oit_tile | sign-off, | +24.3     | 0       | +6.7 FF | 0        | 0    | 3,178.2    | oit_tile_signoff.txt |
+|    | (release    |          | release   |           |         |         |          |      |            |                      |
+|    | 1.0)        |          |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 13 | 7cfe4be     | oit_top  | GDS,      | +8.7      | 0       | +2.3 FF | 0        | 0    | 3,240.4    | top_closure.rst,     |
+|    | (release    |          | sign-off, |           |         |         |          |      |            | oit_top_signoff.txt  |
+|    | 1.0)        |          | release   |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

@@ -450,4 +450,77 @@ the flat session times the paths inside and through the tiles on their
 netlists. Sign-off's timing checks were run again on run 12's build with
 the new SDCs (``--only sdc,clocks,slack,exceptions,constrained``): all
 five pass, with the same slack as before (+8.7 ps setup, +2.3 ps hold). Two
-bad inputs were seen to fail (Own Checks Seen Failing, section 5).
+bad inputs were seen to fail (*Run Record: Own Checks on Bad Inputs*, section 5).
+
+9 Run 13: Release
+=================
+
+Run 13 is ``make signoff`` in a clean clone of commit 7cfe4be whose
+``build/`` started empty, on eight threads, with a copy of the locked limits
+beside the clone so that the lock check runs. It ran without a stop from
+21:02 to 00:11 (3 h 8 min) and returned 0. ``signoff run --release`` then ran
+on the same build and checkout: the tile's (``-j 6``) while the top's whole
+run went on, the top's (``-j 10``) after ``make own-checks`` had ended.
+
++----------------------------+-----------+-------------------------------+
+| Part of ``make signoff``   | Time      | Result                        |
++============================+===========+===============================+
+| Tile, synthesis to views   | 22 min    | DEF and views equal run 12's  |
++----------------------------+-----------+-------------------------------+
+| Top, synthesis to views    | 1 h 47 min| DEF equals run 12's           |
++----------------------------+-----------+-------------------------------+
+| Whole run, tile            | 9 min     | SIGNOFF PASS, 29 passed       |
++----------------------------+-----------+-------------------------------+
+| Whole run, top             | 31 min    | SIGNOFF PASS, 31 passed       |
++----------------------------+-----------+-------------------------------+
+| ``make own-checks``, virus | 19 min    | every own check passes        |
+| activity, IR report        |           |                               |
++----------------------------+-----------+-------------------------------+
+
+The final DEF of each level, the tile's views and every hand-off view equal
+run 12's byte for byte, but for the dates they carry and the top's three
+SDCs, which gained the port reference of section 8. The sign-off figures of
+both levels equal run 12's, and so do the own checks' figures, flat timing
+now included::
+
+    SIGNOFF PASS oit_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS oit_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    FLOORPLAN CHECK PASSED
+    SCAN FLUSH oit_tile PASS: 5 chains, 2975 flops, 851 shift cycles
+    SCAN FLUSH oit_top PASS: 48 chains, 27025 flops, 851 shift cycles
+    GATE BIST PASS: bist and bist_fault on oit_top_8_final with oit_tile_8_final, bench built in 160.91 s
+    RESET X CHECK rtl PASS: every output known at 119 samples in 96 clk_core cycles after release
+    RESET X CHECK netlist PASS: every output known at 119 samples in 96 clk_core cycles after release
+    FLAT TIMING PASS
+    SLVT SHARE PASS: at most 32% of the cells
+    DESIGN FIGURES PASS
+    PASS every run passed and every figure is at its floor
+
+The release runs' verdicts are in the sign-off excerpts of each level
+beside this record. The delayed BIST (``make gatesim-bist-sdf`` and
+``gatesim-bist-sdf-fault``, 39 and 40 minutes) ran at 7cfe4be on run 12's
+build, whose netlists and SPEF are run 13's, during run 13. Both pass at
+943 ps with the SS delays, and the fault run reports exactly the stuck bit
+planted in every node bank::
+
+    GATE BIST SDF PASS: BIST_RESULT 00010000 at 0.943 ns
+    GATE BIST SDF PASS: BIST_RESULT 000100ff at 0.943 ns
+
++-----------------------------+--------------------+--------------------+
+| Top                         | Run 12             | Run 13             |
++=============================+====================+====================+
+| Setup, sign-off, SS         | +8.7 ps            | +8.7 ps            |
++-----------------------------+--------------------+--------------------+
+| Hold, sign-off              | +2.3 ps FF         | +2.3 ps FF         |
++-----------------------------+--------------------+--------------------+
+| Flat timing, worst          | -2.4 ps hold SS,   | +2.3 ps hold FF,   |
+|                             | shift mode         | every session      |
+|                             |                    | passes             |
++-----------------------------+--------------------+--------------------+
+| IR drop, VDD and VSS        | 1.37% and 1.31%    | 1.37% and 1.31%    |
++-----------------------------+--------------------+--------------------+
+| Power, virus window         | 195.0 mW           | 195.0 mW           |
++-----------------------------+--------------------+--------------------+
+| Own checks                  | gate-level and     | all pass           |
+|                             | flat fail          |                    |
++-----------------------------+--------------------+--------------------+

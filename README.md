@@ -10,80 +10,77 @@ timing in every mode and for static IR drop under a power-virus workload.
 
 <img src="runs/oit_top_units.png" width="320" alt="oit_top routed: eight tiles in two columns beside the spine of macros and lane logic, cells coloured by unit">
 
-*The routed top (run 12 of runs/runs.rst), cells coloured by unit: tiles left and right, the
+*The routed top (run 13 of *Flow Runs*), cells coloured by unit: tiles left and right, the
 spine of node banks, head tables and lane logic between them, ports on the south edge.*
 
-Both levels are signed off by `signoff`. Run 12 built both levels to GDS and the hand-off
-views with one `make signoff` from a clean clone and an empty `build/`. The tile's whole run and
-its `signoff run --release` end in SIGNOFF PASS. The top passes sign-off's timing in every mode
-and corner (setup +8.7 ps, hold +2.3 ps), static IR drop (1.37%), DRC, LVS and every other
-check, and its `signoff run --release` on run 12's build ends in SIGNOFF PASS (31 checks).
-Release 1.0 is **not declared**: the project's own flat timing of the top still misses one
-hold path by 2.4 ps in shift mode at SS, and run 12's own gate-level checks failed on a missing
-cell model that was added after it (see Open items). The RTL is frozen at commit 665e05b
-(declared in the specification at f79c000): every later change to `rtl/` needs a reason from a
-report, a review finding or a failing test.
+**Release 1.0 is commit 7cfe4be, built and signed off by run 13.** Run 13 is one `make signoff`
+in a clean clone of 7cfe4be whose `build/` started empty: both levels to GDS, the hand-off
+views, `signoff run` whole at each level and `make own-checks`. It ran without a stop and ended
+in SIGNOFF PASS at `oit_tile` and at `oit_top`, with every own check passing. `signoff run
+--release` then passed at both levels on the same build (sign-off excerpts of each level under `runs/`). Commits after 7cfe4be only record these results. The top passes
+sign-off's timing in every mode and corner (setup +8.7 ps, hold +2.3 ps), static IR drop
+(1.37%), DRC, LVS and every other check, and the project's flat timing of the top with the
+eight tile netlists passes in every mode and corner. What is not signed off, or only
+estimated, is listed under Open items. The RTL is frozen at commit 665e05b (declared in the
+specification at f79c000): every later change to `rtl/` needs a reason from a report, a review
+finding or a failing test.
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. Run 12 is `make signoff` in a clean
-clone whose `build/` started empty at c0b0ffc. It ran without a stop, in 3 h 17 min on eight
-threads. Before its sign-off step began, its checkout was moved to b4aa4bd, which changes only
-`signoff/pending` and documents, so no stage was rebuilt. Its own gate-level checks then failed
-on a missing cell model, which 83ca0c8 added; the top's whole sign-off run and `make
-own-checks` were repeated at 83ca0c8 on a copy of run 12's build, and the top's release run
-used 5194a13, which empties the pending list (runs/top_closure.rst, section 7). Slack figures
-are sign-off's, on the extracted layout with 5% OCV and 28 ps setup uncertainty, unless marked otherwise. Figures of the top that involve the SRAMs rest on their
-typical-only views with a 10% derate and are estimates.
+Each figure names the commit and the run that produced it. Run 13 is `make signoff` in a clean
+clone of 7cfe4be whose `build/` started empty, on eight threads, without a stop, followed by
+`signoff run --release` at both levels on its build (*Run Record: Scan-Input Timing and the Top Rebuild*, section 9). Its
+layout equals run 12's byte for byte: the DEF of each level, and every hand-off view but for
+the dates they carry and the top's SDCs, which gained the flat port reference. Figures measured
+on run 12's build by checks that take longer than an exit run, such as the delayed BIST, hold
+for run 13's too; they name run 12. Slack figures are
+sign-off's, on the extracted layout with 5% OCV and 28 ps setup uncertainty, unless marked
+otherwise. Figures of the top that involve the SRAMs rest on their typical-only views with a
+10% derate and are estimates.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +24.3 ps | run 12 (tile sign-off) | met, signed off (SIGNOFF PASS) |
-| Hold, `oit_tile` | no negative slack at any corner | +6.7 ps FF | run 12 | met, signed off |
-| Core clock, setup, `oit_top` | 943 ps at SS with OCV, every mode | +8.7 ps (`scan_in[35]` to tile 7), every mode | run 12 | met, signed off (release run, 5194a13) |
-| Hold, `oit_top` | no negative slack at any corner | +2.3 ps FF (`frag_data[124]` to its port register), every mode | run 12 | met, signed off |
-| Flat timing, top with eight tiles | no negative slack | func and bist pass at SS, TT and FF (setup +11.7 ps SS, hold +0.1 ps SS); shift passes at TT and FF, and misses hold at SS by 2.4 ps on `scan_in[42]`, where sign-off reads +6.0 ps | 83ca0c8 on run 12's layout, `make flat-timing` | open |
-| Clock-pin slew | 60 ps at typical | tile 30.6 ps; top 43.2 ps (54.2 ps at SS) | run 12, `make design-figures` | met |
-| Clock skew and insertion | within the port budgets | tile 54.5 ps skew, 229 ps insertion; top 167.1 ps skew, 530 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 12, `make design-figures` | measured |
-| Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.25%; top 1.37% VDD, 1.31% VSS; summed 1.62% VDD (estimate, typical-only SRAM views) | run 12, runs/ir_hotspots.rst | met |
-| Power in the virus window | none set | tile 10.5 mW; top 195.0 mW, of it 71.3 mW in the 16 SRAMs (estimate) | run 12 | measured |
-| SRAM power drawn in sign-off | 3.0 mW per node bank, 0.8 mW per head table (estimates) | 3.05 mW per node bank, 5.86 mW per head table | run 8, doc/specification.rst section 8.3 | grid sized for the drawn power |
-| DRC, LVS, routing | clean | tile clean; top 0 router violations, drc, lvs and routing pass | run 12 | met |
-| Clock domain crossings | every crossing listed and checked | top 6 entries, 10 of 10 items pass | run 12 | met |
-| Tile size | about 24,000 cells (at most 48,000) | 23,097 cells at `SORT_DEPTH` 12 | 759bf0f, runs/tile_sort_depth.rst | met |
-| Top size | about 13,000 cells planned (at most 26,000) | 21,279 cells | run 12 | over the plan, under the limit; reason in the specification, section 8.2 |
-| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,145 um2 | run 12 | met |
-| Scan chains | at most 600 flops, one clock each, flushed | tile 5 x 595; top 48 chains, 27,025 flops, all flushed | 83ca0c8 on run 12, `make gatesim` | met |
-| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass on the final netlists | 83ca0c8 on run 12, `make gatesim` | met |
-| BIST with extracted delays | at 943 ps | passes on run 8's netlists with SS delays in Icarus; no timing checks run, so the at-speed claim rests on the bist mode's static timing | 2b09ea9, `make gatesim-bist-sdf` (70 minutes, not in own-checks) | measured on run 8 |
-| No unknown output after reset | four-state simulation | every output known, RTL and netlist | 83ca0c8 on run 12, `make gatesim` | met |
-| SLVT share | at most 32% of cells | tile 22.7%, top 21.5%, whole 22.5% | 83ca0c8 on run 12, `make slvt-share` | met |
-| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 12 | met |
-| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 12 | met |
-| Coverage | 90% of lines and branches | top 99.4% lines, 99.7% branches; tile 100% and 100% (12 runs) | 83ca0c8, `make coverage` (in CI) | met |
-| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20); the six survivors are shown equivalent in `make equivalence` (runs/mutants.rst) | run 12 | met |
-| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 12 | met |
+| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +24.3 ps | run 13 (tile sign-off) | met, signed off (SIGNOFF PASS) |
+| Hold, `oit_tile` | no negative slack at any corner | +6.7 ps FF | run 13 | met, signed off |
+| Core clock, setup, `oit_top` | 943 ps at SS with OCV, every mode | +8.7 ps (`scan_in[35]` to tile 7), every mode | run 13 | met, signed off (SIGNOFF PASS) |
+| Hold, `oit_top` | no negative slack at any corner | +2.3 ps FF (`frag_data[124]` to its port register), every mode | run 13 | met, signed off |
+| Flat timing, top with eight tiles | no negative slack | every mode passes at SS, TT and FF: setup +6.3 ps (func and bist, SS), hold +2.3 ps (FF), +6.0 ps (SS), +7.1 ps (TT), each hold equal to sign-off's | run 13, `make flat-timing` | met |
+| Clock-pin slew | 60 ps at typical | tile 30.6 ps; top 43.2 ps (54.2 ps at SS) | run 13, `make design-figures` | met |
+| Clock skew and insertion | within the port budgets | tile 54.5 ps skew, 229 ps insertion; top 167.1 ps skew, 530 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 13, `make design-figures` | measured |
+| Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.25%; top 1.37% VDD, 1.31% VSS; summed 1.62% VDD (estimate, typical-only SRAM views) | run 13, *Static IR Drop Hot Spots* | met |
+| Power in the virus window | none set | tile 10.5 mW; top 195.0 mW, of it 71.3 mW in the 16 SRAMs (estimate) | run 13 | measured |
+| SRAM power drawn in sign-off | 3.0 mW per node bank, 0.8 mW per head table (estimates) | 3.05 mW per node bank, 5.86 mW per head table | run 8, *Feijoa-OIT Specification*, section 8.3 | grid sized for the drawn power |
+| DRC, LVS, routing | clean | tile clean; top 0 router violations, drc, lvs and routing pass | run 13 | met |
+| Clock domain crossings | every crossing listed and checked | top 6 entries, 10 of 10 items pass | run 13 | met |
+| Tile size | about 24,000 cells (at most 48,000) | 23,097 cells at `SORT_DEPTH` 12 | 759bf0f, *Run Record: Tile Size and Sort Depth* | met |
+| Top size | about 13,000 cells planned (at most 26,000) | 21,279 cells | run 13 | over the plan, under the limit; reason in the specification, section 8.2 |
+| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,145 um2 | run 13 | met |
+| Scan chains | at most 600 flops, one clock each, flushed | tile 5 x 595; top 48 chains, 27,025 flops, all flushed | run 13, `make gatesim` | met |
+| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass on the final netlists | run 13, `make gatesim` | met |
+| BIST with extracted delays | at 943 ps | passes with SS delays in Icarus, and with a stuck bit planted in every node bank reports exactly those; no timing checks run, so the at-speed claim rests on the bist mode's static timing | 7cfe4be on run 12's netlists (equal to run 13's), `make gatesim-bist-sdf` and `gatesim-bist-sdf-fault` (40 minutes each, not in own-checks) | met |
+| No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 13, `make gatesim` | met |
+| SLVT share | at most 32% of cells | tile 22.7%, top 21.5%, whole 22.5% | run 13, `make slvt-share` | met |
+| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 13 | met |
+| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 13 | met |
+| Coverage | 90% of lines and branches | top 99.4% lines, 99.7% branches; tile 100% and 100% (12 runs) | run 13, `make coverage` (also in CI) | met |
+| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20); the six survivors are shown equivalent in `make equivalence` (*Run Record: Mutants and Tests*) | run 13 | met |
+| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 13 | met |
 
 ## Open items
 
-- Flat timing of the top with the eight tile netlists misses hold in shift mode at SS by
-  2.4 ps, from `scan_in[42]` to the scan input of a walker flop of lane 0. Sign-off reads
-  +6.0 ps on the same path. The SDC takes the port reference from the mean clock arrival at the
-  registers, and in the flat netlist that mean includes the tiles' 23,800 flops, so the flat
-  session launches the input 8.5 ps earlier. A port reference that both sessions share, or hold
-  margin on the scan inputs in the repair rounds, would close it, and either needs a rebuild of
-  the top (runs/top_closure.rst, sections 6 and 7).
-- The exit run is not complete as the closure asks: run 12's `make signoff` ran at c0b0ffc, its
-  checkout was moved to b4aa4bd (pending list and documents only) before its sign-off step,
-  and its scan flush, reset check, gate-level BIST and three fault cases of the top failed on
-  the missing `SDFHx1_ASAP7_75t_SL` model. Those were repeated at 83ca0c8 on a copy of run 12's
-  build and pass there, and the top's release run used 5194a13 on the same build.
+Nothing below stops sign-off; each is a weakness or a figure that is only estimated.
+
+- The SRAM macros have typical-only views. Timing through them, their power and the IR figures
+  that use it are estimates with a 10% derate (*Feijoa-OIT Integration Notes*, section 10).
 - Hold at the top is +2.3 ps at FF, and the tile's is +6.7 ps, under the 10 ps aimed for.
 - The worst data-pin slew at the top is 79.7 ps against the tile views' 80 ps limit
   (`g_lane[5].u_tile/scan_in[3]`, SS).
-- Survivors 102 and 109 are shown equivalent partly by simulation, not proof (runs/mutants.rst).
+- The delayed BIST runs with the extracted delays but without timing checks, which Icarus does
+  not support; the at-speed claim rests on the bist mode's static timing. It ran on run 12's
+  netlists, which equal run 13's, and is not part of `make signoff`.
+- Survivors 102 and 109 are shown equivalent partly by simulation, not proof (*Run Record: Mutants and Tests*).
 - The figures of runs/signoff.csv were recorded by the top's whole run of run 10 (`--record`);
-  run 12's lie within the 2% that sign-off's record check allows.
+  run 13's lie within the 2% that sign-off's record check allows.
 
 ## Repository
 
