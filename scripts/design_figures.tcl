@@ -85,6 +85,8 @@ set core  [$block getCoreArea]
 set core_area  [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
@@ -95,6 +97,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -119,6 +125,9 @@ puts $file "$level at $corner: $::env(FIGURE_ODB), $::env(FIGURE_SPEF)"
 puts $file [format "Core %.1f um2, cells %.1f um2, macros %.1f um2" $core_area $cell_area $macro_area]
 puts $file [format "Utilization %.1f%% of the core, cells %.1f%% of the area outside macros" \
   $utilization $free_utilization]
+puts $file [format "Spare cells %d, %.1f um2; without them utilization %.1f%%, cells %.1f%% outside macros" \
+  $spare_count $spare_area [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}] \
+  [expr {100.0 * ($cell_area - $spare_area) / ($core_area - $macro_area)}]]
 close $file
 report_clock_latency -digits 1 >> $report
 report_clock_skew -setup -digits 1 >> $report
@@ -185,6 +194,8 @@ foreach line $lines {
   puts [format "Largest clock-pin slew of %s: %.1f ps at %s" $name $slew $pin]
 }
 puts [format "Cells %.1f%% of the area outside macros" $free_utilization]
+puts [format "Spare cells %d, %.1f um2; without them cells %.1f%% of the area outside macros" \
+  $spare_count $spare_area [expr {100.0 * ($cell_area - $spare_area) / ($core_area - $macro_area)}]]
 foreach error $errors {
   puts "FAIL  $error"
 }

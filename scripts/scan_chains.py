@@ -306,7 +306,10 @@ def main():
             errors.append(f"chain {chain} holds {len(flops)} flops, more than {options.max_length}")
         chains[chain] = (flops, inverts % 2)
 
+    # Spare flops have their clock tied and join no chain.
     scan, unscanned = design.flops(top.name)
+    spares = [flop for flop in scan if flop.rsplit("/", 1)[-1].startswith("spare_")]
+    scan = [flop for flop in scan if not flop.rsplit("/", 1)[-1].startswith("spare_")]
     placed = {}
     for chain, (flops, parity) in chains.items():
         for flop in flops:
@@ -324,7 +327,8 @@ def main():
     for chain, (flops, parity) in sorted(chains.items()):
         first = flops[0] if flops else "-"
         print(f"{chain:>5}  {len(flops):>6}  {parity:>6}  {first}")
-    print(f"scan flops {len(scan)}, on chains {len(placed)}, flops and latches without scan {len(unscanned)}")
+    print(f"scan flops {len(scan)}, on chains {len(placed)}, flops and latches without scan {len(unscanned)}, "
+          f"spare flops {len(spares)}")
 
     with open(options.out, "w") as table:
         for chain, (flops, parity) in sorted(chains.items()):

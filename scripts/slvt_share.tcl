@@ -28,7 +28,7 @@ foreach {level odb} $::env(SLVT_LEVELS) {
   set instances [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match spare_* [$inst getName]]} {
       continue
     }
     set name [$master getName]
@@ -53,7 +53,7 @@ proc total {counts} {
 }
 
 set columns "%-10s %8s %8s %8s %8s %6s %8s  %s"
-puts "Standard cells by threshold voltage, fill, decap and taps aside."
+puts "Standard cells by threshold voltage, fill, decap, taps and spare cells aside."
 puts [format $columns level cells SLVT LVT RVT other "SLVT %" verdict]
 
 # The whole design is the top's own cells plus a block's for every copy.

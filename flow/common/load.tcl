@@ -92,10 +92,13 @@ proc check_stage {{legal 0}} {
   set block [ord::get_db_block]
   set failures 0
 
+  # Spare flops have their clock pins tied, so they are the only unclocked
+  # registers allowed.
   utl::teeStringBegin
-  check_setup -unconstrained_endpoints -no_clock -loops
+  check_setup -unconstrained_endpoints -no_clock -loops -verbose
   set report [utl::teeStringEnd]
-  if {[regexp {[1-9]\d* unconstrained endpoints|unclocked register|combinational loop} $report]} {
+  set unclocked [regexp -all -line {^\s+(?!spare_)\S+/CLK$} $report]
+  if {[regexp {[1-9]\d* unconstrained endpoints|combinational loop} $report] || $unclocked > 0} {
     puts "check_stage: unconstrained timing, see above"
     incr failures
   }

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage $::env(STITCH_ODB)
+load_stage $::env(SPARES_ODB)
 set_cell_choices
 estimate_parasitics -placement
 
