@@ -45,6 +45,7 @@ mkdir -p $(call logs,$(1)) && env \
   SCAN_ODB=$(call stages,$(1))/4_scan.odb \
   GLOBAL_ODB=$(call stages,$(1))/5_1_global.odb \
   STITCH_ODB=$(call stages,$(1))/5_2_stitch.odb \
+  SPARES_ODB=$(call stages,$(1))/5_3_spares.odb \
   $(4) \
   /usr/bin/time -f "$(notdir $(3)) %e s" -a -o $(call stages,$(1))/times.txt \
   $(OPENROAD) $(2) > $(call logs,$(1))/$(basename $(notdir $(3))).log 2>&1 \
@@ -103,7 +104,14 @@ $(TILE_ST)/5_1_global.odb: $(TILE_ST)/4_scan.odb $(call src,flow/common/place_gl
 $(TILE_ST)/5_2_stitch.odb: $(TILE_ST)/5_1_global.odb $(call src,flow/common/scan_stitch.tcl)
 	$(call stage,$(TILE),flow/common/scan_stitch.tcl,$@,SCAN_BAND=5.4 SCAN_DOMAINS="clk_core 0 $(TILE_CHAINS)" SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L)
 
-$(TILE_ST)/5_3_place.odb: $(TILE_ST)/5_2_stitch.odb $(call src,flow/common/place_detail.tcl)
+# Spare clusters on a 14 x 18 um grid reach every cell within 12 um; two
+# more sit on the pixel FIFO and its credit logic.
+TILE_SPARES := SPARE_PITCH="14 18" SPARE_MIN_CELLS=200 SPARE_DISTANCE=12 SPARE_UNITS="u_fifo/* 2"
+
+$(TILE_ST)/5_3_spares.odb: $(TILE_ST)/5_2_stitch.odb $(call src,flow/common/spares.tcl)
+	$(call stage,$(TILE),flow/common/spares.tcl,$@,$(TILE_SPARES))
+
+$(TILE_ST)/5_4_place.odb: $(TILE_ST)/5_3_spares.odb $(call src,flow/common/place_detail.tcl)
 	$(call stage,$(TILE),flow/common/place_detail.tcl,$@)
 
 # Timing views of the routed tile, one corner a session, and the abstract
@@ -122,7 +130,7 @@ views-tile: $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib $(TI
 # margin covers the 4 to 6 ps that the tile loses when the top is timed flat.
 TILE_TREE  := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=10
 
-$(TILE_ST)/6_1_cts.odb: $(TILE_ST)/5_3_place.odb $(call src,flow/common/clock_tree.tcl) $(call src,flow/common/corners.tcl)
+$(TILE_ST)/6_1_cts.odb: $(TILE_ST)/5_4_place.odb $(call src,flow/common/clock_tree.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/clock_tree.tcl,$@,PLACE_ODB=$< $(TILE_TREE))
 
 # Global-route adjustments follow the congestion map. M6 keeps the top's
@@ -156,8 +164,8 @@ $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
   --lef-files $(STREAM_LEFS) $(3) --reference-dir $(call stages,$(1))
 GDS_ALLOW_EMPTY="$(4)" klayout -zz -rd design_name=$(1) -rd in_def=$< -rd in_files="$(STREAM_GDS) $(2)" \
   -rd seal_file= -rd out_file=$@ -rd tech_file=$(call stages,$(1))/klayout.lyt -rd layer_map= \
-  -r $(FLOW_HOME)/util/def2stream.py > $(call logs,$(1))/8_final_gds.log 2>&1 \
-  || { tail -20 $(call logs,$(1))/8_final_gds.log; exit 1; }
+  -r $(FLOW_HOME)/util/def2stream.py > $(call logs,$(1))/$(basename $(notdir $@))_gds.log 2>&1 \
+  || { tail -20 $(call logs,$(1))/$(basename $(notdir $@))_gds.log; exit 1; }
 endef
 
 # The DEF has no recipe of its own, so make keeps its old date within a run:
@@ -170,13 +178,14 @@ cts-tile:   $(TILE_ST)/6_1_cts.odb
 route-tile: $(TILE_ST)/7_2_droute.odb
 final-tile: $(TILE_ST)/8_final.gds
 
-.PHONY: synth-tile floorplan-tile pdn-tile scan-tile global-tile place-tile
+.PHONY: synth-tile floorplan-tile pdn-tile scan-tile global-tile spares-tile place-tile
 synth-tile:     $(TILE_RES)/1_synth.odb
 floorplan-tile: $(TILE_ST)/2_floorplan.odb
 pdn-tile:       $(TILE_ST)/3_pdn.odb
 scan-tile:      $(TILE_ST)/4_scan.odb
 global-tile:    $(TILE_ST)/5_1_global.odb
-place-tile:     $(TILE_ST)/5_3_place.odb
+spares-tile:    $(TILE_ST)/5_3_spares.odb
+place-tile:     $(TILE_ST)/5_4_place.odb
 
 synth:     synth-tile synth-top
 floorplan: floorplan-tile floorplan-top
@@ -240,7 +249,16 @@ TOP_SCAN        := SCAN_BAND=5.4 SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L SCAN_FIRST_S
 $(TOP_ST)/5_2_stitch.odb: $(TOP_ST)/5_1_global.odb $(call src,flow/common/scan_stitch.tcl) $(call src,rtl/oit_pkg.sv)
 	$(call stage,$(TOP),flow/common/scan_stitch.tcl,$@,$(TOP_BLOCKS) $(TOP_SCAN))
 
-$(TOP_ST)/5_3_place.odb: $(TOP_ST)/5_2_stitch.odb $(call src,flow/common/place_detail.tcl)
+# A 64 x 40 um grid covers the spine and the port band, and clusters in the
+# macro columns and band corners bring every cell within 36 um. Lanes get a
+# cluster on their append and walker control, and the register block three.
+TOP_SPARES := SPARE_PITCH="64 40" SPARE_MIN_CELLS=200 SPARE_DISTANCE=36 \
+              SPARE_UNITS="u_registers/* 3 $(foreach lane,0 1 2 3 4 5 6 7,g_lane?$(lane)?.u_lane/u_[aw]* 1)"
+
+$(TOP_ST)/5_3_spares.odb: $(TOP_ST)/5_2_stitch.odb $(call src,flow/common/spares.tcl)
+	$(call stage,$(TOP),flow/common/spares.tcl,$@,$(TOP_BLOCKS) $(TOP_SPARES))
+
+$(TOP_ST)/5_4_place.odb: $(TOP_ST)/5_3_spares.odb $(call src,flow/common/place_detail.tcl)
 	$(call stage,$(TOP),flow/common/place_detail.tcl,$@,$(TOP_BLOCKS))
 
 # The tiles and clock gates stay on the macro tree, each behind a buffer of
@@ -255,7 +273,7 @@ TOP_ROUTE  := GROUTE_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2" DRO
               GROUTE_RESISTANCE_AWARE=1
 TOP_VIEWS  := $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib
 
-$(TOP_ST)/6_1_cts.odb: $(TOP_ST)/5_3_place.odb $(TOP_VIEWS) $(call src,flow/common/clock_tree.tcl) $(call src,flow/oit_top/macro_clocks.tcl) $(call src,flow/common/corners.tcl)
+$(TOP_ST)/6_1_cts.odb: $(TOP_ST)/5_4_place.odb $(TOP_VIEWS) $(call src,flow/common/clock_tree.tcl) $(call src,flow/oit_top/macro_clocks.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/clock_tree.tcl,$@,PLACE_ODB=$< $(TOP_BLOCKS) $(TOP_TREE))
 
 $(TOP_ST)/7_1_groute.odb: $(TOP_ST)/6_1_cts.odb $(call src,flow/common/route_global.tcl) $(call src,flow/common/corners.tcl)
@@ -293,12 +311,81 @@ eco-top:   $(TOP_ST)/7_4_eco.odb
 route-top: $(TOP_ST)/7_2_droute.odb
 final-top: $(TOP_ST)/8_final.gds
 
-.PHONY: floorplan-top pdn-top scan-top global-top place-top
+.PHONY: floorplan-top pdn-top scan-top global-top spares-top place-top
 floorplan-top: $(TOP_ST)/2_floorplan.odb
 pdn-top:       $(TOP_ST)/3_pdn.odb
 scan-top:      $(TOP_ST)/4_scan.odb
 global-top:    $(TOP_ST)/5_1_global.odb
-place-top:     $(TOP_ST)/5_3_place.odb
+spares-top:    $(TOP_ST)/5_3_spares.odb
+place-top:     $(TOP_ST)/5_4_place.odb
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The functional change after release 1.0 is made in metal only on the routed
+# top. rtl/ and tb/ stay as frozen, and eco/*.patch is applied to a copy of
+# them, which designs/oit_top_eco.json names.
+ECO         := $(BUILD)/oit_top_eco
+ECO_ST      := $(ECO)/stages
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+TOP_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/oit_top.json"))["bench"]["files"]))')
+
+$(ECO_SRC)/applied: $(call src,$(ECO_PATCHES) $(TOP_RTL) $(TOP_BENCH))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/applied
+
+$(ECO)/results/asap7/oit_top/base/1_2_yosys.v: $(ECO_SRC)/applied $(call src,eco/config.mk flow/oit_top/config.mk designs/oit_top_eco.json)
+	@mkdir -p $(ECO_ST)
+	/usr/bin/time -f "1_2_yosys.v %e s" -a -o $(ECO_ST)/times.txt \
+	  $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HOME=$(ECO) \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $@
+
+$(ECO_ST)/1_synth.v: $(ECO)/results/asap7/oit_top/base/1_2_yosys.v
+	perl -0pe 's/\boit_tile\s+#\(.*?\n\s*\)\s*(\\g_lane)/oit_tile $$1/gs' $< > $@
+
+# The patch is derived from the fan-in cones of the registers whose RTL
+# changed, in the base layout and in the new synthesis, and mapped onto the
+# spare cell types alone.
+ECO_CONES   := CONE_REGISTERS="u_registers/*" CONE_OUTPUTS=
+SPARE_TYPES := $(addsuffix _ASAP7_75t_L,INVx1 BUFx2 NAND2x1 NOR2x1 NAND3x1 NOR3x1 AOI21x1 OAI21x1 AOI22x1 XOR2x1)
+slow_libs    = $(foreach vt,$(1),$(foreach group,SIMPLE AO OA,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+
+$(ECO_ST)/cones_base.v: $(TOP_ST)/8_final.odb $(call src,eco/cones.tcl)
+	$(call stage,$(TOP),eco/cones.tcl,$@,$(TOP_BLOCKS) $(ECO_CONES) CONE_SOURCE=$< CONE_OUT=$@ CONE_MODULE=cones_base)
+
+$(ECO_ST)/cones_new.v: $(ECO_ST)/1_synth.v $(TILE_VIEWS)/oit_tile.lef $(TILE_VIEWS)/oit_tile_slow.lib $(call src,eco/cones.tcl)
+	$(call stage,$(TOP),eco/cones.tcl,$@,$(TOP_BLOCKS) $(ECO_CONES) CONE_SOURCE=$< CONE_OUT=$@ CONE_MODULE=cones_new)
+
+$(ECO_ST)/patch.txt: $(ECO_ST)/cones_base.v $(ECO_ST)/cones_new.v $(call src,eco/derive.py)
+	python3 eco/derive.py --base $(ECO_ST)/cones_base.v --new $(ECO_ST)/cones_new.v \
+	  --liberty $(call slow_libs,LVT SLVT) --map $(call slow_libs,LVT) \
+	  --cells $(SPARE_TYPES) --out $(ECO_ST)/patch.v --list $@ --work $(ECO_ST)/derive \
+	  > $(call logs,$(TOP))/eco_derive.log 2>&1 || { tail -20 $(call logs,$(TOP))/eco_derive.log; exit 1; }
+	@head -4 $(call logs,$(TOP))/eco_derive.log
+
+# The patched top is the released one, with a sign-off configuration of its
+# own.
+TOP_SIGNOFF := oit_top_eco
+
+$(TOP_ST)/9_eco.odb: $(TOP_ST)/8_final.odb $(ECO_ST)/patch.txt $(call src,eco/apply.tcl) $(call src,flow/common/corners.tcl)
+	$(call stage,$(TOP),eco/apply.tcl,$@,BASE_ODB=$< BASE_SPEF=$(TOP_ST)/8_final.spef PATCH_LIST=$(ECO_ST)/patch.txt $(TOP_BLOCKS) $(TOP_ROUTE))
+
+$(TOP_ST)/9_eco.def: $(TOP_ST)/9_eco.odb
+
+$(TOP_ST)/9_eco.gds: $(TOP_ST)/9_eco.def $(TILE_ST)/8_final.gds $(TOP_ST)/9_eco.odb
+	$(call stream,$(TOP),$(TILE_ST)/8_final.gds,$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef $(TILE_VIEWS)/oit_tile.lef,fake.*)
+
+.PHONY: patch-top
+patch-top: $(TOP_ST)/9_eco.gds $(ECO_ST)/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Power sources
@@ -321,19 +408,19 @@ TOP_MODES    := func shift bist
 SDC_func     := constraints/oit_top_func.sdc constraints/test_off.sdc
 SDC_shift    := constraints/oit_top_shift.sdc
 SDC_bist     := $(SDC_func) constraints/oit_top_bist.sdc
-HANDOFF_TOP  := HANDOFF_ODB=$(TOP_ST)/8_final.odb HANDOFF_SPEF=$(TOP_ST)/8_final.spef HANDOFF_DIR=$(HANDOFF)
+HANDOFF_TOP  := HANDOFF_ODB=$(TOP_ST)/9_eco.odb HANDOFF_SPEF=$(TOP_ST)/9_eco.spef HANDOFF_DIR=$(HANDOFF)
 
-$(HANDOFF)/oit_top_%.lib: $(TOP_ST)/8_final.odb $(TILE_VIEWS)/oit_tile_%.lib $(call src,flow/common/handoff.tcl) $(call src,flow/common/input_checks.tcl) $(call src,$(SDC_func))
+$(HANDOFF)/oit_top_%.lib: $(TOP_ST)/9_eco.odb $(TILE_VIEWS)/oit_tile_%.lib $(call src,flow/common/handoff.tcl) $(call src,flow/common/input_checks.tcl) $(call src,$(SDC_func))
 	$(call stage,$(TOP),flow/common/handoff.tcl,$@,$(HANDOFF_TOP) HANDOFF_CORNER=$* \
 	  HANDOFF_BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_$*.lib HANDOFF_SDC="$(SDC_func)")
 
 $(HANDOFF)/oit_top.lef $(HANDOFF)/oit_top.v $(HANDOFF)/oit_top.spef: $(HANDOFF)/oit_top_typical.lib
 
-$(HANDOFF)/oit_top_%.sdc: $(TOP_ST)/8_final.odb $(call src,flow/common/handoff.tcl) $(call src,$(SDC_bist)) $(call src,$(SDC_shift))
+$(HANDOFF)/oit_top_%.sdc: $(TOP_ST)/9_eco.odb $(call src,flow/common/handoff.tcl) $(call src,$(SDC_bist)) $(call src,$(SDC_shift))
 	$(call stage,$(TOP),flow/common/handoff.tcl,$@,$(HANDOFF_TOP) HANDOFF_CORNER=typical \
 	  HANDOFF_BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_typical.lib HANDOFF_MODE=$* HANDOFF_SDC="$(SDC_$*)")
 
-$(HANDOFF)/oit_top.gds: $(TOP_ST)/8_final.gds
+$(HANDOFF)/oit_top.gds: $(TOP_ST)/9_eco.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -401,7 +488,7 @@ endef
 runs/oit_tile_units.png: $(TILE_ST)/8_final.def $(call src,scripts/unit_picture.py)
 	$(call unit_picture,$(TILE) run $(TILE_RUN))
 
-runs/oit_top_units.png: $(TOP_ST)/8_final.def $(TILE_VIEWS)/oit_tile.lef $(call src,scripts/unit_picture.py)
+runs/oit_top_units.png: $(TOP_ST)/9_eco.def $(TILE_VIEWS)/oit_tile.lef $(call src,scripts/unit_picture.py)
 	$(call unit_picture,$(TOP) run $(TOP_RUN),$(TILE_VIEWS)/oit_tile.lef)
 
 .PHONY: pictures
@@ -415,10 +502,10 @@ IR_FILES = $(foreach net,VDD VSS,$(BUILD)/signoff/$(1)/ir/$(net).voltage.csv) $(
 ir-report: runs/ir_hotspots.rst
 
 runs/ir_hotspots.rst runs/oit_tile_drop.png runs/oit_top_drop.png &: \
-    $(call IR_FILES,$(TILE)) $(call IR_FILES,$(TOP)) $(call src,scripts/ir_report.py)
+    $(call IR_FILES,$(TILE)) $(call IR_FILES,$(TOP_SIGNOFF)) $(call src,scripts/ir_report.py)
 	python3 scripts/ir_report.py --supply 0.7 --rst runs/ir_hotspots.rst \
 	  --level $(BUILD)/signoff/$(TILE) runs/oit_tile_drop.png "run $(TILE_RUN)" \
-	  --level $(BUILD)/signoff/$(TOP) runs/oit_top_drop.png "run $(TOP_RUN)"
+	  --level $(BUILD)/signoff/$(TOP_SIGNOFF) runs/oit_top_drop.png "run $(TOP_RUN)"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -450,17 +537,23 @@ own-checks: check-floorplan-tile gatesim figures coverage
 
 # Each level's function checks run in a folder of their own, beside the tile
 # flow, which takes its own four threads. Coverage runs from RTL freeze on.
+# The frozen top's RTL and bench stay as they were at release 1.0, so its
+# mutants run with the patched top's only.
 ci: ci-function ci-flow ci-early coverage equivalence
 
-ci-function:
+coverage: $(ECO_SRC)/applied
+
+ci-function: $(ECO_SRC)/applied
 	signoff run signoff/oit_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_oit_tile
-	signoff run signoff/oit_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_oit_top
+	signoff run signoff/oit_top.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_oit_top
+	signoff run signoff/oit_top_eco.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_oit_top_eco
 
 ci-flow: check-floorplan-tile
 
-ci-early: $(TILE_ST)/5_2_stitch.odb $(TOP_ST)/1_synth.v
+ci-early: $(TILE_ST)/5_2_stitch.odb $(TOP_ST)/1_synth.v $(ECO_ST)/1_synth.v
 	signoff run signoff/oit_tile.toml --early $(TILE_ST)/5_2_stitch.odb
 	signoff run signoff/oit_top.toml --early $(TOP_ST)/1_synth.v
+	signoff run signoff/oit_top_eco.toml --early $(ECO_ST)/1_synth.v
 
 clean:
 	rm -rf $(BUILD)/oit_tile $(BUILD)/oit_top
@@ -469,14 +562,19 @@ clean:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS and the hand-off views, then the sign-off command at
-# each level and the project's own checks. Every part runs even when an
-# earlier one fails, and the target fails if any did.
+# Both levels to GDS with the ECO and the hand-off views, then the sign-off
+# command at each level and the project's own checks. Every part runs even
+# when an earlier one fails, and the target fails if any did. The top is
+# signed off as patched, and signoff-base judges the base layout alone.
+.PHONY: signoff-base
+signoff-base: final-tile views-tile final-top
+	signoff run signoff/oit_top.toml -j $(NUM_CORES)
+
 .PHONY: signoff
-signoff: final-tile views-tile final-top handoff
+signoff: final-tile views-tile final-top patch-top handoff
 	status=0; \
 	signoff run signoff/oit_tile.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/oit_top.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(TOP_SIGNOFF).toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-virus ir-report || status=1; \
 	exit $$status
@@ -484,11 +582,11 @@ signoff: final-tile views-tile final-top handoff
 # The virus run's activity on the top's final netlist, as sign-off counted it
 # over the resolve window, joins the hand-off with that window.
 .PHONY: handoff-virus
-handoff-virus: $(BUILD)/signoff/$(TOP)/activity/activity.tcl $(BUILD)/signoff/$(TOP)/report.json
+handoff-virus: $(BUILD)/signoff/$(TOP_SIGNOFF)/activity/activity.tcl $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json
 	@mkdir -p $(HANDOFF)
 	cp $< $(HANDOFF)/oit_top_virus_activity.tcl
 	python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
 	  print("resolve_start_ns %g\nresolve_end_ns %g" % (f["bench_resolve_start_ns"], f["bench_resolve_end_ns"]))' \
-	  $(BUILD)/signoff/$(TOP)/report.json > $(HANDOFF)/oit_top_virus_window.txt
+	  $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json > $(HANDOFF)/oit_top_virus_window.txt
 
 include scripts/figures.mk

@@ -9,12 +9,13 @@ COVERAGE_TOP_BRANCH    ?= 98
 COVERAGE_TILE_LINE     ?= 98
 COVERAGE_TILE_BRANCH   ?= 98
 
+COVERAGE_TOP_DESIGN    ?= designs/oit_top_eco.json
 COVERAGE_TILE_INSTANCE ?= dut.g_lane[*].u_tile
 COVERAGE_JOBS          ?= 4
 
 .PHONY: coverage
 coverage:
 	python3 scripts/coverage.py --out build/coverage --jobs $(COVERAGE_JOBS) \
-	  --top designs/oit_top.json --top-line $(COVERAGE_TOP_LINE) --top-branch $(COVERAGE_TOP_BRANCH) \
+	  --top $(COVERAGE_TOP_DESIGN) --top-line $(COVERAGE_TOP_LINE) --top-branch $(COVERAGE_TOP_BRANCH) \
 	  --tile designs/oit_tile.json --tile-line $(COVERAGE_TILE_LINE) --tile-branch $(COVERAGE_TILE_BRANCH) \
 	  --tile-instance '$(COVERAGE_TILE_INSTANCE)'

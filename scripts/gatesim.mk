@@ -7,7 +7,8 @@
 # A netlist is written again whenever its database is newer.
 GATESIM          := $(CURDIR)/build/gatesim
 GATESIM_TILE_ODB ?= build/oit_tile/stages/8_final.odb
-GATESIM_TOP_ODB  ?= build/oit_top/stages/8_final.odb
+GATESIM_TOP_ODB  ?= build/oit_top/stages/9_eco.odb
+GATESIM_DESIGN   ?= designs/oit_top_eco.json
 
 GATESIM_TILE     := oit_tile_$(basename $(notdir $(GATESIM_TILE_ODB)))
 GATESIM_TOP      := oit_top_$(basename $(notdir $(GATESIM_TOP_ODB)))
@@ -19,8 +20,8 @@ GATESIM_TILE_CHAINS := $(call gatesim_pkg,TILE_SCAN_CHAINS)
 GATESIM_TOP_CHAINS  := $(shell expr $(call gatesim_pkg,LANES) \* $(GATESIM_TILE_CHAINS) \
                          + $(call gatesim_pkg,TOP_CORE_SCAN_CHAINS) + $(call gatesim_pkg,TOP_REG_SCAN_CHAINS))
 
-GATESIM_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/oit_top.json"))["files"]))')
-GATESIM_BENCH    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/oit_top.json"))["bench"]["files"]))')
+GATESIM_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GATESIM_DESIGN))
+GATESIM_BENCH    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(GATESIM_DESIGN))
 GATESIM_MACROS   := tb/models/oit_memory_fault_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_32x46.sv
 GATESIM_CELLS    := $(GATESIM)/asap7_cells.v tb/gate/asap7_sequential_cells.sv
 

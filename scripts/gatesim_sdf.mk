@@ -11,6 +11,7 @@ GATESIM_SDF_THREADS   ?= 2
 GATESIM_SDF_TOP_SPEF  ?= $(GATESIM_TOP_ODB:.odb=.spef)
 GATESIM_SDF_TILE_SPEF ?= $(GATESIM_TILE_ODB:.odb=.spef)
 GATESIM_SDF_FAULT     ?= node_bank,-1,0,63,0
+GATESIM_SDF_BENCH     ?= build/oit_top_eco/src/tb/gate/oit_bist_sdf_tb.sv
 GATESIM_SDF_LIB       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: gatesim-bist-sdf gatesim-bist-sdf-fault
@@ -70,7 +71,7 @@ $(GATESIM_SDF)/bench.vvp: FORCE $(GATESIM_SDF)/asap7_cells.v \
 	@iverilog -Tmax -gspecify -g2012 -s oit_bist_sdf_tb -o $@ $(GATESIM_SDF)/asap7_cells.v \
 	  tb/models/oit_memory_fault_pkg.sv $(GATESIM_SDF)/fakeram_256x64_timed.sv \
 	  $(GATESIM_SDF)/fakeregfile_32x46_timed.sv rtl/oit_pkg.sv $(GATESIM_SDF)/oit_top.v \
-	  $(GATESIM_SDF)/oit_tile.v tb/gate/oit_bist_sdf_tb.sv > $(GATESIM_SDF)/build.log 2>&1 \
+	  $(GATESIM_SDF)/oit_tile.v $(GATESIM_SDF_BENCH) > $(GATESIM_SDF)/build.log 2>&1 \
 	  || { grep -v "Timing checks are not supported" $(GATESIM_SDF)/build.log | tail -10; \
 	       echo "GATE BIST SDF FAIL: bench build"; exit 1; }
 

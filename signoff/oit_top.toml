@@ -3,7 +3,7 @@
 # Sign-off configuration of the resolve unit top level
 # ============================================================================
 
-include = ["signoff/oit_top.limits.toml", "signoff/oit_top.power.toml"]
+include = ["signoff/oit_top.limits.toml", "signoff/oit_top.power.toml", "signoff/oit_top.common.toml"]
 design  = "designs/oit_top.json"
 
 [files]
@@ -12,91 +12,47 @@ odb   = "build/oit_top/stages/8_final.odb"
 gds   = "build/oit_top/stages/8_final.gds"
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/oit_top_func.sdc", "constraints/test_off.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/oit_top_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/oit_top_func.sdc", "constraints/test_off.sdc", "constraints/oit_top_bist.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeregfile_32x46"
-model = ["tb/models/fakeregfile_32x46.sv"]
-
-[[macro]]
-name = "oit_tile"
-lef  = "build/oit_tile/views/oit_tile.lef"
-gds  = "build/oit_tile/stages/8_final.gds"
-lib  = { slow = "build/oit_tile/views/oit_tile_slow.lib", fast = "build/oit_tile/views/oit_tile_fast.lib", typical = "build/oit_tile/views/oit_tile_typical.lib" }
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the flow swaps every flop but the reset synchronizers for its scan twin and stitches the chains after global placement"
-
-# ----------------------------------------------------------------------------
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 
 [[fault]]
 name    = "coverage_virus_only"
-build   = "python3 tests/cases/coverage_virus_only.py"
-command = "make -f scripts/coverage.mk coverage"
+build   = "python3 tests/cases/coverage_virus_only.py designs/oit_top.json"
+command = "make -f scripts/coverage.mk coverage COVERAGE_TOP_DESIGN=designs/oit_top.json"
 says    = "is below the floor"
 
 [[fault]]
 name    = "scan_link_broken"
-build   = "openroad -no_init -exit tests/cases/scan_link_broken.tcl"
-command = "make gatesim-scan-top"
+build   = "env GATESIM_TOP_ODB=build/oit_top/stages/8_final.odb openroad -no_init -exit tests/cases/scan_link_broken.tcl"
+command = "make gatesim-scan-top GATESIM_TOP_ODB=build/oit_top/stages/8_final.odb GATESIM_DESIGN=designs/oit_top.json"
 says    = "SCAN FLUSH oit_top FAIL"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_top/stages/8_final.odb"]
 
 [[fault]]
 name    = "node_bank_bit_tied"
-build   = "openroad -no_init -exit tests/cases/node_bank_bit_tied.tcl"
-command = "make gatesim-bist"
+build   = "env GATESIM_TOP_ODB=build/oit_top/stages/8_final.odb openroad -no_init -exit tests/cases/node_bank_bit_tied.tcl"
+command = "make gatesim-bist GATESIM_TOP_ODB=build/oit_top/stages/8_final.odb GATESIM_DESIGN=designs/oit_top.json"
 says    = "GATE BIST FAIL"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_top/stages/8_final.odb"]
 
 [[fault]]
 name    = "flop_without_reset"
-build   = "openroad -no_init -exit tests/cases/flop_without_reset.tcl"
-command = "make gatesim-reset"
+build   = "env GATESIM_TOP_ODB=build/oit_top/stages/8_final.odb openroad -no_init -exit tests/cases/flop_without_reset.tcl"
+command = "make gatesim-reset GATESIM_TOP_ODB=build/oit_top/stages/8_final.odb GATESIM_DESIGN=designs/oit_top.json"
 says    = "RESET X CHECK netlist FAIL"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_top/stages/8_final.odb"]
 
 [[fault]]
 name    = "flat_short_period"
 build   = "tclsh tests/cases/short_core_period.tcl"
-command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=typical"
+command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=typical FIGURE_TOP_ODB=build/oit_top/stages/8_final.odb FIGURE_TOP_SPEF=build/oit_top/stages/8_final.spef"
 says    = "FAIL  setup WNS"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_tile/stages/8_final.spef", "build/oit_tile/views/oit_tile_typical.lib", "build/oit_top/stages/8_final.odb", "build/oit_top/stages/8_final.spef"]
 
 [[fault]]
 name    = "slvt_swap"
 build   = "openroad -no_init -exit tests/cases/slvt_swap.tcl"
-command = "make slvt-share"
+command = "make slvt-share FIGURE_TOP_ODB=build/oit_top/stages/8_final.odb"
 says    = "SLVT SHARE FAIL"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_tile/stages/8_final.spef", "build/oit_top/stages/8_final.odb", "build/oit_top/stages/8_final.spef"]
 
@@ -106,40 +62,3 @@ build   = "openroad -no_init -exit tests/cases/weak_clock_tree.tcl"
 command = "make design-figures FIGURE_CORNERS=typical"
 says    = "over 60 ps"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_tile/stages/8_final.spef", "build/oit_top/stages/8_final.odb", "build/oit_top/stages/8_final.spef"]
-
-# ----------------------------------------------------------------------------
-# Clock domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_register_port.request", "u_registers.acknowledge"]
-reason = "four-phase handshake of the register port, each level through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_reg_n"]
-to     = ["u_reg_reset_sync.stage_q"]
-reason = "asynchronous assertion, release through the clk_reg reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-to     = ["u_core_reset_sync.stage_q"]
-reason = "asynchronous assertion, release through the clk_core reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_core_reset_sync.stage_q[1]", "u_reg_reset_sync.stage_q[1]"]
-reason = "each domain sees the other's synchronized reset only through a two-flop synchronizer of its own"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_register_port.address", "u_register_port.write", "u_register_port.write_data"]
-reason = "held by the register port from the request until the acknowledge returns, and used in clk_core only after the request's synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_registers.read_data"]
-to     = ["u_register_port.capture_q"]
-reason = "held by the registers while the acknowledge is high, and captured in clk_reg only after the acknowledge's synchronizer"

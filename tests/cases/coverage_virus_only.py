@@ -7,12 +7,14 @@
 # The virus run leaves the register port, BIST and resets idle, so the top's
 # coverage must fall under its floors.
 import json
+import sys
 
-with open("designs/oit_top.json") as handle:
+path = sys.argv[1]
+with open(path) as handle:
     design = json.load(handle)
 
 design["bench"]["plusargs"] = ["+test=virus"]
 
-with open("designs/oit_top.json", "w") as handle:
+with open(path, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
