@@ -566,6 +566,8 @@ clean:
 # command at each level and the project's own checks. Every part runs even
 # when an earlier one fails, and the target fails if any did. The top is
 # signed off as patched, and signoff-base judges the base layout alone.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 .PHONY: signoff-base
 signoff-base: final-tile views-tile final-top
 	signoff run signoff/oit_top.toml -j $(NUM_CORES)
@@ -573,8 +575,8 @@ signoff-base: final-tile views-tile final-top
 .PHONY: signoff
 signoff: final-tile views-tile final-top patch-top handoff
 	status=0; \
-	signoff run signoff/oit_tile.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/$(TOP_SIGNOFF).toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/oit_tile.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP_SIGNOFF).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-virus ir-report || status=1; \
 	exit $$status

@@ -13,15 +13,17 @@ if {[info exists ::env(GATESIM_TILE_ODB)]} {
 read_db $source
 set block [ord::get_db_block]
 
+# Spare cells and their tie nets are dont_touch and stay out of it.
 foreach inst [$block getInsts] {
-  if {[string match TIELO* [[$inst getMaster] getName]]} {
+  if {[string match TIELO* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+      && ![string match spare_* [$inst getName]]} {
     set low [[$inst findITerm L] getNet]
     break
   }
 }
 
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set flop $inst
     break
   }

@@ -9,8 +9,12 @@ read_db build/oit_tile/stages/8_final.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# Spare cells are dont_touch and keep their masters.
 set swapped 0
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
     continue
