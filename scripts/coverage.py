@@ -78,6 +78,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--tile", required=True)
 parser.add_argument("--tile-instance", required=True)
+parser.add_argument("--tile-prefix", default="", help="folder that holds the top's copy of the tile's sources")
 parser.add_argument("--top-line", type=float, required=True)
 parser.add_argument("--top-branch", type=float, required=True)
 parser.add_argument("--tile-line", type=float, required=True)
@@ -92,6 +93,11 @@ for tool in ("verilator", "verilator_coverage"):
 
 top_design = load(options.top)
 tile_design = load(options.tile)
+
+# A patched top compiles a copy of the sources, which the tile's files then
+# name.
+tile_design["files"] = [options.tile_prefix + path for path in tile_design["files"]]
+tile_design["bench"]["files"] = [options.tile_prefix + path for path in tile_design["bench"]["files"]]
 
 # Both levels are measured in the top's bench, so the tile's bench must be
 # the same one and its files part of the top's.

@@ -18,7 +18,7 @@ gds   = "build/oit_top/stages/8_final.gds"
 [[fault]]
 name    = "coverage_virus_only"
 build   = "python3 tests/cases/coverage_virus_only.py designs/oit_top.json"
-command = "make -f scripts/coverage.mk coverage COVERAGE_TOP_DESIGN=designs/oit_top.json"
+command = "make -f scripts/coverage.mk coverage COVERAGE_TOP_DESIGN=designs/oit_top.json COVERAGE_TILE_PREFIX="
 says    = "is below the floor"
 
 [[fault]]
