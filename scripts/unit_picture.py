@@ -25,6 +25,7 @@ fill_colour = 0xe6e6e6
 units = {
     "oit_tile": [
         ("clock tree",               clock_tree,                         0x000000),
+        ("spare cells",              r"^spare_",                         0xbcbd22),
         ("insertion unit",           r"^u_insert/",                      0xd62728),
         ("slot 0",                   r"^g_slot\[0\]\.u_slot/",           0x08519c),
         ("slot 1",                   r"^g_slot\[1\]\.u_slot/",           0x3182bd),
@@ -36,6 +37,7 @@ units = {
     ],
     "oit_top": [
         ("clock tree",               clock_tree,                         0x000000),
+        ("spare cells",              r"^spare_",                         0xbcbd22),
         ("walker",                   r"^g_lane\[\d+\]\.u_lane/u_walker", 0x1f77b4),
         ("append",                   r"^g_lane\[\d+\]\.u_lane/u_append", 0xff7f0e),
         ("lane, other",              r"^g_lane\[\d+\]\.u_lane/",         0x17becf),
