@@ -43,6 +43,41 @@ def rename_line(line):
     return SDF_TOKEN.sub(lambda match: sdf_path(match.group(1)), line)
 
 
+INSTANCE_STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+([A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+# Spare cells have every input on their cluster's tie net. Icarus cannot match
+# the paths of a cell whose inputs share one net, and a tied cell has no path
+# to time, so such cells are found here and left out of the SDF.
+def read_hierarchy(text, hierarchy):
+    for module in re.finditer(r"^module\s+(\w+)(.*?)^endmodule", text, re.M | re.S):
+        instances, tied = {}, set()
+        for cell, name, connections in INSTANCE_STATEMENT.findall(module.group(2)):
+            if cell in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            instances[name] = cell
+            nets = {net.strip() for _, net in CONNECTION.findall(connections) if net.strip()}
+            if name.startswith("spare_") and len(nets) == 1:
+                tied.add(name)
+        hierarchy[module.group(1)] = (instances, tied)
+
+
+def top_module(hierarchy):
+    children = {cell for instances, _ in hierarchy.values() for cell in instances.values()}
+    return next(name for name in hierarchy if name not in children)
+
+
+def tied_spare(path, hierarchy, top):
+    module = top
+    parts = path.split("/")
+    for part in parts[:-1]:
+        module = hierarchy[module][0].get(part)
+        if module not in hierarchy:
+            return False
+    return parts[-1] in hierarchy[module][1]
+
+
 def rewrite_netlist(source_name, target_name):
     with open(source_name) as source:
         text = source.read()
@@ -56,9 +91,10 @@ def rewrite_netlist(source_name, target_name):
             raise ValueError(f"{source_name}: {name} and another name both become {new_name}")
         renamed[name] = new_name
 
+    text = NETLIST_ESCAPED.sub(lambda match: renamed[match.group(1)], text)
     with open(target_name, "w") as target:
-        target.write(NETLIST_ESCAPED.sub(lambda match: renamed[match.group(1)], text))
-    return len(renamed)
+        target.write(text)
+    return len(renamed), text
 
 
 # ----------------------------------------------------------------------------
@@ -120,8 +156,10 @@ def read_wires(source_name, counts):
     return wires
 
 
-def rewrite_sdf(source_name, target_name, counts):
+def rewrite_sdf(source_name, target_name, counts, hierarchy):
     wires = read_wires(source_name, counts)
+    counts["tied"] = 0
+    top = top_module(hierarchy)
     used = set()
 
     with open(source_name) as source, open(target_name, "w") as target:
@@ -169,7 +207,9 @@ def rewrite_sdf(source_name, target_name, counts):
 
             cell["lines"].append(line)
             if depth == 1:
-                if cell["paths"] > 0:
+                if cell["paths"] > 0 and tied_spare(cell["instance"], hierarchy, top):
+                    counts["tied"] += 1
+                elif cell["paths"] > 0:
                     target.writelines(cell["lines"])
                 cell = None
 
@@ -226,11 +266,13 @@ def main():
     options = parser.parse_args()
 
     try:
+        hierarchy = {}
         for source_name, target_name in options.netlist:
-            names = rewrite_netlist(source_name, target_name)
+            names, text = rewrite_netlist(source_name, target_name)
+            read_hierarchy(text, hierarchy)
             print(f"{source_name}: {names} escaped names made plain")
         counts = {"wires": 0, "checks": 0, "conditions": 0, "bits": 0}
-        rewrite_sdf(*options.sdf, counts)
+        rewrite_sdf(*options.sdf, counts, hierarchy)
     except ValueError as error:
         print(f"SDF ICARUS FAIL: {error}")
         return 1
@@ -238,7 +280,7 @@ def main():
     print(f"{options.sdf[0]}: {counts['folded']} of {counts['wires']} wire delays added to the paths of "
           f"their load, {counts['dropped']} left out (largest {counts['dropped_max']:.1f} ps), "
           f"{counts['conditions']} conditional paths merged, {counts['bits']} bus bit paths merged, "
-          f"{counts['checks']} timing check blocks dropped")
+          f"{counts['checks']} timing check blocks dropped, {counts['tied']} tied spare cells left out")
     if counts["wires"] == 0 or counts["bits"] == 0:
         print("SDF ICARUS FAIL: no wire delays or no bus paths, so this is not the expected file")
         return 1
