@@ -437,7 +437,8 @@ holds no fragments and no pixels are in flight. The sequence is as follows:
 4. Read STATUS. If bit 8 is set, the start was refused, and bit 2 is high
    while BIST runs.
 5. Poll BIST_RESULT until bit 16 (done) is set.
-6. Read the result from BIST_RESULT as given below.
+6. Read the result from BIST_RESULT as given below. From release 1.1 on, one
+   read of STATUS bit 9 (``bist_fail``) tells a failed run from a clean one.
 
 The run takes about 2,560 ``clk_core`` cycles, and the head clear of 32 more
 cycles follows before the block returns to the append state by itself. The
@@ -544,7 +545,41 @@ behind them, the SRAM power, and the power and IR figures of the sign-off
 run of each level (``build/signoff/<level>/``) rest on the typical-only SRAM
 views and are estimates.
 
-10 Estimates
+10 Spare Cells and Metal-Only Changes
+=====================================
+
+Both levels carry clusters of spare cells, named ``spare_<cluster>_<index>_<cell>``,
+whose content and placement are given in *Feijoa-OIT Specification*, section
+8.4. They appear by name in the hand-off netlists (``oit_top.v``,
+``oit_tile.v``) and SPEF, and are drawn in the hand-off GDS. Unused
+spares have their inputs tied to their cluster's TIELO and their outputs open,
+and the spare flops have their clock tied, so they take no clock and no scan
+chain. The inventory of each level is given below.
+
++----------------+----------+-------+-------+---------+---------+---------+---------+---------+---------+---------+--------+--------+---------+
+| Level          | Clusters | INVx1 | BUFx2 | NAND2x1 | NOR2x1  | NAND3x1 | NOR3x1  | AOI21x1 | OAI21x1 | AOI22x1 | XOR2x1 | SDFHx1 | Ties    |
++================+==========+=======+=======+=========+=========+=========+=========+=========+=========+=========+========+========+=========+
+| ``oit_tile``   | 26       | 52    | 26    | 52      | 52      | 26      | 26      | 26      | 26      | 26      | 26     | 26     | 26 + 26 |
++----------------+----------+-------+-------+---------+---------+---------+---------+---------+---------+---------+--------+--------+---------+
+| ``oit_top``    | 29       | 58    | 29    | 58      | 58      | 29      | 29      | 29      | 29      | 29      | 29     | 29     | 29 + 29 |
++----------------+----------+-------+-------+---------+---------+---------+---------+---------+---------+---------+--------+--------+---------+
+
+A change to the block's function after the base layers are fixed is made as
+follows. The change goes into a patch of ``rtl/`` and ``tb/`` under ``eco/``,
+never into the frozen sources. ``make patch-top`` synthesizes the patched copy,
+derives the difference of the changed registers' fan-in cones, maps it onto
+the spare types, wires it to the nearest free spares and routes the touched
+nets again on the routed base (*Feijoa-OIT Specification*, section 11). The
+patched top has a sign-off configuration of its own, whose ``frozen`` check
+holds the base layers, the clock tree, the ports, the pins and the outline
+to the base.
+
+Release 1.1 is one such change. It adds STATUS bit 9 (``bist_fail``) and sets
+ID[15:8] to 0x02, and it changes the registers ``read_data[8]`` and
+``read_data[9]`` of the register block, whose D pins now take the base
+function XOR the difference built from spares.
+
+11 Estimates
 ============
 
 The SRAM macros have typical-only views. Timing on paths through a macro, the
@@ -552,17 +587,24 @@ macro power, and the power and IR figures that use it are therefore
 estimates. The derate and the macro powers are given in *Feijoa-OIT
 Specification*, sections 6 and 8.3.
 
-11 Open Items
+12 Open Items
 =============
 
-Both levels pass every check of their sign-off runs, whole and with
-``--release``, on run 13's layout, and the project's own checks pass there,
-flat timing of the top with the eight tile netlists included. Flat timing
-counts the port budgets from the same reference register as sign-off
-(*Feijoa-OIT Specification*, section 9.2), and its worst hold equals
-sign-off's at every corner. Hold margins are small: +2.3 ps at the top's
-port register at FF and +6.7 ps inside the tile, so an integrator who drives
-``frag_data`` with zero hold margin against the reference register of the
-hand-off SDC has little to spare. The worst tile scan pin slew is 79.7 ps
-against the tile views' 80 ps limit. The SRAMs' views are typical only, so
-every figure that involves them is an estimate.
+Release 1.0 (run 13) is the signed-off design. Both levels pass every check
+of their sign-off runs, whole and with ``--release``, on run 13's layout, and
+the project's own checks pass there, flat timing of the top with the eight
+tile netlists included. Flat timing counts the port budgets from the same
+reference register as sign-off (*Feijoa-OIT Specification*, section 9.2), and
+its worst hold equals sign-off's at every corner. Hold margins are small:
++2.3 ps at the top's port register at FF and +6.7 ps inside the tile, so an
+integrator who drives ``frag_data`` with zero hold margin against the
+reference register of the hand-off SDC has little to spare. The worst tile
+scan pin slew is 79.7 ps against the tile views' 80 ps limit. The SRAMs'
+views are typical only, so every figure that involves them is an estimate.
+
+Release 1.1 is built and signed off level by level in runs 14 and 15 but not
+released. No ``make signoff`` from a clean checkout of one commit has yet
+built its base, applied its ECO and signed off both levels, and no
+``--release`` run has judged it. Its hand-off views in ``build/handoff/`` come
+from the patched layout of run 15. Its hold margins are +2.1 ps at the
+patched top and +4.2 ps in the tile at FF.

@@ -204,9 +204,10 @@ registers are listed below. Other addresses read 0 and ignore writes.
 +-----------+------------------+----------------------+---------------+--------------------------------+
 | Address   | Name             | Access               | Reset         | Fields                         |
 +===========+==================+======================+===============+================================+
-| 0x00      | ID               | RO                   | 0x4F49_01xx   | [31:16] 0x4F49, [15:8] 0x01,   |
-|           |                  |                      |               | [7:0] ``SORT_DEPTH``           |
-|           |                  |                      |               | (0x4F49_010C at depth 12)      |
+| 0x00      | ID               | RO                   | 0x4F49_02xx   | [31:16] 0x4F49, [15:8] 0x02    |
+|           |                  |                      |               | (revision), [7:0]              |
+|           |                  |                      |               | ``SORT_DEPTH`` (0x4F49_020C at |
+|           |                  |                      |               | depth 12)                      |
 +-----------+------------------+----------------------+---------------+--------------------------------+
 | 0x01      | CONFIG           | RW                   | 0             | [0] ``reverse_depth``, other   |
 |           |                  |                      |               | bits read 0                    |
@@ -248,6 +249,13 @@ The STATUS bits are listed below. Bits not listed read 0.
 +--------+----------------------+----------------------------------------------------+
 | 8      | command_error        | set by a refused command, cleared by writing 1     |
 +--------+----------------------+----------------------------------------------------+
+| 9      | bist_fail            | any fail bit of BIST_RESULT is set                 |
++--------+----------------------+----------------------------------------------------+
+
+``bist_fail`` is read only. It follows the fail bits of BIST_RESULT in the
+same cycle, so it reads 0 after a clean BIST run and after a core reset, is set
+during a run from the first mismatch on, and is cleared when the next run
+starts. Revision 0x01 of the block (release 1.0) reads 0 in STATUS bit 9.
 
 HOLD_COUNT and MERGE_COUNT saturate at 0xFFFF. The fail bits and the done bit
 of BIST_RESULT are cleared when BIST starts. A fail bit is set at the first
@@ -490,9 +498,9 @@ below.
 | Beat offered during BIST | Not accepted until the head clear after BIST has ended.    |
 | or its head clear        |                                                            |
 +--------------------------+------------------------------------------------------------+
-| Register access during   | Made normally. STATUS shows bist, BIST_RESULT shows done   |
-| BIST                     | at 0 and the failures found so far, and every command is   |
-|                          | refused.                                                   |
+| Register access during   | Made normally. STATUS shows bist, and ``bist_fail`` once a |
+| BIST                     | failure is found. BIST_RESULT shows done at 0 and the      |
+|                          | failures found so far, and every command is refused.       |
 +--------------------------+------------------------------------------------------------+
 | Core reset during BIST   | The run stops, BIST_RESULT reads 0 and the head clear      |
 |                          | follows. The node banks keep the march data, which no pass |

@@ -29,6 +29,13 @@ The RTL is frozen at commit 665e05b. Every later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, given in its commit
 message and in the run records.
 
+Release 1.1 changes the function after the freeze, as a metal-only change on
+the routed top (section 11). STATUS bit 9 (``bist_fail``) shows that any fail
+bit of BIST_RESULT is set, so that a host can tell a failed BIST from one
+status read, and ID[15:8] becomes 0x02 to give the block's revision. The
+change is kept as a patch beside the frozen RTL, which stays release 1.0 and
+is the source of the base layout.
+
 1.1 Levels
 ----------
 
@@ -726,6 +733,99 @@ the virus run only. Averaged over the whole run, a tile's activity would be at
 most 282 / 794 = 36% of its activity during the resolve, and its drop would be
 understated by that factor.
 
+8.4 Spare Cells
+---------------
+
+Both levels carry clusters of spare cells, so that a late fix can be wired in
+metal only. A fix to this block's own logic is most likely a changed decode,
+enable or status bit, and a reduction or a compare next to it. Mapped onto
+simple gates, such a change is mostly two- and three-input NAND and NOR with
+inverters, and an and-or term folds into one AOI or OAI cell. An XOR serves a
+compare and the form of a patch that adds a difference to an existing
+function, and a scan flop serves a fix that needs a state bit. Every cluster
+holds the cells below, all LVT, with its inputs tied low through its own
+TIELO and its outputs left open. The TIEHI gives a fix a constant 1.
+
++-------------+-------+------------------------------------------------+
+| Cell        | Count | Used for                                       |
++=============+=======+================================================+
+| INVx1       | 2     | polarity                                       |
++-------------+-------+------------------------------------------------+
+| BUFx2       | 1     | a longer wire to the change                    |
++-------------+-------+------------------------------------------------+
+| NAND2x1     | 2     | decode and reduction                           |
++-------------+-------+------------------------------------------------+
+| NOR2x1      | 2     | decode and reduction                           |
++-------------+-------+------------------------------------------------+
+| NAND3x1     | 1     | wider decode                                   |
++-------------+-------+------------------------------------------------+
+| NOR3x1      | 1     | wider decode                                   |
++-------------+-------+------------------------------------------------+
+| AOI21x1     | 1     | and-or term                                    |
++-------------+-------+------------------------------------------------+
+| OAI21x1     | 1     | or-and term                                    |
++-------------+-------+------------------------------------------------+
+| AOI22x1     | 1     | two-way select                                 |
++-------------+-------+------------------------------------------------+
+| XOR2x1      | 1     | compare, or a difference added to a function   |
++-------------+-------+------------------------------------------------+
+| SDFHx1      | 1     | a state bit, with its clock and data tied      |
++-------------+-------+------------------------------------------------+
+| TIELOx1     | 1     | ties every input of the cluster                |
++-------------+-------+------------------------------------------------+
+| TIEHIx1     | 1     | a constant 1 for a fix                         |
++-------------+-------+------------------------------------------------+
+
+A cluster is 16 cells on two rows. The placement stage puts the clusters on
+free sites after global placement and fixes them. One cluster goes to the
+centroid of the cells in each box of a grid over the core, where the box holds
+200 cells or more. Where change is most likely, further clusters go to the
+centroid of a unit's cells. Clusters are then added at the cell farthest from
+any cluster until every standard cell has a cluster within the stated
+distance. The gates keep dont_touch through every later stage. The flops do
+not, because the tree builder stops on a dont_touch register. Their clock
+pins are tied, so the tree builder leaves them alone. All spare instances
+carry the prefix ``spare_``.
+
++-------------+-------------+----------------------------------------------+----------+----------+--------------+
+| Level       | Grid        | Extra clusters                               | Clusters | Cells    | Distance     |
++=============+=============+==============================================+==========+==========+==============+
+| ``oit_tile``| 14 x 18 um  | 2 on the output FIFO and its credit logic    | 26       | 416      | 12 um        |
++-------------+-------------+----------------------------------------------+----------+----------+--------------+
+| ``oit_top`` | 64 x 40 um  | 3 on the register block, 1 on the append and | 29       | 464      | 36 um        |
+|             |             | walker control of each lane                  |          |          |              |
++-------------+-------------+----------------------------------------------+----------+----------+--------------+
+
+The tile's grid gives 20 clusters, and the distance step adds 4. The top's
+standard cells stand in the spine, in the macro columns and along the port
+band, so its grid gives 10 clusters and the distance step adds 8, in the
+macro columns and at the ends of the port band. The tile's datapath is
+regular, and a fix there would mean a new layout, so its extra clusters sit on
+its control logic. The spares are 1.9% of the tile's 22,347 placed cells and
+2.1% of the top's 21,920, counted before the clock tree and repair. They are
+not part of the function's size, and section 8.5 gives both levels' cells and
+utilization with and without them.
+
+8.5 Size With and Without Spares
+--------------------------------
+
+The table gives the standard cells of each routed level, with fill, decap and
+tap cells left out, and the utilization that the project's design figures
+report (run 15). At the top, utilization counts the tiles and SRAMs, and the
+cells' share of the area outside them is given as well. The 29 spares that
+release 1.1 uses count as spares here.
+
++-------------+-------------------+----------------+----------------------+----------------------+
+| Level       | Cells without     | Spare cells    | Utilization with     | Utilization without  |
+|             | spares            | (area)         | spares               | spares               |
++=============+===================+================+======================+======================+
+| ``oit_tile``| 24,523            | 416            | 66.8%                | 65.8%                |
+|             |                   | (47.8 um2)     |                      |                      |
++-------------+-------------------+----------------+----------------------+----------------------+
+| ``oit_top`` | 23,932            | 464            | 70.0% (cells 13.6%   | 69.9% (cells 13.4%   |
+|             |                   | (53.3 um2)     | outside macros)      | outside macros)      |
++-------------+-------------------+----------------+----------------------+----------------------+
+
 9 Timing
 ========
 
@@ -824,4 +924,53 @@ resolve window drives power and IR analysis with all tiles in place.
 +------------------------------------+------------------------------------------+
 
 The other runs and the failing cases they cover are listed in *Feijoa-OIT
-Design Review*.
+Design Review*. The release 1.1 bench, which the ECO's patch makes from the
+frozen one, replaces ``+test=bist_fault`` in the run list by
+``+test=bist_status``, because the sign-off command allows twelve runs. That
+run reads ID, and reads STATUS against BIST_RESULT through a clean BIST run, a
+run with a planted node bank fault and one with a head table fault, and then
+repeats the checks of ``+test=bist_fault``. It checks that ``bist_fail`` is
+clear after reset and after a clean run, set during a failing run once
+BIST_RESULT shows a failure and after it, cleared when the next run starts and
+by a core reset, and unchanged by writes and by a register reset.
+
+11 Metal-Only Change
+====================
+
+A change after the base layers are fixed is made on the routed top with the
+spare cells of section 8.4, and no cell is added, removed, moved or resized.
+The base is built from the frozen RTL, and the change is kept as patches
+(``eco/rtl.patch`` and ``eco/bench.patch``) that make applies to a copy of
+``rtl/`` and ``tb/``. A shallow clone therefore builds both.
+
+The patch is derived from the new RTL's synthesis. For every register of the
+changed module, the fan-in cone of its D pin is taken from the routed base and
+from the new netlist, as far as registers, macros and ports, which keep their
+names in both. Yosys merges equal signals of the two cones by SAT, and each
+register whose two cones still differ takes the difference, mapped by ABC onto
+the spare cell types alone. Its D pin then takes the base function XOR that
+difference. Each gate goes to the nearest free spare of its type, from the
+register back to the inputs, and a register output is taken from the copy of
+its net, behind buffers, nearest to that spare. Only the changed nets are
+routed again.
+
+For release 1.1 the registers ``read_data[8]`` and ``read_data[9]`` of the
+register block changed. The table below gives the patch.
+
++----------------------------------+------------------------------------------+
+| Item                             | Release 1.1                              |
++==================================+==========================================+
+| Registers changed                | ``u_registers/read_data[8]``,            |
+|                                  | ``u_registers/read_data[9]``             |
++----------------------------------+------------------------------------------+
+| Gates of the difference          | 27 (12 NAND2, 4 NOR2, 4 INV, 3 NAND3,    |
+|                                  | 2 NOR3, 2 AOI21)                         |
++----------------------------------+------------------------------------------+
+| XOR gates at the D pins          | 2                                        |
++----------------------------------+------------------------------------------+
+
+The sign-off check ``frozen`` of the patched top compares it with the base
+layout and must show the base layers unchanged. In run 15 it counted no cell
+added, removed, resized or moved, and 108 nets routed again, because the
+detailed router also moves the wires of neighbouring nets.
+

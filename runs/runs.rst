@@ -70,6 +70,19 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | (release    |          | sign-off, |           |         |         |          |      |            | oit_top_signoff.txt  |
 |    | 1.0)        |          | release   |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 14 | cf57207     | oit_tile | GDS,      | +18.7     | 0       | +4.2 FF | 0        | 0    | 3,224.1    | release_1_1.rst      |
+|    | (base of    | spares   | sign-off  |           |         |         |          |      |            |                      |
+|    | 1.1)        |          | (1b215ed) |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 14 | cf57207     | oit_top  | GDS,      | +5.7      | 0       | +3.0 FF | 0        | 0    | 3,295.2    | release_1_1.rst      |
+|    | (base of    | spares   | sign-off  |           |         |         |          |      |            |                      |
+|    | 1.1)        |          | (1b215ed) |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 15 | cf57207     | oit_top  | ECO,      | +5.0      | 0       | +2.1 FF | 0        | 0    | 3,295.2    | release_1_1.rst,     |
+|    | (patched,   | patched  | sign-off  |           |         |         |          |      |            | oit_top_signoff.txt  |
+|    | release     |          | (c3c4ba6) |           |         |         |          |      |            |                      |
+|    | 1.1 change) |          |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and
