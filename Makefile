@@ -35,7 +35,7 @@ orfs    = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 # Runs one own stage with the level's ORFS settings, timed, with its log.
 # $(1) level, $(2) script, $(3) output database, $(4) extra environment.
 define stage
-mkdir -p $(call logs,$(1)) && env \
+mkdir -p $(call logs,$(1)) $(dir $(3)) && env \
   VARS_TCL=$(call stages,$(1))/vars.tcl \
   STAGE_DB=$(3) \
   REPORT_DIR=$(call stages,$(1))/reports \

@@ -1,9 +1,10 @@
 Release 1.1 bench: the reference model, STATUS bist_fail and the ID revision
-0x02, with the run +test=bist_status. Applied by make to a copy of tb/
-(patch -p1); the frozen tb/ stays release 1.0.
+0x02, with the run +test=bist_status, and the delayed BIST bench's ID and
+STATUS after BIST. Applied by make to a copy of tb/ (patch -p1); the frozen
+tb/ stays release 1.0.
 
 diff --git a/tb/gate/oit_bist_sdf_tb.sv b/tb/gate/oit_bist_sdf_tb.sv
-index 78d31a6..511ddd2 100644
+index 78d31a6..65cdc3c 100644
 --- a/tb/gate/oit_bist_sdf_tb.sv
 +++ b/tb/gate/oit_bist_sdf_tb.sv
 @@ -26,7 +26,7 @@ module oit_bist_sdf_tb;
@@ -15,6 +16,18 @@ index 78d31a6..511ddd2 100644
    localparam logic [31:0] DONE            = 32'h0001_0000;
  
    logic              clk_core   = 1'b0;
+@@ -286,8 +286,10 @@ module oit_bist_sdf_tb;
+ 
+     // Head clear and return to append
+     wait_ready("after BIST");
++    // Append state, with bist_fail (bit 9) set while a fail bit of
++    // BIST_RESULT is
+     reg_load(REG_STATUS, data);
+-    if (data !== 32'h1) begin
++    if (data !== (32'h1 | (32'(|expected[15:0]) << 9))) begin
+       fail($sformatf("STATUS %h after BIST", data));
+     end
+ 
 diff --git a/tb/oit_ref_pkg.sv b/tb/oit_ref_pkg.sv
 index 5504451..fd5f788 100644
 --- a/tb/oit_ref_pkg.sv
