@@ -211,27 +211,60 @@ The sign-off command's gate-level runs passed on the patched netlist, the new
 ``+test=bist_status`` run included.
 
 
-4 Not Done
+4 The Release Build
+===================
+
+Run 16 was ``make signoff`` in a clean clone of f01b1df with an empty
+``build/``, on eight threads. It built both base levels to GDS, and their
+DEFs equal run 14's byte for byte but for the date line, the tile's
+synthesis included. It then stopped at the first ECO stage, which writes the
+base's cones into ``build/oit_top_eco/stages``, because no earlier stage of a
+clean build had made that folder (in run 15 the new synthesis had made it
+first). Own stages now make their output folder (commit 5c133b1).
+
+The same commit mends the bench of the delayed BIST. With the fault planted
+in every node bank, on run 15's patched netlists, it read STATUS 0x201 after
+BIST, which is ``bist_fail`` set as *Feijoa-OIT Interface*, section 6.2
+specifies, against the 0x1 of the release 1.0 bench. The bench patch now
+expects bit 9 set whenever a fail bit is. Both delayed runs then passed on run
+15's netlists with the SDF that leaves the tied spare cells out (no
+annotation error)::
+
+    GATE BIST SDF PASS: BIST_RESULT 00010000 at 0.943 ns
+    GATE BIST SDF PASS: BIST_RESULT 000100ff at 0.943 ns
+
+``make signoff`` was resumed at 5c133b1 in run 16's build. It applied the
+ECO, wrote the hand-off views and passed sign-off whole at both levels
+(``SIGNOFF PASS oit_tile: 29 passed`` and ``SIGNOFF PASS oit_top_eco: 32
+passed``), and every own check passed. Its patch had the same 27 gates of the
+same types on the same spares as run 15's, wired in another order, and
+``frozen`` counted 107 nets routed again. The derivation was repeated by hand
+with the same inputs: it gives the same patch in the same folder and another
+one in another folder, so Yosys's choice among equal netlists follows the
+file names, which hold the build folder's path. Run 16 is not the release,
+since it did not run from an empty ``build/`` without a stop.
+
+No ``make signoff`` in a clean clone of 5c133b1 from an empty ``build/``
+without a stop has finished yet, so release 1.1 is not released.
+
+5 Not Done
 ==========
 
-- No ``make signoff`` from a clean checkout of one commit has built the
-  base, applied the ECO and signed off both levels. Runs 14 and 15 ran in
-  the build folder of run 13, which kept the tile's synthesis, and the
-  sign-off runs were repeated by hand after the fixes above.
-- ``signoff run --release`` has not run on release 1.1.
-- The delayed BIST on the patched netlists (``make gatesim-bist-sdf``, 46
-  minutes) reported ``GATE BIST SDF PASS: BIST_RESULT 00010000 at 0.943 ns``
-  but failed its own rule, which allows no annotation error: Icarus rejected
-  3,760 paths, all of unused spare cells, whose inputs share one tie net.
-  ``scripts/sdf_icarus.py`` now leaves such cells out of the SDF (3,289
-  cells on this netlist), but the BIST has not run again with that SDF, and
-  ``gatesim-bist-sdf-fault`` has not run on the patched netlists.
+- The patch's wiring depends on the build folder (section 4). A rebuild in
+  another folder gives a patched top whose patch wires differ, though with
+  the same gates on the same spares. Running ``eco/derive.py`` in its own
+  folder on copies with fixed names would remove this. It would change the
+  patch of a build already made, so it is left for a later release.
 - The patch takes six NAND2 from clusters 21 to 24 um away, because each
   cluster holds two and the register block has three clusters. Its longest
-  nets reach the lanes' fail flags, up to 66 um away. A cluster with more
+  nets reach the lanes' fail flags, about 60 um away. A cluster with more
   NAND2 would keep such a patch closer.
+- ``make signoff`` in a clean clone of 5c133b1 from an empty ``build/``
+  without a stop, and ``signoff run --release`` at both levels on its
+  build, have not finished.
+- The delayed BIST is not part of ``make signoff``, and it runs without
+  timing checks, which Icarus does not support.
 - The trial of the stage on run 14's detailed-routed database (before the
   repair rounds) showed the same patch of 28 gates routing clean; it was a
   trial only, and its script was edited while it ran, so its last report was
   lost.
-

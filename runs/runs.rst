@@ -83,6 +83,14 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | release     |          | (c3c4ba6) |           |         |         |          |      |            |                      |
 |    | 1.1 change) |          |           |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 16 | f01b1df,    | oit_tile | GDS,      | +18.7     | 0       | +4.2 FF | 0        | 0    | 3,224.1    | release_1_1.rst      |
+|    | resumed at  | spares   | sign-off  |           |         |         |          |      |            |                      |
+|    | 5c133b1     |          |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 16 | f01b1df,    | oit_top  | GDS, ECO, | +5.0      | 0       | +2.1 FF | 0        | 0    | 3,295.2    | release_1_1.rst      |
+|    | resumed at  | patched  | sign-off  |           |         |         |          |      |            |                      |
+|    | 5c133b1     |          |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

@@ -50,8 +50,10 @@ Cells and the Release 1.1 ECO*.
 
 Not yet done for release 1.1: one `make signoff` from a clean checkout of the release commit,
 which builds the base, applies the ECO and signs off both levels, and `signoff run --release` at
-both levels on that build. Until then the figures below the release 1.1 table are release
-1.0's.
+both levels on that build. Run 16, such a run at f01b1df, built both base levels (equal to run
+14's) and stopped at the first ECO stage on a missing folder; resumed at 5c133b1 in the same
+build, it passed sign-off at both levels and every own check. Until a clean run without a stop
+has finished, the figures below the release 1.1 table are release 1.0's.
 
 ## Targets and measured results
 
@@ -102,10 +104,14 @@ estimated, or release 1.1 work that is not finished.
 - Release 1.1 is not released. Runs 14 and 15 ran in a build folder that kept run 13's tile
   synthesis, and no `make signoff` from a clean checkout of one commit has built the base,
   applied the ECO and signed off both levels yet; `signoff run --release` has not run on 1.1.
-- The delayed BIST (`make gatesim-bist-sdf`) on the patched netlists reported BIST_RESULT
-  0x0001_0000 at 943 ps but failed its own annotation rule: Icarus rejected 3,760 paths of the
-  unused spare cells, whose inputs share one tie net. The SDF rewrite now leaves such cells out
-  (3,289 cells); the run with that rewrite has not been made.
+- The patch's wiring depends on the folder that the project is built in: `eco/derive.py` runs
+  Yosys on files named by their full path, and Yosys's choice among equal netlists follows those
+  names. Runs 15 and 16 gave the same 27 gates of the same types on the same spares, wired in
+  different orders (108 and 107 nets routed again); both passed sign-off. Running the
+  derivation in its own folder with fixed file names would remove this.
+- The delayed BIST with the fixed bench passed on run 15's patched netlists, clean and with a
+  stuck bit in every node bank (`BIST_RESULT` 0x0001_0000 and 0x0001_00ff, `bist_fail` set in
+  the second), with the SDF that leaves the tied spare cells out.
 - The SRAM macros have typical-only views. Timing through them, their power and the IR figures
   that use it are estimates with a 10% derate (*Feijoa-OIT Integration Notes*, section 11).
 - Hold margins are under the 10 ps aimed for: release 1.0 +2.3 ps at the top (FF) and +6.7 ps in
