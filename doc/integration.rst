@@ -231,17 +231,18 @@ The static drop limit is 3% per rail from the bumps to any cell at 1.25 times
 the power of the virus run. Drop is linear in current, so the two levels
 together may drop 2.4% at the virus power, shared as given in *Feijoa-OIT
 Specification*, section 8.3. The sign-off figures at the virus power are
-compared with the shares below.
+compared with the shares below, for release 1.1 (run 17). Release 1.0 (run
+13) gave 0.25% and 0.23% in the tile, 1.37% and 1.31% at the top.
 
 +--------------+-------------+----------------------+----------------------+---------+
 | Level        | Limit       | VDD                  | VSS                  | Run     |
 +==============+=============+======================+======================+=========+
-| ``oit_top``  | 1.9%        | 1.37% (9.6 mV),      | 1.31% (9.2 mV),      | run 13  |
+| ``oit_top``  | 1.9%        | 1.37% (9.6 mV),      | 1.31% (9.2 mV),      | run 17  |
 |              |             | estimate             | estimate             |         |
 +--------------+-------------+----------------------+----------------------+---------+
-| ``oit_tile`` | 0.5%        | 0.25% (1.74 mV)      | 0.23% (1.64 mV)      | run 13  |
+| ``oit_tile`` | 0.5%        | 0.29% (2.03 mV)      | 0.25% (1.74 mV)      | run 17  |
 +--------------+-------------+----------------------+----------------------+---------+
-| Sum          | 2.4%        | 1.62%, estimate      | 1.55%, estimate      |         |
+| Sum          | 2.4%        | 1.66%, estimate      | 1.56%, estimate      |         |
 +--------------+-------------+----------------------+----------------------+---------+
 
 The top's figures rest on the SRAM powers of *Feijoa-OIT Specification*,
@@ -471,9 +472,10 @@ write to its address.
 9 Hand-off Views
 ================
 
-``make handoff`` writes the views below into ``build/handoff/`` from the final
-databases of run 13, and ``make handoff-virus`` adds the activity of
-the virus run from the top's sign-off. Each view is also its own make target
+``make handoff`` writes the views below into ``build/handoff/`` from the
+databases of release 1.1 (run 17): the tile's final layout and the patched
+top's (``9_eco``). ``make handoff-virus`` adds the activity of the virus run
+from the patched top's sign-off. Each view is also its own make target
 under ``build/handoff/``. Every port of the block is registered at the port or
 driven from flops, so no arc of the timing models passes through an SRAM. Each
 Liberty file is written in a session with one corner loaded, and without a
@@ -491,50 +493,51 @@ after them.
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | File                             | Make target                              | Run        | Content                            |
 +==================================+==========================================+============+====================================+
-| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 13     | layout with the tiles merged; the  |
+| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 17     | layout with the tiles merged; the  |
 |                                  |                                          |            | SRAMs are empty cells, as their    |
 |                                  |                                          |            | kit has no layout                  |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 13     | abstract of the block, written     |
+| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 17     | abstract of the block, written     |
 |                                  |                                          |            | with the typical model             |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 13     | timing model of the func mode at   |
+| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 17     | timing model of the func mode at   |
 | ``oit_top_fast.lib``,            |                                          |            | SS, FF and TT, port arcs only      |
 | ``oit_top_typical.lib``          |                                          |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 13     | final netlist; it instantiates     |
+| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 17     | final netlist; it instantiates     |
 |                                  |                                          |            | ``oit_tile`` eight times           |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 13     | parasitics of the top; the kit has |
+| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 17     | parasitics of the top; the kit has |
 |                                  |                                          |            | one set of extraction rules for    |
 |                                  |                                          |            | every corner                       |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 13     | constraints of each mode, flat,    |
+| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 17     | constraints of each mode, flat,    |
 | ``oit_top_shift.sdc``,           |                                          |            | port delays against a register     |
 | ``oit_top_bist.sdc``             |                                          |            | clock pin inside the block         |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | ``oit_top_virus_activity.tcl``,  | ``handoff-virus``                        | sign-off   | switching activity of the virus    |
-| ``oit_top_virus_window.txt``     |                                          | of run 13  | run and its resolve window, as the |
+| ``oit_top_virus_window.txt``     |                                          | of run 17  | run and its resolve window, as the |
 |                                  |                                          |            | top's sign-off counted them        |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.v``                   | ``build/handoff/oit_tile.v``             | run 13     | final netlist of the tile          |
+| ``oit_tile.v``                   | ``build/handoff/oit_tile.v``             | run 17     | final netlist of the tile          |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.spef``                | ``build/handoff/oit_tile.spef``          | run 13     | parasitics of the tile, read once  |
+| ``oit_tile.spef``                | ``build/handoff/oit_tile.spef``          | run 17     | parasitics of the tile, read once  |
 |                                  |                                          |            | for each instance by path          |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.gds``,                | ``build/handoff/oit_tile.gds``,          | run 13     | the tile's layout and abstract     |
+| ``oit_tile.gds``,                | ``build/handoff/oit_tile.gds``,          | run 17     | the tile's layout and abstract     |
 | ``oit_tile.lef``                 | ``build/handoff/oit_tile.lef``           |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile_slow.lib``,           | ``build/handoff/oit_tile_<corner>.lib``  | run 13     | the tile's timing models at SS, FF |
+| ``oit_tile_slow.lib``,           | ``build/handoff/oit_tile_<corner>.lib``  | run 17     | the tile's timing models at SS, FF |
 | ``oit_tile_fast.lib``,           |                                          |            | and TT                             |
 | ``oit_tile_typical.lib``         |                                          |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile_func.sdc``,           | ``build/handoff/oit_tile_<mode>.sdc``    | run 13     | the tile's constraints of each     |
+| ``oit_tile_func.sdc``,           | ``build/handoff/oit_tile_<mode>.sdc``    | run 17     | the tile's constraints of each     |
 | ``oit_tile_shift.sdc``           |                                          |            | mode                               |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 
-The hand-off of run 13 holds every view listed, the tile's included, built
-by ``make signoff`` from an empty ``build/``. The top's SDCs count the port
+The hand-off of run 17 holds every view listed, the tile's included, built
+by ``make signoff`` from an empty ``build/``. The hand-off of release 1.0 is
+built the same way from its commit (run 13). The top's SDCs count the port
 budgets from the register that ``at_mean_arrival`` picks. A session that sets
 ``::port_reference`` to a list of clocks and register clock pins before it
 reads them counts from those registers instead; the project's flat timing
@@ -590,21 +593,23 @@ Specification*, sections 6 and 8.3.
 12 Open Items
 =============
 
-Release 1.0 (run 13) is the signed-off design. Both levels pass every check
-of their sign-off runs, whole and with ``--release``, on run 13's layout, and
-the project's own checks pass there, flat timing of the top with the eight
-tile netlists included. Flat timing counts the port budgets from the same
-reference register as sign-off (*Feijoa-OIT Specification*, section 9.2), and
-its worst hold equals sign-off's at every corner. Hold margins are small:
-+2.3 ps at the top's port register at FF and +6.7 ps inside the tile, so an
-integrator who drives ``frag_data`` with zero hold margin against the
-reference register of the hand-off SDC has little to spare. The worst tile
-scan pin slew is 79.7 ps against the tile views' 80 ps limit. The SRAMs'
-views are typical only, so every figure that involves them is an estimate.
+Release 1.1 (run 17) is the signed-off design. Both levels, the tile and the
+patched top, pass every check of their sign-off runs, whole and with
+``--release``, on run 17's layout, and the project's own checks pass there,
+flat timing of the top with the eight tile netlists included. Flat timing
+counts the port budgets from the same reference register as sign-off
+(*Feijoa-OIT Specification*, section 9.2), and its worst hold equals
+sign-off's at FF. Hold margins are small: +2.1 ps at the top's port register
+at FF and +4.2 ps inside the tile, so an integrator who drives the scan and
+fragment inputs with zero hold margin against the reference register of the
+hand-off SDC has little to spare. The worst tile scan pin slew is 78.6 ps
+(``g_lane[5].u_tile/scan_in[3]``, SS) against the tile views' 80 ps limit.
+The SRAMs' views are typical only, so every
+figure that involves them is an estimate.
 
-Release 1.1 is built and signed off level by level in runs 14 and 15 but not
-released. No ``make signoff`` from a clean checkout of one commit has yet
-built its base, applied its ECO and signed off both levels, and no
-``--release`` run has judged it. Its hand-off views in ``build/handoff/`` come
-from the patched layout of run 15. Its hold margins are +2.1 ps at the
-patched top and +4.2 ps in the tile at FF.
+The wires of the release 1.1 patch depend on the folder that the project is
+built in, because the derivation's Yosys run follows the files' full names
+in its choice among equal netlists. A rebuild of release 1.1 in another
+folder uses the same spares for the same gates but may wire them in another
+order, so its patched layout can differ from the hand-off views of run 17 in
+those wires. The hand-off views of run 17 are the released ones.

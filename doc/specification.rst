@@ -811,7 +811,7 @@ utilization with and without them.
 
 The table gives the standard cells of each routed level, with fill, decap and
 tap cells left out, and the utilization that the project's design figures
-report (run 15). At the top, utilization counts the tiles and SRAMs, and the
+report (run 17, release 1.1). At the top, utilization counts the tiles and SRAMs, and the
 cells' share of the area outside them is given as well. The 29 spares that
 release 1.1 uses count as spares here.
 
@@ -970,7 +970,8 @@ register block changed. The table below gives the patch.
 +----------------------------------+------------------------------------------+
 
 The sign-off check ``frozen`` of the patched top compares it with the base
-layout and must show the base layers unchanged. In run 15 it counted no cell
-added, removed, resized or moved, and 108 nets routed again, because the
-detailed router also moves the wires of neighbouring nets.
+layout and must show the base layers unchanged. In run 17, the build of
+release 1.1, it counted no cell added, removed, resized or moved, and 107
+nets routed again, because the detailed router also moves the wires of
+neighbouring nets.
 

@@ -244,26 +244,66 @@ one in another folder, so Yosys's choice among equal netlists follows the
 file names, which hold the build folder's path. Run 16 is not the release,
 since it did not run from an empty ``build/`` without a stop.
 
-No ``make signoff`` in a clean clone of 5c133b1 from an empty ``build/``
-without a stop has finished yet, so release 1.1 is not released.
+Run 17 is the release build: ``make signoff`` in a clean clone of 5c133b1
+with an empty ``build/``, eight threads, from 12:13 to 15:56 UTC on 26
+December 2026 (3 h 42 min) without a stop, exit status 0. Its DEFs equal run
+14's for the base and run 16's for the patched top, but for the date line.
+Every own check passed within it (scan flush of 5 tile and 48 top chains, gate-level BIST, four-state reset, flat timing in every
+mode and corner with setup +6.1 ps and hold +2.1 ps, SLVT share 22.6%, design
+figures, coverage of 99.4% of lines and 99.7% of branches at the top). The
+verdicts of its sign-off runs and of the release runs on its build follow;
+the excerpt ``release_1_1_signoff.txt`` holds their selected lines.
+
+::
+
+    make signoff:        SIGNOFF PASS oit_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    make signoff:        SIGNOFF PASS oit_top_eco: 32 passed; not applicable: antenna, rebuilt
+    --release, tile:     SIGNOFF PASS oit_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    --release, top:      SIGNOFF PASS oit_top_eco: 32 passed; not applicable: antenna, rebuilt
+
++-----------------------------+-------------------+-------------------+-------------------+
+| Sign-off figure             | Run 15            | Run 16            | Run 17 (release)  |
++=============================+===================+===================+===================+
+| ``frozen``: cells added,    | 0, 0, 0, 0        | 0, 0, 0, 0        | 0, 0, 0, 0        |
+| removed, resized, moved     |                   |                   |                   |
++-----------------------------+-------------------+-------------------+-------------------+
+| ``frozen``: nets routed     | 108               | 107               | 107               |
+| again                       |                   |                   |                   |
++-----------------------------+-------------------+-------------------+-------------------+
+| Setup slack, SS             | +5.0 ps           | +5.0 ps           | +5.0 ps           |
++-----------------------------+-------------------+-------------------+-------------------+
+| Hold slack, FF              | +2.1 ps           | +2.1 ps           | +2.1 ps           |
++-----------------------------+-------------------+-------------------+-------------------+
+| Static IR drop, worst rail  | 1.37%             | 1.37%             | 1.37%             |
++-----------------------------+-------------------+-------------------+-------------------+
+| Power in the virus window   | 195.02 mW         | 195.02 mW         | 195.02 mW         |
++-----------------------------+-------------------+-------------------+-------------------+
+| Wire length                 | 309,743 um        | 309,720 um        | 309,720 um        |
++-----------------------------+-------------------+-------------------+-------------------+
+
+The delayed BIST then ran on run 17's netlists, with the SDF that leaves the
+tied spare cells out, clean and with a stuck bit planted in every node bank.
+Both passed with no annotation error, and the second read ``bist_fail`` set
+after BIST::
+
+    GATE BIST SDF PASS: BIST_RESULT 00010000 at 0.943 ns
+    GATE BIST SDF PASS: BIST_RESULT 000100ff at 0.943 ns
 
 5 Not Done
 ==========
 
-- The patch's wiring depends on the build folder (section 4). A rebuild in
-  another folder gives a patched top whose patch wires differ, though with
-  the same gates on the same spares. Running ``eco/derive.py`` in its own
-  folder on copies with fixed names would remove this. It would change the
-  patch of a build already made, so it is left for a later release.
+- The patch's wiring depends on the build folder (section 4). A rebuild of
+  5c133b1 in another folder can give a patched top whose patch wires differ
+  from release 1.1's hand-off views, with gates of the same types. Running
+  ``eco/derive.py`` in its own folder on copies with fixed names would
+  remove this. It would change the released patch, so it is left for a
+  later release.
 - The patch takes six NAND2 from clusters 21 to 24 um away, because each
   cluster holds two and the register block has three clusters. Its longest
   nets reach the lanes' fail flags, about 60 um away. A cluster with more
   NAND2 would keep such a patch closer.
-- ``make signoff`` in a clean clone of 5c133b1 from an empty ``build/``
-  without a stop, and ``signoff run --release`` at both levels on its
-  build, have not finished.
-- The delayed BIST is not part of ``make signoff``, and it runs without
-  timing checks, which Icarus does not support.
+- The delayed BIST is not part of ``make signoff`` (about 52 minutes per
+  run), and it runs without timing checks, which Icarus does not support.
 - The trial of the stage on run 14's detailed-routed database (before the
   repair rounds) showed the same patch of 28 gates routing clean; it was a
   trial only, and its script was edited while it ran, so its last report was

@@ -91,6 +91,14 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | resumed at  | patched  | sign-off  |           |         |         |          |      |            |                      |
 |    | 5c133b1     |          |           |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 17 | 5c133b1     | oit_tile | GDS,      | +18.7     | 0       | +4.2 FF | 0        | 0    | 3,224.1    | release_1_1.rst,     |
+|    | (release    | spares   | sign-off, |           |         |         |          |      |            | release_1_1_signoff. |
+|    | 1.1)        |          | release   |           |         |         |          |      |            | txt                  |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 17 | 5c133b1     | oit_top  | GDS, ECO, | +5.0      | 0       | +2.1 FF | 0        | 0    | 3,295.2    | release_1_1.rst,     |
+|    | (release    | patched  | sign-off, |           |         |         |          |      |            | release_1_1_signoff. |
+|    | 1.1)        |          | release   |           |         |         |          |      |            | txt                  |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and
