@@ -365,6 +365,12 @@ $(ECO_ST)/cones_base.v: $(TOP_ST)/8_final.odb $(call src,eco/cones.tcl)
 $(ECO_ST)/cones_new.v: $(ECO_ST)/1_synth.v $(TILE_VIEWS)/oit_tile.lef $(TILE_VIEWS)/oit_tile_slow.lib $(call src,eco/cones.tcl)
 	$(call stage,$(TOP),eco/cones.tcl,$@,$(TOP_BLOCKS) $(ECO_CONES) CONE_SOURCE=$< CONE_OUT=$@ CONE_MODULE=cones_new)
 
+# The change list that the ECO applies is committed (ECO_LIST). Each build
+# derives the list again from its own base, and stops before the ECO and
+# before sign-off if the two differ. 'make eco-list' copies a new derivation
+# into eco/ for a later change.
+ECO_LIST := eco/patch.txt
+
 $(ECO_ST)/patch.txt: $(ECO_ST)/cones_base.v $(ECO_ST)/cones_new.v $(call src,eco/derive.py)
 	python3 eco/derive.py --base $(ECO_ST)/cones_base.v --new $(ECO_ST)/cones_new.v \
 	  --liberty $(call slow_libs,LVT SLVT) --map $(call slow_libs,LVT) \
@@ -372,12 +378,21 @@ $(ECO_ST)/patch.txt: $(ECO_ST)/cones_base.v $(ECO_ST)/cones_new.v $(call src,eco
 	  > $(call logs,$(TOP))/eco_derive.log 2>&1 || { tail -20 $(call logs,$(TOP))/eco_derive.log; exit 1; }
 	@head -4 $(call logs,$(TOP))/eco_derive.log
 
+$(ECO_ST)/patch_checked: $(ECO_ST)/patch.txt $(call src,$(ECO_LIST) eco/compare.py)
+	python3 eco/compare.py $(ECO_LIST) $(ECO_ST)/patch.txt
+	touch $@
+
+.PHONY: eco-list
+eco-list: $(ECO_ST)/patch.txt
+	cp $< $(ECO_LIST)
+	@echo "eco: $(ECO_LIST) written; read its difference before it is applied and committed"
+
 # The patched top is the released one, with a sign-off configuration of its
 # own.
 TOP_SIGNOFF := oit_top_eco
 
-$(TOP_ST)/9_eco.odb: $(TOP_ST)/8_final.odb $(ECO_ST)/patch.txt $(call src,eco/apply.tcl) $(call src,flow/common/corners.tcl)
-	$(call stage,$(TOP),eco/apply.tcl,$@,BASE_ODB=$< BASE_SPEF=$(TOP_ST)/8_final.spef PATCH_LIST=$(ECO_ST)/patch.txt $(TOP_BLOCKS) $(TOP_ROUTE))
+$(TOP_ST)/9_eco.odb: $(TOP_ST)/8_final.odb $(ECO_ST)/patch_checked $(call src,$(ECO_LIST) eco/apply.tcl) $(call src,flow/common/corners.tcl)
+	$(call stage,$(TOP),eco/apply.tcl,$@,BASE_ODB=$< BASE_SPEF=$(TOP_ST)/8_final.spef PATCH_LIST=$(ECO_LIST) $(TOP_BLOCKS) $(TOP_ROUTE))
 
 $(TOP_ST)/9_eco.def: $(TOP_ST)/9_eco.odb
 
@@ -539,7 +554,7 @@ own-checks: check-floorplan-tile gatesim figures coverage
 # flow, which takes its own four threads. Coverage runs from RTL freeze on.
 # The frozen top's RTL and bench stay as they were at release 1.0, so its
 # mutants run with the patched top's only.
-ci: ci-function ci-flow ci-early coverage equivalence
+ci: ci-function ci-flow ci-early ci-eco-list coverage equivalence
 
 coverage: $(ECO_SRC)/applied
 
@@ -554,6 +569,17 @@ ci-early: $(TILE_ST)/5_2_stitch.odb $(TOP_ST)/1_synth.v $(ECO_ST)/1_synth.v
 	signoff run signoff/oit_tile.toml --early $(TILE_ST)/5_2_stitch.odb
 	signoff run signoff/oit_top.toml --early $(TOP_ST)/1_synth.v
 	signoff run signoff/oit_top_eco.toml --early $(ECO_ST)/1_synth.v
+
+# The change list check on the committed list: equal to itself it passes,
+# and with two pins of one gate swapped (tests/cases) it must fail.
+.PHONY: ci-eco-list
+ci-eco-list: $(call src,$(ECO_LIST) eco/compare.py tests/cases/eco_list_pins_swapped.py)
+	@mkdir -p $(BUILD)/eco_list
+	python3 eco/compare.py $(ECO_LIST) $(ECO_LIST)
+	python3 tests/cases/eco_list_pins_swapped.py $(ECO_LIST) $(BUILD)/eco_list/pins_swapped.txt
+	if python3 eco/compare.py $(BUILD)/eco_list/pins_swapped.txt $(ECO_LIST); then \
+	  echo "ci-eco-list: the check passed a change list with two pins swapped"; exit 1; fi
+	@echo "ci-eco-list: the check failed on the swapped list, as it must"
 
 clean:
 	rm -rf $(BUILD)/oit_tile $(BUILD)/oit_top

@@ -55,6 +55,11 @@ foreach line [split [read $file] \n] {
     point {
       lappend points [lrange $line 1 2]
     }
+    default {
+      if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+        utl::error FLW 55 "unparsed line in the change list: $line"
+      }
+    }
   }
 }
 close $file

@@ -136,7 +136,7 @@ proc escaped {name} {
 }
 
 set file [open $::env(CONE_OUT) w]
-puts $file "// Written by eco/cones.tcl from $::env(CONE_SOURCE)"
+puts $file "// Written by eco/cones.tcl from [file tail $::env(CONE_SOURCE)]"
 puts $file "module $::env(CONE_MODULE) ("
 set ports {}
 foreach name [lsort [dict keys $inputs]] {
