@@ -379,8 +379,33 @@ $(ECO_ST)/patch.txt: $(ECO_ST)/cones_base.v $(ECO_ST)/cones_new.v $(call src,eco
 	@head -4 $(call logs,$(TOP))/eco_derive.log
 
 $(ECO_ST)/patch_checked: $(ECO_ST)/patch.txt $(call src,$(ECO_LIST) eco/compare.py)
-	python3 eco/compare.py $(ECO_LIST) $(ECO_ST)/patch.txt
+	@python3 eco/compare.py $(ECO_LIST) $(ECO_ST)/patch.txt || { \
+	  echo "The committed change list $(ECO_LIST) differs from the list derived from the base that"; \
+	  echo "this build made. Nothing is applied or signed off. If the base or the new RTL changed on"; \
+	  echo "purpose, derive the list again (make eco-list), read the difference, apply it, sign it off"; \
+	  echo "and commit the list."; exit 1; }
 	touch $@
+
+# The derivation repeated in two folders whose paths differ in length: the
+# two lists must be equal, and equal to the committed one. DERIVE names
+# another derivation script for a trial: release 1.1's fails here.
+DERIVE     ?= eco/derive.py
+TWO_FOLDERS := $(BUILD)/eco_two_folders
+
+.PHONY: eco-two-folders
+eco-two-folders: $(ECO_ST)/cones_base.v $(ECO_ST)/cones_new.v
+	rm -rf $(TWO_FOLDERS)
+	status=0; for folder in $(TWO_FOLDERS)/a $(TWO_FOLDERS)/a_folder_with_a_longer_name/b; do \
+	  mkdir -p $$folder && cp $(ECO_ST)/cones_base.v $(ECO_ST)/cones_new.v $$folder/ && \
+	  python3 $(DERIVE) --base $$folder/cones_base.v --new $$folder/cones_new.v \
+	    --liberty $(call slow_libs,LVT SLVT) --map $(call slow_libs,LVT) \
+	    --cells $(SPARE_TYPES) --out $$folder/patch.v --list $$folder/patch.txt --work $$folder/derive \
+	    > $$folder/derive.log 2>&1 || { tail -5 $$folder/derive.log; status=1; }; \
+	done; \
+	python3 eco/compare.py $(TWO_FOLDERS)/a/patch.txt $(TWO_FOLDERS)/a_folder_with_a_longer_name/b/patch.txt || status=1; \
+	python3 eco/compare.py $(ECO_LIST) $(TWO_FOLDERS)/a/patch.txt || status=1; \
+	if [ $$status -ne 0 ]; then echo "ECO TWO FOLDERS FAILED"; exit 1; fi; \
+	echo "ECO TWO FOLDERS PASS: both derivations are equal, and equal to $(ECO_LIST)"
 
 .PHONY: eco-list
 eco-list: $(ECO_ST)/patch.txt
@@ -544,7 +569,7 @@ check-floorplan-tile-only:
 include scripts/coverage.mk scripts/gatesim.mk scripts/gatesim_sdf.mk scripts/equivalence.mk
 
 .PHONY: own-checks
-own-checks: check-floorplan-tile gatesim figures coverage
+own-checks: check-floorplan-tile gatesim figures coverage eco-two-folders
 
 # ----------------------------------------------------------------------------
 # Continuous integration
