@@ -231,8 +231,8 @@ The static drop limit is 3% per rail from the bumps to any cell at 1.25 times
 the power of the virus run. Drop is linear in current, so the two levels
 together may drop 2.4% at the virus power, shared as given in *Feijoa-OIT
 Specification*, section 8.3. The sign-off figures at the virus power are
-compared with the shares below, for release 1.1 (run 17). Release 1.0 (run
-13) gave 0.25% and 0.23% in the tile, 1.37% and 1.31% at the top.
+compared with the shares below, for release 1.1 (run 17); run 19, the build
+of release 1.1.1, gave the same figures. Release 1.0 (run 13) gave 0.25% and 0.23% in the tile, 1.37% and 1.31% at the top.
 
 +--------------+-------------+----------------------+----------------------+---------+
 | Level        | Limit       | VDD                  | VSS                  | Run     |
@@ -473,7 +473,8 @@ write to its address.
 ================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-databases of release 1.1 (run 17): the tile's final layout and the patched
+databases of release 1.1.1 (run 19, whose layouts and netlists equal run
+17's, the build of release 1.1): the tile's final layout and the patched
 top's (``9_eco``). ``make handoff-virus`` adds the activity of the virus run
 from the patched top's sign-off. Each view is also its own make target
 under ``build/handoff/``. Every port of the block is registered at the port or
@@ -493,49 +494,49 @@ after them.
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | File                             | Make target                              | Run        | Content                            |
 +==================================+==========================================+============+====================================+
-| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 17     | layout with the tiles merged; the  |
+| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 19     | layout with the tiles merged; the  |
 |                                  |                                          |            | SRAMs are empty cells, as their    |
 |                                  |                                          |            | kit has no layout                  |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 17     | abstract of the block, written     |
+| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 19     | abstract of the block, written     |
 |                                  |                                          |            | with the typical model             |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 17     | timing model of the func mode at   |
+| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 19     | timing model of the func mode at   |
 | ``oit_top_fast.lib``,            |                                          |            | SS, FF and TT, port arcs only      |
 | ``oit_top_typical.lib``          |                                          |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 17     | final netlist; it instantiates     |
+| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 19     | final netlist; it instantiates     |
 |                                  |                                          |            | ``oit_tile`` eight times           |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 17     | parasitics of the top; the kit has |
+| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 19     | parasitics of the top; the kit has |
 |                                  |                                          |            | one set of extraction rules for    |
 |                                  |                                          |            | every corner                       |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 17     | constraints of each mode, flat,    |
+| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 19     | constraints of each mode, flat,    |
 | ``oit_top_shift.sdc``,           |                                          |            | port delays against a register     |
 | ``oit_top_bist.sdc``             |                                          |            | clock pin inside the block         |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | ``oit_top_virus_activity.tcl``,  | ``handoff-virus``                        | sign-off   | switching activity of the virus    |
-| ``oit_top_virus_window.txt``     |                                          | of run 17  | run and its resolve window, as the |
+| ``oit_top_virus_window.txt``     |                                          | of run 19  | run and its resolve window, as the |
 |                                  |                                          |            | top's sign-off counted them        |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.v``                   | ``build/handoff/oit_tile.v``             | run 17     | final netlist of the tile          |
+| ``oit_tile.v``                   | ``build/handoff/oit_tile.v``             | run 19     | final netlist of the tile          |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.spef``                | ``build/handoff/oit_tile.spef``          | run 17     | parasitics of the tile, read once  |
+| ``oit_tile.spef``                | ``build/handoff/oit_tile.spef``          | run 19     | parasitics of the tile, read once  |
 |                                  |                                          |            | for each instance by path          |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.gds``,                | ``build/handoff/oit_tile.gds``,          | run 17     | the tile's layout and abstract     |
+| ``oit_tile.gds``,                | ``build/handoff/oit_tile.gds``,          | run 19     | the tile's layout and abstract     |
 | ``oit_tile.lef``                 | ``build/handoff/oit_tile.lef``           |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile_slow.lib``,           | ``build/handoff/oit_tile_<corner>.lib``  | run 17     | the tile's timing models at SS, FF |
+| ``oit_tile_slow.lib``,           | ``build/handoff/oit_tile_<corner>.lib``  | run 19     | the tile's timing models at SS, FF |
 | ``oit_tile_fast.lib``,           |                                          |            | and TT                             |
 | ``oit_tile_typical.lib``         |                                          |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile_func.sdc``,           | ``build/handoff/oit_tile_<mode>.sdc``    | run 17     | the tile's constraints of each     |
+| ``oit_tile_func.sdc``,           | ``build/handoff/oit_tile_<mode>.sdc``    | run 19     | the tile's constraints of each     |
 | ``oit_tile_shift.sdc``           |                                          |            | mode                               |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 
-The hand-off of run 17 holds every view listed, the tile's included, built
+The hand-off of run 19 holds every view listed, the tile's included, built
 by ``make signoff`` from an empty ``build/``. The hand-off of release 1.0 is
 built the same way from its commit (run 13). The top's SDCs count the port
 budgets from the register that ``at_mean_arrival`` picks. A session that sets
@@ -568,14 +569,34 @@ chain. The inventory of each level is given below.
 +----------------+----------+-------+-------+---------+---------+---------+---------+---------+---------+---------+--------+--------+---------+
 
 A change to the block's function after the base layers are fixed is made as
-follows. The change goes into a patch of ``rtl/`` and ``tb/`` under ``eco/``,
-never into the frozen sources. ``make patch-top`` synthesizes the patched copy,
-derives the difference of the changed registers' fan-in cones, maps it onto
-the spare types, wires it to the nearest free spares and routes the touched
-nets again on the routed base (*Feijoa-OIT Specification*, section 11). The
-patched top has a sign-off configuration of its own, whose ``frozen`` check
-holds the base layers, the clock tree, the ports, the pins and the outline
-to the base.
+follows (*Feijoa-OIT Specification*, section 11).
+
+1. Write the change as a patch of ``rtl/`` and ``tb/`` under ``eco/``, never
+   into the frozen sources.
+2. Build the base (``make final-top``) and run ``make eco-list``. It
+   synthesizes the patched copy, writes the fan-in cones of the changed
+   registers from the routed base and from the new synthesis, derives the
+   difference mapped onto the spare types with ``eco/derive.py``, and copies
+   the derived change list over ``eco/patch.txt``.
+3. Read the list's difference against the committed one: its header names
+   the inputs by checksum, and each ``gate`` and ``point`` line is one gate
+   of the patch or one changed register.
+4. Run ``make signoff``. ``make patch-top`` derives the list again from the
+   base it has just built, and stops before the ECO with a plain message if
+   it differs from ``eco/patch.txt``. It then wires the committed list to the
+   nearest free spares, routes the touched nets again on the routed base, and
+   the patched top is signed off with its own configuration, whose ``frozen``
+   check holds the base layers, the clock tree, the ports, the pins and the
+   outline to the base. ``make eco-two-folders``, one of the own checks,
+   derives the list in two folders of different path length and requires
+   both equal to the committed one.
+5. Commit ``eco/patch.txt`` with the patches once the build passes.
+
+The derivation does not depend on the folder the project is built in: it
+runs in a scratch folder of its own under ``/tmp`` on copies with fixed names
+(*Run Record: Release 1.1.1, the Committed Change List*, section 2). It does
+depend on the Yosys version, which the list's header names; another version
+can derive another list, and the check then stops the build.
 
 Release 1.1 is one such change. It adds STATUS bit 9 (``bist_fail``) and sets
 ID[15:8] to 0x02, and it changes the registers ``read_data[8]`` and
@@ -593,9 +614,9 @@ Specification*, sections 6 and 8.3.
 12 Open Items
 =============
 
-Release 1.1 (run 17) is the signed-off design. Both levels, the tile and the
+Release 1.1.1 (run 19) is the signed-off design. Both levels, the tile and the
 patched top, pass every check of their sign-off runs, whole and with
-``--release``, on run 17's layout, and the project's own checks pass there,
+``--release``, on run 19's layout, which equals run 17's, and the project's own checks pass there,
 flat timing of the top with the eight tile netlists included. Flat timing
 counts the port budgets from the same reference register as sign-off
 (*Feijoa-OIT Specification*, section 9.2), and its worst hold equals
@@ -607,9 +628,13 @@ hand-off SDC has little to spare. The worst tile scan pin slew is 78.6 ps
 The SRAMs' views are typical only, so every
 figure that involves them is an estimate.
 
-The wires of the release 1.1 patch depend on the folder that the project is
-built in, because the derivation's Yosys run follows the files' full names
-in its choice among equal netlists. A rebuild of release 1.1 in another
-folder uses the same spares for the same gates but may wire them in another
-order, so its patched layout can differ from the hand-off views of run 17 in
-those wires. The hand-off views of run 17 are the released ones.
+Release 1.1.1 (run 19) has release 1.1's patched layout: its patched
+database, DEF and netlist equal run 17's byte for byte. Its change list is
+committed (section 10), and two builds in folders of different path length,
+runs 19 and 20, derived the same list and gave the same patched layout, but
+for the time stamps in the GDS and the date line of the SPEF. Release 1.1's
+own build, at its commit, still derives the patch from files named by their
+full path and can wire the same gates in another order in another folder.
+The derivation still follows the lengths of the fixed names that it reads,
+so a later change or another Yosys version can give another list; the
+check of section 10 then stops the build.

@@ -954,6 +954,15 @@ register back to the inputs, and a register output is taken from the copy of
 its net, behind buffers, nearest to that spare. Only the changed nets are
 routed again.
 
+From release 1.1.1 on, the patch is a committed change list,
+``eco/patch.txt``, and the ECO applies that list. Every build derives the
+list again from the base that it has built and stops before the ECO if the
+two differ. The derivation runs in a scratch folder of fixed name length on
+copies of the cones with fixed names, so that it gives the same list in any
+build folder. Since its result still follows the lengths of those names, it
+runs under four fixed pairs of names and keeps the smallest result, the
+first of equal size in a fixed order.
+
 For release 1.1 the registers ``read_data[8]`` and ``read_data[9]`` of the
 register block changed. The table below gives the patch.
 
@@ -971,7 +980,7 @@ register block changed. The table below gives the patch.
 
 The sign-off check ``frozen`` of the patched top compares it with the base
 layout and must show the base layers unchanged. In run 17, the build of
-release 1.1, it counted no cell added, removed, resized or moved, and 107
+release 1.1, and in run 19, the build of release 1.1.1, it counted no cell added, removed, resized or moved, and 107
 nets routed again, because the detailed router also moves the wires of
 neighbouring nets.
 

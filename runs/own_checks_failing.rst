@@ -90,3 +90,44 @@ build at 7cfe4be:
 - An empty SDC for the reference session, which then has no clock::
 
       [ERROR FLW-0041] no clock in /tmp/bad/empty.sdc
+
+6 Change List Check and Two-Folder Derivation
+=============================================
+
+The change list check (``eco/compare.py``) compares the committed change
+list ``eco/patch.txt`` with the list that a build derives from its own base,
+before the ECO stage, and stops the build if the two differ. ``make
+ci-eco-list``, part of ``make ci``, gives it the committed list against
+itself, which passes, and a copy from ``tests/cases/eco_list_pins_swapped.py``
+in which the first gate with two different inputs takes them in the other
+order, which must fail. It failed as it must (commit 52d0966)::
+
+    swapped in _29_: A=u_core_reset_sync/stage_q[1]$_DFF_PN0_/QN B=_02_ -> A=_02_ B=u_core_reset_sync/stage_q[1]$_DFF_PN0_/QN
+    eco: CHANGE LIST CHECK FAILED: /work/main/build/eco_list/pins_swapped.txt differs from eco/patch.txt. The first differences:
+      --- /work/main/build/eco_list/pins_swapped.txt
+      +++ eco/patch.txt
+      @@ -12 +12 @@
+      -gate _29_ NAND2x1_ASAP7_75t_L A=_02_ B=u_core_reset_sync/stage_q[1]$_DFF_PN0_/QN Y=_04_
+      +gate _29_ NAND2x1_ASAP7_75t_L A=u_core_reset_sync/stage_q[1]$_DFF_PN0_/QN B=_02_ Y=_04_
+    ci-eco-list: the check failed on the swapped list, as it must
+
+The same swapped list, put in place of the derived list of a scratch build
+with run 17's cones, stopped the stage before the ECO with the plain message
+of the Makefile (``The committed change list eco/patch.txt differs from the
+list derived from the base that this build made. Nothing is applied or
+signed off. ...``).
+
+``make eco-two-folders`` derives the list in two folders whose paths differ
+in length and requires the two lists equal to each other and to the
+committed one. Given release 1.1's ``eco/derive.py`` (``DERIVE=`` its copy
+from 5c133b1) and run 17's cones, it failed as it must: the two folders gave
+27 and 26 gates wired in other orders, and neither list equalled the
+committed one::
+
+    eco: CHANGE LIST CHECK FAILED: .../eco_two_folders/a/patch.txt differs from .../eco_two_folders/a_folder_with_a_longer_name/b/patch.txt. The first differences:
+      @@ -2,27 +2,26 @@
+      -gate _25_ INVx1_ASAP7_75t_L A=rst_core_n Y=_00_
+    ...
+    ECO TWO FOLDERS FAILED
+
+With the derivation of release 1.1.1 on the same cones it passed.

@@ -297,7 +297,8 @@ after BIST::
   from release 1.1's hand-off views, with gates of the same types. Running
   ``eco/derive.py`` in its own folder on copies with fixed names would
   remove this. It would change the released patch, so it is left for a
-  later release.
+  later release. Release 1.1.1 does it and keeps this patch (*Run Record:
+  Release 1.1.1, the Committed Change List*).
 - The patch takes six NAND2 from clusters 21 to 24 um away, because each
   cluster holds two and the register block has three clusters. Its longest
   nets reach the lanes' fail flags, about 60 um away. A cluster with more

@@ -99,6 +99,22 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | (release    | patched  | sign-off, |           |         |         |          |      |            | release_1_1_signoff. |
 |    | 1.1)        |          | release   |           |         |         |          |      |            | txt                  |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 18 | 91dec58     | oit_top  | ECO       |           |         |         |          |      |            | release_1_1_1.rst    |
+|    | (trial)     | patched  | (second   |           |         |         |          |      |            |                      |
+|    |             |          | folder)   |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 19 | 52d0966     | oit_tile | GDS,      | +18.7     | 0       | +4.2 FF | 0        | 0    | 3,224.1    | release_1_1_1.rst,   |
+|    | (release    | spares   | sign-off, |           |         |         |          |      |            | release_1_1_1\_      |
+|    | 1.1.1)      |          | release   |           |         |         |          |      |            | signoff.txt          |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 19 | 52d0966     | oit_top  | GDS, ECO, | +5.0      | 0       | +2.1 FF | 0        | 0    | 3,295.2    | release_1_1_1.rst,   |
+|    | (release    | patched  | sign-off, |           |         |         |          |      |            | release_1_1_1\_      |
+|    | 1.1.1)      |          | release   |           |         |         |          |      |            | signoff.txt          |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 20 | 52d0966     | oit_top  | ECO       |           |         |         |          |      |            | release_1_1_1.rst    |
+|    | (second     | patched  | (second   |           |         |         |          |      |            |                      |
+|    | folder)     |          | folder)   |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

@@ -10,28 +10,58 @@ timing in every mode and for static IR drop under a power-virus workload.
 
 <img src="runs/oit_top_units.png" width="320" alt="oit_top routed: eight tiles in two columns beside the spine of macros and lane logic, cells coloured by unit">
 
-*The routed top of release 1.1 (run 17 of *Flow Runs*), cells coloured by unit: tiles left and
+*The routed top of release 1.1 and 1.1.1 (run 17 of *Flow Runs*; run 19's layout is equal), cells coloured by unit: tiles left and
 right, the spine of node banks, head tables and lane logic between them, ports on the south
 edge, spare cells in olive.*
 
-**Release 1.1 is commit 5c133b1, built and signed off by run 17.** Run 17 is one `make signoff`
-in a clean clone of 5c133b1 whose `build/` started empty, on eight threads, without a stop: both
-levels built to GDS from the frozen RTL with their spare cells (the base), the release 1.1
-change applied in metal only to the routed top (`make patch-top`), the hand-off views from the
+**Release 1.1.1 is commit 52d0966, built and signed off by run 19.** It has release 1.1's RTL,
+base layout, limits and patch, and makes the metal-only change a committed change list,
+`eco/patch.txt`, which every checkout builds to the same layout. Run 19 is one `make signoff` in
+a clean clone of 52d0966 whose `build/` started empty, on eight threads, without a stop, in a
+folder other than run 17's: both levels built to GDS from the frozen RTL with their spare cells
+(the base), the change list derived again from that base and found equal to the committed one,
+the list applied in metal only to the routed top (`make patch-top`), the hand-off views from the
 patched layout, `signoff run` whole at the tile and at the patched top
-(`signoff/oit_top_eco.toml`), and `make own-checks`. It ended in SIGNOFF PASS at `oit_tile`
-(29 checks) and at `oit_top_eco` (32 checks), with every own check passing, and `signoff run
---release` then passed at both levels on the same build (verdicts in
-`runs/release_1_1_signoff.txt`). The `frozen` check of the patched top counts no cell added,
-removed, resized or moved against the base. Commits after 5c133b1 change only documentation,
-run records, the pictures and the run number that `make pictures` and `make ir-report` print on
-them.
+(`signoff/oit_top_eco.toml`), and `make own-checks`. It ended in SIGNOFF PASS at `oit_tile` (29
+checks) and at `oit_top_eco` (32 checks), with every own check passing, and `signoff run
+--release` then passed at both levels on the same build. The `frozen` check shows the same six
+items as in release 1.1, with no cell added, removed, resized or moved and 107 nets routed again,
+and the patched database, DEF and netlist equal run 17's byte for byte. Run 20 copied run 19's
+base stages into a second folder and ran the ECO stages there: the derived list
+equalled the committed one, and the patched database, DEF, netlist, abstract and typical view
+equal run 19's byte for byte; the GDS differs only in the time stamps of its library and cell
+records, and the SPEF in its date line. The records are
+in *Run Record: Release 1.1.1, the Committed Change List*, and the verdict lines in
+`runs/release_1_1_1_signoff.txt`. Commits after 52d0966 change only documentation and run
+records.
+
+Release 1.1 is commit 5c133b1, built and signed off by run 17, and its patched layout is release
+1.1.1's. It stays buildable: check out 5c133b1 in a full clone, give it an empty `build/` and
+run `make signoff` there. Its own build derives the patch from files named by their full path,
+so a build of 5c133b1 in a folder other than run 17's can wire the same gates in another order.
 
 Release 1.0 is commit 7cfe4be, built and signed off by run 13, without spare cells and with ID
 revision 0x01. It stays buildable: check out commit 7cfe4be in a full clone, give it an empty
 `build/` and run `make signoff` there. The RTL is frozen at commit 665e05b (declared in the
 specification at f79c000): every later change to `rtl/` needs a reason from a report, a review
 finding or a failing test.
+
+## Release 1.1.1
+
+Release 1.1.1 keeps release 1.1's RTL, base layout, limits and patch. The change list that the
+ECO applies is committed as `eco/patch.txt`, written by `eco/derive.py` from run 17's cones; every
+build derives it again from its own base in a scratch folder of fixed name length, and stops
+before the ECO if the two differ. The cause of release 1.1's folder dependence, the fix and the
+runs are in *Run Record: Release 1.1.1, the Committed Change List*.
+
+| Item | Target | Measured | Source | State |
+|---|---|---|---|---|
+| Change list committed | `eco/patch.txt`, applied by the ECO | 27 gates and 2 changed registers, line for line run 17's patch | 52d0966 | done |
+| Derivation in any folder | byte-identical lists from two folders of different path length | equal in run 19 and run 20 (paths of 29 and 44 characters) and in `make eco-two-folders` of run 19; equal on run 17's cones in five more folders | runs 19 and 20 | done |
+| Check of the committed list | a build stops before the ECO if its derived list differs | passed in runs 18, 19 and 20; fails on a list with two pins swapped (`make ci-eco-list`, in CI) | runs 19 and 20, CI | done |
+| Clean build in another folder | SIGNOFF PASS at both levels | SIGNOFF PASS at `oit_tile` (29 checks) and `oit_top_eco` (32 checks), every own check passing; `signoff run --release` passes at both levels | run 19 | signed off, released |
+| Same patched layout in a second folder | netlist, DEF and GDS equal | netlist, DEF, database and abstract equal byte for byte; GDS equal but for the time stamps of its library and cell records (`strmcmp` finds no difference); SPEF equal but for its date line | run 20 against run 19 | done |
+| Same layout as release 1.1 | release 1.1's patched layout | run 19's `9_eco` database, DEF and netlist equal run 17's byte for byte | run 19 against run 17 | done |
 
 ## Release 1.1
 
@@ -58,54 +88,59 @@ compared in the run record, sections 1 and 3, which also explain each figure tha
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. The figures below are release 1.1's,
-measured on run 17 (commit 5c133b1). Slack figures are sign-off's, on the extracted layout with
+Each figure names the commit and the run that produced it. The figures below are release 1.1.1's,
+measured on run 19 (commit 52d0966), and equal run 17's (release 1.1) figure for figure. Slack figures are sign-off's, on the extracted layout with
 5% OCV and 28 ps setup uncertainty, unless marked otherwise. Figures of the top that involve the
 SRAMs rest on their typical-only views with a 10% derate and are estimates. Release 1.0's
 figures are in the run table (*Flow Runs*, run 13).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +18.7 ps (`out_ready` to the pixel FIFO) | run 17 (tile sign-off) | met, signed off (SIGNOFF PASS) |
-| Hold, `oit_tile` | no negative slack at any corner | +4.2 ps FF (a scan link into the insertion unit) | run 17 | met, signed off |
-| Core clock, setup, patched `oit_top` | 943 ps at SS with OCV, every mode | +5.0 ps (tile 7 `scan_out[0]` to `scan_out[35]`), every mode | run 17 | met, signed off (SIGNOFF PASS) |
-| Hold, patched `oit_top` | no negative slack at any corner | +2.1 ps FF (`scan_in[41]` to its port register), every mode | run 17 | met, signed off |
-| Flat timing, top with eight tiles | no negative slack | every mode passes at SS, TT and FF: setup +6.1 ps (func and bist, SS), hold +2.1 ps (FF), +4.4 ps (SS), +4.5 ps (TT) | run 17, `make flat-timing` | met |
-| Clock-pin slew | 60 ps at typical | tile 31.0 ps; top 37.4 ps (50.5 ps at SS) | run 17, `make design-figures` | met |
-| Clock skew and insertion | within the port budgets | tile 55.3 ps skew, 229.5 ps insertion; top 167.8 ps skew, 538.4 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 17, `make design-figures` | measured |
-| Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.29%; top 1.37% VDD, 1.31% VSS; summed 1.66% VDD (estimate, typical-only SRAM views) | run 17 | met |
-| Power in the virus window | none set | tile 10.51 mW; top 195.02 mW, of it 71.3 mW in the 16 SRAMs (estimate) | run 17 | measured |
+| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +18.7 ps (`out_ready` to the pixel FIFO) | run 19 (tile sign-off) | met, signed off (SIGNOFF PASS) |
+| Hold, `oit_tile` | no negative slack at any corner | +4.2 ps FF (a scan link into the insertion unit) | run 19 | met, signed off |
+| Core clock, setup, patched `oit_top` | 943 ps at SS with OCV, every mode | +5.0 ps (tile 7 `scan_out[0]` to `scan_out[35]`), every mode | run 19 | met, signed off (SIGNOFF PASS) |
+| Hold, patched `oit_top` | no negative slack at any corner | +2.1 ps FF (`scan_in[41]` to its port register), every mode | run 19 | met, signed off |
+| Flat timing, top with eight tiles | no negative slack | every mode passes at SS, TT and FF: setup +6.1 ps (func and bist, SS), hold +2.1 ps (FF), +4.4 ps (SS), +4.5 ps (TT) | run 19, `make flat-timing` | met |
+| Clock-pin slew | 60 ps at typical | tile 31.0 ps; top 37.4 ps (50.5 ps at SS) | run 19, `make design-figures` | met |
+| Clock skew and insertion | within the port budgets | tile 55.3 ps skew, 229.5 ps insertion; top 167.8 ps skew, 538.4 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 19, `make design-figures` | measured |
+| Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.29%; top 1.37% VDD, 1.31% VSS; summed 1.66% VDD (estimate, typical-only SRAM views) | run 19 | met |
+| Power in the virus window | none set | tile 10.51 mW; top 195.02 mW, of it 71.3 mW in the 16 SRAMs (estimate) | run 19 | measured |
 | SRAM power drawn in sign-off | 3.0 mW per node bank, 0.8 mW per head table (estimates) | 3.05 mW per node bank, 5.86 mW per head table | run 8, *Feijoa-OIT Specification*, section 8.3 | grid sized for the drawn power |
-| DRC, LVS, routing | clean | tile clean; top 0 router violations, drc, lvs and routing pass | run 17 | met |
-| Clock domain crossings | every crossing listed and checked | top 6 entries, 10 of 10 items pass | run 17 | met |
-| Tile size | about 24,000 cells (at most 48,000) | 23,097 cells at `SORT_DEPTH` 12 | 759bf0f, *Run Record: Tile Size and Sort Depth*; run 17 | met |
-| Top size | about 13,000 cells planned (at most 26,000) | 21,279 cells in the base's synthesis, 21,410 in the patched synthesis | run 14 (base), run 17 (patched) | over the plan, under the limit; reason in the specification, section 8.2 |
-| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,145 um2 | run 17 | met |
-| Scan chains | at most 600 flops, one clock each, flushed | tile 5 x 595; top 48 chains, 27,025 flops, all flushed; spare flops on no chain | run 17, `make gatesim` | met |
-| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass on the patched netlists | run 17, `make gatesim` | met |
-| BIST with extracted delays | at 943 ps | passes with SS delays in Icarus, and with a stuck bit planted in every node bank reports exactly those and `bist_fail`; no timing checks run, so the at-speed claim rests on the bist mode's static timing | run 17's netlists, `make gatesim-bist-sdf` and `gatesim-bist-sdf-fault` (about 52 minutes each, not in own-checks) | met |
-| No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 17, `make gatesim` | met |
-| SLVT share | at most 32% of cells | tile 22.7%, top 21.5%, whole 22.6% (spares aside) | run 17, `make slvt-share` | met |
-| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 17 | met |
-| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 17 | met |
-| Coverage | 90% of lines and branches | top 99.4% lines, 99.7% branches; tile 100% and 100% (12 runs of the patched bench) | run 17, `make coverage` (also in CI) | met |
-| Mutants, patched `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20), the same six survivors as release 1.0 | run 17 | met |
-| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 17 | met |
+| DRC, LVS, routing | clean | tile clean; top 0 router violations, drc, lvs and routing pass | run 19 | met |
+| Clock domain crossings | every crossing listed and checked | top 6 entries, 10 of 10 items pass | run 19 | met |
+| Tile size | about 24,000 cells (at most 48,000) | 23,097 cells at `SORT_DEPTH` 12 | 759bf0f, *Run Record: Tile Size and Sort Depth*; run 19 | met |
+| Top size | about 13,000 cells planned (at most 26,000) | 21,279 cells in the base's synthesis, 21,410 in the patched synthesis | run 14 (base), run 19 (patched) | over the plan, under the limit; reason in the specification, section 8.2 |
+| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,145 um2 | run 19 | met |
+| Scan chains | at most 600 flops, one clock each, flushed | tile 5 x 595; top 48 chains, 27,025 flops, all flushed; spare flops on no chain | run 19, `make gatesim` | met |
+| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass on the patched netlists | run 19, `make gatesim` | met |
+| BIST with extracted delays | at 943 ps | passes with SS delays in Icarus, and with a stuck bit planted in every node bank reports exactly those and `bist_fail`; no timing checks run, so the at-speed claim rests on the bist mode's static timing | run 17's netlists, which equal run 19's, `make gatesim-bist-sdf` and `gatesim-bist-sdf-fault` (about 52 minutes each, not in own-checks) | met |
+| No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 19, `make gatesim` | met |
+| SLVT share | at most 32% of cells | tile 22.7%, top 21.5%, whole 22.6% (spares aside) | run 19, `make slvt-share` | met |
+| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 19 | met |
+| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 19 | met |
+| Coverage | 90% of lines and branches | top 99.4% lines, 99.7% branches; tile 100% and 100% (12 runs of the patched bench) | run 19, `make coverage` (also in CI) | met |
+| Mutants, patched `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20), the same six survivors as release 1.0 | run 19 | met |
+| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 19 | met |
 
 ## Open items
 
-Nothing below stops sign-off of release 1.1; each is a weakness or a figure that is only
+Nothing below stops sign-off of release 1.1.1; each is a weakness or a figure that is only
 estimated.
 
-- The patch's wiring depends on the folder that the project is built in. `eco/derive.py` runs
-  Yosys on files named by their full path, and Yosys's choice among equal netlists follows those
-  names. Runs 16 and 17 gave the same patch; run 15, built in another folder, and a trial of the
-  derivation in a third gave the same 27 gates of the same types wired in other orders (run 15
-  on the same spares, with 108 nets routed again against run 17's 107). Run 15's patch also
-  passed sign-off, but a rebuild of 5c133b1 in another folder can give a patched layout whose
-  patch wires differ from release 1.1's hand-off views. Running the derivation in its own
-  folder with fixed file names would remove this; it is not done, because it would change the
-  patch of the released build.
+- Release 1.1.1 closes the folder dependence of the patch as far as runs 19 and 20 show it: two
+  builds in folders of different path length derived the same list and gave the same patched
+  layout, and `make eco-two-folders` derives it in two more on every `make signoff`. Still open:
+  - Release 1.1's own build (5c133b1) still derives its patch from files named by their full
+    path, so a build of 5c133b1 in a folder other than run 17's can wire the same gates in another
+    order. Its released layout is release 1.1.1's.
+  - The derivation's result still follows the lengths of the fixed file names that Yosys reads
+    (where inside Yosys or ABC was not traced). It runs under four fixed pairs of names and keeps
+    the smallest list; a later change, another Yosys version or other cones can give another
+    list, which the check then stops on, and which needs its own sign-off.
+  - The GDS of two builds differs in the time stamps of its library and cell records, and the
+    SPEF in its date line; the layout content is equal.
+  - The cone netlists are not committed, since they are netlists of the routed base, so CI does
+    not derive the list; it checks only the comparison on the committed list (`make ci-eco-list`).
 - The SRAM macros have typical-only views. Timing through them, their power and the IR figures
   that use it are estimates with a 10% derate (*Feijoa-OIT Integration Notes*, section 11).
 - Hold margins are under the 10 ps aimed for: +2.1 ps at the patched top (FF) and +4.2 ps in the
@@ -137,7 +172,7 @@ estimated.
 | `scripts/` | the project's own checks (floorplan and scan targets, gate-level scan flush, BIST and reset simulations, flat timing, SLVT share, design figures, coverage, delayed BIST), the power source generator, the layout picture and the IR report scripts |
 | `tests/cases/` | bad inputs that each own check is seen to fail on |
 | `tests/equivalence/` | proofs and simulations that show the surviving mutants equivalent, each with a control that must fail (`make equivalence`) |
-| `eco/` | the release 1.1 change as patches of `rtl/` and `tb/`, and the scripts that derive it from the fan-in cones, map it onto spare cells and route it on the base layout |
+| `eco/` | the release 1.1 change as patches of `rtl/` and `tb/`, its committed change list (`patch.txt`, written by `derive.py`), and the scripts that derive the list from the fan-in cones, compare two lists, and map the list onto spare cells and route it on the base layout |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | run table, run records and layout pictures |
 
@@ -153,14 +188,15 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Command | Result |
 |---|---|
 | `make place` | both levels from RTL through detailed placement, a database per stage under `build/` |
-| `make ci` | the test command: lock, design, bench and mutants of the tile and of the patched top, lock, design and bench of the frozen base top, the tile through global placement and scan stitch with the floorplan and scan target check, the early sign-off of the tile, the base top and the patched top's synthesis, coverage and the equivalence proofs of the surviving mutants |
+| `make ci` | the test command: lock, design, bench and mutants of the tile and of the patched top, lock, design and bench of the frozen base top, the tile through global placement and scan stitch with the floorplan and scan target check, the early sign-off of the tile, the base top and the patched top's synthesis, the change list check on the committed list and on a list with two pins swapped (`make ci-eco-list`), coverage and the equivalence proofs of the surviving mutants |
 | `make pictures`, `make ir-report` | unit-coloured layout pictures of the final databases; drop maps, hot spots and power by group from the last whole sign-off runs |
 | `make final-tile`, `make final-top` | clock tree, global and detailed route, fill and GDS of a level, the base of release 1.1 with its spare cells (`spares-*`, `cts-*`, `route-*` and, at the top, the timing repair rounds `eco-top` stop earlier) |
-| `make patch-top` | the release 1.1 change in metal only: the patched copy of the sources (`make eco-source`), its synthesis, the patch derived from the fan-in cones, and the patched, routed top (`build/oit_top/stages/9_eco.*`) |
+| `make patch-top` | the release 1.1 change in metal only: the patched copy of the sources (`make eco-source`), its synthesis, the change list derived again from the fan-in cones and checked against the committed `eco/patch.txt`, and the patched, routed top (`build/oit_top/stages/9_eco.*`) |
+| `make eco-list`, `make eco-two-folders` | the derived change list copied over `eco/patch.txt`, for a later change; the derivation repeated in two folders of different path length, both lists required equal to the committed one (one of the own checks) |
 | `make signoff-base` | `signoff run` of the base top alone (`signoff/oit_top.toml`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode); `make handoff-virus` adds the virus activity and its window from the top's sign-off |
 | `make signoff` | both levels to GDS, the patched top and the hand-off views, then `signoff run` whole on the tile and on the patched top (`signoff/oit_top_eco.toml`), the own checks (`make own-checks`), the virus activity and the IR report |
-| `make coverage`, `make gatesim`, `make figures`, `make equivalence` | the own checks one by one |
+| `make coverage`, `make gatesim`, `make figures`, `make equivalence`, `make eco-two-folders` | the own checks one by one |
 | `make gatesim-bist-sdf`, `make gatesim-bist-sdf-fault` | BIST on the final netlists (the patched top) with extracted SS delays in Icarus, clean and with a stuck bit planted in every node bank (about 52 minutes each, outside own-checks) |
 
 `.ci/run` installs what it needs and runs `make ci`, which also runs coverage since RTL freeze.
