@@ -323,16 +323,25 @@ place-top:     $(TOP_ST)/5_4_place.odb
 # ECO
 # ----------------------------------------------------------------------------
 
-# The functional change after release 1.0 is made in metal only on the routed
-# top. rtl/ and tb/ stay as frozen, and eco/*.patch is applied to a copy of
-# them, which designs/oit_top_eco.json names.
+# A metal-only change on the release 1.2 base is named by ECO_NAME, for
+# example ECO_NAME=oit_top_eco. It brings its patches of rtl/ and tb/
+# (eco/*.patch), applied by make to a copy of them, a design file
+# designs/$(ECO_NAME).json that names the copy, a sign-off configuration
+# signoff/$(ECO_NAME).toml with a [frozen] table, and its committed change
+# list. Release 1.2 has no such change, so ECO_NAME is empty and none of
+# these stages is on the default path. The *Feijoa-OIT Integration Notes*,
+# section 10, give the steps.
+ECO_NAME    ?=
+ECO_DESIGN  := designs/$(ECO_NAME).json
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO         := $(BUILD)/oit_top_eco
 ECO_ST      := $(ECO)/stages
 ECO_SRC     := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
 TOP_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/oit_top.json"))["bench"]["files"]))')
 
 $(ECO_SRC)/applied: $(call src,$(ECO_PATCHES) $(TOP_RTL) $(TOP_BENCH))
+	@test -n "$(ECO_NAME)" -a -n "$(ECO_PATCHES)" || { \
+	  echo "eco: no metal-only change is open; give ECO_NAME and put its patches in eco/"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -342,11 +351,11 @@ $(ECO_SRC)/applied: $(call src,$(ECO_PATCHES) $(TOP_RTL) $(TOP_BENCH))
 .PHONY: eco-source
 eco-source: $(ECO_SRC)/applied
 
-$(ECO)/results/asap7/oit_top/base/1_2_yosys.v: $(ECO_SRC)/applied $(call src,eco/config.mk flow/oit_top/config.mk designs/oit_top_eco.json)
+$(ECO)/results/asap7/oit_top/base/1_2_yosys.v: $(ECO_SRC)/applied $(call src,eco/config.mk flow/oit_top/config.mk $(ECO_DESIGN))
 	@mkdir -p $(ECO_ST)
 	/usr/bin/time -f "1_2_yosys.v %e s" -a -o $(ECO_ST)/times.txt \
 	  $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HOME=$(ECO) \
-	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $@
+	  ECO_DESIGN=$(ECO_DESIGN) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $@
 
 $(ECO_ST)/1_synth.v: $(ECO)/results/asap7/oit_top/base/1_2_yosys.v
 	perl -0pe 's/\boit_tile\s+#\(.*?\n\s*\)\s*(\\g_lane)/oit_tile $$1/gs' $< > $@
@@ -368,7 +377,7 @@ $(ECO_ST)/cones_new.v: $(ECO_ST)/1_synth.v $(TILE_VIEWS)/oit_tile.lef $(TILE_VIE
 # The change list that the ECO applies is committed (ECO_LIST). Each build
 # derives the list again from its own base, and stops before the ECO and
 # before sign-off if the two differ. 'make eco-list' copies a new derivation
-# into eco/ for a later change.
+# into eco/.
 ECO_LIST := eco/patch.txt
 
 $(ECO_ST)/patch.txt: $(ECO_ST)/cones_base.v $(ECO_ST)/cones_new.v $(call src,eco/derive.py)
@@ -412,9 +421,10 @@ eco-list: $(ECO_ST)/patch.txt
 	cp $< $(ECO_LIST)
 	@echo "eco: $(ECO_LIST) written; read its difference before it is applied and committed"
 
-# The patched top is the released one, with a sign-off configuration of its
-# own.
-TOP_SIGNOFF := oit_top_eco
+# A patched top is signed off in place of the base, with its own
+# configuration, and the hand-off views and pictures are taken from it.
+TOP_SIGNOFF := $(or $(ECO_NAME),oit_top)
+TOP_FINAL   := $(TOP_ST)/$(if $(ECO_NAME),9_eco,8_final)
 
 $(TOP_ST)/9_eco.odb: $(TOP_ST)/8_final.odb $(ECO_ST)/patch_checked $(call src,$(ECO_LIST) eco/apply.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),eco/apply.tcl,$@,BASE_ODB=$< BASE_SPEF=$(TOP_ST)/8_final.spef PATCH_LIST=$(ECO_LIST) $(TOP_BLOCKS) $(TOP_ROUTE))
@@ -448,19 +458,19 @@ TOP_MODES    := func shift bist
 SDC_func     := constraints/oit_top_func.sdc constraints/test_off.sdc
 SDC_shift    := constraints/oit_top_shift.sdc
 SDC_bist     := $(SDC_func) constraints/oit_top_bist.sdc
-HANDOFF_TOP  := HANDOFF_ODB=$(TOP_ST)/9_eco.odb HANDOFF_SPEF=$(TOP_ST)/9_eco.spef HANDOFF_DIR=$(HANDOFF)
+HANDOFF_TOP  := HANDOFF_ODB=$(TOP_FINAL).odb HANDOFF_SPEF=$(TOP_FINAL).spef HANDOFF_DIR=$(HANDOFF)
 
-$(HANDOFF)/oit_top_%.lib: $(TOP_ST)/9_eco.odb $(TILE_VIEWS)/oit_tile_%.lib $(call src,flow/common/handoff.tcl) $(call src,flow/common/input_checks.tcl) $(call src,$(SDC_func))
+$(HANDOFF)/oit_top_%.lib: $(TOP_FINAL).odb $(TILE_VIEWS)/oit_tile_%.lib $(call src,flow/common/handoff.tcl) $(call src,flow/common/input_checks.tcl) $(call src,$(SDC_func))
 	$(call stage,$(TOP),flow/common/handoff.tcl,$@,$(HANDOFF_TOP) HANDOFF_CORNER=$* \
 	  HANDOFF_BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_$*.lib HANDOFF_SDC="$(SDC_func)")
 
 $(HANDOFF)/oit_top.lef $(HANDOFF)/oit_top.v $(HANDOFF)/oit_top.spef: $(HANDOFF)/oit_top_typical.lib
 
-$(HANDOFF)/oit_top_%.sdc: $(TOP_ST)/9_eco.odb $(call src,flow/common/handoff.tcl) $(call src,$(SDC_bist)) $(call src,$(SDC_shift))
+$(HANDOFF)/oit_top_%.sdc: $(TOP_FINAL).odb $(call src,flow/common/handoff.tcl) $(call src,$(SDC_bist)) $(call src,$(SDC_shift))
 	$(call stage,$(TOP),flow/common/handoff.tcl,$@,$(HANDOFF_TOP) HANDOFF_CORNER=typical \
 	  HANDOFF_BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_typical.lib HANDOFF_MODE=$* HANDOFF_SDC="$(SDC_$*)")
 
-$(HANDOFF)/oit_top.gds: $(TOP_ST)/9_eco.gds
+$(HANDOFF)/oit_top.gds: $(TOP_FINAL).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -528,7 +538,7 @@ endef
 runs/oit_tile_units.png: $(TILE_ST)/8_final.def $(call src,scripts/unit_picture.py)
 	$(call unit_picture,$(TILE) run $(TILE_RUN))
 
-runs/oit_top_units.png: $(TOP_ST)/9_eco.def $(TILE_VIEWS)/oit_tile.lef $(call src,scripts/unit_picture.py)
+runs/oit_top_units.png: $(TOP_FINAL).def $(TILE_VIEWS)/oit_tile.lef $(call src,scripts/unit_picture.py)
 	$(call unit_picture,$(TOP) run $(TOP_RUN),$(TILE_VIEWS)/oit_tile.lef)
 
 .PHONY: pictures
@@ -566,10 +576,21 @@ check-floorplan-tile-only:
 # Own checks after layout
 # ----------------------------------------------------------------------------
 
+# A patched top and its copy of the sources stand in for the base's.
+ifneq ($(ECO_NAME),)
+COVERAGE_TOP_DESIGN  := $(ECO_DESIGN)
+COVERAGE_TILE_PREFIX := build/oit_top_eco/src/
+GATESIM_TOP_ODB      := $(TOP_FINAL).odb
+GATESIM_DESIGN       := $(ECO_DESIGN)
+GATESIM_SDF_BENCH    := build/oit_top_eco/src/tb/gate/oit_bist_sdf_tb.sv
+FIGURE_TOP_ODB       := $(TOP_FINAL).odb
+FIGURE_TOP_SPEF      := $(TOP_FINAL).spef
+endif
+
 include scripts/coverage.mk scripts/gatesim.mk scripts/gatesim_sdf.mk scripts/equivalence.mk
 
 .PHONY: own-checks
-own-checks: check-floorplan-tile gatesim figures coverage eco-two-folders
+own-checks: check-floorplan-tile gatesim figures coverage $(if $(ECO_NAME),eco-two-folders)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -577,32 +598,36 @@ own-checks: check-floorplan-tile gatesim figures coverage eco-two-folders
 
 # Each level's function checks run in a folder of their own, beside the tile
 # flow, which takes its own four threads. Coverage runs from RTL freeze on.
-# The frozen top's RTL and bench stay as they were at release 1.0, so its
-# mutants run with the patched top's only.
+# An open metal-only change (ECO_NAME) adds its patched top's checks.
 ci: ci-function ci-flow ci-early ci-eco-list coverage equivalence
 
-coverage: $(ECO_SRC)/applied
+coverage: $(if $(ECO_NAME),$(ECO_SRC)/applied)
 
-ci-function: $(ECO_SRC)/applied
-	signoff run signoff/oit_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_oit_tile
-	signoff run signoff/oit_top.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_oit_top
-	signoff run signoff/oit_top_eco.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_oit_top_eco
+CI_CHECKS := lock,design,bench,mutants
+
+ci-function: $(if $(ECO_NAME),$(ECO_SRC)/applied)
+	signoff run signoff/oit_tile.toml --only $(CI_CHECKS) -j 4 --out $(BUILD)/signoff/ci_oit_tile
+	signoff run signoff/oit_top.toml --only $(CI_CHECKS) -j 6 --out $(BUILD)/signoff/ci_oit_top
+	$(if $(ECO_NAME),signoff run signoff/$(ECO_NAME).toml --only $(CI_CHECKS) -j 6 --out $(BUILD)/signoff/ci_$(ECO_NAME))
 
 ci-flow: check-floorplan-tile
 
-ci-early: $(TILE_ST)/5_2_stitch.odb $(TOP_ST)/1_synth.v $(ECO_ST)/1_synth.v
+ci-early: $(TILE_ST)/5_2_stitch.odb $(TOP_ST)/1_synth.v $(if $(ECO_NAME),$(ECO_ST)/1_synth.v)
 	signoff run signoff/oit_tile.toml --early $(TILE_ST)/5_2_stitch.odb
 	signoff run signoff/oit_top.toml --early $(TOP_ST)/1_synth.v
-	signoff run signoff/oit_top_eco.toml --early $(ECO_ST)/1_synth.v
+	$(if $(ECO_NAME),signoff run signoff/$(ECO_NAME).toml --early $(ECO_ST)/1_synth.v)
 
-# The change list check on the committed list: equal to itself it passes,
-# and with two pins of one gate swapped (tests/cases) it must fail.
+# The change list check: a list equal to itself passes, and the same list
+# with two pins of one gate swapped must fail. Release 1.2 has no change
+# list of its own, so the check runs on release 1.1's, kept as a test input.
+ECO_LIST_CASE := tests/cases/eco_list_release_1_1.txt
+
 .PHONY: ci-eco-list
-ci-eco-list: $(call src,$(ECO_LIST) eco/compare.py tests/cases/eco_list_pins_swapped.py)
+ci-eco-list: $(call src,$(ECO_LIST_CASE) eco/compare.py tests/cases/eco_list_pins_swapped.py)
 	@mkdir -p $(BUILD)/eco_list
-	python3 eco/compare.py $(ECO_LIST) $(ECO_LIST)
-	python3 tests/cases/eco_list_pins_swapped.py $(ECO_LIST) $(BUILD)/eco_list/pins_swapped.txt
-	if python3 eco/compare.py $(BUILD)/eco_list/pins_swapped.txt $(ECO_LIST); then \
+	python3 eco/compare.py $(ECO_LIST_CASE) $(ECO_LIST_CASE)
+	python3 tests/cases/eco_list_pins_swapped.py $(ECO_LIST_CASE) $(BUILD)/eco_list/pins_swapped.txt
+	if python3 eco/compare.py $(BUILD)/eco_list/pins_swapped.txt $(ECO_LIST_CASE); then \
 	  echo "ci-eco-list: the check passed a change list with two pins swapped"; exit 1; fi
 	@echo "ci-eco-list: the check failed on the swapped list, as it must"
 
@@ -613,18 +638,18 @@ clean:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS with the ECO and the hand-off views, then the sign-off
-# command at each level and the project's own checks. Every part runs even
-# when an earlier one fails, and the target fails if any did. The top is
-# signed off as patched, and signoff-base judges the base layout alone.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
+# Both levels to GDS with the hand-off views, then the sign-off command at
+# each level and the project's own checks. Every part runs even when an
+# earlier one fails, and the target fails if any did. With an open
+# metal-only change the top is patched and signed off as patched, and
+# signoff-base judges the base layout alone. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 .PHONY: signoff-base
 signoff-base: final-tile views-tile final-top
 	signoff run signoff/oit_top.toml -j $(NUM_CORES)
 
 .PHONY: signoff
-signoff: final-tile views-tile final-top patch-top handoff
+signoff: final-tile views-tile final-top $(if $(ECO_NAME),patch-top) handoff
 	status=0; \
 	signoff run signoff/oit_tile.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP_SIGNOFF).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \

@@ -59,7 +59,7 @@
       "+test=fullbank",
       "+test=registers",
       "+test=bist",
-      "+test=bist_fault",
+      "+test=bist_status",
       "+test=resets",
       "+test=ties",
       "+test=merges",

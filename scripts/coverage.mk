@@ -9,8 +9,8 @@ COVERAGE_TOP_BRANCH    ?= 98
 COVERAGE_TILE_LINE     ?= 98
 COVERAGE_TILE_BRANCH   ?= 98
 
-COVERAGE_TOP_DESIGN    ?= designs/oit_top_eco.json
-COVERAGE_TILE_PREFIX   ?= build/oit_top_eco/src/
+COVERAGE_TOP_DESIGN    ?= designs/oit_top.json
+COVERAGE_TILE_PREFIX   ?=
 COVERAGE_TILE_INSTANCE ?= dut.g_lane[*].u_tile
 COVERAGE_JOBS          ?= 4
 

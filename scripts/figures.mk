@@ -18,8 +18,8 @@ figures:
 FIGURE_TILE_ODB   ?= build/oit_tile/stages/8_final.odb
 FIGURE_TILE_SPEF  ?= build/oit_tile/stages/8_final.spef
 FIGURE_TILE_VIEWS ?= build/oit_tile/views
-FIGURE_TOP_ODB    ?= build/oit_top/stages/9_eco.odb
-FIGURE_TOP_SPEF   ?= build/oit_top/stages/9_eco.spef
+FIGURE_TOP_ODB    ?= build/oit_top/stages/8_final.odb
+FIGURE_TOP_SPEF   ?= build/oit_top/stages/8_final.spef
 FIGURE_TILE_VARS  ?= build/oit_tile/stages/vars.tcl
 FIGURE_TOP_VARS   ?= build/oit_top/stages/vars.tcl
 

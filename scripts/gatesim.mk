@@ -7,8 +7,8 @@
 # A netlist is written again whenever its database is newer.
 GATESIM          := $(CURDIR)/build/gatesim
 GATESIM_TILE_ODB ?= build/oit_tile/stages/8_final.odb
-GATESIM_TOP_ODB  ?= build/oit_top/stages/9_eco.odb
-GATESIM_DESIGN   ?= designs/oit_top_eco.json
+GATESIM_TOP_ODB  ?= build/oit_top/stages/8_final.odb
+GATESIM_DESIGN   ?= designs/oit_top.json
 
 GATESIM_TILE     := oit_tile_$(basename $(notdir $(GATESIM_TILE_ODB)))
 GATESIM_TOP      := oit_top_$(basename $(notdir $(GATESIM_TOP_ODB)))

@@ -11,7 +11,7 @@ GATESIM_SDF_THREADS   ?= 2
 GATESIM_SDF_TOP_SPEF  ?= $(GATESIM_TOP_ODB:.odb=.spef)
 GATESIM_SDF_TILE_SPEF ?= $(GATESIM_TILE_ODB:.odb=.spef)
 GATESIM_SDF_FAULT     ?= node_bank,-1,0,63,0
-GATESIM_SDF_BENCH     ?= build/oit_top_eco/src/tb/gate/oit_bist_sdf_tb.sv
+GATESIM_SDF_BENCH     ?= tb/gate/oit_bist_sdf_tb.sv
 GATESIM_SDF_LIB       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: gatesim-bist-sdf gatesim-bist-sdf-fault

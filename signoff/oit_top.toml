@@ -62,3 +62,27 @@ build   = "openroad -no_init -exit tests/cases/weak_clock_tree.tcl"
 command = "make design-figures FIGURE_CORNERS=typical"
 says    = "over 60 ps"
 needs   = ["build/oit_tile/stages/8_final.odb", "build/oit_tile/stages/8_final.spef", "build/oit_top/stages/8_final.odb", "build/oit_top/stages/8_final.spef"]
+
+# ----------------------------------------------------------------------------
+# Mutants of the release 1.1 register lines
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name  = "bist_fail_stuck_low"
+build = "python3 tests/cases/eco_mutant.py bist_fail_stuck_low"
+fails = "bench"
+
+[[fault]]
+name  = "bist_fail_node_banks_only"
+build = "python3 tests/cases/eco_mutant.py bist_fail_node_banks_only"
+fails = "bench"
+
+[[fault]]
+name  = "bist_fail_in_bit_10"
+build = "python3 tests/cases/eco_mutant.py bist_fail_in_bit_10"
+fails = "bench"
+
+[[fault]]
+name  = "revision_0x01"
+build = "python3 tests/cases/eco_mutant.py revision_0x01"
+fails = "bench"

@@ -27,7 +27,8 @@ package oit_ref_pkg;
   localparam logic [7:0]  REG_HOLD_COUNT  = 8'h05;
   localparam logic [7:0]  REG_MERGE_COUNT = 8'h08;
 
-  localparam logic [31:0] ID_VALUE        = {16'h4F49, 8'h01, 8'(SORT_DEPTH)};
+  localparam logic [7:0]  ID_REVISION     = 8'h02;
+  localparam logic [31:0] ID_VALUE        = {16'h4F49, ID_REVISION, 8'(SORT_DEPTH)};
 
   localparam int          STATUS_APPEND   = 0;
   localparam int          STATUS_PASS     = 1;
@@ -36,10 +37,14 @@ package oit_ref_pkg;
   localparam int          STATUS_HOLD     = 4;
   localparam int          STATUS_BUSY     = 5;
   localparam int          STATUS_ERROR    = 8;
+  localparam int          STATUS_FAIL     = 9;
 
   localparam logic [31:0] COMMAND_RESOLVE = 32'h1;
   localparam logic [31:0] COMMAND_BIST    = 32'h2;
 
+  localparam int          BIST_NODE_FAIL  = 0;
+  localparam int          BIST_HEAD_FAIL  = 8;
+  localparam logic [31:0] BIST_FAILURES   = 32'h0000_FFFF;
   localparam int          BIST_DONE       = 16;
 
   localparam int          BANK_LIMIT      = BANK_WORDS;
@@ -49,6 +54,11 @@ package oit_ref_pkg;
   function automatic bit register_known(logic [7:0] address);
     return int'(address) <= int'(REG_HOLD_COUNT) ||
            (int'(address) >= int'(REG_MERGE_COUNT) && int'(address) < int'(REG_MERGE_COUNT) + LANES);
+  endfunction
+
+  // STATUS bist_fail from a BIST_RESULT value of the same cycle
+  function automatic bit bist_fail_of(logic [31:0] result);
+    return (result & BIST_FAILURES) != '0;
   endfunction
 
   // ==========================================================================

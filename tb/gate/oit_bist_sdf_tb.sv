@@ -26,7 +26,7 @@ module oit_bist_sdf_tb;
   localparam logic [7:0]  REG_STATUS      = 8'h02;
   localparam logic [7:0]  REG_COMMAND     = 8'h03;
   localparam logic [7:0]  REG_BIST_RESULT = 8'h04;
-  localparam logic [31:0] ID_VALUE        = {16'h4F49, 8'h01, 8'(oit_pkg::SORT_DEPTH)};
+  localparam logic [31:0] ID_VALUE        = {16'h4F49, 8'h02, 8'(oit_pkg::SORT_DEPTH)};
   localparam logic [31:0] DONE            = 32'h0001_0000;
 
   logic              clk_core   = 1'b0;
@@ -286,8 +286,10 @@ module oit_bist_sdf_tb;
 
     // Head clear and return to append
     wait_ready("after BIST");
+    // Append state, with bist_fail (bit 9) set while a fail bit of
+    // BIST_RESULT is
     reg_load(REG_STATUS, data);
-    if (data !== 32'h1) begin
+    if (data !== (32'h1 | (32'(|expected[15:0]) << 9))) begin
       fail($sformatf("STATUS %h after BIST", data));
     end
 

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
 # eco_mutant.py
-# Deliberate test bug: one mutant of the release 1.1 lines
+# Deliberate test bug: one mutant of the release 1.1 register lines
 # ============================================================================
 
-# Each mutant rewrites one changed line in the patched copy of the RTL that
-# the ECO's design reads, so its bench must fail.
+# Each mutant rewrites one line of the register block that release 1.1
+# changed, so the top's bench must fail.
 import pathlib
 import sys
 
@@ -20,7 +20,7 @@ MUTANTS = {
                       "{16'h4F49, 8'h01, 8'(SORT_DEPTH)}"),
 }
 
-path = pathlib.Path("build/oit_top_eco/src/rtl/oit_registers.sv")
+path = pathlib.Path("rtl/oit_registers.sv")
 before, after = MUTANTS[sys.argv[1]]
 text = path.read_text()
 if text.count(before) != 1:

@@ -5,7 +5,7 @@
 
 # The flop behind the pix_valid port takes its own output as its next state,
 # so it toggles from power-up and no reset reaches it.
-set source build/oit_top/stages/9_eco.odb
+set source build/oit_top/stages/8_final.odb
 if {[info exists ::env(GATESIM_TOP_ODB)]} {
   set source $::env(GATESIM_TOP_ODB)
 }

@@ -5,7 +5,7 @@
 
 # Write data bit 17 of lane 2's node bank comes from a tie-low cell, so every
 # word stored with that bit set reads back wrong and BIST must flag the macro.
-set source build/oit_top/stages/9_eco.odb
+set source build/oit_top/stages/8_final.odb
 if {[info exists ::env(GATESIM_TOP_ODB)]} {
   set source $::env(GATESIM_TOP_ODB)
 }

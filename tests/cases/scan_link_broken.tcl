@@ -5,7 +5,7 @@
 
 # A scan flop of the top that follows another one directly takes its scan
 # input from that flop's own scan input, so the skipped flop leaves its chain.
-set source build/oit_top/stages/9_eco.odb
+set source build/oit_top/stages/8_final.odb
 if {[info exists ::env(GATESIM_TOP_ODB)]} {
   set source $::env(GATESIM_TOP_ODB)
 }
