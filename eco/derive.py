@@ -102,10 +102,20 @@ NAMES = [("cones_base.v", "cones_new.v"), ("base.v", "new.v"),
          ("cones_base_a.v", "cones_new_a.v"), ("cones_base_ab.v", "cones_new_ab.v")]
 
 
-def canonical(path):
-    """A cone netlist without its comment lines, which name the build folder."""
+# Two copies of one netlist carry the same module name, which Yosys would
+# reject as defined twice.
+MODULE = re.compile(r"^module\s+\S+\s*\(", re.M)
+
+
+def canonical(path, module):
+    """A cone netlist without its comment lines, which name the build folder,
+    and with the module name that the wrapper instantiates."""
     lines = pathlib.Path(path).read_text().splitlines(keepends=True)
-    return "".join(line for line in lines if not line.lstrip().startswith("//"))
+    text = "".join(line for line in lines if not line.lstrip().startswith("//"))
+    text, count = MODULE.subn(f"module {module} (", text, count=1)
+    if count != 1:
+        sys.exit(f"derive: {path} holds no module")
+    return text
 
 
 def wrapper(inputs, points, base_inputs, new_inputs):
@@ -191,7 +201,7 @@ def main():
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
-    texts = (canonical(options.base), canonical(options.new))
+    texts = (canonical(options.base, "cones_base"), canonical(options.new, "cones_new"))
     digests = [hashlib.sha256(text.encode()).hexdigest() for text in texts]
     difference = wrapper(inputs, points, base_inputs, new_inputs)
     allowed = set(options.cells)
@@ -242,6 +252,8 @@ def main():
         for name in changed:
             handle.write(f"point {name} {drivers['difference/' + name]}\n")
     print(f"derive: {len(points)} points, {len(changed)} changed, {len(gates)} gates")
+    if not changed:
+        print(f"derive: the new cones equal the base in function; {options.list} holds no gate and no point")
     for name in changed:
         print(f"  changed {name}")
     print(f"derive: gates by file names: {sizes}")
