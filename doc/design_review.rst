@@ -15,7 +15,8 @@ The plan was reviewed before design work from the requirements and the plan
 alone, and each finding was shown with a concrete failing case. Rows R1 to R10
 come from that review and rows S1 to S5 from a second review of the plan.
 Rows C1 and C2 review later changes of the architecture: the look-ahead
-compare of the insertion unit and the registered pass start.
+compare of the insertion unit and the registered pass start. The review of
+the release 1.2 plan is given in section 2.
 The fixes are part of *Feijoa-OIT Specification* and *Feijoa-OIT
 Interface*. The findings, their fixes and the covering tests or runs are listed
 below.
@@ -140,7 +141,57 @@ where requests meet, with the outcomes that the interface document gives: a
 register reset during BIST, a CONFIG write at the start of a pass, a counter
 clear during a pass, and a BIST start while pixels are still held.
 
-2 Checked Without a Fault
+2 Review of the Release 1.2 Plan
+================================
+
+The plan for release 1.2 folds release 1.1's metal-only change into the RTL
+and sets power targets for both levels. The findings of its review, their
+fixes and what covers them are listed below.
+
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| ID  | Failing case                                 | Severity | Fix, or reason for none                    | Covered by                     |
++=====+==============================================+==========+============================================+================================+
+| P1  | The plan folds the patches into ``rtl/`` and | high     | The fold retires the ECO stages from the   | CI on the fold commit          |
+|     | ``tb/`` while the ECO stages stay in ``make  |          | default path, and an ECO runs only when a  |                                |
+|     | ci``, ``ci-early``, ``coverage`` and ``make  |          | change is named. ``ci-eco-list`` checks    |                                |
+|     | signoff``. Every build then applies them a   |          | release 1.1's list, kept as a test input.  |                                |
+|     | second time and ``patch`` rejects them. The  |          |                                            |                                |
+|     | folded base also gives an empty change list, |          |                                            |                                |
+|     | which leaves ``ci-eco-list`` with no gate to |          |                                            |                                |
+|     | swap.                                        |          |                                            |                                |
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P2  | A power target set as a sign-off goal and    | high     | Power targets are judged by an own check   | the own power check, seen to   |
+|     | missed would leave the level SIGNOFF OPEN    |          | that reads sign-off's power figures. A     | fail once on a bad input       |
+|     | and block ``--release``.                     |          | miss is listed under a key without a       |                                |
+|     |                                              |          | colon.                                     |                                |
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P3  | SRAM power rests on typical-only views. A    | high     | The top's target leaves the SRAMs out, and | power by group at both levels; |
+|     | 10% cut at the top would be reachable only   |          | SRAM power is reported on its own as an    | the clock tree stage with any  |
+|     | by gating the SRAM clocks and would rest on  |          | estimate. Any change to the SRAM clocks is | SRAM gating                    |
+|     | an estimate, and such a gate also stops the  |          | designed with the macro clock stage and    |                                |
+|     | top's clock tree stage                       |          | judged after the clock tree.               |                                |
+|     | (``detach_memory_clocks``).                  |          |                                            |                                |
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P4  | Both design files hold twelve bench runs.    | medium   | Both levels run the patched top's list,    | the bench and mutants at both  |
+|     | ``designs/oit_top.json`` would keep          |          | and release 1.1's four mutants of the      | levels, and the four mutant    |
+|     | ``+test=bist_fault`` without                 |          | register lines move into the top's         | faults of the top              |
+|     | ``+test=bist_status``, and RTL that takes    |          | sign-off configuration.                    |                                |
+|     | ``bist_fail`` from the node banks alone      |          |                                            |                                |
+|     | would pass.                                  |          |                                            |                                |
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P5  | Beside the new lock, a clean build of        | medium   | A release before 1.2 is signed off beside  | ``signoff run --only lock`` on |
+|     | 52d0966 fails its lock check, so a           |          | the lock of its time, which holds the two  | 52d0966 beside both locks      |
+|     | metal-only fix to release 1.1.1 could not be |          | limits files alone, as the README states.  | (runs 21 and 22)               |
+|     | signed off.                                  |          |                                            |                                |
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+
+P1 and P4 were checked on the fold commit, whose CI runs the bench and
+mutants of both levels on the twelve runs and ``ci-eco-list`` on release
+1.1's list, and P5 by runs 21 and 22 (*Run Record: Release 1.2 Base, the
+Folded Change*). The checks that cover P2 and P3 belong to the power work of
+release 1.2 and are not shown here.
+
+3 Checked Without a Fault
 =========================
 
 The first review also worked through the following and found no fault: that

@@ -473,12 +473,15 @@ write to its address.
 ================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-databases of release 1.1.1 (run 19, whose layouts and netlists equal run
-17's, the build of release 1.1): the tile's final layout and the patched
-top's (``9_eco``). ``make handoff-virus`` adds the activity of the virus run
-from the patched top's sign-off. Each view is also its own make target
-under ``build/handoff/``. Every port of the block is registered at the port or
-driven from flops, so no arc of the timing models passes through an SRAM. Each
+tile's final layout and the top's (``8_final``), or from the patched top
+(``9_eco``) while a metal-only change is open (section 10). ``make
+handoff-virus`` adds the activity of the virus run from the top's sign-off.
+The views listed are those of release 1.1.1 (run 19, whose layouts and
+netlists equal run 17's, the build of release 1.1), written from its
+patched top. The release 1.2 base has no hand-off yet. Each view is also
+its own make target under ``build/handoff/``. Every port of the block is
+registered at the port or driven from flops, so no arc of the timing models
+passes through an SRAM. Each
 Liberty file is written in a session with one corner loaded, and without a
 driving cell on the clocks. The setup and hold checks of every data input, the
 top's and the tile's, are tables over the pin slew at 5, 20, 40, 80, 160 and
@@ -568,29 +571,49 @@ chain. The inventory of each level is given below.
 | ``oit_top``    | 29       | 58    | 29    | 58      | 58      | 29      | 29      | 29      | 29      | 29      | 29     | 29     | 29 + 29 |
 +----------------+----------+-------+-------+---------+---------+---------+---------+---------+---------+---------+--------+--------+---------+
 
-A change to the block's function after the base layers are fixed is made as
-follows (*Feijoa-OIT Specification*, section 11).
+A change to the block's function after the base layers are fixed is made on
+the release 1.2 base as follows (*Feijoa-OIT Specification*, section 11).
+The change is given a name, for example ``oit_top_eco``, which ``ECO_NAME``
+carries to every make command below.
 
-1. Write the change as a patch of ``rtl/`` and ``tb/`` under ``eco/``, never
-   into the frozen sources.
-2. Build the base (``make final-top``) and run ``make eco-list``. It
-   synthesizes the patched copy, writes the fan-in cones of the changed
-   registers from the routed base and from the new synthesis, derives the
-   difference mapped onto the spare types with ``eco/derive.py``, and copies
-   the derived change list over ``eco/patch.txt``.
-3. Read the list's difference against the committed one: its header names
-   the inputs by checksum, and each ``gate`` and ``point`` line is one gate
-   of the patch or one changed register.
-4. Run ``make signoff``. ``make patch-top`` derives the list again from the
-   base it has just built, and stops before the ECO with a plain message if
-   it differs from ``eco/patch.txt``. It then wires the committed list to the
-   nearest free spares, routes the touched nets again on the routed base, and
-   the patched top is signed off with its own configuration, whose ``frozen``
-   check holds the base layers, the clock tree, the ports, the pins and the
-   outline to the base. ``make eco-two-folders``, one of the own checks,
-   derives the list in two folders of different path length and requires
-   both equal to the committed one.
-5. Commit ``eco/patch.txt`` with the patches once the build passes.
+1. Write the change as patches of ``rtl/`` and ``tb/`` under ``eco/``
+   (``eco/*.patch``, for ``patch -p1``), never into the released sources.
+   ``make eco-source ECO_NAME=oit_top_eco`` applies them to a copy in
+   ``build/oit_top_eco/src``.
+2. Write the design file ``designs/oit_top_eco.json``, a copy of
+   ``designs/oit_top.json`` whose files and bench name the copy, with
+   ``eco/config.mk`` as its flow configuration. Write the sign-off
+   configuration ``signoff/oit_top_eco.toml``. It includes the top's limits,
+   power and common files, takes the synthesis from
+   ``build/oit_top_eco/stages/1_synth.v`` and the layout from
+   ``build/oit_top/stages/9_eco.*``, and has a ``[frozen]`` table that
+   starts from ``build/oit_top/stages/8_final.odb`` and keeps the base
+   layers, the clock tree, the ports, the pins, the pin order and the
+   outline. Its faults point at ``9_eco`` and at the copy.
+3. Build the base (``make final-top``) and run ``make eco-list
+   ECO_NAME=oit_top_eco``. It synthesizes the patched copy, writes the
+   fan-in cones of the changed registers from the routed base and from the
+   new synthesis, derives the difference mapped onto the spare types with
+   ``eco/derive.py``, and copies the derived change list to
+   ``eco/patch.txt``. Two equal cone netlists give a list with its header
+   alone, and such a list is never applied.
+4. Read the list: its header names the inputs by checksum, and each
+   ``gate`` and ``point`` line is one gate of the patch or one changed
+   register.
+5. Run ``make signoff ECO_NAME=oit_top_eco``. ``make patch-top`` derives the
+   list again from the base it has just built, and stops before the ECO with
+   a plain message if it differs from ``eco/patch.txt``. It then wires the
+   committed list to the nearest free spares and routes the touched nets
+   again on the routed base. The patched top is signed off with its own
+   configuration, the hand-off views and own checks are taken from it, and
+   ``make eco-two-folders`` derives the list in two folders of different
+   path length and requires both equal to the committed one. ``make ci
+   ECO_NAME=oit_top_eco`` adds the patched top's function and early checks
+   to CI.
+6. Once the build passes, commit the patches, ``eco/patch.txt``, the design
+   file and the sign-off configuration, and set the default of ``ECO_NAME``
+   in the Makefile to the change's name, so that ``make ci`` and ``make
+   signoff`` of that commit build and judge the patched top.
 
 The derivation does not depend on the folder the project is built in: it
 runs in a scratch folder of its own under ``/tmp`` on copies with fixed names
@@ -598,10 +621,11 @@ runs in a scratch folder of its own under ``/tmp`` on copies with fixed names
 depend on the Yosys version, which the list's header names; another version
 can derive another list, and the check then stops the build.
 
-Release 1.1 is one such change. It adds STATUS bit 9 (``bist_fail``) and sets
-ID[15:8] to 0x02, and it changes the registers ``read_data[8]`` and
-``read_data[9]`` of the register block, whose D pins now take the base
-function XOR the difference built from spares.
+Release 1.1 was one such change. It adds STATUS bit 9 (``bist_fail``) and
+sets ID[15:8] to 0x02, and it changed the registers ``read_data[8]`` and
+``read_data[9]`` of the register block, whose D pins took the base function
+XOR the difference built from spares. Release 1.2 takes the change into the
+RTL, so its base has it without spares, and its spare cells are all free.
 
 11 Estimates
 ============
@@ -613,6 +637,11 @@ Specification*, sections 6 and 8.3.
 
 12 Open Items
 =============
+
+The release 1.2 base takes release 1.1's change into the RTL. It has passed
+the function, coverage and early checks of CI, but has not been built to
+GDS or signed off, so the figures and views of this document remain
+release 1.1.1's.
 
 Release 1.1.1 (run 19) is the signed-off design. Both levels, the tile and the
 patched top, pass every check of their sign-off runs, whole and with

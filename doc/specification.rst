@@ -924,9 +924,10 @@ resolve window drives power and IR analysis with all tiles in place.
 +------------------------------------+------------------------------------------+
 
 The other runs and the failing cases they cover are listed in *Feijoa-OIT
-Design Review*. The release 1.1 bench, which the ECO's patch makes from the
-frozen one, replaces ``+test=bist_fault`` in the run list by
-``+test=bist_status``, because the sign-off command allows twelve runs. That
+Design Review*. The release 1.1 bench, which the ECO's patch made from the
+frozen one and which release 1.2 takes into ``tb/``, replaces
+``+test=bist_fault`` in the run list by ``+test=bist_status``, because the
+sign-off command allows twelve runs. That
 run reads ID, and reads STATUS against BIST_RESULT through a clean BIST run, a
 run with a planted node bank fault and one with a head table fault, and then
 repeats the checks of ``+test=bist_fault``. It checks that ``bist_fail`` is
@@ -941,7 +942,10 @@ A change after the base layers are fixed is made on the routed top with the
 spare cells of section 8.4, and no cell is added, removed, moved or resized.
 The base is built from the frozen RTL, and the change is kept as patches
 (``eco/rtl.patch`` and ``eco/bench.patch``) that make applies to a copy of
-``rtl/`` and ``tb/``. A shallow clone therefore builds both.
+``rtl/`` and ``tb/``. A shallow clone therefore builds both. Release 1.2
+takes release 1.1's patches into ``rtl/`` and ``tb/``, and a later change
+on its base brings patches of its own, which make applies only when the
+change is named (*Feijoa-OIT Integration Notes*, section 10).
 
 The patch is derived from the new RTL's synthesis. For every register of the
 changed module, the fan-in cone of its D pin is taken from the routed base and

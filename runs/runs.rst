@@ -115,6 +115,15 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | (second     | patched  | (second   |           |         |         |          |      |            |                      |
 |    | folder)     |          | folder)   |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 21 | 74849c5     | oit_top  | change    |           |         |         |          |      |            | release_1_2_fold.rst |
+|    |             | run 19's | list from |           |         |         |          |      |            |                      |
+|    |             | cones    | equal     |           |         |         |          |      |            |                      |
+|    |             |          | cones     |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 22 | 52d0966     | oit_tile,| lock      |           |         |         |          |      |            | release_1_2_fold.rst |
+|    | (release    | patched  | check,    |           |         |         |          |      |            |                      |
+|    | 1.1.1)      | oit_top  | two locks |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

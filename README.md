@@ -32,8 +32,8 @@ equalled the committed one, and the patched database, DEF, netlist, abstract and
 equal run 19's byte for byte; the GDS differs only in the time stamps of its library and cell
 records, and the SPEF in its date line. The records are
 in *Run Record: Release 1.1.1, the Committed Change List*, and the verdict lines in
-`runs/release_1_1_1_signoff.txt`. Commits after 52d0966 change only documentation and run
-records.
+`runs/release_1_1_1_signoff.txt`. Commits after 52d0966 up to d7bd396 change only
+documentation and run records; the commits after d7bd396 are the release 1.2 base (below).
 
 Release 1.1 is commit 5c133b1, built and signed off by run 17, and its patched layout is release
 1.1.1's. It stays buildable: check out 5c133b1 in a full clone, give it an empty `build/` and
@@ -45,6 +45,27 @@ revision 0x01. It stays buildable: check out commit 7cfe4be in a full clone, giv
 `build/` and run `make signoff` there. The RTL is frozen at commit 665e05b (declared in the
 specification at f79c000): every later change to `rtl/` needs a reason from a report, a review
 finding or a failing test.
+
+A release before 1.2 is signed off beside the lock of its time, which holds the two limits files
+alone (`signoff/oit_tile.limits.toml` and `signoff/oit_top.limits.toml`, equal to the locked
+ones). Beside the lock of release 1.2, which also holds the testbench, the lock check of 52d0966
+fails on `tb/oit_ref_pkg.sv` and `tb/oit_top_tb.sv`, so a metal-only fix to release 1.1.1 is
+built and signed off from its commit beside a lock that holds the two limits files only (runs
+21 and 22 of *Flow Runs*).
+
+## Release 1.2 base
+
+Release 1.2 is a full-layer revision. Its base takes release 1.1's register change into the
+sources: `eco/rtl.patch` is folded into `rtl/oit_registers.sv` and `eco/bench.patch` into `tb/`,
+whose locked files equal the lock byte for byte. `oit_top` is signed off from its own RTL with
+`signoff/oit_top.toml`, with no patch, and both design files run the patched top's twelve bench
+runs (`+test=bist_status` in place of `+test=bist_fault`). Release 1.1's four mutants of the
+register lines are faults of `signoff/oit_top.toml`. The patches, the change list, the design
+file and the sign-off configuration of the patched top stay at 52d0966. The ECO scripts and
+targets stay for the next metal-only change, which `ECO_NAME` switches on (*Feijoa-OIT
+Integration Notes*, section 10). The fold and its checks are recorded in *Run Record: Release
+1.2 Base, the Folded Change*. The base passes `make ci`, but has not yet been built to GDS or
+signed off as a whole.
 
 ## Release 1.1.1
 
@@ -68,9 +89,9 @@ runs are in *Run Record: Release 1.1.1, the Committed Change List*.
 Release 1.1 puts spare cells into both levels and makes one functional change in metal only:
 STATUS bit 9 (`bist_fail`) and ID revision 0x02 (*Feijoa-OIT Interface*, section 6.2). The
 frozen `rtl/` and `tb/` stay release 1.0 and are the source of the base. The change is kept as
-patches in `eco/`, which make applies to a copy (`build/oit_top_eco/src`), so a shallow clone
-builds both. The patched top has its own sign-off configuration (`signoff/oit_top_eco.toml`)
-with the same limits, a `frozen` check against the base's routed database and `equiv` against
+patches in `eco/` (at 5c133b1 and 52d0966), which make applies to a copy
+(`build/oit_top_eco/src`), so a shallow clone builds both. The patched top has its own sign-off
+configuration (`signoff/oit_top_eco.toml`) with the same limits, a `frozen` check against the base's routed database and `equiv` against
 the resynthesised netlist. The records are in *Run Record: Spare Cells and the Release 1.1 ECO*.
 
 | Item | Target | Measured | Source | State |
@@ -158,7 +179,10 @@ estimated.
   away.
 - runs/signoff.csv holds the figures recorded (`--record`) by the sign-off runs of run 15 (tile
   and patched top) and of run 14 (base top); run 17's whole runs passed the `record` check
-  against them.
+  against them. Its rows are keyed by configuration name. The `oit_top` rows are run 14's base,
+  whose RTL lacked the register change, and the `oit_top_eco` rows belong to the configuration
+  that stays at 52d0966. The release 1.2 base has had no whole run, so its `record` check has
+  not run; its first whole run should renew the file (`SIGNOFF_FLAGS=--record`).
 
 ## Repository
 
@@ -170,9 +194,9 @@ estimated.
 | `flow/` | ORFS settings per level and the own Tcl stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's limits |
 | `scripts/` | the project's own checks (floorplan and scan targets, gate-level scan flush, BIST and reset simulations, flat timing, SLVT share, design figures, coverage, delayed BIST), the power source generator, the layout picture and the IR report scripts |
-| `tests/cases/` | bad inputs that each own check is seen to fail on |
+| `tests/cases/` | bad inputs that each own check is seen to fail on, and release 1.1's change list as the input of `make ci-eco-list` |
 | `tests/equivalence/` | proofs and simulations that show the surviving mutants equivalent, each with a control that must fail (`make equivalence`) |
-| `eco/` | the release 1.1 change as patches of `rtl/` and `tb/`, its committed change list (`patch.txt`, written by `derive.py`), and the scripts that derive the list from the fan-in cones, compare two lists, and map the list onto spare cells and route it on the base layout |
+| `eco/` | the scripts of a metal-only change: derive the change list from the fan-in cones (`derive.py`), compare two lists (`compare.py`), map the list onto spare cells and route it on the base layout (`apply.tcl`), and the synthesis settings of the patched copy (`config.mk`); a change adds its patches and committed list here |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | run table, run records and layout pictures |
 
@@ -188,16 +212,16 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Command | Result |
 |---|---|
 | `make place` | both levels from RTL through detailed placement, a database per stage under `build/` |
-| `make ci` | the test command: lock, design, bench and mutants of the tile and of the patched top, lock, design and bench of the frozen base top, the tile through global placement and scan stitch with the floorplan and scan target check, the early sign-off of the tile, the base top and the patched top's synthesis, the change list check on the committed list and on a list with two pins swapped (`make ci-eco-list`), coverage and the equivalence proofs of the surviving mutants |
+| `make ci` | the test command: lock, design, bench and mutants of the tile and of the top, the tile through global placement and scan stitch with the floorplan and scan target check, the early sign-off of the tile and of the top's synthesis, the change list check on release 1.1's list and on the same list with two pins swapped (`make ci-eco-list`), coverage and the equivalence proofs of the surviving mutants; with `ECO_NAME` set, the patched top's checks too |
 | `make pictures`, `make ir-report` | unit-coloured layout pictures of the final databases; drop maps, hot spots and power by group from the last whole sign-off runs |
-| `make final-tile`, `make final-top` | clock tree, global and detailed route, fill and GDS of a level, the base of release 1.1 with its spare cells (`spares-*`, `cts-*`, `route-*` and, at the top, the timing repair rounds `eco-top` stop earlier) |
-| `make patch-top` | the release 1.1 change in metal only: the patched copy of the sources (`make eco-source`), its synthesis, the change list derived again from the fan-in cones and checked against the committed `eco/patch.txt`, and the patched, routed top (`build/oit_top/stages/9_eco.*`) |
-| `make eco-list`, `make eco-two-folders` | the derived change list copied over `eco/patch.txt`, for a later change; the derivation repeated in two folders of different path length, both lists required equal to the committed one (one of the own checks) |
-| `make signoff-base` | `signoff run` of the base top alone (`signoff/oit_top.toml`) |
+| `make final-tile`, `make final-top` | clock tree, global and detailed route, fill and GDS of a level with its spare cells (`spares-*`, `cts-*`, `route-*` and, at the top, the timing repair rounds `eco-top` stop earlier) |
+| `make patch-top ECO_NAME=name` | a metal-only change on the base: the patched copy of the sources (`make eco-source`), its synthesis, the change list derived again from the fan-in cones and checked against the committed `eco/patch.txt`, and the patched, routed top (`build/oit_top/stages/9_eco.*`); release 1.2 has no such change |
+| `make eco-list ECO_NAME=name`, `make eco-two-folders ECO_NAME=name` | the derived change list copied over `eco/patch.txt`; the derivation repeated in two folders of different path length, both lists required equal to the committed one (one of the own checks while a change is open) |
+| `make signoff-base` | `signoff run` of the base top alone (`signoff/oit_top.toml`), for a build with a metal-only change |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode); `make handoff-virus` adds the virus activity and its window from the top's sign-off |
-| `make signoff` | both levels to GDS, the patched top and the hand-off views, then `signoff run` whole on the tile and on the patched top (`signoff/oit_top_eco.toml`), the own checks (`make own-checks`), the virus activity and the IR report |
-| `make coverage`, `make gatesim`, `make figures`, `make equivalence`, `make eco-two-folders` | the own checks one by one |
-| `make gatesim-bist-sdf`, `make gatesim-bist-sdf-fault` | BIST on the final netlists (the patched top) with extracted SS delays in Icarus, clean and with a stuck bit planted in every node bank (about 52 minutes each, outside own-checks) |
+| `make signoff` | both levels to GDS and the hand-off views, then `signoff run` whole on the tile and on the top (`signoff/oit_top.toml`), the own checks (`make own-checks`), the virus activity and the IR report; with `ECO_NAME` set, the patched top in place of the top |
+| `make coverage`, `make gatesim`, `make figures`, `make equivalence` | the own checks one by one |
+| `make gatesim-bist-sdf`, `make gatesim-bist-sdf-fault` | BIST on the final netlists with extracted SS delays in Icarus, clean and with a stuck bit planted in every node bank (about 52 minutes each, outside own-checks) |
 
 `.ci/run` installs what it needs and runs `make ci`, which also runs coverage since RTL freeze.
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
