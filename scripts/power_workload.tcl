@@ -1,0 +1,162 @@
+# ============================================================================
+# power_workload.tcl
+# Power of a final layout from an RTL activity dump
+# ============================================================================
+
+proc stop {message} {
+    puts "POWER FAIL $message"
+    exit 1
+}
+
+set listing [expr {[info exists ::env(POWER_LIST)] && $::env(POWER_LIST) ne ""}]
+set needed {POWER_DESIGN POWER_ODB}
+if {!$listing} { lappend needed POWER_SPEF POWER_VCD POWER_SCOPE POWER_MIN_FLOPS }
+foreach name $needed {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
+}
+set design   $::env(POWER_DESIGN)
+set platform /opt/orfs/flow/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Libraries at TT
+# ----------------------------------------------------------------------------
+
+set libs {}
+foreach vt {RVT LVT SLVT} {
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
+}
+if {$design eq "oit_top"} {
+    lappend libs $platform/lib/NLDM/fakeram_256x64.lib
+    lappend libs $platform/lib/NLDM/fakeregfile_32x46.lib
+    if {![info exists ::env(POWER_TILE_LIB)]} { stop "POWER_TILE_LIB is not set for the top" }
+    lappend libs $::env(POWER_TILE_LIB)
+}
+
+set inputs [concat $libs [list $::env(POWER_ODB)]]
+if {!$listing} { lappend inputs $::env(POWER_SPEF) $::env(POWER_VCD) }
+foreach file $inputs {
+    if {![file readable $file]} { stop "missing input $file" }
+}
+
+suppress_message STA 1212
+suppress_message ORD 2056
+foreach lib $libs { read_liberty $lib }
+
+# ----------------------------------------------------------------------------
+# Layout and parasitics
+# ----------------------------------------------------------------------------
+
+read_db $::env(POWER_ODB)
+if {[current_design] ne $design} {
+    stop "database holds [current_design], not $design"
+}
+
+# Ports and cell pins by name, for the translation of the RTL dump. A flop
+# is marked with its output pin, since the dump knows it by its register.
+if {$listing} {
+    set out [open $::env(POWER_LIST) w]
+    foreach port [get_ports *] { puts $out "port\t[get_full_name $port]" }
+    foreach inst [get_cells *] {
+        set cell [get_lib_cells -quiet -of_objects $inst]
+        if {$cell eq ""} continue
+        set flop [expr {[string match {*$_*_} [get_full_name $inst]] && ![string match ICG* [get_name $cell]]}]
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            set direction [get_property $pin direction]
+            if {$direction ni {input output}} continue
+            set kind [expr {$flop && $direction eq "output" ? "flop" : "pin"}]
+            puts $out "$kind\t[get_full_name $inst]\t[get_property $pin lib_pin_name]"
+        }
+    }
+    close $out
+    puts "POWER LISTED"
+    exit 0
+}
+
+read_spef $::env(POWER_SPEF)
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set_cmd_units -time ns -capacitance pF
+create_clock -name clk_core -period 0.943 [get_ports clk_core]
+if {$design eq "oit_top"} {
+    create_clock -name clk_reg -period 4.0 [get_ports clk_reg]
+    set_clock_groups -asynchronous -group clk_core -group clk_reg
+}
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+
+# An empty scope or a scope that is not in the dump annotates nothing, so
+# the count below is what tells a good dump from a bad one.
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+
+set pins 0
+set annotated 0
+set flops 0
+set flops_annotated 0
+set ports_annotated 0
+foreach port [get_ports *] {
+    if {[lindex [get_property $port activity] 2] eq "vcd"} { incr ports_annotated }
+}
+# Flops are the cells that synthesis named after a register ($_DFF_P_ and
+# the like). Spare flops carry no such name and are left out.
+foreach inst [get_cells *] {
+    set cell [get_lib_cells -quiet -of_objects $inst]
+    if {$cell eq ""} continue
+    set sequential [expr {[string match {*$_*_} [get_full_name $inst]] && ![string match ICG* [get_name $cell]]}]
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        if {[get_property $pin direction] ni {input output}} continue
+        if {[get_nets -quiet -of_objects $pin] eq ""} continue
+        set from_dump [expr {[lindex [get_property $pin activity] 2] eq "vcd"}]
+        incr pins
+        incr annotated $from_dump
+        if {$sequential && [get_property $pin direction] eq "output"} {
+            incr flops
+            incr flops_annotated $from_dump
+        }
+    }
+}
+if {$pins == 0 || $flops == 0} { stop "no connected cell pin or flop output found" }
+
+set flop_share [expr {100.0 * $flops_annotated / $flops}]
+puts [format "ANNOTATED pins %d of %d (%.1f%%), flop outputs %d of %d (%.1f%%), ports %d of %d" \
+          $annotated $pins [expr {100.0 * $annotated / $pins}] \
+          $flops_annotated $flops $flop_share $ports_annotated [llength [get_ports *]]]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+report_power -digits 4
+
+set total [sta::design_power [sta::cmd_scene]]
+puts [format "POWER total_mw %.4f internal_mw %.4f switching_mw %.4f leakage_mw %.4f" \
+          [expr {1e3 * [lindex $total 3]}] [expr {1e3 * [lindex $total 0]}] \
+          [expr {1e3 * [lindex $total 1]}] [expr {1e3 * [lindex $total 2]}]]
+
+if {$design eq "oit_top"} {
+    foreach master {fakeram_256x64 fakeregfile_32x46 oit_tile} {
+        set sum 0.0
+        set count 0
+        foreach inst [get_cells -hierarchical -filter "ref_name == $master"] {
+            set sum [expr {$sum + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+            incr count
+        }
+        puts [format "POWER macro %s count %d total_mw %.4f" $master $count [expr {1e3 * $sum}]]
+    }
+}
+
+# Checked after the report, so a failing run still shows its figures
+if {$flop_share < $::env(POWER_MIN_FLOPS)} {
+    stop [format "only %.1f%% of flop outputs annotated from scope %s (at least %s%% needed)" \
+              $flop_share $::env(POWER_SCOPE) $::env(POWER_MIN_FLOPS)]
+}
+puts "POWER PASS"
