@@ -279,6 +279,19 @@ flops, and the insertion loop holds only the select, the shift and the over
 arithmetic of the new farthest entry. The over unit forms each channel in one
 carry-save tree with a carry-select final sum.
 
+Each entry of the working array has a clock gate of its own. An entry is
+loaded only when it holds a fragment after the insertion and its contents
+change, that is, when it is valid afterwards and not nearer than the new
+fragment (the last entry also loads when it takes a merge). An entry that is
+not valid keeps stale contents, which the compare, the merge and the blender
+never use, because each of them is qualified by the entry's valid bit. The
+merge operands (the near color, its factor multiple and the new fragment's
+four factor multiples) are registered behind a further gate that opens only for
+a fragment that meets a full array. The over units then see changing inputs
+only through the new fragment's color, and only where the stale last entry
+selects it as a factor. With eight fragments per pixel and 12 entries, no
+merge occurs and the last four entries are never loaded after reset.
+
 A first token starts a fresh array in the same cycle that the previous pixel's
 array is handed on. On the last token the finished array is copied into the
 slot named by the token. A slot holds the colors, the entry count and the pixel
@@ -541,9 +554,10 @@ loops, and the reset bypass in ``test_mode`` gives the tester direct control of
 reset.
 
 Clock gates are ASAP7 ICG cells behind ``oit_clock_gate``, with the test
-enable driven by ``scan_en``. In the tile each slot, the blender and the
-insertion unit's working array (where there is one) have separate gates. In
-the top each lane's walker and append controller have separate gates.
+enable driven by ``scan_en``. In the tile each slot, the blender, each entry
+of the insertion unit's working array, its valid bits and its merge operands
+have separate gates (section 4.3). In the top each lane's walker and append
+controller have separate gates.
 
 7.2 Memory BIST
 ---------------

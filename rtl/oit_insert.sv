@@ -34,6 +34,10 @@ module oit_insert
   localparam int D = SORT_DEPTH;
 
   logic                                  gclk;
+  logic                                  merge_clk;
+  logic [D-1:0]                          entry_clk;
+  logic [D-1:0]                          entry_load;
+  logic                                  merge_load;
   logic [D-1:0][DEPTH_BITS-1:0]          work_depth;
 
   logic [D-1:0][DEPTH_BITS-1:0]          ahead_depth;
@@ -111,28 +115,50 @@ module oit_insert
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      insert_valid  <= 1'b0;
-      insert_slot   <= '0;
-      insert_last   <= 1'b0;
-      insert_empty  <= 1'b0;
-      insert_index  <= '0;
-      insert_depth  <= '0;
-      insert_color  <= '0;
-      live          <= '0;
-      nearer        <= '0;
+      insert_valid <= 1'b0;
+      insert_slot  <= '0;
+      insert_last  <= 1'b0;
+      insert_empty <= 1'b0;
+      insert_index <= '0;
+      insert_depth <= '0;
+      insert_color <= '0;
+      live         <= '0;
+      nearer       <= '0;
+    end else begin
+      insert_valid <= token_valid;
+      insert_slot  <= token_slot;
+      insert_last  <= token_last;
+      insert_empty <= token_empty;
+      insert_index <= token_index;
+      insert_depth <= token_depth;
+      insert_color <= token_color;
+      live         <= ahead_live;
+      nearer       <= ahead_nearer;
+    end
+  end
+
+  // ==========================================================================
+  // Merge operand register
+  // ==========================================================================
+
+  // The merge operands load only for a token that meets a full array, so
+  // the merge datapaths mostly hold still while their result is not used.
+  assign merge_load = token_valid & ahead_live[D-1];
+
+  oit_clock_gate u_merge_gate (
+    .clk      (clk),
+    .enable   (merge_load),
+    .in_reset (reset),
+    .scan_en  (scan_en),
+    .gclk     (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    if (reset) begin
       behind_near   <= '0;
       behind_triple <= '0;
       insert_triple <= '0;
     end else begin
-      insert_valid  <= token_valid;
-      insert_slot   <= token_slot;
-      insert_last   <= token_last;
-      insert_empty  <= token_empty;
-      insert_index  <= token_index;
-      insert_depth  <= token_depth;
-      insert_color  <= token_color;
-      live          <= ahead_live;
-      nearer        <= ahead_nearer;
       behind_near   <= ahead_near;
       behind_triple <= ahead_near_triple;
       insert_triple <= ahead_triple;
@@ -142,7 +168,7 @@ module oit_insert
   assign full = live[D-1];
 
   // ==========================================================================
-  // Working array clock gate
+  // Valid and index clock gate
   // ==========================================================================
 
   oit_clock_gate u_gate (
@@ -236,15 +262,41 @@ module oit_insert
 
   always_ff @(posedge gclk) begin
     if (reset) begin
-      work_depth <= '0;
-      work_color <= '0;
       work_valid <= '0;
       work_index <= '0;
     end else begin
-      work_depth <= next_depth;
-      work_color <= next_color;
       work_valid <= next_valid;
       work_index <= insert_index;
+    end
+  end
+
+  // An entry loads only when it will hold a fragment and its contents
+  // change. An entry that is not valid keeps stale contents, which the
+  // compare, the merges and the blender all mask with the valid bits. The
+  // last entry also loads when it takes a merge.
+  for (genvar i = 0; i < D; i++) begin : g_entry
+    if (i == D-1) begin : g_last
+      assign entry_load[i] = insert_valid & next_valid[i];
+    end else begin : g_other
+      assign entry_load[i] = insert_valid & next_valid[i] & ~nearer[i];
+    end
+
+    oit_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (entry_load[i]),
+      .in_reset (reset),
+      .scan_en  (scan_en),
+      .gclk     (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      if (reset) begin
+        work_depth[i] <= '0;
+        work_color[i] <= '0;
+      end else begin
+        work_depth[i] <= next_depth[i];
+        work_color[i] <= next_color[i];
+      end
     end
   end
 
