@@ -590,7 +590,14 @@ endif
 include scripts/coverage.mk scripts/gatesim.mk scripts/gatesim_sdf.mk scripts/equivalence.mk
 
 .PHONY: own-checks
-own-checks: check-floorplan-tile gatesim figures coverage $(if $(ECO_NAME),eco-two-folders)
+own-checks: check-floorplan-tile gatesim figures coverage power-check $(if $(ECO_NAME),eco-two-folders)
+
+# Sign-off's power figures of the last whole runs against the release 1.2
+# targets. They are not sign-off goals, so a miss leaves no level open.
+# tests/cases/power_over_target.py plants a tile figure over its target.
+.PHONY: power-check
+power-check:
+	python3 scripts/power_check.py $(BUILD)/signoff/$(TILE) $(BUILD)/signoff/$(TOP_SIGNOFF) signoff/$(TOP).limits.toml
 
 # ----------------------------------------------------------------------------
 # Continuous integration
