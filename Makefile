@@ -105,8 +105,10 @@ $(TILE_ST)/5_2_stitch.odb: $(TILE_ST)/5_1_global.odb $(call src,flow/common/scan
 	$(call stage,$(TILE),flow/common/scan_stitch.tcl,$@,SCAN_BAND=5.4 SCAN_DOMAINS="clk_core 0 $(TILE_CHAINS)" SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_L)
 
 # Spare clusters on a 14 x 18 um grid reach every cell within 12 um; two
-# more sit on the pixel FIFO and its credit logic.
-TILE_SPARES := SPARE_PITCH="14 18" SPARE_MIN_CELLS=200 SPARE_DISTANCE=12 SPARE_UNITS="u_fifo/* 2"
+# more sit on the pixel FIFO and its credit logic. Each holds 14 gates, one
+# of each type and the rest mixed as the logic around it.
+TILE_SPARES := SPARE_PITCH="14 18" SPARE_MIN_CELLS=200 SPARE_DISTANCE=12 SPARE_GATES=14 SPARE_FLOOR=1 \
+               SPARE_UNITS="u_fifo/* 2 14"
 
 $(TILE_ST)/5_3_spares.odb: $(TILE_ST)/5_2_stitch.odb $(call src,flow/common/spares.tcl)
 	$(call stage,$(TILE),flow/common/spares.tcl,$@,$(TILE_SPARES))
@@ -251,9 +253,14 @@ $(TOP_ST)/5_2_stitch.odb: $(TOP_ST)/5_1_global.odb $(call src,flow/common/scan_s
 
 # A 64 x 40 um grid covers the spine and the port band, and clusters in the
 # macro columns and band corners bring every cell within 36 um. Lanes get a
-# cluster on their append and walker control, and the register block three.
-TOP_SPARES := SPARE_PITCH="64 40" SPARE_MIN_CELLS=200 SPARE_DISTANCE=36 \
-              SPARE_UNITS="u_registers/* 3 $(foreach lane,0 1 2 3 4 5 6 7,g_lane?$(lane)?.u_lane/u_[aw]* 1)"
+# cluster on their append and walker control, and the register block three
+# of 24 gates. Release 1.1's change took 12 NAND2 of its 29 gates, and the
+# register block's clusters of 13 held two each, so six came from 21 to 24 um
+# away. The stage now stops unless that change list finds every gate within
+# 12 um of the registers it changes.
+TOP_SPARES := SPARE_PITCH="64 40" SPARE_MIN_CELLS=200 SPARE_DISTANCE=36 SPARE_GATES=12 SPARE_FLOOR=1 \
+              SPARE_UNITS="u_registers/* 3 24 $(foreach lane,0 1 2 3 4 5 6 7,g_lane?$(lane)?.u_lane/u_[aw]* 1 12)" \
+              SPARE_DEMAND="12 eco/patch.txt"
 
 $(TOP_ST)/5_3_spares.odb: $(TOP_ST)/5_2_stitch.odb $(call src,flow/common/spares.tcl)
 	$(call stage,$(TOP),flow/common/spares.tcl,$@,$(TOP_BLOCKS) $(TOP_SPARES))

@@ -743,40 +743,44 @@ simple gates, such a change is mostly two- and three-input NAND and NOR with
 inverters, and an and-or term folds into one AOI or OAI cell. An XOR serves a
 compare and the form of a patch that adds a difference to an existing
 function, and a scan flop serves a fix that needs a state bit. Every cluster
-holds the cells below, all LVT, with its inputs tied low through its own
-TIELO and its outputs left open. The TIEHI gives a fix a constant 1.
+holds a TIELO, which ties every input of the cluster, a TIEHI, which gives a
+fix a constant 1, a scan flop with its clock and data tied, and a number of
+gates of the ten types below, all LVT, with their outputs left open.
 
-+-------------+-------+------------------------------------------------+
-| Cell        | Count | Used for                                       |
-+=============+=======+================================================+
-| INVx1       | 2     | polarity                                       |
-+-------------+-------+------------------------------------------------+
-| BUFx2       | 1     | a longer wire to the change                    |
-+-------------+-------+------------------------------------------------+
-| NAND2x1     | 2     | decode and reduction                           |
-+-------------+-------+------------------------------------------------+
-| NOR2x1      | 2     | decode and reduction                           |
-+-------------+-------+------------------------------------------------+
-| NAND3x1     | 1     | wider decode                                   |
-+-------------+-------+------------------------------------------------+
-| NOR3x1      | 1     | wider decode                                   |
-+-------------+-------+------------------------------------------------+
-| AOI21x1     | 1     | and-or term                                    |
-+-------------+-------+------------------------------------------------+
-| OAI21x1     | 1     | or-and term                                    |
-+-------------+-------+------------------------------------------------+
-| AOI22x1     | 1     | two-way select                                 |
-+-------------+-------+------------------------------------------------+
-| XOR2x1      | 1     | compare, or a difference added to a function   |
-+-------------+-------+------------------------------------------------+
-| SDFHx1      | 1     | a state bit, with its clock and data tied      |
-+-------------+-------+------------------------------------------------+
-| TIELOx1     | 1     | ties every input of the cluster                |
-+-------------+-------+------------------------------------------------+
-| TIEHIx1     | 1     | a constant 1 for a fix                         |
-+-------------+-------+------------------------------------------------+
++-------------+------------------------------------------------+
+| Cell        | Used for                                       |
++=============+================================================+
+| INVx1       | polarity                                       |
++-------------+------------------------------------------------+
+| BUFx2       | a longer wire to the change                    |
++-------------+------------------------------------------------+
+| NAND2x1     | decode and reduction                           |
++-------------+------------------------------------------------+
+| NOR2x1      | decode and reduction                           |
++-------------+------------------------------------------------+
+| NAND3x1     | wider decode                                   |
++-------------+------------------------------------------------+
+| NOR3x1      | wider decode                                   |
++-------------+------------------------------------------------+
+| AOI21x1     | and-or term                                    |
++-------------+------------------------------------------------+
+| OAI21x1     | or-and term                                    |
++-------------+------------------------------------------------+
+| AOI22x1     | two-way select                                 |
++-------------+------------------------------------------------+
+| XOR2x1      | compare, or a difference added to a function   |
++-------------+------------------------------------------------+
 
-A cluster is 16 cells on two rows. The placement stage puts the clusters on
+Each cluster holds one gate of every type, and its other gates follow the
+logic around it. Each standard cell within the stated distance of the
+cluster counts as the spare gates that would rebuild it, without an inverter
+at its output, which a mapped change pushes into the next gate (an AND2
+counts as a NAND2, an OA211 as an OAI21 and a NOR2). The cluster's other
+gates are shared in proportion to these counts. A cluster placed on a unit
+counts that unit's cells instead. Registers, ties and clock gates do not
+count.
+
+A cluster's cells stand on two rows. The placement stage puts the clusters on
 free sites after global placement and fixes them. One cluster goes to the
 centroid of the cells in each box of a grid over the core, where the box holds
 200 cells or more. Where change is most likely, further clusters go to the
@@ -787,21 +791,29 @@ not, because the tree builder stops on a dont_touch register. Their clock
 pins are tied, so the tree builder leaves them alone. All spare instances
 carry the prefix ``spare_``.
 
+The table gives each level's clusters as the placement stage of run 21 made
+them. A cluster holds 14 gates in the tile and 12 in the top, but for the
+register block's three, which hold 24 each.
+
 +-------------+-------------+----------------------------------------------+----------+----------+--------------+
 | Level       | Grid        | Extra clusters                               | Clusters | Cells    | Distance     |
 +=============+=============+==============================================+==========+==========+==============+
-| ``oit_tile``| 14 x 18 um  | 2 on the output FIFO and its credit logic    | 26       | 416      | 12 um        |
+| ``oit_tile``| 14 x 18 um  | 2 on the output FIFO and its credit logic    | 26       | 442      | 12 um        |
 +-------------+-------------+----------------------------------------------+----------+----------+--------------+
-| ``oit_top`` | 64 x 40 um  | 3 on the register block, 1 on the append and | 29       | 464      | 36 um        |
+| ``oit_top`` | 64 x 40 um  | 3 on the register block, 1 on the append and | 29       | 471      | 36 um        |
 |             |             | walker control of each lane                  |          |          |              |
 +-------------+-------------+----------------------------------------------+----------+----------+--------------+
 
-The tile's grid gives 20 clusters, and the distance step adds 4. The top's
+The register block is where a change is most likely, and release 1.1's change
+took 12 NAND2 of its 29 gates (section 11). Within 12 um of the two
+registers that it changes, the top's spares must hold every gate of that
+change list (``eco/patch.txt``), or the placement stage stops. The tile's grid gives 20
+clusters, and the distance step adds 4. The top's
 standard cells stand in the spine, in the macro columns and along the port
 band, so its grid gives 10 clusters and the distance step adds 8, in the
 macro columns and at the ends of the port band. The tile's datapath is
 regular, and a fix there would mean a new layout, so its extra clusters sit on
-its control logic. The spares are 1.9% of the tile's 22,347 placed cells and
+its control logic. The spares are 2.0% of the tile's 22,347 placed cells and
 2.1% of the top's 21,920, counted before the clock tree and repair. They are
 not part of the function's size, and section 8.5 gives both levels' cells and
 utilization with and without them.

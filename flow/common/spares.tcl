@@ -13,27 +13,119 @@ set db    [ord::get_db]
 # Cluster content
 # ----------------------------------------------------------------------------
 
-set prefix spare_
-set cluster_cells {
-  INVx1 INVx1 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NAND3x1 NOR3x1
-  AOI21x1 OAI21x1 AOI22x1 XOR2x1 SDFHx1
-}
-set masters {}
-foreach cell [concat TIELOx1 TIEHIx1 $cluster_cells] {
-  set master [$db findMaster ${cell}_ASAP7_75t_L]
-  if {$master eq "NULL"} {
+set prefix      spare_
+set spare_types {INVx1 BUFx2 NAND2x1 NOR2x1 NAND3x1 NOR3x1 AOI21x1 OAI21x1 AOI22x1 XOR2x1}
+set fixed_cells {TIELOx1 TIEHIx1 SDFHx1}
+foreach cell [concat $spare_types $fixed_cells] {
+  if {[$db findMaster ${cell}_ASAP7_75t_L] eq "NULL"} {
     utl::error FLW 30 "no master for spare cell $cell"
   }
-  lappend masters $master
 }
 
-# Two rows of about equal width, the ties and the flop in the first
-set row_cells [list {} {}]
-set row_width [list 0 0]
-foreach master $masters {
-  set row [expr {[lindex $row_width 0] <= [lindex $row_width 1] ? 0 : 1}]
-  lset row_cells $row [concat [lindex $row_cells $row] $master]
-  lset row_width $row [expr {[lindex $row_width $row] + [$master getWidth]}]
+# Spare gates that rebuild one cell of each function. An inversion at a
+# cell's output is left out, because a change mapped onto the spare types
+# pushes it into the next gate (release 1.1's 27 gates held 4 INV).
+set rebuild {
+  INV     {INVx1 1}           CKINVDC {INVx1 1}
+  BUF     {BUFx2 1}           HB1     {BUFx2 1}           HB2     {BUFx2 1}
+  HB3     {BUFx2 1}           HB4     {BUFx2 1}
+  NAND2   {NAND2x1 1}         AND2    {NAND2x1 1}
+  NOR2    {NOR2x1 1}          OR2     {NOR2x1 1}
+  NAND3   {NAND3x1 1}         AND3    {NAND3x1 1}
+  NOR3    {NOR3x1 1}          OR3     {NOR3x1 1}
+  NAND4   {NAND2x1 2 NOR2x1 1}            AND4    {NAND2x1 2 NOR2x1 1}
+  NOR4    {NOR2x1 2 NAND2x1 1}            OR4     {NOR2x1 2 NAND2x1 1}
+  AND5    {NAND3x1 1 NAND2x1 1 NOR2x1 1}  OR5     {NOR3x1 1 NOR2x1 1 NAND2x1 1}
+  AOI21   {AOI21x1 1}         AO21    {AOI21x1 1}
+  OAI21   {OAI21x1 1}         OA21    {OAI21x1 1}
+  AOI211  {AOI21x1 1 NOR2x1 1}            AO211   {AOI21x1 1 NOR2x1 1}
+  OAI211  {OAI21x1 1 NOR2x1 1}            OA211   {OAI21x1 1 NOR2x1 1}
+  AOI22   {AOI22x1 1}         AO22    {AOI22x1 1}
+  OAI22   {NOR2x1 3}          OA22    {NOR2x1 3}
+  AOI31   {NAND3x1 1 NAND2x1 1}           AO31    {NAND3x1 1 NAND2x1 1}
+  OAI31   {NOR3x1 1 NOR2x1 1}             OA31    {NOR3x1 1 NOR2x1 1}
+  AOI32   {NAND3x1 1 NAND2x1 2}           AO32    {NAND3x1 1 NAND2x1 2}
+  AOI33   {NAND3x1 2 NAND2x1 1}           AO33    {NAND3x1 2 NAND2x1 1}
+  OAI33   {NOR3x1 2 NOR2x1 1}             OA33    {NOR3x1 2 NOR2x1 1}
+  AOI221  {AOI22x1 1 NAND2x1 1}           AO221   {AOI22x1 1 NAND2x1 1}
+  OAI221  {NOR2x1 2 NOR3x1 1}             OA221   {NOR2x1 2 NOR3x1 1}
+  AOI222  {NAND2x1 3 NAND3x1 1}           AO222   {NAND2x1 3 NAND3x1 1}
+  OAI222  {NOR2x1 3 NOR3x1 1}             OA222   {NOR2x1 3 NOR3x1 1}
+  MAJ     {NAND2x1 3 NAND3x1 1}           MAJI    {NAND2x1 3 NAND3x1 1}
+  XOR2    {XOR2x1 1}          XNOR2   {XOR2x1 1}
+  HA      {XOR2x1 1 NAND2x1 1}            FA      {XOR2x1 2 NAND2x1 3}
+}
+
+# Function of a master: its name without drive strength and threshold
+proc function_of {master} {
+  regsub {_ASAP7_75t_\w+$} $master {} name
+  regsub {x[0-9p]+f?$} $name {} name
+  return $name
+}
+
+# Mix of one cluster: SPARE_FLOOR of every type, the rest of its gates
+# shared by the spare gates that rebuild the cells given, largest remainder
+# first
+set unmapped [dict create]
+proc cluster_mix {cells gates} {
+  global spare_types rebuild unmapped
+  set demand [dict create]
+  foreach type $spare_types {
+    dict set demand $type 0.0
+  }
+  foreach cell $cells {
+    set function [lindex $cell 3]
+    if {$function eq ""} {
+      continue
+    }
+    if {![dict exists $rebuild $function]} {
+      dict incr unmapped $function
+      continue
+    }
+    foreach {type count} [dict get $rebuild $function] {
+      dict set demand $type [expr {[dict get $demand $type] + $count}]
+    }
+  }
+  set floor $::env(SPARE_FLOOR)
+  set free  [expr {$gates - $floor * [llength $spare_types]}]
+  if {$free < 0} {
+    utl::error FLW 33 "$gates spare gates cannot hold $floor of each of [llength $spare_types] types"
+  }
+  set total [tcl::mathop::+ {*}[dict values $demand]]
+  set mix   [dict create]
+  set rests {}
+  foreach type $spare_types {
+    set share [expr {$total > 0 ? $free * [dict get $demand $type] / $total : 0.0}]
+    dict set mix $type [expr {$floor + int($share)}]
+    lappend rests [list $type [expr {$share - int($share)}]]
+  }
+  set left [expr {$gates - [tcl::mathop::+ {*}[dict values $mix]]}]
+  foreach rest [lsort -real -decreasing -index 1 $rests] {
+    if {$left <= 0} {
+      break
+    }
+    dict incr mix [lindex $rest 0]
+    incr left -1
+  }
+  return $mix
+}
+
+# Two rows of about equal width
+proc cluster_rows {mix} {
+  global db fixed_cells
+  set names $fixed_cells
+  dict for {type count} $mix {
+    lappend names {*}[lrepeat $count $type]
+  }
+  set row_cells [list {} {}]
+  set row_width [list 0 0]
+  foreach name $names {
+    set master [$db findMaster ${name}_ASAP7_75t_L]
+    set row [expr {[lindex $row_width 0] <= [lindex $row_width 1] ? 0 : 1}]
+    lset row_cells $row [concat [lindex $row_cells $row] $master]
+    lset row_width $row [expr {[lindex $row_width $row] + [$master getWidth]}]
+  }
+  return [list $row_cells $row_width]
 }
 
 # ----------------------------------------------------------------------------
@@ -98,10 +190,10 @@ proc span_free {y x0 x1} {
   return 1
 }
 
-# Nearest origin to (x, y) at which both rows of a cluster are free
-proc free_origin {x y} {
-  global row_ys row_height row_width grid_x site_width
-  set width [tcl::mathfunc::max {*}$row_width]
+# Nearest origin to (x, y) at which both rows of a cluster of the given
+# width are free
+proc free_origin {x y width} {
+  global row_ys row_height grid_x site_width
   set index 0
   foreach row_y $row_ys {
     if {$row_y + $row_height > $y} {
@@ -137,10 +229,13 @@ proc free_origin {x y} {
 # is left open. The gates are kept by dont_touch. The flop stays free of it,
 # since the tree builder stops on a dont_touch register, and its clock is
 # tied like its other inputs.
-set clusters {}
-proc place_cluster {x y} {
-  global block clusters row_cells row_width row_height rows prefix
-  lassign [free_origin $x $y] x0 y0
+set clusters    {}
+set spare_count 0
+proc place_cluster {x y mix} {
+  global block clusters row_height rows prefix spare_count
+  lassign [cluster_rows $mix] row_cells row_width
+  set width [tcl::mathfunc::max {*}$row_width]
+  lassign [free_origin $x $y $width] x0 y0
   set number [llength $clusters]
   set tie_low "NULL"
   set cells {}
@@ -169,21 +264,32 @@ proc place_cluster {x y} {
       }
     }
   }
-  set width [tcl::mathfunc::max {*}$row_width]
+  incr spare_count [llength $cells]
   lappend clusters [list [expr {$x0 + $width / 2}] [expr {$y0 + $row_height}]]
+  set counts {}
+  dict for {type count} $mix {
+    lappend counts "$count [string map {x1 {} x2 {}} $type]"
+  }
+  puts [format "Cluster %d at (%.1f, %.1f): %s" $number [ord::dbu_to_microns [lindex $clusters end 0]] \
+    [ord::dbu_to_microns [lindex $clusters end 1]] [join $counts {, }]]
 }
 
-# Standard cells of the function, with their centres, by names without
-# escapes
+# Standard cells of the function, with their centres and functions, by
+# names without escapes. Registers, ties and clock gates take no share of a
+# cluster's gates.
 set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
     continue
   }
+  set function [function_of [$master getName]]
+  if {[$master isSequential] || [regexp {^(TIE|ICG|DFF|SDF|DHL|DLL)} $function]} {
+    set function ""
+  }
   set box [$inst getBBox]
   lappend logic [list [string map {\\ {}} [$inst getName]] \
-    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $function]
 }
 set logic_count [llength $logic]
 
@@ -197,8 +303,23 @@ proc centroid {cells} {
   return [list [expr {round($x / [llength $cells])}] [expr {round($y / [llength $cells])}]]
 }
 
+# Cells of the function within SPARE_DISTANCE of (x, y)
+set limit [ord::microns_to_dbu $::env(SPARE_DISTANCE)]
+proc cells_within {x y} {
+  global logic limit
+  set cells {}
+  foreach cell $logic {
+    if {hypot([lindex $cell 1] - $x, [lindex $cell 2] - $y) <= $limit} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
 # A grid of SPARE_PITCH (x and y, um) over the core: one cluster at the
 # centroid of each box's cells, where the box holds SPARE_MIN_CELLS or more.
+# Each cluster of the grid and of the reach below holds SPARE_GATES gates,
+# mixed as the cells within its reach.
 set core [$block getCoreArea]
 lassign $::env(SPARE_PITCH) pitch_x pitch_y
 set pitch_x [ord::microns_to_dbu $pitch_x]
@@ -212,28 +333,30 @@ foreach cell $logic {
 foreach key [lsort -dictionary [dict keys $boxes]] {
   set cells [dict get $boxes $key]
   if {[llength $cells] >= $::env(SPARE_MIN_CELLS)} {
-    place_cluster {*}[centroid $cells]
+    lassign [centroid $cells] x y
+    place_cluster $x $y [cluster_mix [cells_within $x $y] $::env(SPARE_GATES)]
   }
 }
 set grid_clusters [llength $clusters]
 
 # Where change is most likely, SPARE_UNITS adds clusters at the centroid of
-# each instance pattern's cells: pattern, then count.
-foreach {pattern count} [env_list SPARE_UNITS] {
+# each instance pattern's cells: pattern, clusters, gates a cluster. These
+# are mixed as the unit's own cells.
+foreach {pattern count gates} [env_list SPARE_UNITS] {
   set cells [lsearch -all -inline -glob -index 0 $logic $pattern]
   if {[llength $cells] == 0} {
     utl::error FLW 32 "spare unit pattern $pattern matches no cell"
   }
+  set mix [cluster_mix $cells $gates]
   for {set i 0} {$i < $count} {incr i} {
-    place_cluster {*}[centroid $cells]
+    place_cluster {*}[centroid $cells] $mix
   }
-  puts [format "Unit %s: %d cells, %d clusters" $pattern [llength $cells] $count]
+  puts [format "Unit %s: %d cells, %d clusters of %d gates" $pattern [llength $cells] $count $gates]
 }
 set unit_clusters [expr {[llength $clusters] - $grid_clusters}]
 
 # Clusters are added at the farthest cell until every cell of the function
 # has one within SPARE_DISTANCE um.
-set limit [ord::microns_to_dbu $::env(SPARE_DISTANCE)]
 set nearest {}
 foreach cell $logic {
   lappend nearest [expr {2**62}]
@@ -262,7 +385,8 @@ while 1 {
   if {$worst <= $limit} {
     break
   }
-  place_cluster {*}[lrange [lindex $logic $farthest] 1 2]
+  lassign [lindex $logic $farthest] - x y
+  place_cluster $x $y [cluster_mix [cells_within $x $y] $::env(SPARE_GATES)]
 }
 set fill_clusters [expr {[llength $clusters] - $grid_clusters - $unit_clusters}]
 
@@ -283,11 +407,84 @@ foreach net [$block getNets] {
 }
 check_stage
 
-set spare_count [expr {[llength $clusters] * [llength $masters]}]
-puts [format "Spare clusters %d (grid %d, units %d, reach %d) of %d cells each" \
-  [llength $clusters] $grid_clusters $unit_clusters $fill_clusters [llength $masters]]
+if {[dict size $unmapped] > 0} {
+  puts "Functions without spare gates, left out of the mix: [join [lsort [dict keys $unmapped]] {, }]"
+}
+puts [format "Spare clusters %d (grid %d, units %d, reach %d)" \
+  [llength $clusters] $grid_clusters $unit_clusters $fill_clusters]
 puts [format "Spare cells %d, %.2f%% of %d cells of the function" \
   $spare_count [expr {100.0 * $spare_count / $logic_count}] $logic_count]
 puts [format "Farthest cell of the function from a cluster %.1f um" [expr {$worst / double([$block getDbUnitsPerMicron])}]]
+
+# ----------------------------------------------------------------------------
+# Demand of a known change
+# ----------------------------------------------------------------------------
+
+# SPARE_DEMAND gives a distance in um and a change list of eco/derive.py.
+# Spare gates whose centre lies that close to a register that the list
+# changes must hold every gate of the list, and one XOR2 for each changed
+# register, or the stage stops.
+set demand_spec [env_list SPARE_DEMAND]
+if {[llength $demand_spec] > 0} {
+  lassign $demand_spec distance list_file
+  set needed    [dict create]
+  set registers {}
+  set file [open $list_file]
+  foreach line [split [read $file] \n] {
+    switch -- [lindex $line 0] {
+      gate  {
+        dict incr needed [string map {_ASAP7_75t_L {}} [lindex $line 2]]
+      }
+      point {
+        dict incr needed XOR2x1
+        lappend registers [file dirname [lindex $line 1]]
+      }
+    }
+  }
+  close $file
+
+  set anchors {}
+  foreach register $registers {
+    set cell [lsearch -inline -exact -index 0 $logic $register]
+    if {$cell eq ""} {
+      utl::error FLW 34 "$list_file changes $register, which is not placed"
+    }
+    lappend anchors $cell
+  }
+  if {[llength $anchors] == 0} {
+    utl::error FLW 35 "$list_file changes no register"
+  }
+
+  set reach [ord::microns_to_dbu $distance]
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}* [$inst getName]] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach cell $anchors {
+      if {hypot([lindex $cell 1] - $x, [lindex $cell 2] - $y) <= $reach} {
+        dict incr found [string map {_ASAP7_75t_L {}} [[$inst getMaster] getName]]
+        break
+      }
+    }
+  }
+
+  set short 0
+  puts "Spare gates within $distance um of the registers that [file tail $list_file] changes:"
+  foreach type [lsort [dict keys $needed]] {
+    set have [expr {[dict exists $found $type] ? [dict get $found $type] : 0}]
+    puts [format "  %-8s %3d needed %3d found" $type [dict get $needed $type] $have]
+    if {$have < [dict get $needed $type]} {
+      incr short
+    }
+  }
+  if {$short > 0} {
+    utl::error FLW 36 "$short spare types short of $list_file within $distance um of its registers"
+  }
+  puts "Spare demand met: [tcl::mathop::+ {*}[dict values $needed]] gates of [file tail $list_file] within $distance um of its registers"
+}
 
 save_stage $::env(STAGE_DB)
