@@ -1,6 +1,6 @@
 # ============================================================================
 # design_figures.tcl
-# Utilization, clock tree and clock-pin slew of a level
+# Utilization, clock tree and pin slews of a level
 # ============================================================================
 
 set columns "%-9s %-8s %-9s %6s %9s %9s %7s %9s  %s"
@@ -175,6 +175,39 @@ foreach clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------------
+# Slew at the blocks' data pins
+# ----------------------------------------------------------------------------
+
+# The tile's views limit each data input to 70 ps, and the top's repair
+# meets that on the flow's parasitics. At SS no data pin of a tile may see
+# more than 72 ps.
+set max_block_slew    72.0
+set block_slew_corner slow
+set block_pins 0
+set block_slew 0.0
+set block_pin  ""
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name == oit_tile"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      continue
+    }
+    incr block_pins
+    set slew [get_property $pin slew_max]
+    if {$slew > $block_slew} {
+      set block_slew $slew
+      set block_pin  [get_full_name $pin]
+    }
+  }
+}
+if {$level eq "oit_top"} {
+  if {$block_pins == 0} {
+    lappend errors "no data pin of a tile found"
+  } elseif {$corner eq $block_slew_corner && $block_slew > $max_block_slew} {
+    lappend errors [format "tile data-pin slew %.1f ps at %s, over %.0f ps" $block_slew $block_pin $max_block_slew]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Figures and verdict
 # ----------------------------------------------------------------------------
 
@@ -193,6 +226,9 @@ foreach line $lines {
   lassign $line name early late skew slew pin
   puts [format "Largest clock-pin slew of %s: %.1f ps at %s" $name $slew $pin]
 }
+if {$block_pins > 0} {
+  puts [format "Largest data-pin slew of the tiles: %.1f ps at %s, %d pins" $block_slew $block_pin $block_pins]
+}
 puts [format "Cells %.1f%% of the area outside macros" $free_utilization]
 puts [format "Spare cells %d, %.1f um2; without them cells %.1f%% of the area outside macros" \
   $spare_count $spare_area [expr {100.0 * ($cell_area - $spare_area) / ($core_area - $macro_area)}]]
@@ -203,6 +239,9 @@ puts "DESIGN FIGURES $level $corner $verdict"
 
 set file [open $row w]
 puts $file [join $rows \n]
+if {$block_pins > 0} {
+  puts $file [format "%-9s %-8s tile data-pin slew %.1f ps at %s" $level $corner $block_slew $block_pin]
+}
 foreach error $errors {
   puts $file "  FAIL  $error"
 }

@@ -43,8 +43,10 @@ write_timing_model -library_name oit_tile_$corner $::env(VIEW_LIB)
 
 # Each data input also carries a slew limit, so that the top drives the long
 # nets to the northern tiles through repeaters. Without it a single buffer
-# drove 200 um of wire into a scan input at 322 ps.
-write_input_checks $::env(VIEW_LIB) 80
+# drove 200 um of wire into a scan input at 322 ps. The top's repair keeps to
+# the limit on its own parasitics, and sign-off read 78.6 ps at SS against a
+# limit of 80 (run 19), so the limit stays 10 ps under the 80 ps allowed.
+write_input_checks $::env(VIEW_LIB) 70
 
 # ----------------------------------------------------------------------------
 # Abstract
