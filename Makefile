@@ -128,9 +128,13 @@ $(TILE_VIEWS)/oit_tile.lef: $(TILE_VIEWS)/oit_tile_typical.lib
 .PHONY: views-tile
 views-tile: $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib $(TILE_VIEWS)/oit_tile_typical.lib $(TILE_VIEWS)/oit_tile.lef
 
-# Clock tree, routing and GDS, timed at the slow and fast corners. The hold
-# margin covers the 4 to 6 ps that the tile loses when the top is timed flat.
-TILE_TREE  := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=10
+# Clock tree, routing and GDS, timed at the slow and fast corners. The tile
+# is not repaired after detailed routing, and its hold fell from +10.0 ps at
+# global route to +4.2 ps extracted (run 19, FF, a scan link into the
+# insertion unit), which sign-off read too. The margin of 16 ps covers those
+# 6 ps, the 4 to 6 ps that the tile loses when the top is timed flat, and
+# 5 ps of slack kept at sign-off.
+TILE_TREE  := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=16
 
 $(TILE_ST)/6_1_cts.odb: $(TILE_ST)/5_4_place.odb $(call src,flow/common/clock_tree.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/clock_tree.tcl,$@,PLACE_ODB=$< $(TILE_TREE))
@@ -271,8 +275,14 @@ $(TOP_ST)/5_4_place.odb: $(TOP_ST)/5_3_spares.odb $(call src,flow/common/place_d
 # The tiles and clock gates stay on the macro tree, each behind a buffer of
 # its own, and the SRAMs are clocked from their lanes' clock gate inputs.
 # Register leaves are smaller than the tile's, since at 20 sinks and 30 um
-# two flops by the spine's edge saw 62 ps of clock slew at typical.
-TOP_TREE   := CTS_SINKS=16 CTS_DIAMETER=24 TREE_HOLD_MARGIN=10 \
+# two flops by the spine's edge saw 62 ps of clock slew at typical. Hold
+# lost 10 ps from global route to the extracted route in run 19, so the tree
+# and global route repair to 14 ps and leave the rounds of repair after
+# routing less to do. Paths from the data and scan inputs are held 8 ps
+# longer, since sign-off counts their budgets from another register
+# (corners.tcl).
+PORT_HOLD  := PORT_HOLD_MARGIN="8 frag_* pix_ready reg_req reg_write reg_addr* reg_wdata* scan_in*"
+TOP_TREE   := CTS_SINKS=16 CTS_DIAMETER=24 TREE_HOLD_MARGIN=14 $(PORT_HOLD) \
               CTS_MACRO_CLOCKS=flow/oit_top/macro_clocks.tcl CTS_MEMORY_STAGES=2 \
               CTS_BLOCK_CLOCK_PINS="oit_tile/clk_core ICGx1_ASAP7_75t_L/CLK" \
               CTS_MEMORY_CLOCK_PINS="fakeram_256x64/clk fakeregfile_32x46/rclk fakeregfile_32x46/wclk"
@@ -294,8 +304,11 @@ $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_
 # round is left with slew, hold and the last setup misses. Its clock-pin
 # buffers are timed without wires until they are routed, which left a hold
 # miss of 8.1 ps at the fast corner in run 10, so the second round repairs
-# again with those buffers routed and extracted.
-TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5
+# again with those buffers routed and extracted. Run 19 ended at +5.6 ps of
+# hold in the flow, +5.1 ps at sign-off between registers and +2.1 ps at an
+# input port, so the rounds repair to 9 ps, and the input ports to 9 ps over
+# their own margin, to keep sign-off at +5 ps or more.
+TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9 $(PORT_HOLD)
 
 $(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_2_droute.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))

@@ -26,6 +26,36 @@ proc read_corner_libraries {} {
 proc read_corner_constraints {} {
   read_constraints $::env(SDC_FILE)
   set_wire_rc -clock -layer M5
+  port_hold_margin
+}
+
+# Sign-off chooses the register that the port budgets count from at each
+# corner alone, and the flow one register for both corners. In run 19 the
+# flow's register was clocked 6.2 ps later at the fast corner than
+# sign-off's, so an input port's hold read 6.2 ps better in the flow
+# (scan_in[41], +8.3 ps against +2.1 ps). PORT_HOLD_MARGIN gives a margin in
+# ps, then input port patterns. Once the tree is built, every path from
+# those ports is held to that minimum delay, which adds the margin to its
+# hold check and leaves setup and the other paths as they are.
+proc port_hold_margin {} {
+  set setting [env_list PORT_HOLD_MARGIN]
+  if {[llength $setting] == 0 || !$::clock_tree_built} {
+    return
+  }
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    foreach pattern [lrange $setting 1 end] {
+      if {[string match $pattern [get_name $port]]} {
+        lappend ports $port
+        break
+      }
+    }
+  }
+  if {[llength $ports] == 0} {
+    utl::error FLW 3 "PORT_HOLD_MARGIN: no input port matches [lrange $setting 1 end]"
+  }
+  set_min_delay [lindex $setting 0] -from $ports
+  puts "Hold from [llength $ports] input ports checked with [lindex $setting 0] ps of margin"
 }
 
 proc load_corners {odb} {
