@@ -260,13 +260,15 @@ $(TOP_ST)/5_2_stitch.odb: $(TOP_ST)/5_1_global.odb $(call src,flow/common/scan_s
 # cluster on their append and walker control, and the register block three
 # of 24 gates. Release 1.1's change took 12 NAND2 of its 29 gates, and the
 # register block's clusters of 13 held two each, so six came from 21 to 24 um
-# away. The stage now stops unless that change list finds every gate within
-# 12 um of the registers it changes.
+# away. The stage now stops unless that change list (kept in tests/cases
+# since the change is in the RTL) finds every gate within 12 um of the
+# registers it changes.
+SPARE_DEMAND_LIST := tests/cases/eco_list_release_1_1.txt
 TOP_SPARES := SPARE_PITCH="64 40" SPARE_MIN_CELLS=200 SPARE_DISTANCE=36 SPARE_GATES=12 SPARE_FLOOR=1 \
               SPARE_UNITS="u_registers/* 3 24 $(foreach lane,0 1 2 3 4 5 6 7,g_lane?$(lane)?.u_lane/u_[aw]* 1 12)" \
-              SPARE_DEMAND="12 eco/patch.txt"
+              SPARE_DEMAND="12 $(SPARE_DEMAND_LIST)"
 
-$(TOP_ST)/5_3_spares.odb: $(TOP_ST)/5_2_stitch.odb $(call src,flow/common/spares.tcl)
+$(TOP_ST)/5_3_spares.odb: $(TOP_ST)/5_2_stitch.odb $(call src,flow/common/spares.tcl $(SPARE_DEMAND_LIST))
 	$(call stage,$(TOP),flow/common/spares.tcl,$@,$(TOP_BLOCKS) $(TOP_SPARES))
 
 $(TOP_ST)/5_4_place.odb: $(TOP_ST)/5_3_spares.odb $(call src,flow/common/place_detail.tcl)
