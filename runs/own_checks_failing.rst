@@ -131,3 +131,34 @@ committed one::
     ECO TWO FOLDERS FAILED
 
 With the derivation of release 1.1.1 on the same cones it passed.
+
+7 Slew at the Tiles' Data Pins
+==============================
+
+The top's design figures report the largest slew at a data pin of a tile
+and fail above 72 ps at the slow corner. ``tests/cases/weak_tile_input.tcl``
+swaps the buffer that drives ``g_lane[5].u_tile/scan_in[3]`` for
+``HB1xp67``. Run on a scratch copy of run 19's patched top, with run 19's
+SPEF and tile views, the slow session failed as it must::
+
+    oit_top   slow     tile data-pin slew 191.6 ps at g_lane[5].u_tile/scan_in[3]
+      FAIL  tile data-pin slew 191.6 ps at g_lane[5].u_tile/scan_in[3], over 72 ps
+
+Run 19's layout itself fails the check at 78.6 ps on the same pin, which
+equals sign-off's figure. The check has not yet been seen to pass, since no
+routed top with the 70 ps views exists.
+
+8 Spare Demand of the Change List
+=================================
+
+The top's spare stage stops unless the committed change list finds every
+gate within 12 um of the registers it changes. Given the list with every
+gate four times (``tests/cases/spare_demand_quadrupled.py``), the stage of
+run 21 stopped as it must::
+
+    NAND2x1   48 needed  15 found
+    [ERROR FLW-0036] 6 spare types short of build/scratch/patch_quadrupled.txt within 12 um of its registers
+
+With the committed list it passed (``Spare demand met: 29 gates of
+patch.txt within 12 um of its registers``). Run 19's placement, with release
+1.1's mix, holds 6 NAND2 within that distance and would also fail.

@@ -115,6 +115,14 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | (second     | patched  | (second   |           |         |         |          |      |            |                      |
 |    | folder)     |          | folder)   |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 21 | 5ee2e22     | oit_tile | GDS,      | +20.2     | 0       | +9.4 FF | 0        |      | 3,374      | release_1_2\_        |
+|    | (trial)     | margins, | views     | (flow)    |         | (flow)  |          |      |            | margins.rst          |
+|    |             | spares   |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 21 | 5ee2e22     | oit_top  | global    | +22.8     | 0       | +12.9   |          |      |            | release_1_2\_        |
+|    | (trial,     | margins, | route     | (flow)    |         | (flow)  |          |      |            | margins.rst          |
+|    | scratch)    | spares   |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

@@ -46,6 +46,20 @@ revision 0x01. It stays buildable: check out commit 7cfe4be in a full clone, giv
 specification at f79c000): every later change to `rtl/` needs a reason from a report, a review
 finding or a failing test.
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 keeps the RTL and changes the flow for three targets: hold of at least +5 ps at both
+levels and in flat timing, at most 72 ps of slew at any data pin of a tile at SS, and spare
+clusters whose gates follow the logic around them. The causes, the changes and run 21, which
+judged them at placement, after the clock tree and, for the tile, after routing, are in *Run
+Record: Hold Margins, Tile Pin Slew and the Spare Mix*. No sign-off run has been made.
+
+| Item | Target | Measured | Source | State |
+|---|---|---|---|---|
+| Hold, both levels and flat | +5 ps or more at sign-off | tile +9.4 ps FF in sign-off's timing checks alone (run 19: +4.2); top input ports repaired 8 ps over their budget, since sign-off counts it from another register, and after the tree, FF alone, ports +14.3 ps and registers +12.1 ps (run 19: +9.7 and +8.9); flat not measured | run 21 | tile met (timing checks only), top open |
+| Tile data-pin slew | 72 ps at SS | views limit 70 ps; 69.2 ps after the top's tree (placement parasitics); design figures fail above 72 ps | run 21 | open, not routed |
+| Spare mix | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.98%), top 471 (2.15%); 15 NAND2 within 12 um of the changed registers (12 needed, run 19 had 6) | run 21 | done at placement |
+
 ## Release 1.1.1
 
 Release 1.1.1 keeps release 1.1's RTL, base layout, limits and patch. The change list that the
@@ -145,17 +159,16 @@ estimated.
   that use it are estimates with a 10% derate (*Feijoa-OIT Integration Notes*, section 11).
 - Hold margins are under the 10 ps aimed for: +2.1 ps at the patched top (FF) and +4.2 ps in the
   tile. The tile's fell with the spare cells (run 13: +6.7 ps); the top's rose to +3.0 ps in the
-  base and fell with the wires that the ECO's routing moved (run 13: +2.3 ps).
-- The delayed BIST runs with the extracted delays but without timing checks, which Icarus does
-  not support; the at-speed claim rests on the bist mode's static timing. It is not part of
-  `make signoff` (about 52 minutes per run), and leaves the unused spare cells, whose inputs
-  share one tie net, out of the SDF.
+  base and fell with the wires that the ECO's routing moved (run 13: +2.3 ps). Release 1.2 raises
+  the flow's margins (run 21), which no sign-off run has judged yet.
 - The worst data-pin slew at the top is 78.6 ps against the tile views' 80 ps limit
-  (`g_lane[5].u_tile/scan_in[3]`, SS, run 17).
+  (`g_lane[5].u_tile/scan_in[3]`, SS, run 17). Release 1.2's views limit it to 70 ps, and the
+  design figures fail above 72 ps; no routed top has been built with them.
 - Survivors 102 and 109 are shown equivalent partly by simulation, not proof (*Run Record: Mutants and Tests*).
 - The ECO draws six of its NAND2 from clusters 21 to 24 um away, because the register block's
   three clusters hold two each; the longest patched nets reach the lanes' fail flags about 60 um
-  away.
+  away. Release 1.2's register block clusters hold five each, and 15 NAND2 lie within 12 um of
+  the two changed registers (run 21, placement); the ECO has not been run on that base.
 - runs/signoff.csv holds the figures recorded (`--record`) by the sign-off runs of run 15 (tile
   and patched top) and of run 14 (base top); run 17's whole runs passed the `record` check
   against them.
