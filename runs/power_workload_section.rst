@@ -1,11 +1,12 @@
-Ordinary Workload and Virus Power from RTL Activity
-===================================================
+Ordinary Workload and Virus Power
+=================================
 
 The figures below were measured on run 19's layouts (release 1.1.1): the tile's
 ``8_final`` database and SPEF, and the patched top's ``9_eco`` database and SPEF with the
-tile's typical view. Activity comes from the RTL top simulated by the locked bench under
-Verilator 5.046 at 0.943 ns. Power was computed by OpenSTA at TT. The SRAM figures rest on
-the typical-only views of ``fakeram_256x64`` and ``fakeregfile_32x46`` and are estimates.
+tile's typical view. The locked bench drives the top at 0.943 ns under Verilator 5.046.
+The tile's activity comes from a gate-level simulation of its final netlist and the top's
+from the RTL. Power was computed by OpenSTA at TT. The SRAM figures rest on the
+typical-only views of ``fakeram_256x64`` and ``fakeregfile_32x46`` and are estimates.
 
 SRAM accesses
 -------------
@@ -41,89 +42,146 @@ eight passes with the appends and the ``pix_ready`` stalls between them. In that
 lane 0 reads its node bank in 987 cycles and writes it in 987, and the other lanes lie
 between 912 and 1065.
 
-Power on one method
--------------------
+Tile power from a gate-level simulation
+---------------------------------------
 
-RTL activity was translated to the netlist before it was read with ``read_vcd -scope``.
-Every flop was annotated through its register name (its ``QN`` pin takes the inverted value),
-together with the ports, the clock gate outputs and, at the top, the macro pins. At the tile this covers
-2993 of 88214 cell pins (3.4%), including all 2975 flop outputs and 126 of 129 ports. At the
-top it covers 4777 of 90547 pins (5.3%), including 3227 of 3229 flop outputs and 440 of 484
-ports. The clock network takes its activity from the clock definitions. OpenSTA propagates
-everything else from the annotated pins through each gate's function, so the combinational
-figure is computed and not simulated. The results are given in the following table.
+Every tile of the RTL top is replaced by the tile's final netlist (written from run 19's
+``8_final`` database by OpenROAD) for this simulation. The cells are modelled without delay
+by the kit's Verilog models and ``tb/gate/asap7_sequential_cells.sv``, as in the project's
+other gate-level simulations. The rest of the top stays RTL. The bench passes on this
+model. The nets of lane 0's tile are dumped as VCD, and each net's values are written
+under the name of every port and cell pin on it before the dump is read with
+``read_vcd -scope``. The window is cut from the dump, so glitches within one time step
+are not counted, as in sign-off.
 
-=====================  ==============  ===============  ===========  ===========
-Group (mW)             Tile, virus     Tile, random     Top, virus   Top, random
-=====================  ==============  ===============  ===========  ===========
-Sequential             3.20            0.94             2.89         2.34
-Combinational          15.76           1.76             1.74         2.33
-Clock                  1.26            0.59             3.82         3.22
-SRAM macros            --              --               70.58        70.59
-Total                  **20.23**       **3.29**         **79.02**    **78.48**
-Window (ns)            549 to 820      67 to 9431       549 to 820   67 to 9431
-=====================  ==============  ===============  ===========  ===========
+Of the tile's 87787 connected cell pins, 86993 (99.10%) take their activity from the dump,
+including all 2975 flop outputs and 126 of 129 ports. Another 602 pins (0.69%) are in the
+clock network, which OpenSTA gives the activity of ``clk_core`` whatever the dump says. The
+remaining 192 pins (0.22%) are the inputs and outputs of the 96 clock buffers in the four
+slots' gated clock trees, which OpenSTA does not take from the dump although their nets are
+in it. Their activity is propagated from the clock gate outputs. The results are given in
+the following table.
 
-The tile figures are for lane 0. The top figures include the sixteen SRAMs (estimates) and
-leave out the eight tiles, whose typical view carries no power. On this method the random
-run takes 16% of the virus power at the tile. The top's own cells take 7.9 mW against
-8.4 mW, because most of that power is in the clock tree and in logic that never stops. The
-SRAM estimate barely moves between the runs because the Liberty views put the macros'
-internal energy on the clock pin and not on the accesses, so the access counts above do not
-reach it. The random figure is only a measurement and is not a target.
+=====================  ==============  ===============
+Group (mW)             Tile, virus     Tile, random
+=====================  ==============  ===============
+Sequential             3.12            0.92
+Combinational          6.10            0.70
+Clock                  1.26            0.59
+Total                  **10.49**       **2.22**
+Window (ns)            549 to 820      67 to 9431
+=====================  ==============  ===============
+
+The random run takes 21% of the virus power over its whole resolve span. Each pass was
+also measured from its ``frag_last`` to its last pixel, as given in the following table.
+These spans leave out the appends. Passes 4 and 7 last about three times as long as the
+other busy passes and draw less power. The cause was not examined.
+
+====  =====================  =========  ===========  ==========
+Pass  Workload               Fragments  Window (ns)  Total (mW)
+====  =====================  =========  ===========  ==========
+0     empty tile             0          67-401       1.71
+1     one per pixel          256        498-866      2.25
+2     random                 1099       1674-2016    5.14
+3     random                 1297       3027-3372    5.52
+4     random                 1169       4306-5331    2.43
+5     three full layers      768        5449-5778    4.43
+6     random                 1311       6802-7132    6.83
+7     merge storm            2016       8476-9431    3.14
+====  =====================  =========  ===========  ==========
+
+The random figure is only a measurement and is not a target.
 
 Comparison with sign-off
 ------------------------
 
-Sign-off gives the tile 10.51 mW on the same virus window. It annotates every pin from a
-zero-delay simulation of the final netlist. The comparison by group is given in the
-following table.
+Sign-off gives the tile 10.51 mW on the same virus window. It also annotates every pin from
+a zero-delay simulation of the final netlist. The comparison is given in the following
+table.
 
 =====================  ==================  ==================
-Tile, virus (mW)       This method         Sign-off, run 19
+Tile, virus (mW)       Gate-level dump     Sign-off, run 19
 =====================  ==================  ==================
-Sequential             3.20                3.12
-Combinational          15.76               6.13
+Sequential             3.12                3.12
+Combinational          6.10                6.13
 Clock                  1.26                1.26
-Total                  20.23               10.51
+Internal               6.614               6.614
+Switching              3.795               3.818
+Leakage                0.079               0.079
+Total                  10.49               10.51
 =====================  ==================  ==================
 
-The flops and the clock tree agree to within 3%, so the translation of the RTL dump and
-the window are sound. Nearly all of the gap (9.6 of 9.7 mW) is in combinational logic. OpenSTA
-propagates activity as if the inputs of every gate toggled independently, which overstates
-switching in the reconverging arithmetic of the insertion and blend units. At the top the
-same propagation gives 0.8 mW less than sign-off (1.74 against 2.55 mW), and the flops and
-clock agree (2.89 against 2.91, 3.82 against 3.82). Sign-off's 195 mW for the top also adds
-8 x 10.51 mW for the tiles and its allowance of 3.0 and 0.8 mW per node bank and head table,
-neither of which appears here. Figures from this method are fit for comparing workloads with
-each other and not for comparison with the limits.
+The difference is 0.023 mW (0.2%), and all of it is switching power. Sign-off puts a load
+of 10 fF on every output port and a driving cell on every input, and this measurement sets
+neither, which is the likely cause.
+
+The earlier version of this measurement annotated only the RTL registers and ports (3.4% of
+the pins) and let OpenSTA propagate the rest, which gave 20.23 mW for the virus window
+because propagation treats reconverging inputs as independent, so it was dropped for the
+tile.
+
+Top without its tiles
+---------------------
+
+The top is still measured from the RTL dump, because its own netlist has not been simulated
+with this bench. Each flop is annotated through its register name (its ``QN`` pin takes the
+inverted value), together with the ports, the clock gate outputs and the macro pins. This
+covers 4777 of 89900 connected pins (5.3%), including 3227 of 3229 flop outputs and 440 of
+484 ports, and 1205 more pins are in the clock network. OpenSTA propagates everything else
+through each gate's function, so the top's combinational figure is an estimate of the kind
+that overstated the tile by a factor of 2.6. The results are given in the following table.
+
+=====================  ===========  ===========
+Group (mW)             Top, virus   Top, random
+=====================  ===========  ===========
+Sequential             2.89         2.34
+Combinational          1.74         2.33
+Clock                  3.82         3.22
+SRAM macros            70.58        70.59
+Total                  **79.02**    **78.48**
+=====================  ===========  ===========
+
+These figures leave out the eight tiles, whose typical view carries no power, and include
+the sixteen SRAMs (estimates). The SRAM estimate barely moves between the runs because the
+Liberty views put the macros' internal energy on the clock pin and not on the accesses, so
+the access counts above do not reach it. At sign-off the top's own combinational logic
+takes 2.55 mW against 1.74 mW here, while the flops and clock agree (2.91 against 2.89 and
+3.82 against 3.82). Sign-off's 195 mW for the top also adds 8 x 10.51 mW for the tiles and
+its allowance of 3.0 and 0.8 mW per node bank and head table, neither of which appears here.
 
 Checks and what was not run
 ---------------------------
 
-The script stops with a message and a non-zero exit code when an input is missing or when
-fewer than 90% of the flop outputs are annotated. It was made to fail by pointing it at lane
-1's tile, whose insides the dump does not carry. The driver refused the RTL dump and
-OpenSTA refused the translated one::
+The script stops with a message and a non-zero exit code when an input is missing, when the
+bench fails on the gate-level model, when fewer than 90% of the flop outputs are annotated
+or, at the tile, when fewer than 99% of the connected cell pins are annotated from the dump
+or the clock network. It was made to fail by pointing it at lane 1's tile, whose nets the
+dump does not carry. The driver refused the dump and OpenSTA refused the translated one::
 
-   ANNOTATED pins 0 of 88214 (0.0%), flop outputs 0 of 2975 (0.0%), ports 0 of 129
+   ANNOTATED pins 602 of 87787 (0.69%: 0 from the dump, 602 clock network), flop outputs 0 of 2975 (0.0%), ports 0 of 129
    POWER total_mw 49.7664 internal_mw 29.8287 switching_mw 19.8650 leakage_mw 0.0727
    POWER FAIL only 0.0% of flop outputs annotated from scope sram_probe/bench/dut/g_lane[1]/u_tile (at least 90% needed)
 
 With nothing annotated OpenSTA's default activity gives 49.8 mW, which is why the check
-exists. The case is kept as ``tests/cases/power_workload_wrong_scope.sh``.
+exists. The pin check also failed on a real fault while the method was set up. Verilator
+leaves nets with a leading underscore out of its dump by default, and the first gate-level
+run stopped with 98.64% of the pins annotated until ``--trace-underscore`` was added. That
+run gave 10.4884 mW against 10.4883 mW after the fix, so the missing nets carried little
+power. The case is kept as ``tests/cases/power_workload_wrong_scope.sh``.
 
 Glitch power was not counted, as in sign-off. No load was set on the output ports. The tile
 was measured for lane 0 only, and for the random run the lanes differ by up to 8% in node
-bank accesses. The two top flops that were left unannotated were not identified. The random
-run's window is one choice of several, and one pass alone would give a higher figure.
+bank accesses. The two top flops that were left unannotated were not identified. The top's
+netlist was not simulated with the bench, so its combinational figure remains propagated.
 
-The figures are repeated by these commands, run from the working tree::
+The figures are repeated by these commands, run from the working tree. The gate-level
+model takes about 3 minutes to build, and each tile run then takes under a minute, plus
+about 30 s for each pass::
 
    python3 scripts/sram_accesses.py --plusargs "+test=virus"
    python3 scripts/sram_accesses.py --plusargs "+test=random +seed=1"
    python3 scripts/power_workload.py --level tile --plusargs "+test=virus"
-   python3 scripts/power_workload.py --level tile --plusargs "+test=random +seed=1"
+   python3 scripts/power_workload.py --level tile --plusargs "+test=random +seed=1" --per-pass
    python3 scripts/power_workload.py --level top --plusargs "+test=virus"
    python3 scripts/power_workload.py --level top --plusargs "+test=random +seed=1"
    sh tests/cases/power_workload_wrong_scope.sh

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
 # power_workload.py
-# Layout power of one bench run from RTL activity
+# Layout power of one bench run from simulated activity
 # ============================================================================
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -17,13 +18,16 @@ import sram_accesses  # noqa: E402
 ROOT = sram_accesses.ROOT
 RELEASE = Path("/var/cache/feijoa/rel111/build")
 LEVELS = {
-    "tile": {"design": "oit_tile", "scope": "sram_probe/bench/dut/g_lane[0]/u_tile",
+    "tile": {"design": "oit_tile", "scope": "sram_probe/bench/dut/g_lane[0]/u_tile", "gate": True,
+             "min_pins": 99.0,
              "odb": RELEASE / "oit_tile/stages/8_final.odb", "spef": RELEASE / "oit_tile/stages/8_final.spef"},
-    "top": {"design": "oit_top", "scope": "sram_probe/bench/dut",
+    "top": {"design": "oit_top", "scope": "sram_probe/bench/dut", "gate": False, "min_pins": 0.0,
             "odb": RELEASE / "oit_top/stages/9_eco.odb", "spef": RELEASE / "oit_top/stages/9_eco.spef"},
 }
 TILE_LIB = RELEASE / "oit_tile/views/oit_tile_typical.lib"
 OPENROAD_SECONDS = 1800
+GATE_TRACE_SCOPE = ROOT / "scripts" / "power_gate.vlt"
+GATE_CELLS = ROOT / "build" / "gatesim" / "asap7_cells.v"
 
 
 def fail(message):
@@ -40,20 +44,43 @@ def normal(path):
 # Netlist names
 # ----------------------------------------------------------------------------
 
-def netlist_names(listing):
-    """RTL bit path to (netlist pin, inverted). Flops by register name, other pins and ports as named."""
-    names = {}
+def read_listing(listing):
+    """Ports as (name, net) and cell pins as (kind, instance, pin, net)."""
+    ports, pins = [], []
     for line in listing.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] == "port" and len(fields) == 2:
-            names[normal(fields[1])] = (fields[1], False)
-        elif fields[0] == "pin" and len(fields) == 3:
-            names.setdefault(normal(f"{fields[1]}/{fields[2]}"), (f"{fields[1]}/{fields[2]}", False))
-        elif fields[0] == "flop" and len(fields) == 3:
-            register = re.sub(r"\$_[A-Z0-9_]+_$", "", fields[1])
-            names[normal(register)] = (f"{fields[1]}/{fields[2]}", fields[2] == "QN")
+        if fields[0] == "port" and len(fields) == 3:
+            ports.append((fields[1], fields[2]))
+        elif fields[0] in ("pin", "flop") and len(fields) == 4:
+            pins.append(tuple(fields))
         else:
             fail(f"unparsed line in {listing}: {line}")
+    return ports, pins
+
+
+def register_names(listing):
+    """RTL bit path to ([netlist pin], inverted). Flops by register name, other pins and ports as named."""
+    ports, pins = read_listing(listing)
+    names = {normal(port): ([port], False) for port, _ in ports}
+    for kind, instance, pin, _ in pins:
+        if kind == "pin":
+            names.setdefault(normal(f"{instance}/{pin}"), ([f"{instance}/{pin}"], False))
+        else:
+            register = re.sub(r"\$_[A-Z0-9_]+_$", "", instance)
+            names[normal(register)] = ([f"{instance}/{pin}"], pin == "QN")
+    return names
+
+
+def net_names(listing):
+    """Netlist net to ([every port and cell pin on it], False), for a gate-level dump."""
+    ports, pins = read_listing(listing)
+    names = {}
+    for port, net in ports:
+        if net:
+            names.setdefault(normal(net), ([], False))[0].append(port)
+    for _, instance, pin, net in pins:
+        if net:
+            names.setdefault(normal(net), ([], False))[0].append(f"{instance}/{pin}")
     return names
 
 
@@ -62,7 +89,7 @@ def netlist_names(listing):
 # ----------------------------------------------------------------------------
 
 def translate(source, target, scope, names, from_ns, to_ns):
-    """Write the window of the RTL dump under netlist pin names. Returns (bits mapped, bits in scope)."""
+    """Write the window of a dump under netlist pin names. Returns (pins mapped, bits in scope)."""
     scope_parts = scope.split("/")
     stack = []
     targets = {}
@@ -91,19 +118,24 @@ def translate(source, target, scope, names, from_ns, to_ns):
                     in_scope += 1
                     key = normal(relative if width == 1 and len(fields) <= 6 else f"{relative}[{low + bit}]")
                     if key in names:
-                        targets.setdefault(code, []).append((bit, names[key]))
+                        targets.setdefault(code, []).append((bit, key))
             elif fields[0] == "$enddefinitions":
                 break
 
         if not targets:
             fail(f"no signal under scope {scope} matches a netlist pin")
 
-        # One 1-bit variable per netlist pin
-        pins = {}
-        for code, entries in targets.items():
-            for bit, (pin, inverted) in entries:
-                pins.setdefault(pin, len(pins))
-        identifier = {pin: f"p{number}" for pin, number in pins.items()}
+        # One code per matched name, shared by all of its pins. A pin that
+        # two names reach keeps the first.
+        identifier = {}
+        claimed = {}
+        for entries in targets.values():
+            for _, key in entries:
+                if key in identifier:
+                    continue
+                identifier[key] = f"p{len(identifier)}"
+                for pin in names[key][0]:
+                    claimed.setdefault(pin, identifier[key])
 
         current = {}
         written = {}
@@ -111,20 +143,20 @@ def translate(source, target, scope, names, from_ns, to_ns):
             out.write("$timescale 1ps $end\n")
             for part in scope_parts:
                 out.write(f"$scope module {part} $end\n")
-            for pin, code in identifier.items():
+            for pin, code in claimed.items():
                 out.write(f"$var wire 1 {code} {pin} $end\n")
             for _ in scope_parts:
                 out.write("$upscope $end\n")
             out.write("$enddefinitions $end\n")
 
             def emit(code, value):
-                for bit, (pin, inverted) in targets[code]:
+                for bit, key in targets[code]:
                     level = value[-1 - bit] if bit < len(value) else ("0" if value[0] in "01" else value[0])
-                    if inverted and level in "01":
+                    if names[key][1] and level in "01":
                         level = "1" if level == "0" else "0"
-                    if written.get(pin) != level:
-                        written[pin] = level
-                        out.write(f"{level}{identifier[pin]}\n")
+                    if written.get(key) != level:
+                        written[key] = level
+                        out.write(f"{level}{identifier[key]}\n")
 
             time = 0
             started = False
@@ -157,12 +189,58 @@ def translate(source, target, scope, names, from_ns, to_ns):
             if not started:
                 fail(f"the dump ends before the window starts at {from_ns} ns")
             out.write(f"#{to_ps - from_ps}\n")
-    return len(pins), in_scope
+    return len(claimed), in_scope
 
 
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
+
+def gate_probe(work, odb):
+    """The RTL bench and top with every tile replaced by the netlist of odb, cells zero-delay."""
+    work.mkdir(parents=True, exist_ok=True)
+    netlist = work / f"oit_tile_{odb.stem}.v"
+    if not (netlist.is_file() and netlist.stat().st_mtime > odb.stat().st_mtime):
+        with open(work / "netlist.log", "w") as log:
+            result = subprocess.run(["openroad", "-threads", "4", "-no_init", "-exit"], cwd=ROOT,
+                                    input=f"read_db {odb}\nwrite_verilog {netlist}.part\n", text=True,
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=OPENROAD_SECONDS)
+        if result.returncode != 0 or not Path(f"{netlist}.part").is_file():
+            fail(f"no netlist written from {odb}, see {work / 'netlist.log'}")
+        Path(f"{netlist}.part").rename(netlist)
+
+    with open(work / "cells.log", "w") as log:
+        result = subprocess.run(["make", "-s", str(GATE_CELLS)], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not GATE_CELLS.is_file():
+        fail(f"no cell models, see {work / 'cells.log'}")
+
+    design = json.loads((ROOT / "designs" / "oit_top.json").read_text())
+    rtl = [ROOT / name for name in design["files"] if Path(name).name != "oit_tile.sv"]
+    bench = [ROOT / name for name in design["bench"]["files"]]
+    sources = [GATE_TRACE_SCOPE, GATE_CELLS, sram_accesses.CELLS, netlist] + rtl + bench + [sram_accesses.PROBE]
+    for source in sources:
+        if not source.is_file():
+            fail(f"missing source {source}")
+
+    binary = work / "obj" / "probe"
+    if binary.is_file() and all(binary.stat().st_mtime > source.stat().st_mtime for source in sources):
+        return binary
+    # Synthesis names many nets with a leading underscore, which Verilator
+    # leaves out of the dump unless told otherwise.
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
+               "--trace-vcd", "--trace-underscore", "--x-initial", "unique", "--x-assign", "unique",
+               "--output-split-cfuncs", "1000",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN",
+               "-Wno-COMBDLY", "-Wno-UNOPTFLAT", "-Wno-ZERODLY",
+               "--top-module", "sram_probe", "--Mdir", str(work / "obj"), "-o", "probe"]
+    command += [str(source) for source in sources]
+    with open(work / "build.log", "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                timeout=sram_accesses.BUILD_SECONDS)
+    if result.returncode != 0 or not binary.is_file():
+        fail(f"verilator build failed, see {work / 'build.log'}")
+    return binary
+
 
 def openroad(environment, log):
     command = ["openroad", "-threads", "4", "-no_init", "-exit", str(ROOT / "scripts" / "power_workload.tcl")]
@@ -190,6 +268,10 @@ def main():
     parser.add_argument("--to-ns", type=float)
     parser.add_argument("--min-flops", type=float, default=90.0,
                         help="least share of flop outputs annotated from the dump, in percent")
+    parser.add_argument("--min-pins", type=float,
+                        help="least share of connected cell pins annotated from the dump or clock, in percent")
+    parser.add_argument("--per-pass", action="store_true",
+                        help="also measure each pass from its frag_last to its last pixel")
     parser.add_argument("--work", default=str(ROOT / "build" / "power_workload"))
     arguments = parser.parse_args()
 
@@ -205,8 +287,11 @@ def main():
     name = re.sub(r"[^A-Za-z0-9]+", "_", arguments.plusargs).strip("_")
 
     # Run and window
-    binary = sram_accesses.build(work.parent / "sram_probe")
-    dump = work / f"{name}.vcd"
+    if level["gate"]:
+        binary = gate_probe(work.parent / "power_gate", odb)
+    else:
+        binary = sram_accesses.build(work.parent / "sram_probe")
+    dump = work / f"{name}_{'gate' if level['gate'] else 'rtl'}.vcd"
     lines = sram_accesses.run(binary, arguments.plusargs, work / f"{name}.log", [f"+dump_file={dump}"])
     edges, beats, pixels, figures = sram_accesses.parse(lines)
     from_ns, to_ns, origin = sram_accesses.window(arguments.plusargs, beats, pixels, figures)
@@ -222,20 +307,37 @@ def main():
     environment = {"POWER_DESIGN": level["design"], "POWER_ODB": str(odb), "POWER_TILE_LIB": arguments.tile_lib}
     listing = work / f"{arguments.level}.list"
     openroad({**environment, "POWER_LIST": str(listing)}, work / f"{arguments.level}_list.log")
-    names = netlist_names(listing)
-    translated = work / f"{arguments.level}_{name}.vcd"
-    mapped, in_scope = translate(dump, translated, scope, names, from_ns, to_ns)
-    print(f"dump: {in_scope} bits under {scope}, {mapped} of them on netlist pins and ports")
+    names = net_names(listing) if level["gate"] else register_names(listing)
+    minimums = {"POWER_MIN_FLOPS": str(arguments.min_flops),
+                "POWER_MIN_PINS": str(level["min_pins"] if arguments.min_pins is None else arguments.min_pins)}
+
+    def measure(label, start_ns, end_ns):
+        translated = work / f"{arguments.level}_{label}.vcd"
+        mapped, in_scope = translate(dump, translated, scope, names, start_ns, end_ns)
+        print(f"dump: {in_scope} bits under {scope}, {mapped} netlist pins and ports reached")
+        log = work / f"{arguments.level}_{label}.log"
+        lines = openroad({**environment, **minimums, "POWER_SPEF": str(spef), "POWER_VCD": str(translated),
+                          "POWER_SCOPE": scope,
+                          "POWER_UNANNOTATED": str(work / f"{arguments.level}_{label}_unannotated.txt")}, log)
+        results = [line for line in lines if line.startswith(("ANNOTATED", "POWER "))]
+        if not any(line.startswith("POWER total_mw") for line in results) or "POWER PASS" not in results:
+            fail(f"no power figure in {log}")
+        return results
 
     # Power
-    log = work / f"{arguments.level}_{name}.log"
-    lines = openroad({**environment, "POWER_SPEF": str(spef), "POWER_VCD": str(translated),
-                      "POWER_SCOPE": scope, "POWER_MIN_FLOPS": str(arguments.min_flops)}, log)
-    results = [line for line in lines if line.startswith(("ANNOTATED", "POWER "))]
-    if not any(line.startswith("POWER total_mw") for line in results) or "POWER PASS" not in results:
-        fail(f"no power figure in {log}")
-    for line in results:
+    for line in measure(name, from_ns, to_ns):
         print(line)
+
+    # Each pass from its frag_last to its last pixel
+    if arguments.per_pass:
+        for number, span in enumerate(sram_accesses.passes(beats, pixels)):
+            start_ns, end_ns = float(span["last_ps"] // 1000), float(-(-span["end_ps"] // 1000))
+            if not end_ns > start_ns:
+                fail(f"pass {number} has an empty span")
+            results = measure(f"{name}_pass{number}", start_ns, end_ns)
+            total = next(line for line in results if line.startswith("POWER total_mw")).split()
+            print(f"PASS {number} fragments {span['fragments']} pixels {span['pixels']} "
+                  f"window {start_ns:.0f} to {end_ns:.0f} ns total_mw {total[2]}")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 # ============================================================================
 # power_workload.tcl
-# Power of a final layout from an RTL activity dump
+# Power of a final layout from an activity dump
 # ============================================================================
 
 proc stop {message} {
@@ -10,7 +10,7 @@ proc stop {message} {
 
 set listing [expr {[info exists ::env(POWER_LIST)] && $::env(POWER_LIST) ne ""}]
 set needed {POWER_DESIGN POWER_ODB}
-if {!$listing} { lappend needed POWER_SPEF POWER_VCD POWER_SCOPE POWER_MIN_FLOPS }
+if {!$listing} { lappend needed POWER_SPEF POWER_VCD POWER_SCOPE POWER_MIN_FLOPS POWER_MIN_PINS }
 foreach name $needed {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
 }
@@ -55,11 +55,18 @@ if {[current_design] ne $design} {
     stop "database holds [current_design], not $design"
 }
 
-# Ports and cell pins by name, for the translation of the RTL dump. A flop
-# is marked with its output pin, since the dump knows it by its register.
+# An open pin (a spare cell's output) gives NULL and not an empty list.
+proc net_of {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    return [expr {$net in {"" NULL} ? "" : [get_full_name $net]}]
+}
+
+# Ports and cell pins by name with their nets, for the translation of a
+# dump. A port's net carries its name. A flop is marked with its output pin,
+# since an RTL dump knows it by its register.
 if {$listing} {
     set out [open $::env(POWER_LIST) w]
-    foreach port [get_ports *] { puts $out "port\t[get_full_name $port]" }
+    foreach port [get_ports *] { puts $out "port\t[get_full_name $port]\t[get_full_name $port]" }
     foreach inst [get_cells *] {
         set cell [get_lib_cells -quiet -of_objects $inst]
         if {$cell eq ""} continue
@@ -68,7 +75,7 @@ if {$listing} {
             set direction [get_property $pin direction]
             if {$direction ni {input output}} continue
             set kind [expr {$flop && $direction eq "output" ? "flop" : "pin"}]
-            puts $out "$kind\t[get_full_name $inst]\t[get_property $pin lib_pin_name]"
+            puts $out "$kind\t[get_full_name $inst]\t[get_property $pin lib_pin_name]\t[net_of $pin]"
         }
     }
     close $out
@@ -100,11 +107,16 @@ read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 
 set pins 0
 set annotated 0
+set clocked 0
 set flops 0
 set flops_annotated 0
 set ports_annotated 0
 foreach port [get_ports *] {
     if {[lindex [get_property $port activity] 2] eq "vcd"} { incr ports_annotated }
+}
+set left ""
+if {[info exists ::env(POWER_UNANNOTATED)] && $::env(POWER_UNANNOTATED) ne ""} {
+    set left [open $::env(POWER_UNANNOTATED) w]
 }
 # Flops are the cells that synthesis named after a register ($_DFF_P_ and
 # the like). Spare flops carry no such name and are left out.
@@ -114,21 +126,28 @@ foreach inst [get_cells *] {
     set sequential [expr {[string match {*$_*_} [get_full_name $inst]] && ![string match ICG* [get_name $cell]]}]
     foreach pin [get_pins -quiet -of_objects $inst] {
         if {[get_property $pin direction] ni {input output}} continue
-        if {[get_nets -quiet -of_objects $pin] eq ""} continue
-        set from_dump [expr {[lindex [get_property $pin activity] 2] eq "vcd"}]
+        if {[net_of $pin] eq ""} continue
+        set origin [lindex [get_property $pin activity] 2]
+        set from_dump [expr {$origin eq "vcd"}]
+        if {$origin ni {vcd clock} && $left ne ""} { puts $left "[get_full_name $pin]\t[net_of $pin]" }
         incr pins
         incr annotated $from_dump
+        incr clocked [expr {$origin eq "clock"}]
         if {$sequential && [get_property $pin direction] eq "output"} {
             incr flops
             incr flops_annotated $from_dump
         }
     }
 }
+if {$left ne ""} { close $left }
 if {$pins == 0 || $flops == 0} { stop "no connected cell pin or flop output found" }
 
+# OpenSTA gives the clock network the activity of its clock whatever the
+# dump says, so those pins count as annotated but are shown apart.
+set pin_share [expr {100.0 * ($annotated + $clocked) / $pins}]
 set flop_share [expr {100.0 * $flops_annotated / $flops}]
-puts [format "ANNOTATED pins %d of %d (%.1f%%), flop outputs %d of %d (%.1f%%), ports %d of %d" \
-          $annotated $pins [expr {100.0 * $annotated / $pins}] \
+puts [format "ANNOTATED pins %d of %d (%.2f%%: %d from the dump, %d clock network), flop outputs %d of %d (%.1f%%), ports %d of %d" \
+          [expr {$annotated + $clocked}] $pins $pin_share $annotated $clocked \
           $flops_annotated $flops $flop_share $ports_annotated [llength [get_ports *]]]
 
 # ----------------------------------------------------------------------------
@@ -158,5 +177,9 @@ if {$design eq "oit_top"} {
 if {$flop_share < $::env(POWER_MIN_FLOPS)} {
     stop [format "only %.1f%% of flop outputs annotated from scope %s (at least %s%% needed)" \
               $flop_share $::env(POWER_SCOPE) $::env(POWER_MIN_FLOPS)]
+}
+if {$pin_share < $::env(POWER_MIN_PINS)} {
+    stop [format "only %.2f%% of cell pins annotated from scope %s (at least %s%% needed)" \
+              $pin_share $::env(POWER_SCOPE) $::env(POWER_MIN_PINS)]
 }
 puts "POWER PASS"

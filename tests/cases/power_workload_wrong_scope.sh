@@ -4,9 +4,9 @@
 # Deliberate bad input: the power script given the wrong lane
 # ============================================================================
 
-# The dump carries lane 0's tile in full and nothing inside the other tiles.
-# Both the driver, on the RTL dump, and the OpenSTA script, on the translated
-# dump of a good run, must stop when pointed at lane 1.
+# The gate-level dump carries lane 0's tile and nothing inside the other
+# tiles. Both the driver, on the simulator's dump, and the OpenSTA script, on
+# the translated dump of a good run, must stop when pointed at lane 1.
 cd "$(dirname "$0")/../.." || exit 1
 release=/var/cache/feijoa/rel111/build/oit_tile/stages
 work=build/power_workload_wrong_scope
@@ -25,13 +25,13 @@ if [ ! -f $dump ]; then
     exit 1
 fi
 POWER_DESIGN=oit_tile POWER_ODB=$release/8_final.odb POWER_SPEF=$release/8_final.spef \
-POWER_VCD=$dump POWER_SCOPE="sram_probe/bench/dut/g_lane[1]/u_tile" POWER_MIN_FLOPS=90 \
+POWER_VCD=$dump POWER_SCOPE="sram_probe/bench/dut/g_lane[1]/u_tile" POWER_MIN_FLOPS=90 POWER_MIN_PINS=99 \
     openroad -threads 4 -no_init -exit scripts/power_workload.tcl > $work/openroad.log 2>&1
 script=$?
 grep "^ANNOTATED\|^POWER" $work/openroad.log
 
 if [ $driver -ne 0 ] && grep -q "no signal under scope" $work/driver.log &&
-   [ $script -ne 0 ] && grep -q "of flop outputs annotated" $work/openroad.log; then
+   [ $script -ne 0 ] && grep -q "annotated from scope" $work/openroad.log; then
     echo "power_workload_wrong_scope: both stopped as they must (exit $driver and $script)"
     exit 0
 fi
