@@ -154,7 +154,7 @@ routed top with the 70 ps views exists.
 The top's spare stage stops unless the committed change list finds every
 gate within 12 um of the registers it changes. Given the list with every
 gate four times (``tests/cases/spare_demand_quadrupled.py``), the stage of
-run 21 stopped as it must::
+run 23 stopped as it must::
 
     NAND2x1   48 needed  15 found
     [ERROR FLW-0036] 6 spare types short of build/scratch/patch_quadrupled.txt within 12 um of its registers
