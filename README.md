@@ -181,7 +181,7 @@ estimated.
 - Hold margins are under the 10 ps aimed for: +2.1 ps at the patched top (FF) and +4.2 ps in the
   tile. The tile's fell with the spare cells (run 13: +6.7 ps); the top's rose to +3.0 ps in the
   base and fell with the wires that the ECO's routing moved (run 13: +2.3 ps). Release 1.2 raises
-  the flow's margins (run 21), which no sign-off run has judged yet.
+  the flow's margins (run 23), which no sign-off run has judged yet.
 - The worst data-pin slew at the top is 78.6 ps against the tile views' 80 ps limit
   (`g_lane[5].u_tile/scan_in[3]`, SS, run 17). Release 1.2's views limit it to 70 ps, and the
   design figures fail above 72 ps; no routed top has been built with them.
@@ -189,7 +189,7 @@ estimated.
 - The ECO draws six of its NAND2 from clusters 21 to 24 um away, because the register block's
   three clusters hold two each; the longest patched nets reach the lanes' fail flags about 60 um
   away. Release 1.2's register block clusters hold five each, and 15 NAND2 lie within 12 um of
-  the two changed registers (run 21, placement); the ECO has not been run on that base.
+  the two changed registers (run 23, placement); the ECO has not been run on that base.
 - runs/signoff.csv holds the figures recorded (`--record`) by the sign-off runs of run 15 (tile
   and patched top) and of run 14 (base top); run 17's whole runs passed the `record` check
   against them. Its rows are keyed by configuration name. The `oit_top` rows are run 14's base,
