@@ -162,3 +162,27 @@ run 23 stopped as it must::
 With the committed list it passed (``Spare demand met: 29 gates of
 patch.txt within 12 um of its registers``). Run 19's placement, with release
 1.1's mix, holds 6 NAND2 within that distance and would also fail.
+
+9 Power Targets of Release 1.2
+==============================
+
+``scripts/power_check.py`` (``make power-check``) reads the power figures of
+the last whole sign-off runs of both levels and judges the release 1.2
+targets. ``tests/cases/power_over_target.py`` copies a tile's sign-off
+folder and raises its ``power_mw`` over the 9.46 mW target. On scratch copies
+of run 19's folders, scaled so that both targets were met and the check
+passed, the planted tile failed as it must::
+
+    oit_tile power_mw                      9.46      9.60    10.51      -8.7  MISSED
+    power_check: FAIL oit_tile power_mw 9.60 mW over the target 9.46 mW
+    POWER TARGETS FAIL
+
+Run 19's own folders fail both targets, since they are the baseline
+(10.51 mW against 9.46, and 93.37 mW without the SRAMs against 84.00). The
+check also refused, each with a line of its own, a report of a partial run
+(``--only`` or ``--early``), a missing ``report.json`` or ``instances.tsv``,
+an unparsed line of ``instances.tsv``, 15 SRAM rows in place of 16, a
+report without a power check, a failed run and swapped arguments. The case
+is not a ``[[fault]]`` of a sign-off configuration, because the check reads
+the report of the top's own whole run, which does not exist while that run
+plants its faults.
