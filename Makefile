@@ -128,12 +128,12 @@ $(TILE_VIEWS)/oit_tile.lef: $(TILE_VIEWS)/oit_tile_typical.lib
 .PHONY: views-tile
 views-tile: $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib $(TILE_VIEWS)/oit_tile_typical.lib $(TILE_VIEWS)/oit_tile.lef
 
-# Clock tree, routing and GDS, timed at the slow and fast corners. The tile
-# is not repaired after detailed routing, and its hold fell from +10.0 ps at
-# global route to +4.2 ps extracted (run 19, FF, a scan link into the
-# insertion unit), which sign-off read too. The margin of 16 ps covers those
-# 6 ps, the 4 to 6 ps that the tile loses when the top is timed flat, and
-# 5 ps of slack kept at sign-off.
+# Clock tree, routing and GDS, timed at the slow and fast corners. Without
+# repair after routing, the tile's hold fell from +10.0 ps at global route to
+# +4.2 ps extracted in run 19 (FF, a scan link into the insertion unit), which
+# sign-off read too. The margin of 16 ps covers those 6 ps, the 4 to 6 ps
+# that the tile loses when the top is timed flat, and 5 ps of slack kept at
+# sign-off.
 TILE_TREE  := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=16
 
 $(TILE_ST)/6_1_cts.odb: $(TILE_ST)/5_4_place.odb $(call src,flow/common/clock_tree.tcl) $(call src,flow/common/corners.tcl)
@@ -150,7 +150,17 @@ $(TILE_ST)/7_1_groute.odb: $(TILE_ST)/6_1_cts.odb $(call src,flow/common/route_g
 $(TILE_ST)/7_2_droute.odb: $(TILE_ST)/7_1_groute.odb $(call src,flow/common/route_detail.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/route_detail.tcl,$@,GROUTE_ODB=$< $(TILE_ROUTE))
 
-$(TILE_ST)/8_final.odb: $(TILE_ST)/7_2_droute.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
+# One round of repair on the extracted routed tile. Sign-off counts the port
+# budgets from the registers at the mean clock arrival of each corner, and
+# with the working array's entry gates that mean moved later: out_ready to
+# the pixel FIFO read -7.4 ps at sign-off on the routed tile of the first
+# release 1.2 build, against +0.5 ps in the flow at global route.
+TILE_ECO   := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9
+
+$(TILE_ST)/7_3_eco.odb: $(TILE_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
+	$(call stage,$(TILE),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TILE_ST)/7_2_droute.spef $(TILE_ROUTE) $(TILE_ECO))
+
+$(TILE_ST)/8_final.odb: $(TILE_ST)/7_3_eco.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/finish.tcl,$@,ROUTE_ODB=$<)
 
 $(TILE_ST)/8_final.def: $(TILE_ST)/8_final.odb
@@ -541,8 +551,8 @@ handoff: $(addprefix $(HANDOFF)/,oit_top.gds oit_top.lef oit_top.v oit_top.spef 
 # straight to runs/, where the pictures are committed. The run numbers of
 # runs/runs.rst that the databases and the last whole sign-off runs belong
 # to are printed on the pictures and in the IR report.
-TILE_RUN     ?= 24
-TOP_RUN      ?= 24
+TILE_RUN     ?= 26
+TOP_RUN      ?= 26
 UNIT_WIDTH   := 640
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
