@@ -206,7 +206,7 @@ estimated.
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/` | ORFS settings per level and the own Tcl stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's limits |
-| `scripts/` | the project's own checks (floorplan and scan targets, gate-level scan flush, BIST and reset simulations, flat timing, SLVT share, design figures, coverage, delayed BIST), the power source generator, the layout picture and the IR report scripts |
+| `scripts/` | the project's own checks (floorplan and scan targets, gate-level scan flush, BIST and reset simulations, flat timing, SLVT share, design figures, coverage, delayed BIST, power targets), the power source generator, the power breakdown and workload scripts, the layout picture and the IR report scripts |
 | `tests/cases/` | bad inputs that each own check is seen to fail on, and release 1.1's change list as the input of `make ci-eco-list` |
 | `tests/equivalence/` | proofs and simulations that show the surviving mutants equivalent, each with a control that must fail (`make equivalence`) |
 | `eco/` | the scripts of a metal-only change: derive the change list from the fan-in cones (`derive.py`), compare two lists (`compare.py`), map the list onto spare cells and route it on the base layout (`apply.tcl`), and the synthesis settings of the patched copy (`config.mk`); a change adds its patches and committed list here |
@@ -233,7 +233,8 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make signoff-base` | `signoff run` of the base top alone (`signoff/oit_top.toml`), for a build with a metal-only change |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode); `make handoff-virus` adds the virus activity and its window from the top's sign-off |
 | `make signoff` | both levels to GDS and the hand-off views, then `signoff run` whole on the tile and on the top (`signoff/oit_top.toml`), the own checks (`make own-checks`), the virus activity and the IR report; with `ECO_NAME` set, the patched top in place of the top |
-| `make coverage`, `make gatesim`, `make figures`, `make equivalence` | the own checks one by one |
+| `make coverage`, `make gatesim`, `make figures`, `make equivalence`, `make power-check` | the own checks one by one; `power-check` judges the release 1.2 power targets from the last whole sign-off runs of both levels |
+| `python3 scripts/power_groups.py`, `scripts/power_workload.py`, `scripts/sram_accesses.py` | power of a sign-off power folder by unit and group; a workload's power from a gate-level simulation of the tile (RTL activity for the top); SRAM reads, writes and idle cycles per lane (commands in *Run Record: Power Recovery*) |
 | `make gatesim-bist-sdf`, `make gatesim-bist-sdf-fault` | BIST on the final netlists with extracted SS delays in Icarus, clean and with a stuck bit planted in every node bank (about 52 minutes each, outside own-checks) |
 
 `.ci/run` installs what it needs and runs `make ci`, which also runs coverage since RTL freeze.
