@@ -90,7 +90,7 @@ gate-level reset check, cannot assign a package variable by its scoped name.
 4.2 Equivalent
 --------------
 
-The six mutants below are equivalent at the ports of ``oit_top``. The table
+The seven mutants below are equivalent at the ports of ``oit_top``. The table
 gives the reason and the check that shows it. Every proof holds for all
 inputs within the stated rules of the environment.
 
@@ -133,6 +133,23 @@ inputs within the stated rules of the environment.
 |                              | token, which ignores the array, and the blender   | simulation                   |
 |                              | ignores the valid bit of such an entry.           |                              |
 +------------------------------+---------------------------------------------------+------------------------------+
+| 91 of the tile draw, entry 7 | Entry 7 loads every cycle. With a token it takes  | ``entry_gate`` and           |
+| clock gate enable stuck at 1 | what the RTL would give it or stays not valid.    | ``walker_tokens`` proofs     |
+|                              | Without one it takes a stale shift, which matters |                              |
+|                              | only if a pixel pauses. The walker sends the      |                              |
+|                              | tokens of a pixel in consecutive cycles, so after |                              |
+|                              | a pause the next token is first and ignores the   |                              |
+|                              | array, and the slot has already copied it.        |                              |
++------------------------------+---------------------------------------------------+------------------------------+
+
+Survivor 91 comes from the CI mutant run of the tile on commit 28fe0bd or
+later, release 1.2 (``signoff run signoff/oit_tile.toml --only mutants``),
+which reports it in the control set. Like survivor 102 it is equivalent only
+at the top. The tile's interface lets a pixel pause between its tokens. A
+pause after at least 8 fragments, the latest of which landed in entries 0 to
+6, copies entry 6 over a valid entry 7, and the pixel's color changes. The
+control of ``entry_gate`` shows the same effect for entry 0. A tile bench
+test with such a pause would catch the mutant.
 
 For survivor 10 the tile's out_data can differ while its out_valid
 is low. The pixel arbiter takes tile data only with out_valid, so pix_data is
@@ -176,8 +193,17 @@ below.
 +--------------------------+--------------------------------------------------+------------------------------------+
 | ``walker_tokens.sby``    | k-induction that an empty token is first, last,  | every token claimed first          |
 |                          | transparent and at depth 0, that a first token   |                                    |
-|                          | follows each last one, and that between pixels   |                                    |
-|                          | the walker waits only for a credit               |                                    |
+|                          | follows each last one, that the tokens of a      |                                    |
+|                          | pixel come in consecutive cycles, and that       |                                    |
+|                          | between pixels the walker waits only for a       |                                    |
+|                          | credit                                           |                                    |
++--------------------------+--------------------------------------------------+------------------------------------+
+| ``entry_gate.sby``       | k-induction over a tile and a copy with entry    | entry 0's gate held open and       |
+|                          | 7's gate held open, from reset, with scan_en at  | pauses allowed inside a pixel,     |
+|                          | 0 and a token after a pause being first. Every   | which differs at out_data          |
+|                          | port is equal. Valid entries are equal except    |                                    |
+|                          | after a pause, and the over units are replaced   |                                    |
+|                          | by one arbitrary function                        |                                    |
 +--------------------------+--------------------------------------------------+------------------------------------+
 | ``tile_stream_tb.sv``    | 4000 resets of a tile, each followed by six      | ``+gaps=1`` (pauses between        |
 |                          | pixels sent as the walker sends them. It checks  | pixels) and ``+lit_empty=1``       |
@@ -207,6 +233,21 @@ the output folder cut from the names::
 
 A control's ``DONE (FAIL, rc=0)`` is the expected failure. The whole target
 took 50 s.
+
+The ``entry_gate`` check and the new walker assertion were added for survivor
+91. The whole target was run on 1a6a56c with the changes of this record and
+passed in 271 s. The lines that changed are these::
+
+    SBY  0:21:55 [build/equivalence/walker_tokens_proof] DONE (PASS, rc=0)
+    SBY  0:21:55 [build/equivalence/walker_tokens_control] DONE (FAIL, rc=0)
+    SBY  0:22:17 [build/equivalence/entry_gate_control] DONE (FAIL, rc=0)
+    SBY  0:25:36 [build/equivalence/entry_gate_proof] DONE (PASS, rc=0)
+
+The ``entry_gate`` proof closes at an induction depth of 4 solver steps (two
+clock cycles) and took 218 s alone. Its control fails at out_data in step 23.
+The control moves the held-open gate to entry 0, because a pause must follow
+eight fragments to reach entry 7, and a bounded search to that depth did not
+finish within 10 minutes.
 
 The exhaustive check was also run once on a bad input, bit 25 with
 ``--expect equal``, and failed as it must::
@@ -260,3 +301,7 @@ of the insertion unit did not finish within 20 minutes and is not kept. The
 proofs cover one module or one pair of copies each, and their composition at
 the top is argued in the table of section 4.2. The equivalence checks are not
 part of ``make ci`` yet.
+
+Survivor 91 is still open at the tile's own ports, where the interface
+allows a pause inside a pixel. No tile bench test with such a pause has been
+written.

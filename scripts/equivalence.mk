@@ -4,7 +4,7 @@
 # ============================================================================
 
 EQUIVALENCE_OUT    ?= build/equivalence
-EQUIVALENCE_PROOFS := walker_hold registers_ack blend_stale walker_tokens
+EQUIVALENCE_PROOFS := walker_hold registers_ack blend_stale walker_tokens entry_gate
 
 EQUIVALENCE_TILE   := rtl/oit_pkg.sv tests/equivalence/icg_model.sv rtl/oit_clock_gate.sv rtl/oit_over.sv \
                       rtl/oit_insert.sv rtl/oit_slot.sv rtl/oit_blend.sv rtl/oit_pixel_fifo.sv rtl/oit_tile.sv

@@ -82,7 +82,8 @@ module walker_tokens
   // ==========================================================================
 
   // Last flag of the latest token, set by a reset
-  logic last_seen = 1'b0;
+  logic last_seen     = 1'b0;
+  logic token_valid_q = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -90,6 +91,7 @@ module walker_tokens
     end else if (token_valid) begin
       last_seen <= token_last;
     end
+    token_valid_q <= token_valid;
   end
 
   always @(*) begin
@@ -111,6 +113,11 @@ module walker_tokens
         assert (token_first == last_seen);
       end
 `endif
+
+      // The tokens of a pixel come in consecutive cycles
+      if (token_valid && !token_first) begin
+        assert (token_valid_q);
+      end
 
       // Between the pixels of a pass the walker waits only for a credit
       if (u_walker.active_q && !u_walker.follow_q && u_walker.pixel_q != '0 && u_walker.credit_q != '0) begin
