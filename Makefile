@@ -154,8 +154,12 @@ $(TILE_ST)/7_2_droute.odb: $(TILE_ST)/7_1_groute.odb $(call src,flow/common/rout
 # budgets from the registers at the mean clock arrival of each corner, and
 # with the working array's entry gates that mean moved later: out_ready to
 # the pixel FIFO read -7.4 ps at sign-off on the routed tile of the first
-# release 1.2 build, against +0.5 ps in the flow at global route.
-TILE_ECO   := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9
+# release 1.2 build, against +0.5 ps in the flow at global route. A first
+# round with these margins left that path at +24.4 ps by the repair's own
+# estimate and at -3.6 ps at sign-off (run 27), so the round times out_ready
+# with 30 ps more input delay.
+TILE_ECO   := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9 \
+              PORT_SETUP_MARGIN="30 clk_core 0.60 out_ready"
 
 $(TILE_ST)/7_3_eco.odb: $(TILE_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TILE_ST)/7_2_droute.spef $(TILE_ROUTE) $(TILE_ECO))
@@ -551,8 +555,8 @@ handoff: $(addprefix $(HANDOFF)/,oit_top.gds oit_top.lef oit_top.v oit_top.spef 
 # straight to runs/, where the pictures are committed. The run numbers of
 # runs/runs.rst that the databases and the last whole sign-off runs belong
 # to are printed on the pictures and in the IR report.
-TILE_RUN     ?= 26
-TOP_RUN      ?= 26
+TILE_RUN     ?= 28
+TOP_RUN      ?= 28
 UNIT_WIDTH   := 640
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \

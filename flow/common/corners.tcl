@@ -27,6 +27,7 @@ proc read_corner_constraints {} {
   read_constraints $::env(SDC_FILE)
   set_wire_rc -clock -layer M5
   port_hold_margin
+  port_setup_margin
 }
 
 # Sign-off chooses the register that the port budgets count from at each
@@ -56,6 +57,37 @@ proc port_hold_margin {} {
   }
   set_min_delay [lindex $setting 0] -from $ports
   puts "Hold from [llength $ports] input ports checked with [lindex $setting 0] ps of margin"
+}
+
+# The repair after routing times changed nets from global route estimates.
+# On the routed tile of run 24 it left out_ready to the pixel FIFO at +24.4 ps
+# by its own estimate, where the extracted database read -2.6 ps in the flow
+# and -3.6 ps at sign-off (run 27). PORT_SETUP_MARGIN gives a margin in ps,
+# the clock, the port's budget as a fraction of the period and the port
+# patterns. Once the tree is built, those ports' maximum input delay is set
+# again with the margin added, which tightens their setup checks only.
+proc port_setup_margin {} {
+  set setting [env_list PORT_SETUP_MARGIN]
+  if {[llength $setting] == 0 || !$::clock_tree_built} {
+    return
+  }
+  lassign $setting margin clock budget
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    foreach pattern [lrange $setting 3 end] {
+      if {[string match $pattern [get_name $port]]} {
+        lappend ports $port
+        break
+      }
+    }
+  }
+  if {[llength $ports] == 0} {
+    utl::error FLW 4 "PORT_SETUP_MARGIN: no input port matches [lrange $setting 3 end]"
+  }
+  set period [get_property [get_clocks $clock] period]
+  set delay  [expr {$budget * $period + $margin}]
+  set_input_delay {*}[at_mean_arrival $clock] -max $delay $ports
+  puts [format "Setup from %d input ports checked with %.1f ps of input delay" [llength $ports] $delay]
 }
 
 proc load_corners {odb} {
