@@ -134,7 +134,11 @@ views-tile: $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib $(TI
 # sign-off read too. The margin of 16 ps covers those 6 ps, the 4 to 6 ps
 # that the tile loses when the top is timed flat, and 5 ps of slack kept at
 # sign-off.
-TILE_TREE  := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=16
+# out_ready to the pixel FIFO is repaired with 30 ps more input delay, since
+# it lost 7 to 8 ps from global route to sign-off in run 24, and the round
+# after routing could not mend it (see TILE_ECO).
+TILE_TREE  := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=16 \
+              PORT_SETUP_MARGIN="30 clk_core 0.60 out_ready"
 
 $(TILE_ST)/6_1_cts.odb: $(TILE_ST)/5_4_place.odb $(call src,flow/common/clock_tree.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/clock_tree.tcl,$@,PLACE_ODB=$< $(TILE_TREE))
@@ -151,15 +155,13 @@ $(TILE_ST)/7_2_droute.odb: $(TILE_ST)/7_1_groute.odb $(call src,flow/common/rout
 	$(call stage,$(TILE),flow/common/route_detail.tcl,$@,GROUTE_ODB=$< $(TILE_ROUTE))
 
 # One round of repair on the extracted routed tile. Sign-off counts the port
-# budgets from the registers at the mean clock arrival of each corner, and
-# with the working array's entry gates that mean moved later: out_ready to
-# the pixel FIFO read -7.4 ps at sign-off on the routed tile of the first
-# release 1.2 build, against +0.5 ps in the flow at global route. A first
-# round with these margins left that path at +24.4 ps by the repair's own
-# estimate and at -3.6 ps at sign-off (run 27), so the round times out_ready
-# with 30 ps more input delay.
-TILE_ECO   := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9 \
-              PORT_SETUP_MARGIN="30 clk_core 0.60 out_ready"
+# budgets from the registers at the mean clock arrival, and with the working
+# array's entry gates that mean moved later: out_ready to the pixel FIFO read
+# -7.4 ps at sign-off on the routed tile of run 24, against +0.5 ps in the
+# flow at global route. This round left it at -3.6 ps (run 27), and with 30 ps
+# more input delay on out_ready the repair stopped on RSZ-0074 (a net without
+# a tree in the global routes), so the margin is taken before routing.
+TILE_ECO   := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9
 
 $(TILE_ST)/7_3_eco.odb: $(TILE_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TILE_ST)/7_2_droute.spef $(TILE_ROUTE) $(TILE_ECO))
@@ -555,8 +557,8 @@ handoff: $(addprefix $(HANDOFF)/,oit_top.gds oit_top.lef oit_top.v oit_top.spef 
 # straight to runs/, where the pictures are committed. The run numbers of
 # runs/runs.rst that the databases and the last whole sign-off runs belong
 # to are printed on the pictures and in the IR report.
-TILE_RUN     ?= 28
-TOP_RUN      ?= 28
+TILE_RUN     ?= 29
+TOP_RUN      ?= 29
 UNIT_WIDTH   := 640
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \

@@ -59,13 +59,13 @@ proc port_hold_margin {} {
   puts "Hold from [llength $ports] input ports checked with [lindex $setting 0] ps of margin"
 }
 
-# The repair after routing times changed nets from global route estimates.
-# On the routed tile of run 24 it left out_ready to the pixel FIFO at +24.4 ps
-# by its own estimate, where the extracted database read -2.6 ps in the flow
-# and -3.6 ps at sign-off (run 27). PORT_SETUP_MARGIN gives a margin in ps,
-# the clock, the port's budget as a fraction of the period and the port
-# patterns. Once the tree is built, those ports' maximum input delay is set
-# again with the margin added, which tightens their setup checks only.
+# A path from an input port can lose more from global route to the extracted
+# layout than the repair margin allows for. On the tile of run 24, out_ready
+# to the pixel FIFO read +0.5 ps at global route and -7.4 ps at sign-off.
+# PORT_SETUP_MARGIN gives a margin in ps, the clock, the port's budget as a
+# fraction of the period and the port patterns. Once the tree is built,
+# those ports' maximum input delay is set again with the margin added, which
+# tightens their setup checks only.
 proc port_setup_margin {} {
   set setting [env_list PORT_SETUP_MARGIN]
   if {[llength $setting] == 0 || !$::clock_tree_built} {
