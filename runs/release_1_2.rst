@@ -1,0 +1,102 @@
+..
+   ============================================================================
+   release_1_2.rst
+   Release 1.2 builds, their verdicts and power
+   ============================================================================
+
+========================================
+Run Record: Release 1.2, Power Recovery
+========================================
+
+Release 1.2 is a full-layer revision of release 1.1.1 at the same clock,
+modes, outline, grid and limits. Its RTL takes release 1.1's register change
+(*Run Record: Release 1.2 Base, the Folded Change*) and gives the insertion
+unit's working array a clock gate per entry and its merge operands a gate of
+their own (*Run Record: Power Recovery*, section 3). The flow raises the hold
+margins, limits the slew at the tiles' data pins and mixes the spare cells
+as the logic around them (*Run Record: Hold Margins, Tile Pin Slew and the
+Spare Mix*). This record gives the builds that led to the release, the
+verdicts of the release build and its power against release 1.1.1.
+
+1 First Build (Run 24)
+======================
+
+Run 24 was a ``make signoff`` of commit 1a6a56c in a new folder with an
+empty ``build/``. Sign-off's timing checks, run on its routed tile while the
+top was being placed, failed one item::
+
+    FAIL  slack        29 of 30 items passed
+    setup/func/SS: -0.007416 ns (at least 0), out_ready to
+    u_fifo/store[0]$_SDFFE_PP0P_/D; 9 of 5977 endpoints miss, by 0.04328 ns in all
+
+The path starts at the input port ``out_ready``, whose budget counts from
+the register at the mean clock arrival, and ends at the pixel FIFO's
+storage. With the 13 new gated branches of the working array the mean
+arrival moved later (the reference register ``u_blend/entry_color[27]`` is
+clocked at 241 ps at SS), while the FIFO keeps its register branch (199 ps).
+The flow had read +0.5 ps at global route, and the tile had no repair
+after routing. In run 19 the same path had 18.7 ps to spare. The hold,
+power and clock checks of the same run passed (hold +9.3 ps at FF, power
+5.82 mW). Run 24 was stopped, and the tile was given the top's repair stage
+(``flow/common/eco.tcl``) once on its extracted routed database, at 15 ps of
+setup and 9 ps of hold margin (commit 4839260). Run 26, a new build of that
+commit, was started at once.
+
+Run 27 tried that stage on a copy of run 24's routed tile. The repair found
+31 endpoints under its margin and mended them with six resized cells, six
+pin swaps and one clone; the flow's estimate went from -6.2 to +24.4 ps::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -6.151 |       -6.2 |      -33.8 |     31 | u_fifo/store\[0\]$_SDFFE_PP0P_/D
+    final |       0 |       6 |        0 |      1 |     6 |    +0.0% |   24.437 |        0.0 |        0.0 |      0 | u_fifo/store\[87\]$_SDFFE_PP0P_/D
+
+Sign-off's timing checks on the repaired tile still failed, by less::
+
+    setup/func/SS: -0.003593 ns (at least 0), out_ready to
+    u_fifo/store[6]$_SDFFE_PP0P_/D; 3 of 5977 endpoints miss, by 0.005636 ns in all
+
+The flow read the repaired, extracted database at -2.6 ps on the same path,
+close to sign-off, so the repair's +24.4 ps came from the global route
+estimates that it times changed nets with. Two more trials on run 24's
+routed tile timed ``out_ready`` with 30 ps more input delay
+(``PORT_SETUP_MARGIN`` in ``flow/common/corners.tcl``). The repair then saw
+107 endpoints under its margin and stopped, with all of its moves and with
+sizing and swapping alone::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_fifo/_1206_/Y'
+    and net 'u_fifo/_0688_' at grid (2565, 10545): found route to 1 pins, expected 6
+
+Runs 26 and 28 (commits 4839260 and e60815e) were stopped in their tile
+stages as these trials failed. The margin on ``out_ready`` now goes to the
+tile's clock tree and global route stages, whose repair works before
+routing, and the round after routing keeps its 15 ps setup margin without
+it (commit e648f72).
+
+2 Power of the Changed Tile
+===========================
+
+The tile of run 25 (commit 0ec64db, release 1.1.1's flow settings) and the
+routed tile of run 24 (commit 1a6a56c, with the raised hold margins and the
+new spare mix) were each judged by sign-off's ``power`` check alone. The
+figures are sign-off's, over the virus window at TT.
+
++----------------------+---------+---------+---------+
+| Figure               | Run 19  | Run 25  | Run 24  |
++======================+=========+=========+=========+
+| ``oit_tile`` (mW)    | 10.51   | 5.73    | 5.82    |
++----------------------+---------+---------+---------+
+| change against run 19|         | -45.5%  | -44.6%  |
++----------------------+---------+---------+---------+
+| hold at FF (ps)      | +4.2    |         | +9.3    |
++----------------------+---------+---------+---------+
+
+Run 24's tile, built with the raised hold margin and the new spare mix,
+draws 0.09 mW more than run 25's. With
+the top's own cells at run 19's 9.27 mW, eight tiles of run 24 would put the
+top without its SRAMs at 9.27 + 8 x 5.82 = 55.8 mW, against the target of
+84.0 mW. That sum is an estimate until a whole run of the top exists.
+
+3 Release Build (Run 29)
+========================
+
+Run 29 is a ``make signoff`` of commit e648f72 in a new folder with an
+empty ``build/``, on twelve threads, with ``SIGNOFF_FLAGS=--record``.

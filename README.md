@@ -10,121 +10,77 @@ timing in every mode and for static IR drop under a power-virus workload.
 
 <img src="runs/oit_top_units.png" width="320" alt="oit_top routed: eight tiles in two columns beside the spine of macros and lane logic, cells coloured by unit">
 
-*The routed top of release 1.1 and 1.1.1 (run 17 of *Flow Runs*; run 19's layout is equal), cells coloured by unit: tiles left and
-right, the spine of node banks, head tables and lane logic between them, ports on the south
-edge, spare cells in olive.*
-
-**Release 1.1.1 is commit 52d0966, built and signed off by run 19.** It has release 1.1's RTL,
-base layout, limits and patch, and makes the metal-only change a committed change list,
-`eco/patch.txt`, which every checkout builds to the same layout. Run 19 is one `make signoff` in
-a clean clone of 52d0966 whose `build/` started empty, on eight threads, without a stop, in a
-folder other than run 17's: both levels built to GDS from the frozen RTL with their spare cells
-(the base), the change list derived again from that base and found equal to the committed one,
-the list applied in metal only to the routed top (`make patch-top`), the hand-off views from the
-patched layout, `signoff run` whole at the tile and at the patched top
-(`signoff/oit_top_eco.toml`), and `make own-checks`. It ended in SIGNOFF PASS at `oit_tile` (29
-checks) and at `oit_top_eco` (32 checks), with every own check passing, and `signoff run
---release` then passed at both levels on the same build. The `frozen` check shows the same six
-items as in release 1.1, with no cell added, removed, resized or moved and 107 nets routed again,
-and the patched database, DEF and netlist equal run 17's byte for byte. Run 20 copied run 19's
-base stages into a second folder and ran the ECO stages there: the derived list
-equalled the committed one, and the patched database, DEF, netlist, abstract and typical view
-equal run 19's byte for byte; the GDS differs only in the time stamps of its library and cell
-records, and the SPEF in its date line. The records are
-in *Run Record: Release 1.1.1, the Committed Change List*, and the verdict lines in
-`runs/release_1_1_1_signoff.txt`. Commits after 52d0966 up to d7bd396 change only
-documentation and run records; the commits after d7bd396 are the release 1.2 base (below).
-
-Release 1.1 is commit 5c133b1, built and signed off by run 17, and its patched layout is release
-1.1.1's. It stays buildable: check out 5c133b1 in a full clone, give it an empty `build/` and
-run `make signoff` there. Its own build derives the patch from files named by their full path,
-so a build of 5c133b1 in a folder other than run 17's can wire the same gates in another order.
-
-Release 1.0 is commit 7cfe4be, built and signed off by run 13, without spare cells and with ID
-revision 0x01. It stays buildable: check out commit 7cfe4be in a full clone, give it an empty
-`build/` and run `make signoff` there. The RTL is frozen at commit 665e05b (declared in the
-specification at f79c000): every later change to `rtl/` needs a reason from a report, a review
-finding or a failing test.
-
-A release before 1.2 is signed off beside the lock of its time, which holds the two limits files
-alone (`signoff/oit_tile.limits.toml` and `signoff/oit_top.limits.toml`, equal to the locked
-ones). Beside the lock of release 1.2, which also holds the testbench, the lock check of 52d0966
-fails on `tb/oit_ref_pkg.sv` and `tb/oit_top_tb.sv`, so a metal-only fix to release 1.1.1 is
-built and signed off from its commit beside a lock that holds the two limits files only (runs
-21 and 22 of *Flow Runs*).
-
-## Release 1.2 base
-
-Release 1.2 is a full-layer revision. Its base takes release 1.1's register change into the
-sources: `eco/rtl.patch` is folded into `rtl/oit_registers.sv` and `eco/bench.patch` into `tb/`,
-whose locked files equal the lock byte for byte. `oit_top` is signed off from its own RTL with
-`signoff/oit_top.toml`, with no patch, and both design files run the patched top's twelve bench
-runs (`+test=bist_status` in place of `+test=bist_fault`). Release 1.1's four mutants of the
-register lines are faults of `signoff/oit_top.toml`. The patches, the change list, the design
-file and the sign-off configuration of the patched top stay at 52d0966. The ECO scripts and
-targets stay for the next metal-only change, which `ECO_NAME` switches on (*Feijoa-OIT
-Integration Notes*, section 10). The fold and its checks are recorded in *Run Record: Release
-1.2 Base, the Folded Change*. The base passes `make ci`, but has not yet been built to GDS or
-signed off as a whole.
+*The routed top of release 1.1 and 1.1.1 (run 17 of *Flow Runs*; run 19's layout is equal), cells
+coloured by unit: tiles left and right, the spine of node banks, head tables and lane logic
+between them, ports on the south edge, spare cells in olive. Release 1.2 has no routed top yet.*
 
 ## Release 1.2 (in progress, not signed off)
 
-Release 1.2 keeps the RTL and changes the flow for three targets: hold of at least +5 ps at both
-levels and in flat timing, at most 72 ps of slew at any data pin of a tile at SS, and spare
-clusters whose gates follow the logic around them. The causes, the changes and run 23, which
-judged them at placement, after the clock tree and, for the tile, after routing, are in *Run
-Record: Hold Margins, Tile Pin Slew and the Spare Mix*. No sign-off run has been made.
+Release 1.2 is a full-layer revision at release 1.1.1's clock, modes, outline, grid and limits.
+It takes release 1.1's register change into the RTL and the locked testbench, and recovers power:
+each entry of the insertion unit's working array has its own clock gate, and the merge operands
+load only for a fragment that meets a full array (*Feijoa-OIT Specification*, section 4.3). The
+flow raises the hold margins, limits the slew at the tiles' data pins to 70 ps and mixes each
+spare cluster as the logic around it. The records are *Run Record: Power Recovery* (where the
+power goes, and the change), *Run Record: Release 1.2 Base, the Folded Change*, *Run Record: Hold
+Margins, Tile Pin Slew and the Spare Mix* and *Run Record: Release 1.2, Power Recovery* (the
+builds).
 
-| Item | Target | Measured | Source | State |
+Release 1.2 is not signed off. Its first build (run 24) failed the tile's setup check by 7.4 ps
+on `out_ready` to the pixel FIFO, and two fixes of the flow were tried on that tile (run 27)
+before the present one (commit e648f72). Run 29, a `make signoff` of e648f72 in a new folder,
+had not ended when this was written, so no figure below comes from a whole sign-off run of
+release 1.2. The power targets are judged by `make power-check` from the whole runs of both
+levels.
+
+| Target | Bound | Measured | Source | State |
 |---|---|---|---|---|
-| Hold, both levels and flat | +5 ps or more at sign-off | tile +9.4 ps FF in sign-off's timing checks alone (run 19: +4.2); top input ports repaired 8 ps over their budget, since sign-off counts it from another register, and after the tree, FF alone, ports +14.3 ps and registers +12.1 ps (run 19: +9.7 and +8.9); flat not measured | run 23 | tile met (timing checks only), top open |
-| Tile data-pin slew | 72 ps at SS | views limit 70 ps; 69.2 ps after the top's tree (placement parasitics); design figures fail above 72 ps | run 23 | open, not routed |
-| Spare mix | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.98%), top 471 (2.15%); 15 NAND2 within 12 um of the changed registers (12 needed, run 19 had 6) | run 23 | done at placement |
+| Tile power, virus window | at most 9.46 mW (10% below run 19's 10.51 mW) | 5.82 mW (-44.6%); 5.73 mW with release 1.1.1's flow settings | run 24 and run 25, sign-off's `power` check alone | met on a routed tile, not yet in a whole run |
+| Top power without the 16 SRAMs | at most 84.0 mW (10% below run 19's 93.37 mW) | 55.8 mW estimated from run 24's tile and run 19's top cells (9.27 + 8 x 5.82) | run 24, run 19 | no whole run of the top |
+| SRAM power (estimate, typical-only views) | reported beside the top | 101.65 mW in run 19: 71.25 mW from the views and 30.40 mW of the specification's estimates, which sign-off adds to each SRAM | run 19 | unchanged by release 1.2's RTL |
+| Tile setup at SS | no negative slack | -7.4 ps (run 24), -3.6 ps after a repair round (run 27), both on `out_ready` to the pixel FIFO | runs 24 and 27 | open; fix in e648f72, judged by run 29 |
+| Hold, both levels and flat | +5 ps or more | tile +9.3 ps at FF (run 24, timing checks alone); top and flat timing not yet routed | run 24 | tile met, top open |
+| Tile data-pin slew | at most 72 ps at SS | 69.2 ps after the top's tree with placement parasitics | run 23 | open until the top is routed |
+| Spare cells | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.96%, run 24); top 471 (2.15%), 15 NAND2 within 12 um of the changed registers (run 23, placement) | runs 23 and 24 | done at placement |
+| Base: release 1.1's change in the RTL | lock check passes, ECO stages off the default path | `tb/` equals the lock; `make ci` passes | runs 21 and 22, CI | done |
 
-## Release 1.1.1
+The top's target is 10% below the top's own power without its SRAMs. Run 19's sign-off figure of
+195.02 mW holds 9.27 mW of the top's cells, 8 x 10.51 mW of tiles, 71.25 mW of SRAM views and
+30.40 mW of SRAM estimates, so without the SRAMs the top draws 93.37 mW. A figure of 123.7 mW,
+and a target of 111.3 mW, result when only the views' 71.25 mW are taken off, which books the
+estimates onto the tiles (*Run Record: Power Recovery*, section 1). The check judges 84.0 mW and
+prints the other figure for reference.
 
-Release 1.1.1 keeps release 1.1's RTL, base layout, limits and patch. The change list that the
-ECO applies is committed as `eco/patch.txt`, written by `eco/derive.py` from run 17's cones; every
-build derives it again from its own base in a scratch folder of fixed name length, and stops
-before the ECO if the two differ. The cause of release 1.1's folder dependence, the fix and the
-runs are in *Run Record: Release 1.1.1, the Committed Change List*.
+## Earlier releases
 
-| Item | Target | Measured | Source | State |
-|---|---|---|---|---|
-| Change list committed | `eco/patch.txt`, applied by the ECO | 27 gates and 2 changed registers, line for line run 17's patch | 52d0966 | done |
-| Derivation in any folder | byte-identical lists from two folders of different path length | equal in run 19 and run 20 (paths of 29 and 44 characters) and in `make eco-two-folders` of run 19; equal on run 17's cones in five more folders | runs 19 and 20 | done |
-| Check of the committed list | a build stops before the ECO if its derived list differs | passed in runs 18, 19 and 20; fails on a list with two pins swapped (`make ci-eco-list`, in CI) | runs 19 and 20, CI | done |
-| Clean build in another folder | SIGNOFF PASS at both levels | SIGNOFF PASS at `oit_tile` (29 checks) and `oit_top_eco` (32 checks), every own check passing; `signoff run --release` passes at both levels | run 19 | signed off, released |
-| Same patched layout in a second folder | netlist, DEF and GDS equal | netlist, DEF, database and abstract equal byte for byte; GDS equal but for the time stamps of its library and cell records (`strmcmp` finds no difference); SPEF equal but for its date line | run 20 against run 19 | done |
-| Same layout as release 1.1 | release 1.1's patched layout | run 19's `9_eco` database, DEF and netlist equal run 17's byte for byte | run 19 against run 17 | done |
+Release 1.1.1 is commit 52d0966, built and signed off by run 19, and released at both levels. It
+has release 1.1's RTL, base layout, limits and patch, and makes the metal-only change a committed
+change list, `eco/patch.txt`, which every checkout builds to the same layout (*Run Record: Release
+1.1.1, the Committed Change List*; verdict lines in `runs/release_1_1_1_signoff.txt`).
 
-## Release 1.1
+Release 1.1 is commit 5c133b1, built and signed off by run 17, and its patched layout is release
+1.1.1's. It put spare cells into both levels and made STATUS bit 9 (`bist_fail`) and ID revision
+0x02 (*Feijoa-OIT Interface*, section 6.2) in metal only (*Run Record: Spare Cells and the
+Release 1.1 ECO*). Its own build derives the patch from files named by their full path, so a
+build of 5c133b1 in a folder other than run 17's can wire the same gates in another order.
 
-Release 1.1 puts spare cells into both levels and makes one functional change in metal only:
-STATUS bit 9 (`bist_fail`) and ID revision 0x02 (*Feijoa-OIT Interface*, section 6.2). The
-frozen `rtl/` and `tb/` stay release 1.0 and are the source of the base. The change is kept as
-patches in `eco/` (at 5c133b1 and 52d0966), which make applies to a copy
-(`build/oit_top_eco/src`), so a shallow clone builds both. The patched top has its own sign-off
-configuration (`signoff/oit_top_eco.toml`) with the same limits, a `frozen` check against the base's routed database and `equiv` against
-the resynthesised netlist. The records are in *Run Record: Spare Cells and the Release 1.1 ECO*.
+Release 1.0 is commit 7cfe4be, built and signed off by run 13, without spare cells and with ID
+revision 0x01. The RTL was frozen at commit 665e05b (declared in the specification at f79c000):
+every later change to `rtl/` needs a reason from a report, a review finding or a failing test.
 
-| Item | Target | Measured | Source | State |
-|---|---|---|---|---|
-| Spare cells, `oit_tile` | 1 to 2% of the cells, each cell near a cluster | 26 clusters of 16 cells, 416 cells (1.9%), every cell within 11.5 um of a cluster (12 um stated) | run 17 (equal to run 14) | done |
-| Spare cells, `oit_top` | as above, more at the register block and each lane's append and walker control | 29 clusters, 464 cells (2.1%), every cell within 34.2 um (36 um stated) | run 17 (equal to run 14) | done |
-| Size without spares | given per level | tile 24,523 cells, 65.8% utilization (66.8% with spares); top 23,932 cells, 69.9% (70.0%) | run 17, `make figures`; *Feijoa-OIT Specification*, section 8.5 | given |
-| ECO in metal only | no cell added, removed, moved or resized | `frozen` passes: cells added 0, removed 0, resized 0, moved 0; 107 nets routed again; 29 spares used (27 gates of the difference, 2 XOR), the farthest 23.9 um from the gate it feeds | run 17 | done |
-| Patched top against the new RTL | `equiv` passes | 6 of 6 items (`scan_en` = 0) | run 17 | signed off |
-| Final-netlist tests on the patched top | pass | sign-off's `gatesim` 24 of 24, `+test=bist_status` included; own scan flush, BIST and reset checks pass | run 17 | passed |
-| Release runs | `signoff run --release` passes at both levels | SIGNOFF PASS at `oit_tile` and `oit_top_eco` | run 17's build | released |
-
-Figures of the base against release 1.0 (run 13) and the patched top against the base are
-compared in the run record, sections 1 and 3, which also explain each figure that got worse.
+Each earlier release stays buildable: check out its commit in a full clone, give it an empty
+`build/` and run `make signoff` there. A release before 1.2 is signed off beside the lock of its
+time, which holds the two limits files alone (`signoff/oit_tile.limits.toml` and
+`signoff/oit_top.limits.toml`, equal to the locked ones). Beside the lock of release 1.2, which
+also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv` and
+`tb/oit_top_tb.sv` (runs 21 and 22 of *Flow Runs*).
 
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. The figures below are release 1.1.1's,
-measured on run 19 (commit 52d0966), and equal run 17's (release 1.1) figure for figure. Slack figures are sign-off's, on the extracted layout with
+measured on run 19 (commit 52d0966), and equal run 17's (release 1.1) figure for figure. They stand
+until a whole run of release 1.2 replaces them; release 1.2's own figures so far are in its table
+above. Slack figures are sign-off's, on the extracted layout with
 5% OCV and 28 ps setup uncertainty, unless marked otherwise. Figures of the top that involve the
 SRAMs rest on their typical-only views with a 10% derate and are estimates. Release 1.0's
 figures are in the run table (*Flow Runs*, run 13).
@@ -159,43 +115,37 @@ figures are in the run table (*Flow Runs*, run 13).
 
 ## Open items
 
-Nothing below stops sign-off of release 1.1.1; each is a weakness or a figure that is only
-estimated.
+Release 1.2 is not signed off, and the items below are open or rest on estimates.
 
-- Release 1.1.1 closes the folder dependence of the patch as far as runs 19 and 20 show it: two
-  builds in folders of different path length derived the same list and gave the same patched
-  layout, and `make eco-two-folders` derives it in two more on every `make signoff`. Still open:
-  - Release 1.1's own build (5c133b1) still derives its patch from files named by their full
-    path, so a build of 5c133b1 in a folder other than run 17's can wire the same gates in another
-    order. Its released layout is release 1.1.1's.
-  - The derivation's result still follows the lengths of the fixed file names that Yosys reads
-    (where inside Yosys or ABC was not traced). It runs under four fixed pairs of names and keeps
-    the smallest list; a later change, another Yosys version or other cones can give another
-    list, which the check then stops on, and which needs its own sign-off.
-  - The GDS of two builds differs in the time stamps of its library and cell records, and the
-    SPEF in its date line; the layout content is equal.
-  - The cone netlists are not committed, since they are netlists of the routed base, so CI does
-    not derive the list; it checks only the comparison on the committed list (`make ci-eco-list`).
+- Run 29, the release build, had not ended when this was written. No whole sign-off run of
+  release 1.2 exists at either level, so `make power-check`, the top's timing, IR drop and
+  hold, flat timing, the tile data-pin slew, the own checks on the final netlists and the
+  `record` check of the new figures (`SIGNOFF_FLAGS=--record`) are all still to be judged.
+  `signoff run --release` has not run.
+- The tile's setup check failed in run 24 and after the repair round of run 27; the fix in
+  e648f72 (30 ps of margin on `out_ready` at the clock tree and global route) is untested on a
+  routed tile. The repair round after routing stops on RSZ-0074 when it has many endpoints to
+  mend (run 27).
+- The power check is not a `[[fault]]` of a sign-off configuration, because it reads the top's own
+  whole run, which does not exist while that run plants its faults. Its bad inputs were run by
+  hand (*Run Record: Own Checks on Bad Inputs*, section 9).
+- Survivor 91 of the tile's mutants (entry 7's gate held open) is proved equivalent at the top's
+  ports only, where the walker sends a pixel's tokens in consecutive cycles. The tile's interface
+  allows a pause inside a pixel, where the mutant would corrupt a valid entry, and the locked
+  bench has no such case (*Run Record: Mutants and Tests*). Survivors 102 and 109 are shown
+  equivalent partly by simulation, not proof.
 - The SRAM macros have typical-only views. Timing through them, their power and the IR figures
   that use it are estimates with a 10% derate (*Feijoa-OIT Integration Notes*, section 11).
-- Hold margins are under the 10 ps aimed for: +2.1 ps at the patched top (FF) and +4.2 ps in the
-  tile. The tile's fell with the spare cells (run 13: +6.7 ps); the top's rose to +3.0 ps in the
-  base and fell with the wires that the ECO's routing moved (run 13: +2.3 ps). Release 1.2 raises
-  the flow's margins (run 23), which no sign-off run has judged yet.
-- The worst data-pin slew at the top is 78.6 ps against the tile views' 80 ps limit
-  (`g_lane[5].u_tile/scan_in[3]`, SS, run 17). Release 1.2's views limit it to 70 ps, and the
-  design figures fail above 72 ps; no routed top has been built with them.
-- Survivors 102 and 109 are shown equivalent partly by simulation, not proof (*Run Record: Mutants and Tests*).
-- The ECO draws six of its NAND2 from clusters 21 to 24 um away, because the register block's
-  three clusters hold two each; the longest patched nets reach the lanes' fail flags about 60 um
-  away. Release 1.2's register block clusters hold five each, and 15 NAND2 lie within 12 um of
-  the two changed registers (run 23, placement); the ECO has not been run on that base.
-- runs/signoff.csv holds the figures recorded (`--record`) by the sign-off runs of run 15 (tile
-  and patched top) and of run 14 (base top); run 17's whole runs passed the `record` check
-  against them. Its rows are keyed by configuration name. The `oit_top` rows are run 14's base,
-  whose RTL lacked the register change, and the `oit_top_eco` rows belong to the configuration
-  that stays at 52d0966. The release 1.2 base has had no whole run, so its `record` check has
-  not run; its first whole run should renew the file (`SIGNOFF_FLAGS=--record`).
+  Sign-off adds the specification's per-macro estimates on top of the views' own power. Gating
+  the SRAM clocks was not attempted, since it would change only estimated power.
+- The top's own cells (9.27 mW in run 19) were left as they are; the tile's change alone is
+  expected to meet the top's target.
+- The delayed BIST (`make gatesim-bist-sdf`) has not run on release 1.2's netlists.
+- Release 1.1.1's derivation of a change list still follows the lengths of the fixed file names
+  that Yosys reads, so a later change can give another list, which the check then stops on.
+  Release 1.1's own build (5c133b1) derives its patch from files named by their full path.
+- runs/signoff.csv holds the figures recorded by the sign-off runs of run 15 (tile and patched
+  top) and of run 14 (base top). They are release 1.1's and are renewed by run 29.
 
 ## Repository
 
