@@ -132,6 +132,29 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | (trial,     | margins, | route     | (flow)    |         | (flow)  |          |      |            | margins.rst          |
 |    | scratch)    | spares   |           |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 24 | 1a6a56c     | oit_tile | GDS,      | -7.4      |         | +9.3 FF | 0        |      |            | release_1_2.rst      |
+|    | (first      |          | sign-off  | (sign-    |         |         |          |      |            |                      |
+|    | 1.2 build)  |          | checks    | off)      |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 25 | 0ec64db     | oit_tile | GDS,      |           |         |         |          |      |            | power_recovery.rst   |
+|    | (trial)     | new RTL  | power     |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 26 | 4839260     | oit_tile | stopped   |           |         |         |          |      |            | release_1_2.rst      |
+|    |             |          | in repair |           |         |         |          |      |            |                      |
+|    |             |          | round     |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 27 | 4839260,    | oit_tile | repair    | -3.6      |         | +9.9 FF | 0        |      |            | release_1_2.rst      |
+|    | e60815e     | run 24's | round,    | (sign-    |         |         |          |      |            |                      |
+|    | (trials)    | route    | RSZ-0074  | off)      |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 28 | e60815e     | oit_tile | stopped   |           |         |         |          |      |            | release_1_2.rst      |
+|    |             |          | at global |           |         |         |          |      |            |                      |
+|    |             |          | route     |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 29 | e648f72     | both     | make      |           |         |         |          |      |            | release_1_2.rst      |
+|    | (release    |          | signoff   |           |         |         |          |      |            |                      |
+|    | build)      |          |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and
