@@ -729,21 +729,21 @@ below.
 The macros are modelled at 3.0 mW per ``fakeram_256x64`` and 0.8 mW per
 ``fakeregfile_32x46`` (estimates), which is 30.4 mW for all 16. Sign-off adds
 these figures to the power that the macros' Liberty views give for their clock
-pins, so it draws more than the estimates, as the table below shows for the
-first routed top (run 8). Both figures are estimates, because the SRAM views
-are typical only.
+pins, so it draws more than the estimates, as the table below shows for run 19.
+Every figure of the table is an estimate, because the SRAM views are typical
+only.
 
-+------------------------+-----------+----------------------+------------------------+
-| Macro                  | Instances | Estimate             | Drawn in sign-off      |
-+========================+===========+======================+========================+
-| ``fakeram_256x64``     | 8         | 3.0 mW               | 3.05 mW each           |
-+------------------------+-----------+----------------------+------------------------+
-| ``fakeregfile_32x46``  | 8         | 0.8 mW               | 5.86 mW each           |
-+------------------------+-----------+----------------------+------------------------+
++------------------------+-----------+----------+-----------+------------------------+
+| Macro                  | Instances | Estimate | View      | Drawn in sign-off      |
++========================+===========+==========+===========+========================+
+| ``fakeram_256x64``     | 8         | 3.0 mW   | 3.05 mW   | 6.05 mW each           |
++------------------------+-----------+----------+-----------+------------------------+
+| ``fakeregfile_32x46``  | 8         | 0.8 mW   | 5.86 mW   | 6.66 mW each           |
++------------------------+-----------+----------+-----------+------------------------+
 
-The grid is designed for the power drawn in sign-off, 71.3 mW for all 16. The tiles idle
-while a screen tile is appended, so power is taken over the resolve window of
-the virus run only. Averaged over the whole run, a tile's activity would be at
+Sign-off's power figure therefore counts 101.7 mW for all 16 macros, of which
+71.3 mW come from the views. The tiles idle while a screen tile is appended,
+so power is taken over the resolve window of the virus run only. Averaged over the whole run, a tile's activity would be at
 most 282 / 794 = 36% of its activity during the resolve, and its drop would be
 understated by that factor.
 
