@@ -100,3 +100,19 @@ top without its SRAMs at 9.27 + 8 x 5.82 = 55.8 mW, against the target of
 
 Run 29 is a ``make signoff`` of commit e648f72 in a new folder with an
 empty ``build/``, on twelve threads, with ``SIGNOFF_FLAGS=--record``.
+
+Its tile took the margin on ``out_ready`` at the clock tree and global route
+(global route: +0.8 ps setup at SS, +15.8 ps hold at FF), and the repair
+round after routing found one hold endpoint under its margin and no setup
+endpoint. Sign-off's timing, clock, electrical and power checks, run on that
+tile alone while the top was being built, passed::
+
+    PASS  slack        30 of 30 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  power        3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    figures: power_mw=5.8213 period_ns=0.943 setup_slack_ns=0.0222 hold_slack_ns=0.011365
+
+The worst setup path is still ``out_ready`` to the pixel FIFO (+22.2 ps at
+SS, run 19: +18.7 ps), and the worst hold is +11.4 ps at FF (run 19:
++4.2 ps). The clock-pin slew is 39.4 ps at typical.

@@ -35,11 +35,11 @@ levels.
 
 | Target | Bound | Measured | Source | State |
 |---|---|---|---|---|
-| Tile power, virus window | at most 9.46 mW (10% below run 19's 10.51 mW) | 5.82 mW (-44.6%); 5.73 mW with release 1.1.1's flow settings | run 24 and run 25, sign-off's `power` check alone | met on a routed tile, not yet in a whole run |
+| Tile power, virus window | at most 9.46 mW (10% below run 19's 10.51 mW) | 5.82 mW (-44.6%); 5.73 mW with release 1.1.1's flow settings (run 25) | run 29's tile, sign-off's `power` check alone | met on the routed tile, not yet in a whole run |
 | Top power without the 16 SRAMs | at most 84.0 mW (10% below run 19's 93.37 mW) | 55.8 mW estimated from run 24's tile and run 19's top cells (9.27 + 8 x 5.82) | run 24, run 19 | no whole run of the top |
 | SRAM power (estimate, typical-only views) | reported beside the top | 101.65 mW in run 19: 71.25 mW from the views and 30.40 mW of the specification's estimates, which sign-off adds to each SRAM | run 19 | unchanged by release 1.2's RTL |
-| Tile setup at SS | no negative slack | -7.4 ps (run 24), -3.6 ps after a repair round (run 27), both on `out_ready` to the pixel FIFO | runs 24 and 27 | open; fix in e648f72, judged by run 29 |
-| Hold, both levels and flat | +5 ps or more | tile +9.3 ps at FF (run 24, timing checks alone); top and flat timing not yet routed | run 24 | tile met, top open |
+| Tile setup at SS | no negative slack | +22.2 ps (`out_ready` to the pixel FIFO); -7.4 ps in run 24 and -3.6 ps after a repair round in run 27 | run 29's tile, sign-off's timing checks alone | met on the tile, not yet in a whole run |
+| Hold, both levels and flat | +5 ps or more | tile +11.4 ps at FF; top and flat timing not yet measured | run 29's tile, timing checks alone | tile met, top open |
 | Tile data-pin slew | at most 72 ps at SS | 69.2 ps after the top's tree with placement parasitics | run 23 | open until the top is routed |
 | Spare cells | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.96%, run 24); top 471 (2.15%), 15 NAND2 within 12 um of the changed registers (run 23, placement) | runs 23 and 24 | done at placement |
 | Base: release 1.1's change in the RTL | lock check passes, ECO stages off the default path | `tb/` equals the lock; `make ci` passes | runs 21 and 22, CI | done |
@@ -122,10 +122,10 @@ Release 1.2 is not signed off, and the items below are open or rest on estimates
   hold, flat timing, the tile data-pin slew, the own checks on the final netlists and the
   `record` check of the new figures (`SIGNOFF_FLAGS=--record`) are all still to be judged.
   `signoff run --release` has not run.
-- The tile's setup check failed in run 24 and after the repair round of run 27; the fix in
-  e648f72 (30 ps of margin on `out_ready` at the clock tree and global route) is untested on a
-  routed tile. The repair round after routing stops on RSZ-0074 when it has many endpoints to
-  mend (run 27).
+- The tile's setup check failed in run 24 and after the repair round of run 27. The fix in
+  e648f72 (30 ps of margin on `out_ready` at the clock tree and global route) gave +22.2 ps on
+  run 29's tile. The repair round after routing stops on RSZ-0074 when it has many endpoints to
+  mend (run 27), so it serves only as a last small step.
 - The power check is not a `[[fault]]` of a sign-off configuration, because it reads the top's own
   whole run, which does not exist while that run plants its faults. Its bad inputs were run by
   hand (*Run Record: Own Checks on Bad Inputs*, section 9).
