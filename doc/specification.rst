@@ -588,9 +588,10 @@ alone.
 --------
 
 The tile is a 1:1.6 rectangle at 58% utilization, with its long edge vertical.
-Its core was first derived from the estimate and is now set by the flow from
-the synthesized cell area at this utilization, as the table shows. The
-outline is fixed at RTL freeze.
+Its core was first derived from the estimate and then from the synthesized
+cell area at this utilization, as the table shows. The outline is fixed at RTL
+freeze (core 55.296 x 88.020 um, die 57.024 x 90.180 um), and the flow takes it
+as given, so release 1.2's netlist (2,853 um2 of cells) stands at 58.6%.
 
 +----------------------------+------------------------+------------------------------+
 | Quantity                   | Planned                | Synthesized at depth 12      |

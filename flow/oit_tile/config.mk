@@ -39,8 +39,9 @@ export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export TILE_UTILIZATION        = 58
-export TILE_ASPECT             = 1.6
+# Core frozen at RTL freeze: 58% utilization of that netlist at 1:1.6,
+# rounded to 1,024 sites and 326 rows
+export TILE_CORE_SIZE          = 55.296 88.020
 export TILE_MARGIN             = 1.08
 export TILE_PIN_LAYER          = M4
 export TILE_FREE_TRACK_LAYER   = M6

@@ -18,17 +18,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# The die width is kept a multiple of 0.432 um (8 sites, and whole M3 and M5
-# pitches) so that a mirrored copy at the top keeps its vertical tracks on
-# the top's grid.
-set width_step 0.432
-set row_height 0.27
+# The outline was frozen at RTL freeze, and the top's floorplan and die-area
+# goal rest on it. A later netlist keeps it: release 1.2's clock gates would
+# have added four rows. The core width is a multiple of 0.432 um (8 sites,
+# and whole M3 and M5 pitches) so that a mirrored copy at the top keeps its
+# vertical tracks on the top's grid.
 set margin_x   0.864
 set margin_y   $::env(TILE_MARGIN)
-
-set core_area   [expr {$cell_area / ($::env(TILE_UTILIZATION) / 100.0)}]
-set core_width  [expr {$width_step * round(sqrt($core_area / $::env(TILE_ASPECT)) / $width_step)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+lassign $::env(TILE_CORE_SIZE) core_width core_height
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
