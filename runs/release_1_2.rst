@@ -116,3 +116,39 @@ tile alone while the top was being built, passed::
 The worst setup path is still ``out_ready`` to the pixel FIFO (+22.2 ps at
 SS, run 19: +18.7 ps), and the worst hold is +11.4 ps at FF (run 19:
 +4.2 ps). The clock-pin slew is 39.4 ps at typical.
+
+A whole sign-off run of that tile (``--record``, three threads, in a folder
+of its own while the top was being built) passed 27 checks and failed one::
+
+    FAIL  goals        0 of 1 items passed
+    die_area_um2: 5204 (at most 5143)
+    SIGNOFF FAIL oit_tile (not signed off): 27 passed; failed: goals
+
+The tile's floorplan sized its core from the synthesized cell area at 58%
+utilization, and release 1.2's clock gates add 1.1% of cell area (2,853
+against 2,824 um2), so the core came out four rows taller (die 57.024 x
+91.260 um against the frozen 57.024 x 90.180 um). The top's floorplan
+stacks four tiles, and run 29's top grew to 189.648 x 395.280 um
+(74,964 um2 against the goal of 74,150 um2). The floorplan now takes the
+frozen core as given (``TILE_CORE_SIZE``, commit 2d4c253), at 58.6%
+synthesized utilization. Run 29 could therefore not end in SIGNOFF PASS at
+either level, and was left to run for the top's timing, power and drop.
+
+The other figures of that tile run are listed below.
+
++------------------------------+------------------------------------------+
+| Check                        | Run 29's tile                            |
++==============================+==========================================+
+| mutants                      | 96.7% (29 of 30), 75% (15 of 20)         |
++------------------------------+------------------------------------------+
+| coverage                     | 100% of lines and branches               |
++------------------------------+------------------------------------------+
+| IR drop                      | 0.218% (limit 0.5%)                      |
++------------------------------+------------------------------------------+
+| drc, lvs, routing, equiv     | pass                                     |
++------------------------------+------------------------------------------+
+| gate-level bench             | pass                                     |
++------------------------------+------------------------------------------+
+| cells (buffers and ties      | 21,701                                   |
+| aside)                       |                                          |
++------------------------------+------------------------------------------+
