@@ -151,9 +151,17 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    |             |          | at global |           |         |         |          |      |            |                      |
 |    |             |          | route     |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
-| 29 | e648f72     | both     | make      |           |         |         |          |      |            | release_1_2.rst      |
-|    | (release    |          | signoff   |           |         |         |          |      |            |                      |
-|    | build)      |          |           |           |         |         |          |      |            |                      |
+| 29 | e648f72     | oit_tile | GDS,      | +22.2     | 0       | +11.4   | 0        | 0    | 3,369.5    | release_1_2.rst      |
+|    | (release    |          | whole     | (sign-    |         | FF      |          |      |            |                      |
+|    | build)      |          | run       | off)      |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 29 | e648f72     | oit_top  | first     | -12.1     | -0.04   | -5.6    |          |      |            | release_1_2.rst      |
+|    |             |          | repair    | (flow)    |         | (flow)  |          |      |            |                      |
+|    |             |          | round     |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 30 | 2d4c253     | oit_tile | GDS       |           |         |         |          |      |            | release_1_2.rst      |
+|    | (trial)     | frozen   | (in       |           |         |         |          |      |            |                      |
+|    |             | outline  | progress) |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each

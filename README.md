@@ -27,19 +27,25 @@ Margins, Tile Pin Slew and the Spare Mix* and *Run Record: Release 1.2, Power Re
 builds).
 
 Release 1.2 is not signed off. Its first build (run 24) failed the tile's setup check by 7.4 ps
-on `out_ready` to the pixel FIFO, and two fixes of the flow were tried on that tile (run 27)
-before the present one (commit e648f72). Run 29, a `make signoff` of e648f72 in a new folder,
-had not ended when this was written, so no figure below comes from a whole sign-off run of
-release 1.2. The power targets are judged by `make power-check` from the whole runs of both
-levels.
+on `out_ready` to the pixel FIFO. Run 29, a `make signoff` of e648f72 in a new folder, fixed that
+(+22.2 ps), and a whole run of its tile passed 27 sign-off checks but missed the die-area goal: the
+floorplan sized the tile from its netlist, which the clock gates made 1.1% larger, so both levels
+grew past their frozen outlines (tile 5,204 against 5,143 um2, top 74,964 against 74,150 um2).
+The tile now keeps its frozen outline (commit 2d4c253), which no whole run has judged yet. Run
+29's top was still in its repair rounds when this was written, with -12.1 ps of setup left after
+the first round on the top's `scan_in[37]` to tile 7's `scan_in[2]`. No figure below comes from
+a whole sign-off run of both levels of release 1.2. The power targets are judged by `make
+power-check` from the whole runs of both levels.
 
 | Target | Bound | Measured | Source | State |
 |---|---|---|---|---|
-| Tile power, virus window | at most 9.46 mW (10% below run 19's 10.51 mW) | 5.82 mW (-44.6%); 5.73 mW with release 1.1.1's flow settings (run 25) | run 29's tile, sign-off's `power` check alone | met on the routed tile, not yet in a whole run |
+| Tile power, virus window | at most 9.46 mW (10% below run 19's 10.51 mW) | 5.82 mW (-44.6%); 5.73 mW with release 1.1.1's flow settings (run 25) | run 29's tile, whole tile run | met on the tile; the check itself needs both levels' whole runs |
 | Top power without the 16 SRAMs | at most 84.0 mW (10% below run 19's 93.37 mW) | 55.8 mW estimated from run 24's tile and run 19's top cells (9.27 + 8 x 5.82) | run 24, run 19 | no whole run of the top |
 | SRAM power (estimate, typical-only views) | reported beside the top | 101.65 mW in run 19: 71.25 mW from the views and 30.40 mW of the specification's estimates, which sign-off adds to each SRAM | run 19 | unchanged by release 1.2's RTL |
-| Tile setup at SS | no negative slack | +22.2 ps (`out_ready` to the pixel FIFO); -7.4 ps in run 24 and -3.6 ps after a repair round in run 27 | run 29's tile, sign-off's timing checks alone | met on the tile, not yet in a whole run |
-| Hold, both levels and flat | +5 ps or more | tile +11.4 ps at FF; top and flat timing not yet measured | run 29's tile, timing checks alone | tile met, top open |
+| Tile setup at SS | no negative slack | +22.2 ps (`out_ready` to the pixel FIFO); -7.4 ps in run 24 and -3.6 ps after a repair round in run 27 | run 29's tile, whole tile run | met |
+| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,204 and 74,964 um2 (outline sized from the new netlist) | run 29 | missed; outline frozen in 2d4c253, not yet built |
+| Top setup at SS | no negative slack | -12.1 ps after the first repair round (`scan_in[37]` to tile 7's `scan_in[2]`, the flow's own timing) | run 29 | open |
+| Hold, both levels and flat | +5 ps or more | tile +11.4 ps at FF; top and flat timing not yet measured | run 29's tile, whole tile run | tile met, top open |
 | Tile data-pin slew | at most 72 ps at SS | 69.2 ps after the top's tree with placement parasitics | run 23 | open until the top is routed |
 | Spare cells | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.96%, run 24); top 471 (2.15%), 15 NAND2 within 12 um of the changed registers (run 23, placement) | runs 23 and 24 | done at placement |
 | Base: release 1.1's change in the RTL | lock check passes, ECO stages off the default path | `tb/` equals the lock; `make ci` passes | runs 21 and 22, CI | done |
@@ -117,11 +123,16 @@ figures are in the run table (*Flow Runs*, run 13).
 
 Release 1.2 is not signed off, and the items below are open or rest on estimates.
 
-- Run 29, the release build, had not ended when this was written. No whole sign-off run of
-  release 1.2 exists at either level, so `make power-check`, the top's timing, IR drop and
-  hold, flat timing, the tile data-pin slew, the own checks on the final netlists and the
-  `record` check of the new figures (`SIGNOFF_FLAGS=--record`) are all still to be judged.
+- No build of release 1.2 has ended in SIGNOFF PASS. Run 29's tile missed the die-area goal, and
+  its top was still being repaired at the time of writing, so `make power-check`, the top's
+  timing, IR drop and hold, flat timing, the tile data-pin slew, the own checks on the final
+  netlists and the renewal of runs/signoff.csv are all still to be judged on one whole build.
   `signoff run --release` has not run.
+- The tile's outline is now frozen (2d4c253), at 58.6% synthesized utilization; a tile built so
+  (run 30) had not been routed at the time of writing.
+- The top's flow timing missed setup by 12.1 ps after its first repair round in run 29, on a
+  path from a scan input port to tile 7's scan input. Whether sign-off reads the same, and
+  whether the second round mends it, is not yet known.
 - The tile's setup check failed in run 24 and after the repair round of run 27. The fix in
   e648f72 (30 ps of margin on `out_ready` at the clock tree and global route) gave +22.2 ps on
   run 29's tile. The repair round after routing stops on RSZ-0074 when it has many endpoints to
@@ -145,7 +156,8 @@ Release 1.2 is not signed off, and the items below are open or rest on estimates
   that Yosys reads, so a later change can give another list, which the check then stops on.
   Release 1.1's own build (5c133b1) derives its patch from files named by their full path.
 - runs/signoff.csv holds the figures recorded by the sign-off runs of run 15 (tile and patched
-  top) and of run 14 (base top). They are release 1.1's and are renewed by run 29.
+  top) and of run 14 (base top). They are release 1.1's; the first whole build of release 1.2
+  renews them (`SIGNOFF_FLAGS=--record`).
 
 ## Repository
 
