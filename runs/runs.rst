@@ -155,7 +155,7 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | (release    |          | whole     | (sign-    |         | FF      |          |      |            |                      |
 |    | build)      |          | run       | off)      |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
-| 29 | e648f72     | oit_top  | first     | -12.1     | -0.04   | -5.6    |          |      |            | release_1_2.rst      |
+| 29 | e648f72     | oit_top  | first     | -12.1     | -0.04   | +9.0    |          |      |            | release_1_2.rst      |
 |    |             |          | repair    | (flow)    |         | (flow)  |          |      |            |                      |
 |    |             |          | round     |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
