@@ -152,3 +152,28 @@ The other figures of that tile run are listed below.
 | cells (buffers and ties      | 21,701                                   |
 | aside)                       |                                          |
 +------------------------------+------------------------------------------+
+
+4 Frozen Outline (Run 30)
+=========================
+
+Run 30 built the tile of commit 2d4c253 to GDS and views in a new folder on
+six threads. Its core is the frozen 55.296 x 88.020 um, and the floorplan
+check read 58.6% synthesized and 62.4% placed utilization. The repair round
+after routing found nothing under its margins. Six of sign-off's checks,
+run on that tile alone, passed::
+
+    PASS  placement    4 of 4 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  goals        1 of 1 items passed
+    figures: die_area_um2=5142.4 core_area_um2=4867.2 cell_area_um2=3369.8 wire_length_um=1.1447e+05
+             period_ns=0.943 setup_slack_ns=0.027009 hold_slack_ns=0.011727
+
+The other checks of that tile, and a top built on it, were not run before
+this record was written. Run 29's top was still in its first repair round
+after routing, whose flow timing read -12.1 ps of setup on a path from the
+top's ``scan_in[37]`` to tile 7's ``scan_in[2]`` before and after the
+repair. Release 1.2 needs one more clean ``make signoff`` of the current
+commit, and the top's scan-input paths need to be looked at in it.

@@ -159,9 +159,9 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    |             |          | repair    | (flow)    |         | (flow)  |          |      |            |                      |
 |    |             |          | round     |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
-| 30 | 2d4c253     | oit_tile | GDS       |           |         |         |          |      |            | release_1_2.rst      |
-|    | (trial)     | frozen   | (in       |           |         |         |          |      |            |                      |
-|    |             | outline  | progress) |           |         |         |          |      |            |                      |
+| 30 | 2d4c253     | oit_tile | GDS,      | +27.0     | 0       | +11.7   | 0        |      | 3,369.8    | release_1_2.rst      |
+|    | (trial)     | frozen   | six       | (sign-    |         | FF      |          |      |            |                      |
+|    |             | outline  | checks    | off)      |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each

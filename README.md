@@ -31,7 +31,7 @@ on `out_ready` to the pixel FIFO. Run 29, a `make signoff` of e648f72 in a new f
 (+22.2 ps), and a whole run of its tile passed 27 sign-off checks but missed the die-area goal: the
 floorplan sized the tile from its netlist, which the clock gates made 1.1% larger, so both levels
 grew past their frozen outlines (tile 5,204 against 5,143 um2, top 74,964 against 74,150 um2).
-The tile now keeps its frozen outline (commit 2d4c253), which no whole run has judged yet. Run
+The tile now keeps its frozen outline (commit 2d4c253): run 30 built that tile to GDS, and sign-off's goals, timing, clock, electrical, placement and routing checks passed on it (die 5,142.4 um2, setup +27.0 ps, hold +11.7 ps). Run
 29's top was still in its repair rounds when this was written, with -12.1 ps of setup left after
 the first round on the top's `scan_in[37]` to tile 7's `scan_in[2]`. No figure below comes from
 a whole sign-off run of both levels of release 1.2. The power targets are judged by `make
@@ -43,7 +43,7 @@ power-check` from the whole runs of both levels.
 | Top power without the 16 SRAMs | at most 84.0 mW (10% below run 19's 93.37 mW) | 55.8 mW estimated from run 24's tile and run 19's top cells (9.27 + 8 x 5.82) | run 24, run 19 | no whole run of the top |
 | SRAM power (estimate, typical-only views) | reported beside the top | 101.65 mW in run 19: 71.25 mW from the views and 30.40 mW of the specification's estimates, which sign-off adds to each SRAM | run 19 | unchanged by release 1.2's RTL |
 | Tile setup at SS | no negative slack | +22.2 ps (`out_ready` to the pixel FIFO); -7.4 ps in run 24 and -3.6 ps after a repair round in run 27 | run 29's tile, whole tile run | met |
-| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,204 and 74,964 um2 (outline sized from the new netlist) | run 29 | missed; outline frozen in 2d4c253, not yet built |
+| Die area | tile at most 5,143 um2, top at most 74,150 um2 | tile 5,142.4 um2 with the frozen outline (run 30); 5,204 and 74,964 um2 in run 29, whose outline was sized from the new netlist | runs 29 and 30 | tile met in run 30; top not yet built with that tile |
 | Top setup at SS | no negative slack | -12.1 ps after the first repair round (`scan_in[37]` to tile 7's `scan_in[2]`, the flow's own timing) | run 29 | open |
 | Hold, both levels and flat | +5 ps or more | tile +11.4 ps at FF; top and flat timing not yet measured | run 29's tile, whole tile run | tile met, top open |
 | Tile data-pin slew | at most 72 ps at SS | 69.2 ps after the top's tree with placement parasitics | run 23 | open until the top is routed |
@@ -128,8 +128,9 @@ Release 1.2 is not signed off, and the items below are open or rest on estimates
   timing, IR drop and hold, flat timing, the tile data-pin slew, the own checks on the final
   netlists and the renewal of runs/signoff.csv are all still to be judged on one whole build.
   `signoff run --release` has not run.
-- The tile's outline is now frozen (2d4c253), at 58.6% synthesized utilization; a tile built so
-  (run 30) had not been routed at the time of writing.
+- The tile's outline is now frozen (2d4c253), at 58.6% synthesized utilization. Run 30 routed a
+  tile so and passed six of sign-off's checks on it (goals, slack, clocks, electrical,
+  placement, routing); its other checks and a top built on it have not run.
 - The top's flow timing missed setup by 12.1 ps after its first repair round in run 29, on a
   path from a scan input port to tile 7's scan input. Whether sign-off reads the same, and
   whether the second round mends it, is not yet known.
