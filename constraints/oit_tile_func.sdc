@@ -72,7 +72,20 @@ set_input_delay {*}$outside -min 0                            [get_ports out_rea
 
 set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $test_inputs
-set_input_delay {*}$outside -min 0                            $test_inputs
+set_input_delay {*}$outside -min 0                            [get_ports scan_en]
+
+# Each scan input arrives from the top's own port at least 28 ps (3% of the
+# period) after the tile's mean clock arrival. The top's port budgets count
+# from the top's registers, and its tree clocks them after the tiles' flops
+# (run 29 at FF: the top's mean at 287.8 ps), and each port has its own
+# input buffer and wire ahead of the tile pin. With a minimum of 0 the tile
+# put three or four hold buffers (60 to 100 ps at SS) between each scan input
+# and its first flop, and the top's scan-input paths then missed setup by
+# 12.1 ps against their 50% outside budget (run 29, first repair round). The
+# top's sign-off checks hold at the tile pins against these views, and flat
+# timing at the flops, so the minimum is checked where it is used.
+set scan_in_hold_budget 28
+set_input_delay {*}$outside -min $scan_in_hold_budget [get_ports scan_in*]
 
 set_output_delay {*}$outside -max [expr {0.50 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0                            [get_ports scan_out*]

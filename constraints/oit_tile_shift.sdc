@@ -51,7 +51,12 @@ set outside [at_mean_arrival clk_core]
 
 set data_inputs [get_ports {in_* rst_n out_ready scan_en scan_in*}]
 set_input_delay {*}$outside -max [expr {0.50 * $shift_period}] $data_inputs
-set_input_delay {*}$outside -min 0                             $data_inputs
+set_input_delay {*}$outside -min 0                             [get_ports {in_* rst_n out_ready scan_en}]
+
+# The scan inputs keep the functional mode's minimum of 28 ps after the
+# mean clock arrival (oit_tile_func.sdc), which the top's ports and wires
+# give in both modes.
+set_input_delay {*}$outside -min 28                            [get_ports scan_in*]
 
 set data_outputs [get_ports {out_valid out_data* credit merge scan_out*}]
 set_output_delay {*}$outside -max [expr {0.50 * $shift_period}] $data_outputs

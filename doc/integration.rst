@@ -361,6 +361,17 @@ the top. They use the same driver, load, uncertainty and OCV as the top.
 In the tile's shift mode every port has 50% of 10 ns, with ``scan_en`` held
 at 1.
 
+Every tile input may arrive as early as the tile's mean clock arrival
+(a minimum input delay of 0), except ``scan_in``, which arrives at least
+28 ps after it in every mode. The top drives each tile's scan inputs from its
+own ports, whose budgets count from the top's registers, through an input
+buffer and a wire. With a minimum of 0 the tile put three or four hold
+buffers between each scan input and its first flop, which cost the top's
+scan-input paths 60 to 100 ps at SS against their 50% outside budget (run 29,
+12.1 ps short after the first repair round). The top's sign-off checks the
+28 ps at the tile pins through the tile's timing views, and flat timing
+checks the flops themselves.
+
 7 Scan
 ======
 
