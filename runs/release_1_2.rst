@@ -177,3 +177,44 @@ after routing, whose flow timing read -12.1 ps of setup on a path from the
 top's ``scan_in[37]`` to tile 7's ``scan_in[2]`` before and after the
 repair. Release 1.2 needs one more clean ``make signoff`` of the current
 commit, and the top's scan-input paths need to be looked at in it.
+
+5 The Top's Scan Inputs
+=======================
+
+Run 29's top, read after routing in a session of its own with the tile's
+slow and fast views (``7_2_droute.odb``, both corners), shows where the
+scan-input paths lose their setup. Each path starts at the top's port with
+the 50% outside budget, counted from the top's registers' mean clock
+arrival (534.2 ps at SS), and ends at a tile's ``scan_in`` pin, whose clock
+pin the top's tree reaches at 243 to 251 ps::
+
+    scan_in[37] to g_lane[7].u_tile/scan_in[2], SS
+      534.2  clock network delay (the top's mean)
+      471.5  input external delay                      1005.7
+             five BUFx12f and BUFx16f on the wire       1243.6 data arrival
+      244.9  clock network delay at the tile pin
+      -28.0  uncertainty
+       71.5  library setup time (the tile view's -71.5 ps)
+                                                        1231.4 required
+      -12.1  slack
+
+The tile's own budgets gave it 50% of the period for the same scan inputs,
+from its own mean clock arrival, with a minimum input delay of 0. Run 30's
+tile, read alone at SS and FF, put three or four BUFx2 hold buffers
+between each scan input and its first flop (``scan_in[2]``: 73 ps at SS,
+36 ps at FF), which the hold check of a minimum of 0 needed: without them
+the path misses hold at FF by 12.5 ps, and the flow's hold margin is 16 ps.
+At the top the same inputs arrive much later than that minimum. The top's
+registers are clocked at 287.8 ps at FF, the tiles' clock pins at 181 to
+187 ps, and the top's hold slack at the tile pins was +24.5 to +29.9 ps on
+the tiles next to the ports and +131.5 to +141.7 ps on the far ones.
+
+The tile's scan inputs therefore get a minimum input delay of 28 ps (3% of
+the period) in its func and shift constraints (commit b588a03, *Feijoa-OIT
+Integration Notes*, section 6.2). The tile can then leave out the hold
+buffers that a minimum of 0 needed, which gives their 60 to 100 ps at SS
+to the top's scan-input paths; the hold slack at the near tiles' pins
+shrinks by about the buffers' 36 ps at FF, which the top's own hold repair
+makes up on short wires with setup to spare (+145 to +160 ps at SS in run
+29). The top's sign-off checks the minimum through the tile's views, and
+flat timing at the flops. Run 31 is the first build with it.
