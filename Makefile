@@ -317,7 +317,7 @@ $(TOP_ST)/7_1_groute.odb: $(TOP_ST)/6_1_cts.odb $(call src,flow/common/route_glo
 $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_detail.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/route_detail.tcl,$@,GROUTE_ODB=$< $(TOP_BLOCKS) $(TOP_ROUTE))
 
-# Two rounds of repair on the extracted routed database. The stages before
+# Three rounds of repair on the extracted routed database. The stages before
 # routing repair setup with SETUP_SLACK_MARGIN (config.mk), so the first
 # round is left with slew, hold and the last setup misses. Its clock-pin
 # buffers are timed without wires until they are routed, which left a hold
@@ -334,7 +334,15 @@ $(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) 
 $(TOP_ST)/7_4_eco.odb: $(TOP_ST)/7_3_eco.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_3_eco.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))
 
-$(TOP_ST)/8_final.odb: $(TOP_ST)/7_4_eco.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
+# In run 31 the second round's repair left every endpoint at 9.1 ps of hold
+# or more by its own estimate, yet its extracted layout read -6.7 ps at FF
+# on a scan link in the port register (data_q[110] to data_q[116]), in the
+# flow and at sign-off alike. A third round repairs once more on the second
+# round's extracted layout.
+$(TOP_ST)/7_5_eco.odb: $(TOP_ST)/7_4_eco.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
+	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_4_eco.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))
+
+$(TOP_ST)/8_final.odb: $(TOP_ST)/7_5_eco.odb $(call src,flow/common/finish.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/finish.tcl,$@,ROUTE_ODB=$< $(TOP_BLOCKS))
 
 $(TOP_ST)/8_final.def: $(TOP_ST)/8_final.odb
@@ -345,7 +353,7 @@ $(TOP_ST)/8_final.gds: $(TOP_ST)/8_final.def $(TILE_ST)/8_final.gds $(TOP_ST)/8_
 
 .PHONY: cts-top route-top eco-top final-top
 cts-top:   $(TOP_ST)/6_1_cts.odb
-eco-top:   $(TOP_ST)/7_4_eco.odb
+eco-top:   $(TOP_ST)/7_5_eco.odb
 route-top: $(TOP_ST)/7_2_droute.odb
 final-top: $(TOP_ST)/8_final.gds
 

@@ -66,16 +66,54 @@ modes      = ["func"]
 output_pct = [0, 70]
 
 [[timing.port]]
-name       = "scan_*"
+name       = "scan_en"
 modes      = ["func"]
 input_pct  = [0, 50]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
 output_pct = [0, 50]
+
+# The scan inputs come only from the top's own ports, through an input
+# buffer and a wire, and the top's registers are clocked after the tiles'
+# flops, so they arrive at least 28 ps (3%) after the tile's mean. The top's
+# sign-off checks that at the tile pins.
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["func"]
+input_pct  = [3, 50]
 
 [[timing.port]]
 name       = "*"
 modes      = ["shift"]
-input_pct  = [0, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name       = "in_*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+
+[[timing.port]]
+name       = "rst_n"
+modes      = ["shift"]
+input_pct  = [0, 50]
+
+[[timing.port]]
+name       = "out_ready"
+modes      = ["shift"]
+input_pct  = [0, 50]
+
+[[timing.port]]
+name       = "scan_en"
+modes      = ["shift"]
+input_pct  = [0, 50]
+
+# 28 ps of the 10 ns shift period
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["shift"]
+input_pct  = [0.3, 50]
 
 # ----------------------------------------------------------------------------
 # Macros of the bench
