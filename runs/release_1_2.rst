@@ -218,3 +218,125 @@ shrinks by about the buffers' 36 ps at FF, which the top's own hold repair
 makes up on short wires with setup to spare (+145 to +160 ps at SS in run
 29). The top's sign-off checks the minimum through the tile's views, and
 flat timing at the flops. Run 31 is the first build with it.
+
+6 Release Build (Run 31)
+========================
+
+Run 31 is a ``make signoff`` of commit b1c7004 in a new folder with an
+empty ``build/`` and the lock beside it, on twelve threads, with
+``SIGNOFF_FLAGS=--record``.
+
+6.1 First Pass
+--------------
+
+The tile without the scan-input hold buffers routed with +20.7 ps of setup
+and +12.1 ps of hold in the flow, and its views' setup times at the scan
+inputs came out 45 to 66 ps lower than run 30's (``scan_in[2]``: -133.98 ps
+against -67.67 ps at a 20 ps slew, SS). Its whole sign-off run passed 27
+checks and failed one::
+
+    FAIL  sdc          18 of 20 items passed
+    fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 2 more: [0.028, 0.4715] ns
+         against the mean clock arrival at SS (min at most 0, max at least 0.4715)
+    figures: power_mw=5.8107 setup_slack_ns=0.020842 hold_slack_ns=0.01227 die_area_um2=5142.4
+
+The tile's sign-off configuration still gave every scan port a minimum of
+0% in its budget. The tile's port budgets are the project's own, so the
+scan inputs now have their 3% minimum there too (commit 30cae7e), and
+sign-off's ``sdc`` check passed all 20 items on the same tile with it.
+
+The top's first repair round ended at +3.5 ps of setup and -9.2 ps of hold
+in the flow, and the second at +15.7 ps and -6.7 ps. The scan-input paths
+were the worst, at +15.7 ps in the flow after the second round (run 29: -12.1 ps).
+Sign-off's timing check on that layout, run alone, read setup +19.2 ps
+(``scan_in[12]`` to tile 2's ``scan_in[2]``) and the same hold miss::
+
+    FAIL  slack        54 of 60 items passed
+    fail hold/func/FF: -0.006653 ns (at least 0), u_port_register/data_q[110]$_SDFFE_PN0P_/QN
+         to u_port_register/data_q[116]$_SDFFE_PN0P_/SI; 1 of 8128 endpoints miss
+
+The second round's repair had left every endpoint at 9.1 ps of hold or
+more by its own estimate, so the miss appeared with that round's routing
+and extraction. Commit 30cae7e adds a third round (``7_5_eco``) with the
+same margins on the second round's extracted layout. Run 31 was stopped
+during the top's sign-off run, and its folder continued at commit 30cae7e:
+``make`` redid only the stages whose inputs had changed, which were the
+third round and everything after it at the top.
+
+6.2 Second Pass
+---------------
+
+The third round found 12 hold endpoints under its margin and no setup
+endpoint, and routed 29 nets again. The flow then read +16.4 ps of setup
+and +2.4 ps of hold (FF) on the top, the latter on another scan link of the
+register block (``merge_count_q[40]`` to ``merge_count_q[57]``, clocked at
+269.3 and 334.5 ps). Both sign-off runs passed, and so did every own
+check::
+
+    SIGNOFF PASS oit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+    SIGNOFF PASS oit_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    FLOORPLAN CHECK PASSED
+    SCAN FLUSH oit_top PASS: 48 chains, 27057 flops, 852 shift cycles
+    GATE BIST PASS: bist and bist_fault on oit_top_8_final with oit_tile_8_final
+    RESET X CHECK netlist PASS: every output known at 119 samples in 96 clk_core cycles after release
+    SLVT SHARE PASS: at most 32% of the cells
+    DESIGN FIGURES PASS
+    POWER TARGETS PASS
+
+The tile's sign-off ran with three threads and the top's with nine, side by
+side, and the own checks beside them, in place of ``make signoff``'s one
+sequence, to fit the session. The power check read::
+
+    figure                               target  measured   run 19  change %  state
+    oit_tile power_mw                      9.46      5.81    10.51     -44.7  met
+    oit_top without the 16 SRAMs          84.00     56.02    93.37     -40.0  met
+    oit_top, Liberty SRAMs only          111.39     86.42   123.77     -30.2  reference
+    SRAMs, Liberty (estimate)                       71.27    71.25      +0.0
+    SRAMs, macro_mw (estimate)                      30.40    30.40      +0.0
+    oit_top power_mw                               157.69   195.02     -19.1
+
+The table below sets run 31 beside release 1.1.1's run 19. Slack is
+sign-off's unless marked.
+
++--------------------------------+-------------------+-------------------+
+| Figure                         | Run 19            | Run 31            |
++================================+===================+===================+
+| tile setup at SS               | +18.7 ps          | +20.8 ps          |
++--------------------------------+-------------------+-------------------+
+| tile hold                      | +4.2 ps           | +12.3 ps          |
++--------------------------------+-------------------+-------------------+
+| top setup at SS                | +5.0 ps           | +18.1 ps          |
++--------------------------------+-------------------+-------------------+
+| top hold                       | +2.1 ps           | +2.4 ps           |
++--------------------------------+-------------------+-------------------+
+| flat timing, setup and hold    | +6.1 ps, +2.1 ps  | +16.0 ps, +2.4 ps |
++--------------------------------+-------------------+-------------------+
+| tile data-pin slew at SS       | 78.6 ps           | 61.3 ps           |
++--------------------------------+-------------------+-------------------+
+| tile power                     | 10.51 mW          | 5.81 mW           |
++--------------------------------+-------------------+-------------------+
+| top power without the SRAMs    | 93.37 mW          | 56.02 mW          |
++--------------------------------+-------------------+-------------------+
+| top power                      | 195.02 mW         | 157.69 mW         |
++--------------------------------+-------------------+-------------------+
+| IR drop, tile and top VDD      | 0.29%, 1.37%      | 0.27%, 1.33%      |
++--------------------------------+-------------------+-------------------+
+| SLVT share, whole              | 22.6%             | 20.5%             |
++--------------------------------+-------------------+-------------------+
+| die area, tile and top (um2)   | 5,142.4, 74,145   | 5,142.4, 74,144.8 |
++--------------------------------+-------------------+-------------------+
+
+The hold target of release 1.2, +5 ps at both levels and in flat timing, is
+met in the tile only. Each repair round at the top left every endpoint at 9
+ps or more by its own estimate, and a scan link between register-block flops
+whose clocks arrive 63 to 69 ps apart at FF then read less after the
+round's routing and extraction. A fourth round was not tried.
+
+6.3 Release Runs
+----------------
+
+``signoff run --release`` ran on each level in a folder of its own, the
+tile's as soon as its whole run had passed and the top's after its own::
+
+    SIGNOFF PASS oit_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    @@TOP_RELEASE@@

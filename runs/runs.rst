@@ -163,6 +163,25 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | (trial)     | frozen   | six       | (sign-    |         | FF      |          |      |            |                      |
 |    |             | outline  | checks    | off)      |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 31 | b1c7004     | oit_tile | GDS,      | +20.8     | 0       | +12.3   | 0        | 0    | 3,367.4    | release_1_2.rst      |
+|    | (release    |          | whole     | (sign-    |         | FF      |          |      |            |                      |
+|    | build)      |          | run, sdc  | off)      |         |         |          |      |            |                      |
+|    |             |          | failed    |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 31 | b1c7004     | oit_top  | second    | +19.2     |         | -6.7 FF | 0        |      |            | release_1_2.rst      |
+|    |             |          | repair    | (sign-    |         | (sign-  |          |      |            |                      |
+|    |             |          | round     | off)      |         | off)    |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 31 | 30cae7e     | oit_tile | whole     | +20.8     | 0       | +12.3   | 0        | 0    | 3,367.4    | release_1_2.rst      |
+|    | (same       |          | run, PASS | (sign-    |         | FF      |          |      |            |                      |
+|    | folder)     |          |           | off)      |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 31 | 30cae7e     | oit_top  | third     | +18.1     | 0       | +2.4    | 0        | 0    | 3,395.9    | release_1_2.rst      |
+|    | (same       |          | repair    | (sign-    |         | FF      |          |      |            |                      |
+|    | folder)     |          | round,    | off)      |         |         |          |      |            |                      |
+|    |             |          | whole     |           |         |         |          |      |            |                      |
+|    |             |          | run, PASS |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and
