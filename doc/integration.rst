@@ -370,7 +370,8 @@ buffers between each scan input and its first flop, which cost the top's
 scan-input paths 60 to 100 ps at SS against their 50% outside budget (run 29,
 12.1 ps short after the first repair round). The top's sign-off checks the
 28 ps at the tile pins through the tile's timing views, and flat timing
-checks the flops themselves.
+checks the flops themselves. The tile's own sign-off takes the same minimum
+as its budget (3% of the period, and 0.3% of the shift period).
 
 7 Scan
 ======

@@ -285,7 +285,7 @@ check::
 
 The tile's sign-off ran with three threads and the top's with nine, side by
 side, and the own checks beside them, in place of ``make signoff``'s one
-sequence, to fit the session. The power check read::
+sequence, to save time. The power check read::
 
     figure                               target  measured   run 19  change %  state
     oit_tile power_mw                      9.46      5.81    10.51     -44.7  met
@@ -339,4 +339,9 @@ round's routing and extraction. A fourth round was not tried.
 tile's as soon as its whole run had passed and the top's after its own::
 
     SIGNOFF PASS oit_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
-    @@TOP_RELEASE@@
+    SIGNOFF PASS oit_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The release runs' ``record`` check compared every figure with
+``runs/signoff.csv`` as the whole runs had written it (18 of 18 items at the
+tile, 19 of 19 at the top). That file is committed after the release
+commit, with these records.

@@ -28,8 +28,8 @@ its result), *Run Record: Release 1.2 Base, the Folded Change*, *Run Record: Hol
 Pin Slew and the Spare Mix* and *Run Record: Release 1.2, Power Recovery* (the builds).
 
 Release 1.2 is commit 30cae7e, built by run 31 and signed off at both levels: SIGNOFF PASS at
-`oit_tile` (29 checks) and `oit_top` (30 checks), with `signoff run --release` passing at both
-levels and every own check passing, the power check included (verdict lines in
+`oit_tile` and `oit_top` in their whole runs and in `signoff run --release` (29 and 31 checks),
+with every own check passing, the power check included (verdict lines in
 `runs/release_1_2_signoff.txt`). Run 31 started as a clean `make signoff` of b1c7004 in a new
 folder with an empty `build/`. Its tile failed sign-off's `sdc` check, since the tile's sign-off
 configuration did not yet give the scan inputs the minimum that its constraints set, and its top
@@ -76,7 +76,7 @@ the run table (*Flow Runs*, run 19), and release 1.0's under run 13.
 | BIST with extracted delays | at 943 ps | not run on release 1.2's netlists; release 1.1's passed (run 17) | `make gatesim-bist-sdf` | open |
 | No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 31, `make gatesim` | met |
 | SLVT share | at most 32% of cells, and no higher than release 1.1.1's 22.6% | tile 20.6%, top 20.0%, whole 20.5% (spares aside) | run 31, `make slvt-share` | met |
-| Spare cells | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.96%, run 24); top 471 (2.15%), 15 NAND2 within 12 um of the changed registers (run 23, placement) | runs 23 and 24 | met at placement; not measured again in run 31 |
+| Spare cells | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.96%); top 471 (2.11%), 15 NAND2 within 12 um of the registers that release 1.1's change list changes, where it needs 12 | run 31, spare stage after global placement | met |
 | Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 31 | met |
 | Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 31 | met |
 | Coverage | 90% of lines and branches | top 99.4% lines, 99.2% branches; tile 100% and 100% | run 31 | met |
@@ -123,7 +123,8 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
   because the top counts their 50% outside budget from its own registers, which its tree clocks
   later than the tiles' flops (*Run Record: Release 1.2, Power Recovery*, section 5).
 - The delayed BIST (`make gatesim-bist-sdf`) has not run on release 1.2's netlists.
-- The spare-cell figures are from placement in runs 23 and 24, not from run 31's final layout.
+- The spare-cell figures are counted at the spare stage after global placement (run 31), not on
+  the final layout.
 - The power check is not a `[[fault]]` of a sign-off configuration, because it reads the top's own
   whole run, which does not exist while that run plants its faults. Its bad inputs were run by
   hand (*Run Record: Own Checks on Bad Inputs*, section 9).
