@@ -345,3 +345,13 @@ The release runs' ``record`` check compared every figure with
 ``runs/signoff.csv`` as the whole runs had written it (18 of 18 items at the
 tile, 19 of 19 at the top). That file is committed after the release
 commit, with these records.
+
+6.4 Delayed BIST
+----------------
+
+``make gatesim-bist-sdf`` and ``gatesim-bist-sdf-fault`` ran on run 31's
+final netlists with their SS delays, beside the release runs, 69 minutes
+each::
+
+    GATE BIST SDF PASS: BIST_RESULT 00010000 at 0.943 ns
+    GATE BIST SDF PASS: BIST_RESULT 000100ff at 0.943 ns

@@ -73,7 +73,7 @@ the run table (*Flow Runs*, run 19), and release 1.0's under run 13.
 | Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,144.8 um2 | run 31 | met |
 | Scan chains | at most 600 flops, one clock each, flushed | tile 5 chains of 595 and 596 flops (2,979); top 48 chains, 27,057 flops, all flushed; spare flops on no chain | run 31, `make gatesim` | met |
 | BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass | run 31, `make gatesim` | met |
-| BIST with extracted delays | at 943 ps | not run on release 1.2's netlists; release 1.1's passed (run 17) | `make gatesim-bist-sdf` | open |
+| BIST with extracted delays | at 943 ps | passes with SS delays in Icarus (`BIST_RESULT 00010000`), and with a stuck bit planted in every node bank reports exactly those (`000100ff`); no timing checks run, so the at-speed claim rests on the bist mode's static timing | run 31's netlists, `make gatesim-bist-sdf` and `gatesim-bist-sdf-fault` (69 minutes each, not in own-checks) | met |
 | No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 31, `make gatesim` | met |
 | SLVT share | at most 32% of cells, and no higher than release 1.1.1's 22.6% | tile 20.6%, top 20.0%, whole 20.5% (spares aside) | run 31, `make slvt-share` | met |
 | Spare cells | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.96%); top 471 (2.11%), 15 NAND2 within 12 um of the registers that release 1.1's change list changes, where it needs 12 | run 31, spare stage after global placement | met |
@@ -122,7 +122,6 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
   through the tile's views. The top's scan-input paths are still its worst setup paths (+18.1 ps),
   because the top counts their 50% outside budget from its own registers, which its tree clocks
   later than the tiles' flops (*Run Record: Release 1.2, Power Recovery*, section 5).
-- The delayed BIST (`make gatesim-bist-sdf`) has not run on release 1.2's netlists.
 - The spare-cell figures are counted at the spare stage after global placement (run 31), not on
   the final layout.
 - The power check is not a `[[fault]]` of a sign-off configuration, because it reads the top's own
