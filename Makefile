@@ -161,7 +161,7 @@ $(TILE_ST)/7_2_droute.odb: $(TILE_ST)/7_1_groute.odb $(call src,flow/common/rout
 # flow at global route. This round left it at -3.6 ps (run 27), and with 30 ps
 # more input delay on out_ready the repair stopped on RSZ-0074 (a net without
 # a tree in the global routes), so the margin is taken before routing.
-TILE_ECO   := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9
+TILE_ECO   := ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER_HOLD=28 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9
 
 $(TILE_ST)/7_3_eco.odb: $(TILE_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TILE_ST)/7_2_droute.spef $(TILE_ROUTE) $(TILE_ECO))
@@ -325,8 +325,10 @@ $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_
 # again with those buffers routed and extracted. Run 19 ended at +5.6 ps of
 # hold in the flow, +5.1 ps at sign-off between registers and +2.1 ps at an
 # input port, so the rounds repair to 9 ps, and the input ports to 9 ps over
-# their own margin, to keep sign-off at +5 ps or more.
-TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9 $(PORT_HOLD)
+# their own margin, to keep sign-off at +5 ps or more. The flops behind each
+# round's new clock-pin buffers are repaired to 20 ps more hold uncertainty,
+# since those buffers' wires are not yet routed (eco.tcl, run 32).
+TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER_HOLD=28 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9 $(PORT_HOLD)
 
 $(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_2_droute.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))
@@ -338,7 +340,8 @@ $(TOP_ST)/7_4_eco.odb: $(TOP_ST)/7_3_eco.odb $(call src,flow/common/eco.tcl) $(c
 # or more by its own estimate, yet its extracted layout read -6.7 ps at FF
 # on a scan link in the port register (data_q[110] to data_q[116]), in the
 # flow and at sign-off alike. A third round repairs once more on the second
-# round's extracted layout.
+# round's extracted layout. Both misses were on flops behind a clock-pin
+# buffer of the round itself, which the repair timed without its wires.
 $(TOP_ST)/7_5_eco.odb: $(TOP_ST)/7_4_eco.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_4_eco.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))
 
@@ -565,8 +568,8 @@ handoff: $(addprefix $(HANDOFF)/,oit_top.gds oit_top.lef oit_top.v oit_top.spef 
 # straight to runs/, where the pictures are committed. The run numbers of
 # runs/runs.rst that the databases and the last whole sign-off runs belong
 # to are printed on the pictures and in the IR report.
-TILE_RUN     ?= 31
-TOP_RUN      ?= 31
+TILE_RUN     ?= 32
+TOP_RUN      ?= 32
 UNIT_WIDTH   := 640
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \

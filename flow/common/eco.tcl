@@ -58,6 +58,7 @@ global_route {*}$resistance -start_incremental
 # ECO_CLOCK_SLEW ps, which keeps it under the 60 ps limit at typical.
 set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count  0
+set buffered {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
     continue
@@ -79,9 +80,24 @@ foreach pin [all_registers -clock_pins] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "%s behind %s, %.1f ps" [get_full_name $pin] [$buffer getName] [get_property $pin slew_max]]
+  lappend buffered $pin
   incr count
 }
 connect_supplies
+
+# Until it is routed, a new clock buffer is timed without the wire from the
+# leaf to its input and without its output wire, so its flop's clock reads
+# early and the hold checks into that flop read too well. Run 10 read 13.1 ps
+# less after routing than the round expected; run 31 read 15.8 ps less in its
+# second round and 10.9 ps less in its third (u_registers/merge_count_q[57],
+# +13.3 ps expected, +2.4 ps routed). The repair therefore holds the flops
+# behind this round's buffers to ECO_CLOCK_BUFFER_HOLD ps of hold uncertainty
+# (the SDC's 8 ps and 20 ps for those wires). The setting lives in this
+# session only and is not part of any mode's SDC.
+if {[llength $buffered] > 0} {
+  set_clock_uncertainty -hold $::env(ECO_CLOCK_BUFFER_HOLD) $buffered
+  puts "Hold uncertainty $::env(ECO_CLOCK_BUFFER_HOLD) ps at [llength $buffered] flops behind new clock buffers"
+}
 
 # ----------------------------------------------------------------------------
 # Timing
