@@ -327,7 +327,10 @@ $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_
 # input port, so the rounds repair to 9 ps, and the input ports to 9 ps over
 # their own margin, to keep sign-off at +5 ps or more. The flops behind each
 # round's new clock-pin buffers are repaired to 20 ps more hold uncertainty,
-# since those buffers' wires are not yet routed (eco.tcl, run 32).
+# since those buffers' wires are not yet routed (eco.tcl, run 32). The
+# round's own report after routing is written in the same session, so it
+# still reads those flops 20 ps low; the next stage's report and sign-off
+# read them with the constraints' 8 ps.
 TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER_HOLD=28 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9 $(PORT_HOLD)
 
 $(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)

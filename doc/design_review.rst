@@ -190,7 +190,8 @@ mutants of both levels on the twelve runs and ``ci-eco-list`` on release
 1.1's list, and P5 by runs 21 and 22 (*Run Record: Release 1.2 Base, the
 Folded Change*). P2 is covered by ``make power-check``, which failed on a
 planted tile figure and on partial reports (*Run Record: Own Checks on Bad
-Inputs*, section 9) and judged the whole runs of run 31. P3 is covered by
+Inputs*, section 9) and judged the whole runs of runs 31 and 32 (run 32 is
+the release build). P3 is covered by
 the power by group of run 19 at both levels (*Run Record: Power Recovery*,
 section 2), which sets the SRAMs apart as estimates. The SRAM clocks were
 not gated, so no clock tree stage with SRAM gating has run.

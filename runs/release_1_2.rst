@@ -16,7 +16,8 @@ their own (*Run Record: Power Recovery*, section 3). The flow raises the hold
 margins, limits the slew at the tiles' data pins and mixes the spare cells
 as the logic around them (*Run Record: Hold Margins, Tile Pin Slew and the
 Spare Mix*). This record gives the builds that led to the release, the
-verdicts of the release build and its power against release 1.1.1.
+verdicts of the release build (run 32, section 7) and its power against
+release 1.1.1.
 
 1 First Build (Run 24)
 ======================
@@ -330,7 +331,8 @@ The hold target of release 1.2, +5 ps at both levels and in flat timing, is
 met in the tile only. Each repair round at the top left every endpoint at 9
 ps or more by its own estimate, and a scan link between register-block flops
 whose clocks arrive 63 to 69 ps apart at FF then read less after the
-round's routing and extraction. A fourth round was not tried.
+round's routing and extraction. A fourth round was not tried; section 7
+gives the cause and the change that closed the margin in run 32.
 
 6.3 Release Runs
 ----------------
@@ -355,3 +357,165 @@ each::
 
     GATE BIST SDF PASS: BIST_RESULT 00010000 at 0.943 ns
     GATE BIST SDF PASS: BIST_RESULT 000100ff at 0.943 ns
+
+7 Hold at the Top and the Clean Build (Runs 31 and 32)
+======================================================
+
+7.1 Cause
+---------
+
+Each repair round after routing buffers the clock pin of any flop above
+55 ps of clock slew at SS, then repairs hold to 9 ps on the same timing
+graph. The new buffer's input and output wires do not exist until the round
+routes them, and the repair times the buffer without them, so the flop's
+clock reads early and the hold checks into that flop read too well. Run 31's
+three worst hold endpoints after the third round were the three flops that
+the round itself had buffered (``merge_count_q[57]``, ``[60]`` and ``[43]`` at
++2.4, +3.4 and +8.9 ps); every other endpoint read +8.1 ps or more. A
+session on run 31's second-round layout (``7_4_eco.odb`` and its SPEF) that
+inserted the same five buffers read the path into ``merge_count_q[57]`` at
++13.3 ps, with the buffer at 18.9 ps and no wire after it; the routed
+layout clocks that flop through it in 29.2 ps and read +2.4 ps. The misses
+of run 10 (-8.1 ps) and of run 31's second round (-6.7 ps at
+``data_q[116]``) were on flops buffered by their own round as well.
+
+7.2 Change
+----------
+
+``flow/common/eco.tcl`` now gives the flops behind each round's new
+clock-pin buffers a hold uncertainty of ``ECO_CLOCK_BUFFER_HOLD`` (28 ps: the
+constraints' 8 ps and 20 ps for the unrouted wires, above the 10.9 to
+15.8 ps that runs 10 and 31 lost) for that round's repair only (commit
+7395e8e). The setting lives in the round's session, and no mode's SDC or
+view carries it.
+
+The third round was run again with the change on run 31's second-round
+layout, in a scratch folder at four threads. It inserted 20 hold buffers in
+place of 12 and routed 43 nets again. On its extracted layout, read with
+the constraints' own uncertainty, hold between registers is +8.2 ps at FF
+(``pix_data[29]`` to ``pix_data[19]``, a flop that the first round had
+buffered), and the three flops of the change read +21.8 ps or more; setup
+is +16.2 ps at SS.
+
+The round's own report after routing is still written in the session that
+holds those flops to 28 ps, so it reads them 20 ps lower than sign-off does
+(+1.8 ps at ``merge_count_q[57]`` in the scratch run). This affects the
+stage's report only, not its database.
+
+7.3 Clean Build (Run 32)
+------------------------
+
+Run 32 is a ``make signoff`` of commit 7395e8e in a new folder with an
+empty ``build/`` and the lock beside it, on twelve threads, with
+``SIGNOFF_FLAGS=--record``, in one sequence from synthesis to the own
+checks. Its stages up to the top's detailed routing read the same as run
+31's (the tile's round buffered no clock pin, and the top's routed layout
+read -40.2 ps of setup and -12.8 ps of hold with the port margins, as in
+run 31). The flow's hold at FF after each top round, read with the
+constraints' uncertainty in the next round's session:
+
++---------------+---------+---------+------------------------------------------------+
+| After         | Run 31  | Run 32  | Worst endpoint in run 32                       |
++===============+=========+=========+================================================+
+| first round   | -9.2    | +6.1    |                                                |
++---------------+---------+---------+------------------------------------------------+
+| second round  | -6.7    | -7.6    | ``g_lane[4]`` append ``head_read_address[1]``  |
++---------------+---------+---------+------------------------------------------------+
+| third round   | +2.4    | +8.6    | ``g_lane[4]`` append ``head_read_address[3]``  |
++---------------+---------+---------+------------------------------------------------+
+
+The second round's miss is of another kind. Its slew repair put a buffer
+(``wire9121``) on the output net of ``u_port_register/data_q[251]``, which
+had driven 40.7 fF at 130.8 ps of slew (FF), and moved two of the net's
+five loads behind it. The round's hold repair then read every endpoint at
++9.3 ps or more. Routed, the net carries 13.4 fF, and the path through it to
+lane 4's append controller is 26 ps faster (-7.6 ps). The likely cause is
+the one of section 7.1: a net whose pins a round changes keeps the
+parasitics of its old wiring until the round routes it (the leaf net there
+read 44.1 fF after the change, against 46.8 fF before). The third round
+repaired the path with the routed wires. No guard for this case was added,
+and it remains a weakness of the repair rounds.
+
+7.4 Verdicts
+------------
+
+Both whole sign-off runs passed, and every own check after them, the power
+check included (``make signoff`` ended with exit status 0 after 16,616 s)::
+
+    SIGNOFF PASS oit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+    SIGNOFF PASS oit_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    FLOORPLAN CHECK PASSED
+    SCAN FLUSH oit_top PASS: 48 chains, 27057 flops, 852 shift cycles
+    GATE BIST PASS: bist and bist_fault on oit_top_8_final with oit_tile_8_final
+    RESET X CHECK netlist PASS: every output known at 119 samples in 96 clk_core cycles after release
+    FLAT TIMING PASS
+    SLVT SHARE PASS: at most 32% of the cells
+    DESIGN FIGURES PASS
+    POWER TARGETS PASS
+
+Sign-off's hold at the top is +8.6 ps at FF in every mode
+(``u_port_register/data_q[126]`` to lane 4's append ``head_read_address[3]``),
+and flat timing reads the same path. Setup at the top is +13.0 ps at SS
+(tile 7's ``scan_out[1]`` to the port ``scan_out[36]``) and +21.1 ps inside
+(``scan_in[12]`` to tile 2's ``scan_in[2]``). The tile's figures equal run
+31's. The power check read::
+
+    figure                               target  measured   run 19  change %  state
+    oit_tile power_mw                      9.46      5.81    10.51     -44.7  met
+    oit_top without the 16 SRAMs          84.00     56.01    93.37     -40.0  met
+    oit_top, Liberty SRAMs only          111.39     86.41   123.77     -30.2  reference
+    SRAMs, Liberty (estimate)                       71.27    71.25      +0.0
+    SRAMs, macro_mw (estimate)                      30.40    30.40      +0.0
+    oit_top power_mw                               157.69   195.02     -19.1
+
++--------------------------------+-------------------+-------------------+-------------------+
+| Figure                         | Run 19            | Run 31            | Run 32            |
++================================+===================+===================+===================+
+| tile setup at SS               | +18.7 ps          | +20.8 ps          | +20.8 ps          |
++--------------------------------+-------------------+-------------------+-------------------+
+| tile hold                      | +4.2 ps           | +12.3 ps          | +12.3 ps          |
++--------------------------------+-------------------+-------------------+-------------------+
+| top setup at SS                | +5.0 ps           | +18.1 ps          | +13.0 ps          |
++--------------------------------+-------------------+-------------------+-------------------+
+| top hold                       | +2.1 ps           | +2.4 ps           | +8.6 ps           |
++--------------------------------+-------------------+-------------------+-------------------+
+| flat timing, setup and hold    | +6.1 ps, +2.1 ps  | +16.0 ps, +2.4 ps | +13.8 ps, +8.6 ps |
++--------------------------------+-------------------+-------------------+-------------------+
+| tile data-pin slew at SS       | 78.6 ps           | 61.3 ps           | 61.3 ps           |
++--------------------------------+-------------------+-------------------+-------------------+
+| tile power                     | 10.51 mW          | 5.81 mW           | 5.81 mW           |
++--------------------------------+-------------------+-------------------+-------------------+
+| top power without the SRAMs    | 93.37 mW          | 56.02 mW          | 56.01 mW          |
++--------------------------------+-------------------+-------------------+-------------------+
+| top power                      | 195.02 mW         | 157.69 mW         | 157.69 mW         |
++--------------------------------+-------------------+-------------------+-------------------+
+| IR drop, tile and top VDD      | 0.29%, 1.37%      | 0.27%, 1.33%      | 0.27%, 1.33%      |
++--------------------------------+-------------------+-------------------+-------------------+
+| SLVT share, whole              | 22.6%             | 20.5%             | 20.5%             |
++--------------------------------+-------------------+-------------------+-------------------+
+| die area, tile and top (um2)   | 5,142.4, 74,145   | 5,142.4, 74,144.8 | 5,142.4, 74,144.8 |
++--------------------------------+-------------------+-------------------+-------------------+
+
+A scratch query of run 32's final databases counted the spare cells against
+the other standard cells, taps, fill and decap aside: 442 of 26,105 in the
+tile (1.69%) and 471 of 25,421 at the top (1.85%). At the spare stage the
+shares were 1.96% and 2.11%; the tree and the repairs add the rest.
+
+7.5 Release Runs
+----------------
+
+``signoff run --release`` ran on each level in a folder of its own, the
+tile's as soon as its whole run had passed and the top's after its own,
+beside the own checks::
+
+    SIGNOFF PASS oit_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS oit_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The release runs' ``record`` check compared every figure with
+``runs/signoff.csv`` as the whole runs had written it (18 of 18 items at the
+tile, 19 of 19 at the top); that file is committed after the release commit,
+with these records. The tile's release run took 31 minutes on three threads
+and the top's 54 minutes on six.
+
+The delayed BIST runs of section 6.4 were not repeated on run 32's
+netlists.

@@ -182,6 +182,22 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    |             |          | whole     |           |         |         |          |      |            |                      |
 |    |             |          | run, PASS |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 32 | 7395e8e     | oit_top  | third     | +16.2     | 0       | +8.2 FF |          |      |            | release_1_2.rst      |
+|    | (trial on   |          | repair    | (flow)    |         | (flow,  |          |      |            |                      |
+|    | run 31's    |          | round,    |           |         | between |          |      |            |                      |
+|    | second      |          | scratch   |           |         | regis-  |          |      |            |                      |
+|    | round)      |          |           |           |         | ters)   |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 32 | 7395e8e     | oit_tile | whole     | +20.8     | 0       | +12.3   | 0        | 0    | 3,367.4    | release_1_2.rst      |
+|    | (release    |          | run, PASS | (sign-    |         | FF      |          |      |            |                      |
+|    | build)      |          |           | off)      |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 32 | 7395e8e     | oit_top  | third     | +13.0     | 0       | +8.6    | 0        | 0    | 3,396.2    | release_1_2.rst      |
+|    | (release    |          | repair    | (sign-    |         | FF      |          |      |            |                      |
+|    | build)      |          | round,    | off)      |         |         |          |      |            |                      |
+|    |             |          | whole     |           |         |         |          |      |            |                      |
+|    |             |          | run, PASS |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

@@ -19,19 +19,19 @@ oit_top,bench_append_stall_cycles,0
 oit_top,bench_resolve_cycles,287
 oit_top,bench_resolve_end_ns,820
 oit_top,bench_resolve_start_ns,549
-oit_top,cell_area_um2,3395.86
+oit_top,cell_area_um2,3396.18
 oit_top,core_area_um2,72895.3
 oit_top,die_area_um2,74144.8
 oit_top,excepted_endpoints,1436
 oit_top,exceptions,18
-oit_top,hold_slack_ns,0.002428
+oit_top,hold_slack_ns,0.008631
 oit_top,max_delays_ns,4.943
 oit_top,period_ns,0.943
-oit_top,power_mw,157.694
-oit_top,setup_slack_ns,0.018135
+oit_top,power_mw,157.687
+oit_top,setup_slack_ns,0.012971
 oit_top,synth_cells,21410
 oit_top,timed_endpoints,24761
-oit_top,wire_length_um,312452
+oit_top,wire_length_um,312352
 oit_top_eco,bench_append_stall_cycles,0
 oit_top_eco,bench_resolve_cycles,287
 oit_top_eco,bench_resolve_end_ns,820

@@ -10,7 +10,7 @@ timing in every mode and for static IR drop under a power-virus workload.
 
 <img src="runs/oit_top_units.png" width="320" alt="oit_top routed: eight tiles in two columns beside the spine of macros and lane logic, cells coloured by unit">
 
-*The routed top of release 1.2 (run 31 of *Flow Runs*), cells coloured by unit: tiles left and
+*The routed top of release 1.2 (run 32 of *Flow Runs*), cells coloured by unit: tiles left and
 right, the spine of node banks, head tables and lane logic between them, ports on the south edge,
 spare cells in olive.*
 
@@ -27,61 +27,62 @@ three rounds. The records are *Run Record: Power Recovery* (where the power goes
 its result), *Run Record: Release 1.2 Base, the Folded Change*, *Run Record: Hold Margins, Tile
 Pin Slew and the Spare Mix* and *Run Record: Release 1.2, Power Recovery* (the builds).
 
-Release 1.2 is commit 30cae7e, built by run 31 and signed off at both levels: SIGNOFF PASS at
-`oit_tile` and `oit_top` in their whole runs and in `signoff run --release` (29 and 31 checks),
-with every own check passing, the power check included (verdict lines in
-`runs/release_1_2_signoff.txt`). Run 31 started as a clean `make signoff` of b1c7004 in a new
-folder with an empty `build/`. Its tile failed sign-off's `sdc` check, since the tile's sign-off
-configuration did not yet give the scan inputs the minimum that its constraints set, and its top
-missed hold by 6.7 ps after the second repair round. Commit 30cae7e fixed both, and the same folder
-continued at that commit: make redid the top's third repair round and every step after it, and
-sign-off ran again on both levels and the own checks on the final layout. The stages before were
-kept because their committed inputs are unchanged. A build of 30cae7e from an empty folder has not
-been run (*Run Record: Release 1.2, Power Recovery*, section 6).
+Release 1.2 is commit 7395e8e, built by run 32: one clean `make signoff` in a new folder with an
+empty `build/` and the lock beside it, on twelve threads, in one sequence from synthesis to the own
+checks. It ended in SIGNOFF PASS at `oit_tile` (28 checks) and `oit_top` (30 checks), with every
+own check passing, the power check included. `signoff run --release` then passed at both levels
+(29 and 31 checks). The verdict lines are in `runs/release_1_2_signoff.txt`, and the record is
+*Run Record: Release 1.2, Power Recovery*, section 7.
+
+Commit 7395e8e differs from run 31's commit 30cae7e in the flow only in the repair rounds after
+routing (besides the run labels of the pictures and documents). The flops behind a round's new clock-pin buffers are repaired to 20 ps more hold uncertainty, because
+the repair times those buffers without their wires. In run 31 that cost the top its hold margin
+(+2.4 ps). Run 31 is kept as a record (section 6 of that record), and its sign-off lines are in
+`runs/release_1_2_run_31_signoff.txt`.
 
 Both power targets are met: the tile draws 5.81 mW in the virus window (-44.7%), and the top
-without its SRAMs 56.02 mW (-40.0%). One target is missed: the hold slack at the top and in flat
-timing is +2.4 ps, against the +5 ps that release 1.2 asks (the tile has +12.3 ps).
+without its SRAMs 56.02 mW (-40.0%). Hold is +8.6 ps at the top and +12.3 ps in the tile, against
+the +5 ps that release 1.2 asks.
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. Release 1.2's figures come from run 31
-(commit 30cae7e, see above). Slack figures are sign-off's, on the extracted layout with 5% OCV and
+Each figure names the commit and the run that produced it. Release 1.2's figures come from run 32
+(commit 7395e8e, see above). Slack figures are sign-off's, on the extracted layout with 5% OCV and
 28 ps setup uncertainty, unless marked otherwise. Figures of the top that involve the SRAMs rest
 on their typical-only views with a 10% derate and are estimates. Release 1.1.1's figures are in
 the run table (*Flow Runs*, run 19), and release 1.0's under run 13.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +20.8 ps (inside the insertion unit) | run 31 | met, signed off (SIGNOFF PASS) |
-| Hold, `oit_tile` | +5 ps or more at every corner (release 1.2) | +12.3 ps at FF (slot store from the working array) | run 31 | met, signed off |
-| Core clock, setup, `oit_top` | 943 ps at SS with OCV, every mode | +18.1 ps (`scan_in[12]` to tile 2's `scan_in[2]`), func and bist; shift +418 ps | run 31 | met, signed off (SIGNOFF PASS) |
-| Hold, `oit_top` | +5 ps or more at every corner (release 1.2) | +2.4 ps at FF (a scan link in the register block, `merge_count_q[40]` to `merge_count_q[57]`), every mode | run 31 | no negative slack and signed off; the +5 ps target is missed |
-| Flat timing, top with eight tiles | no negative slack; hold +5 ps or more (release 1.2) | every mode passes at SS, TT and FF: setup +16.0 ps (func and bist, SS), hold +2.4 ps (FF, the same link), +7.7 ps (TT), +17.7 ps (SS) | run 31, `make flat-timing` | setup met; the +5 ps hold target is missed |
-| Power, `oit_tile`, virus window | at most 9.46 mW (10% below run 19's 10.51 mW) | 5.81 mW (-44.7%) | run 31, `make power-check` | met |
-| Power, `oit_top` without the 16 SRAMs | at most 84.0 mW (10% below run 19's 93.37 mW) | 56.02 mW (-40.0%); with the SRAM estimates counted as tile power, as in the release's request, 86.42 mW against 111.39 mW | run 31, `make power-check` | met |
-| SRAM power (estimate, typical-only views) | reported beside the top | 101.67 mW: 71.27 mW from the views and 30.40 mW of the specification's estimates; the whole top draws 157.69 mW (run 19: 195.02 mW) | run 31 | measured |
-| Clock-pin slew | 60 ps at typical | tile 46.3 ps; top 34.8 ps (49.1 ps at SS) | run 31, `make design-figures` | met |
-| Tile data-pin slew | at most 72 ps at SS (release 1.2) | 61.3 ps (tile 2's `scan_in[1]`) | run 31, `make design-figures` | met |
-| Clock skew and insertion | within the port budgets | tile 62.4 ps skew, 251.1 ps insertion; top 178.1 ps skew, 569.3 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 31, `make design-figures` | measured |
-| Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.27%; top 1.33% VDD, 1.27% VSS; summed 1.60% VDD (estimate, typical-only SRAM views) | run 31, `make ir-report` | met |
+| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +20.8 ps (inside the insertion unit) | run 32 | met, signed off (SIGNOFF PASS) |
+| Hold, `oit_tile` | +5 ps or more at every corner (release 1.2) | +12.3 ps at FF (slot store from the working array) | run 32 | met, signed off |
+| Core clock, setup, `oit_top` | 943 ps at SS with OCV, every mode | +13.0 ps (tile 7's `scan_out[1]` to the port `scan_out[36]`), func and bist; +21.1 ps inside (`scan_in[12]` to tile 2's `scan_in[2]`); shift +416.5 ps | run 32 | met, signed off (SIGNOFF PASS) |
+| Hold, `oit_top` | +5 ps or more at every corner (release 1.2) | +8.6 ps at FF (`u_port_register/data_q[126]` to lane 4's append `head_read_address[3]`), every mode | run 32 | met, signed off (run 31: +2.4 ps) |
+| Flat timing, top with eight tiles | no negative slack; hold +5 ps or more (release 1.2) | every mode passes at SS, TT and FF: setup +13.8 ps (func and bist, SS), hold +8.6 ps (FF, the same path), +17.5 ps (TT), +26.5 ps (SS) | run 32, `make flat-timing` | met |
+| Power, `oit_tile`, virus window | at most 9.46 mW (10% below run 19's 10.51 mW) | 5.81 mW (-44.7%) | run 32, `make power-check` | met |
+| Power, `oit_top` without the 16 SRAMs | at most 84.0 mW (10% below run 19's 93.37 mW) | 56.01 mW (-40.0%); with the SRAM estimates counted as tile power, as in the release's request, 86.41 mW against 111.39 mW | run 32, `make power-check` | met |
+| SRAM power (estimate, typical-only views) | reported beside the top | 101.67 mW: 71.27 mW from the views and 30.40 mW of the specification's estimates; the whole top draws 157.69 mW (run 19: 195.02 mW) | run 32 | measured |
+| Clock-pin slew | 60 ps at typical | tile 46.3 ps; top 34.8 ps (49.1 ps at SS) | run 32, `make design-figures` | met |
+| Tile data-pin slew | at most 72 ps at SS (release 1.2) | 61.3 ps (tile 2's `scan_in[1]`) | run 32, `make design-figures` | met |
+| Clock skew and insertion | within the port budgets | tile 62.4 ps skew, 251.1 ps insertion; top 175.2 ps skew, 558.7 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 32, `make design-figures` | measured |
+| Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.27%; top 1.33% VDD, 1.27% VSS; summed 1.60% VDD (estimate, typical-only SRAM views) | run 32, `make ir-report` | met |
 | SRAM power drawn in sign-off | 3.0 mW per node bank, 0.8 mW per head table (estimates) | 3.05 mW per node bank, 5.86 mW per head table | run 8, *Feijoa-OIT Specification*, section 8.3 | grid sized for the drawn power |
-| DRC, LVS, routing | clean | tile and top: 0 router violations, drc, lvs and routing pass | run 31 | met |
-| Clock domain crossings | every crossing listed and checked | top 10 of 10 items pass | run 31 | met |
-| Tile size | about 24,000 cells (at most 48,000) | 23,325 cells at `SORT_DEPTH` 12 | run 31 | met |
-| Top size | about 13,000 cells planned (at most 26,000) | 21,410 cells | run 31 | over the plan, under the limit; reason in the specification, section 8.2 |
-| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,144.8 um2 | run 31 | met |
-| Scan chains | at most 600 flops, one clock each, flushed | tile 5 chains of 595 and 596 flops (2,979); top 48 chains, 27,057 flops, all flushed; spare flops on no chain | run 31, `make gatesim` | met |
-| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass | run 31, `make gatesim` | met |
-| BIST with extracted delays | at 943 ps | passes with SS delays in Icarus (`BIST_RESULT 00010000`), and with a stuck bit planted in every node bank reports exactly those (`000100ff`); no timing checks run, so the at-speed claim rests on the bist mode's static timing | run 31's netlists, `make gatesim-bist-sdf` and `gatesim-bist-sdf-fault` (69 minutes each, not in own-checks) | met |
-| No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 31, `make gatesim` | met |
-| SLVT share | at most 32% of cells, and no higher than release 1.1.1's 22.6% | tile 20.6%, top 20.0%, whole 20.5% (spares aside) | run 31, `make slvt-share` | met |
-| Spare cells | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.96%); top 471 (2.11%), 15 NAND2 within 12 um of the registers that release 1.1's change list changes, where it needs 12 | run 31, spare stage after global placement | met |
-| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 31 | met |
-| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 31 | met |
-| Coverage | 90% of lines and branches | top 99.4% lines, 99.2% branches; tile 100% and 100% | run 31 | met |
-| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20) | run 31 | met |
-| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 31 | met |
+| DRC, LVS, routing | clean | tile and top: 0 router violations, drc, lvs and routing pass | run 32 | met |
+| Clock domain crossings | every crossing listed and checked | top 10 of 10 items pass | run 32 | met |
+| Tile size | about 24,000 cells (at most 48,000) | 23,325 cells at `SORT_DEPTH` 12 | run 32 | met |
+| Top size | about 13,000 cells planned (at most 26,000) | 21,410 cells | run 32 | over the plan, under the limit; reason in the specification, section 8.2 |
+| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,144.8 um2 | run 32 | met |
+| Scan chains | at most 600 flops, one clock each, flushed | tile 5 chains of 595 and 596 flops (2,979); top 48 chains, 27,057 flops, all flushed; spare flops on no chain | run 32, `make gatesim` | met |
+| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass | run 32, `make gatesim` | met |
+| BIST with extracted delays | at 943 ps | passes with SS delays in Icarus (`BIST_RESULT 00010000`), and with a stuck bit planted in every node bank reports exactly those (`000100ff`); no timing checks run, so the at-speed claim rests on the bist mode's static timing | run 31's netlists, `make gatesim-bist-sdf` and `gatesim-bist-sdf-fault` (69 minutes each, not in own-checks); not run on run 32's | met on run 31 |
+| No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 32, `make gatesim` | met |
+| SLVT share | at most 32% of cells, and no higher than release 1.1.1's 22.6% | tile 20.6%, top 20.0%, whole 20.5% (spares aside) | run 32, `make slvt-share` | met |
+| Spare cells | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.96%); top 471 (2.11%), 15 NAND2 within 12 um of the registers that release 1.1's change list changes, where it needs 12. Of the final layouts' standard cells (taps, fill and decap aside) 1.69% and 1.85% | run 32, spare stage after global placement; final shares by a scratch query of the final databases | met |
+| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 32 | met |
+| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 32 | met |
+| Coverage | 90% of lines and branches | top 99.4% lines, 99.2% branches; tile 100% and 100% | run 32 | met |
+| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20) | run 32 | met |
+| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 32 | met |
 | Base: release 1.1's change in the RTL | lock check passes, ECO stages off the default path | `tb/` equals the lock; `make ci` passes | runs 21 and 22, CI | done |
 
 ## Earlier releases
@@ -110,20 +111,22 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
 
 ## Open items
 
-- The hold slack at the top and in flat timing is +2.4 ps at FF, against release 1.2's +5 ps.
-  Each repair round after routing left every endpoint at 9 ps or more by its own estimate, yet
-  after its routing and extraction a scan link between two flops of the register blocks, whose
-  clock arrivals differ by 63 to 69 ps at FF, read less (run 31: -9.2, -6.7 and +2.4 ps after the
-  three rounds). A fix needs less local skew in the register blocks, or a last hold-only round
-  that keeps the clock wires, and a new build.
-- Run 31 is not one clean `make signoff` of the release commit. It began at b1c7004 and continued
-  at 30cae7e in the same folder (see above). A build of 30cae7e in a new, empty folder has not run.
+- The repair rounds after routing time every net whose pins they change with its old parasitics
+  until they route it. For the flops behind a round's own clock-pin buffers a 20 ps hold margin
+  now covers this (run 32). Other split nets are not guarded: in run 32 the second round's slew
+  buffer shortened a net and left lane 4's append controller at -7.6 ps of hold, which the third
+  round repaired. A round's own report after routing still holds those flops to its 28 ps, so it
+  reads them 20 ps lower than sign-off does (*Run Record: Release 1.2, Power Recovery*, section 7).
+- The delayed BIST (`make gatesim-bist-sdf` and `gatesim-bist-sdf-fault`) ran on run 31's final
+  netlists, not on run 32's.
 - The tile's scan inputs now take a 28 ps hold budget, which sign-off's top-level timing checks
-  through the tile's views. The top's scan-input paths are still its worst setup paths (+18.1 ps),
-  because the top counts their 50% outside budget from its own registers, which its tree clocks
-  later than the tiles' flops (*Run Record: Release 1.2, Power Recovery*, section 5).
-- The spare-cell figures are counted at the spare stage after global placement (run 31), not on
-  the final layout.
+  through the tile's views. The top's scan paths to and from the tiles are still its worst setup
+  paths (+13.0 ps out of tile 7, +21.1 ps into tile 2), because the top counts their 50% outside
+  budget from its own registers, which its tree clocks later than the tiles' flops (*Run Record:
+  Release 1.2, Power Recovery*, section 5).
+- The spare-cell shares of about 2% are counted at the spare stage after global placement. On
+  the final layouts of run 32 the spares are 1.69% (tile) and 1.85% (top) of the standard cells,
+  since the tree and the repairs add cells after that stage.
 - The power check is not a `[[fault]]` of a sign-off configuration, because it reads the top's own
   whole run, which does not exist while that run plants its faults. Its bad inputs were run by
   hand (*Run Record: Own Checks on Bad Inputs*, section 9).
@@ -139,7 +142,7 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
 - Release 1.1.1's derivation of a change list still follows the lengths of the fixed file names
   that Yosys reads, so a later change can give another list, which the check then stops on.
   Release 1.1's own build (5c133b1) derives its patch from files named by their full path.
-- runs/signoff.csv holds run 31's figures for `oit_tile` and `oit_top`. Its `oit_top_eco` rows
+- runs/signoff.csv holds run 32's figures for `oit_tile` and `oit_top`. Its `oit_top_eco` rows
   are release 1.1.1's patched top (run 19), whose configuration release 1.2 no longer builds.
 
 ## Repository
