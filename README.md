@@ -35,14 +35,14 @@ own check passing, the power check included. `signoff run --release` then passed
 *Run Record: Release 1.2, Power Recovery*, section 7.
 
 Commit 7395e8e differs from run 31's commit 30cae7e in the flow only in the repair rounds after
-routing (besides the run labels of the pictures and documents). The flops behind a round's new clock-pin buffers are repaired to 20 ps more hold uncertainty, because
-the repair times those buffers without their wires. In run 31 that cost the top its hold margin
-(+2.4 ps). Run 31 is kept as a record (section 6 of that record), and its sign-off lines are in
+routing (besides the run labels of the pictures and documents). The flops behind a round's new
+clock-pin buffers are repaired to 20 ps more hold uncertainty, because the repair times those
+buffers without their wires. In run 31 that cost the top its hold margin (+2.4 ps). Run 31 is kept as a record (section 6 of that record), and its sign-off lines are in
 `runs/release_1_2_run_31_signoff.txt`.
 
 Both power targets are met: the tile draws 5.81 mW in the virus window (-44.7%), and the top
-without its SRAMs 56.02 mW (-40.0%). Hold is +8.6 ps at the top and +12.3 ps in the tile, against
-the +5 ps that release 1.2 asks.
+without its SRAMs 56.01 mW (-40.0%). Hold is +8.6 ps at the top and +12.3 ps in the tile, against
+the +5 ps that release 1.2 asks, and flat timing reads +8.6 ps as well.
 
 ## Targets and measured results
 
