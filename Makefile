@@ -78,9 +78,13 @@ TILE_RES   := $(call results,$(TILE))
 TILE_ST    := $(call stages,$(TILE))
 TILE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/oit_tile.json"))["files"]))')
 TILE_SDC   := constraints/oit_tile_func.sdc
+
+# The core clock period, read by the SDCs, synthesis, the design files and
+# the delayed BIST
+PERIOD_FILE := constraints/core_period.tcl
 TILE_CHAINS := $(shell sed -n 's/.*TILE_SCAN_CHAINS *= *\([0-9]*\);/\1/p' rtl/oit_pkg.sv)
 
-$(TILE_RES)/1_synth.odb: $(call src,$(TILE_RTL)) $(call src,flow/oit_tile/config.mk)
+$(TILE_RES)/1_synth.odb: $(call src,$(TILE_RTL)) $(call src,flow/oit_tile/config.mk $(PERIOD_FILE))
 	@mkdir -p $(TILE_ST)
 	/usr/bin/time -f "1_synth.odb %e s" -a -o $(TILE_ST)/times.txt $(call orfs,$(TILE)) synth
 
@@ -89,7 +93,7 @@ $(TILE_ST)/vars.tcl: $(call src,flow/oit_tile/config.mk)
 	$(call orfs,$(TILE)) vars
 	cp $(call work,$(TILE))/objects/asap7/$(TILE)/base/vars.tcl $@
 
-$(TILE_ST)/2_floorplan.odb: $(TILE_RES)/1_synth.odb $(TILE_ST)/vars.tcl $(call src,$(TILE_SDC)) $(call src,flow/oit_tile/floorplan.tcl) $(call src,flow/common/load.tcl)
+$(TILE_ST)/2_floorplan.odb: $(TILE_RES)/1_synth.odb $(TILE_ST)/vars.tcl $(call src,$(TILE_SDC) $(PERIOD_FILE)) $(call src,flow/oit_tile/floorplan.tcl) $(call src,flow/common/load.tcl)
 	$(call stage,$(TILE),flow/oit_tile/floorplan.tcl,$@)
 
 $(TILE_ST)/3_pdn.odb: $(TILE_ST)/2_floorplan.odb $(call src,flow/oit_tile/pdn.tcl)
@@ -120,7 +124,7 @@ $(TILE_ST)/5_4_place.odb: $(TILE_ST)/5_3_spares.odb $(call src,flow/common/place
 # with the typical one.
 TILE_VIEWS := $(call work,$(TILE))/views
 
-$(TILE_VIEWS)/oit_tile_%.lib: $(TILE_ST)/8_final.odb $(call src,flow/oit_tile/views.tcl) $(call src,flow/common/input_checks.tcl) $(call src,$(TILE_SDC))
+$(TILE_VIEWS)/oit_tile_%.lib: $(TILE_ST)/8_final.odb $(call src,flow/oit_tile/views.tcl) $(call src,flow/common/input_checks.tcl) $(call src,$(TILE_SDC) $(PERIOD_FILE))
 	$(call stage,$(TILE),flow/oit_tile/views.tcl,$@,VIEW_CORNER=$* VIEW_ODB=$< VIEW_SPEF=$(TILE_ST)/8_final.spef VIEW_LIB=$@ VIEW_LEF=$(TILE_VIEWS)/oit_tile.lef)
 
 $(TILE_VIEWS)/oit_tile.lef: $(TILE_VIEWS)/oit_tile_typical.lib
@@ -227,7 +231,7 @@ TOP_SDC    := constraints/oit_top_func.sdc
 
 # The tile is a black box in synthesis, so the own stages start from the
 # Yosys netlist and link it with the tile's views, not from ORFS's database.
-$(TOP_RES)/1_2_yosys.v: $(call src,$(TOP_RTL)) $(call src,flow/oit_top/config.mk)
+$(TOP_RES)/1_2_yosys.v: $(call src,$(TOP_RTL)) $(call src,flow/oit_top/config.mk $(PERIOD_FILE))
 	@mkdir -p $(TOP_ST)
 	/usr/bin/time -f "1_2_yosys.v %e s" -a -o $(TOP_ST)/times.txt $(call orfs,$(TOP)) $@
 
@@ -247,7 +251,7 @@ $(TOP_ST)/vars.tcl: $(call src,flow/oit_top/config.mk)
 TOP_BLOCKS := BLOCK_LEFS=$(TILE_VIEWS)/oit_tile.lef BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_slow.lib \
               BLOCK_LIBS_SLOW=$(TILE_VIEWS)/oit_tile_slow.lib BLOCK_LIBS_FAST=$(TILE_VIEWS)/oit_tile_fast.lib
 
-$(TOP_ST)/2_floorplan.odb: $(TOP_ST)/1_synth.v $(TOP_ST)/vars.tcl $(call src,$(TOP_SDC)) $(TILE_VIEWS)/oit_tile.lef $(TILE_VIEWS)/oit_tile_slow.lib $(call src,flow/oit_top/floorplan.tcl) $(call src,flow/common/load.tcl)
+$(TOP_ST)/2_floorplan.odb: $(TOP_ST)/1_synth.v $(TOP_ST)/vars.tcl $(call src,$(TOP_SDC) $(PERIOD_FILE)) $(TILE_VIEWS)/oit_tile.lef $(TILE_VIEWS)/oit_tile_slow.lib $(call src,flow/oit_top/floorplan.tcl) $(call src,flow/common/load.tcl)
 	$(call stage,$(TOP),flow/oit_top/floorplan.tcl,$@,SYNTH_NETLIST=$< $(TOP_BLOCKS))
 
 $(TOP_ST)/3_pdn.odb: $(TOP_ST)/2_floorplan.odb $(call src,flow/oit_top/pdn.tcl)
@@ -518,7 +522,7 @@ $(HANDOFF)/oit_top_%.lib: $(TOP_FINAL).odb $(TILE_VIEWS)/oit_tile_%.lib $(call s
 
 $(HANDOFF)/oit_top.lef $(HANDOFF)/oit_top.v $(HANDOFF)/oit_top.spef: $(HANDOFF)/oit_top_typical.lib
 
-$(HANDOFF)/oit_top_%.sdc: $(TOP_FINAL).odb $(call src,flow/common/handoff.tcl) $(call src,$(SDC_bist)) $(call src,$(SDC_shift))
+$(HANDOFF)/oit_top_%.sdc: $(TOP_FINAL).odb $(call src,flow/common/handoff.tcl) $(call src,$(SDC_bist) $(SDC_shift) $(PERIOD_FILE))
 	$(call stage,$(TOP),flow/common/handoff.tcl,$@,$(HANDOFF_TOP) HANDOFF_CORNER=typical \
 	  HANDOFF_BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_typical.lib HANDOFF_MODE=$* HANDOFF_SDC="$(SDC_$*)")
 
@@ -551,7 +555,7 @@ TILE_MODES      := func shift
 TILE_SDC_func   := constraints/oit_tile_func.sdc constraints/oit_tile_scan_off.sdc
 TILE_SDC_shift  := constraints/oit_tile_shift.sdc
 
-$(HANDOFF)/oit_tile_%.sdc: $(TILE_ST)/8_final.odb $(call src,flow/common/handoff.tcl) $(call src,$(TILE_SDC_func)) $(call src,$(TILE_SDC_shift))
+$(HANDOFF)/oit_tile_%.sdc: $(TILE_ST)/8_final.odb $(call src,flow/common/handoff.tcl) $(call src,$(TILE_SDC_func) $(TILE_SDC_shift) $(PERIOD_FILE))
 	$(call stage,$(TILE),flow/common/handoff.tcl,$@,HANDOFF_ODB=$< HANDOFF_SPEF=$(TILE_ST)/8_final.spef HANDOFF_DIR=$(HANDOFF) \
 	  HANDOFF_CORNER=typical HANDOFF_MODE=$* HANDOFF_SDC="$(TILE_SDC_$*)")
 
@@ -658,7 +662,7 @@ power-check:
 # Each level's function checks run in a folder of their own, beside the tile
 # flow, which takes its own four threads. Coverage runs from RTL freeze on.
 # An open metal-only change (ECO_NAME) adds its patched top's checks.
-ci: ci-function ci-flow ci-early ci-eco-list coverage equivalence
+ci: check-design-period ci-function ci-flow ci-early ci-eco-list coverage equivalence
 
 coverage: $(if $(ECO_NAME),$(ECO_SRC)/applied)
 
@@ -680,6 +684,16 @@ ci-early: $(TILE_ST)/5_2_stitch.odb $(TOP_ST)/1_synth.v $(if $(ECO_NAME),$(ECO_S
 # with two pins of one gate swapped must fail. Release 1.2 has no change
 # list of its own, so the check runs on release 1.1's, kept as a test input.
 ECO_LIST_CASE := tests/cases/eco_list_release_1_1.txt
+
+# The design files carry the core period for sign-off's bench and timing
+# checks. They are written by scripts/design_period.py from the period file
+# and committed, and CI stops when they differ from it.
+.PHONY: design-period check-design-period
+design-period:
+	python3 scripts/design_period.py
+
+check-design-period:
+	python3 scripts/design_period.py --check
 
 .PHONY: ci-eco-list
 ci-eco-list: $(call src,$(ECO_LIST_CASE) eco/compare.py tests/cases/eco_list_pins_swapped.py)

@@ -19,7 +19,9 @@ set_timing_derate -late  1.05 -net_delay
 # clk_core
 # ----------------------------------------------------------------------------
 
-set core_period 943
+# The period file is named from the project's root, where the flow and
+# sign-off read every SDC.
+source constraints/core_period.tcl
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
@@ -74,8 +76,8 @@ set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $test_inputs
 set_input_delay {*}$outside -min 0                            [get_ports scan_en]
 
-# Each scan input arrives from the top's own port at least 28 ps (3% of the
-# period) after the tile's mean clock arrival. The top's port budgets count
+# Each scan input arrives from the top's own port at least 28 ps after the
+# tile's mean clock arrival, at any period. The top's port budgets count
 # from the top's registers, and its tree clocks them after the tiles' flops
 # (run 29 at FF: the top's mean at 287.8 ps), and each port has its own
 # input buffer and wire ahead of the tile pin. With a minimum of 0 the tile

@@ -26,8 +26,10 @@ if {[llength $typical_only] > 0} {
 # Clocks
 # ----------------------------------------------------------------------------
 
-set core_period 943
-set reg_period  4000
+# The period file is named from the project's root, where the flow and
+# sign-off read every SDC.
+source constraints/core_period.tcl
+set reg_period 4000
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg  -period $reg_period  [get_ports clk_reg]

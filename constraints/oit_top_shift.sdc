@@ -107,7 +107,8 @@ set_output_delay {*}$reg_outside -min 0                             $reg_outputs
 
 # Each chain stays in one clock domain, so shifting crosses no domain. The
 # bound of the functional mode is kept for any path that still does.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+source constraints/core_period.tcl
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

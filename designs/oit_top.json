@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.87,
+      "target_ns": 0.87
     },
     {
       "port": "clk_reg",

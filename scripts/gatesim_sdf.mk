@@ -6,7 +6,7 @@
 # Read after gatesim.mk, whose netlists, folders and macro models it uses.
 GATESIM_SDF           := $(GATESIM)/sdf_$(GATESIM_TOP)
 GATESIM_SDF_CORNER    ?= slow
-GATESIM_SDF_PERIOD    ?= 0.943
+GATESIM_SDF_PERIOD    ?= $(shell awk '$$1 == "set" && $$2 == "core_period" {printf "%.3f", $$3 / 1000}' constraints/core_period.tcl)
 GATESIM_SDF_THREADS   ?= 2
 GATESIM_SDF_TOP_SPEF  ?= $(GATESIM_TOP_ODB:.odb=.spef)
 GATESIM_SDF_TILE_SPEF ?= $(GATESIM_TILE_ODB:.odb=.spef)

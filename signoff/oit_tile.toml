@@ -24,6 +24,17 @@ name = "shift"
 sdc  = ["constraints/oit_tile_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The limits bound the period from above only, and the top times the tile
+# through views that carry none, so each level holds its own SDC to the
+# 1.15 GHz grade.
+[[goal]]
+figure = "period_ns"
+max    = 0.870
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 
@@ -77,12 +88,13 @@ output_pct = [0, 50]
 
 # The scan inputs come only from the top's own ports, through an input
 # buffer and a wire, and the top's registers are clocked after the tiles'
-# flops, so they arrive at least 28 ps (3%) after the tile's mean. The top's
-# sign-off checks that at the tile pins.
+# flops, so they arrive at least 28 ps after the tile's mean. The top's
+# sign-off checks that at the tile pins. The hold budget stays 28 ps at any
+# period, and 3.3% of 870 ps (28.7 ps) is the least entry that holds it.
 [[timing.port]]
 name       = "scan_in*"
 modes      = ["func"]
-input_pct  = [3, 50]
+input_pct  = [3.3, 50]
 
 [[timing.port]]
 name       = "*"
@@ -154,3 +166,9 @@ build   = "openroad -no_init -exit tests/cases/scan_enable_tied.tcl"
 command = "make gatesim-scan-tile"
 says    = "SCAN FLUSH oit_tile FAIL"
 needs   = ["build/oit_tile/stages/8_final.odb"]
+
+[[fault]]
+name    = "design_period_stale"
+build   = "python3 tests/cases/design_period_stale.py"
+command = "python3 scripts/design_period.py --check"
+says    = "DESIGN PERIOD FAIL"

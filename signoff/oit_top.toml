@@ -12,6 +12,17 @@ odb   = "build/oit_top/stages/8_final.odb"
 gds   = "build/oit_top/stages/8_final.gds"
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The limits bound the period from above only, and the top times the tile
+# through views that carry none, so each level holds its own SDC to the
+# 1.15 GHz grade.
+[[goal]]
+figure = "period_ns"
+max    = 0.870
+
+# ----------------------------------------------------------------------------
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 

@@ -24,10 +24,10 @@ export ASAP7_USE_VT            = LVT SLVT
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_CLOCK_PERIOD_IN_PS  = 943
+export ABC_CLOCK_PERIOD_IN_PS  = $(shell sed -n 's/^set core_period \([0-9]*\)$$/\1/p' $(PROJECT_ROOT)/constraints/core_period.tcl)
 
 # Plain gates in place of the stock full-adder map, and no ABC pass inside
-# Yosys's synth, to keep the blend multipliers fast enough for 943 ps.
+# Yosys's synth, to keep the blend multipliers fast enough for the core clock.
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 

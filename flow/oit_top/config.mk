@@ -27,7 +27,7 @@ export SYNTH_HIERARCHICAL      = 1
 # Every module keeps its hierarchy: the size threshold cannot price the
 # black-box tile, and flat synthesis would merge equal registers of lanes.
 export SYNTH_MINIMUM_KEEP_SIZE =
-export ABC_CLOCK_PERIOD_IN_PS  = 943
+export ABC_CLOCK_PERIOD_IN_PS  = $(shell sed -n 's/^set core_period \([0-9]*\)$$/\1/p' $(PROJECT_ROOT)/constraints/core_period.tcl)
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 
