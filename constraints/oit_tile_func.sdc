@@ -19,9 +19,13 @@ set_timing_derate -late  1.05 -net_delay
 # clk_core
 # ----------------------------------------------------------------------------
 
-# The period file is named from the project's root, where the flow and
-# sign-off read every SDC.
-source constraints/core_period.tcl
+# The own stages and sign-off read the SDC from the project's root. ORFS
+# reads its copy from its own folder, with PROJECT_ROOT set by config.mk.
+set period_file constraints/core_period.tcl
+if {![file exists $period_file]} {
+  set period_file $::env(PROJECT_ROOT)/$period_file
+}
+source $period_file
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]

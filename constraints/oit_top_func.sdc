@@ -26,9 +26,13 @@ if {[llength $typical_only] > 0} {
 # Clocks
 # ----------------------------------------------------------------------------
 
-# The period file is named from the project's root, where the flow and
-# sign-off read every SDC.
-source constraints/core_period.tcl
+# The own stages and sign-off read the SDC from the project's root. ORFS
+# reads its copy from its own folder, with PROJECT_ROOT set by config.mk.
+set period_file constraints/core_period.tcl
+if {![file exists $period_file]} {
+  set period_file $::env(PROJECT_ROOT)/$period_file
+}
+source $period_file
 set reg_period 4000
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
