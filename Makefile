@@ -662,7 +662,33 @@ power-check:
 # Each level's function checks run in a folder of their own, beside the tile
 # flow, which takes its own four threads. Coverage runs from RTL freeze on.
 # An open metal-only change (ECO_NAME) adds its patched top's checks.
-ci: check-design-period ci-function ci-flow ci-early ci-eco-list coverage equivalence
+ci: check-design-period ci-function ci-flow ci-early ci-eco-list coverage equivalence tile-test tile-test-fault
+
+# The tile alone, with the token pauses, idle noise, back-pressure and resets
+# that the top never produces. tile-test-fault holds entry 7's clock gate
+# open in a copy of the RTL and passes only when the test fails on it.
+TILE_TEST_RTL   ?= rtl
+TILE_TEST_OUT   ?= $(BUILD)/tile_test
+TILE_TEST_SEED  ?= 1
+TILE_TEST_FILES := oit_pkg.sv oit_clock_gate.sv oit_over.sv oit_insert.sv oit_slot.sv oit_blend.sv \
+                   oit_pixel_fifo.sv oit_tile.sv
+
+.PHONY: tile-test tile-test-fault
+tile-test:
+	mkdir -p $(TILE_TEST_OUT) && rm -f $(TILE_TEST_OUT)/run.log $(TILE_TEST_OUT)/exit_status
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(TILE_TEST_OUT)/obj --top-module oit_tile_tb -o tile_test \
+	  $(addprefix $(TILE_TEST_RTL)/,$(TILE_TEST_FILES)) tb/gate/asap7_sequential_cells.sv \
+	  tb/oit_ref_pkg.sv tb/oit_stimulus_pkg.sv tb/tile/oit_tile_tb.sv > $(TILE_TEST_OUT)/build.log 2>&1 \
+	  || { tail -20 $(TILE_TEST_OUT)/build.log; exit 1; }
+	timeout 300 $(TILE_TEST_OUT)/obj/tile_test +verilator+seed+$(TILE_TEST_SEED) +seed=$(TILE_TEST_SEED) \
+	  > $(TILE_TEST_OUT)/run.log 2>&1; echo $$? > $(TILE_TEST_OUT)/exit_status
+	grep "^TILE TEST" $(TILE_TEST_OUT)/run.log | grep -v "^TILE TEST ERROR"
+	test "$$(cat $(TILE_TEST_OUT)/exit_status)" = 0
+	test "$$(grep -v '^- ' $(TILE_TEST_OUT)/run.log | tail -n 1)" = "TILE TEST PASS"
+
+tile-test-fault:
+	sh tests/cases/tile_entry_gate_open.sh $(BUILD)/tile_test_fault
 
 coverage: $(if $(ECO_NAME),$(ECO_SRC)/applied)
 

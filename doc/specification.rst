@@ -962,6 +962,27 @@ clear after reset and after a clean run, set during a failing run once
 BIST_RESULT shows a failure and after it, cleared when the next run starts and
 by a core reset, and unchanged by writes and by a register reset.
 
+The tile is also tested alone. The testbench ``oit_tile_tb`` (``make
+tile-test``, part of ``make ci``) drives ``oit_tile`` through the ports of
+*Feijoa-OIT Interface*, section 9, with the token streams that the top never
+sends a tile, and checks every pixel against the reference model, the merge
+pulses against the model's merges and the credits against ``SLOTS``. Its
+cases are pauses of 1 to 40 cycles inside a pixel, noise on the token fields
+while ``in_valid`` is low, empty tokens with a depth and a color, any pixel
+index in any order, ``out_ready`` low at any time and for up to 400 cycles,
+and resets of 1 to 12 cycles in the middle of a stream with tokens offered
+during the reset. Every pause of 1, 2, 3, 5, 9 and 17 cycles after the 6th
+to the 14th fragment of a pixel of 8 to 15 fragments is tried, so entry 7 of
+the working array is valid in most of them. Because ``rst_n`` is registered
+at the tile input, the test takes the tile as out of reset one cycle after
+``rst_n`` rises, and a token offered before then must not be taken. A run
+ends with the line ``TILE TEST PASS`` or ``TILE TEST FAIL``. ``make
+tile-test-fault`` runs the same test on a copy of the RTL with entry 7's
+clock gate held open, which is mutant 91 of the tile, and passes only when
+the test fails. The mutant check of sign-off runs the locked top-level bench
+alone, whose walker never pauses inside a pixel, so it still counts mutant
+91 as a survivor.
+
 11 Metal-Only Change
 ====================
 

@@ -133,8 +133,10 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
 - Survivor 91 of the tile's mutants (entry 7's gate held open) is proved equivalent at the top's
   ports only, where the walker sends a pixel's tokens in consecutive cycles. The tile's interface
   allows a pause inside a pixel, where the mutant would corrupt a valid entry, and the locked
-  bench has no such case (*Run Record: Mutants and Tests*). Survivors 102 and 109 are shown
-  equivalent partly by simulation, not proof.
+  bench has no such case (*Run Record: Mutants and Tests*). The tile test has such pauses and
+  fails on the mutant (`make tile-test-fault`), but sign-off's mutant check runs the locked bench
+  alone and still counts 91 as a survivor. Survivors 102 and 109 are shown equivalent partly by
+  simulation, not proof.
 - The SRAM macros have typical-only views. Timing through them, their power and the IR figures
   that use it are estimates with a 10% derate (*Feijoa-OIT Integration Notes*, section 11).
   Sign-off adds the specification's per-macro estimates on top of the views' own power. Gating
@@ -150,7 +152,7 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `oit_pkg.sv` holds the sizes |
-| `tb/` | the self-checking testbench `oit_top_tb`, the reference model and the macro models |
+| `tb/` | the self-checking testbench `oit_top_tb`, the reference model and the macro models; the tile's own testbench `oit_tile_tb` in `tb/tile/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/` | ORFS settings per level and the own Tcl stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's limits |
@@ -173,7 +175,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Command | Result |
 |---|---|
 | `make place` | both levels from RTL through detailed placement, a database per stage under `build/` |
-| `make ci` | the test command: lock, design, bench and mutants of the tile and of the top, the tile through global placement and scan stitch with the floorplan and scan target check, the early sign-off of the tile and of the top's synthesis, the change list check on release 1.1's list and on the same list with two pins swapped (`make ci-eco-list`), coverage and the equivalence proofs of the surviving mutants; with `ECO_NAME` set, the patched top's checks too |
+| `make ci` | the test command: lock, design, bench and mutants of the tile and of the top, the tile through global placement and scan stitch with the floorplan and scan target check, the early sign-off of the tile and of the top's synthesis, the change list check on release 1.1's list and on the same list with two pins swapped (`make ci-eco-list`), coverage, the equivalence proofs of the surviving mutants and the tile test with its fault case; with `ECO_NAME` set, the patched top's checks too |
 | `make pictures`, `make ir-report` | unit-coloured layout pictures of the final databases; drop maps, hot spots and power by group from the last whole sign-off runs |
 | `make final-tile`, `make final-top` | clock tree, global and detailed route, fill and GDS of a level with its spare cells (`spares-*`, `cts-*`, `route-*` and, at the top, the timing repair rounds `eco-top` stop earlier) |
 | `make patch-top ECO_NAME=name` | a metal-only change on the base: the patched copy of the sources (`make eco-source`), its synthesis, the change list derived again from the fan-in cones and checked against the committed `eco/patch.txt`, and the patched, routed top (`build/oit_top/stages/9_eco.*`); release 1.2 has no such change |
@@ -181,6 +183,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make signoff-base` | `signoff run` of the base top alone (`signoff/oit_top.toml`), for a build with a metal-only change |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode); `make handoff-virus` adds the virus activity and its window from the top's sign-off |
 | `make signoff` | both levels to GDS and the hand-off views, then `signoff run` whole on the tile and on the top (`signoff/oit_top.toml`), the own checks (`make own-checks`), the virus activity and the IR report; with `ECO_NAME` set, the patched top in place of the top |
+| `make tile-test`, `make tile-test-fault` | the tile alone under pauses inside pixels, idle noise, colored empty tokens, back-pressure and resets, checked against the reference model (`TILE TEST PASS`, about 15 s); the same test on a copy of the RTL with entry 7's clock gate held open (tile mutant 91), which passes only when the test fails |
 | `make coverage`, `make gatesim`, `make figures`, `make equivalence`, `make power-check` | the own checks one by one; `power-check` judges the release 1.2 power targets from the last whole sign-off runs of both levels |
 | `python3 scripts/power_groups.py`, `scripts/power_workload.py`, `scripts/sram_accesses.py` | power of a sign-off power folder by unit and group; a workload's power from a gate-level simulation of the tile (RTL activity for the top); SRAM reads, writes and idle cycles per lane (commands in *Run Record: Power Recovery*) |
 | `make gatesim-bist-sdf`, `make gatesim-bist-sdf-fault` | BIST on the final netlists with extracted SS delays in Icarus, clean and with a stuck bit planted in every node bank (about 52 minutes each, outside own-checks) |
