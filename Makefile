@@ -648,12 +648,19 @@ include scripts/coverage.mk scripts/gatesim.mk scripts/gatesim_sdf.mk scripts/eq
 .PHONY: own-checks
 own-checks: check-floorplan-tile gatesim figures coverage power-check $(if $(ECO_NAME),eco-two-folders)
 
-# Sign-off's power figures of the last whole runs against the release 1.2
-# targets. They are not sign-off goals, so a miss leaves no level open.
-# tests/cases/power_over_target.py plants a tile figure over its target.
-.PHONY: power-check
+# Energy per resolved screen tile from the last whole sign-off runs against
+# the release 1.3 targets, with the leakage of both levels at TT and SS
+# beside it. Neither is a sign-off goal, so a miss leaves no level open.
+# tests/cases/power_over_target.py plants a tile figure over its limit.
+POWER_TILE_SIGNOFF ?= $(BUILD)/signoff/$(TILE)
+POWER_TOP_SIGNOFF  ?= $(BUILD)/signoff/$(TOP_SIGNOFF)
+
+.PHONY: power-check power-targets
 power-check:
-	python3 scripts/power_check.py $(BUILD)/signoff/$(TILE) $(BUILD)/signoff/$(TOP_SIGNOFF) signoff/$(TOP).limits.toml
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k power-targets leakage
+
+power-targets:
+	python3 scripts/power_check.py $(POWER_TILE_SIGNOFF) $(POWER_TOP_SIGNOFF) signoff/$(TOP).limits.toml
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -186,3 +186,73 @@ report without a power check, a failed run and swapped arguments. The case
 is not a ``[[fault]]`` of a sign-off configuration, because the check reads
 the report of the top's own whole run, which does not exist while that run
 plants its faults.
+
+Release 1.3 replaces these targets with the energy targets of section 10.
+
+10 Energy Targets of Release 1.3
+================================
+
+Release 1.3 runs ``clk_core`` at 870 ps, so its power targets are energies
+per resolved screen tile. Each is sign-off's power in the virus window times
+the window (``workload_ns``) and may be at most 1.10 times run 32's at its
+level. ``scripts/power_check.py`` (``make power-targets``, part of
+``make power-check``) holds run 32's figures as its baselines, 1.575 nJ for
+the tile (its ``workload_energy_nj``) and 15.180 nJ for the top without the
+16 SRAMs (157.69 mW less 71.27 mW of SRAM rows and 30.40 mW of ``macro_mw``
+estimates, over 271 ns). On run 32's own sign-off folders the check passes
+with no change, as it must::
+
+    figure                               unit    limit  measured   run 32  change %  state
+    oit_tile workload_energy_nj          nJ      1.732     1.575    1.575      +0.0  met
+    oit_top without the 16 SRAMs         nJ     16.698    15.180   15.180      +0.0  met
+    SRAMs, Liberty (estimate)            nJ               19.315   19.315      +0.0
+    SRAMs, macro_mw (estimate)           nJ                8.238    8.238      +0.0
+    POWER TARGETS PASS
+
+``tests/cases/power_over_target.py`` now raises the tile's
+``workload_energy_nj`` to 1.80 nJ and its ``power_mw`` to 6.64 mW over the
+same window. With the planted tile and run 32's top, the check failed as it
+must, and ``make power-check`` ended in an error after the leakage report::
+
+    oit_tile workload_energy_nj          nJ      1.732     1.800    1.575     +14.3  MISSED
+    power_check: FAIL oit_tile workload_energy_nj 1.800 nJ over the limit 1.732 nJ
+    POWER TARGETS FAIL
+
+On scratch copies of run 32's reports the check also refused, each with a
+line of its own, a tile without ``workload_ns``, a top without
+``workload_energy_nj``, a tile whose window (250 ns) differs from the top's,
+a report with two checks not run, a missing folder and swapped arguments.
+The top's own energy was not planted over its limit.
+
+11 Leakage Report
+=================
+
+``scripts/leakage.tcl`` (``make leakage``) counts the standard cells of
+each level's final database by master in OpenROAD and gives each its
+state-independent ``leakage_power`` entry from the TT (0.7 V, 25 C) and SS
+(0.63 V, 100 C) libraries of the level's ORFS settings. The tile's Liberty
+views carry no leakage, so the top counts each tile with the tile's own
+database. The SRAMs have one typical view for both corners, and their
+figures are estimates. ``report_power`` was not used, because it weighs the
+state entries of ASAP7's cells as if the output pin were independent of the
+inputs and read the tile low (0.074 mW at TT, 0.536 mW at SS). On run 32's
+final databases the report read as follows (values in mW)::
+
+    level     corner               cells  SRAMs (est.)       blocks     total  without SRAMs
+    oit_tile  TT 0.7 V 25 C       0.1128             -            -    0.1128         0.1128
+    oit_tile  SS 0.63 V 100 C     0.8111             -            -    0.8111         0.8111
+    oit_top   TT 0.7 V 25 C       0.1063        2.0624       0.9025    3.0712         1.0088
+    oit_top   SS 0.63 V 100 C     0.7776        2.0624       6.4887    9.3287         7.2663
+    LEAKAGE REPORT COMPLETE
+
+Sign-off's own TT leakage of run 32, with the virus activity setting the
+states, is 0.0999 mW for the tile (0.1128 mW here) and 0.097 mW for the
+top's own cells (0.1063 mW here), and it counts the SRAMs at the same
+2.062 mW. Fill, decap and tap cells have no views and are left
+out. With the SLVT libraries taken out of the tile's settings
+(``tests/cases/leakage_slvt_unread.tcl``, named as ``FIGURE_TILE_VARS`` with
+``LEAKAGE_BASE_VARS`` set to the tile's ``vars.tcl``), the report stopped as
+it must::
+
+    LEAKAGE: FAIL oit_tile: no TT leakage for 53 masters, INVx4_ASAP7_75t_SL (13), AND2x4_ASAP7_75t_SL (127), ...
+    LEAKAGE REPORT FAIL

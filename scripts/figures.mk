@@ -1,9 +1,9 @@
 # ============================================================================
 # figures.mk
-# Flat timing, SLVT share and design figures after layout
+# Flat timing, SLVT share, design figures and leakage after layout
 # ============================================================================
 
-.PHONY: figures flat-timing flat-timing-tile slvt-share design-figures
+.PHONY: figures flat-timing flat-timing-tile slvt-share design-figures leakage
 
 # Every check runs, whichever fails.
 figures:
@@ -168,3 +168,29 @@ $(DESIGN_DIR)/oit_top_%.row: $(FIGURE_TOP_ODB) $(FIGURE_TOP_SPEF) $(FIGURE_TILE_
 design-figures:
 	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j$(FIGURE_JOBS) $(DESIGN_ROWS)
 	@FIGURE_SUMMARY="$(DESIGN_ROWS)" sta -no_init -no_splash -exit scripts/design_figures.tcl
+
+# ----------------------------------------------------------------------------
+# Leakage
+# ----------------------------------------------------------------------------
+
+LEAKAGE_DIR  := $(FIGURES)/leakage
+LEAKAGE_ROWS := $(LEAKAGE_DIR)/oit_tile.row $(LEAKAGE_DIR)/oit_top.row
+
+# $(1) level, $(2) ORFS settings, $(3) database
+define leakage_session
+@mkdir -p $(@D)
+@env VARS_TCL=$(2) LEAKAGE_LEVEL=$(1) LEAKAGE_ODB=$(3) LEAKAGE_ROW=$@ LEAKAGE_MACRO_LIBS="$(SRAM_LIBS)" \
+  timeout $(FIGURE_TIMEOUT) $(FIGURE_OPENROAD) scripts/leakage.tcl > $(@:.row=.log) 2>&1 \
+  || { tail -20 $(@:.row=.log); exit 1; }
+endef
+
+$(LEAKAGE_DIR)/oit_tile.row: $(FIGURE_TILE_ODB) scripts/leakage.tcl
+	$(call leakage_session,oit_tile,$(FIGURE_TILE_VARS),$(FIGURE_TILE_ODB))
+
+$(LEAKAGE_DIR)/oit_top.row: $(FIGURE_TOP_ODB) scripts/leakage.tcl
+	$(call leakage_session,oit_top,$(FIGURE_TOP_VARS),$(FIGURE_TOP_ODB))
+
+# The summary needs the tile's row before the top's.
+leakage:
+	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j$(FIGURE_JOBS) $(LEAKAGE_ROWS)
+	@LEAKAGE_SUMMARY="$(LEAKAGE_ROWS)" $(FIGURE_OPENROAD) scripts/leakage.tcl

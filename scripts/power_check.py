@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # power_check.py
-# Release 1.2 power targets from sign-off's power figures
+# Release 1.3 energy targets from sign-off's power figures
 # ============================================================================
 
 import argparse
@@ -10,23 +10,24 @@ import pathlib
 import sys
 import tomllib
 
-# Release 1.1.1 baselines, measured by run 19's sign-off (power check,
-# bench test=virus, mode func, TT). The top's figure without the SRAMs is
-# power_mw 195.019 less the SRAM rows of power/instances.tsv (71.253) and
-# the macro_mw estimates of the 16 SRAMs (30.4).
-RUN19_TILE_MW     = 10.512
-RUN19_TOP_MW      = 195.019
-RUN19_SRAM_LIB_MW = 71.253
-RUN19_SRAM_EST_MW = 30.4
-RUN19_CORE_MW     = RUN19_TOP_MW - RUN19_SRAM_LIB_MW - RUN19_SRAM_EST_MW
+# Release 1.2 baselines, measured by run 32's sign-off (power check, bench
+# test=virus, mode func, TT, clk_core at 943 ps). The tile's figure is its
+# workload_energy_nj. The top's figure without the SRAMs is power_mw less the
+# SRAM rows of power/instances.tsv and the macro_mw estimates of the 16
+# SRAMs, over the same window.
+RUN32_TILE_MW     = 5.8107398050207575
+RUN32_TILE_NJ     = 1.5747104871606252
+RUN32_TOP_MW      = 157.68697203575383
+RUN32_SRAM_LIB_MW = 71.2736202403903
+RUN32_SRAM_EST_MW = 30.4
+RUN32_WINDOW_NS   = 271.0
+RUN32_CORE_MW     = RUN32_TOP_MW - RUN32_SRAM_LIB_MW - RUN32_SRAM_EST_MW
+RUN32_CORE_NJ     = RUN32_CORE_MW * RUN32_WINDOW_NS / 1e3
 
-# Release 1.2 targets, 10% below run 19
-TILE_TARGET_MW = 9.46
-CORE_TARGET_MW = 84.0
-
-# Not judged. This target counts the macro_mw estimates as tile power,
-# because its baseline subtracts only the SRAMs' Liberty power.
-LIBERTY_ONLY_TARGET_MW = 0.9 * (RUN19_TOP_MW - RUN19_SRAM_LIB_MW)
+# Release 1.3 targets, at most 10% above run 32 per resolved screen tile
+ENERGY_MARGIN  = 1.10
+TILE_LIMIT_NJ  = ENERGY_MARGIN * RUN32_TILE_NJ
+CORE_LIMIT_NJ  = ENERGY_MARGIN * RUN32_CORE_NJ
 
 SRAM_CELLS     = ("fakeram_256x64", "fakeregfile_32x46")
 SRAMS_PER_CELL = 8
@@ -40,6 +41,16 @@ class CheckError(Exception):
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
+
+def positive_figure(path, figures, name):
+    try:
+        value = figures[name]["value"]
+    except (KeyError, TypeError):
+        raise CheckError(f"{path}: the power check has no {name} figure")
+    if not isinstance(value, (int, float)) or isinstance(value, bool) or not value > 0:
+        raise CheckError(f"{path}: {name} is {value!r}")
+    return float(value)
+
 
 def read_report(folder, top):
     path = folder / "report.json"
@@ -69,13 +80,8 @@ def read_report(folder, top):
         raise CheckError(f"{path}: no power check")
     if power.get("status") != "pass":
         raise CheckError(f"{path}: the power check is {power.get('status')!r}, not pass")
-    try:
-        value = power["figures"]["power_mw"]["value"]
-    except (KeyError, TypeError):
-        raise CheckError(f"{path}: the power check has no power_mw figure")
-    if not isinstance(value, (int, float)) or isinstance(value, bool) or not value > 0:
-        raise CheckError(f"{path}: power_mw is {value!r}")
-    return float(value)
+    figures = power.get("figures")
+    return {name: positive_figure(path, figures, name) for name in ("power_mw", "workload_ns", "workload_energy_nj")}
 
 
 def read_macro_mw(path):
@@ -137,7 +143,7 @@ def change(measured, baseline):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Judges the release 1.2 power targets.")
+    parser = argparse.ArgumentParser(description="Judges the release 1.3 energy targets.")
     parser.add_argument("tile", nargs="?", default="build/signoff/oit_tile", type=pathlib.Path)
     parser.add_argument("top", nargs="?", default="build/signoff/oit_top", type=pathlib.Path)
     parser.add_argument("limits", nargs="?", default="signoff/oit_top.limits.toml", type=pathlib.Path)
@@ -145,8 +151,8 @@ def main():
 
     errors = []
     steps = [
-        ("tile_mw", lambda: read_report(arguments.tile, "oit_tile")),
-        ("top_mw", lambda: read_report(arguments.top, "oit_top")),
+        ("tile", lambda: read_report(arguments.tile, "oit_tile")),
+        ("top", lambda: read_report(arguments.top, "oit_top")),
         ("sram_rows", lambda: read_sram_rows(arguments.top)),
         ("estimates", lambda: read_macro_mw(arguments.limits)),
     ]
@@ -156,44 +162,58 @@ def main():
             values[name] = step()
         except CheckError as error:
             errors.append(str(error))
+
+    # The top counts each tile with its own run's power, so both runs must
+    # cover the same window of the same bench run.
+    if "tile" in values and "top" in values:
+        tile_ns = values["tile"]["workload_ns"]
+        top_ns = values["top"]["workload_ns"]
+        if abs(tile_ns - top_ns) > 1e-6 * top_ns:
+            errors.append(f"the windows differ, oit_tile {tile_ns:g} ns and oit_top {top_ns:g} ns")
+
     for error in errors:
         print(f"power_check: FAIL {error}")
     if errors:
         print("POWER TARGETS FAIL")
         return 1
 
-    tile_mw = values["tile_mw"]
-    top_mw = values["top_mw"]
+    tile = values["tile"]
+    top = values["top"]
     sram_power, sram_count = values["sram_rows"]
     estimates = values["estimates"]
+    window_ns = top["workload_ns"]
     sram_lib_mw = sum(sram_power.values())
     sram_est_mw = sum(estimates[cell] * sram_count[cell] for cell in SRAM_CELLS)
-    core_mw = top_mw - sram_lib_mw - sram_est_mw
+    core_mw = top["power_mw"] - sram_lib_mw - sram_est_mw
+
+    def energy(power_mw):
+        return power_mw * window_ns / 1e3
 
     # Table
     print(f"tile {arguments.tile}, top {arguments.top}, macro_mw from {arguments.limits}")
-    print(f"{'figure':<34} {'target':>8} {'measured':>9} {'run 19':>8} {'change %':>9}  state")
+    print(f"Energy per resolved screen tile, over sign-off's window of {window_ns:g} ns (run 32: {RUN32_WINDOW_NS:g} ns).")
+    print(f"{'figure':<36} {'unit':<4} {'limit':>8} {'measured':>9} {'run 32':>8} {'change %':>9}  state")
     rows = [
-        ("oit_tile power_mw", TILE_TARGET_MW, tile_mw, RUN19_TILE_MW, True),
-        ("oit_top without the 16 SRAMs", CORE_TARGET_MW, core_mw, RUN19_CORE_MW, True),
-        ("oit_top, Liberty SRAMs only", LIBERTY_ONLY_TARGET_MW, core_mw + sram_est_mw,
-         RUN19_TOP_MW - RUN19_SRAM_LIB_MW, False),
-        ("SRAMs, Liberty (estimate)", None, sram_lib_mw, RUN19_SRAM_LIB_MW, False),
-        ("SRAMs, macro_mw (estimate)", None, sram_est_mw, RUN19_SRAM_EST_MW, False),
-        ("oit_top power_mw", None, top_mw, RUN19_TOP_MW, False),
+        ("oit_tile workload_energy_nj", "nJ", TILE_LIMIT_NJ, tile["workload_energy_nj"], RUN32_TILE_NJ),
+        ("oit_top without the 16 SRAMs", "nJ", CORE_LIMIT_NJ, energy(core_mw), RUN32_CORE_NJ),
+        ("SRAMs, Liberty (estimate)", "nJ", None, energy(sram_lib_mw), RUN32_SRAM_LIB_MW * RUN32_WINDOW_NS / 1e3),
+        ("SRAMs, macro_mw (estimate)", "nJ", None, energy(sram_est_mw), RUN32_SRAM_EST_MW * RUN32_WINDOW_NS / 1e3),
+        ("oit_top workload_energy_nj", "nJ", None, top["workload_energy_nj"], RUN32_TOP_MW * RUN32_WINDOW_NS / 1e3),
+        ("oit_tile power_mw", "mW", None, tile["power_mw"], RUN32_TILE_MW),
+        ("oit_top without the 16 SRAMs", "mW", None, core_mw, RUN32_CORE_MW),
+        ("window, workload_ns", "ns", None, window_ns, RUN32_WINDOW_NS),
     ]
     missed = []
-    for label, target, measured, baseline, judged in rows:
-        if judged:
-            state = "met" if measured <= target else "MISSED"
-            if measured > target:
-                missed.append(f"{label} {measured:.2f} mW over the target {target:.2f} mW")
-        else:
-            state = "reference" if target is not None else ""
-        target_text = f"{target:8.2f}" if target is not None else f"{'':8}"
-        print(f"{label:<34} {target_text} {measured:9.2f} {baseline:8.2f} "
+    for label, unit, limit, measured, baseline in rows:
+        state = ""
+        if limit is not None:
+            state = "met" if measured <= limit else "MISSED"
+            if measured > limit:
+                missed.append(f"{label} {measured:.3f} {unit} over the limit {limit:.3f} {unit}")
+        limit_text = f"{limit:8.3f}" if limit is not None else f"{'':8}"
+        print(f"{label:<36} {unit:<4} {limit_text} {measured:9.3f} {baseline:8.3f} "
               f"{change(measured, baseline):>9}  {state}".rstrip())
-    print("SRAM power rests on typical-only views and is an estimate.")
+    print("SRAM figures rest on typical-only views and are estimates.")
 
     for line in missed:
         print(f"power_check: FAIL {line}")

@@ -59,8 +59,9 @@ the run table (*Flow Runs*, run 19), and release 1.0's under run 13.
 | Core clock, setup, `oit_top` | 943 ps at SS with OCV, every mode | +13.0 ps (tile 7's `scan_out[1]` to the port `scan_out[36]`), func and bist; +21.1 ps inside (`scan_in[12]` to tile 2's `scan_in[2]`); shift +416.5 ps | run 32 | met, signed off (SIGNOFF PASS) |
 | Hold, `oit_top` | +5 ps or more at every corner (release 1.2) | +8.6 ps at FF (`u_port_register/data_q[126]` to lane 4's append `head_read_address[3]`), every mode | run 32 | met, signed off (run 31: +2.4 ps) |
 | Flat timing, top with eight tiles | no negative slack; hold +5 ps or more (release 1.2) | every mode passes at SS, TT and FF: setup +13.8 ps (func and bist, SS), hold +8.6 ps (FF, the same path), +17.5 ps (TT), +26.5 ps (SS) | run 32, `make flat-timing` | met |
-| Power, `oit_tile`, virus window | at most 9.46 mW (10% below run 19's 10.51 mW) | 5.81 mW (-44.7%) | run 32, `make power-check` | met |
-| Power, `oit_top` without the 16 SRAMs | at most 84.0 mW (10% below run 19's 93.37 mW) | 56.01 mW (-40.0%); with the SRAM estimates counted as tile power, as in the release's request, 86.41 mW against 111.39 mW | run 32, `make power-check` | met |
+| Energy per resolved screen tile, `oit_tile` | at most 1.732 nJ in the virus window (release 1.3, 10% above run 32's 1.575 nJ) | 1.575 nJ, 5.81 mW over 271 ns at 943 ps (release 1.2's target of 9.46 mW met, -44.7%) | run 32, `make power-check` | baseline of release 1.3 |
+| Energy per resolved screen tile, `oit_top` without the 16 SRAMs | at most 16.698 nJ (release 1.3, 10% above run 32's 15.180 nJ) | 15.180 nJ, 56.01 mW over 271 ns (release 1.2's target of 84.0 mW met, -40.0%) | run 32, `make power-check` | baseline of release 1.3 |
+| Leakage at TT and at SS (0.63 V, 100 C) | reported | tile 0.113 mW at TT, 0.811 mW at SS; top without the SRAMs, its tiles included, 1.009 mW and 7.266 mW; SRAMs 2.062 mW at both (estimate, typical-only views) | run 32's final databases, `make leakage` | reported |
 | SRAM power (estimate, typical-only views) | reported beside the top | 101.67 mW: 71.27 mW from the views and 30.40 mW of the specification's estimates; the whole top draws 157.69 mW (run 19: 195.02 mW) | run 32 | measured |
 | Clock-pin slew | 60 ps at typical | tile 46.3 ps; top 34.8 ps (49.1 ps at SS) | run 32, `make design-figures` | met |
 | Tile data-pin slew | at most 72 ps at SS (release 1.2) | 61.3 ps (tile 2's `scan_in[1]`) | run 32, `make design-figures` | met |
@@ -129,7 +130,7 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
   since the tree and the repairs add cells after that stage.
 - The power check is not a `[[fault]]` of a sign-off configuration, because it reads the top's own
   whole run, which does not exist while that run plants its faults. Its bad inputs were run by
-  hand (*Run Record: Own Checks on Bad Inputs*, section 9).
+  hand (*Run Record: Own Checks on Bad Inputs*, sections 9 to 11).
 - Survivor 91 of the tile's mutants (entry 7's gate held open) is proved equivalent at the top's
   ports only, where the walker sends a pixel's tokens in consecutive cycles. The tile's interface
   allows a pause inside a pixel, where the mutant would corrupt a valid entry, and the locked
@@ -156,7 +157,7 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/` | ORFS settings per level and the own Tcl stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's limits |
-| `scripts/` | the project's own checks (floorplan and scan targets, gate-level scan flush, BIST and reset simulations, flat timing, SLVT share, design figures, coverage, delayed BIST, power targets), the power source generator, the power breakdown and workload scripts, the layout picture and the IR report scripts |
+| `scripts/` | the project's own checks (floorplan and scan targets, gate-level scan flush, BIST and reset simulations, flat timing, SLVT share, design figures, coverage, delayed BIST, energy targets and leakage), the power source generator, the power breakdown and workload scripts, the layout picture and the IR report scripts |
 | `tests/cases/` | bad inputs that each own check is seen to fail on, and release 1.1's change list as the input of `make ci-eco-list` |
 | `tests/equivalence/` | proofs and simulations that show the surviving mutants equivalent, each with a control that must fail (`make equivalence`) |
 | `eco/` | the scripts of a metal-only change: derive the change list from the fan-in cones (`derive.py`), compare two lists (`compare.py`), map the list onto spare cells and route it on the base layout (`apply.tcl`), and the synthesis settings of the patched copy (`config.mk`); a change adds its patches and committed list here |
@@ -184,7 +185,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode); `make handoff-virus` adds the virus activity and its window from the top's sign-off |
 | `make signoff` | both levels to GDS and the hand-off views, then `signoff run` whole on the tile and on the top (`signoff/oit_top.toml`), the own checks (`make own-checks`), the virus activity and the IR report; with `ECO_NAME` set, the patched top in place of the top |
 | `make tile-test`, `make tile-test-fault` | the tile alone under pauses inside pixels, idle noise, colored empty tokens, back-pressure and resets, checked against the reference model (`TILE TEST PASS`, about 15 s); the same test on a copy of the RTL with entry 7's clock gate held open (tile mutant 91), which passes only when the test fails |
-| `make coverage`, `make gatesim`, `make figures`, `make equivalence`, `make power-check` | the own checks one by one; `power-check` judges the release 1.2 power targets from the last whole sign-off runs of both levels |
+| `make coverage`, `make gatesim`, `make figures`, `make equivalence`, `make power-check` | the own checks one by one; `power-check` judges the release 1.3 energy targets from the last whole sign-off runs of both levels and prints the leakage of both levels at TT and SS (`make leakage`) |
 | `python3 scripts/power_groups.py`, `scripts/power_workload.py`, `scripts/sram_accesses.py` | power of a sign-off power folder by unit and group; a workload's power from a gate-level simulation of the tile (RTL activity for the top); SRAM reads, writes and idle cycles per lane (commands in *Run Record: Power Recovery*) |
 | `make gatesim-bist-sdf`, `make gatesim-bist-sdf-fault` | BIST on the final netlists with extracted SS delays in Icarus, clean and with a stuck bit planted in every node bank (about 52 minutes each, outside own-checks) |
 
