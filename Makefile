@@ -645,8 +645,21 @@ endif
 
 include scripts/coverage.mk scripts/gatesim.mk scripts/gatesim_sdf.mk scripts/equivalence.mk
 
+# The functional modes leave the setup of the top's core scan links
+# unchecked (oit_top_func.sdc). These checks show on the final layouts that
+# each scan input reaches only SI pins whose SE is scan_en, or a tile's scan
+# input, and that each scan output is driven only by a scan flop or a tile.
+.PHONY: check-scan-links check-scan-links-tile check-scan-links-top
+check-scan-links: check-scan-links-tile check-scan-links-top
+
+check-scan-links-tile:
+	env SCAN_LINK_LEVEL=oit_tile SCAN_LINK_ODB=build/oit_tile/stages/8_final.odb $(OPENROAD) scripts/scan_links.tcl
+
+check-scan-links-top:
+	env SCAN_LINK_LEVEL=oit_top SCAN_LINK_ODB=build/oit_top/stages/8_final.odb $(OPENROAD) scripts/scan_links.tcl
+
 .PHONY: own-checks
-own-checks: check-floorplan-tile gatesim figures coverage power-check $(if $(ECO_NAME),eco-two-folders)
+own-checks: check-floorplan-tile check-scan-links gatesim figures coverage power-check $(if $(ECO_NAME),eco-two-folders)
 
 # Energy per resolved screen tile from the last whole sign-off runs against
 # the release 1.3 targets, with the leakage of both levels at TT and SS

@@ -172,3 +172,10 @@ name    = "design_period_stale"
 build   = "python3 tests/cases/design_period_stale.py"
 command = "python3 scripts/design_period.py --check"
 says    = "DESIGN PERIOD FAIL"
+
+[[fault]]
+name    = "scan_in_to_data"
+build   = "openroad -no_init -exit tests/cases/scan_in_to_data.tcl"
+command = "make check-scan-links-tile"
+says    = "SCAN LINKS oit_tile FAIL"
+needs   = ["build/oit_tile/stages/8_final.odb"]
