@@ -141,7 +141,7 @@ views-tile: $(TILE_VIEWS)/oit_tile_slow.lib $(TILE_VIEWS)/oit_tile_fast.lib $(TI
 # out_ready to the pixel FIFO is repaired with 30 ps more input delay, since
 # it lost 7 to 8 ps from global route to sign-off in run 24, and the round
 # after routing could not mend it (see TILE_ECO).
-TILE_TREE  := CTS_SINKS=20 CTS_DIAMETER=30 TREE_HOLD_MARGIN=16 \
+TILE_TREE  := CTS_SINKS=20 CTS_DIAMETER=30 CTS_SINK_SLEW=45 TREE_HOLD_MARGIN=16 \
               PORT_SETUP_MARGIN="30 clk_core 0.60 out_ready"
 
 $(TILE_ST)/6_1_cts.odb: $(TILE_ST)/5_4_place.odb $(call src,flow/common/clock_tree.tcl) $(call src,flow/common/corners.tcl)
@@ -304,7 +304,7 @@ $(TOP_ST)/5_4_place.odb: $(TOP_ST)/5_3_spares.odb $(call src,flow/common/place_d
 # longer, since sign-off counts their budgets from another register
 # (corners.tcl).
 PORT_HOLD  := PORT_HOLD_MARGIN="8 frag_* pix_ready reg_req reg_write reg_addr* reg_wdata* scan_in*"
-TOP_TREE   := CTS_SINKS=16 CTS_DIAMETER=24 TREE_HOLD_MARGIN=14 $(PORT_HOLD) \
+TOP_TREE   := CTS_SINKS=16 CTS_DIAMETER=24 CTS_SINK_SLEW=45 TREE_HOLD_MARGIN=14 $(PORT_HOLD) \
               CTS_MACRO_CLOCKS=flow/oit_top/macro_clocks.tcl CTS_MEMORY_STAGES=2 \
               CTS_BLOCK_CLOCK_PINS="oit_tile/clk_core ICGx1_ASAP7_75t_L/CLK" \
               CTS_MEMORY_CLOCK_PINS="fakeram_256x64/clk fakeregfile_32x46/rclk fakeregfile_32x46/wclk"

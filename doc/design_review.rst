@@ -196,7 +196,54 @@ the power by group of run 19 at both levels (*Run Record: Power Recovery*,
 section 2), which sets the SRAMs apart as estimates. The SRAM clocks were
 not gated, so no clock tree stage with SRAM gating has run.
 
-3 Checked Without a Fault
+3 Review of the Release 1.3 Plan
+================================
+
+The plan for release 1.3 closes the same design at 870 ps (1.15 GHz). Its
+review worked the plan against the released project at release 1.2 and the
+sign-off tool's documentation. Rows T1 to T5 are the review's findings S1 to
+S5 of that plan, renamed here because section 1 already holds rows S1 to S5.
+
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| ID  | Failing case                                 | Severity | Fix, or reason for none                    | Covered by                     |
++=====+==============================================+==========+============================================+================================+
+| T1  | The tile's scan inputs have the budget       | high     | Hold budgets and hold margins stay in ps.  | the tile's ``sdc`` and         |
+|     | ``input_pct = [3, 50]`` and a minimum input  |          | The 28 ps scan-input budget stays, and its | ``slack`` checks at 870 ps;    |
+|     | delay of 28 ps. At 870 ps 3% is 26.1 ps, so  |          | entry becomes ``[3.3, 50]`` (28.7 ps at    | hold at both levels and in     |
+|     | the ``sdc`` check fails on every scan input. |          | 870 ps). Only setup budgets and margins    | flat timing                    |
+|     | A 26 ps minimum brings back the hold buffers |          | scale with the period.                     |                                |
+|     | of run 29, and hold margins scaled by        |          |                                            |                                |
+|     | 870/943 leave about 3.8 ps at sign-off.      |          |                                            |                                |
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| T2  | The period stood as 943 in the fault case    | medium   | The period is set once, in                 | the faults check at the top    |
+|     | ``short_core_period.tcl`` (which would then  |          | ``constraints/core_period.tcl``, and read  | (``flat_short_period``), the   |
+|     | crash), in ``ABC_CLOCK_PERIOD_IN_PS`` and in |          | by the SDCs, synthesis, the design files   | fault ``design_period_stale``, |
+|     | ``GATESIM_SDF_PERIOD``, so synthesis and the |          | (written and checked by                    | the delayed BIST log naming    |
+|     | delayed BIST would still work at 943 ps.     |          | ``scripts/design_period.py``), the delayed | 0.870 ns                       |
+|     |                                              |          | BIST and the fault cases.                  |                                |
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| T3  | The top's worst paths were scan links. Each  | medium   | The top's core scan links are timed for    | top setup at 870 ps in func    |
+|     | has a 50% outside budget, and the clock      |          | setup in the shift mode only, since func   | and bist;                      |
+|     | enters a chain's input and output links with |          | and bist hold ``scan_en`` low. Hold stays  | ``make check-scan-links`` on   |
+|     | opposite signs, so their summed slack does   |          | checked in every mode. The scan link check | the final layouts (fault       |
+|     | not depend on the tree: +34.1 ps at 943 ps,  |          | shows that each scan input reaches only SI | ``scan_in_to_data``); scan     |
+|     | about -38.9 ps at 870 ps. Neither the tree   |          | pins on ``scan_en`` or a tile's scan input | flush on the final netlists    |
+|     | nor the RTL reaches them.                    |          | (*Feijoa-OIT Specification*, section 9.2). |                                |
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| T4  | The plan stated the IR limits at 1.25 times  | medium   | The limits hold at 1.0 times the 870 ps    | sign-off's ``ir`` at both      |
+|     | the virus power, while the limits and the IR |          | virus power (2.4% summed, 3% at 1.25       | levels; the own IR report at   |
+|     | report apply them at 1.0 times. A pass       |          | times). A random pass that draws more than | the power of the highest pass  |
+|     | drawing 5.4% more than the virus would then  |          | the virus is judged at its own power       |                                |
+|     | read over 1.9%.                              |          | against the same limits.                   |                                |
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| T5  | The limits bound the period from above only, | medium   | Each level's own sign-off configuration    | the goal in both whole         |
+|     | and the top times the tile through views     |          | has a goal of ``period_ns`` at most 0.870. | sign-off runs                  |
+|     | without a period. A tile left at 943 ps and  |          | If 870 ps is missed after three attempts,  |                                |
+|     | a top at 870 ps would both pass sign-off.    |          | the goal names the period that is signed   |                                |
+|     |                                              |          | off and 870 ps stays listed as missed.     |                                |
++-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
+
+4 Checked Without a Fault
 =========================
 
 The first review also worked through the following and found no fault: that

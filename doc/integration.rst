@@ -259,7 +259,7 @@ each reset alone is given in *Feijoa-OIT Interface*, section 7.
 +----------------+----------------------------------------------------------------+
 | Pin            | Requirement                                                    |
 +================+================================================================+
-| ``clk_core``   | 943 ps in the func and bist modes, 10 ns in the shift mode     |
+| ``clk_core``   | 870 ps in the func and bist modes, 10 ns in the shift mode     |
 +----------------+----------------------------------------------------------------+
 | ``clk_reg``    | 4.0 ns in the func and bist modes, 10 ns in the shift mode, no |
 |                | phase relation to ``clk_core``                                 |
@@ -306,25 +306,27 @@ loaded with 10 fF. The func and bist modes use the budgets below.
 +---------------------------------------------+-----------+---------------------+---------------------+
 | Ports                                       | Clock     | Input delay         | Output delay        |
 +=============================================+===========+=====================+=====================+
-| ``frag_valid``, ``frag_data``,              | clk_core  | 45% (424 ps)        | 45% (424 ps)        |
+| ``frag_valid``, ``frag_data``,              | clk_core  | 45% (391.5 ps)      | 45% (391.5 ps)      |
 | ``frag_mask``, ``frag_last``, and           |           |                     |                     |
 | ``frag_ready``                              |           |                     |                     |
 +---------------------------------------------+-----------+---------------------+---------------------+
-| ``pix_ready``, and ``pix_valid``,           | clk_core  | 40% (377 ps)        | 40% (377 ps)        |
+| ``pix_ready``, and ``pix_valid``,           | clk_core  | 40% (348 ps)        | 40% (348 ps)        |
 | ``pix_data``                                |           |                     |                     |
 +---------------------------------------------+-----------+---------------------+---------------------+
 | ``reg_req``, ``reg_write``, ``reg_addr``,   | clk_reg   | 50% (2.0 ns)        | 50% (2.0 ns)        |
 | ``reg_wdata``, and ``reg_ack``,             |           |                     |                     |
 | ``reg_rdata``                               |           |                     |                     |
 +---------------------------------------------+-----------+---------------------+---------------------+
-| ``scan_in`` and ``scan_out`` [0] to [46]    | clk_core  | 50% (472 ps)        | 50% (472 ps)        |
+| ``scan_in`` and ``scan_out`` [0] to [46]    | clk_core  | 50% (435 ps), hold  | 50% (435 ps), hold  |
+|                                             |           | only (setup in      | only (setup in      |
+|                                             |           | shift)              | shift)              |
 +---------------------------------------------+-----------+---------------------+---------------------+
 | ``test_mode``, ``scan_en``                  |           | held at 0 by case   |                     |
 |                                             |           | analysis            |                     |
 +---------------------------------------------+-----------+---------------------+---------------------+
 | ``scan_in[47]``, ``scan_out[47]``           | clk_reg   | 50% (2.0 ns)        | 50% (2.0 ns)        |
 +---------------------------------------------+-----------+---------------------+---------------------+
-| ``rst_core_n``                              | clk_core  | at most 943 ps from |                     |
+| ``rst_core_n``                              | clk_core  | at most 870 ps from |                     |
 |                                             |           | the port, hold not  |                     |
 |                                             |           | checked             |                     |
 +---------------------------------------------+-----------+---------------------+---------------------+
@@ -348,14 +350,14 @@ the top. They use the same driver, load, uncertainty and OCV as the top.
 +---------------------------------------------+---------------------+---------------------+
 | Ports                                       | Input delay         | Output delay        |
 +=============================================+=====================+=====================+
-| ``in_*`` and ``rst_n``                      | 70% (660 ps)        |                     |
+| ``in_*`` and ``rst_n``                      | 70% (609 ps)        |                     |
 +---------------------------------------------+---------------------+---------------------+
-| ``out_valid``, ``out_data``, ``credit``,    |                     | 70% (660 ps)        |
+| ``out_valid``, ``out_data``, ``credit``,    |                     | 70% (609 ps)        |
 | ``merge``                                   |                     |                     |
 +---------------------------------------------+---------------------+---------------------+
-| ``out_ready``                               | 60% (566 ps)        |                     |
+| ``out_ready``                               | 60% (522 ps)        |                     |
 +---------------------------------------------+---------------------+---------------------+
-| ``scan_en``, ``scan_in``, and ``scan_out``  | 50% (472 ps)        | 50% (472 ps)        |
+| ``scan_en``, ``scan_in``, and ``scan_out``  | 50% (435 ps)        | 50% (435 ps)        |
 +---------------------------------------------+---------------------+---------------------+
 
 In the tile's shift mode every port has 50% of 10 ns, with ``scan_en`` held

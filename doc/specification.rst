@@ -16,7 +16,8 @@ tile-based GPU. The shaded fragments of one 16x16 screen tile arrive as 2x2
 quads and are appended to per-pixel linked lists in SRAM. When the screen tile
 ends, each list is walked, its fragments are sorted by depth into a short
 array per pixel, and the array is blended front to back into one RGBA8 pixel.
-The block is built in ASAP7 for a 943 ps clock (1.06 GHz).
+The block is built in ASAP7 for an 870 ps clock (1.15 GHz). The same layout
+serves the 1.06 GHz grade (943 ps) of release 1.2.
 
 The pixels of a screen tile are interleaved over eight lanes. Each lane has an
 append controller, a head table holding the list head and count of its 32
@@ -353,7 +354,7 @@ The block has two clocks, asynchronous to each other.
 +--------------+--------------------+----------------+----------------------------------------+
 | Clock        | Func and bist      | Shift          | Drives                                 |
 +==============+====================+================+========================================+
-| ``clk_core`` | 943 ps (1.06 GHz)  | 10 ns          | everything except the register port    |
+| ``clk_core`` | 870 ps (1.15 GHz)  | 10 ns          | everything except the register port    |
 |              |                    |                | front end                              |
 +--------------+--------------------+----------------+----------------------------------------+
 | ``clk_reg``  | 4.0 ns (250 MHz)   | 10 ns          | register port front end                |
@@ -864,6 +865,8 @@ Timing is closed in all modes against the targets below.
 +--------------------------+------------------------------------------------------+
 | Item                     | Target                                               |
 +==========================+======================================================+
+| Core clock               | 870 ps in func and bist (section 9.4)                |
++--------------------------+------------------------------------------------------+
 | Setup corner             | SS, 0.63 V, 100 C, 5% OCV on cells and nets          |
 +--------------------------+------------------------------------------------------+
 | Hold corners             | SS and FF                                            |
@@ -893,9 +896,9 @@ so that both count the budgets from one register.
 +----------------+----------------+----------------------+----------------------+
 | Ports          | Modes          | Input                | Output               |
 +================+================+======================+======================+
-| ``frag_*``     | func, bist     | 45% (424 ps)         | 45% (424 ps)         |
+| ``frag_*``     | func, bist     | 45% (391.5 ps)       | 45% (391.5 ps)       |
 +----------------+----------------+----------------------+----------------------+
-| ``pix_*``      | func, bist     | 40% (377 ps)         | 40% (377 ps)         |
+| ``pix_*``      | func, bist     | 40% (348 ps)         | 40% (348 ps)         |
 +----------------+----------------+----------------------+----------------------+
 | ``reg_*``      | func, bist     | 50% (2.0 ns)         | 50% (2.0 ns)         |
 +----------------+----------------+----------------------+----------------------+
@@ -909,8 +912,25 @@ comes from flops through at most a few gates. ``pix_valid`` and ``pix_data``
 come from the output register. ``pix_ready`` reaches only flops near the port,
 because the two-entry output buffer keeps the arbiter independent of it.
 
+The scan links of the ``clk_core`` chains carry data only while ``scan_en``
+is high, in the shift mode, which times them at 10 ns. In func and bist
+``scan_en`` is held low, every scan flop takes its D input, and the scan
+outputs carry nothing that is used, so these modes keep the links' budgets
+and hold checks but not their setup checks. A chain's input and output links
+share their outside budgets, and the top's clock arrival enters them with
+opposite signs, so no clock tree can close both at 870 ps (their summed slack
+was +34.1 ps at 943 ps). ``make check-scan-links`` shows on the final
+layouts that each scan input reaches only SI pins whose SE is ``scan_en``, or
+a tile's scan input, and that each scan output is driven only by a scan flop
+or a tile. The ``clk_reg`` chain keeps its setup checks.
+
 The port budgets of the tile are given in the tile constraints and derived
-there.
+there. They are shares of the period and were not changed for 870 ps: the
+walker tokens and pixel outputs leave 30% inside the tile (233 ps after the
+setup uncertainty), ``out_ready`` 40% (320 ps) and the scan ports 50%. The
+scan inputs' minimum input delay stays 28 ps, a hold budget that does not
+scale with the period, and the tile's configuration allows it with
+``input_pct = [3.3, 50]`` (28.7 ps at 870 ps).
 
 9.3 Critical Paths
 ------------------
@@ -919,6 +939,24 @@ The one-cycle insertion with merge is the tightest path by estimate, about
 60 ps short of margin, and it is the first unit to be synthesized and timed.
 The head table forwarding loop of section 3.2 and the walker's next-pointer
 loop of section 4.1 are the other single-cycle loops.
+
+9.4 Speed Grade
+---------------
+
+The core period is set once, in ``constraints/core_period.tcl``, and read
+from there by the SDCs of every mode at both levels, by synthesis
+(``ABC_CLOCK_PERIOD_IN_PS``), by the delayed BIST and by the period fault.
+The design files carry it for sign-off and are written from it by
+``scripts/design_period.py``, which CI runs as a check. Each level's sign-off
+configuration has a goal of ``period_ns`` at most 0.870, because the top times
+the tile through views that carry no period.
+
+The specification's limits allow a period of at most 943 ps, so the 870 ps
+grade tightens them without changing them. Setup budgets are shares of the
+period. Hold budgets and the flow's hold margins are in ps and stay as they
+are, because hold does not depend on the period. The flow's setup margins are
+also in ps, since they cover the difference between the estimated and the
+extracted parasitics, which does not scale with the period either.
 
 10 Verification
 ===============
