@@ -38,17 +38,18 @@ scale on the platform's via values are fitted by least squares over every net.
 A layer with less than 1,000 um of estimated wire keeps the platform values
 (M6 and M7 in the tile). The wire values for placement are fitted through the
 origin on the Steiner lengths, signal and clock apart. The result is
-``flow/common/wire_rc.tcl``, written by
+``flow/common/wire_rc.tcl``, written by the command below, in which
+``$RUN32`` is the folder of run 32's clean build
 
 ::
 
-   python3 scripts/rc_calibration.py fit --reference /var/cache/feijoa/rel32/build
+   python3 scripts/rc_calibration.py fit --reference $RUN32/build --run 'run 32'
 
 and timed against the extraction by
 
 ::
 
-   python3 scripts/rc_calibration.py compare --reference /var/cache/feijoa/rel32/build --cts
+   python3 scripts/rc_calibration.py compare --reference $RUN32/build --cts
 
 3 Results
 =========

@@ -395,6 +395,7 @@ def main():
     parser = argparse.ArgumentParser(description='Fits the wire RC of the estimates to extraction')
     parser.add_argument('action', choices=['fit', 'compare'])
     parser.add_argument('--reference', required=True, help='build folder of the reference run')
+    parser.add_argument('--run', default='the reference run', help='name of the reference run, for the header')
     parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'rc_calibration'))
     parser.add_argument('--out', default=os.path.join(ROOT, 'flow', 'common', 'wire_rc.tcl'))
     parser.add_argument('--rc', default=os.path.join(ROOT, 'flow', 'common', 'wire_rc.tcl'))
@@ -418,8 +419,8 @@ def main():
             everything = np.ones(len(level.names), dtype=bool)
             for label, values in (('platform', platform), ('calibrated', fits[name][0])):
                 rows += statistics_rows(level, estimate(values, level, everything), label)
-        command = 'python3 scripts/rc_calibration.py fit --reference %s' % args.reference
-        write_settings(args.out, fits, command, args.reference)
+        command = "python3 scripts/rc_calibration.py fit --reference BUILD --run '%s'" % args.run
+        write_settings(args.out, fits, command, args.run + "'s BUILD folder")
         print_statistics(rows, sys.stdout)
         print('wrote ' + args.out)
     else:
