@@ -93,7 +93,7 @@ $(TILE_ST)/vars.tcl: $(call src,flow/oit_tile/config.mk)
 	$(call orfs,$(TILE)) vars
 	cp $(call work,$(TILE))/objects/asap7/$(TILE)/base/vars.tcl $@
 
-$(TILE_ST)/2_floorplan.odb: $(TILE_RES)/1_synth.odb $(TILE_ST)/vars.tcl $(call src,$(TILE_SDC) $(PERIOD_FILE)) $(call src,flow/oit_tile/floorplan.tcl) $(call src,flow/common/load.tcl)
+$(TILE_ST)/2_floorplan.odb: $(TILE_RES)/1_synth.odb $(TILE_ST)/vars.tcl $(call src,$(TILE_SDC) $(PERIOD_FILE)) $(call src,flow/oit_tile/floorplan.tcl) $(call src,flow/common/load.tcl flow/common/wire_rc.tcl)
 	$(call stage,$(TILE),flow/oit_tile/floorplan.tcl,$@)
 
 $(TILE_ST)/3_pdn.odb: $(TILE_ST)/2_floorplan.odb $(call src,flow/oit_tile/pdn.tcl)
@@ -251,7 +251,7 @@ $(TOP_ST)/vars.tcl: $(call src,flow/oit_top/config.mk)
 TOP_BLOCKS := BLOCK_LEFS=$(TILE_VIEWS)/oit_tile.lef BLOCK_LIBS=$(TILE_VIEWS)/oit_tile_slow.lib \
               BLOCK_LIBS_SLOW=$(TILE_VIEWS)/oit_tile_slow.lib BLOCK_LIBS_FAST=$(TILE_VIEWS)/oit_tile_fast.lib
 
-$(TOP_ST)/2_floorplan.odb: $(TOP_ST)/1_synth.v $(TOP_ST)/vars.tcl $(call src,$(TOP_SDC) $(PERIOD_FILE)) $(TILE_VIEWS)/oit_tile.lef $(TILE_VIEWS)/oit_tile_slow.lib $(call src,flow/oit_top/floorplan.tcl) $(call src,flow/common/load.tcl)
+$(TOP_ST)/2_floorplan.odb: $(TOP_ST)/1_synth.v $(TOP_ST)/vars.tcl $(call src,$(TOP_SDC) $(PERIOD_FILE)) $(TILE_VIEWS)/oit_tile.lef $(TILE_VIEWS)/oit_tile_slow.lib $(call src,flow/oit_top/floorplan.tcl) $(call src,flow/common/load.tcl flow/common/wire_rc.tcl)
 	$(call stage,$(TOP),flow/oit_top/floorplan.tcl,$@,SYNTH_NETLIST=$< $(TOP_BLOCKS))
 
 $(TOP_ST)/3_pdn.odb: $(TOP_ST)/2_floorplan.odb $(call src,flow/oit_top/pdn.tcl)

@@ -21,11 +21,8 @@ proc read_corner_libraries {} {
   }
 }
 
-# The platform estimates clock wires at 51 ohm/um, and the tree runs on M5
-# (19 ohm/um), so every read of the RC settings is followed by this.
 proc read_corner_constraints {} {
   read_constraints $::env(SDC_FILE)
-  set_wire_rc -clock -layer M5
   port_hold_margin
   port_setup_margin
 }

@@ -7,6 +7,7 @@
 source $::env(VARS_TCL)
 
 set ::flow_scan_sdc [file normalize [file join [file dirname [info script]] ../../constraints/flow_test_pins.sdc]]
+set ::flow_wire_rc  [file normalize [file join [file dirname [info script]] wire_rc.tcl]]
 
 # BLOCK_LIBS and BLOCK_LEFS hold the views of hardened blocks, which the
 # Makefile passes to the top's stages only.
@@ -46,6 +47,11 @@ proc read_constraints {sdc} {
   # analysis (PSM-0021), so they take the extraction rules' values.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # The estimates of placement, clock tree and global route use wire values
+  # fitted to each level's extraction. The platform's read short M2 nets 60%
+  # high and the top's long M7 nets 25% low (run 32).
+  source $::flow_wire_rc
 }
 
 proc load_stage {odb} {
