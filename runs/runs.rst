@@ -198,6 +198,14 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    |             |          | whole     |           |         |         |          |      |            |                      |
 |    |             |          | run, PASS |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 33 | 8a3fe71     | oit_tile | detailed  | +10.9     | 0       | +12.3   | 0        | 0    | 3,390.6    | speed_grade.rst      |
+|    | (870 ps)    |          | route     |           |         | FF      |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 33 | 3bbce1b     | oit_top  | detailed  | -2.4      | -0.014  | -0.8 FF | 0        | 0    | 3,405.2    | speed_grade.rst      |
+|    | (870 ps,    |          | route     |           |         |         |          |      |            |                      |
+|    | run 32's    |          |           |           |         |         |          |      |            |                      |
+|    | tile views) |          |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

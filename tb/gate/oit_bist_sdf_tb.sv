@@ -75,14 +75,17 @@ module oit_bist_sdf_tb;
   // Clocks and delays
   // ==========================================================================
 
-  real period_ns = 0.943;
+  real period_ns;
   real core_half_ns;
   string sdf_file;
 
   // The file is read before the first clock edge, so no event is scheduled
   // with the zero delays of the models.
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
+    // The period comes from the make target, which reads the period file.
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "GATE BIST SDF FAIL: no +period_ns");
+    end
     core_half_ns = period_ns / 2.0;
     if ($value$plusargs("sdf=%s", sdf_file)) begin
       $sdf_annotate(sdf_file, dut);

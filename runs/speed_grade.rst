@@ -1,0 +1,196 @@
+..
+   ============================================================================
+   speed_grade.rst
+   Release 1.3 at 870 ps, measurements and fixes
+   ============================================================================
+
+=====================================
+Run Record: 1.15 GHz Speed Grade
+=====================================
+
+Release 1.3 closes the release 1.2 design at an 870 ps core clock (1.15 GHz)
+in the func and bist modes at both levels. This record starts from the design
+as release 1.2 left it, built at 870 ps before any fix, and then follows each
+fix with the run that judged it. Slack is the flow's own at SS with 5% OCV and
+28 ps setup uncertainty, and hold is at FF, unless a line names sign-off.
+
+1 The Design at 870 ps
+======================
+
+1.1 Runs
+--------
+
+Run 33 built both levels at 870 ps with release 1.2's flow, from commits
+3bbce1b and 8a3fe71, which set the period in one place and change nothing
+else in the flow. The tile ran from synthesis to global route and then to
+detailed route. The top ran from synthesis to global route with run 32's tile
+views, since the views carry no period, and its global-route database was
+then routed in detail in a copy of the folder. Every figure in this section
+uses the functional SDC of those commits, so the scan links are still timed
+in func (section 2).
+
+The table below gives each stage's figures as the stage's own report prints
+them: the tree and global-route stages report before their repair and after
+it.
+
++--------------------------------------+-------------+-------------+-------------+-------------+
+| Stage (run 33)                       | Tile setup  | Tile hold   | Top setup   | Top hold    |
++======================================+=============+=============+=============+=============+
+| placement, after repair              | +0.8        | +2.8 (1)    | -33.7       | -2.5 (1)    |
++--------------------------------------+-------------+-------------+-------------+-------------+
+| clock tree, before repair            | -27.9       | -16.8       | -83.0       | -43.1       |
++--------------------------------------+-------------+-------------+-------------+-------------+
+| clock tree, after repair             | +1.4        | +11.1       | -36.2       | +12.2       |
++--------------------------------------+-------------+-------------+-------------+-------------+
+| global route, before repair          | -30.1       | +5.9        | -0.3        | -2.9        |
++--------------------------------------+-------------+-------------+-------------+-------------+
+| global route, after repair           | -0.0        | +16.0       | +7.1        | +11.5       |
++--------------------------------------+-------------+-------------+-------------+-------------+
+
+(1) With ideal clocks, before the tree.
+
+At placement the tile met 870 ps with every endpoint at +0.8 ps or more, and
+23.1% of its cells were SLVT (20.2% after global route). The top failed only
+on scan links (8 endpoints, the worst two below -30 ps). After global route
+and its repair, both levels met setup and hold by the estimate.
+
+1.2 Limiters
+------------
+
+The worst endpoint of each group of paths after global route is listed below,
+timed by a session of its own on each database with the same SDC and without
+the flow's port margins. Groups are named by the unit of the start and end
+point.
+
++------------------------------------------------+----------+------------------------------------------------+
+| Group (run 33, global route)                   | Setup    | Worst endpoint                                 |
++================================================+==========+================================================+
+| tile: insertion with the last-entry merge      | -0.0     | ``u_insert/work_color[370]``                   |
++------------------------------------------------+----------+------------------------------------------------+
+| tile: blend to pixel FIFO                      | +0.9     | ``u_fifo/out_data[17]``                        |
++------------------------------------------------+----------+------------------------------------------------+
+| tile: blend loop                               | +4.6     | ``u_blend/transmit[4]``                        |
++------------------------------------------------+----------+------------------------------------------------+
+| tile: ``out_ready`` to the pixel FIFO          | +30.7    | ``u_fifo/store[44]``                           |
++------------------------------------------------+----------+------------------------------------------------+
+| tile: walker tokens in                         | +35.3    | ``token_color[4]``                             |
++------------------------------------------------+----------+------------------------------------------------+
+| top: tile scan output to port                  | +7.1     | ``scan_out[39]``                               |
++------------------------------------------------+----------+------------------------------------------------+
+| top: fragment port to port register            | +20.6    | ``u_port_register/data_q[11]``                 |
++------------------------------------------------+----------+------------------------------------------------+
+| top: port register to itself                   | +23.4    | ``u_port_register/data_q[60]``                 |
++------------------------------------------------+----------+------------------------------------------------+
+| top: scan input to tile                        | +24.9    | ``g_lane[3].u_tile/scan_in[2]``                |
++------------------------------------------------+----------+------------------------------------------------+
+| top: port register to ``frag_ready``           | +30.7    | ``frag_ready``                                 |
++------------------------------------------------+----------+------------------------------------------------+
+| top: port register to append                   | +38.9    | lane 2 ``u_append/a1_color_q[28]``             |
++------------------------------------------------+----------+------------------------------------------------+
+| top: tile to tile (``out_valid`` to            | +39.4    | ``g_lane[4].u_tile/out_ready``                 |
+| ``out_ready`` through the arbiter)             |          |                                                |
++------------------------------------------------+----------+------------------------------------------------+
+| top: ``pix_ready`` to the pixel arbiter        | +44.9    | ``u_pixel_arbiter/pix_data[23]``               |
++------------------------------------------------+----------+------------------------------------------------+
+
+The head table's read-modify-write with forwarding and the walker's
+next-pointer read through the node bank kept more than 60 ps at global route,
+so they are not limiters at 870 ps. At placement the top's scan links were
+its only failing paths: eight endpoints, from -33.7 ps (tile 7's
+``scan_out[3]`` to ``scan_out[38]``) to -9.5 ps (``scan_in[15]`` into tile 3).
+Hold at FF after global route was +16.0 ps in the tile and +14.0 ps at the
+top, at scan links inside units.
+
+2 Scan Links
+============
+
+A chain's scan input and scan output links at the top share the outside
+budgets of 50%, and the top's clock arrival enters them with opposite signs,
+so their summed slack does not depend on the clock tree. At sign-off it was
++34.1 ps at 943 ps (+21.1 and +13.0, run 32) and about -38.9 ps at 870 ps.
+In run 32 the out-link of tile 7 spent 413.5 ps inside the tile's view from
+its clock pin to ``scan_out[1]`` and 249 ps in four buffers up the spine,
+already of the strongest sizes. A pipeline flop per chain at the foot of the
+spine would lengthen every chain and change the RTL after the freeze.
+
+The links carry data only while ``scan_en`` is high, in the shift mode, which
+times them at 10 ns. In func and bist ``scan_en`` is held low by case
+analysis, every scan flop takes its D input, and the scan outputs carry
+nothing that is used. The top's functional SDC therefore keeps the budgets and
+hold checks of the ``clk_core`` scan ports and drops only their setup checks
+(``set_false_path -setup``). The ``clk_reg`` chain keeps its setup checks.
+``make check-scan-links`` shows on the final layouts that every scan input
+reaches only SI pins whose SE is ``scan_en``, or a tile's scan input, that
+every tile takes ``scan_en`` on its own ``scan_en`` pin, and that every scan
+output is driven only by a scan flop or a tile's scan output. On run 32's
+final layouts it passed at both levels (5 and 48 scan inputs), and with one
+flop's D pin moved onto the buffered ``scan_in[0]`` of the tile it failed
+(fault ``scan_in_to_data``).
+
+3 Clock Tree
+============
+
+Release 1.2's tree missed the flow's 55 ps clock-pin slew at SS on the routed
+top, and its repair rounds after routing buffered 14 flop clock pins (6, 4
+and 4 in run 32). Every one sat at the end of a register leaf that the tree
+builder had stretched along the spine and the port band: the leaves
+``clknet_leaf_40_clk_core_regs`` (15 sinks, 126 um across) and
+``clknet_leaf_1_clk_core_regs`` (17 sinks, 105 um) gave 52 to 69 ps when
+routed. The builder's clusters keep their sink count but not their diameter
+there: with a cluster diameter of 24 um its leaves still spanned 110 um.
+Smaller clusters (8 sinks) or a diameter of 10 um moved the worst pin from
+84.9 ps to 69.0 and 131.0 ps at the tree stage of run 33, without removing
+the outliers.
+
+The tree stage now buffers every flop that the built tree leaves over 45 ps
+(``CTS_SINK_SLEW``) by the placement estimate, beside its clock pin, and
+searches again on the new tree, up to three times. The pins are picked
+before each edit, because an edited net reads without its wires until the
+next estimate. On run 33's top this buffered the same 14 flops in three
+passes (``tile_rst_n_q[0]`` at 84.4 ps first) and left the largest register
+clock-pin slew under 45 ps, with the SRAMs' read clocks at 49.1 ps. The new
+buffers are routed and extracted with the rest of the tree, so the repair
+after routing finds nothing to buffer.
+
+4 Routing Estimate
+==================
+
+The wire values of the estimates at placement, clock tree and global route
+are now fitted per level to the extraction of run 32 (*Run Record: Wire RC
+Calibration*). The platform's values read short M2 nets about 60% high and
+the top's long M7 nets 25% low, and its clock setting used M5 alone. The
+fitted values are in ``flow/common/wire_rc.tcl``, which
+``scripts/rc_calibration.py`` writes, and every stage sources them.
+
+The table below compares the worst slack of each global-route database, by
+its own estimate, with that of its routed and extracted layout. Both sides
+are timed by a session of their own with the same SDC and without the
+flow's port margins. Run 33 used the platform's values, run 34 the fitted
+ones.
+
++----------------------------+----------------+----------------+----------------+----------------+
+| Level and run              | Setup, global  | Setup, routed  | Hold, global   | Hold, routed   |
+|                            | route (SS)     | (SS)           | route (FF)     | (FF)           |
++============================+================+================+================+================+
+| tile, run 32 (943 ps) (1)  | +3.0           | +20.7          | +16.0          | +12.1          |
++----------------------------+----------------+----------------+----------------+----------------+
+| tile, run 33               | -0.0           | +10.9          | +16.0          | +12.3          |
++----------------------------+----------------+----------------+----------------+----------------+
+| tile, run 34               | +2.6           | +7.4           | +15.2          | +9.6           |
++----------------------------+----------------+----------------+----------------+----------------+
+| top, run 32 (943 ps) (1)   | +23.2          | -40.2          | +14.0          | -4.8           |
++----------------------------+----------------+----------------+----------------+----------------+
+| top, run 33                | +7.1           | -2.4           | +14.0          | -0.8           |
++----------------------------+----------------+----------------+----------------+----------------+
+| top, run 34                |                |                |                |                |
++----------------------------+----------------+----------------+----------------+----------------+
+
+(1) Release 1.2 at 943 ps with the platform's values, from the calibration
+record, which times both sides with the detailed-route stage's constraints.
+
+Run 33's top already read within 15 ps at 870 ps (9.5 ps of setup and
+14.8 ps of hold lost to routing), where run 32 lost 63.4 ps of setup at
+943 ps by the calibration record's timing. The worst setup paths differ
+between the two runs (run 32's was a port register path into an append
+controller, run 33's a fragment input), and the cause of the smaller loss was
+not traced.
