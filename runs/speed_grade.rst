@@ -101,6 +101,39 @@ its only failing paths: eight endpoints, from -33.7 ps (tile 7's
 Hold at FF after global route was +16.0 ps in the tile and +14.0 ps at the
 top, at scan links inside units.
 
+1.3 Fixes Chosen
+----------------
+
+The flow's own repair closed every group but the scan links at 870 ps, with
+SLVT on the critical cones by its Vt swap (23.1% of the tile's cells at
+placement, against 20.6% in release 1.2) and sizing. The table below lists
+each measure that the plan named, what run 33 showed it could gain, and
+whether it was built.
+
++----------------------------+----------------------------------------------+--------------------------------+
+| Measure                    | Estimate from run 33                         | Built                          |
++============================+==============================================+================================+
+| scan links (section 2)     | the summed slack of a chain's two links      | yes, setup timed in shift only |
+|                            | moves only with the period: about -38.9 ps   |                                |
+|                            | at sign-off                                  |                                |
++----------------------------+----------------------------------------------+--------------------------------+
+| clock tree (section 3)     | removes the repair rounds' clock-pin buffers | yes, far sinks buffered in the |
+|                            | and their hold risk, no setup gain           | tree                           |
++----------------------------+----------------------------------------------+--------------------------------+
+| routing estimate           | repair before routing aims at the slack that | yes, fitted wire values        |
+| (section 4)                | the routed layout reads                      |                                |
++----------------------------+----------------------------------------------+--------------------------------+
+| SLVT on critical cones,    | none needed beyond the repair's own: every   | no                             |
+| sizing                     | group met at global route                    |                                |
++----------------------------+----------------------------------------------+--------------------------------+
+| useful skew, placement     | none needed                                  | no                             |
+| bounds                     |                                              |                                |
++----------------------------+----------------------------------------------+--------------------------------+
+| tile port budgets          | the token and pixel ports kept 35 ps and     | no, shares unchanged           |
+|                            | more at global route, ``out_ready`` 30.7 ps  | (*Feijoa-OIT                   |
+|                            |                                              | Specification*, section 9.2)   |
++----------------------------+----------------------------------------------+--------------------------------+
+
 2 Scan Links
 ============
 

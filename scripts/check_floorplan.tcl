@@ -231,8 +231,37 @@ if {[llength $plain] > 0} {
   pass "$scan_flops scan flops, none plain"
 }
 
-# A chain is followed from its scan_in port through SI and QN to scan_out.
-# Unstitched chains (SI still open) are reported and not judged.
+# A chain is followed from its scan_in port through SI and QN to scan_out,
+# across buffers. A flop's QN can drive functional buffers besides the
+# chain, so every buffer tree below it is searched for the next SI pin or
+# the port. Unstitched chains (SI still open) are reported and not judged.
+proc next_link {net chain} {
+  set nets [list $net]
+  for {set at 0} {$at < [llength $nets]} {incr at} {
+    set current [lindex $nets $at]
+    foreach out [$current getBTerms] {
+      if {[$out getName] eq "scan_out\[$chain\]"} {
+        return [list port $out]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop [$iterm getInst]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "A" && [string match BUFx* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $nets} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return {}
+}
+
 set stitched 0
 set chained 0
 foreach bterm [$block getBTerms] {
@@ -244,28 +273,17 @@ foreach bterm [$block getBTerms] {
   set ends ""
   set steps 0
   while {$net ne "NULL" && [incr steps] <= 2 * $scan_flops} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set master [[[$iterm getInst] getMaster] getName]
-      if {$pin eq "SI"} {
-        set next [[[$iterm getInst] findITerm QN] getNet]
-        incr length
-        break
-      }
-      if {$pin eq "A" && [string match BUFx* $master]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    if {$next eq "NULL"} {
-      foreach out [$net getBTerms] {
-        if {[$out getName] eq "scan_out\[$chain\]"} {
-          set ends [$out getName]
-        }
-      }
+    set link [next_link $net $chain]
+    if {$link eq ""} {
       break
     }
-    set net $next
+    lassign $link kind object
+    if {$kind eq "port"} {
+      set ends [$object getName]
+      break
+    }
+    incr length
+    set net [[$object findITerm QN] getNet]
   }
   if {$length == 0} {
     continue
