@@ -675,6 +675,26 @@ power-check:
 power-targets:
 	python3 scripts/power_check.py $(POWER_TILE_SIGNOFF) $(POWER_TOP_SIGNOFF) signoff/$(TOP).limits.toml
 
+# Power of the virus window beside every pass of the random runs, the tile
+# from a gate-level simulation of its final netlist and the top from RTL
+# activity. POWER_BUILD names another build folder, and PERIOD_NS stands in
+# for constraints/core_period.tcl. A run or pass that is not measured fails.
+POWER_BUILD   ?= $(BUILD)
+POWER_TESTS   ?= random
+POWER_SEEDS   ?= 1 2
+POWER_THREADS ?= 4
+power_passes   = python3 scripts/power_passes.py --level $(1) --build $(POWER_BUILD) --tests $(POWER_TESTS) \
+                   --seeds $(POWER_SEEDS) --threads $(POWER_THREADS) $(if $(PERIOD_NS),--period-ns $(PERIOD_NS))
+
+.PHONY: power-passes power-passes-tile power-passes-top
+power-passes: power-passes-tile power-passes-top
+
+power-passes-tile:
+	$(call power_passes,tile)
+
+power-passes-top:
+	$(call power_passes,top)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

@@ -30,8 +30,25 @@ parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
 parser.add_argument("--rst", required=True)
 parser.add_argument("--level", nargs=3, action="append", required=True,
                     metavar=("FOLDER", "PNG", "RUN"))
+parser.add_argument("--power-mw", nargs=2, action="append", default=[], metavar=("MODULE", "MW"),
+                    help="scale a level's drops to this power from sign-off's virus power")
+parser.add_argument("--scale", nargs=2, action="append", default=[], metavar=("MODULE", "FACTOR"),
+                    help="scale a level's drops by this factor of sign-off's virus activity")
+parser.add_argument("--limits", metavar="FOLDER",
+                    help="judge each rail against ir_drop_pct of FOLDER/MODULE.limits.toml")
 arguments = parser.parse_args()
 supply = arguments.supply
+
+scaling = {}
+for module, value in arguments.power_mw + arguments.scale:
+    if module in scaling:
+        fail(f"{module} is scaled twice")
+    try:
+        scaling[module] = ("power" if [module, value] in arguments.power_mw else "factor", float(value))
+    except ValueError:
+        fail(f"{module}: {value} is not a number")
+    if not scaling[module][1] > 0:
+        fail(f"{module}: {value} is not positive")
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -304,11 +321,24 @@ for folder, png, run in arguments.level:
     except (OSError, ValueError, KeyError, TypeError) as error:
         fail(f"{report}: no power figures ({error})")
 
+    # Static drop is linear in current, so a level's drops scale with its
+    # power when every instance draws in the same proportion.
+    kind, value = scaling.pop(module, ("factor", 1.0))
+    factor = value / power["power"] if kind == "power" else value
+    if factor != 1.0:
+        for rail in rails:
+            rail["drop"] = rail["drop"] * factor
+            rail["worst"] *= factor
+            rail["table"] = [(name, master, group, drop * factor) for name, master, group, drop in rail["table"]]
+
     width, height, bin_size = drop_map(png, rails, extent)
     estimate = any(sram.match(master) for master in masters.values())
-    levels.append({"module": module, "run": run, "png": png, "width": width,
-                   "bin": bin_size, "rails": rails, "estimate": estimate, "power": power})
+    levels.append({"module": module, "run": run, "png": png, "width": width, "bin": bin_size,
+                   "rails": rails, "estimate": estimate, "power": power, "factor": factor})
     print(f"Wrote {png}, {width} x {height} pixels")
+
+if scaling:
+    fail(f"no level of module {', '.join(scaling)}")
 
 # ----------------------------------------------------------------------------
 # Report
@@ -387,6 +417,10 @@ for number, level in enumerate(levels, 1):
     text = (f"The worst drop is {worst}. Sign-off read {rails[0]['instances']:,} instances, "
             f"{rails[0]['physical']:,} of them fill, decap and tap cells. The map bins are "
             f"{level['bin']:.1f} um wide.")
+    if level["factor"] != 1.0:
+        text += (f" Every drop is sign-off's times {level['factor']:.4f}, which is "
+                 f"{level['factor'] * level['power']['power']:.2f} mW against sign-off's "
+                 f"{level['power']['power']:.2f} mW, as if every instance drew in that proportion.")
     if level["estimate"]:
         text += " The SRAMs' power rests on their typical-only views, so these figures are estimates."
     out += paragraph(text)
@@ -417,12 +451,41 @@ if len(levels) > 1:
         rows.append([net] + [f"{share:.2f}%" for share in shares] + [f"{sum(shares):.2f}%", "2.4%"])
     out += grid_table(["Rail"] + [f"``{level['module']}``" for level in levels] + ["Sum", "Limit"], rows)
 
-out += heading(f"{len(levels) + (2 if len(levels) > 1 else 1)} Not Checked", "=")
+# Each rail against its level's limit
+verdicts = []
+if arguments.limits:
+    import tomllib
+    out += heading(f"{len(levels) + (2 if len(levels) > 1 else 1)} Limits", "=")
+    out += paragraph("Each rail's worst drop is set against the limit of its level below.")
+    rows = []
+    for level in levels:
+        path = os.path.join(arguments.limits, f"{level['module']}.limits.toml")
+        try:
+            with open(path, "rb") as file:
+                limit = float(tomllib.load(file)["limits"]["ir_drop_pct"])
+        except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
+            fail(f"{path}: no ir_drop_pct ({error})")
+        for rail in level["rails"]:
+            share = rail["worst"] / supply * 100
+            verdict = "PASS" if share <= limit else "FAIL"
+            verdicts.append(verdict)
+            print(f"IR {level['module']} {rail['net']} {share:.3f}% at {level['factor']:.4f} times "
+                  f"the virus power, limit {limit:g}%: {verdict}")
+            rows.append([f"``{level['module']}``", rail["net"], f"{level['factor']:.4f}",
+                         f"{share:.3f}%", f"{limit:g}%", verdict.lower()])
+    out += grid_table(["Level", "Rail", "Power factor", "Drop", "Limit", "Result"], rows)
+
+out += heading(f"{len(levels) + (2 if len(levels) > 1 else 1) + bool(verdicts)} Not Checked", "=")
 out += paragraph(
     "The voltage files hold static drop under sign-off's power-virus activity only. "
     "Dynamic drop was not analysed, and the segment currents (``ir/*.current.csv``) were "
     "not read. At the top each tile is one instance with one supply node, so the drop "
     "inside the tiles is only that of the tile's own run.")
+if any(level["factor"] != 1.0 for level in levels):
+    out += paragraph(
+        "A scaled level was not solved again at its new power. Its drops assume that every "
+        "instance changes its current in the same proportion, so a workload that moves power "
+        "between units can put its worst drop elsewhere.")
 
 try:
     with open(arguments.rst, "w") as rst:
@@ -430,3 +493,5 @@ try:
 except OSError as error:
     fail(f"cannot write {arguments.rst}: {error.strerror}")
 print(f"Wrote {arguments.rst}")
+if "FAIL" in verdicts:
+    sys.exit("ir_report: a rail is over its limit")

@@ -10,7 +10,7 @@ proc stop {message} {
 
 set listing [expr {[info exists ::env(POWER_LIST)] && $::env(POWER_LIST) ne ""}]
 set needed {POWER_DESIGN POWER_ODB}
-if {!$listing} { lappend needed POWER_SPEF POWER_VCD POWER_SCOPE POWER_MIN_FLOPS POWER_MIN_PINS }
+if {!$listing} { lappend needed POWER_SPEF POWER_VCD POWER_SCOPE POWER_MIN_FLOPS POWER_MIN_PINS POWER_PERIOD_NS }
 foreach name $needed {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
 }
@@ -89,8 +89,12 @@ read_spef $::env(POWER_SPEF)
 # Clocks
 # ----------------------------------------------------------------------------
 
+set core_period $::env(POWER_PERIOD_NS)
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    stop "POWER_PERIOD_NS is not a period in ns: $core_period"
+}
 set_cmd_units -time ns -capacitance pF
-create_clock -name clk_core -period 0.943 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 if {$design eq "oit_top"} {
     create_clock -name clk_reg -period 4.0 [get_ports clk_reg]
     set_clock_groups -asynchronous -group clk_core -group clk_reg

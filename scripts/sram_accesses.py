@@ -16,8 +16,8 @@ ROOT = Path(__file__).resolve().parent.parent
 PROBE = ROOT / "scripts" / "sram_probe.sv"
 CELLS = ROOT / "tb" / "gate" / "asap7_sequential_cells.sv"
 TRACE_SCOPE = ROOT / "scripts" / "sram_probe.vlt"
+CORE_PERIOD = ROOT / "constraints" / "core_period.tcl"
 LANES = 8
-PERIOD_NS = 0.943
 BUILD_SECONDS = 1800
 RUN_SECONDS = 600
 
@@ -27,11 +27,27 @@ def fail(message):
     sys.exit(1)
 
 
+def core_period_ns(given=None):
+    """The core period in ns and where it came from. A given period stands in for the
+    constraints file, which is read only when none is given."""
+    name = str(CORE_PERIOD.relative_to(ROOT))
+    if given is not None:
+        if not given > 0:
+            fail(f"core period {given} ns is not positive")
+        return given, f"--period-ns, in place of {name}" if CORE_PERIOD.is_file() else "--period-ns"
+    if not CORE_PERIOD.is_file():
+        fail(f"no {name} and no --period-ns, so no core period")
+    found = re.findall(r"^\s*set\s+core_period\s+([0-9.]+)\s*(?:;\s*#.*)?$", CORE_PERIOD.read_text(), re.MULTILINE)
+    if len(found) != 1:
+        fail(f"{name} has no single line 'set core_period <ps>'")
+    return float(found[0]) / 1000.0, name
+
+
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
 
-def build(work):
+def build(work, threads=4):
     design = json.loads((ROOT / "designs" / "oit_top.json").read_text())
     sources = [TRACE_SCOPE, CELLS] + [ROOT / name for name in design["files"] + design["bench"]["files"]] + [PROBE]
     for source in sources:
@@ -45,7 +61,7 @@ def build(work):
         return binary
 
     work.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(threads),
                "--trace-vcd", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                "--top-module", "sram_probe", "--Mdir", str(work / "obj"), "-o", "probe"]
     command += [str(source) for source in sources]
@@ -57,8 +73,8 @@ def build(work):
     return binary
 
 
-def run(binary, plusargs, log_path, extra=()):
-    command = [str(binary)] + plusargs.split() + [f"+period_ns={PERIOD_NS}", "+sram_trace"] + list(extra)
+def run(binary, plusargs, log_path, period_ns, extra=()):
+    command = [str(binary)] + plusargs.split() + [f"+period_ns={period_ns:g}", "+sram_trace"] + list(extra)
     with open(log_path, "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
                                 timeout=RUN_SECONDS)
@@ -112,19 +128,26 @@ def cross_check(table, model):
 
 
 def passes(beats, pixels):
-    """Fragments and resolve span of each pass, from its frag_last to its last pixel."""
+    """Each pass's fragments and beats, its append span from its first beat to its frag_last,
+    and its resolve span from there to its last pixel."""
     lasts = [time for time, _, last in beats if last]
     result = []
     fragments = 0
+    count_beats = 0
+    first = None
     index = 0
     for number, (time, count, last) in enumerate(beats):
         fragments += count
+        count_beats += 1
+        first = time if first is None else first
         if last:
             following = lasts[index + 1] if index + 1 < len(lasts) else None
             own = [pixel for pixel in pixels if pixel >= time and (following is None or pixel < following)]
-            result.append({"last_ps": time, "fragments": fragments,
+            result.append({"first_ps": first, "last_ps": time, "fragments": fragments, "beats": count_beats,
                            "end_ps": own[-1] if own else time, "pixels": len(own)})
             fragments = 0
+            count_beats = 0
+            first = None
             index += 1
     return result
 
@@ -184,12 +207,16 @@ def main():
     parser.add_argument("--plusargs", default="+test=virus")
     parser.add_argument("--work", default=str(ROOT / "build" / "sram_probe"))
     parser.add_argument("--json", help="write the counts and the window here")
+    parser.add_argument("--period-ns", type=float, help="core period, else read from constraints/core_period.tcl")
+    parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
+    period_ns, source = core_period_ns(arguments.period_ns)
+    print(f"core period {period_ns:g} ns ({source})")
     work = Path(arguments.work)
-    binary = build(work)
+    binary = build(work, arguments.threads)
     name = re.sub(r"[^A-Za-z0-9]+", "_", arguments.plusargs).strip("_")
-    lines = run(binary, arguments.plusargs, work / f"{name}.log")
+    lines = run(binary, arguments.plusargs, work / f"{name}.log", period_ns)
     edges, beats, pixels, figures = parse(lines)
     from_ns, to_ns, origin = window(arguments.plusargs, beats, pixels, figures)
 

@@ -187,6 +187,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make tile-test`, `make tile-test-fault` | the tile alone under pauses inside pixels, idle noise, colored empty tokens, back-pressure and resets, checked against the reference model (`TILE TEST PASS`, about 15 s); the same test on a copy of the RTL with entry 7's clock gate held open (tile mutant 91), which passes only when the test fails |
 | `make coverage`, `make gatesim`, `make figures`, `make equivalence`, `make power-check` | the own checks one by one; `power-check` judges the release 1.3 energy targets from the last whole sign-off runs of both levels and prints the leakage of both levels at TT and SS (`make leakage`) |
 | `python3 scripts/power_groups.py`, `scripts/power_workload.py`, `scripts/sram_accesses.py` | power of a sign-off power folder by unit and group; a workload's power from a gate-level simulation of the tile (RTL activity for the top); SRAM reads, writes and idle cycles per lane (commands in *Run Record: Power Recovery*) |
+| `make power-passes` | the virus window beside every pass of `+test=random` with seeds 1 and 2, in one table per level (power, energy and ratio to the virus): the tile from a gate-level simulation of its final netlist, the top from RTL activity; `POWER_BUILD` names another build folder and `PERIOD_NS` the core period where `constraints/core_period.tcl` is absent (*Run Record: The Virus as the Worst Case*) |
 | `make gatesim-bist-sdf`, `make gatesim-bist-sdf-fault` | BIST on the final netlists with extracted SS delays in Icarus, clean and with a stuck bit planted in every node bank (about 52 minutes each, outside own-checks) |
 
 `.ci/run` installs what it needs and runs `make ci`, which also runs coverage since RTL freeze.
