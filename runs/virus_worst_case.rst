@@ -1,0 +1,353 @@
+..
+   ============================================================================
+   virus_worst_case.rst
+   Power of every bench pass against the virus window
+   ============================================================================
+
+=======================================
+Run Record: The Virus as the Worst Case
+=======================================
+
+Sign-off takes power, and with it the static IR drop, over the resolve window
+of the virus run (``+test=virus``, 549 to 820 ns at 943 ps). Release 1.2
+gates each entry of the working array and loads the merge operands only for a
+fragment that meets a full array (*Feijoa-OIT Specification*, section 4.3).
+The virus run has eight fragments per pixel and no merge, so its merge
+datapaths now hold still, and a pass with merges could draw more than the
+virus window. This record measures every pass of the random bench against
+that window at both levels.
+
+Every figure is from release 1.2's final netlists, built by run 32 (commit
+7395e8e), at the typical corner. Each level was measured at release 1.2's
+core period of 943 ps and at release 1.3's 870 ps. The measurement will be
+repeated on the release 1.3 netlists. Figures of the top rest on the SRAMs'
+typical-only views and on the specification's per-macro estimates, so they
+are estimates.
+
+At the tile no window of the random runs draws more than the virus window,
+and the highest draws 0.775 times its power. A pass of the tie test, which is
+the virus run's load in another order, comes within 0.2% of it. At the top the
+resolve of every pass draws less, and so does the whole top with its eight
+tiles (at most 0.926 times). The top's own cells draw more while fragments are
+appended, up to 1.84 times at one full quad per cycle, which the virus run's
+own append also does. Run 32's drops scaled to such a pass's whole-top power
+stay within the limits, but no drop was solved under the append activity.
+
+1 Method
+========
+
+1.1 Netlists and Period
+-----------------------
+
+The inputs below were read from run 32's build folder, which was given by
+``POWER_BUILD`` and was not written.
+
++------------------------------+---------------------------------------------------+
+| Input                        | File in run 32's build folder                     |
++==============================+===================================================+
+| tile database and parasitics | ``oit_tile/stages/8_final.odb``, ``8_final.spef`` |
++------------------------------+---------------------------------------------------+
+| tile view for the top        | ``oit_tile/views/oit_tile_typical.lib``           |
++------------------------------+---------------------------------------------------+
+| top database and parasitics  | ``oit_top/stages/8_final.odb``, ``8_final.spef``  |
++------------------------------+---------------------------------------------------+
+
+The working tree has no ``constraints/core_period.tcl``, so the period was
+given by ``PERIOD_NS``. The bench's ``clk_core`` and the clock in OpenSTA run
+at that period. The register port keeps its own 4 ns clock, so the bench's
+random choices differ between the two periods, and the passes at 870 ps hold
+other fragments than those at 943 ps (pass 2 of seed 1 holds 1136 and 1099).
+At 943 ps the passes are those of *Run Record: Power Recovery*, section 2.7.
+
+1.2 Windows
+-----------
+
+Each run is cut into the windows below.
+
++-------------------+--------------------------------+--------------------------------+
+| Window            | From                           | To                             |
++===================+================================+================================+
+| virus window      | ``resolve_start_ns`` (printed) | ``resolve_end_ns`` (printed)   |
++-------------------+--------------------------------+--------------------------------+
+| resolve of a pass | its ``frag_last``              | its last pixel                 |
++-------------------+--------------------------------+--------------------------------+
+| append of a pass  | its first beat                 | its ``frag_last``              |
++-------------------+--------------------------------+--------------------------------+
+| whole run         | the first ``frag_last``        | the last pixel                 |
++-------------------+--------------------------------+--------------------------------+
+
+A pass of a single beat (the empty tile) has no append window. The appends of
+one pass overlap the resolve of the one before it where the bench queues them
+back to back. The passes of ``+test=random`` are listed below.
+
++------+--------------------------------------------------------------------+
+| Pass | Content                                                            |
++======+====================================================================+
+| 0    | empty tile                                                         |
++------+--------------------------------------------------------------------+
+| 1    | one fragment per pixel                                             |
++------+--------------------------------------------------------------------+
+| 2    | mixed tile, 0 to 12 per pixel, depths within 16                    |
++------+--------------------------------------------------------------------+
+| 3    | heavy tile in reverse depth order, a sixth of the pixels over 12   |
++------+--------------------------------------------------------------------+
+| 4    | mixed tile, ``pix_ready`` held low for 600 cycles of its resolve   |
++------+--------------------------------------------------------------------+
+| 5    | three full layers of quads, one full beat per cycle                |
++------+--------------------------------------------------------------------+
+| 6    | heavy tile, depths within 4, so ties and merges                    |
++------+--------------------------------------------------------------------+
+| 7    | merge storm, ``pix_ready`` in bursts                               |
++------+--------------------------------------------------------------------+
+
+1.3 Tile
+--------
+
+The tile is measured from a gate-level simulation, as in *Run Record: Power
+Recovery*, section 2.7. Every tile of the RTL top is replaced by run 32's
+final netlist with zero-delay cells, the nets of lane 0's tile are dumped,
+and OpenSTA reads each window with run 32's parasitics. Every tile window
+annotated 91,143 of 91,455 connected pins (99.66%), all 2,979 flop outputs
+among them. In the virus window the script reads 5.789 mW at
+943 ps, against sign-off's 5.811 mW for run 32.
+
+1.4 Top
+-------
+
+The top is measured from RTL activity. The flops take their activity from the
+dump (3,227 of 3,229), and OpenSTA propagates the rest, so the combinational
+figure is an estimate. The tiles' typical view carries no power. The top is
+therefore given three figures.
+
++----------------+---------------------------------------------------------------+
+| Figure         | Contents                                                      |
++================+===============================================================+
+| top figure     | the top's own cells and the SRAMs' views                      |
++----------------+---------------------------------------------------------------+
+| own cells      | the top figure without the SRAMs and tiles                    |
++----------------+---------------------------------------------------------------+
+| whole top      | the top figure, the specification's SRAM estimates (30.4 mW)  |
+|                | and eight times the tile of the same window                   |
++----------------+---------------------------------------------------------------+
+
+Both levels simulate the same cycles, so each window of the top has its tile
+twin, and the table is refused if their windows differ. In the virus window
+the whole top reads 156.00 mW at 943 ps, against sign-off's 157.69 mW.
+
+2 Tile
+======
+
+The resolve windows are given below as power and ratio to the virus window of
+the same period, which is 5.789 mW at 943 ps and 6.253 mW at 870 ps.
+
++------+-----------------+-----------------+-----------------+-----------------+
+| Pass | 943 ps, seed 1  | 943 ps, seed 2  | 870 ps, seed 1  | 870 ps, seed 2  |
++======+=================+=================+=================+=================+
+| 0    | 1.430 (0.247)   | 1.433 (0.247)   | 1.546 (0.247)   | 1.532 (0.245)   |
++------+-----------------+-----------------+-----------------+-----------------+
+| 1    | 1.627 (0.281)   | 1.655 (0.286)   | 1.802 (0.288)   | 1.807 (0.289)   |
++------+-----------------+-----------------+-----------------+-----------------+
+| 2    | 2.940 (0.508)   | 3.317 (0.573)   | 3.323 (0.531)   | 3.517 (0.562)   |
++------+-----------------+-----------------+-----------------+-----------------+
+| 3    | 3.431 (0.593)   | 3.399 (0.587)   | 4.063 (0.650)   | 3.556 (0.569)   |
++------+-----------------+-----------------+-----------------+-----------------+
+| 4    | 1.730 (0.299)   | 1.884 (0.325)   | 1.951 (0.312)   | 1.857 (0.297)   |
++------+-----------------+-----------------+-----------------+-----------------+
+| 5    | 2.761 (0.477)   | 2.701 (0.467)   | 2.808 (0.449)   | 3.047 (0.487)   |
++------+-----------------+-----------------+-----------------+-----------------+
+| 6    | 4.485 (0.775)   | 3.631 (0.627)   | 3.847 (0.615)   | 4.595 (0.735)   |
++------+-----------------+-----------------+-----------------+-----------------+
+| 7    | 2.388 (0.413)   | 2.503 (0.432)   | 2.845 (0.455)   | 2.680 (0.429)   |
++------+-----------------+-----------------+-----------------+-----------------+
+
+The appends draw 1.149 to 1.347 mW (0.198 to 0.233 times), because the tile
+idles while the top appends. The whole run draws 0.285 and 0.286 times the
+virus window at both periods. The highest pass is the heavy tile with depths
+within 4, whose merges now switch the merge datapaths. It leaves a margin of
+22.5% at 943 ps and 26.5% at 870 ps. In run 19 (release 1.1.1) the same
+pass drew 0.65 times the virus window (6.83 against 10.49 mW), so the clock
+gates have narrowed the margin by cutting the virus window harder than the
+passes.
+
+The merge storm and pass 4 last three to four times as long as the virus
+window, so they use more energy than it (up to 2.28 nJ against 1.57 nJ) at
+less than half its power. Static drop follows power, not energy.
+
+3 Top
+=====
+
+The ratios of each kind of window to the virus window are given below, as the
+range over both seeds. The virus window draws 79.29 mW as the top figure,
+8.71 mW in the own cells and 156.00 mW as the whole top at 943 ps, and
+85.73, 9.40 and 166.16 mW at 870 ps.
+
++--------------------+------------------+------------------+------------------+------------------+
+| Window             | Top figure,      | Own cells,       | Whole top,       | Whole top,       |
+|                    | 943 ps           | 943 ps           | 943 ps           | 870 ps           |
++====================+==================+==================+==================+==================+
+| virus append       | 1.095            | 1.819            | 0.810            | 0.809            |
++--------------------+------------------+------------------+------------------+------------------+
+| append of pass 5   | 1.097            | 1.836, 1.839     | 0.812, 0.821     | 0.813, 0.813     |
++--------------------+------------------+------------------+------------------+------------------+
+| other appends      | 1.001 to 1.028   | 1.006 to 1.252   | 0.763 to 0.777   | 0.760 to 0.774   |
++--------------------+------------------+------------------+------------------+------------------+
+| resolves           | 0.974 to 0.992   | 0.764 to 0.924   | 0.770 to 0.926   | 0.766 to 0.913   |
++--------------------+------------------+------------------+------------------+------------------+
+| whole run          | 0.993            | 0.932, 0.936     | 0.784            | 0.781            |
++--------------------+------------------+------------------+------------------+------------------+
+
+No window draws more than the virus window as the whole top. The highest is
+the resolve of pass 6 (seed 1 at 943 ps, 144.48 mW, 0.926 times), a margin
+of 7.4%. The appends draw more than the virus window in the top figure and
+in the own cells, most at one full beat per cycle (the virus append and pass
+5). At 943 ps the own cells of the virus append draw 15.85 mW against
+8.71 mW, split as below.
+
++---------------+---------------------+--------------------+----------------------+
+| Group (mW)    | Virus window        | Virus append       | Source               |
++===============+=====================+====================+======================+
+| sequential    | 2.87                | 3.97               | dump                 |
++---------------+---------------------+--------------------+----------------------+
+| clock         | 3.91                | 4.15               | dump and clock       |
++---------------+---------------------+--------------------+----------------------+
+| combinational | 1.93                | 7.73               | propagated, estimate |
++---------------+---------------------+--------------------+----------------------+
+| own cells     | 8.71                | 15.85              |                      |
++---------------+---------------------+--------------------+----------------------+
+
+The flops and the clock network, whose activity comes from the dump, rise by
+a factor of 1.20. Most of the rise is in the propagated combinational figure,
+which overstated the tile by a factor of 2.6 when it was compared with a
+gate-level simulation (*Run Record: Power Recovery*, section 2.7). The SRAMs'
+views move by 0.5%, and the tiles fall to a fifth of their virus power.
+
+4 Static Drop at the Highest Window
+===================================
+
+The IR report (``scripts/ir_report.py``) does not compute drop. It reads the
+voltage files that sign-off's IR check wrote at 1.0 times the virus power.
+Drop is linear in current (*Feijoa-OIT Specification*, section 8.3), so the
+report now scales a level's drops by a factor (``--scale``) or to a power
+(``--power-mw``) and judges each rail against the level's limit
+(``--limits``). The scaled drop is exact only if every instance changes its
+current in the same proportion.
+
+No tile window exceeds the virus window, so the tile keeps run 32's 0.270%
+(VDD) and 0.250% (VSS) against its 0.5%. At the top the highest top figure is
+the append of pass 5 (seed 2, 943 ps). Run 32's drops were scaled for it as
+below, at 943 ps, where sign-off read them.
+
++----------------------------------------------------+--------+--------+--------+-------+--------+
+| Top scaled as                                      | Factor | VDD    | VSS    | Limit | Result |
++====================================================+========+========+========+=======+========+
+| run 32, virus window                               | 1.0000 | 1.327% | 1.272% | 1.9%  | pass   |
++----------------------------------------------------+--------+--------+--------+-------+--------+
+| the pass's whole-top power (128.15 against         | 0.8215 | 1.090% | 1.045% | 1.9%  | pass   |
+| 156.00 mW)                                         |        |        |        |       |        |
++----------------------------------------------------+--------+--------+--------+-------+--------+
+| its top figure with the SRAM estimates (117.37     | 1.0701 | 1.420% | 1.361% | 1.9%  | pass   |
+| against 109.69 mW), the tiles raised alike         |        |        |        |       |        |
++----------------------------------------------------+--------+--------+--------+-------+--------+
+| every instance at the own cells' ratio             | 1.8385 | 2.439% | 2.339% | 1.9%  | fail   |
++----------------------------------------------------+--------+--------+--------+-------+--------+
+
+The append moves power from the tiles into the spine, which a single factor
+cannot follow. The first two scalings pass, and the second raises the tiles
+with the rest, although they fall to a fifth. The worst instances of the
+top are the head tables and their clock buffers (*Static IR Drop Hot Spots*,
+section 2), whose power barely changes in the append, so the last row is far
+above what they draw. It was run to show that scaling alone does not settle
+the top, and it is not a result. A drop solved with the append activity was
+not made, because sign-off solves the virus window only.
+
+At release 1.3's period the virus window itself draws more. Scaled to the
+870 ps virus power (1.0802 for the tile, 1.0651 for the whole top), run 32's
+drops become 0.292% and 0.270% in the tile and 1.413% and 1.355% at the top,
+1.70% (VDD) and 1.63% (VSS) summed against 2.4%. These are estimates by
+scaling, for planning only.
+
+5 Other Tests
+=============
+
+Two more tests of the bench hold merge-heavy passes, and their tile windows
+were measured at 870 ps with seed 1 (``POWER_TESTS="ties merges"``,
+``POWER_SEEDS=1``). The results are given below as ratios to the virus window
+of 6.253 mW, and the whole runs are the tie test's and the merge soak's.
+
++-------------------------------------------------------+----------------+
+| Window                                                | Ratio          |
++=======================================================+================+
+| ties, pass 4: eight per pixel in raster rows of four, | 0.998          |
+| one full beat per cycle                               | (6.238 mW)     |
++-------------------------------------------------------+----------------+
+| ties, pass 2: merge storm in reverse depth order, one | 0.751          |
+| full beat per cycle                                   |                |
++-------------------------------------------------------+----------------+
+| ties, pass 3: heavy tile, depths within 2             | 0.629          |
++-------------------------------------------------------+----------------+
+| ties, passes 0 and 1: tie tiles                       | 0.306, 0.296   |
++-------------------------------------------------------+----------------+
+| merges, resolves of its 80 passes (every bank filled, | 0.630 to 0.843 |
+| lists of 13 to 64)                                    |                |
++-------------------------------------------------------+----------------+
+| appends of both tests                                 | 0.198 to 0.207 |
++-------------------------------------------------------+----------------+
+| whole runs                                            | 0.342, 0.427   |
++-------------------------------------------------------+----------------+
+
+Pass 4 of the tie test is the virus run's own load in another order, and it
+draws as much as the virus window within 0.2%. The merge soak's highest pass
+(pass 3, 5.272 mW) stays 15.7% below it. The top and 943 ps were not run for
+these tests.
+
+6 Commands
+==========
+
+The tables were made by the commands below, run from the working tree on
+three threads in all. The tile takes about 15 minutes per period on two
+threads, the top about 20 minutes on one, and the merge soak of section 5
+about an hour. ``--records`` prints a table again from the figures that a run
+left in ``build/power_passes``::
+
+   make power-passes-tile POWER_BUILD=/var/cache/feijoa/rel32/build PERIOD_NS=0.870 POWER_THREADS=2
+   make power-passes-tile POWER_BUILD=/var/cache/feijoa/rel32/build PERIOD_NS=0.943 POWER_THREADS=2
+   make power-passes-top POWER_BUILD=/var/cache/feijoa/rel32/build PERIOD_NS=0.870 POWER_THREADS=1
+   make power-passes-top POWER_BUILD=/var/cache/feijoa/rel32/build PERIOD_NS=0.943 POWER_THREADS=1
+   make power-passes-tile POWER_BUILD=/var/cache/feijoa/rel32/build PERIOD_NS=0.870 POWER_THREADS=2 \
+       POWER_TESTS="ties merges" POWER_SEEDS=1
+   python3 scripts/power_passes.py --level top --build /var/cache/feijoa/rel32/build --period-ns 0.943 --records
+
+A later run in the same folder removed the tile's virus record at 870 ps, and
+it was made again as below. It read 6.2533 mW as before::
+
+   python3 scripts/power_workload.py --level tile --plusargs "+test=virus" \
+       --build /var/cache/feijoa/rel32/build --period-ns 0.87 --per-pass --threads 3 \
+       --work build/power_passes/tile_870 --json build/power_passes/tile_870/virus.json
+
+The scaled drops were made as follows, with each factor of section 4 in turn
+(``--scale oit_tile 1.0802 --scale oit_top 1.0651`` for 870 ps). The report
+exits with an error where a rail is over its limit, as it did at 1.8385::
+
+   python3 scripts/ir_report.py --supply 0.7 --rst build/ir_scaled/top_0.8215.rst --limits signoff \
+       --scale oit_top 0.8215 \
+       --level /var/cache/feijoa/rel32/main/build/signoff/oit_tile build/ir_scaled/tile_0.8215.png "run 32" \
+       --level /var/cache/feijoa/rel32/main/build/signoff/oit_top build/ir_scaled/top_0.8215.png "run 32"
+
+The bad inputs of the scripts were run as follows, and each stopped as it
+must::
+
+   POWER_BUILD=/var/cache/feijoa/rel32/build PERIOD_NS=0.943 POWER_THREADS=1 \
+       POWER_VIRUS_DUMP=build/power_passes/tile_943/tile_test_virus.vcd sh tests/cases/power_workload_wrong_scope.sh
+   POWER_BUILD=/var/cache/feijoa/rel32/build PERIOD_NS=0.943 POWER_THREADS=1 sh tests/cases/power_passes_no_pass.sh
+   IR_SIGNOFF=/var/cache/feijoa/rel32/main/build/signoff sh tests/cases/ir_report_over_limit.sh
+
+7 Not Checked
+=============
+
+The tile was measured in lane 0 only. In *Run Record: Power Recovery* the
+lanes of a random run differed by up to 8% in node bank accesses. The top's combinational power is propagated,
+not simulated. Glitch power was not counted, as in sign-off. The IR figures
+of section 4 are scaled from run 32's solved drops and were not solved again
+at any pass's activity, so the drop during an append at the top remains open.
+Only seeds 1 and 2 of the random test were measured pass by pass at both
+levels, and the tie and merge tests only in the tile at 870 ps.
