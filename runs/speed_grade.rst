@@ -215,7 +215,7 @@ ones.
 +----------------------------+----------------+----------------+----------------+----------------+
 | top, run 33                | +7.1           | -2.4           | +14.0          | -0.8           |
 +----------------------------+----------------+----------------+----------------+----------------+
-| top, run 34                |                |                |                |                |
+| top, run 34                | +20.2          | -52.3          | +14.0          | +5.9           |
 +----------------------------+----------------+----------------+----------------+----------------+
 
 (1) Release 1.2 at 943 ps with the platform's values, from the calibration
@@ -227,3 +227,15 @@ Run 33's top already read within 15 ps at 870 ps (9.5 ps of setup and
 between the two runs (run 32's was a port register path into an append
 controller, run 33's a fragment input), and the cause of the smaller loss was
 not traced.
+
+With the fitted values the tile read within 5 ps of setup and 6 ps of hold,
+but run 34's top lost 72.5 ps of setup. Its worst routed path runs from
+``u_control/append`` through the port register's logic to lane 3's append
+controller, and 48.6 ps of the loss sit in one stage: the NAND2 behind
+``place4649``, a BUFx10 that drives 109 loads (88 fF), read 70.1 ps by the
+estimate and 118.7 ps extracted, as the wire to that far load. The clock
+arrivals moved by 25.6 ps at the launch flop and 32.3 ps at the capture flop,
+6.7 ps against the path. Every build of the top has about 170 nets with 40
+loads or more, mostly the lanes' enable trees in the append controllers (run
+33 had 122 on the largest), and where one becomes critical the estimate
+misses its far loads. Run 33's worst paths did not run through such a net.

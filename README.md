@@ -5,14 +5,39 @@ GPU. Shaded fragments of a 16x16 screen tile arrive as 2x2 quads and are appende
 linked lists in sixteen SRAM macros. At the end of the screen tile every list is walked, its
 fragments are sorted by depth into a 12-entry array per pixel, and the array is blended front to
 back into one RGBA8 pixel. The sort-and-blend tile (`oit_tile`) is hardened and placed eight
-times in the top level (`oit_top`). The target is ASAP7 at 1.06 GHz (943 ps), signed off for
-timing in every mode and for static IR drop under a power-virus workload.
+times in the top level (`oit_top`). The target is ASAP7 at 1.15 GHz (870 ps, release 1.3),
+signed off for timing in every mode and for static IR drop under a power-virus workload. Release
+1.2 is signed off at 1.06 GHz (943 ps), and release 1.3's layout will serve both grades.
 
 <img src="runs/oit_top_units.png" width="320" alt="oit_top routed: eight tiles in two columns beside the spine of macros and lane logic, cells coloured by unit">
 
 *The routed top of release 1.2 (run 32 of *Flow Runs*), cells coloured by unit: tiles left and
 right, the spine of node banks, head tables and lane logic between them, ports on the south edge,
 spare cells in olive.*
+
+## Release 1.3 (in progress, not signed off)
+
+Release 1.3 closes the same design at 870 ps (1.15 GHz) in the func and bist modes. The period is
+set once, in `constraints/core_period.tcl`, and each level's sign-off configuration holds it with
+a goal of `period_ns` at most 0.870 (*Feijoa-OIT Specification*, section 9.4). No release 1.3
+build is signed off yet, so the targets table below still gives release 1.2's figures, which
+serve the 1.06 GHz grade. The work so far is recorded in *Run Record: 1.15 GHz Speed Grade*:
+
+- Run 33 built both levels at 870 ps before any fix. Both met setup and hold after global route
+  by the flow's estimate, and the top's scan links were its only failing paths at placement.
+- The top's core scan links are timed for setup in the shift mode only, because func and bist
+  hold `scan_en` low, and `make check-scan-links` shows on the final layouts that they reach
+  only scan pins (*Feijoa-OIT Specification*, section 9.2).
+- The clock tree stage buffers every flop that the built tree leaves over 45 ps of clock slew,
+  so that no repair round after routing has a clock pin to buffer. Run 34's routed top read
+  49.5 ps at most (SRAM read clocks and port registers), against the flow's 55 ps; its tile
+  34.2 ps.
+- The estimates before routing use wire values fitted per level to the extraction (*Run Record:
+  Wire RC Calibration*). Run 34's tile read its routed slack within 5 ps of global route, but its
+  top lost 72.5 ps of setup on one enable net of 109 loads. That gap is open.
+- Run 34's tile passed every sign-off check at 870 ps in a scratch run (setup +12.7 ps, hold
+  +10.8 ps) except the record of release 1.2's figures and a fault whose check had to be fixed.
+- Run 35, a clean `make signoff` of commit 06f8d15, was started as a release candidate.
 
 ## Release 1.2
 
