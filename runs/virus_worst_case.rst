@@ -52,8 +52,8 @@ The inputs below were read from run 32's build folder, which was given by
 | top database and parasitics  | ``oit_top/stages/8_final.odb``, ``8_final.spef``  |
 +------------------------------+---------------------------------------------------+
 
-The working tree has no ``constraints/core_period.tcl``, so the period was
-given by ``PERIOD_NS``. The bench's ``clk_core`` and the clock in OpenSTA run
+These runs were made before the period file ``constraints/core_period.tcl``
+existed, so the period was given by ``PERIOD_NS``. The bench's ``clk_core`` and the clock in OpenSTA run
 at that period. The register port keeps its own 4 ns clock, so the bench's
 random choices differ between the two periods, and the passes at 870 ps hold
 other fragments than those at 943 ps (pass 2 of seed 1 holds 1136 and 1099).
