@@ -695,6 +695,26 @@ power-passes-tile:
 power-passes-top:
 	$(call power_passes,top)
 
+# The top's static drop solved with OpenROAD over one window of
+# power-passes-top (the virus window by default, or a pass's resolve or
+# append), with the tile's power of the same window and the SRAMs' views and
+# estimates, fed at the bump points of signoff/oit_top.power.toml. Each rail
+# is judged against the limits, the tile's sign-off drop added for the sum.
+# IR_WINDOW_WORK and IR_WINDOW_TILE_WORK name the folders of power_passes.py
+# when they are not in this build folder.
+IR_WINDOW_RUN       ?= +test=virus
+IR_WINDOW_PHASE     ?= run
+IR_WINDOW_PASS      ?= 0
+IR_WINDOW_SIGNOFF   ?= $(BUILD)/signoff
+IR_WINDOW_THREADS   ?= 3
+
+.PHONY: ir-window
+ir-window:
+	python3 scripts/ir_window.py --build $(POWER_BUILD) --plusargs "$(IR_WINDOW_RUN)" --phase $(IR_WINDOW_PHASE) \
+	  --number $(IR_WINDOW_PASS) --tile-signoff $(IR_WINDOW_SIGNOFF)/$(TILE) --threads $(IR_WINDOW_THREADS) \
+	  $(if $(PERIOD_NS),--period-ns $(PERIOD_NS)) $(if $(IR_WINDOW_WORK),--power-work $(IR_WINDOW_WORK)) \
+	  $(if $(IR_WINDOW_TILE_WORK),--tile-work $(IR_WINDOW_TILE_WORK)) $(IR_WINDOW_FLAGS)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

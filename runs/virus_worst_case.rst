@@ -30,8 +30,9 @@ the virus run's load in another order, comes within 0.2% of it. At the top the
 resolve of every pass draws less, and so does the whole top with its eight
 tiles (at most 0.926 times). The top's own cells draw more while fragments are
 appended, up to 1.84 times at one full quad per cycle, which the virus run's
-own append also does. Run 32's drops scaled to such a pass's whole-top power
-stay within the limits, but no drop was solved under the append activity.
+own append also does. The top's drop was solved with OpenROAD at that
+activity (section 6). At 870 ps it reads at most 1.307% (VDD) and 1.328% (VSS), below
+the virus window's 1.353% and 1.359% and within the 1.9% limit.
 
 1 Method
 ========
@@ -257,8 +258,8 @@ with the rest, although they fall to a fifth. The worst instances of the
 top are the head tables and their clock buffers (*Static IR Drop Hot Spots*,
 section 2), whose power barely changes in the append, so the last row is far
 above what they draw. It was run to show that scaling alone does not settle
-the top, and it is not a result. A drop solved with the append activity was
-not made, because sign-off solves the virus window only.
+the top, and it is not a result. Sign-off solves the virus window only, so the drop at the
+append activity was solved separately (section 6).
 
 At release 1.3's period the virus window itself draws more. Scaled to the
 870 ps virus power (1.0802 for the tile, 1.0651 for the whole top), run 32's
@@ -300,7 +301,117 @@ draws as much as the virus window within 0.2%. The merge soak's highest pass
 (pass 3, 5.272 mW) stays 15.7% below it. The top and 943 ps were not run for
 these tests.
 
-6 Commands
+6 Static Drop Solved over the Windows
+=====================================
+
+6.1 Method
+----------
+
+``scripts/ir_window.py`` (``make ir-window``) solves the top's static drop
+with OpenROAD's PSM (``analyze_power_grid``) on run 32's final database for
+one window of section 1.2. It runs OpenROAD twice on three threads or fewer.
+
+The first step (``scripts/ir_window_power.tcl``) reads the TT libraries, the
+final database and its parasitics, and the translated dump of the window that
+``make power-passes-top`` left, and writes the power of every instance. Each
+tile takes the power of the tile's own gate-level window (section 1.3), since
+its view carries none. Each SRAM takes its view's power plus the
+specification's estimate (``power.macro_mw`` of the top's limits). The
+script stops where the cells and views do not add up to the window's record
+within 0.1%.
+
+The second step (``scripts/ir_window.tcl``) reads the database without the
+cell libraries and gives PSM every instance's power by
+``set_pdnsim_inst_power``. PSM adds the power that OpenSTA finds for an
+instance to the power set for it, so with the libraries loaded every cell and
+SRAM view would be counted twice. That first version read 2.28% on both rails
+in the virus window. The step checks that OpenSTA finds no power of its own.
+The layers take the platform's values with M8 and M9 set as in the flow
+(8.4e-3 and 8.9e-3 kOhm/um). The feed points are the 128 per rail of
+``signoff/oit_top.power.toml``, each given to PSM as a square of 0.1 um on
+M9, which PSM attaches to the nearest node of its strap. Squares of 0.01 to
+0.8 um gave the same drops, and 4 um lowered them by 12%.
+
+Each rail's worst drop is read from the voltage file, in percent of 0.7 V,
+and judged against the limits below. The tile's drop is not solved here. It
+is taken from the tile's sign-off run, raised in proportion where the
+window's tile draws more than sign-off's 5.811 mW, and never lowered.
+
++-----------------+----------------------+-------------------------------------+
+| Level           | Limit per rail       | Source of the drop                  |
++=================+======================+=====================================+
+| ``oit_top``     | 1.9%                 | this solve                          |
++-----------------+----------------------+-------------------------------------+
+| ``oit_tile``    | 0.5%                 | tile sign-off, raised as above      |
++-----------------+----------------------+-------------------------------------+
+| summed          | 2.4%                 | the sum of both                     |
++-----------------+----------------------+-------------------------------------+
+
+6.2 Virus Window against Sign-off
+---------------------------------
+
+The virus window at 943 ps was solved as sign-off solved it, and the two
+are compared below. The second row gives PSM sign-off's own instance power
+in place of the window's (a table made by hand from sign-off's power folder,
+with 5.811 mW per tile and the estimates added), so that it tests the grid
+and feed model alone.
+
++-------------------------------------+-----------+-------------+-------------+-------------+-------------+
+| Solve, 943 ps                       | Power     | VDD         | Ratio       | VSS         | Ratio       |
++=====================================+===========+=============+=============+=============+=============+
+| sign-off, run 32                    | 157.69 mW | 1.327%      | 1           | 1.272%      | 1           |
++-------------------------------------+-----------+-------------+-------------+-------------+-------------+
+| this solve, sign-off's power        | 157.69 mW | 1.272%      | 0.959       | 1.278%      | 1.005       |
++-------------------------------------+-----------+-------------+-------------+-------------+-------------+
+| this solve, the window's power      | 156.00 mW | 1.265%      | 0.954       | 1.271%      | 0.999       |
++-------------------------------------+-----------+-------------+-------------+-------------+-------------+
+
+Both solves find the same worst instances, the head tables of lanes 7 (VDD)
+and 3 (VSS). Over the 105,525 terminals that both voltage files hold, no
+drop differs from sign-off's by more than 0.38 mV (VDD) and 1.21 mV (VSS)
+with sign-off's power, and 0.68 mV and 1.15 mV with the window's. The VSS
+rail of this solve reads about 0.5 mV more than sign-off's over most of the
+die, but almost the same at the worst instance. The cause of this offset and
+of the 4% lower VDD peak was not found. The solve is therefore taken to
+reproduce sign-off's worst drop to within 5%, and it reads lower on VDD.
+The window's own power (RTL activity, 8.71 mW of own cells against
+sign-off's 9.53 mW) moves the result by less than 0.6%.
+
+6.3 Append Windows
+------------------
+
+The windows at 870 ps are given below. The append of pass 5 of seed 1 is
+the highest window of the top figure and of the own cells (94.085 mW and
+17.343 mW, 1.844 times the virus window's own cells), and the virus run's
+own append is nearly as high.
+
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| Window, 870 ps               | Power     | Top    | Top    | Summed | Summed | Result |
+|                              |           | VDD    | VSS    | VDD    | VSS    |        |
++==============================+===========+========+========+========+========+========+
+| virus window                 | 166.16 mW | 1.353% | 1.359% | 1.644% | 1.628% | pass   |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| random seed 1, pass 5 append | 135.14 mW | 1.307% | 1.328% | 1.577% | 1.578% | pass   |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| virus append                 | 134.37 mW | 1.305% | 1.327% | 1.576% | 1.577% | pass   |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+
+The power of the append of pass 5 splits as 17.34 mW of own cells, 76.74 mW
+of SRAM views, 30.40 mW of SRAM estimates and 10.66 mW in the eight tiles
+(1.332 mW each). In the virus window the same groups draw 9.41, 76.33, 30.40
+and 50.03 mW. The append draws 0.813 times the virus window's power, and its
+drop is 0.966 (VDD) and 0.977 (VSS) times the virus window's, because the
+worst instances are the head tables, whose power hardly changes. On VDD the
+worst instance stays lane 7's head table, and on VSS it moves from lane 3's
+head table to lane 0's. With the 5% of section 6.2 added to VDD, the append reads 1.37%
+against the 1.9% limit. The tile's term is sign-off's 0.270% and 0.250%,
+where the scaled tile of the append would give less than a quarter.
+
+The case ``tests/cases/ir_window_power_doubled.sh`` solves the virus window
+at 943 ps with every instance at twice its power. It read 2.530% (VDD) and
+2.542% (VSS) against 1.9% and stopped with ``IR WINDOW FAIL``, as it must.
+
+7 Commands
 ==========
 
 The tables were made by the commands below, run from the working tree on
@@ -333,6 +444,22 @@ exits with an error where a rail is over its limit, as it did at 1.8385::
        --level /var/cache/feijoa/rel32/main/build/signoff/oit_tile build/ir_scaled/tile_0.8215.png "run 32" \
        --level /var/cache/feijoa/rel32/main/build/signoff/oit_top build/ir_scaled/top_0.8215.png "run 32"
 
+The solves of section 6 read the records and dumps of the power runs above
+from the folder in which they were made, on one thread each, three at a
+time. Each took about four to five minutes and about 2 GB. The windows are chosen by
+``IR_WINDOW_RUN``, ``IR_WINDOW_PHASE`` and ``IR_WINDOW_PASS``, and the virus
+window at 943 ps was solved with ``PERIOD_NS=0.943`` and the folders of that
+period, adding ``IR_WINDOW_FLAGS="--reference
+/var/cache/feijoa/rel32/main/build/signoff/oit_top"`` for the comparison
+(with ``--power-table`` and the hand-made table for the second row of
+section 6.2)::
+
+   make ir-window POWER_BUILD=/var/cache/feijoa/rel32/build PERIOD_NS=0.870 \
+       IR_WINDOW_SIGNOFF=/var/cache/feijoa/rel32/main/build/signoff IR_WINDOW_THREADS=1 \
+       IR_WINDOW_WORK=/var/cache/feijoa/wt_passes/build/power_passes/top_870 \
+       IR_WINDOW_TILE_WORK=/var/cache/feijoa/wt_passes/build/power_passes/tile_870 \
+       IR_WINDOW_RUN="+test=random +seed=1" IR_WINDOW_PHASE=append IR_WINDOW_PASS=5
+
 The bad inputs of the scripts were run as follows, and each stopped as it
 must::
 
@@ -340,14 +467,28 @@ must::
        POWER_VIRUS_DUMP=build/power_passes/tile_943/tile_test_virus.vcd sh tests/cases/power_workload_wrong_scope.sh
    POWER_BUILD=/var/cache/feijoa/rel32/build PERIOD_NS=0.943 POWER_THREADS=1 sh tests/cases/power_passes_no_pass.sh
    IR_SIGNOFF=/var/cache/feijoa/rel32/main/build/signoff sh tests/cases/ir_report_over_limit.sh
+   POWER_BUILD=/var/cache/feijoa/rel32/build PERIOD_NS=0.943 IR_WINDOW_THREADS=1 \
+       IR_WINDOW_SIGNOFF=/var/cache/feijoa/rel32/main/build/signoff \
+       IR_WINDOW_WORK=/var/cache/feijoa/wt_passes/build/power_passes/top_943 \
+       IR_WINDOW_TILE_WORK=/var/cache/feijoa/wt_passes/build/power_passes/tile_943 \
+       sh tests/cases/ir_window_power_doubled.sh
 
-7 Not Checked
+8 Not Checked
 =============
 
 The tile was measured in lane 0 only. In *Run Record: Power Recovery* the
 lanes of a random run differed by up to 8% in node bank accesses. The top's combinational power is propagated,
 not simulated. Glitch power was not counted, as in sign-off. The IR figures
-of section 4 are scaled from run 32's solved drops and were not solved again
-at any pass's activity, so the drop during an append at the top remains open.
-Only seeds 1 and 2 of the random test were measured pass by pass at both
+of section 4 are scaled from run 32's solved drops.
+
+The solves of section 6 cover the top only, at 870 ps, in the virus window,
+the virus run's append and the append of pass 5 of seed 1. The same append of
+seed 2 (94.064 mW), the other appends and 943 ps were not solved. The tile's
+drop was not solved at any window. Its sign-off drop stands in, which assumes
+that an idle tile draws its lower current no more unevenly than in the
+virus. The solve reads sign-off's VDD peak 4% low, for a reason not found,
+and its figures rest on the propagated combinational estimate and the SRAMs'
+typical-only views, so they are estimates. They come from release 1.2's
+netlists and will be repeated on release 1.3's. No dynamic drop was
+analysed. Only seeds 1 and 2 of the random test were measured pass by pass at both
 levels, and the tie and merge tests only in the tile at 870 ps.

@@ -160,9 +160,11 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
   a pass of the tie test that repeats the virus load in another order draws 0.998 times) or in
   the whole top with its tiles (0.926 times). While fragments are appended at one quad per
   cycle, the top's own cells draw up to 1.84 times their virus-window power, most of it in the
-  propagated combinational estimate. Run 32's top drop scaled to such a pass's power passes, but
-  no drop was solved under the append activity (*Run Record: The Virus as the Worst Case*,
-  section 4).
+  propagated combinational estimate. The top's drop solved with OpenROAD at that activity
+  (`make ir-window`, 870 ps) reads at most 1.307% (VDD) and 1.328% (VSS), below the virus
+  window's 1.353% and 1.359%. The solve reads sign-off's virus drop within 5% but its VDD peak
+  4% low, and the tile's drop in the append was not solved (*Run Record: The Virus as the Worst
+  Case*, section 6).
 - Survivor 91 of the tile's mutants (entry 7's gate held open) is proved equivalent at the top's
   ports only, where the walker sends a pixel's tokens in consecutive cycles. The tile's interface
   allows a pause inside a pixel, where the mutant would corrupt a valid entry, and the locked
@@ -220,6 +222,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make coverage`, `make gatesim`, `make figures`, `make equivalence`, `make power-check` | the own checks one by one; `power-check` judges the release 1.3 energy targets from the last whole sign-off runs of both levels and prints the leakage of both levels at TT and SS (`make leakage`) |
 | `python3 scripts/power_groups.py`, `scripts/power_workload.py`, `scripts/sram_accesses.py` | power of a sign-off power folder by unit and group; a workload's power from a gate-level simulation of the tile (RTL activity for the top); SRAM reads, writes and idle cycles per lane (commands in *Run Record: Power Recovery*) |
 | `make power-passes` | the virus window beside every pass of `+test=random` with seeds 1 and 2, in one table per level (power, energy and ratio to the virus): the tile from a gate-level simulation of its final netlist, the top from RTL activity; `POWER_BUILD` names another build folder, `POWER_TESTS` and `POWER_SEEDS` other runs, and `PERIOD_NS` the core period in place of `constraints/core_period.tcl` (*Run Record: The Virus as the Worst Case*) |
+| `make ir-window` | the top's static drop solved with OpenROAD over one window of `make power-passes-top` (the virus window, or a pass's resolve or append by `IR_WINDOW_RUN`, `IR_WINDOW_PHASE` and `IR_WINDOW_PASS`), each rail judged against the limits with the tile's sign-off drop added; `tests/cases/ir_window_power_doubled.sh` must fail (*Run Record: The Virus as the Worst Case*, section 6) |
 | `make gatesim-bist-sdf`, `make gatesim-bist-sdf-fault` | BIST on the final netlists with extracted SS delays in Icarus, clean and with a stuck bit planted in every node bank (about 52 minutes each, outside own-checks) |
 
 `.ci/run` installs what it needs and runs `make ci`, which also runs coverage since RTL freeze.
