@@ -239,3 +239,45 @@ arrivals moved by 25.6 ps at the launch flop and 32.3 ps at the capture flop,
 loads or more, mostly the lanes' enable trees in the append controllers (run
 33 had 122 on the largest), and where one becomes critical the estimate
 misses its far loads. Run 33's worst paths did not run through such a net.
+
+5 Run 35, the Release Candidate
+===============================
+
+Run 35 is a clean ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` of
+commit 06f8d15 in a new folder, with an empty ``build/`` and the lock beside
+it. Its tile equals run 34's stage for stage (the global-route databases are
+byte-equal). Run 34, which differed only in the floorplan check's chain
+tracing, was stopped in its top's first repair round, since run 35 builds
+the same top.
+
+5.1 Tile
+--------
+
+The tile's one repair round after routing found five setup endpoints below
+its 15 ps margin and no hold miss, buffered no clock pin (the round's log has
+no ``behind clkbuf_`` line) and routed 10 nets again. The final tile reads
++13.9 ps of setup and +11.3 ps of hold by the flow, with its largest
+clock-pin slew 33.0 ps at SS.
+
++-----------------------------+-------------+-------------+------------------+
+| Stage (run 35, tile)        | Setup (SS)  | Hold (FF)   | Clock-pin slew   |
++=============================+=============+=============+==================+
+| clock tree, after repair    | +1.6        | +12.4       | 39.0             |
++-----------------------------+-------------+-------------+------------------+
+| global route, after repair  | -0.4        | +15.2       | 35.7             |
++-----------------------------+-------------+-------------+------------------+
+| detailed route, extracted   | +7.4        | +9.6        | 34.2             |
++-----------------------------+-------------+-------------+------------------+
+| repair round, final         | +13.9       | +11.3       | 33.0             |
++-----------------------------+-------------+-------------+------------------+
+
+A scratch sign-off of the same tile (run 34's, all checks, without
+``--record``) passed every check at 870 ps but two: ``record``, whose
+figures were still release 1.2's (period, power and the resolve window), and
+``faults``, where the floorplan check failed on the clean copy of fault
+``pin_off_edge``. That check followed the last flop of chain 4 into a
+functional buffer that the flop also drives, and reported a whole chain as
+broken. It now searches every buffer tree below a flop for the next SI pin or
+the port (commit 06f8d15), and still fails when the port buffer's input is
+cut. The scratch run read +12.7 ps of setup and +10.8 ps of hold, the period
+goal passed at 0.870 ns, and the tile drew 6.28 mW in the virus window.
