@@ -240,6 +240,22 @@ loads or more, mostly the lanes' enable trees in the append controllers (run
 33 had 122 on the largest), and where one becomes critical the estimate
 misses its far loads. Run 33's worst paths did not run through such a net.
 
+A scratch run from run 34's placement then limited every net to 32 loads in
+the repairs of the tree and global-route stages. Global route read +20.8 ps
+and +13.4 ps as before, and the routed layout -44.0 ps and +4.1 ps, so it
+still lost 64.8 ps of setup, and the limit was not kept. Its worst routed
+path, again from ``u_control/append`` into lane 7's append controller, loses
+most of it on one long net of fanout one: ``g_lane[7].u_lane/u_append/net4511``
+runs 138.5 um on M5 by its guides from a BUFx5 at the port register to the
+append controller, and the stage behind it read 24.7 fF and 81.8 ps by the
+estimate against 33.5 fF and 142.5 ps extracted. Long nets up the spine
+read 1.4 times the capacitance that the fitted M5 value gives them there,
+while the fit matches M5 on average over the level (*Run Record: Wire RC
+Calibration*, section 3). The top's gap between global route and the routed
+layout therefore stays open at about 65 to 73 ps of setup, and the repair
+rounds after routing close it. The layer that the detailed router used for
+that net was not read out.
+
 5 Run 35, the Release Candidate
 ===============================
 

@@ -52,12 +52,6 @@ proc read_constraints {sdc} {
   # fitted to each level's extraction. The platform's read short M2 nets 60%
   # high and the top's long M7 nets 25% low (run 32).
   source $::flow_wire_rc
-
-  # Repair splits nets over MAX_FANOUT loads. The flow alone holds this
-  # limit, and no mode's SDC.
-  if {[env_list MAX_FANOUT] ne ""} {
-    set_max_fanout $::env(MAX_FANOUT) [current_design]
-  }
 }
 
 proc load_stage {odb} {
