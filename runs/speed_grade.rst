@@ -297,3 +297,31 @@ broken. It now searches every buffer tree below a flop for the next SI pin or
 the port (commit 06f8d15), and still fails when the port buffer's input is
 cut. The scratch run read +12.7 ps of setup and +10.8 ps of hold, the period
 goal passed at 0.870 ns, and the tile drew 6.28 mW in the virus window.
+
+5.2 Top
+-------
+
+The top's stages before routing read as in run 34, since both build the same
+top from the same tile: +18.1 ps of setup and +11.9 ps of hold after the
+tree's repair, with 17 far sinks buffered in the tree, and +20.2 ps and
++13.4 ps after global route. The routed and extracted layout read -52.3 ps of
+setup and +5.9 ps of hold, with its largest clock-pin slew 49.5 ps at SS.
+
+The first repair round after routing found 70 setup endpoints below its
+15 ps margin and 51 hold endpoints below its 9 ps, buffered no clock pin (no
+``behind clkbuf_`` line in its log), routed 253 nets again and left the
+extracted layout at +15.3 ps of setup and +8.8 ps of hold by its own report,
+which holds the input ports to 8 ps more hold. One round was enough to close
+the routing loss.
+
++-----------------------------+-------------+-------------+------------------+
+| Stage (run 35, top)         | Setup (SS)  | Hold (FF)   | Clock-pin slew   |
++=============================+=============+=============+==================+
+| clock tree, after repair    | +18.1       | +11.9       | 48.5             |
++-----------------------------+-------------+-------------+------------------+
+| global route, after repair  | +20.2       | +13.4       | 51.3             |
++-----------------------------+-------------+-------------+------------------+
+| detailed route, extracted   | -52.3       | +5.9        | 49.5             |
++-----------------------------+-------------+-------------+------------------+
+| first repair round          | +15.3       | +8.8        | 49.1             |
++-----------------------------+-------------+-------------+------------------+

@@ -137,6 +137,23 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
 
 ## Open items
 
+Release 1.3 (870 ps):
+
+- No release 1.3 build is signed off yet. Run 35, a clean `make signoff` of 06f8d15, was still
+  running when these records were last written (*Run Record: 1.15 GHz Speed Grade*, section 5).
+- The top's routed layout reads 65 to 73 ps less setup than its global route (runs 34 and the
+  fanout trial), against the 15 ps that release 1.3 asks. Long nets up the spine read about 1.4
+  times the capacitance that the fitted wire values give them, and the repair rounds after routing
+  close the gap. The tile reads within 5 ps of setup and 6 ps of hold.
+- The port registers' clock arrival must stay within 5% of the period at the top (43.5 ps at
+  870 ps); run 32 read 42.1 ps at 943 ps, and no 870 ps sign-off of the top has judged it yet.
+- The own IR solve over the append window (`make ir-window`) and the passes against the virus
+  (`make power-passes`) ran on release 1.2's netlists, not yet on release 1.3's. Its VDD drop reads
+  about 5% below sign-off's on the virus window, for a reason not found.
+- The delayed BIST at 870 ps waits for run 35's final netlists.
+
+Release 1.2 and earlier:
+
 - The repair rounds after routing time every net whose pins they change with its old parasitics
   until they route it. For the flops behind a round's own clock-pin buffers a 20 ps hold margin
   now covers this (run 32). Other split nets are not guarded: in run 32 the second round's slew
