@@ -206,6 +206,26 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | run 32's    |          |           |           |         |         |          |      |            |                      |
 |    | tile views) |          |           |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 34 | 971320d     | oit_tile | GDS,      | +12.7     | 0       | +10.8   | 0        | 0    | 3,403.3    | speed_grade.rst      |
+|    |             |          | scratch   | (sign-    |         | FF      |          |      |            |                      |
+|    |             |          | sign-off  | off)      |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 34 | 971320d     | oit_top  | detailed  | -52.3     | -1.697  | +5.9 FF | 0        | 0    | 3,420.2    | speed_grade.rst      |
+|    |             |          | route     |           |         |         |          |      |            |                      |
+|    |             |          | (stopped) |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 34 | 971320d     | oit_top  | detailed  | -44.0     | -1.212  | +4.1 FF | 0        | 0    |            | speed_grade.rst      |
+|    | (nets held  |          | route,    |           |         |         |          |      |            |                      |
+|    | to 32       |          | scratch   |           |         |         |          |      |            |                      |
+|    | loads)      |          |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 35 | 06f8d15     | oit_tile | GDS       | +13.9     | 0       | +11.3   | 0        | 0    | 3,403.3    | speed_grade.rst      |
+|    |             |          |           | (flow)    |         | FF      |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 35 | 06f8d15     | oit_top  | first     | +15.3     | 0       | +8.8 FF | 0        |      | 3,426.9    | speed_grade.rst      |
+|    |             |          | repair    | (flow)    |         | (flow)  |          |      |            |                      |
+|    |             |          | round     |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and
