@@ -411,7 +411,33 @@ The case ``tests/cases/ir_window_power_doubled.sh`` solves the virus window
 at 943 ps with every instance at twice its power. It read 2.530% (VDD) and
 2.542% (VSS) against 1.9% and stopped with ``IR WINDOW FAIL``, as it must.
 
-7 Commands
+7 Release 1.3 Netlists
+======================
+
+The tile's passes were measured again on run 35's final tile (commit
+06f8d15, 870 ps), by ``make power-passes-tile`` with ``POWER_BUILD`` set to
+run 35's build folder. No window draws more than the virus window, as on
+release 1.2's netlists. The table below gives the virus window and the
+highest resolve of each seed.
+
++---------------------------------+--------------+------------+-------------+--------+
+| Window (run 35 tile, 870 ps)    | Window (ns)  | Power (mW) | Energy (nJ) | Ratio  |
++=================================+==============+============+=============+========+
+| virus, resolve                  | 509 to 760   | 6.250      | 1.569       | 1.000  |
++---------------------------------+--------------+------------+-------------+--------+
+| random seed 1, pass 3 resolve   | 2820 to 3139 | 4.071      | 1.298       | 0.651  |
++---------------------------------+--------------+------------+-------------+--------+
+| random seed 2, pass 6 resolve   | 6177 to 6482 | 4.597      | 1.402       | 0.736  |
++---------------------------------+--------------+------------+-------------+--------+
+| appends, every pass             |              | 1.251 to   |             | 0.200  |
+|                                 |              | 1.348      |             | to     |
+|                                 |              |            |             | 0.216  |
++---------------------------------+--------------+------------+-------------+--------+
+
+The top's passes and the drop over the append windows were not yet repeated
+on release 1.3's netlists.
+
+8 Commands
 ==========
 
 The tables were made by the commands below, run from the working tree on
@@ -473,7 +499,7 @@ must::
        IR_WINDOW_TILE_WORK=/var/cache/feijoa/wt_passes/build/power_passes/tile_943 \
        sh tests/cases/ir_window_power_doubled.sh
 
-8 Not Checked
+9 Not Checked
 =============
 
 The tile was measured in lane 0 only. In *Run Record: Power Recovery* the
