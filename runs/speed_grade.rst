@@ -325,3 +325,20 @@ the routing loss.
 +-----------------------------+-------------+-------------+------------------+
 | first repair round          | +15.3       | +8.8        | 49.1             |
 +-----------------------------+-------------+-------------+------------------+
+| second repair round         | +13.9       | +9.9        | 49.1             |
++-----------------------------+-------------+-------------+------------------+
+| third repair round, final   | +16.3       | +10.4       | 49.1             |
++-----------------------------+-------------+-------------+------------------+
+
+The second round found no setup endpoint below its margin and two hold
+endpoints below 9 ps, and routed 16 nets again. The third found four setup
+endpoints below 15 ps and no hold endpoint, and routed 4 nets again. None of
+the three rounds buffered a clock pin. Since the first round closes the
+routing loss, the second and third only hold the margins of the first.
+
+The rounds keep their fallback for a flop over 55 ps of clock slew after
+routing, with 28 ps of hold uncertainty on the flops behind such a buffer in
+that round's repair (*Run Record: Release 1.2, Power Recovery*, section 7).
+In run 35 it found nothing to cover. It stays, because a tree that misses the
+limit on some later build would otherwise cost hold at sign-off, and its
+log line shows at once that the tree missed.
