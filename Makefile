@@ -645,8 +645,8 @@ endif
 
 include scripts/coverage.mk scripts/gatesim.mk scripts/gatesim_sdf.mk scripts/equivalence.mk
 
-# The functional modes leave the setup of the top's core scan links
-# unchecked (oit_top_func.sdc). These checks show on the final layouts that
+# The functional modes give the setup of the top's core scan links two
+# cycles (oit_top_func.sdc). These checks show on the final layouts that
 # each scan input reaches only SI pins whose SE is scan_en, or a tile's scan
 # input, and that each scan output is driven only by a scan flop or a tile.
 .PHONY: check-scan-links check-scan-links-tile check-scan-links-top

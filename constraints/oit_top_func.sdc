@@ -127,12 +127,16 @@ set_output_delay {*}$core_outside -min 0                            $core_scan_o
 # The core scan links carry data only while scan_en is high, in the shift
 # mode, which times them at its own clock. In func and bist scan_en is held
 # low (test_off.sdc), every scan flop takes its D input and the scan outputs
-# carry nothing that is used, so their setup is not checked here and their
-# hold still is. make check-scan-links shows on the final layouts that each
-# scan input reaches only SI pins whose SE is scan_en, or a tile's scan
-# input, and that each scan output is driven only by a scan flop or a tile.
-set_false_path -setup -from $core_scan_in
-set_false_path -setup -to   $core_scan_out
+# carry nothing that is used, so their setup gets two cycles here and their
+# hold stays at the same edge. A false path instead would leave the scan
+# inputs untimed, which sign-off's crossing check takes as asynchronous.
+# make check-scan-links shows on the final layouts that each scan input
+# reaches only SI pins whose SE is scan_en, or a tile's scan input, and that
+# each scan output is driven only by a scan flop or a tile.
+set_multicycle_path 2 -setup -from $core_scan_in
+set_multicycle_path 1 -hold  -from $core_scan_in
+set_multicycle_path 2 -setup -to   $core_scan_out
+set_multicycle_path 1 -hold  -to   $core_scan_out
 
 set_input_delay  {*}$reg_outside -max [expr {0.50 * $reg_period}] $reg_scan_in
 set_input_delay  {*}$reg_outside -min 0                           $reg_scan_in

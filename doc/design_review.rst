@@ -222,9 +222,9 @@ S5 of that plan, renamed here because section 1 already holds rows S1 to S5.
 |     | delayed BIST would still work at 943 ps.     |          | ``scripts/design_period.py``), the delayed | 0.870 ns                       |
 |     |                                              |          | BIST and the fault cases.                  |                                |
 +-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| T3  | The top's worst paths were scan links. Each  | medium   | The top's core scan links are timed for    | top setup at 870 ps in func    |
-|     | has a 50% outside budget, and the clock      |          | setup in the shift mode only, since func   | and bist;                      |
-|     | enters a chain's input and output links with |          | and bist hold ``scan_en`` low. Hold stays  | ``make check-scan-links`` on   |
+| T3  | The top's worst paths were scan links. Each  | medium   | The top's core scan links get two cycles   | top setup at 870 ps in func    |
+|     | has a 50% outside budget, and the clock      |          | for setup in func and bist, since those    | and bist;                      |
+|     | enters a chain's input and output links with |          | modes hold ``scan_en`` low. Hold stays     | ``make check-scan-links`` on   |
 |     | opposite signs, so their summed slack does   |          | checked in every mode. The scan link check | the final layouts (fault       |
 |     | not depend on the tree: +34.1 ps at 943 ps,  |          | shows that each scan input reaches only SI | ``scan_in_to_data``); scan     |
 |     | about -38.9 ps at 870 ps. Neither the tree   |          | pins on ``scan_en`` or a tile's scan input | flush on the final netlists    |

@@ -317,9 +317,8 @@ loaded with 10 fF. The func and bist modes use the budgets below.
 | ``reg_wdata``, and ``reg_ack``,             |           |                     |                     |
 | ``reg_rdata``                               |           |                     |                     |
 +---------------------------------------------+-----------+---------------------+---------------------+
-| ``scan_in`` and ``scan_out`` [0] to [46]    | clk_core  | 50% (435 ps), hold  | 50% (435 ps), hold  |
-|                                             |           | only (setup in      | only (setup in      |
-|                                             |           | shift)              | shift)              |
+| ``scan_in`` and ``scan_out`` [0] to [46]    | clk_core  | 50% (435 ps), setup | 50% (435 ps), setup |
+|                                             |           | over two cycles     | over two cycles     |
 +---------------------------------------------+-----------+---------------------+---------------------+
 | ``test_mode``, ``scan_en``                  |           | held at 0 by case   |                     |
 |                                             |           | analysis            |                     |

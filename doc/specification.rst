@@ -916,7 +916,9 @@ The scan links of the ``clk_core`` chains carry data only while ``scan_en``
 is high, in the shift mode, which times them at 10 ns. In func and bist
 ``scan_en`` is held low, every scan flop takes its D input, and the scan
 outputs carry nothing that is used, so these modes keep the links' budgets
-and hold checks but not their setup checks. A chain's input and output links
+and hold checks and give their setup two cycles. A false path would leave the
+scan inputs untimed, and sign-off's crossing check then takes them as
+asynchronous (run 35: 40 unlisted crossings). A chain's input and output links
 share their outside budgets, and the top's clock arrival enters them with
 opposite signs, so no clock tree can close both at 870 ps (their summed slack
 was +34.1 ps at 943 ps). ``make check-scan-links`` shows on the final

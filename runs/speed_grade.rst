@@ -150,8 +150,13 @@ The links carry data only while ``scan_en`` is high, in the shift mode, which
 times them at 10 ns. In func and bist ``scan_en`` is held low by case
 analysis, every scan flop takes its D input, and the scan outputs carry
 nothing that is used. The top's functional SDC therefore keeps the budgets and
-hold checks of the ``clk_core`` scan ports and drops only their setup checks
-(``set_false_path -setup``). The ``clk_reg`` chain keeps its setup checks.
+hold checks of the ``clk_core`` scan ports and gives their setup two cycles
+(``set_multicycle_path 2 -setup``, with the hold check at the same edge as
+before). The ``clk_reg`` chain keeps its single cycle. Run 35 was built with
+``set_false_path -setup`` on the same ports instead, and its top failed
+sign-off's crossing check: with no setup against ``clk_core``, each scan
+input was taken as asynchronous, and the 40 links into the tiles were
+reported as unlisted crossings in func and bist.
 ``make check-scan-links`` shows on the final layouts that every scan input
 reaches only SI pins whose SE is ``scan_en``, or a tile's scan input, that
 every tile takes ``scan_en`` on its own ``scan_en`` pin, and that every scan

@@ -25,9 +25,9 @@ serve the 1.06 GHz grade. The work so far is recorded in *Run Record: 1.15 GHz S
 
 - Run 33 built both levels at 870 ps before any fix. Both met setup and hold after global route
   by the flow's estimate, and the top's scan links were its only failing paths at placement.
-- The top's core scan links are timed for setup in the shift mode only, because func and bist
-  hold `scan_en` low, and `make check-scan-links` shows on the final layouts that they reach
-  only scan pins (*Feijoa-OIT Specification*, section 9.2).
+- The top's core scan links get two cycles for setup in func and bist, because those modes hold
+  `scan_en` low, and `make check-scan-links` shows on the final layouts that they reach only
+  scan pins (*Feijoa-OIT Specification*, section 9.2).
 - The clock tree stage buffers every flop that the built tree leaves over 45 ps of clock slew,
   so that no repair round after routing has a clock pin to buffer. Run 34's routed top read
   49.5 ps at most (SRAM read clocks and port registers), against the flow's 55 ps; its tile
