@@ -180,13 +180,18 @@ Smaller clusters (8 sinks) or a diameter of 10 um moved the worst pin from
 84.9 ps to 69.0 and 131.0 ps at the tree stage of run 33, without removing
 the outliers.
 
-The tree stage now buffers every flop that the built tree leaves over 45 ps
-(``CTS_SINK_SLEW``) by the placement estimate, beside its clock pin, and
-searches again on the new tree, up to three times. The pins are picked
+The tree stage now moves every flop that the built tree leaves over 45 ps
+(``CTS_SINK_SLEW``) by the placement estimate onto a new buffer beside it,
+driven from the leaf buffer's own input, in groups no wider than the cluster
+diameter, and searches again on the new tree, up to three times. Runs 34 and
+35 put a buffer in series beside each such flop instead, which cost the port
+registers among them their clock window at sign-off (section 5.3). The pins are picked
 before each edit, because an edited net reads without its wires until the
-next estimate. On run 33's top this buffered the same 14 flops in three
-passes (``tile_rst_n_q[0]`` at 84.4 ps first) and left the largest register
-clock-pin slew under 45 ps, with the SRAMs' read clocks at 49.1 ps. The new
+next estimate. On run 33's top the series form buffered the same 14 flops
+in three passes (``tile_rst_n_q[0]`` at 84.4 ps first) and left the largest
+register clock-pin slew under 45 ps, with the SRAMs' read clocks at 49.1 ps.
+On run 35's placement the grouped form moved 17 flops onto 4 new buffers and
+left the largest clock-pin slew at 48.9 ps (an SRAM read clock). The new
 buffers are routed and extracted with the rest of the tree, so the repair
 after routing finds nothing to buffer.
 
@@ -347,3 +352,55 @@ that round's repair (*Run Record: Release 1.2, Power Recovery*, section 7).
 In run 35 it found nothing to cover. It stays, because a tree that misses the
 limit on some later build would otherwise cost hold at sign-off, and its
 log line shows at once that the tree missed.
+
+5.3 Sign-off of Run 35
+----------------------
+
+The tile passed: SIGNOFF PASS ``oit_tile`` with 28 checks, at 870 ps, with the
+period goal met. The lines below are from run 35's sign-off log.
+
+::
+
+    PASS  slack        30 of 30 items passed, 42 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 43 s
+    SIGNOFF PASS oit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+
++-------------------------------+----------------------+----------------------+
+| Tile figure (sign-off)        | Run 35 (870 ps)      | Run 32 (943 ps)      |
++===============================+======================+======================+
+| setup slack                   | +12.7 ps             | +20.8 ps             |
++-------------------------------+----------------------+----------------------+
+| hold slack (FF)               | +10.8 ps             | +12.3 ps             |
++-------------------------------+----------------------+----------------------+
+| virus-window power            | 6.28 mW over 251 ns  | 5.81 mW over 271 ns  |
++-------------------------------+----------------------+----------------------+
+| energy per resolved tile      | 1.576 nJ (+0.1%)     | 1.575 nJ             |
++-------------------------------+----------------------+----------------------+
+| static IR drop                | 0.24%                | 0.27%                |
++-------------------------------+----------------------+----------------------+
+| cell area                     | 3,403.3 um2          | 3,367.4 um2          |
++-------------------------------+----------------------+----------------------+
+
+The top failed two checks and passed every other one that had run when this
+record was written (slack in every mode, with +9.6 ps of setup and +9.5 ps of
+hold at FF, sdc, constrained, exceptions, electrical, IR, LVS, routing,
+gatesim, bench and coverage among them):
+
+::
+
+    FAIL  crossings    8 of 10 items passed, 77 s
+            fail unlisted/func: 40 crossings with no [[crossing]] entry: scan_in[39] (asynchronous) to g_lane[7].u_tile.scan_in[4] (clk_core). ...
+    FAIL  clocks       20 of 24 items passed, 309 s
+            fail port_skew/func/SS/clk_core: 0.069772 ns (at most 0.0435), u_core_reset_sync/stage_q[1]$_DFF_PN0_/CLK at 0.5534, mean 0.4836; 11 of 355 port registers over
+
+The crossings failed because the false path of section 2 left each scan
+input untimed. With the two-cycle exception of commit e7fa60c, a scratch
+sign-off of run 35's layout passed the crossing check (10 of 10). The port
+registers' clock arrival missed its 5% window (43.5 ps at 870 ps) by 26.3 ps:
+11 of the 355 port registers sat behind the tree's buffers for far sinks,
+each a stage in series. Commit e7fa60c moves those flops to a new buffer
+driven from their leaf buffer's input instead (section 3). On run 35's
+placement the tree stage then put them at most 32 ps after the mean of all
+registers, where the series buffers had put them 76 ps after it. That
+change has not yet been through a routed sign-off.

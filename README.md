@@ -20,24 +20,30 @@ spare cells in olive.*
 Release 1.3 closes the same design at 870 ps (1.15 GHz) in the func and bist modes. The period is
 set once, in `constraints/core_period.tcl`, and each level's sign-off configuration holds it with
 a goal of `period_ns` at most 0.870 (*Feijoa-OIT Specification*, section 9.4). No release 1.3
-build is signed off yet, so the targets table below still gives release 1.2's figures, which
-serve the 1.06 GHz grade. The work so far is recorded in *Run Record: 1.15 GHz Speed Grade*:
+build is signed off at both levels yet, so the targets table below still gives release 1.2's
+figures, which serve the 1.06 GHz grade. The work so far is recorded in *Run Record: 1.15 GHz
+Speed Grade*:
 
 - Run 33 built both levels at 870 ps before any fix. Both met setup and hold after global route
   by the flow's estimate, and the top's scan links were its only failing paths at placement.
 - The top's core scan links get two cycles for setup in func and bist, because those modes hold
   `scan_en` low, and `make check-scan-links` shows on the final layouts that they reach only
   scan pins (*Feijoa-OIT Specification*, section 9.2).
-- The clock tree stage buffers every flop that the built tree leaves over 45 ps of clock slew,
-  so that no repair round after routing has a clock pin to buffer. Run 34's routed top read
-  49.5 ps at most (SRAM read clocks and port registers), against the flow's 55 ps; its tile
-  34.2 ps.
+- The clock tree stage moves every flop that the built tree leaves over 45 ps of clock slew onto
+  a new buffer beside it, so that no repair round after routing has a clock pin to buffer. In
+  run 35 none of the four rounds (one in the tile, three at the top) buffered one, and the routed
+  layouts read at most 33.0 ps (tile) and 49.1 ps (top) against the flow's 55 ps.
 - The estimates before routing use wire values fitted per level to the extraction (*Run Record:
-  Wire RC Calibration*). Run 34's tile read its routed slack within 5 ps of global route, but its
-  top lost 72.5 ps of setup on one enable net of 109 loads. That gap is open.
-- Run 34's tile passed every sign-off check at 870 ps in a scratch run (setup +12.7 ps, hold
-  +10.8 ps) except the record of release 1.2's figures and a fault whose check had to be fixed.
-- Run 35, a clean `make signoff` of commit 06f8d15, was started as a release candidate.
+  Wire RC Calibration*). The tile reads its routed slack within 5 ps of setup and 6 ps of hold of
+  global route. The top loses about 70 ps of setup to routing on long nets up the spine, and its
+  first repair round closes that.
+- Run 35, a clean `make signoff` of commit 06f8d15, gave SIGNOFF PASS `oit_tile` at 870 ps
+  (28 checks, setup +12.7 ps, hold +10.8 ps, energy 1.576 nJ against release 1.2's 1.575 nJ).
+  Its top failed two checks: the crossing check, since a false path on the scan links left the
+  scan inputs untimed, and the port registers' clock window (69.8 ps against 43.5 ps), since the
+  tree stage then put a buffer in series with each far flop. Commit e7fa60c fixes both in the
+  SDC and the tree stage. Its crossing check passed on run 35's layout; the new tree has not yet
+  been routed and signed off.
 
 ## Release 1.2
 
@@ -139,18 +145,21 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
 
 Release 1.3 (870 ps):
 
-- No release 1.3 build is signed off yet. Run 35, a clean `make signoff` of 06f8d15, was still
-  running when these records were last written (*Run Record: 1.15 GHz Speed Grade*, section 5).
-- The top's routed layout reads 65 to 73 ps less setup than its global route (runs 34 and the
-  fanout trial), against the 15 ps that release 1.3 asks. Long nets up the spine read about 1.4
-  times the capacitance that the fitted wire values give them, and the repair rounds after routing
-  close the gap. The tile reads within 5 ps of setup and 6 ps of hold.
-- The port registers' clock arrival must stay within 5% of the period at the top (43.5 ps at
-  870 ps); run 32 read 42.1 ps at 943 ps, and no 870 ps sign-off of the top has judged it yet.
-- The own IR solve over the append window (`make ir-window`) and the passes against the virus
-  (`make power-passes`) ran on release 1.2's netlists, not yet on release 1.3's. Its VDD drop reads
-  about 5% below sign-off's on the virus window, for a reason not found.
-- The delayed BIST at 870 ps waits for run 35's final netlists.
+- Release 1.3 is not signed off. The top of run 35 failed the crossing and clock checks, and
+  the fixes of commit e7fa60c have not been through a whole routed sign-off (*Run Record:
+  1.15 GHz Speed Grade*, section 5.3). The own checks of run 35 (gate-level scan, BIST and
+  reset simulations, flat timing, figures and the energy check) had not finished when these
+  records were written.
+- The top's routed layout reads 65 to 73 ps less setup than its global route (runs 34 and 35,
+  and the trial with nets held to 32 loads), against the 15 ps that release 1.3 asks. Long nets
+  up the spine read about 1.4 times the capacitance that the fitted wire values give them, and
+  the first repair round after routing closes the gap. The tile reads within 5 ps of setup and
+  6 ps of hold.
+- The passes against the virus were measured on run 35's tile (none above it) but the top's, and
+  the own IR solve over the append windows (`make ir-window`), only on release 1.2's netlists.
+  The own solve's VDD drop reads about 5% below sign-off's on the virus window, for a reason
+  not found.
+- The delayed BIST at 870 ps on run 35's final netlists was started and had not finished.
 
 Release 1.2 and earlier:
 
