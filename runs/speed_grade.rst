@@ -382,10 +382,13 @@ period goal met. The lines below are from run 35's sign-off log.
 | cell area                     | 3,403.3 um2          | 3,367.4 um2          |
 +-------------------------------+----------------------+----------------------+
 
-The top failed two checks and passed every other one that had run when this
-record was written (slack in every mode, with +9.6 ps of setup and +9.5 ps of
-hold at FF, sdc, constrained, exceptions, electrical, IR, LVS, routing,
-gatesim, bench and coverage among them):
+The top ended in SIGNOFF FAIL with 27 checks passed and three failed. Slack
+passed in every mode (+9.6 ps of setup, +9.5 ps of hold at FF), and so did the
+period goal, sdc, constrained, exceptions, electrical, power, IR (1.42%),
+DRC, LVS, routing, gatesim and bench. The whole top drew 168.09 mW over the
+251 ns window. Without its SRAMs that is 60.64 mW and 15.22 nJ, 0.3% over
+release 1.2's 15.18 nJ (by hand, since the own power check judges only a
+passing or open run; the SRAM figures are estimates). The failures:
 
 ::
 
@@ -404,3 +407,12 @@ driven from their leaf buffer's input instead (section 3). On run 35's
 placement the tree stage then put them at most 32 ps after the mean of all
 registers, where the series buffers had put them 76 ps after it. That
 change has not yet been through a routed sign-off.
+
+The third failure is ``faults``. Three faults (``flop_without_reset``,
+``node_bank_bit_tied``, ``scan_link_broken``) failed their clean runs,
+because the gate-level simulations had no model of
+``DFFASRHQNx1_ASAP7_75t_SL``, an SLVT reset-synchronizer flop that the
+repair's Vt swap placed in the top. The project's zero-delay models of the
+sequential cells now include it (``tb/gate/asap7_sequential_cells.sv``), and
+with them ``make gatesim-scan-top`` on run 35's final netlists passed
+(``SCAN FLUSH oit_top PASS: 48 chains, 27057 flops, 852 shift cycles``).

@@ -70,6 +70,11 @@ module DFFASRHQNx1_ASAP7_75t_L (output logic QN, input logic D, RESETN, SETN, CL
   end
 endmodule
 
+// The repair's Vt swap can place the SLVT twin (run 35).
+module DFFASRHQNx1_ASAP7_75t_SL (output logic QN, input logic D, RESETN, SETN, CLK);
+  DFFASRHQNx1_ASAP7_75t_L u_flop (.QN, .D, .RESETN, .SETN, .CLK);
+endmodule
+
 // ----------------------------------------------------------------------------
 // Integrated clock gate
 // ----------------------------------------------------------------------------

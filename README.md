@@ -39,11 +39,14 @@ Speed Grade*:
   first repair round closes that.
 - Run 35, a clean `make signoff` of commit 06f8d15, gave SIGNOFF PASS `oit_tile` at 870 ps
   (28 checks, setup +12.7 ps, hold +10.8 ps, energy 1.576 nJ against release 1.2's 1.575 nJ).
-  Its top failed two checks: the crossing check, since a false path on the scan links left the
-  scan inputs untimed, and the port registers' clock window (69.8 ps against 43.5 ps), since the
-  tree stage then put a buffer in series with each far flop. Commit e7fa60c fixes both in the
-  SDC and the tree stage. Its crossing check passed on run 35's layout; the new tree has not yet
-  been routed and signed off.
+  Its top passed slack in every mode (+9.6 ps setup, +9.5 ps hold), IR (1.42%) and 24 other
+  checks, and failed three: the crossing check, since a false path on the scan links left the
+  scan inputs untimed; the port registers' clock window (69.8 ps against 43.5 ps), since the
+  tree stage then put a buffer in series with each far flop; and three faults, whose clean
+  gate-level runs had no model of an SLVT reset-synchronizer flop. Commit e7fa60c fixes the
+  first two and the next commit adds the model. The crossing check passed on run 35's layout
+  with the new SDC; the new tree has not yet been routed and signed off. The top without its
+  SRAMs used 15.22 nJ per resolved screen tile, 0.3% over release 1.2.
 
 ## Release 1.2
 
