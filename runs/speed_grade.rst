@@ -416,3 +416,35 @@ repair's Vt swap placed in the top. The project's zero-delay models of the
 sequential cells now include it (``tb/gate/asap7_sequential_cells.sv``), and
 with them ``make gatesim-scan-top`` on run 35's final netlists passed
 (``SCAN FLUSH oit_top PASS: 48 chains, 27057 flops, 852 shift cycles``).
+
+5.4 Run 36, the Grouped Far-Sink Buffers
+----------------------------------------
+
+Run 36 is a trial of commit e7fa60c's top, started from run 35's tile and
+synthesis in a folder of its own and built from
+the floorplan on. It is not a clean build. Its tree stage moved 17 far flops
+onto 4 new buffers, and its routed and extracted layout read -18.7 ps of
+setup and +8.3 ps of hold before any repair round, with the largest
+clock-pin slew 48.7 ps. The table compares the clock arrival at SS on the
+routed layouts of runs 35 and 36, from a session of their own with the flow's
+constraints, as the latest flop of each group after the mean of all 3,229
+register clock pins of the top.
+
++-----------------------------------+----------------+----------------+
+| Flops (routed, SS)                | Run 35         | Run 36         |
++===================================+================+================+
+| ``u_core_reset_sync``             | +91.5 ps       | +35.2 ps       |
++-----------------------------------+----------------+----------------+
+| ``u_registers/u_request_sync``    | +90.8 ps       | +34.8 ps       |
++-----------------------------------+----------------+----------------+
+| ``u_port_register/data_q``        | +90.7 ps       | +44.1 ps       |
++-----------------------------------+----------------+----------------+
+| ``u_pixel_arbiter/pix_data``      | +87.1 ps       | +53.0 ps       |
++-----------------------------------+----------------+----------------+
+| ``u_registers/merge_count_q``     | +87.9 ps       | +45.2 ps       |
++-----------------------------------+----------------+----------------+
+
+Sign-off measures the window around the mean of the port registers alone,
+which these figures do not give, so whether run 36 meets the 43.5 ps window
+is open until its top is signed off. Its repair rounds were still running
+when this record was written.
