@@ -417,6 +417,21 @@ sequential cells now include it (``tb/gate/asap7_sequential_cells.sv``), and
 with them ``make gatesim-scan-top`` on run 35's final netlists passed
 (``SCAN FLUSH oit_top PASS: 48 chains, 27057 flops, 852 shift cycles``).
 
+Run 35's own checks ended in the same sequence. Flat timing passed in every
+mode and corner (setup +13.9 ps in func and bist at SS, hold +10.4 ps at FF),
+the SLVT share was 20.2% of the whole design, and the design figures passed.
+The gate-level scan, BIST and reset runs of the top failed to build for the
+missing flop model above, and the power check refused the top's report,
+since it judges only passing or open runs.
+
+The delayed BIST (``make gatesim-bist-sdf`` and ``gatesim-bist-sdf-fault``)
+ran on run 35's final netlists with SS delays at 870 ps, with the flop model
+added, about 50 minutes each::
+
+    GATE BIST SDF PASS: BIST_RESULT 00010000 at 0.870 ns
+    stuck bit 63 at 0 in word 0 of the node_bank of lane -1
+    GATE BIST SDF PASS: BIST_RESULT 000100ff at 0.870 ns
+
 5.4 Run 36, the Grouped Far-Sink Buffers
 ----------------------------------------
 
@@ -444,7 +459,14 @@ register clock pins of the top.
 | ``u_registers/merge_count_q``     | +87.9 ps       | +45.2 ps       |
 +-----------------------------------+----------------+----------------+
 
-Sign-off measures the window around the mean of the port registers alone,
-which these figures do not give, so whether run 36 meets the 43.5 ps window
-is open until its top is signed off. Its repair rounds were still running
-when this record was written.
+Sign-off measures the window around the mean of the port registers alone.
+A scratch query of the flow's constraints at SS took as port registers the
+core-clock flops that reach or are reached from a port other than the
+clocks, ``rst_reg_n``, ``test_mode`` and ``scan_en``. On run 35's final
+layout it found 369 such flops (sign-off: 355) and the latest 67.8 ps after
+their mean (sign-off: 69.8 ps). On run 36's routed layout, before any repair
+round, the same query read the earliest 36.6 ps before the mean and the
+latest 23.1 ps after it, inside the 43.5 ps window. The query is a
+scratch estimate, not sign-off's check. Run 36's repair rounds were stopped
+by the end of the session that started them, and it was not signed off;
+run 37, a clean build of the same flow, is the release candidate.

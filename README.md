@@ -150,9 +150,9 @@ Release 1.3 (870 ps):
 
 - Release 1.3 is not signed off. The top of run 35 failed the crossing and clock checks, and
   the fixes of commit e7fa60c have not been through a whole routed sign-off (*Run Record:
-  1.15 GHz Speed Grade*, section 5.3). The own checks of run 35 (gate-level scan, BIST and
-  reset simulations, flat timing, figures and the energy check) had not finished when these
-  records were written.
+  1.15 GHz Speed Grade*, section 5.3). Of run 35's own checks, flat timing, the SLVT share and
+  the design figures passed; the top's gate-level scan, BIST and reset runs failed to build
+  without the SLVT flop's model, and the energy check refused the failing top's report.
 - The top's routed layout reads 65 to 73 ps less setup than its global route (runs 34 and 35,
   and the trial with nets held to 32 loads), against the 15 ps that release 1.3 asks. Long nets
   up the spine read about 1.4 times the capacitance that the fitted wire values give them, and
@@ -162,7 +162,8 @@ Release 1.3 (870 ps):
   the own IR solve over the append windows (`make ir-window`), only on release 1.2's netlists.
   The own solve's VDD drop reads about 5% below sign-off's on the virus window, for a reason
   not found.
-- The delayed BIST at 870 ps on run 35's final netlists was started and had not finished.
+- The delayed BIST at 870 ps passed on run 35's final netlists (`BIST_RESULT 00010000`, and
+  `000100ff` with the stuck bits planted), not yet on a signed-off release 1.3 build.
 
 Release 1.2 and earlier:
 
