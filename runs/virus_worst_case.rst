@@ -434,8 +434,51 @@ highest resolve of each seed.
 |                                 |              |            |             | 0.216  |
 +---------------------------------+--------------+------------+-------------+--------+
 
-The top's passes and the drop over the append windows were not yet repeated
-on release 1.3's netlists.
+The top's passes were measured on run 35's final top in the same way
+(``make power-passes-top``, one thread). As on release 1.2's netlists, no
+window draws more of the whole top than the virus window (at most 0.914
+times, in the resolve of pass 6 of seed 2). The top's own cells draw more in
+every append window, up to 1.854 times in the append of pass 5 of seed 1.
+The table below gives the virus window and the highest windows.
+
++---------------------------------+--------------+-------------+-----------+----------------+
+| Window (run 35 top, 870 ps)     | Window (ns)  | Own cells   | Ratio     | Whole top      |
+|                                 |              | (mW)        |           | (mW, ratio)    |
++=================================+==============+=============+===========+================+
+| virus, resolve                  | 509 to 760   | 9.481       | 1.000     | 166.21, 1.000  |
++---------------------------------+--------------+-------------+-----------+----------------+
+| virus, append                   | 64 to 510    | 17.561      | 1.852     | 134.72, 0.811  |
++---------------------------------+--------------+-------------+-----------+----------------+
+| random seed 1, pass 5 append    | 4860 to 5027 | 17.576      | 1.854     | 135.50, 0.815  |
++---------------------------------+--------------+-------------+-----------+----------------+
+| random seed 2, pass 6 resolve   | 6177 to 6482 | 8.387       | 0.885     | 151.88, 0.914  |
++---------------------------------+--------------+-------------+-----------+----------------+
+
+The own solve of section 6 was repeated on run 35's final top, against run
+35's sign-off drop for the virus window, with the tile's term from run 35's
+tile sign-off (0.243% VDD, 0.240% VSS). The append of pass 5 of seed 1 reads
+below the virus window on both rails, as on release 1.2. Its power splits as
+17.58 mW of own cells, 10.78 mW in the eight tiles, 76.74 mW of SRAM views
+and 30.40 mW of SRAM estimates.
+
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| Window, run 35, 870 ps       | Power     | Top    | Top    | Summed | Summed | Result |
+|                              |           | VDD    | VSS    | VDD    | VSS    |        |
++==============================+===========+========+========+========+========+========+
+| sign-off, virus window       | 168.09 mW | 1.419% | 1.361% |        |        | pass   |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| own solve, virus window      | 166.21 mW | 1.353% | 1.360% | 1.596% | 1.600% | pass   |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| own solve, random seed 1,    | 135.50 mW | 1.310% | 1.325% | 1.553% | 1.565% | pass   |
+| pass 5 append                |           |        |        |        |        |        |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+
+The own solve read 0.9535 (VDD) and 0.9988 (VSS) times sign-off's worst drop,
+at the same instances (the head tables of lanes 7 and 3), and no terminal
+differed from sign-off's by more than 1.22 mV. The VDD offset is the one of
+section 6.2, still unexplained. With 5% added to VDD the append reads 1.38%
+against the 1.9% limit. These runs are on run 35's netlists, whose top was
+not signed off.
 
 8 Commands
 ==========
@@ -460,6 +503,17 @@ it was made again as below. It read 6.2533 mW as before::
    python3 scripts/power_workload.py --level tile --plusargs "+test=virus" \
        --build /var/cache/feijoa/rel32/build --period-ns 0.87 --per-pass --threads 3 \
        --work build/power_passes/tile_870 --json build/power_passes/tile_870/virus.json
+
+Run 35's top was measured from the working tree with its build folder
+named, and its virus window solved with sign-off's drop as reference::
+
+   make power-passes-top POWER_BUILD=/var/cache/feijoa/rel35/build PERIOD_NS=0.870 POWER_THREADS=1
+   make ir-window POWER_BUILD=/var/cache/feijoa/rel35/build PERIOD_NS=0.870 \
+       IR_WINDOW_SIGNOFF=/var/cache/feijoa/rel35/build/signoff IR_WINDOW_THREADS=1 \
+       IR_WINDOW_FLAGS="--reference /var/cache/feijoa/rel35/build/signoff/oit_top"
+   make ir-window POWER_BUILD=/var/cache/feijoa/rel35/build PERIOD_NS=0.870 \
+       IR_WINDOW_SIGNOFF=/var/cache/feijoa/rel35/build/signoff IR_WINDOW_THREADS=1 \
+       IR_WINDOW_RUN="+test=random +seed=1" IR_WINDOW_PHASE=append IR_WINDOW_PASS=5
 
 The scaled drops were made as follows, with each factor of section 4 in turn
 (``--scale oit_tile 1.0802 --scale oit_top 1.0651`` for 870 ps). The report

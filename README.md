@@ -158,10 +158,13 @@ Release 1.3 (870 ps):
   up the spine read about 1.4 times the capacitance that the fitted wire values give them, and
   the first repair round after routing closes the gap. The tile reads within 5 ps of setup and
   6 ps of hold.
-- The passes against the virus were measured on run 35's tile (none above it) but the top's, and
-  the own IR solve over the append windows (`make ir-window`), only on release 1.2's netlists.
-  The own solve's VDD drop reads about 5% below sign-off's on the virus window, for a reason
-  not found.
+- The passes against the virus and the own IR solve over the append windows (`make ir-window`)
+  were measured on run 35's netlists, not yet on a signed-off release 1.3 build. No pass draws
+  more of the tile or of the whole top than the virus window. The top's own cells draw up to
+  1.854 times their virus-window power in an append, where the own solve reads 1.310% (VDD) and
+  1.325% (VSS) against the virus window's 1.353% and 1.360% (*Run Record: The Virus as the
+  Worst Case*, section 7). The own solve's VDD drop reads about 5% below sign-off's on the virus
+  window, for a reason not found.
 - The delayed BIST at 870 ps passed on run 35's final netlists (`BIST_RESULT 00010000`, and
   `000100ff` with the stuck bits planted), not yet on a signed-off release 1.3 build.
 
