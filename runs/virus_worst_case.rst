@@ -434,6 +434,9 @@ highest resolve of each seed.
 |                                 |              |            |             | 0.216  |
 +---------------------------------+--------------+------------+-------------+--------+
 
+The same measurement on run 37's final tile (commit 85f584f, the release 1.3
+candidate) printed the same table, figure for figure.
+
 The top's passes were measured on run 35's final top in the same way
 (``make power-passes-top``, one thread). As on release 1.2's netlists, no
 window draws more of the whole top than the virus window (at most 0.914
@@ -503,6 +506,11 @@ it was made again as below. It read 6.2533 mW as before::
    python3 scripts/power_workload.py --level tile --plusargs "+test=virus" \
        --build /var/cache/feijoa/rel32/build --period-ns 0.87 --per-pass --threads 3 \
        --work build/power_passes/tile_870 --json build/power_passes/tile_870/virus.json
+
+Run 37's tile was measured from the working tree into a folder of its own::
+
+   python3 scripts/power_passes.py --level tile --build /var/cache/feijoa/rel37/build --tests random \
+       --seeds 1 2 --threads 2 --period-ns 0.870 --work build/power_passes/tile_870_r37
 
 Run 35's top was measured from the working tree with its build folder
 named, and its virus window solved with sign-off's drop as reference::
