@@ -470,3 +470,72 @@ latest 23.1 ps after it, inside the 43.5 ps window. The query is a
 scratch estimate, not sign-off's check. Run 36's repair rounds were stopped
 by the end of the session that started them, and it was not signed off;
 run 37, a clean build of the same flow, is the release candidate.
+
+6 Run 37, Release 1.3
+=====================
+
+Run 37 is a clean ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` of
+commit 85f584f in a new folder, with an empty ``build/`` and the lock beside
+it. Its flow differs from run 35's in the clock tree's far-sink buffers and
+the top's scan-link exceptions (sections 2 and 3), and its sign-off models
+include the SLVT flop of section 5.3.
+
+6.1 Flow
+--------
+
+The tile's stages read exactly as in run 35 (section 5.1): no far sink was
+left for a buffer of its own, the one repair round after routing buffered no
+clock pin and found five setup endpoints below its margin, and the final tile
+reads +13.9 ps of setup and +11.3 ps of hold by the flow.
+
+The top's tree stage moved its far flops onto 4 buffers. Routing cost the top
+71.0 ps of setup against global route, as in runs 34 and 35 (section 4), and
+the first repair round closed it. The table gives the flow's own figures at
+each stage, after that stage's repair.
+
++-----------------------------+-------------+-------------+------------------+
+| Stage (run 37, top)         | Setup (SS)  | Hold (FF)   | Clock-pin slew   |
++=============================+=============+=============+==================+
+| clock tree                  | +6.2        | +10.8       | 48.5             |
++-----------------------------+-------------+-------------+------------------+
+| global route                | +21.2       | +13.8       | 51.0             |
++-----------------------------+-------------+-------------+------------------+
+| detailed route, extracted   | -49.8       | +8.8        | 48.7             |
++-----------------------------+-------------+-------------+------------------+
+| first repair round          | +7.8        | +9.2        | 48.7             |
++-----------------------------+-------------+-------------+------------------+
+| second repair round         | +13.1       | +9.2        | 48.7             |
++-----------------------------+-------------+-------------+------------------+
+| third repair round, final   | +12.1       | +8.1        | 48.7             |
++-----------------------------+-------------+-------------+------------------+
+
+The largest clock-pin slew is at a head table's read clock, an SRAM pin. The
+three rounds found 189, 54 and 7 setup endpoints below their 15 ps margin and
+1, 1 and 0 hold endpoints below 9 ps, and routed 163, 21 and 9 nets again.
+None buffered a clock pin: no round's log has a ``behind clkbuf_`` line.
+
+The scratch query of section 5.4 read the port registers of the top after
+the first round between 31.2 ps before and 23.8 ps after their mean, with
+none outside the 43.5 ps window.
+
+6.2 Correlation
+---------------
+
+The table compares each level's routed and extracted layout, before any
+repair round, with its global route after repair, both by the flow at the
+same corners.
+
++-------------+-------------------+-------------------+-----------------+
+| Level       | Setup (SS), groute| Setup, routed     | Hold (FF),      |
+|             | to routed         | against groute    | groute to routed|
++=============+===================+===================+=================+
+| ``oit_tile``| -0.4 to +7.4 ps   | +7.8 ps           | +15.2 to +9.6,  |
+|             |                   |                   | -5.6 ps         |
++-------------+-------------------+-------------------+-----------------+
+| ``oit_top`` | +21.2 to -49.8 ps | -71.0 ps          | +13.8 to +8.8,  |
+|             |                   |                   | -5.0 ps         |
++-------------+-------------------+-------------------+-----------------+
+
+The tile meets the 15 ps agreement. The top misses it for setup, for the
+cause of section 4, and needs one repair round to close it. Its second and
+third rounds hold the margins of the first.
