@@ -165,7 +165,7 @@ $(TILE_ST)/7_2_droute.odb: $(TILE_ST)/7_1_groute.odb $(call src,flow/common/rout
 # flow at global route. This round left it at -3.6 ps (run 27), and with 30 ps
 # more input delay on out_ready the repair stopped on RSZ-0074 (a net without
 # a tree in the global routes), so the margin is taken before routing.
-TILE_ECO   := ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER_HOLD=28 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9
+TILE_ECO   := ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER_HOLD=28 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9 ECO_SLEW_MARGIN=10
 
 $(TILE_ST)/7_3_eco.odb: $(TILE_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TILE),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TILE_ST)/7_2_droute.spef $(TILE_ROUTE) $(TILE_ECO))
@@ -335,7 +335,7 @@ $(TOP_ST)/7_2_droute.odb: $(TOP_ST)/7_1_groute.odb $(call src,flow/common/route_
 # round's own report after routing is written in the same session, so it
 # still reads those flops 20 ps low; the next stage's report and sign-off
 # read them with the constraints' 8 ps.
-TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER_HOLD=28 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9 $(PORT_HOLD)
+TOP_ECO    := ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER_HOLD=28 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=9 ECO_SLEW_MARGIN=10 $(PORT_HOLD)
 
 $(TOP_ST)/7_3_eco.odb: $(TOP_ST)/7_2_droute.odb $(call src,flow/common/eco.tcl) $(call src,flow/common/corners.tcl)
 	$(call stage,$(TOP),flow/common/eco.tcl,$@,ROUTE_ODB=$< ROUTE_SPEF=$(TOP_ST)/7_2_droute.spef $(TOP_BLOCKS) $(TOP_ROUTE) $(TOP_ECO))
@@ -575,8 +575,8 @@ handoff: $(addprefix $(HANDOFF)/,oit_top.gds oit_top.lef oit_top.v oit_top.spef 
 # straight to runs/, where the pictures are committed. The run numbers of
 # runs/runs.rst that the databases and the last whole sign-off runs belong
 # to are printed on the pictures and in the IR report.
-TILE_RUN     ?= 37
-TOP_RUN      ?= 37
+TILE_RUN     ?= 38
+TOP_RUN      ?= 38
 UNIT_WIDTH   := 640
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \

@@ -103,7 +103,11 @@ if {[llength $buffered] > 0} {
 # Timing
 # ----------------------------------------------------------------------------
 
-repair_design
+# Sign-off's extraction read routed slews up to 5% above the flow's, and the
+# register port's read select (60 loads) failed the 320 ps Liberty limit at
+# 327.9 ps where the flow read 312.7 ps (run 37). Slew is repaired to
+# ECO_SLEW_MARGIN percent under the limit.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -hold \
   -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
