@@ -539,3 +539,52 @@ same corners.
 The tile meets the 15 ps agreement. The top misses it for setup, for the
 cause of section 4, and needs one repair round to close it. Its second and
 third rounds hold the margins of the first.
+
+6.3 Sign-off of Run 37
+----------------------
+
+The tile passed, and ``signoff run --release`` then passed it too (29
+checks). Its figures equal run 35's (section 5.3).
+
+::
+
+    SIGNOFF PASS oit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+    SIGNOFF PASS oit_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+
+The top failed one check, ``electrical``. The port registers' clock window,
+the crossings and the faults, which failed in run 35, passed.
+
+::
+
+    FAIL  electrical   10 of 19 items passed, 65 s
+            fail slew/func/SS: 12 pins over; worst u_port_register/_3400_/A2 0.3279 ns (at most 0.32), ...
+            fail slew/func/FF: 16 pins over; worst u_port_register/_3400_/A2 0.3348 ns (at most 0.32), ...
+    PASS  clocks       24 of 24 items passed, 316 s
+    PASS  crossings    10 of 10 items passed, 69 s
+    PASS  faults       11 of 11 items passed, 663 s
+    SIGNOFF FAIL oit_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, record
+
++-------------------------------+----------------------+----------------------+
+| Top figure (sign-off)         | Run 37               | Run 35               |
++===============================+======================+======================+
+| setup slack (SS)              | +6.6 ps              | +9.6 ps              |
++-------------------------------+----------------------+----------------------+
+| hold slack (FF)               | +7.3 ps              | +9.5 ps              |
++-------------------------------+----------------------+----------------------+
+| port registers' clock window  | 34.8 ps              | 69.8 ps              |
++-------------------------------+----------------------+----------------------+
+| energy without the SRAMs      | 15.22 nJ (+0.2%)     | 15.22 nJ (+0.3%)     |
++-------------------------------+----------------------+----------------------+
+| static IR drop                | 1.42%                | 1.42%                |
++-------------------------------+----------------------+----------------------+
+| cell area                     | 3,424.2 um2          | 3,427.6 um2          |
++-------------------------------+----------------------+----------------------+
+
+Every pin over the limit is an A2 input of the register port's read
+multiplexer, on one net of 60 loads driven by a ``BUFx6f`` that placement
+inserted. The flow read 312.7 ps at that pin on the final layout, sign-off
+327.9 ps at SS and 334.8 ps at FF, against Liberty's 320 ps. The repair
+rounds after routing ran ``repair_design`` without a margin, so a net within
+5% of the limit by the flow's extraction was left as it was. They now repair
+slew to 10% under the limit (commit 963c897). The tile's worst routed slew at
+sign-off is 209.5 ps, so the margin leaves it unchanged.
