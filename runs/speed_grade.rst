@@ -588,3 +588,21 @@ rounds after routing ran ``repair_design`` without a margin, so a net within
 5% of the limit by the flow's extraction was left as it was. They now repair
 slew to 10% under the limit (commit 963c897). The tile's worst routed slew at
 sign-off is 209.5 ps, so the margin leaves it unchanged.
+
+The worst paths of run 37 by sign-off, in func, are given below. At the top
+the worst setup paths carry the synchronized core reset from
+``u_core_reset_sync`` to lane 7's walker at the far end of the spine.
+
++-----------+---------------+-------------------------------------+--------------------------------------------+----------+
+| Level     | Check         | Start                               | End                                        | Slack    |
++===========+===============+=====================================+============================================+==========+
+| tile      | setup, SS     | ``u_insert/work_color[365]``        | ``u_insert/work_color[361]``               | +12.7 ps |
++-----------+---------------+-------------------------------------+--------------------------------------------+----------+
+| tile      | hold, FF      | ``u_blend/entry_color[28]``         | ``g_slot[3].u_slot/index[4]``              | +10.8 ps |
++-----------+---------------+-------------------------------------+--------------------------------------------+----------+
+| top       | setup, SS     | ``u_core_reset_sync/stage_q[1]``    | ``g_lane[7].u_lane/u_walker/               | +6.6 ps  |
+|           |               |                                     | token_depth[21]``                          |          |
++-----------+---------------+-------------------------------------+--------------------------------------------+----------+
+| top       | hold, FF      | ``g_lane[1].u_lane/u_walker/        | ``g_lane[1].u_lane/u_append/a1_busy``      | +7.3 ps  |
+|           |               | pixel_q[2]``                        |                                            |          |
++-----------+---------------+-------------------------------------+--------------------------------------------+----------+
