@@ -613,6 +613,6 @@ chains and 27,057 flops at the top), BIST with its fault case and the reset
 check on the final netlists, flat timing (setup +10.3 ps at SS, hold +8.1 ps
 at FF, every mode), the SLVT share (20.2% of the whole design) and the design
 figures passed. ``make leakage`` read 0.114 mW (TT) and 0.818 mW (SS, 100 C)
-in the tile, and 1.014 mW and 7.320 mW in the top without its SRAMs, tiles
+in the tile, and 1.013 mW and 7.313 mW in the top without its SRAMs, tiles
 included, beside 2.062 mW of SRAM leakage (an estimate from their
 typical-only views).
