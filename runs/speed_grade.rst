@@ -616,3 +616,45 @@ figures passed. ``make leakage`` read 0.114 mW (TT) and 0.818 mW (SS, 100 C)
 in the tile, and 1.013 mW and 7.313 mW in the top without its SRAMs, tiles
 included, beside 2.062 mW of SRAM leakage (an estimate from their
 typical-only views).
+
+6.4 Repair Trial on Run 37's Layout
+-----------------------------------
+
+Commit 963c897 was tried on run 37's routed top before a clean build. Its
+three repair rounds were run again from run 37's detailed route, in a folder
+of its own and on the same twelve threads, and the top was then signed off
+without ``--record``. The first round found 45 slew violations at its 10%
+margin, where run 37's found 28, and inserted 53 buffers. None of the rounds
+buffered a clock pin.
+
++-----------------------------+-------------+-------------+
+| Stage (trial, top)          | Setup (SS)  | Hold (FF)   |
++=============================+=============+=============+
+| first repair round          | +5.9        | +9.3        |
++-----------------------------+-------------+-------------+
+| second repair round         | +13.9       | +9.4        |
++-----------------------------+-------------+-------------+
+| third repair round, final   | +16.7       | +9.3        |
++-----------------------------+-------------+-------------+
+
+Sign-off passed every check of the top but ``record``, which compares the
+figures with ``runs/signoff.csv`` and failed as a run without ``--record``
+must, since the file still holds release 1.2's period, power and window.
+The electrical check passed (19 of 19). Its least slew slack at FF was
+23.8 ps, at a tile's ``scan_en`` pin (46.2 ps against the tile view's 70 ps).
+
+::
+
+    PASS  electrical   19 of 19 items passed, 79 s
+    PASS  clocks       24 of 24 items passed, 331 s
+    PASS  faults       11 of 11 items passed, 537 s
+    FAIL  record       12 of 19 items passed, 0 s
+    SIGNOFF FAIL oit_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt
+
+The trial read +6.0 ps of setup (``u_port_register/reserved_q[8]`` to
+``frag_ready``), +8.4 ps of hold at FF, 34.7 ps for the port registers'
+clock window, 1.42% of IR drop, and 15.22 nJ per resolved screen tile
+without the SRAMs (+0.2%). It is not a release build. Run 38, a clean build
+of commit 963c897, is the release candidate. Its top's tree stage already
+differed from run 37's (+11.7 ps of hold at FF after repair, against
++10.8 ps), so the trial does not predict its figures exactly.
