@@ -45,8 +45,21 @@ Speed Grade*:
   tree stage then put a buffer in series with each far flop; and three faults, whose clean
   gate-level runs had no model of an SLVT reset-synchronizer flop. Commit e7fa60c fixes the
   first two and the next commit adds the model. The crossing check passed on run 35's layout
-  with the new SDC; the new tree has not yet been routed and signed off. The top without its
-  SRAMs used 15.22 nJ per resolved screen tile, 0.3% over release 1.2.
+  with the new SDC. The top without its SRAMs used 15.22 nJ per resolved screen tile, 0.3% over
+  release 1.2.
+- Run 37, a clean `make signoff` of commit 85f584f, gave SIGNOFF PASS `oit_tile` again, and
+  `signoff run --release` passed the tile (29 checks). Its top passed 29 checks, the port
+  registers' clock window (34.8 ps against 43.5 ps), the crossings and the faults among them,
+  and failed one, `electrical`: 12 to 16 pins of one 60-load net of the register port's read
+  multiplexer read up to 327.9 ps (SS) and 334.8 ps (FF) against Liberty's 320 ps, where the
+  flow read 312.7 ps. Setup was +6.6 ps and hold +7.3 ps. Every own check passed but the power
+  check, which judges only a passing top.
+- Commit 963c897 makes the repair rounds after routing repair slew to 10% under the limit. Its
+  rounds, run again on run 37's routed top, gave a top that sign-off passed in every check but
+  `record`, which a run without `--record` fails on release 1.2's figures (setup +6.0 ps, hold
+  +8.4 ps, 15.22 nJ). That trial is not a release build.
+- Run 38, a clean `make signoff` of commit 963c897 in a new folder, is the release candidate. It
+  had not finished when this was written.
 
 ## Release 1.2
 
@@ -148,11 +161,11 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
 
 Release 1.3 (870 ps):
 
-- Release 1.3 is not signed off. The top of run 35 failed the crossing and clock checks, and
-  the fixes of commit e7fa60c have not been through a whole routed sign-off (*Run Record:
-  1.15 GHz Speed Grade*, section 5.3). Of run 35's own checks, flat timing, the SLVT share and
-  the design figures passed; the top's gate-level scan, BIST and reset runs failed to build
-  without the SLVT flop's model, and the energy check refused the failing top's report.
+- Release 1.3 is not signed off. The tile is (runs 35 and 37, and `--release` on run 37's).
+  Run 37's top failed sign-off's electrical check on one register-port net, fixed by commit
+  963c897, whose clean build (run 38) had not finished when this was written (*Run Record:
+  1.15 GHz Speed Grade*, sections 6.3 and 6.4). The energy check has not yet judged a passing
+  release 1.3 top.
 - The top's routed layout reads 65 to 73 ps less setup than its global route (runs 34 and 35,
   and the trial with nets held to 32 loads), against the 15 ps that release 1.3 asks. Long nets
   up the spine read about 1.4 times the capacitance that the fitted wire values give them, and
@@ -167,6 +180,9 @@ Release 1.3 (870 ps):
   window, for a reason not found.
 - The delayed BIST at 870 ps passed on run 35's final netlists (`BIST_RESULT 00010000`, and
   `000100ff` with the stuck bits planted), not yet on a signed-off release 1.3 build.
+- The top's setup and hold margins at 870 ps are small: +6.6 ps and +7.3 ps in run 37 (worst
+  setup from the synchronized core reset to lane 7's walker), against +13.0 ps and +8.6 ps at
+  943 ps in release 1.2.
 
 Release 1.2 and earlier:
 
