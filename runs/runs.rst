@@ -226,6 +226,19 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    |             |          | repair    | (flow)    |         | (flow)  |          |      |            |                      |
 |    |             |          | round     |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 37 | 85f584f     | oit_tile | whole     | +12.7     | 0       | +10.8   | 0        | 0    | 3,403.3    | speed_grade.rst      |
+|    |             |          | sign-off, |           |         | FF      |          |      |            |                      |
+|    |             |          | release   |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 37 | 85f584f     | oit_top  | whole     | +6.6      | 0       | +7.3 FF | 0        | 0    | 3,424.2    | speed_grade.rst      |
+|    |             |          | sign-off  |           |         |         |          |      |            |                      |
+|    |             |          | (fail:    |           |         |         |          |      |            |                      |
+|    |             |          | slew)     |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 37 | 963c897     | oit_top  | scratch   | +6.0      | 0       | +8.4 FF | 0        | 0    | 3,425.9    | speed_grade.rst      |
+|    | (repair     |          | sign-off  |           |         |         |          |      |            |                      |
+|    | trial)      |          |           |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and
