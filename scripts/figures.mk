@@ -31,6 +31,12 @@ SRAM_LIBS       := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_25
 
 TILE_FUNC_SDC   := constraints/oit_tile_func.sdc constraints/oit_tile_scan_off.sdc
 TOP_FUNC_SDC    := constraints/oit_top_func.sdc constraints/test_off.sdc
+# The func and bist SDC read the core period from PERIOD_FILE (Makefile), so
+# every session that reads them depends on it too. Without it a result made
+# before the period changed stayed up to date: run 38's top failed the fault
+# flat_short_period under signoff run --release, which came after the own
+# checks had made the flat timing rows.
+FIGURE_SDC_DEPS  = $(PERIOD_FILE)
 
 # ----------------------------------------------------------------------------
 # Netlists
@@ -106,13 +112,13 @@ $(if $(FLAT_REFERENCE_ODB),$(flat_reference))
   || { tail -20 $(@:.row=.log); exit 1; }
 endef
 
-$(FLAT_DIR)/%_slow.row: $(FLAT_NETLISTS) $(call flat_spef,SS) $(FLAT_SDC) scripts/flat_timing.tcl scripts/port_reference.tcl $(FLAT_REFERENCE_ODB) $(if $(FLAT_REFERENCE_ODB),$(FLAT_REFERENCE_VIEWS)/$(FLAT_BLOCK)_slow.lib)
+$(FLAT_DIR)/%_slow.row: $(FLAT_NETLISTS) $(call flat_spef,SS) $(FLAT_SDC) $(FIGURE_SDC_DEPS) scripts/flat_timing.tcl scripts/port_reference.tcl $(FLAT_REFERENCE_ODB) $(if $(FLAT_REFERENCE_ODB),$(FLAT_REFERENCE_VIEWS)/$(FLAT_BLOCK)_slow.lib)
 	$(call flat_session,slow,SS)
 
-$(FLAT_DIR)/%_fast.row: $(FLAT_NETLISTS) $(call flat_spef,FF) $(FLAT_SDC) scripts/flat_timing.tcl scripts/port_reference.tcl $(FLAT_REFERENCE_ODB) $(if $(FLAT_REFERENCE_ODB),$(FLAT_REFERENCE_VIEWS)/$(FLAT_BLOCK)_fast.lib)
+$(FLAT_DIR)/%_fast.row: $(FLAT_NETLISTS) $(call flat_spef,FF) $(FLAT_SDC) $(FIGURE_SDC_DEPS) scripts/flat_timing.tcl scripts/port_reference.tcl $(FLAT_REFERENCE_ODB) $(if $(FLAT_REFERENCE_ODB),$(FLAT_REFERENCE_VIEWS)/$(FLAT_BLOCK)_fast.lib)
 	$(call flat_session,fast,FF)
 
-$(FLAT_DIR)/%_typical.row: $(FLAT_NETLISTS) $(call flat_spef,TT) $(FLAT_SDC) scripts/flat_timing.tcl scripts/port_reference.tcl $(FLAT_REFERENCE_ODB) $(if $(FLAT_REFERENCE_ODB),$(FLAT_REFERENCE_VIEWS)/$(FLAT_BLOCK)_typical.lib)
+$(FLAT_DIR)/%_typical.row: $(FLAT_NETLISTS) $(call flat_spef,TT) $(FLAT_SDC) $(FIGURE_SDC_DEPS) scripts/flat_timing.tcl scripts/port_reference.tcl $(FLAT_REFERENCE_ODB) $(if $(FLAT_REFERENCE_ODB),$(FLAT_REFERENCE_VIEWS)/$(FLAT_BLOCK)_typical.lib)
 	$(call flat_session,typical,TT)
 
 # The sessions run in a make of their own, so that they share FIGURE_JOBS
@@ -159,10 +165,10 @@ define figure_session
   || { tail -20 $(@:.row=.log); exit 1; }
 endef
 
-$(DESIGN_DIR)/oit_tile_%.row: $(FIGURE_TILE_ODB) $(FIGURE_TILE_SPEF) $(TILE_FUNC_SDC) scripts/design_figures.tcl
+$(DESIGN_DIR)/oit_tile_%.row: $(FIGURE_TILE_ODB) $(FIGURE_TILE_SPEF) $(TILE_FUNC_SDC) $(FIGURE_SDC_DEPS) scripts/design_figures.tcl
 	$(call figure_session,oit_tile,$(FIGURE_TILE_VARS),$(FIGURE_TILE_ODB),$(FIGURE_TILE_SPEF),$(TILE_FUNC_SDC))
 
-$(DESIGN_DIR)/oit_top_%.row: $(FIGURE_TOP_ODB) $(FIGURE_TOP_SPEF) $(FIGURE_TILE_VIEWS)/oit_tile_%.lib $(TOP_FUNC_SDC) scripts/design_figures.tcl
+$(DESIGN_DIR)/oit_top_%.row: $(FIGURE_TOP_ODB) $(FIGURE_TOP_SPEF) $(FIGURE_TILE_VIEWS)/oit_tile_%.lib $(TOP_FUNC_SDC) $(FIGURE_SDC_DEPS) scripts/design_figures.tcl
 	$(call figure_session,oit_top,$(FIGURE_TOP_VARS),$(FIGURE_TOP_ODB),$(FIGURE_TOP_SPEF),$(TOP_FUNC_SDC),$(SRAM_LIBS) $(FIGURE_TILE_VIEWS)/oit_tile_$*.lib)
 
 design-figures:
