@@ -239,6 +239,16 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | (repair     |          | sign-off  |           |         |         |          |      |            |                      |
 |    | trial)      |          |           |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 38 | 963c897     | oit_tile | whole     | +12.7     | 0       | +10.8   | 0        | 0    | 3,403.3    | speed_grade.rst      |
+|    |             |          | sign-off, |           |         | FF      |          |      |            |                      |
+|    |             |          | release   |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 38 | 963c897     | oit_top  | whole     | +6.5      | 0       | +8.4 FF | 0        | 0    | 3,426.1    | speed_grade.rst      |
+|    |             |          | sign-off  |           |         |         |          |      |            |                      |
+|    |             |          | (release  |           |         |         |          |      |            |                      |
+|    |             |          | run fail: |           |         |         |          |      |            |                      |
+|    |             |          | a fault)  |           |         |         |          |      |            |                      |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

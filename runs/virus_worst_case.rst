@@ -483,6 +483,56 @@ section 6.2, still unexplained. With 5% added to VDD the append reads 1.38%
 against the 1.9% limit. These runs are on run 35's netlists, whose top was
 not signed off.
 
+7.1 Run 38's Netlists
+---------------------
+
+Run 38 (commit 963c897) passed sign-off at both levels (*Run Record: 1.15 GHz
+Speed Grade*, section 7), and the passes were measured again on its final
+netlists, from the working tree into folders of their own. Its tile's layout
+is run 37's, and the tile's table is the one above, figure for figure: at most
+0.736 of the virus window (the resolve of pass 6 of seed 2), 0 of 33 windows
+above it.
+
+At the top, as on run 35's netlists, no window draws more of the whole top
+than the virus window (at most 0.914 times, the resolve of pass 6 of seed 2),
+and the top's own cells draw more in all 15 append windows, up to 1.861 times
+in the append of pass 5 of seed 1.
+
++---------------------------------+--------------+-------------+-----------+----------------+
+| Window (run 38 top, 870 ps)     | Window (ns)  | Own cells   | Ratio     | Whole top      |
+|                                 |              | (mW)        |           | (mW, ratio)    |
++=================================+==============+=============+===========+================+
+| virus, resolve                  | 509 to 760   | 9.447       | 1.000     | 166.17, 1.000  |
++---------------------------------+--------------+-------------+-----------+----------------+
+| virus, append                   | 64 to 510    | 17.560      | 1.859     | 134.72, 0.811  |
++---------------------------------+--------------+-------------+-----------+----------------+
+| random seed 1, pass 5 append    | 4860 to 5027 | 17.585      | 1.861     | 135.51, 0.815  |
++---------------------------------+--------------+-------------+-----------+----------------+
+| random seed 2, pass 6 resolve   | 6177 to 6482 | 8.346       | 0.883     | 151.84, 0.914  |
++---------------------------------+--------------+-------------+-----------+----------------+
+
+The own solve of the virus window and of the append of pass 5 of seed 1 on
+run 38's final top, against run 38's sign-off drop, with the tile's term from
+run 38's tile sign-off:
+
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| Window, run 38, 870 ps       | Power     | Top    | Top    | Summed | Summed | Result |
+|                              |           | VDD    | VSS    | VDD    | VSS    |        |
++==============================+===========+========+========+========+========+========+
+| sign-off, virus window       | 168.07 mW | 1.418% | 1.361% | 1.66%  | 1.60%  | pass   |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| own solve, virus window      | 166.18 mW | 1.352% | 1.359% | 1.595% | 1.599% | pass   |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| own solve, random seed 1,    | 135.51 mW | 1.310% | 1.326% | 1.553% | 1.566% | pass   |
+| pass 5 append                |           |        |        |        |        |        |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+
+The own solve read 0.9534 (VDD) and 0.9987 (VSS) times sign-off's worst drop,
+at the same instances (the head tables of lanes 7 and 3), and no terminal
+differed from sign-off's by more than 1.22 mV. The append reads below the
+virus window on both rails. The VDD offset is still unexplained; with 5%
+added to VDD the append reads 1.38% against the 1.9% limit.
+
 8 Commands
 ==========
 
@@ -511,6 +561,26 @@ Run 37's tile was measured from the working tree into a folder of its own::
 
    python3 scripts/power_passes.py --level tile --build /var/cache/feijoa/rel37/build --tests random \
        --seeds 1 2 --threads 2 --period-ns 0.870 --work build/power_passes/tile_870_r37
+
+Run 38's levels were measured from the working tree into folders of their
+own, and its windows solved as below (``R=/var/cache/feijoa/rel38/build``)::
+
+   python3 scripts/power_passes.py --level tile --build $R --tests random --seeds 1 2 --threads 2 \
+       --period-ns 0.870 --work build/power_passes/tile_870_r38
+   python3 scripts/power_passes.py --level top --build $R --tests random --seeds 1 2 --threads 1 \
+       --period-ns 0.870 --work build/power_passes/top_870_r38 --tile-work build/power_passes/tile_870_r38
+   make ir-window POWER_BUILD=$R PERIOD_NS=0.870 IR_WINDOW_SIGNOFF=$R/signoff IR_WINDOW_THREADS=1 \
+       IR_WINDOW_WORK=build/power_passes/top_870_r38 IR_WINDOW_TILE_WORK=build/power_passes/tile_870_r38 \
+       IR_WINDOW_FLAGS="--reference $R/signoff/oit_top"
+   make ir-window POWER_BUILD=$R PERIOD_NS=0.870 IR_WINDOW_SIGNOFF=$R/signoff IR_WINDOW_THREADS=1 \
+       IR_WINDOW_WORK=build/power_passes/top_870_r38 IR_WINDOW_TILE_WORK=build/power_passes/tile_870_r38 \
+       IR_WINDOW_RUN="+test=random +seed=1" IR_WINDOW_PHASE=append IR_WINDOW_PASS=5
+
+The first form of the top's command, run before the tile's, stopped as it
+must: ``power_passes: .../tile_870/virus.json was measured on
+.../rel35/main/build/oit_tile/stages/8_final.odb, outside
+/var/cache/feijoa/rel38/build``, and ``ir_window`` refused the tile records of
+run 37's folder in the same way.
 
 Run 35's top was measured from the working tree with its build folder
 named, and its virus window solved with sign-off's drop as reference::
@@ -576,7 +646,8 @@ drop was not solved at any window. Its sign-off drop stands in, which assumes
 that an idle tile draws its lower current no more unevenly than in the
 virus. The solve reads sign-off's VDD peak 4% low, for a reason not found,
 and its figures rest on the propagated combinational estimate and the SRAMs'
-typical-only views, so they are estimates. They come from release 1.2's
-netlists and will be repeated on release 1.3's. No dynamic drop was
+typical-only views, so they are estimates. The solves of section 6 come from release 1.2's
+netlists; those of section 7.1 repeat the virus window and the append of
+pass 5 of seed 1 on run 38's. No dynamic drop was
 analysed. Only seeds 1 and 2 of the random test were measured pass by pass at both
 levels, and the tie and merge tests only in the tile at 870 ps.

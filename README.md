@@ -58,8 +58,14 @@ Speed Grade*:
   rounds, run again on run 37's routed top, gave a top that sign-off passed in every check but
   `record`, which a run without `--record` fails on release 1.2's figures (setup +6.0 ps, hold
   +8.4 ps, 15.22 nJ). That trial is not a release build.
-- Run 38, a clean `make signoff` of commit 963c897 in a new folder, is the release candidate. It
-  had not finished when this was written.
+- Run 38, a clean `make signoff` of commit 963c897 in a new folder, gave SIGNOFF PASS at
+  `oit_tile` and `oit_top` at 870 ps (setup +12.7 ps and +6.5 ps, hold +10.8 ps and +8.4 ps,
+  port registers' window 32.0 ps, IR 1.42%, 15.21 nJ without the SRAMs), and every own check
+  passed, the power check included. `signoff run --release` passed the tile, but failed the
+  top's fault `flat_short_period`: the own checks had made the flat timing row that the fault
+  runs again, and the row did not depend on the period file. Commit 1515188 fixes that
+  dependency, and run 39, a clean build of it, is the release candidate (*Run Record: 1.15 GHz
+  Speed Grade*, section 7; verdict lines in `runs/release_1_3_run_38_signoff.txt`).
 
 ## Release 1.2
 
@@ -161,28 +167,28 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
 
 Release 1.3 (870 ps):
 
-- Release 1.3 is not signed off. The tile is (runs 35 and 37, and `--release` on run 37's).
-  Run 37's top failed sign-off's electrical check on one register-port net, fixed by commit
-  963c897, whose clean build (run 38) had not finished when this was written (*Run Record:
-  1.15 GHz Speed Grade*, sections 6.3 and 6.4). The energy check has not yet judged a passing
-  release 1.3 top.
+- Release 1.3 is not released yet. Run 38 passed sign-off at both levels and every own check,
+  and `--release` at the tile, but its top's `--release` run failed one fault for a stale
+  dependency of the flat timing rows, fixed by commit 1515188 (*Run Record: 1.15 GHz Speed
+  Grade*, section 7.5). Run 39, a clean build of 1515188, had not finished when this was
+  written.
 - The top's routed layout reads 65 to 73 ps less setup than its global route (runs 34 and 35,
   and the trial with nets held to 32 loads), against the 15 ps that release 1.3 asks. Long nets
   up the spine read about 1.4 times the capacitance that the fitted wire values give them, and
   the first repair round after routing closes the gap. The tile reads within 5 ps of setup and
   6 ps of hold.
 - The passes against the virus and the own IR solve over the append windows (`make ir-window`)
-  were measured on run 35's netlists, not yet on a signed-off release 1.3 build. No pass draws
-  more of the tile or of the whole top than the virus window. The top's own cells draw up to
-  1.854 times their virus-window power in an append, where the own solve reads 1.310% (VDD) and
-  1.325% (VSS) against the virus window's 1.353% and 1.360% (*Run Record: The Virus as the
-  Worst Case*, section 7). The own solve's VDD drop reads about 5% below sign-off's on the virus
-  window, for a reason not found.
-- The delayed BIST at 870 ps passed on run 35's final netlists (`BIST_RESULT 00010000`, and
-  `000100ff` with the stuck bits planted), not yet on a signed-off release 1.3 build.
-- The top's setup and hold margins at 870 ps are small: +6.6 ps and +7.3 ps in run 37 (worst
-  setup from the synchronized core reset to lane 7's walker), against +13.0 ps and +8.6 ps at
-  943 ps in release 1.2.
+  were measured on run 38's netlists. No pass draws more of the tile (at most 0.736 times) or
+  of the whole top (0.914 times) than the virus window. The top's own cells draw up to 1.861
+  times their virus-window power in an append, where the own solve reads 1.310% (VDD) and
+  1.326% (VSS) against the virus window's 1.352% and 1.359% (*Run Record: The Virus as the
+  Worst Case*, section 7.1). The own solve's VDD drop reads about 5% below sign-off's on the
+  virus window, for a reason not found.
+- The delayed BIST at 870 ps passed on run 38's final netlists (`BIST_RESULT 00010000`, and
+  `000100ff` with the stuck bits planted).
+- The top's setup and hold margins at 870 ps are small: +6.5 ps and +8.4 ps in run 38 (worst
+  setup from the control unit's append request to lane 3's append controller), against
+  +13.0 ps and +8.6 ps at 943 ps in release 1.2.
 
 Release 1.2 and earlier:
 
@@ -228,7 +234,7 @@ Release 1.2 and earlier:
 - Release 1.1.1's derivation of a change list still follows the lengths of the fixed file names
   that Yosys reads, so a later change can give another list, which the check then stops on.
   Release 1.1's own build (5c133b1) derives its patch from files named by their full path.
-- runs/signoff.csv holds run 32's figures for `oit_tile` and `oit_top`. Its `oit_top_eco` rows
+- runs/signoff.csv holds run 38's figures for `oit_tile` and `oit_top` (870 ps). Its `oit_top_eco` rows
   are release 1.1.1's patched top (run 19), whose configuration release 1.2 no longer builds.
 
 ## Repository
