@@ -243,6 +243,14 @@ S5 of that plan, renamed here because section 1 already holds rows S1 to S5.
 |     |                                              |          | off and 870 ps stays listed as missed.     |                                |
 +-----+----------------------------------------------+----------+--------------------------------------------+--------------------------------+
 
+The fix of T2 missed one reader of the period file: the flat timing and
+design figure results depended on the SDC files but not on the period file
+that those read. In run 38 the own checks had made the flat timing row at
+typical before ``signoff run --release`` reached its faults, so the fault
+``flat_short_period`` found it up to date and passed. The rows now depend on
+the period file, and the fault fails on run 38's layout after the own checks
+(*Run Record: 1.15 GHz Speed Grade*, section 7.5).
+
 4 Checked Without a Fault
 =========================
 
