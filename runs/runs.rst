@@ -249,6 +249,14 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    |             |          | run fail: |           |         |         |          |      |            |                      |
 |    |             |          | a fault)  |           |         |         |          |      |            |                      |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 39 | 1515188     | oit_tile | whole     | +12.7     | 0       | +10.8   | 0        | 0    | 3,403.3    | speed_grade.rst,     |
+|    | (release    |          | sign-off, |           |         | FF      |          |      |            | release_1_3\_        |
+|    | 1.3)        |          | release   |           |         |         |          |      |            | signoff.txt          |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 39 | 1515188     | oit_top  | whole     | +6.0      | 0       | +8.4 FF | 0        | 0    | 3,425.9    | speed_grade.rst,     |
+|    | (release    |          | sign-off, |           |         |         |          |      |            | release_1_3\_        |
+|    | 1.3)        |          | release   |           |         |         |          |      |            | signoff.txt          |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and

@@ -19,20 +19,20 @@ oit_top,bench_append_stall_cycles,0
 oit_top,bench_resolve_cycles,287
 oit_top,bench_resolve_end_ns,760
 oit_top,bench_resolve_start_ns,509
-oit_top,cell_area_um2,3426.11
+oit_top,cell_area_um2,3425.94
 oit_top,core_area_um2,72895.3
 oit_top,die_area_um2,74144.8
 oit_top,excepted_endpoints,1812
 oit_top,exceptions,22
-oit_top,hold_slack_ns,0.00836
+oit_top,hold_slack_ns,0.008439
 oit_top,max_delays_ns,4.87
 oit_top,multicycles,3
 oit_top,period_ns,0.87
-oit_top,power_mw,168.066
-oit_top,setup_slack_ns,0.006452
+oit_top,power_mw,168.088
+oit_top,setup_slack_ns,0.006007
 oit_top,synth_cells,21410
 oit_top,timed_endpoints,24761
-oit_top,wire_length_um,314420
+oit_top,wire_length_um,314440
 oit_top_eco,bench_append_stall_cycles,0
 oit_top_eco,bench_resolve_cycles,287
 oit_top_eco,bench_resolve_end_ns,820

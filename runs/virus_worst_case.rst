@@ -533,6 +533,48 @@ differed from sign-off's by more than 1.22 mV. The append reads below the
 virus window on both rails. The VDD offset is still unexplained; with 5%
 added to VDD the append reads 1.38% against the 1.9% limit.
 
+7.2 Run 39's Netlists, Release 1.3
+----------------------------------
+
+Run 39 (commit 1515188) is release 1.3. Its tile's layout is run 38's, and
+its top's differs from run 38's (*Run Record: 1.15 GHz Speed Grade*, section
+8.1). Both levels were measured again on run 39's final netlists in the same
+way, into folders of their own. The tile's table is that of section 7,
+figure for figure (at most 0.736 of the virus window, 0 of 33 windows above
+it). At the top no window draws more of the whole top than the virus window
+(at most 0.914 times), and the top's own cells draw more in all 15 append
+windows, up to 1.856 times.
+
++---------------------------------+--------------+-------------+-----------+----------------+
+| Window (run 39 top, 870 ps)     | Window (ns)  | Own cells   | Ratio     | Whole top      |
+|                                 |              | (mW)        |           | (mW, ratio)    |
++=================================+==============+=============+===========+================+
+| virus, resolve                  | 509 to 760   | 9.468       | 1.000     | 166.19, 1.000  |
++---------------------------------+--------------+-------------+-----------+----------------+
+| virus, append                   | 64 to 510    | 17.545      | 1.853     | 134.70, 0.811  |
++---------------------------------+--------------+-------------+-----------+----------------+
+| random seed 1, pass 5 append    | 4860 to 5027 | 17.570      | 1.856     | 135.50, 0.815  |
++---------------------------------+--------------+-------------+-----------+----------------+
+| random seed 2, pass 6 resolve   | 6177 to 6482 | 8.369       | 0.884     | 151.86, 0.914  |
++---------------------------------+--------------+-------------+-----------+----------------+
+
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| Window, run 39, 870 ps       | Power     | Top    | Top    | Summed | Summed | Result |
+|                              |           | VDD    | VSS    | VDD    | VSS    |        |
++==============================+===========+========+========+========+========+========+
+| sign-off, virus window       | 168.09 mW | 1.418% | 1.361% | 1.66%  | 1.60%  | pass   |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| own solve, virus window      | 166.20 mW | 1.352% | 1.360% | 1.595% | 1.599% | pass   |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+| own solve, random seed 1,    | 135.50 mW | 1.310% | 1.326% | 1.553% | 1.566% | pass   |
+| pass 5 append                |           |        |        |        |        |        |
++------------------------------+-----------+--------+--------+--------+--------+--------+
+
+The own solve read 0.9535 (VDD) and 0.9987 (VSS) times sign-off's worst
+drop, at the same instances, and no terminal differed from sign-off's by
+more than 1.22 mV. The commands were those of section 8 for run 38, with
+``rel39`` and the folders ``tile_870_r39`` and ``top_870_r39``.
+
 8 Commands
 ==========
 
@@ -647,7 +689,7 @@ that an idle tile draws its lower current no more unevenly than in the
 virus. The solve reads sign-off's VDD peak 4% low, for a reason not found,
 and its figures rest on the propagated combinational estimate and the SRAMs'
 typical-only views, so they are estimates. The solves of section 6 come from release 1.2's
-netlists; those of section 7.1 repeat the virus window and the append of
-pass 5 of seed 1 on run 38's. No dynamic drop was
+netlists; those of sections 7.1 and 7.2 repeat the virus window and the
+append of pass 5 of seed 1 on run 38's and run 39's. No dynamic drop was
 analysed. Only seeds 1 and 2 of the random test were measured pass by pass at both
 levels, and the tie and merge tests only in the tile at 870 ps.

@@ -5,67 +5,66 @@ GPU. Shaded fragments of a 16x16 screen tile arrive as 2x2 quads and are appende
 linked lists in sixteen SRAM macros. At the end of the screen tile every list is walked, its
 fragments are sorted by depth into a 12-entry array per pixel, and the array is blended front to
 back into one RGBA8 pixel. The sort-and-blend tile (`oit_tile`) is hardened and placed eight
-times in the top level (`oit_top`). The target is ASAP7 at 1.15 GHz (870 ps, release 1.3),
-signed off for timing in every mode and for static IR drop under a power-virus workload. Release
-1.2 is signed off at 1.06 GHz (943 ps), and release 1.3's layout will serve both grades.
+times in the top level (`oit_top`). It is built in ASAP7 and signed off for timing in every
+mode and for static IR drop under a power-virus workload: release 1.3 at 1.15 GHz (870 ps),
+release 1.2 at 1.06 GHz (943 ps).
 
 <img src="runs/oit_top_units.png" width="320" alt="oit_top routed: eight tiles in two columns beside the spine of macros and lane logic, cells coloured by unit">
 
-*The routed top of release 1.2 (run 32 of *Flow Runs*), cells coloured by unit: tiles left and
+*The routed top of release 1.3 (run 39 of *Flow Runs*), cells coloured by unit: tiles left and
 right, the spine of node banks, head tables and lane logic between them, ports on the south edge,
 spare cells in olive.*
 
-## Release 1.3 (in progress, not signed off)
+## Release 1.3
 
-Release 1.3 closes the same design at 870 ps (1.15 GHz) in the func and bist modes. The period is
-set once, in `constraints/core_period.tcl`, and each level's sign-off configuration holds it with
-a goal of `period_ns` at most 0.870 (*Feijoa-OIT Specification*, section 9.4). No release 1.3
-build is signed off at both levels yet, so the targets table below still gives release 1.2's
-figures, which serve the 1.06 GHz grade. The work so far is recorded in *Run Record: 1.15 GHz
-Speed Grade*:
+Release 1.3 closes the same design at 870 ps (1.15 GHz) in the func and bist modes at both
+levels. The period is set once, in `constraints/core_period.tcl`, and each level's sign-off
+configuration holds it with a goal of `period_ns` at most 0.870 (*Feijoa-OIT Specification*,
+section 9.4).
 
-- Run 33 built both levels at 870 ps before any fix. Both met setup and hold after global route
-  by the flow's estimate, and the top's scan links were its only failing paths at placement.
+Release 1.3 is commit 1515188, built by run 39: one clean `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record` in a new folder with an empty `build/` and the lock beside it, on twelve
+threads, in one sequence from synthesis to the own checks. It ended in SIGNOFF PASS at `oit_tile`
+(28 checks) and `oit_top` (30 checks) at 870 ps, with every own check passing, the power check
+included. `signoff run --release` then passed at both levels (29 and 31 checks), each with its own
+`--out`. The verdict lines are in `runs/release_1_3_signoff.txt`, and the record is *Run Record:
+1.15 GHz Speed Grade*, section 8.
+
+Commit 1515188 differs from run 38's commit 963c897 only in the dependencies of the flat timing and
+design figure results on the period file (and in the run labels of the pictures). Run 38 passed
+sign-off at both levels and every own check, but its top's `--release` run failed the fault
+`flat_short_period` on a stale flat timing row (section 7 of the record, verdict lines in
+`runs/release_1_3_run_38_signoff.txt`). The tile's layout of run 39 is run 38's. The top's differs
+from run 38's from the tree stage on, where detailed placement mirrored one instance more, and
+follows run 37's layout and the repair trial of run 37's top (sections 6.4 and 8.1 of the record).
+
+Grades served: release 1.3's layout serves the 1.15 GHz grade (870 ps, signed off). It is meant
+to serve the 1.06 GHz grade too, since at 943 ps every setup path has 73 ps more and hold does
+not depend on the period, but no sign-off run was made at 943 ps on it. Release 1.2 (run 32) is
+signed off at 943 ps and serves the 1.06 GHz grade.
+
+What release 1.3 changed, by *Run Record: 1.15 GHz Speed Grade*:
+
 - The top's core scan links get two cycles for setup in func and bist, because those modes hold
   `scan_en` low, and `make check-scan-links` shows on the final layouts that they reach only
   scan pins (*Feijoa-OIT Specification*, section 9.2).
 - The clock tree stage moves every flop that the built tree leaves over 45 ps of clock slew onto
-  a new buffer beside it, so that no repair round after routing has a clock pin to buffer. In
-  run 35 none of the four rounds (one in the tile, three at the top) buffered one, and the routed
-  layouts read at most 33.0 ps (tile) and 49.1 ps (top) against the flow's 55 ps.
+  a new buffer beside it, driven from its leaf buffer's input, so that no repair round after routing has a
+  clock pin to buffer. In run 39 none of the four rounds (one in the tile, three at the top)
+  buffered one, and the routed layouts read at most 33.0 ps (tile) and 48.7 ps (top) of
+  clock-pin slew at SS against the flow's 55 ps. The rounds keep their fallback for a clock pin
+  over 55 ps, with 28 ps of hold uncertainty behind such a buffer; it covered nothing in runs 35
+  to 39 and stays so that a tree that misses on a later build costs no hold at sign-off (section
+  5.2 of the record).
 - The estimates before routing use wire values fitted per level to the extraction (*Run Record:
-  Wire RC Calibration*). The tile reads its routed slack within 5 ps of setup and 6 ps of hold of
-  global route. The top loses about 70 ps of setup to routing on long nets up the spine, and its
-  first repair round closes that.
-- Run 35, a clean `make signoff` of commit 06f8d15, gave SIGNOFF PASS `oit_tile` at 870 ps
-  (28 checks, setup +12.7 ps, hold +10.8 ps, energy 1.576 nJ against release 1.2's 1.575 nJ).
-  Its top passed slack in every mode (+9.6 ps setup, +9.5 ps hold), IR (1.42%) and 24 other
-  checks, and failed three: the crossing check, since a false path on the scan links left the
-  scan inputs untimed; the port registers' clock window (69.8 ps against 43.5 ps), since the
-  tree stage then put a buffer in series with each far flop; and three faults, whose clean
-  gate-level runs had no model of an SLVT reset-synchronizer flop. Commit e7fa60c fixes the
-  first two and the next commit adds the model. The crossing check passed on run 35's layout
-  with the new SDC. The top without its SRAMs used 15.22 nJ per resolved screen tile, 0.3% over
-  release 1.2.
-- Run 37, a clean `make signoff` of commit 85f584f, gave SIGNOFF PASS `oit_tile` again, and
-  `signoff run --release` passed the tile (29 checks). Its top passed 29 checks, the port
-  registers' clock window (34.8 ps against 43.5 ps), the crossings and the faults among them,
-  and failed one, `electrical`: 12 to 16 pins of one 60-load net of the register port's read
-  multiplexer read up to 327.9 ps (SS) and 334.8 ps (FF) against Liberty's 320 ps, where the
-  flow read 312.7 ps. Setup was +6.6 ps and hold +7.3 ps. Every own check passed but the power
-  check, which judges only a passing top.
-- Commit 963c897 makes the repair rounds after routing repair slew to 10% under the limit. Its
-  rounds, run again on run 37's routed top, gave a top that sign-off passed in every check but
-  `record`, which a run without `--record` fails on release 1.2's figures (setup +6.0 ps, hold
-  +8.4 ps, 15.22 nJ). That trial is not a release build.
-- Run 38, a clean `make signoff` of commit 963c897 in a new folder, gave SIGNOFF PASS at
-  `oit_tile` and `oit_top` at 870 ps (setup +12.7 ps and +6.5 ps, hold +10.8 ps and +8.4 ps,
-  port registers' window 32.0 ps, IR 1.42%, 15.21 nJ without the SRAMs), and every own check
-  passed, the power check included. `signoff run --release` passed the tile, but failed the
-  top's fault `flat_short_period`: the own checks had made the flat timing row that the fault
-  runs again, and the row did not depend on the period file. Commit 1515188 fixes that
-  dependency, and run 39, a clean build of it, is the release candidate (*Run Record: 1.15 GHz
-  Speed Grade*, section 7; verdict lines in `runs/release_1_3_run_38_signoff.txt`).
+  Wire RC Calibration*). The tile reads its routed slack within 8 ps of setup and 6 ps of hold of
+  global route. The top loses 71.0 ps of setup to routing on long nets up the spine (run 39),
+  against the 15 ps asked, and its three repair rounds all repair (sections 7.2 and 8.1 of the
+  record).
+- The repair rounds after routing repair slew to 10% under Liberty's limit (commit 963c897),
+  since run 37's top failed sign-off's electrical check on a 60-load net that the flow read 2%
+  under the limit.
+- The SLVT cap of release 1.2 (22.6%) is lifted to the mission's 32%; run 39 uses 20.2%.
 
 ## Release 1.2
 
@@ -99,44 +98,53 @@ the +5 ps that release 1.2 asks, and flat timing reads +8.6 ps as well.
 
 ## Targets and measured results
 
-Each figure names the commit and the run that produced it. Release 1.2's figures come from run 32
-(commit 7395e8e, see above). Slack figures are sign-off's, on the extracted layout with 5% OCV and
-28 ps setup uncertainty, unless marked otherwise. Figures of the top that involve the SRAMs rest
-on their typical-only views with a 10% derate and are estimates. Release 1.1.1's figures are in
-the run table (*Flow Runs*, run 19), and release 1.0's under run 13.
+Each figure names the commit and the run that produced it. Release 1.3's figures come from run 39
+(commit 1515188, see above), and release 1.2's figures, which now serve as the baseline, from run
+32 (commit 7395e8e). Slack figures are sign-off's, on the extracted layout with 5% OCV and 28 ps
+setup uncertainty, unless marked otherwise. Figures of the top that involve the SRAMs rest on
+their typical-only views with a 10% derate and are estimates. Release 1.2's figures are in the
+run table (*Flow Runs*, run 32) and in `runs/release_1_2_signoff.txt`, release 1.1.1's under run
+19 and release 1.0's under run 13.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup, `oit_tile` | 943 ps at SS with OCV | +20.8 ps (inside the insertion unit) | run 32 | met, signed off (SIGNOFF PASS) |
-| Hold, `oit_tile` | +5 ps or more at every corner (release 1.2) | +12.3 ps at FF (slot store from the working array) | run 32 | met, signed off |
-| Core clock, setup, `oit_top` | 943 ps at SS with OCV, every mode | +13.0 ps (tile 7's `scan_out[1]` to the port `scan_out[36]`), func and bist; +21.1 ps inside (`scan_in[12]` to tile 2's `scan_in[2]`); shift +416.5 ps | run 32 | met, signed off (SIGNOFF PASS) |
-| Hold, `oit_top` | +5 ps or more at every corner (release 1.2) | +8.6 ps at FF (`u_port_register/data_q[126]` to lane 4's append `head_read_address[3]`), every mode | run 32 | met, signed off (run 31: +2.4 ps) |
-| Flat timing, top with eight tiles | no negative slack; hold +5 ps or more (release 1.2) | every mode passes at SS, TT and FF: setup +13.8 ps (func and bist, SS), hold +8.6 ps (FF, the same path), +17.5 ps (TT), +26.5 ps (SS) | run 32, `make flat-timing` | met |
-| Energy per resolved screen tile, `oit_tile` | at most 1.732 nJ in the virus window (release 1.3, 10% above run 32's 1.575 nJ) | 1.575 nJ, 5.81 mW over 271 ns at 943 ps (release 1.2's target of 9.46 mW met, -44.7%) | run 32, `make power-check` | baseline of release 1.3 |
-| Energy per resolved screen tile, `oit_top` without the 16 SRAMs | at most 16.698 nJ (release 1.3, 10% above run 32's 15.180 nJ) | 15.180 nJ, 56.01 mW over 271 ns (release 1.2's target of 84.0 mW met, -40.0%) | run 32, `make power-check` | baseline of release 1.3 |
-| Leakage at TT and at SS (0.63 V, 100 C) | reported | tile 0.113 mW at TT, 0.811 mW at SS; top without the SRAMs, its tiles included, 1.009 mW and 7.266 mW; SRAMs 2.062 mW at both (estimate, typical-only views) | run 32's final databases, `make leakage` | reported |
-| SRAM power (estimate, typical-only views) | reported beside the top | 101.67 mW: 71.27 mW from the views and 30.40 mW of the specification's estimates; the whole top draws 157.69 mW (run 19: 195.02 mW) | run 32 | measured |
-| Clock-pin slew | 60 ps at typical | tile 46.3 ps; top 34.8 ps (49.1 ps at SS) | run 32, `make design-figures` | met |
-| Tile data-pin slew | at most 72 ps at SS (release 1.2) | 61.3 ps (tile 2's `scan_in[1]`) | run 32, `make design-figures` | met |
-| Clock skew and insertion | within the port budgets | tile 62.4 ps skew, 251.1 ps insertion; top 175.2 ps skew, 558.7 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 32, `make design-figures` | measured |
-| Static IR drop | 0.5% tile, 1.9% top per rail, 2.4% summed | tile 0.27%; top 1.33% VDD, 1.27% VSS; summed 1.60% VDD (estimate, typical-only SRAM views) | run 32, `make ir-report` | met |
+| Core period | at most 870 ps at both levels (goal of `period_ns` in each sign-off configuration) | 870 ps at `oit_tile` and `oit_top` | run 39 | met, signed off (SIGNOFF PASS) |
+| Core clock, setup, `oit_tile` | 870 ps at SS with 5% OCV and 28 ps uncertainty | +12.7 ps (inside the insertion unit, `work_color[365]` to `work_color[361]`); run 32 at 943 ps: +20.8 ps | run 39 | met, signed off (SIGNOFF PASS, `--release` PASS) |
+| Hold, `oit_tile` | +5 ps or more at every corner | +10.8 ps at FF (blend unit's `entry_color[28]` to slot 3's `index[4]`) | run 39 | met, signed off |
+| Core clock, setup, `oit_top` | 870 ps at SS with OCV in func and bist, every other mode at its own clock | +6.0 ps in func and bist (`u_port_register/reserved_q[8]` to the output `frag_ready`; next +8.1 ps, the synchronized core reset to lane 7's walker); shift +343.7 ps; run 32 at 943 ps: +13.0 ps | run 39 | met, signed off (SIGNOFF PASS, `--release` PASS) |
+| Hold, `oit_top` | +5 ps or more at every corner | +8.4 ps at FF (lane 1's walker `pixel_q[2]` to lane 1's append `a1_busy`), every mode | run 39 | met, signed off |
+| Port registers' clock arrival | within 5% of the period (43.5 ps) | 34.7 ps | run 39, sign-off's `clocks` check | met |
+| Flat timing, top with eight tiles | no negative slack; hold +5 ps or more | every mode passes at SS, TT and FF: setup +6.2 ps (func and bist, SS, by the flow's timing), hold +9.3 ps (FF), +17.0 ps (TT), +30.6 ps (SS) | run 39, `make flat-timing` | met |
+| Port budgets | fragment port 45% and pixel port 40% of 870 ps, register port unchanged, the tile's budgets re-derived for 870 ps | held by the SDC of each mode; sign-off's `constrained`, `sdc` and `slack` checks pass at both levels | run 39 | met |
+| Scan links at 870 ps | closed (design review, finding S3) | two cycles for setup in func and bist (`scan_en` low in those modes); `make check-scan-links` passes on both final layouts | run 39 | met |
+| Energy per resolved screen tile, `oit_tile` | at most 1.732 nJ (10% above run 32's 1.575 nJ) | 1.576 nJ (+0.1%): 6.28 mW over the 251 ns window | run 39, `make power-check` | met |
+| Energy per resolved screen tile, `oit_top` without the 16 SRAMs | at most 16.698 nJ (10% above run 32's 15.180 nJ) | 15.217 nJ (+0.2%): 60.63 mW over 251 ns | run 39, `make power-check` | met |
+| SRAM power (estimate, typical-only views) | reported beside the top | 107.46 mW: 77.06 mW from the views and 30.40 mW of the specification's estimates; the whole top draws 168.09 mW (run 32: 157.69 mW at 943 ps) | run 39 | measured |
+| Leakage at TT and at SS (0.63 V, 100 C) | reported | tile 0.114 mW at TT, 0.818 mW at SS; top without the SRAMs, its tiles included, 1.013 mW and 7.315 mW; SRAMs 2.062 mW at both (estimate, typical-only views) | run 39's final databases, `make leakage` | reported |
+| Clock-pin slew | within the flow's 55 ps at SS on the final layout; 60 ps at typical | tile 33.0 ps, top 48.7 ps at SS (a head table's read clock); 27.8 ps and 34.3 ps at typical | run 39, `make design-figures` | met |
+| No clock pin buffered after routing | no repair round after routing buffers a clock pin | none of the four rounds (tile one, top three): no `behind clkbuf_` line in their logs | run 39's flow logs | met |
+| Routed timing against global route | within 15 ps of setup and hold at each level, at most one repair round | tile: setup +7.8 ps, hold -5.6 ps, one round; top: setup -71.0 ps, hold -5.0 ps, three rounds that each repair (189 setup endpoints below the 15 ps margin in the first, one in each of the others) | run 39's flow reports | met in the tile; missed at the top, cause recorded (*Run Record: 1.15 GHz Speed Grade*, sections 4, 7.2 and 8.1) |
+| Tile data-pin slew | at most 72 ps at SS | 62.9 ps (tile 4's `in_valid`) | run 39, `make design-figures` | met |
+| Clock skew and insertion | within the port budgets | tile 71.7 ps skew, 253.6 ps insertion; top 178.9 ps skew, 561.5 ps insertion (SS, report_clock_latency over all of the top's clock pins, SRAMs and tiles included) | run 39, `make design-figures` | measured |
+| Static IR drop | 0.5% tile, 1.9% top per rail at the virus power, 2.4% summed (3% at 1.25 times) | tile 0.24%; top 1.42% VDD, 1.36% VSS; summed 1.66% VDD, 1.60% VSS (estimate, typical-only SRAM views) | run 39, sign-off's `ir` check and `make ir-report` | met |
 | SRAM power drawn in sign-off | 3.0 mW per node bank, 0.8 mW per head table (estimates) | 3.05 mW per node bank, 5.86 mW per head table | run 8, *Feijoa-OIT Specification*, section 8.3 | grid sized for the drawn power |
-| DRC, LVS, routing | clean | tile and top: 0 router violations, drc, lvs and routing pass | run 32 | met |
-| Clock domain crossings | every crossing listed and checked | top 10 of 10 items pass | run 32 | met |
-| Tile size | about 24,000 cells (at most 48,000) | 23,325 cells at `SORT_DEPTH` 12 | run 32 | met |
-| Top size | about 13,000 cells planned (at most 26,000) | 21,410 cells | run 32 | over the plan, under the limit; reason in the specification, section 8.2 |
-| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,144.8 um2 | run 32 | met |
-| Scan chains | at most 600 flops, one clock each, flushed | tile 5 chains of 595 and 596 flops (2,979); top 48 chains, 27,057 flops, all flushed; spare flops on no chain | run 32, `make gatesim` | met |
-| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass | run 32, `make gatesim` | met |
-| BIST with extracted delays | at 943 ps | passes with SS delays in Icarus (`BIST_RESULT 00010000`), and with a stuck bit planted in every node bank reports exactly those (`000100ff`); no timing checks run, so the at-speed claim rests on the bist mode's static timing | run 31's netlists, `make gatesim-bist-sdf` and `gatesim-bist-sdf-fault` (69 minutes each, not in own-checks); not run on run 32's | met on run 31 |
-| No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 32, `make gatesim` | met |
-| SLVT share | at most 32% of cells, and no higher than release 1.1.1's 22.6% | tile 20.6%, top 20.0%, whole 20.5% (spares aside) | run 32, `make slvt-share` | met |
-| Spare cells | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.96%); top 471 (2.11%), 15 NAND2 within 12 um of the registers that release 1.1's change list changes, where it needs 12. Of the final layouts' standard cells (taps, fill and decap aside) 1.69% and 1.85% | run 32, spare stage after global placement; final shares by a scratch query of the final databases | met |
-| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 32 | met |
-| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 32 | met |
-| Coverage | 90% of lines and branches | top 99.4% lines, 99.2% branches; tile 100% and 100% | run 32 | met |
-| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20) | run 32 | met |
-| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20) | run 32 | met |
+| DRC, LVS, routing | clean | tile and top: 0 router violations, drc, lvs and routing pass | run 39 | met |
+| Clock domain crossings | every crossing listed and checked | top 10 of 10 items pass | run 39 | met |
+| Tile size | about 24,000 cells (at most 48,000) | 23,325 cells at `SORT_DEPTH` 12 | run 39 | met |
+| Top size | about 13,000 cells planned (at most 26,000) | 21,410 cells | run 39 | over the plan, under the limit; reason in the specification, section 8.2 |
+| Die area | tile at most 5,143 um2, top at most 74,150 um2 | 5,142.4 um2 and 74,144.8 um2 | run 39 | met |
+| Scan chains | at most 600 flops, one clock each, flushed | tile 5 chains of 595 and 596 flops (2,979); top 48 chains, 27,057 flops, all flushed; spare flops on no chain | run 39, `make gatesim` | met |
+| BIST on the final netlists | passes | `+test=bist` and `+test=bist_fault` pass | run 39, `make gatesim` | met |
+| BIST with extracted delays | at 870 ps | passes with SS delays in Icarus (`BIST_RESULT 00010000`), and with a stuck bit planted in every node bank reports exactly those (`000100ff`); no timing checks run, so the at-speed claim rests on the bist mode's static timing | run 39's final netlists, `make gatesim-bist-sdf` and `gatesim-bist-sdf-fault` (about 43 minutes each, not in own-checks; also passed on run 38's) | met |
+| No unknown output after reset | four-state simulation | every output known, RTL and netlist | run 39, `make gatesim` | met |
+| SLVT share | at most 32% of cells (release 1.2's 22.6% cap lifted) | tile 20.2%, top 19.7%, whole 20.2% (spares aside) | run 39, `make slvt-share` | met |
+| Spare cells | about 2%, mixed as the logic, release 1.1's change within 12 um of its registers | tile 442 cells (1.93%); top 486 (2.18%), 29 gates of release 1.1's change list within 12 um of its registers, every kind met (15 NAND2 where it needs 12). Of the final layouts' standard cells (taps, fill and decap aside) 1.64% and 1.84% | run 39, spare stage after global placement; final shares by a scratch query of the final databases | met |
+| Resolve at 8 fragments per pixel | at most 300 cycles | 287 cycles | bench `+test=virus`, run 39 | met |
+| Append stall in the virus run | 0 cycles | 0 | bench `+test=virus`, run 39 | met |
+| Coverage | 90% of lines and branches | top 99.4% lines, 99.2% branches; tile 100% and 100% | run 39 | met |
+| Mutants, `oit_top` | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20) | run 39 | met |
+| Mutants, `oit_tile` | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 75% (15 of 20); survivor 91 fails the tile test (`make tile-test-fault`) | run 39; CI | met |
+| The virus as the worst case | no pass of the random bench draws more than the virus window, or its drop is within the limits | tile at most 0.736 of the virus window, whole top at most 0.914; the top's own cells draw up to 1.856 times theirs in an append, where the own IR solve reads 1.310% (VDD) and 1.326% (VSS) against the virus window's 1.352% and 1.360% (estimate) | run 39's final netlists, `scripts/power_passes.py` and `make ir-window` (*Run Record: The Virus as the Worst Case*, section 7.2) | met |
 | Base: release 1.1's change in the RTL | lock check passes, ECO stages off the default path | `tb/` equals the lock; `make ci` passes | runs 21 and 22, CI | done |
 
 ## Earlier releases
@@ -167,28 +175,29 @@ also holds the testbench, the lock check of 52d0966 fails on `tb/oit_ref_pkg.sv`
 
 Release 1.3 (870 ps):
 
-- Release 1.3 is not released yet. Run 38 passed sign-off at both levels and every own check,
-  and `--release` at the tile, but its top's `--release` run failed one fault for a stale
-  dependency of the flat timing rows, fixed by commit 1515188 (*Run Record: 1.15 GHz Speed
-  Grade*, section 7.5). Run 39, a clean build of 1515188, had not finished when this was
-  written.
-- The top's routed layout reads 65 to 73 ps less setup than its global route (runs 34 and 35,
-  and the trial with nets held to 32 loads), against the 15 ps that release 1.3 asks. Long nets
-  up the spine read about 1.4 times the capacitance that the fitted wire values give them, and
-  the first repair round after routing closes the gap. The tile reads within 5 ps of setup and
-  6 ps of hold.
-- The passes against the virus and the own IR solve over the append windows (`make ir-window`)
-  were measured on run 38's netlists. No pass draws more of the tile (at most 0.736 times) or
-  of the whole top (0.914 times) than the virus window. The top's own cells draw up to 1.861
-  times their virus-window power in an append, where the own solve reads 1.310% (VDD) and
-  1.326% (VSS) against the virus window's 1.352% and 1.359% (*Run Record: The Virus as the
-  Worst Case*, section 7.1). The own solve's VDD drop reads about 5% below sign-off's on the
-  virus window, for a reason not found.
-- The delayed BIST at 870 ps passed on run 38's final netlists (`BIST_RESULT 00010000`, and
-  `000100ff` with the stuck bits planted).
-- The top's setup and hold margins at 870 ps are small: +6.5 ps and +8.4 ps in run 38 (worst
-  setup from the control unit's append request to lane 3's append controller), against
-  +13.0 ps and +8.6 ps at 943 ps in release 1.2.
+- The top's routed layout reads 71.0 ps less setup than its global route (run 39; 65 to 73 ps
+  in runs 34 to 38), against the 15 ps that release 1.3 asks, and more than one repair round
+  after routing repairs, where one is asked: run 39's first round read +15.2 ps before its
+  changed nets were routed again and +5.9 ps after, short of its 15 ps margin, and the second
+  and third each repaired one endpoint. Long nets up the spine read about 1.4 times the
+  capacitance that the fitted wire values give them (*Run Record: 1.15 GHz Speed Grade*,
+  sections 4, 7.2 and 8.1). The tile reads within 8 ps of setup and 6 ps of hold and needs one
+  round.
+- The top's setup and hold margins at 870 ps are small: +6.0 ps and +8.4 ps in run 39 (worst
+  setup from a register-port flop to the output `frag_ready`, then +8.1 ps from the synchronized
+  core reset to lane 7's walker), against +13.0 ps and +8.6 ps at 943 ps in release 1.2.
+- A top build does not always repeat at the same thread count: in the tree stage's detailed
+  placement the mirroring step turned 11,860 instances in runs 37 and 39 and 11,859 in run 38,
+  and the layouts differ from there (setup +6.0 ps in run 39, +6.5 ps in run 38). The cause was
+  not traced. The stages before it logged the same lines, and the tile repeated byte for byte.
+- Release 1.3's layout was not signed off at 943 ps. That it serves the 1.06 GHz grade rests on
+  the reasoning above; release 1.2 is the layout signed off for that grade.
+- The own IR solve's VDD drop reads about 5% below sign-off's on the virus window (0.9535 times
+  on run 39's top), for a reason not found. Its VSS drop reads within 0.2%.
+- Run 38, the candidate before run 39, showed that the fault `flat_short_period` had passed a
+  stale result: the flat timing and design figure rows did not depend on the period file, and
+  its whole sign-off runs had passed the fault only because their faults ran before the own
+  checks. Commit 1515188 fixed the dependency (*Feijoa-OIT Design Review*, section 3).
 
 Release 1.2 and earlier:
 
@@ -234,7 +243,7 @@ Release 1.2 and earlier:
 - Release 1.1.1's derivation of a change list still follows the lengths of the fixed file names
   that Yosys reads, so a later change can give another list, which the check then stops on.
   Release 1.1's own build (5c133b1) derives its patch from files named by their full path.
-- runs/signoff.csv holds run 38's figures for `oit_tile` and `oit_top` (870 ps). Its `oit_top_eco` rows
+- runs/signoff.csv holds run 39's figures for `oit_tile` and `oit_top` (870 ps, release 1.3). Its `oit_top_eco` rows
   are release 1.1.1's patched top (run 19), whose configuration release 1.2 no longer builds.
 
 ## Repository
