@@ -116,7 +116,7 @@ run table (*Flow Runs*, run 32) and in `runs/release_1_2_signoff.txt`, release 1
 | Port registers' clock arrival | within 5% of the period (43.5 ps) | 34.7 ps | run 39, sign-off's `clocks` check | met |
 | Flat timing, top with eight tiles | no negative slack; hold +5 ps or more | every mode passes at SS, TT and FF: setup +6.2 ps (func and bist, SS, by the flow's timing), hold +9.3 ps (FF), +17.0 ps (TT), +30.6 ps (SS) | run 39, `make flat-timing` | met |
 | Port budgets | fragment port 45% and pixel port 40% of 870 ps, register port unchanged, the tile's budgets re-derived for 870 ps | held by the SDC of each mode; sign-off's `constrained`, `sdc` and `slack` checks pass at both levels | run 39 | met |
-| Scan links at 870 ps | closed (design review, finding S3) | two cycles for setup in func and bist (`scan_en` low in those modes); `make check-scan-links` passes on both final layouts | run 39 | met |
+| Scan links at 870 ps | closed (*Feijoa-OIT Design Review*, section 3, finding T3) | two cycles for setup in func and bist (`scan_en` low in those modes); `make check-scan-links` passes on both final layouts | run 39 | met |
 | Energy per resolved screen tile, `oit_tile` | at most 1.732 nJ (10% above run 32's 1.575 nJ) | 1.576 nJ (+0.1%): 6.28 mW over the 251 ns window | run 39, `make power-check` | met |
 | Energy per resolved screen tile, `oit_top` without the 16 SRAMs | at most 16.698 nJ (10% above run 32's 15.180 nJ) | 15.217 nJ (+0.2%): 60.63 mW over 251 ns | run 39, `make power-check` | met |
 | SRAM power (estimate, typical-only views) | reported beside the top | 107.46 mW: 77.06 mW from the views and 30.40 mW of the specification's estimates; the whole top draws 168.09 mW (run 32: 157.69 mW at 943 ps) | run 39 | measured |
