@@ -4,9 +4,9 @@
 # ============================================================================
 
 # The flow times one mode with scan_en left free, so that the shift paths get
-# hold repair. scan_en is held constant in func and bist and switches only at
-# the 10 ns shift period, where sign-off times it in the shift mode, so its
-# setup at the functional period is not a real path.
+# hold repair. scan_en is held at 0 in func and bist and switches only in the
+# shift mode, whose constraints time its setup and hold at the 10 ns period,
+# so its setup at the functional period is not a real path.
 set_false_path -setup -from [get_ports scan_en]
 
 # test_mode is static in every mode. Left free, it put the reset bypass

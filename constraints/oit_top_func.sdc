@@ -161,8 +161,10 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # ----------------------------------------------------------------------------
 
 # clk_reg and clk_core are asynchronous. The request, acknowledge and reset
-# indications cross through two-flop synchronizers, and address, write data
-# and read data are held stable by the handshake while they are sampled.
+# indications cross through two-flop synchronizers. The register port loads
+# the access when a request starts and only a core reset clears it, so the
+# access stays stable while clk_core samples it, a register port reset
+# included. Read data is held by the registers while the acknowledge is high.
 # Every crossing is bounded by one core period so that qualified data has
 # settled before the synchronized request or acknowledge that qualifies it.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]

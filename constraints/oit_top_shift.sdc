@@ -42,9 +42,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 
 # The tester holds both resets released while it shifts. In test mode each
-# reset port drives its domain directly, past the synchronizer.
+# reset port drives its domain directly, past the synchronizer. scan_en stays
+# free, so that its paths to every scan flop and clock gate are timed here.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
 
 # ----------------------------------------------------------------------------

@@ -410,7 +410,7 @@ shift mode of section 5, at most 595 cycles per load, and both clocks at
 8.1 After Reset
 ---------------
 
-Read ID at 0x00 to confirm the block and its sort depth (0x4F49_010C at depth
+Read ID at 0x00 to confirm the block and its sort depth (0x4F49_020C at depth
 12). Wait until STATUS bit 0 (append) is high before writing COMMAND, because
 a command during the head clear is refused.
 
@@ -433,7 +433,10 @@ beat held by a full bank (STATUS bit 4). The sequence is as follows:
 3. Write 0x1 to COMMAND.
 4. Read STATUS. If bit 8 is set, the command was refused.
 
-A held beat carries on as the start of the next screen tile once the pass
+A COMMAND write that ``reg_req`` holds through a register port reset takes
+effect once (*Feijoa-OIT Interface*, section 7.2), so bit 8 read after it
+still means a refusal and the command must not be written again. A held beat
+carries on as the start of the next screen tile once the pass
 ends.
 
 8.4 Memory BIST
@@ -444,18 +447,22 @@ erases the node banks and head tables, so it is accepted only while the block
 holds no fragments and no pixels are in flight. The sequence is as follows:
 
 1. Send no beat after the last ``frag_last``, keep ``pix_ready`` high, and
-   wait until STATUS reads 0x1 (append high, pass, BIST, head clear, hold and
-   tiles_busy low).
+   wait until STATUS bits 5:0 read 0x01 (append high, pass, BIST, head clear,
+   hold and tiles_busy low).
 2. Write 0x100 to STATUS to clear ``command_error``.
 3. Write 0x2 to COMMAND.
 4. Read STATUS. If bit 8 is set, the start was refused, and bit 2 is high
-   while BIST runs.
+   while BIST runs. A start that ``reg_req`` holds through a register port
+   reset is made once, as in section 8.3.
 5. Poll BIST_RESULT until bit 16 (done) is set.
 6. Read the result from BIST_RESULT as given below. From release 1.1 on, one
    read of STATUS bit 9 (``bist_fail``) tells a failed run from a clean one.
 
 The run takes about 2,560 ``clk_core`` cycles, and the head clear of 32 more
-cycles follows before the block returns to the append state by itself. The
+cycles follows before the block returns to the append state by itself.
+BIST_RESULT.done is set 2,562 ``clk_core`` cycles after the evaluation cycle
+of the start, and ``frag_ready`` rises 2,594 cycles after it, when the head
+clear ends. The
 fields of BIST_RESULT (0x04) are listed below.
 
 +-----------+----------------------------------------------------------------+

@@ -190,7 +190,9 @@ An access is a four-phase handshake on ``clk_reg``:
 
 The host must keep ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while
 ``reg_req`` is high. The time from ``reg_req`` to ``reg_ack`` is a few
-``clk_reg`` cycles and is not fixed. When ``reg_ack`` is low, ``reg_rdata``
+``clk_reg`` cycles and is not fixed. With both domains out of reset for at
+least 24 ``clk_reg`` cycles, ``reg_ack`` rises at most 10 ``clk_reg`` cycles
+after ``reg_req`` rises and falls at most 3 cycles after ``reg_req`` falls. When ``reg_ack`` is low, ``reg_rdata``
 holds its last value, which is 0 after a register port reset, and a write
 leaves it unchanged. Accesses are made one at a time, so two accesses never
 meet.
@@ -233,8 +235,8 @@ The STATUS bits are listed below. Bits not listed read 0.
 +--------+----------------------+----------------------------------------------------+
 | Bit    | Name                 | High while                                         |
 +========+======================+====================================================+
-| 0      | append               | the unit is in the append state and can accept     |
-|        |                      | beats                                              |
+| 0      | append               | the unit is in the append state (no pass, BIST or  |
+|        |                      | head clear)                                        |
 +--------+----------------------+----------------------------------------------------+
 | 1      | pass                 | a pass is running                                  |
 +--------+----------------------+----------------------------------------------------+
@@ -244,8 +246,9 @@ The STATUS bits are listed below. Bits not listed read 0.
 +--------+----------------------+----------------------------------------------------+
 | 4      | hold                 | a beat is held by a full bank                      |
 +--------+----------------------+----------------------------------------------------+
-| 5      | tiles_busy           | pixels are in flight in the tiles or the output    |
-|        |                      | buffer                                             |
+| 5      | tiles_busy           | a walker has started a pixel that has not yet been |
+|        |                      | taken at the pixel port; in the first cycles of a  |
+|        |                      | pass it can still read 0                           |
 +--------+----------------------+----------------------------------------------------+
 | 8      | command_error        | set by a refused command, cleared by writing 1     |
 +--------+----------------------+----------------------------------------------------+
@@ -285,9 +288,10 @@ otherwise ignored with ``command_error`` set.
 |                | a beat is held by a full bank                                  |
 +----------------+----------------------------------------------------------------+
 | ``bist_start`` | the unit is in the append state, the port register and append  |
-|                | pipeline are empty, the walkers are idle, the tiles are idle   |
-|                | (all credits home and output FIFOs empty), and all reserved    |
-|                | counts are 0, so no stored fragment would be lost              |
+|                | pipeline are empty, the walkers are idle, the tiles and the    |
+|                | output buffer are idle (all credits home, output FIFOs and     |
+|                | output buffer empty), and all reserved counts are 0, so no     |
+|                | stored fragment would be lost                                  |
 +----------------+----------------------------------------------------------------+
 | both bits      | never                                                          |
 +----------------+----------------------------------------------------------------+
@@ -328,13 +332,18 @@ domain is in reset. The effect of each reset is given below.
 |                  | buffer and all registers of section 6.2. Stored fragments    |
 |                  | and pixels in flight are lost. After release the head clear  |
 |                  | runs for 32 cycles and ``frag_ready`` stays low until it     |
-|                  | ends. A BIST run stops and BIST_RESULT reads 0. The          |
-|                  | ``clk_reg`` front end keeps its state but holds ``reg_ack``  |
-|                  | low.                                                         |
+|                  | ends. ``frag_ready`` rises at the 34th rising edge of        |
+|                  | ``clk_core``, counting the first edge that samples           |
+|                  | ``rst_core_n`` high. A BIST run stops and BIST_RESULT reads  |
+|                  | 0. The ``clk_reg`` front end keeps its handshake state but   |
+|                  | holds ``reg_ack`` low, and the access that it holds for the  |
+|                  | core is cleared.                                             |
 +------------------+--------------------------------------------------------------+
 | ``rst_reg_n``    | Only the register port front end is reset, and ``reg_rdata`` |
-| alone            | returns to 0. Appending, resolving, a BIST run and the pixel |
-|                  | port continue, and the registers keep their values.          |
+| alone            | returns to 0. The access that the front end holds for the    |
+|                  | core is kept (section 7.2). Appending, resolving, a BIST run |
+|                  | and the pixel port continue, and the registers keep their    |
+|                  | values.                                                      |
 +------------------+--------------------------------------------------------------+
 | both             | The state after power-up, followed by the head clear.        |
 +------------------+--------------------------------------------------------------+
@@ -348,13 +357,22 @@ reset is synchronized inside.
 ----------------------
 
 An access that a reset of either domain interrupts, while ``reg_req`` is
-still high when both resets have ended, is made again and then acknowledged.
+still high when both resets have ended, is completed and then acknowledged.
 This includes an access whose ``reg_ack`` was already high. ``reg_ack`` never
-rises for an access whose read data was lost. A write made before the reset
-is made a second time, so a repeated COMMAND write is evaluated again under
-section 6.3, and a command that arrives during the head clear is refused. An
-access that completed its handshake before ``reg_ack`` fell for the reset was
-made before the reset, and a core reset clears whatever it wrote.
+rises for an access whose read data was lost.
+
+After a register port reset alone, a request that ``reg_req`` holds high at
+every rising edge of ``clk_reg`` through the reset, with ``reg_write``,
+``reg_addr`` and ``reg_wdata`` unchanged, is taken as the interrupted access.
+Its write takes effect exactly once, whether the core made it before the reset
+or makes it after, and its read is made again. A request that is low at any
+rising edge of ``clk_reg`` during the reset, and is raised again, is a new
+access.
+
+After a core reset, alone or with a register port reset, the interrupted
+access is made again, because the core reset cleared whatever it wrote. A
+repeated COMMAND write is then evaluated under section 6.3, and a command that
+arrives during the head clear is refused.
 
 A request raised in the first cycle after a reset ends, or held through it, is
 made once both domains are out of reset. A beat offered in the first cycle
@@ -403,7 +421,10 @@ pipeline are listed below.
 | Resolve command while a  | The pass resolves the banks as they are. STATUS.hold reads |
 | beat is held             | 0 during the pass although the beat waits in the port      |
 |                          | register. After the pass the beat's remaining fragments    |
-|                          | are steered as the start of the next screen tile.          |
+|                          | are steered as the start of the next screen tile. The pass |
+|                          | takes the fragments that have left the port register up to |
+|                          | and including the evaluation cycle. No fragment leaves     |
+|                          | after it until the pass ends.                              |
 +--------------------------+------------------------------------------------------------+
 | ``frag_last`` on a held  | No pass starts while the beat is held. After the pass      |
 | beat                     | started by a resolve command, the beat's remaining         |
@@ -500,7 +521,8 @@ below.
 +--------------------------+------------------------------------------------------------+
 | Register access during   | Made normally. STATUS shows bist, and ``bist_fail`` once a |
 | BIST                     | failure is found. BIST_RESULT shows done at 0 and the      |
-|                          | failures found so far, and every command is refused.       |
+|                          | failures found so far, and every resolve and BIST start is |
+|                          | refused.                                                   |
 +--------------------------+------------------------------------------------------------+
 | Core reset during BIST   | The run stops, BIST_RESULT reads 0 and the head clear      |
 |                          | follows. The node banks keep the march data, which no pass |
@@ -556,7 +578,10 @@ Each ``oit_tile`` has the ports below. It has only the parameter
 | ``clk_core``  | in    | 1                    | clock                                            |
 +---------------+-------+----------------------+--------------------------------------------------+
 | ``rst_n``     | in    | 1                    | synchronous reset, active low, from a flop in    |
-|               |       |                      | the top, registered again at the tile input      |
+|               |       |                      | the top, registered again at the tile input;     |
+|               |       |                      | held low for at least two cycles; tokens are     |
+|               |       |                      | taken from the second rising edge at which       |
+|               |       |                      | ``rst_n`` is high                                |
 +---------------+-------+----------------------+--------------------------------------------------+
 | ``scan_en``   | in    | 1                    | scan enable, drives the clock gate test enables  |
 +---------------+-------+----------------------+--------------------------------------------------+
@@ -603,7 +628,8 @@ slot, one fragment per token. A pixel without fragments is one token with
 Slots are used round robin, 0, 1, 2, 3, 0 and so on.
 
 The tile accepts a token in each cycle that ``in_valid`` is high and has no
-back-pressure on this port. The credits of *Feijoa-OIT Specification*,
+back-pressure on this port. ``in_valid`` may be low between the tokens of a
+pixel. The credits of *Feijoa-OIT Specification*,
 section 4.2, guarantee a free slot. ``credit`` pulses once when the
 blender has read a slot out, and ``merge`` once for each merge. Pixels leave
 the tile in the order in which they entered it.

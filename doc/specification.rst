@@ -217,6 +217,11 @@ A fragment passes through the stages below after the port register (A0).
 |          | pointer, pointer + 1                                                   |
 +----------+------------------------------------------------------------------------+
 
+A2 is the head table's read register and shares its cycle with A3. A
+fragment that leaves the port register in cycle c is in A1 in cycle c+1 and
+in A3 in cycle c+2, at whose end its head and node writes take place. The
+append pipeline is empty from cycle c+3, where a resolve is accepted.
+
 The head table returns the old word when a read and a write of the same
 address meet at one edge. A fragment for the same pixel in the next cycle
 therefore takes its head and count from the A3 write register. A write two
@@ -370,7 +375,7 @@ The modes below are timed and constrained separately.
 +==========+==============+============+==================================================+
 | func     | 0            | 0          | normal operation                                 |
 +----------+--------------+------------+--------------------------------------------------+
-| shift    | 1            | 1          | scan shift on both clocks                        |
+| shift    | 1            | free       | scan shift on both clocks                        |
 +----------+--------------+------------+--------------------------------------------------+
 | bist     | 0            | 0          | top only, with BIST running and its multiplexers |
 |          |              |            | selecting the macro inputs                       |
@@ -380,18 +385,26 @@ In func and bist, ``test_mode`` and ``scan_en`` are held at 0 by case
 analysis, and ``scan_in`` may carry any value, because no scan flop selects
 its scan input. The constraints still time ``scan_in`` at the chain's clock
 with the 50% port budget of section 9.2, because the tile's timing view
-checks its scan inputs in every mode, so the scan-input paths are closed in
-these modes as well and take no timing exception. The flow's own stages read
-the constraints without the case analysis, so that the shift paths through
-the scan inputs get hold repair. In shift, every port is timed at 10 ns.
+checks its scan inputs in every mode. At the top, the paths from the
+``scan_in`` ports of the ``clk_core`` chains and to their ``scan_out`` ports
+take two cycles for setup in these modes, since they carry nothing that is
+used there. The flow's own stages read the constraints without the case
+analysis, so that the shift paths through the scan inputs get hold repair.
+
+In shift, ``test_mode`` is held at 1 and both resets are held released by case
+analysis. Every other port, ``scan_en`` included, is timed at 10 ns with half
+the period outside, so the paths from ``scan_en`` to every scan flop and clock
+gate are checked for setup and hold in this mode.
 
 5.3 Reset Structure
 -------------------
 
 Each reset port (``rst_core_n``, ``rst_reg_n``) passes through a two-flop
 reset synchronizer (``oit_reset_sync``) in its own domain, with asynchronous
-assertion and synchronous release. These are the only flops with an
-asynchronous reset, and they are kept off the scan chains. In ``test_mode``
+assertion and synchronous release. ``rst_core_n`` also passes through one in
+``clk_reg``, which clears only the access that the register port holds for
+the core (section 5.5). These are the only flops with an asynchronous reset,
+and they are kept off the scan chains. In ``test_mode``
 the synchronizer output is bypassed by the reset port itself.
 
 Each domain learns that the other is in reset through a two-flop synchronizer
@@ -427,9 +440,9 @@ has registered it. The stages on each path are listed below.
 +------------------------------------------+----------------------+----------------------+
 | Clock gate latch                         | 1 ``clk_core``       | none                 |
 +------------------------------------------+----------------------+----------------------+
-| Own domain, total                        | 4.7 ns               | 12 ns                |
+| Own domain, total                        | 4.35 ns              | 12 ns                |
 +------------------------------------------+----------------------+----------------------+
-| Plain synchronizer into the other domain | 3 ``clk_reg``, 12 ns | 3 ``clk_core``, 2.8  |
+| Plain synchronizer into the other domain | 3 ``clk_reg``, 12 ns | 3 ``clk_core``, 2.6  |
 | plus one register (register handshake)   |                      | ns                   |
 +------------------------------------------+----------------------+----------------------+
 | Longest path                             | 12 ns                | 12 ns                |
@@ -439,21 +452,35 @@ has registered it. The stages on each path are listed below.
 | Minimum length                           | 16 ns                | 16 ns                |
 +------------------------------------------+----------------------+----------------------+
 
+``rst_core_n`` also clears the access that the register port holds, through
+its reset synchronizer in ``clk_reg`` and the access register, which is three
+``clk_reg`` cycles (12 ns) as well.
+
 The margin covers the unknown phase of the reset port against ``clk_reg``,
 which can lose up to one period before the first sampling edge. 16 ns is four
-``clk_reg`` periods and 17 ``clk_core`` cycles.
+``clk_reg`` periods and 18.4 ``clk_core`` cycles.
 
 5.5 Register Port Crossing
 --------------------------
 
 The registers live in the ``clk_core`` domain. Each ``reg_*`` input is first
-registered on ``clk_reg`` at the port. The registered request crosses into
-``clk_core`` through a two-flop synchronizer, and the access is made once, on
-the rising edge of the synchronized request. An acknowledge level returns
-through a two-flop synchronizer into ``clk_reg``. The address, write data and
-read data cross as qualified data. The handshake holds them stable for several
-cycles of the receiving clock, so they are bounded by a maximum delay of one
-core period instead of being synchronized.
+registered on ``clk_reg`` at the port. The front end loads the access
+(``reg_write``, ``reg_addr``, ``reg_wdata`` and a resumed flag) when it starts
+a request, and only the core reset clears it, so the access stays stable from
+the start of one request to the start of the next, through a register port
+reset too. The request crosses into ``clk_core`` through a two-flop
+synchronizer, and the access is made once, on the rising edge of the
+synchronized request. An acknowledge level returns through a two-flop
+synchronizer into ``clk_reg``. The access and the read data cross as
+qualified data. The handshake holds them stable for several cycles of the
+receiving clock, so they are bounded by a maximum delay of one core period
+instead of being synchronized.
+
+The resumed flag marks a request that ``reg_req`` has held high since the
+front end started it before a register port reset. The core records whether
+the last request it saw was a write that it made, and acknowledges a resumed
+write that it made without making it again (*Feijoa-OIT Interface*, section
+7.2).
 
 The ``clk_reg`` side captures read data into a register. It raises
 ``reg_ack`` only after the synchronized core-in-reset indication, sampled no
@@ -572,7 +599,9 @@ parallel at ``clk_core``. The sequence is::
 The data words are solid all-0 and all-1. Each macro performs one operation
 per cycle, which is 10 x 256 operations for a node bank and 10 x 32 for a
 head table, using both of its ports. The run therefore lasts about 2,560
-cycles. Each read is compared in the following cycle, and a mismatch sets that
+cycles. BIST_RESULT.done is set 2,562 ``clk_core`` cycles after the evaluation
+cycle of the start, and ``frag_ready`` rises 2,594 cycles after it, when the
+head clear ends. Each read is compared in the following cycle, and a mismatch sets that
 macro's sticky fail bit. Multiplexers ahead of the macro inputs select the
 BIST controller.
 

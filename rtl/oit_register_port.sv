@@ -6,6 +6,7 @@
 module oit_register_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_access_n,
 
   input  logic        reg_req,
   output logic        reg_ack,
@@ -16,6 +17,7 @@ module oit_register_port (
 
   input  logic        core_in_reset,
   output logic        request,
+  output logic        resumed,
   output logic        write,
   output logic [7:0]  address,
   output logic [31:0] write_data,
@@ -36,6 +38,8 @@ module oit_register_port (
   localparam logic [1:0] CHECK_CYCLES = 2'd2;
 
   logic        req_q;
+  logic        held_q;
+  logic        resumed_q;
   logic        write_q;
   logic [7:0]  address_q;
   logic [31:0] write_data_q;
@@ -49,6 +53,9 @@ module oit_register_port (
   logic [31:0] capture_q;
   logic        reg_ack_q;
   logic [31:0] reg_rdata_q;
+  logic        read_q;
+
+  logic        start;
 
   // ==========================================================================
   // Port registers
@@ -56,15 +63,32 @@ module oit_register_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_q        <= 1'b0;
+      req_q <= 1'b0;
+    end else begin
+      req_q <= reg_req;
+    end
+  end
+
+  // The core samples the access after the request's synchronizer, so the
+  // access is loaded only when a request starts and a register port reset
+  // leaves it alone. held_q stays set while reg_req is high from the start
+  // of a request on, also through a register port reset, so the core can
+  // tell the interrupted access from a new one.
+  always_ff @(posedge clk) begin
+    if (!rst_access_n) begin
+      held_q       <= 1'b0;
+      resumed_q    <= 1'b0;
       write_q      <= 1'b0;
       address_q    <= '0;
       write_data_q <= '0;
     end else begin
-      req_q        <= reg_req;
-      write_q      <= reg_write;
-      address_q    <= reg_addr;
-      write_data_q <= reg_wdata;
+      held_q <= reg_req & (held_q | start);
+      if (start) begin
+        resumed_q    <= held_q;
+        write_q      <= reg_write;
+        address_q    <= reg_addr;
+        write_data_q <= reg_wdata;
+      end
     end
   end
 
@@ -94,6 +118,8 @@ module oit_register_port (
   // Handshake
   // ==========================================================================
 
+  assign start = rst_n & (state_q == IDLE) & req_q & ~core_reset_sync & ~acknowledge_sync;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q     <= IDLE;
@@ -102,12 +128,14 @@ module oit_register_port (
       capture_q   <= '0;
       reg_ack_q   <= 1'b0;
       reg_rdata_q <= '0;
+      read_q      <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
-          if (req_q && !core_reset_sync && !acknowledge_sync) begin
+          if (start) begin
             state_q   <= REQUEST;
             request_q <= 1'b1;
+            read_q    <= ~reg_write;
           end
         end
         REQUEST: begin
@@ -127,7 +155,7 @@ module oit_register_port (
           end else if (check_q == CHECK_CYCLES) begin
             state_q   <= DONE;
             reg_ack_q <= 1'b1;
-            if (!write_q) begin
+            if (read_q) begin
               reg_rdata_q <= capture_q;
             end
           end else begin
@@ -158,6 +186,7 @@ module oit_register_port (
   assign reg_ack    = reg_ack_q;
   assign reg_rdata  = reg_rdata_q;
   assign request    = request_q;
+  assign resumed    = resumed_q;
   assign write      = write_q;
   assign address    = address_q;
   assign write_data = write_data_q;

@@ -10,6 +10,7 @@ module oit_registers
   input  logic                  rst_n,
 
   input  logic                  request,
+  input  logic                  resumed,
   input  logic                  write,
   input  logic [7:0]            address,
   // Only the defined register bits are read
@@ -46,7 +47,9 @@ module oit_registers
   logic                         request_sync;
   logic                         reg_reset_sync;
   logic                         request_seen_q;
+  logic                         write_made_q;
   logic                         access_q;
+  logic                         made_q;
   logic                         command_q;
   logic                         acknowledge_q;
   logic [31:0]                  read_data_q;
@@ -57,7 +60,10 @@ module oit_registers
   logic [15:0]                  hold_count_q;
   logic [LANES-1:0][15:0]       merge_count_q;
 
+  logic                         request_rise;
   logic                         begin_access;
+  logic                         repeated_write;
+  logic                         make_access;
   logic                         write_access;
   logic                         bist_fail;
   logic [31:0]                  read_value;
@@ -87,23 +93,47 @@ module oit_registers
 
   // The access is made one cycle after the request edge, so that frag_ready
   // can be forced low from a flop while a command is evaluated.
-  assign begin_access = request_sync & ~request_seen_q & ~reg_reset_sync;
+  assign request_rise = request_sync & ~request_seen_q;
+  assign begin_access = request_rise & ~reg_reset_sync;
+
+  // A write that a register port reset interrupted after it was made comes
+  // back as a resumed request, and is acknowledged without being made again.
+  assign repeated_write = resumed & write & write_made_q;
+  assign make_access    = begin_access & ~repeated_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_seen_q <= 1'b0;
+      write_made_q   <= 1'b0;
       access_q       <= 1'b0;
+      made_q         <= 1'b0;
       command_q      <= 1'b0;
       acknowledge_q  <= 1'b0;
     end else begin
       request_seen_q <= request_sync;
+      if (request_rise) begin
+        write_made_q <= repeated_write | (begin_access & write);
+      end
       access_q       <= begin_access;
-      command_q      <= begin_access & write & (address == REG_COMMAND);
+      made_q         <= make_access;
+      command_q      <= make_access & write & (address == REG_COMMAND);
       acknowledge_q  <= request_sync & ~reg_reset_sync & (acknowledge_q | access_q);
     end
   end
 
-  assign write_access    = access_q & write;
+`ifndef SYNTHESIS
+  // Crossing data held while sampled
+  logic [41:0] crossing_q;
+
+  always_ff @(posedge clk) begin
+    crossing_q <= {resumed, write, address, write_data};
+    if (rst_n && (request_sync || access_q) && {resumed, write, address, write_data} != crossing_q) begin
+      $error("register port data changed while clk_core can sample it");
+    end
+  end
+`endif
+
+  assign write_access    = made_q & write;
   assign command         = command_q;
   assign command_resolve = write_data[0];
   assign command_bist    = write_data[1];
@@ -134,7 +164,7 @@ module oit_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_data_q <= '0;
-    end else if (access_q && !write) begin
+    end else if (made_q && !write) begin
       read_data_q <= read_value;
     end
   end

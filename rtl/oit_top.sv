@@ -42,10 +42,12 @@ module oit_top
   // Resets
   logic                                         core_rst_n;
   logic                                         reg_rst_n;
+  logic                                         access_rst_n;
   logic [LANES-1:0]                             tile_rst_n_q;
 
   // Register crossing
   logic                                         port_request;
+  logic                                         port_resumed;
   logic                                         port_write;
   logic [7:0]                                   port_address;
   logic [31:0]                                  port_write_data;
@@ -139,6 +141,15 @@ module oit_top
     .rst_out_n (reg_rst_n)
   );
 
+  // The core reset in clk_reg clears the access that the register port holds
+  // for the core, which a register port reset alone must leave alone.
+  oit_reset_sync u_access_reset_sync (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (access_rst_n)
+  );
+
   always_ff @(posedge clk_core) begin
     tile_rst_n_q <= {LANES{core_rst_n}};
   end
@@ -150,6 +161,7 @@ module oit_top
   oit_register_port u_register_port (
     .clk           (clk_reg),
     .rst_n         (reg_rst_n),
+    .rst_access_n  (access_rst_n),
     .reg_req       (reg_req),
     .reg_ack       (reg_ack),
     .reg_write     (reg_write),
@@ -158,6 +170,7 @@ module oit_top
     .reg_rdata     (reg_rdata),
     .core_in_reset (~core_rst_n),
     .request       (port_request),
+    .resumed       (port_resumed),
     .write         (port_write),
     .address       (port_address),
     .write_data    (port_write_data),
@@ -169,6 +182,7 @@ module oit_top
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .request         (port_request),
+    .resumed         (port_resumed),
     .write           (port_write),
     .address         (port_address),
     .write_data      (port_write_data),

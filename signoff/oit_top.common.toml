@@ -65,8 +65,8 @@ reason = "asynchronous assertion, release through the clk_reg reset synchronizer
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["u_core_reset_sync.stage_q"]
-reason = "asynchronous assertion, release through the clk_core reset synchronizer"
+to     = ["u_core_reset_sync.stage_q", "u_access_reset_sync.stage_q"]
+reason = "asynchronous assertion, release through the clk_core reset synchronizer, and through the clk_reg one of the access that the register port holds"
 
 [[crossing]]
 scheme = "reset"
@@ -75,8 +75,8 @@ reason = "each domain sees the other's synchronized reset only through a two-flo
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_register_port.address", "u_register_port.write", "u_register_port.write_data"]
-reason = "held by the register port from the request until the acknowledge returns, and used in clk_core only after the request's synchronizer"
+from   = ["u_register_port.address", "u_register_port.write", "u_register_port.write_data", "u_register_port.resumed"]
+reason = "loaded by the register port when a request starts and cleared only by a core reset, so stable from the request until the next one starts, a register port reset included, and used in clk_core only after the request's synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -1859,7 +1859,8 @@ module oit_top_tb;
     oit_memory_fault_pkg::fault_generation++;
 
     // A BIST start whose reg_ack is high when a register reset comes. The
-    // write is made again after the reset and refused, since BIST runs.
+    // access is acknowledged again after the reset and not made a second
+    // time, so no refusal is reported while its run goes on.
     reg_raise(1'b1, REG_COMMAND, COMMAND_BIST);
     reg_wait_ack(1'b1, REG_LIMIT, "BIST start");
     start = ready_fall_cycle;
@@ -1869,17 +1870,63 @@ module oit_top_tb;
     random_delay(3.9);
     pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
     reg_wait_ack(1'b0, 4, "BIST start, reg_ack low after the register reset");
-    reg_wait_ack(1'b1, REG_LIMIT, "BIST start made again");
+    reg_wait_ack(1'b1, REG_LIMIT, "BIST start acknowledged after the register reset");
     reg_lower();
-    reg_wait_ack(1'b0, REG_LIMIT, "BIST start made again");
-    reg_check_bits(REG_STATUS, 32'h33F, 32'(1) << STATUS_BIST | 32'(1) << STATUS_ERROR,
-                   "STATUS after the BIST start was made again");
-    reg_store(REG_STATUS, 32'(1) << STATUS_ERROR);
+    reg_wait_ack(1'b0, REG_LIMIT, "BIST start acknowledged after the register reset");
+    reg_check_bits(REG_STATUS, 32'h33F, 32'(1) << STATUS_BIST,
+                   "STATUS after the BIST start held through the register reset");
     reg_check(REG_BIST_RESULT, 32'h0);
     wait_rise(start, 2 * MARCH_CYCLES);
-    expect_equal(32'(ready_rise_cycle - start), 32'(bist_cycles), "cycles of BIST and head clear, start made again");
+    expect_equal(32'(ready_rise_cycle - start), 32'(bist_cycles), "cycles of BIST and head clear, start held through the reset");
     reg_check(REG_BIST_RESULT, 32'(1) << BIST_DONE);
     reg_store(REG_CONFIG, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resolve held through a register reset
+  // --------------------------------------------------------------------------
+
+  // A resolve evaluated before a register reset is acknowledged after it
+  // without a second evaluation, both when the reset ends during the pass
+  // and when it outlasts the pass. The model expects one pass, so a second
+  // one shows as unexpected pixels, and a refused repeat as command_error.
+  task automatic phase_register_reset_resolve();
+    fragment_t fragments [$];
+    real       lengths [2];
+    int        cycles;
+    longint    raised;
+
+    phase_name = "resolve held through a register reset";
+    pix_mode   = PIX_HIGH;
+    lengths    = '{RESET_MIN_NS, 3000.0};
+    foreach (lengths[i]) begin
+      reg_store(REG_STATUS, 32'(1) << STATUS_ERROR);
+      stimulus.make_tile(fragments, SHAPE_MIXED, 0, 0);
+      fragments = fragments[0:99];
+      stimulus.queue_fragments(fragments, PACK_RANDOM, 1'b0);
+      wait_drained(2000);
+      model.resolve_command(config_value);
+      reg_raise(1'b1, REG_COMMAND, COMMAND_RESOLVE);
+      raised = busy_cycle;
+      cycles = 0;
+      while (ready_fall_cycle <= raised) begin
+        @(posedge clk_core);
+        cycles++;
+        if (cycles > 100) begin
+          fail("resolve not evaluated within 100 cycles of the request");
+          finish_run();
+        end
+      end
+      random_delay(3.9);
+      pulse_reset(1'b0, 1'b1, lengths[i]);
+      reg_wait_ack(1'b1, REG_LIMIT, "resolve held through the register reset");
+      reg_lower();
+      reg_wait_ack(1'b0, REG_LIMIT, "resolve held through the register reset");
+      reg_check_bits(REG_STATUS, 32'(1) << STATUS_ERROR, '0,
+                     "command_error after the resolve held through the register reset");
+      wait_drained(4000);
+      reg_check(REG_STATUS, 32'h1);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2173,6 +2220,7 @@ module oit_top_tb;
     start_unit();
     measure_command_latency();
     phase_register_reset();
+    phase_register_reset_resolve();
     phase_config();
     phase_counter_clear();
     phase_bist_refused();
