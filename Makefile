@@ -722,7 +722,8 @@ ir-window:
 # Each level's function checks run in a folder of their own, beside the tile
 # flow, which takes its own four threads. Coverage runs from RTL freeze on.
 # An open metal-only change (ECO_NAME) adds its patched top's checks.
-ci: check-design-period ci-function ci-flow ci-early ci-eco-list coverage equivalence tile-test tile-test-fault
+ci: check-design-period ci-function ci-flow ci-early ci-eco-list coverage equivalence tile-test tile-test-fault \
+    register-port-test register-port-test-fault
 
 # The tile alone, with the token pauses, idle noise, back-pressure and resets
 # that the top never produces. tile-test-fault holds entry 7's clock gate
@@ -749,6 +750,32 @@ tile-test:
 
 tile-test-fault:
 	sh tests/cases/tile_entry_gate_open.sh $(BUILD)/tile_test_fault
+
+# The register port front end and register file alone, every crossing bit
+# behind its own delay of up to one core period, with accesses interrupted by
+# register port and core resets in every phase of the handshake.
+# register-port-test-fault applies known faults to copies of the RTL and
+# passes only when the test fails on each.
+REGISTER_PORT_TEST_RTL   ?= rtl
+REGISTER_PORT_TEST_OUT   ?= $(BUILD)/register_port_test
+REGISTER_PORT_TEST_SEED  ?= 1
+REGISTER_PORT_TEST_FILES := oit_pkg.sv oit_sync.sv oit_reset_sync.sv oit_register_port.sv oit_registers.sv
+
+.PHONY: register-port-test register-port-test-fault
+register-port-test:
+	mkdir -p $(REGISTER_PORT_TEST_OUT) && rm -f $(REGISTER_PORT_TEST_OUT)/run.log $(REGISTER_PORT_TEST_OUT)/exit_status
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(REGISTER_PORT_TEST_OUT)/obj --top-module oit_register_port_tb -o register_port_test \
+	  $(addprefix $(REGISTER_PORT_TEST_RTL)/,$(REGISTER_PORT_TEST_FILES)) tb/register_port/oit_register_port_tb.sv \
+	  > $(REGISTER_PORT_TEST_OUT)/build.log 2>&1 || { tail -20 $(REGISTER_PORT_TEST_OUT)/build.log; exit 1; }
+	timeout 300 $(REGISTER_PORT_TEST_OUT)/obj/register_port_test +verilator+seed+$(REGISTER_PORT_TEST_SEED) \
+	  +seed=$(REGISTER_PORT_TEST_SEED) > $(REGISTER_PORT_TEST_OUT)/run.log 2>&1; echo $$? > $(REGISTER_PORT_TEST_OUT)/exit_status
+	grep "^REGISTER PORT TEST\|%Error" $(REGISTER_PORT_TEST_OUT)/run.log || true
+	test "$$(cat $(REGISTER_PORT_TEST_OUT)/exit_status)" = 0
+	test "$$(grep -v '^- ' $(REGISTER_PORT_TEST_OUT)/run.log | tail -n 1)" = "REGISTER PORT TEST PASS"
+
+register-port-test-fault:
+	sh tests/cases/register_port_faults.sh $(BUILD)/register_port_test_fault
 
 coverage: $(if $(ECO_NAME),$(ECO_SRC)/applied)
 

@@ -251,7 +251,7 @@ Release 1.2 and earlier:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `oit_pkg.sv` holds the sizes |
-| `tb/` | the self-checking testbench `oit_top_tb`, the reference model and the macro models; the tile's own testbench `oit_tile_tb` in `tb/tile/` |
+| `tb/` | the self-checking testbench `oit_top_tb`, the reference model and the macro models; the tile's own testbench `oit_tile_tb` in `tb/tile/`; the register port's own testbench `oit_register_port_tb` in `tb/register_port/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/` | ORFS settings per level and the own Tcl stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's limits |
@@ -274,7 +274,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | Command | Result |
 |---|---|
 | `make place` | both levels from RTL through detailed placement, a database per stage under `build/` |
-| `make ci` | the test command: lock, design, bench and mutants of the tile and of the top, the tile through global placement and scan stitch with the floorplan and scan target check, the early sign-off of the tile and of the top's synthesis, the change list check on release 1.1's list and on the same list with two pins swapped (`make ci-eco-list`), coverage, the equivalence proofs of the surviving mutants and the tile test with its fault case; with `ECO_NAME` set, the patched top's checks too |
+| `make ci` | the test command: lock, design, bench and mutants of the tile and of the top, the tile through global placement and scan stitch with the floorplan and scan target check, the early sign-off of the tile and of the top's synthesis, the change list check on release 1.1's list and on the same list with two pins swapped (`make ci-eco-list`), coverage, the equivalence proofs of the surviving mutants, the tile test and the register port test with their fault cases; with `ECO_NAME` set, the patched top's checks too |
 | `make pictures`, `make ir-report` | unit-coloured layout pictures of the final databases; drop maps, hot spots and power by group from the last whole sign-off runs |
 | `make final-tile`, `make final-top` | clock tree, global and detailed route, fill and GDS of a level with its spare cells (`spares-*`, `cts-*`, `route-*` and, at the top, the timing repair rounds `eco-top` stop earlier) |
 | `make patch-top ECO_NAME=name` | a metal-only change on the base: the patched copy of the sources (`make eco-source`), its synthesis, the change list derived again from the fan-in cones and checked against the committed `eco/patch.txt`, and the patched, routed top (`build/oit_top/stages/9_eco.*`); release 1.2 has no such change |
@@ -285,6 +285,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make design-period`, `make check-design-period` | the core period from `constraints/core_period.tcl` written into both design files, or compared with them (`DESIGN PERIOD PASS`, in `make ci`) |
 | `make check-scan-links` | on the final layouts of both levels, every scan input reaches only SI pins whose SE is `scan_en` or a tile's scan input, and every scan output is driven only by a scan flop or a tile (`SCAN LINKS ... PASS`, in the own checks) |
 | `make tile-test`, `make tile-test-fault` | the tile alone under pauses inside pixels, idle noise, colored empty tokens, back-pressure and resets, checked against the reference model (`TILE TEST PASS`, about 15 s); the same test on a copy of the RTL with entry 7's clock gate held open (tile mutant 91), which passes only when the test fails |
+| `make register-port-test`, `make register-port-test-fault` | the register port front end and register file alone, each crossing bit behind its own delay of up to one core period, with accesses interrupted by register port and core resets in every phase of the handshake and counters read while they count (`REGISTER PORT TEST PASS`, about 3 s after a 20 s build); the same test on copies of the RTL with a held write made twice, the crossing data cleared by the register port reset (with and without the RTL's assertion) and the read data loaded late (top mutant 109), which passes only when the test fails on each |
 | `make coverage`, `make gatesim`, `make figures`, `make equivalence`, `make power-check` | the own checks one by one; `power-check` judges the release 1.3 energy targets from the last whole sign-off runs of both levels and prints the leakage of both levels at TT and SS (`make leakage`) |
 | `python3 scripts/power_groups.py`, `scripts/power_workload.py`, `scripts/sram_accesses.py` | power of a sign-off power folder by unit and group; a workload's power from a gate-level simulation of the tile (RTL activity for the top); SRAM reads, writes and idle cycles per lane (commands in *Run Record: Power Recovery*) |
 | `make power-passes` | the virus window beside every pass of `+test=random` with seeds 1 and 2, in one table per level (power, energy and ratio to the virus): the tile from a gate-level simulation of its final netlist, the top from RTL activity; `POWER_BUILD` names another build folder, `POWER_TESTS` and `POWER_SEEDS` other runs, and `PERIOD_NS` the core period in place of `constraints/core_period.tcl` (*Run Record: The Virus as the Worst Case*) |
