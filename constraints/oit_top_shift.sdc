@@ -93,6 +93,12 @@ set reg_outputs  [concat [get_ports {reg_ack reg_rdata*}] $reg_scan_out]
 
 set_input_delay  {*}$core_outside -max [expr {0.50 * $shift_period}] $core_inputs
 set_input_delay  {*}$core_outside -min 0                             $core_inputs
+
+# scan_en reaches the SE pins of the clk_reg chain as well as those of the
+# clk_core chains, so it also has the same budget at clk_reg. Each endpoint is
+# timed from the input delay of its own clock.
+set_input_delay  {*}$reg_outside -max [expr {0.50 * $shift_period}] -add_delay [get_ports scan_en]
+set_input_delay  {*}$reg_outside -min 0                             -add_delay [get_ports scan_en]
 set_output_delay {*}$core_outside -max [expr {0.50 * $shift_period}] $core_outputs
 set_output_delay {*}$core_outside -min 0                             $core_outputs
 
@@ -106,9 +112,18 @@ set_output_delay {*}$reg_outside -min 0                             $reg_outputs
 # ----------------------------------------------------------------------------
 
 # Each chain stays in one clock domain, so shifting crosses no domain. The
-# bound of the functional mode is kept for any path that still does.
+# bound of the functional mode is kept for any path from a register that
+# still does.
 source constraints/core_period.tcl
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# scan_en is one tester signal with an input delay at each clock. The paths
+# from its clk_core delay to clk_reg endpoints, and from its clk_reg delay to
+# clk_core endpoints, are not crossings: those endpoints are timed at 10 ns
+# from the input delay of their own clock, for setup and hold. These two
+# false paths keep the crossing bound above off the paths from the port.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -from [get_clocks clk_reg]  -through [get_ports scan_en] -to [get_clocks clk_core]

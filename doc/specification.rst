@@ -394,7 +394,11 @@ analysis, so that the shift paths through the scan inputs get hold repair.
 In shift, ``test_mode`` is held at 1 and both resets are held released by case
 analysis. Every other port, ``scan_en`` included, is timed at 10 ns with half
 the period outside, so the paths from ``scan_en`` to every scan flop and clock
-gate are checked for setup and hold in this mode.
+gate are checked for setup and hold in this mode. At the top ``scan_en`` has
+this input delay at both clocks, and each scan flop and clock gate is timed
+from the delay at its own clock. The paths from the delay at one clock to the
+endpoints of the other are false paths, so the crossing bound of section 5.5
+applies to no path from ``scan_en``.
 
 5.3 Reset Structure
 -------------------
