@@ -120,10 +120,11 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# scan_en is one tester signal with an input delay at each clock. The paths
-# from its clk_core delay to clk_reg endpoints, and from its clk_reg delay to
-# clk_core endpoints, are not crossings: those endpoints are timed at 10 ns
-# from the input delay of their own clock, for setup and hold. These two
-# false paths keep the crossing bound above off the paths from the port.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-set_false_path -from [get_clocks clk_reg]  -through [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en is one tester signal with an input delay at each clock, and each
+# scan flop and clock gate is timed for setup and hold at 10 ns from the
+# delay at its own clock. The same wire, seen from the delay at the other
+# clock, is no crossing, so the 870 ps bound above does not apply to it: it
+# is bounded by one shift period, which the same-clock setup check already
+# meets, and its hold is left to the same-clock check by the lines above.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_reg]  -through [get_ports scan_en] -to [get_clocks clk_core]
