@@ -575,8 +575,8 @@ handoff: $(addprefix $(HANDOFF)/,oit_top.gds oit_top.lef oit_top.v oit_top.spef 
 # straight to runs/, where the pictures are committed. The run numbers of
 # runs/runs.rst that the databases and the last whole sign-off runs belong
 # to are printed on the pictures and in the IR report.
-TILE_RUN     ?= 41
-TOP_RUN      ?= 41
+TILE_RUN     ?= 40
+TOP_RUN      ?= 40
 UNIT_WIDTH   := 640
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \

@@ -124,14 +124,6 @@ set_input_delay  {*}$core_outside -min 0                            [concat [get
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_out
 set_output_delay {*}$core_outside -min 0                            $core_scan_out
 
-# scan_en also reaches the SE pins of the clk_reg chain. The flow reads this
-# mode with scan_en free, so this delay at clk_reg gives those pins hold
-# repair; their setup and the paths across the clocks are left out by the
-# flow's test-pin constraints and the crossing lines below. Sign-off holds
-# scan_en at 0 in this mode and times it in shift.
-set_input_delay  {*}$reg_outside -max [expr {0.50 * $reg_period}] -add_delay [get_ports scan_en]
-set_input_delay  {*}$reg_outside -min 0                           -add_delay [get_ports scan_en]
-
 # The core scan links carry data only while scan_en is high, in the shift
 # mode, which times them at its own clock. In func and bist scan_en is held
 # low (test_off.sdc), every scan flop takes its D input and the scan outputs
