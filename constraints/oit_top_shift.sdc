@@ -113,18 +113,14 @@ set_output_delay {*}$reg_outside -min 0                             $reg_outputs
 
 # Each chain stays in one clock domain, so shifting crosses no domain. The
 # bound of the functional mode is kept for any path from a register that
-# still does.
+# still does, and applies to no path from a port. scan_en is one tester signal
+# with an input delay at each clock, and each scan flop and clock gate is
+# timed for setup and hold from the delay at its own clock. From the delay at
+# the other clock the same wire is timed for setup at the 10 ns period
+# between the clocks, and its hold there is left out with every hold check
+# between them.
 source constraints/core_period.tcl
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_reg -clock_pins] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_core -clock_pins] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-
-# scan_en is one tester signal with an input delay at each clock, and each
-# scan flop and clock gate is timed for setup and hold at 10 ns from the
-# delay at its own clock. The same wire, seen from the delay at the other
-# clock, is no crossing, so the 870 ps bound above does not apply to it: it
-# is bounded by one shift period, which the same-clock setup check already
-# meets, and its hold is left to the same-clock check by the lines above.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_reg]  -through [get_ports scan_en] -to [get_clocks clk_core]

@@ -398,8 +398,9 @@ gate are checked for setup and hold in this mode. At the top ``scan_en`` has
 this input delay at both clocks, and each scan flop and clock gate is timed
 from the delay at its own clock. The paths from the delay at one clock to the
 endpoints of the other are the same wire seen from another clock: they are
-bounded by one shift period in place of the crossing bound of section 5.5,
-and their hold is left to the check from the endpoint's own clock.
+timed for setup at the 10 ns period between the clocks, and their hold is left
+to the check from the endpoint's own clock. The crossing bound of section 5.5
+applies in this mode only to paths that start at registers.
 
 5.3 Reset Structure
 -------------------
