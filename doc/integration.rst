@@ -19,8 +19,8 @@ specified in *Feijoa-OIT Interface* and the design in *Feijoa-OIT
 Specification*.
 
 Every measured figure in this document names its run in the project's run
-table. Run 8 is the routed top at commit 6203015 and run 7 the routed tile at
-commit 453532e. The hand-off views of section 9 come from these two runs.
+table. Run 40 built both levels of release 1.3.1, commit 5e789a9, and the
+hand-off views of section 9 come from it.
 Figures that rest on the typical-only SRAM views are marked as estimates.
 
 2 Instantiation
@@ -64,12 +64,12 @@ be tied low and ``scan_out`` left open.
 3.1 Top Level
 -------------
 
-The top level of run 8 has the outline below. The tiles stand in two columns
+The top level of run 40 has the outline below. The tiles stand in two columns
 of four with lane 0 and lane 4 at the south, and the west column is mirrored
 so that all tile pins face the central spine of macros and lane logic.
 
 +------------------------------+----------------------------------------------------+
-| Item                         | Run 8                                              |
+| Item                         | Run 40                                             |
 +==============================+====================================================+
 | Die                          | 189.648 x 390.960 um (74,145 um2)                  |
 +------------------------------+----------------------------------------------------+
@@ -91,7 +91,7 @@ so that all tile pins face the central spine of macros and lane logic.
 All 482 signal pins lie on the south edge, 242 on M5 and 240 on M7, at least
 two tracks apart. The pin placer of the floorplan stage chose their order,
 so the pins of one bus are grouped but not in bit order. The
-groups of run 8 are listed below from west to east.
+groups of run 40 are listed below from west to east.
 
 +-----------------------------------------------+------------+------------------------+
 | Pins                                          | Layers     | x on the south edge    |
@@ -117,6 +117,8 @@ groups of run 8 are listed below from west to east.
 | ``frag_valid``                                |            |                        |
 +-----------------------------------------------+------------+------------------------+
 | ``frag_data``                                 | M7, and M5 | 77.90 to 103.25        |
+|                                               | at 78.30   |                        |
+|                                               | and        |                        |
 |                                               | between    |                        |
 |                                               | 90.9 and   |                        |
 |                                               | 96.2       |                        |
@@ -128,8 +130,8 @@ groups of run 8 are listed below from west to east.
 3.2 Tile
 --------
 
-The tile of run 7 is 57.024 x 90.180 um, with a core of 55.296 x 88.020 um at
-58% utilization. All 127 signal pins are on M4 at the west edge, 0.528 um
+The tile of run 40 is 57.024 x 90.180 um, with a core of 55.296 x 88.020 um at
+70% utilization by its standard cells (taps, fill and decap aside). All 127 signal pins are on M4 at the west edge, 0.528 um
 apart, in five groups separated by eight pin steps. The groups are placed as
 listed below, from north to south, each in dictionary order of its names.
 
@@ -161,13 +163,14 @@ section 3.3.
 
 The tile's grid stage blocks one M6 track in three of those clear of the
 supply straps across the whole tile, 402 of 1,205 tracks at 0.064 um pitch in
-run 7, so that the tile's router never uses them. The abstract leaves exactly these
+run 40, so that the tile's router never uses them. The abstract leaves exactly these
 tracks open on M6, so the top can route over a tile only there and on M7.
 
-In run 8 nothing crosses a tile. No top-level wire on any layer lies more than
-1 um inside a tile outline. Within that 1 um the top reaches the pins of the
-west tiles with M7 runs along their pin edge (up to 82 um on tile 0) and short
-M6 jogs, and the east tiles see only the M4 stubs of their own pins.
+In run 40 nothing crosses a tile. No top-level wire on any layer lies more
+than 1 um inside a tile outline. Within that 1 um the top reaches the pins of
+the west tiles with M7 runs along their pin edge (up to 90.2 um, the tile's
+height) and M6 jogs of at most 0.4 um, and the east tiles see only the M4
+stubs of their own pins.
 
 4 Power
 =======
@@ -177,8 +180,7 @@ M6 jogs, and the east tiles see only the M4 stubs of their own pins.
 
 The block's only supply connection is its M9 straps, which are its VDD and
 VSS pins (29 VDD and 30 VSS straps). The chip must place a bump array over
-the block as given below, from the top's grid stage of run 13, which keeps
-the bump array of run 8.
+the block as given below, from the top's grid stage of run 40.
 
 +------------------------------+-----------------------------------------------------+
 | Item                         | Value                                               |
@@ -200,7 +202,7 @@ the bump array of run 8.
 Each pad covers two whole M9 straps of its own net, and the sign-off drop
 analysis feeds each of them at four points under the pad, 128 points per net
 (``signoff/oit_top.power.toml``, written by ``make power-sources``). The
-straps of run 13 are listed next, as *Feijoa-OIT Specification*, section
+straps of run 40 are listed next, as *Feijoa-OIT Specification*, section
 8.3, derives them.
 
 +------------+------------+----------------+------------------------------------------+
@@ -230,19 +232,18 @@ straps of run 13 are listed next, as *Feijoa-OIT Specification*, section
 The static drop limit is 3% per rail from the bumps to any cell at 1.25 times
 the power of the virus run. Drop is linear in current, so the two levels
 together may drop 2.4% at the virus power, shared as given in *Feijoa-OIT
-Specification*, section 8.3. The sign-off figures at the virus power are
-compared with the shares below, for release 1.1 (run 17); run 19, the build
-of release 1.1.1, gave the same figures. Release 1.0 (run 13) gave 0.25% and 0.23% in the tile, 1.37% and 1.31% at the top.
+Specification*, section 8.3. The sign-off figures at the virus power of
+release 1.3.1 (run 40) are compared with the shares below.
 
 +--------------+-------------+----------------------+----------------------+---------+
 | Level        | Limit       | VDD                  | VSS                  | Run     |
 +==============+=============+======================+======================+=========+
-| ``oit_top``  | 1.9%        | 1.37% (9.6 mV),      | 1.31% (9.2 mV),      | run 17  |
+| ``oit_top``  | 1.9%        | 1.42% (9.93 mV),     | 1.36% (9.52 mV),     | run 40  |
 |              |             | estimate             | estimate             |         |
 +--------------+-------------+----------------------+----------------------+---------+
-| ``oit_tile`` | 0.5%        | 0.29% (2.03 mV)      | 0.25% (1.74 mV)      | run 17  |
+| ``oit_tile`` | 0.5%        | 0.24% (1.70 mV)      | 0.24% (1.68 mV)      | run 40  |
 +--------------+-------------+----------------------+----------------------+---------+
-| Sum          | 2.4%        | 1.66%, estimate      | 1.56%, estimate      |         |
+| Sum          | 2.4%        | 1.66%, estimate      | 1.60%, estimate      |         |
 +--------------+-------------+----------------------+----------------------+---------+
 
 The top's figures rest on the SRAM powers of *Feijoa-OIT Specification*,
@@ -273,8 +274,11 @@ each reset alone is given in *Feijoa-OIT Interface*, section 7.
 
 Each reset passes through a two-flop synchronizer of its own clock. In
 ``test_mode`` the reset port drives its domain directly, so a tester must then
-release it clear of the clock edges. The clock tree of run 8 reaches the
-top's own registers with 455 ps of insertion delay and 73.9 ps of skew at SS.
+release it clear of the clock edges. At SS the clock tree of run 40 reaches
+the clock pins of ``clk_core``, the SRAMs' and the tiles' included, with 373.0
+to 555.3 ps of insertion delay and 182.3 ps of skew, and those of ``clk_reg``
+with 69.1 to 86.3 ps and 17.3 ps (``report_clock_latency``, ``make
+design-figures``).
 
 The mode pins are set as listed below.
 
@@ -336,8 +340,9 @@ loaded with 10 fF. The func and bist modes use the budgets below.
 
 In the shift mode every port has 50% of the 10 ns period (5.0 ns) on its own
 clock, which is ``clk_reg`` for the ``reg_*`` ports and chain 47, and
-``clk_core`` for all others. ``test_mode``, ``scan_en`` and both resets are
-held at 1 there. All modes take 28 ps of setup and 8 ps of hold uncertainty
+``clk_core`` for all others. ``scan_en`` has it at both clocks, and each scan
+flop and clock gate is timed from the delay at its own clock. ``test_mode``
+and both resets are held at 1 there. All modes take 28 ps of setup and 8 ps of hold uncertainty
 and 5% OCV on cells and wires, with 10% in place of the 5% on the SRAMs.
 
 6.2 Tile
@@ -359,8 +364,7 @@ the top. They use the same driver, load, uncertainty and OCV as the top.
 | ``scan_en``, ``scan_in``, and ``scan_out``  | 50% (435 ps)        | 50% (435 ps)        |
 +---------------------------------------------+---------------------+---------------------+
 
-In the tile's shift mode every port has 50% of 10 ns, with ``scan_en`` held
-at 1.
+In the tile's shift mode every port has 50% of 10 ns, ``scan_en`` included.
 
 Every tile input may arrive as early as the tile's mean clock arrival
 (a minimum input delay of 0), except ``scan_in``, which arrives at least
@@ -379,30 +383,32 @@ as its budget (3% of the period, and 0.3% of the shift period).
 
 The block is full scan with mux-D scan flops, and each chain holds flops of
 one clock only. Scan bit ``i`` of ``scan_in`` and ``scan_out`` is chain
-``i``. The chains below were traced from the final netlists of run 8 and run
-7 by ``make gatesim``, which then flushed every chain with the length and
-parity it found.
+``i``. The chains below were traced from the final netlists of run 40 by
+``make gatesim``, which then flushed every chain with the length and parity
+it found.
 
 +------------+--------------------------+--------------+--------------+---------+
 | Chains     | Flops of                 | Clock        | Flops per    | Parity  |
 |            |                          |              | chain        |         |
 +============+==========================+==============+==============+=========+
-| 0 to 39    | tile of lane ``t`` in    | ``clk_core`` | 595          | 1       |
-|            | chains ``5t`` to         |              |              |         |
-|            | ``5t + 4``               |              |              |         |
+| 0 to 39    | tile of lane ``t`` in    | ``clk_core`` | 596 in       | 0       |
+|            | chains ``5t`` to         |              | chains       |         |
+|            | ``5t + 3``               |              | ``5t`` to    |         |
+|            |                          |              | ``5t + 3``   |         |
 +------------+--------------------------+--------------+--------------+---------+
-| 40 to 45   | top's own                | ``clk_core`` | 444          | 0       |
+|            | tile of lane ``t`` in    | ``clk_core`` | 595          | 1       |
+|            | chain ``5t + 4``         |              |              |         |
 +------------+--------------------------+--------------+--------------+---------+
-| 46         | top's own                | ``clk_core`` | 442          | 0       |
+| 40 to 46   | top's own                | ``clk_core`` | 444          | 0       |
 +------------+--------------------------+--------------+--------------+---------+
-| 47         | register port front end  | ``clk_reg``  | 119          | 1       |
+| 47         | register port front end  | ``clk_reg``  | 122          | 0       |
 +------------+--------------------------+--------------+--------------+---------+
 
 A parity of 1 means that ``scan_out`` returns the inverse of the bit shifted
-in at ``scan_in``. The chains hold 27,025 flops. The four flops of the two
-reset synchronizers are the only flops off the chains. Shifting needs the
-shift mode of section 5, at most 595 cycles per load, and both clocks at
-10 ns.
+in at ``scan_in``. The chains hold 27,062 flops. The six flops of the three
+reset synchronizers are the only flops off the chains, apart from the spare
+flops, which are on no chain. Shifting needs the shift mode of section 5, at
+most 596 cycles per load, and both clocks at 10 ns.
 
 8 Register Programming
 ======================
@@ -496,10 +502,9 @@ write to its address.
 tile's final layout and the top's (``8_final``), or from the patched top
 (``9_eco``) while a metal-only change is open (section 10). ``make
 handoff-virus`` adds the activity of the virus run from the top's sign-off.
-The views listed are those of release 1.1.1 (run 19, whose layouts and
-netlists equal run 17's, the build of release 1.1), written from its
-patched top. The release 1.2 base has no hand-off yet. Each view is also
-its own make target under ``build/handoff/``. Every port of the block is
+The views listed are those of release 1.3.1 (run 40), written from its top
+(``8_final``). Each view is also its own make target under
+``build/handoff/``. Every port of the block is
 registered at the port or driven from flops, so no arc of the timing models
 passes through an SRAM. Each
 Liberty file is written in a session with one corner loaded, and without a
@@ -508,7 +513,7 @@ top's and the tile's, are tables over the pin slew at 5, 20, 40, 80, 160 and
 320 ps. They are measured with the OCV derates of the constraints, which
 ``write_timing_model`` leaves out of its single values. The top's reset inputs
 have only a setup check on the rising edge, which is the release at their
-synchronizers. The tile's data inputs carry a ``max_transition`` of 80 ps, so
+synchronizers. The tile's data inputs carry a ``max_transition`` of 70 ps, so
 that the top buffers its long nets to the northern tiles. The top's data
 inputs carry none, because the budgets of section 6.1 give a driver and a load
 but no slew. The table lists the views of the top first and those of the tile
@@ -517,49 +522,49 @@ after them.
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | File                             | Make target                              | Run        | Content                            |
 +==================================+==========================================+============+====================================+
-| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 19     | layout with the tiles merged; the  |
+| ``oit_top.gds``                  | ``build/handoff/oit_top.gds``            | run 40     | layout with the tiles merged; the  |
 |                                  |                                          |            | SRAMs are empty cells, as their    |
 |                                  |                                          |            | kit has no layout                  |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 19     | abstract of the block, written     |
+| ``oit_top.lef``                  | ``build/handoff/oit_top_typical.lib``    | run 40     | abstract of the block, written     |
 |                                  |                                          |            | with the typical model             |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 19     | timing model of the func mode at   |
+| ``oit_top_slow.lib``,            | ``build/handoff/oit_top_<corner>.lib``   | run 40     | timing model of the func mode at   |
 | ``oit_top_fast.lib``,            |                                          |            | SS, FF and TT, port arcs only      |
 | ``oit_top_typical.lib``          |                                          |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 19     | final netlist; it instantiates     |
+| ``oit_top.v``                    | ``build/handoff/oit_top_typical.lib``    | run 40     | final netlist; it instantiates     |
 |                                  |                                          |            | ``oit_tile`` eight times           |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 19     | parasitics of the top; the kit has |
+| ``oit_top.spef``                 | ``build/handoff/oit_top_typical.lib``    | run 40     | parasitics of the top; the kit has |
 |                                  |                                          |            | one set of extraction rules for    |
 |                                  |                                          |            | every corner                       |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 19     | constraints of each mode, flat,    |
+| ``oit_top_func.sdc``,            | ``build/handoff/oit_top_<mode>.sdc``     | run 40     | constraints of each mode, flat,    |
 | ``oit_top_shift.sdc``,           |                                          |            | port delays against a register     |
 | ``oit_top_bist.sdc``             |                                          |            | clock pin inside the block         |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 | ``oit_top_virus_activity.tcl``,  | ``handoff-virus``                        | sign-off   | switching activity of the virus    |
-| ``oit_top_virus_window.txt``     |                                          | of run 19  | run and its resolve window, as the |
+| ``oit_top_virus_window.txt``     |                                          | of run 40  | run and its resolve window, as the |
 |                                  |                                          |            | top's sign-off counted them        |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.v``                   | ``build/handoff/oit_tile.v``             | run 19     | final netlist of the tile          |
+| ``oit_tile.v``                   | ``build/handoff/oit_tile.v``             | run 40     | final netlist of the tile          |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.spef``                | ``build/handoff/oit_tile.spef``          | run 19     | parasitics of the tile, read once  |
+| ``oit_tile.spef``                | ``build/handoff/oit_tile.spef``          | run 40     | parasitics of the tile, read once  |
 |                                  |                                          |            | for each instance by path          |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile.gds``,                | ``build/handoff/oit_tile.gds``,          | run 19     | the tile's layout and abstract     |
+| ``oit_tile.gds``,                | ``build/handoff/oit_tile.gds``,          | run 40     | the tile's layout and abstract     |
 | ``oit_tile.lef``                 | ``build/handoff/oit_tile.lef``           |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile_slow.lib``,           | ``build/handoff/oit_tile_<corner>.lib``  | run 19     | the tile's timing models at SS, FF |
+| ``oit_tile_slow.lib``,           | ``build/handoff/oit_tile_<corner>.lib``  | run 40     | the tile's timing models at SS, FF |
 | ``oit_tile_fast.lib``,           |                                          |            | and TT                             |
 | ``oit_tile_typical.lib``         |                                          |            |                                    |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
-| ``oit_tile_func.sdc``,           | ``build/handoff/oit_tile_<mode>.sdc``    | run 19     | the tile's constraints of each     |
+| ``oit_tile_func.sdc``,           | ``build/handoff/oit_tile_<mode>.sdc``    | run 40     | the tile's constraints of each     |
 | ``oit_tile_shift.sdc``           |                                          |            | mode                               |
 +----------------------------------+------------------------------------------+------------+------------------------------------+
 
-The hand-off of run 19 holds every view listed, the tile's included, built
+The hand-off of run 40 holds every view listed, the tile's included, built
 by ``make signoff`` from an empty ``build/``. The hand-off of release 1.0 is
 built the same way from its commit (run 13). The top's SDCs count the port
 budgets from the register that ``at_mean_arrival`` picks. A session that sets
@@ -658,32 +663,20 @@ Specification*, sections 6 and 8.3.
 12 Open Items
 =============
 
-The release 1.2 base takes release 1.1's change into the RTL. It has passed
-the function, coverage and early checks of CI, but has not been built to
-GDS or signed off, so the figures and views of this document remain
-release 1.1.1's.
+Release 1.3.1 (run 40) is the signed-off design. Both levels pass every
+check of their sign-off runs, whole and with ``--release``, and the
+project's own checks pass on run 40's layouts, flat timing of the top with
+the eight tile netlists included. Flat timing counts the port budgets from
+the same reference register as sign-off (*Feijoa-OIT Specification*, section
+9.2). Margins are small at 870 ps: top setup +12.2 ps at SS, top hold
++8.2 ps at FF and tile hold +10.8 ps at FF, so an integrator who drives
+the scan and fragment inputs with zero hold margin against the reference
+register of the hand-off SDC has little to spare. The worst tile data-pin
+slew is 57.4 ps (``g_lane[1].u_tile/scan_in[3]``) at SS against the tile
+views' 70 ps limit. The SRAMs'
+views are typical only, so every figure that involves them is an estimate.
 
-Release 1.1.1 (run 19) is the signed-off design. Both levels, the tile and the
-patched top, pass every check of their sign-off runs, whole and with
-``--release``, on run 19's layout, which equals run 17's, and the project's own checks pass there,
-flat timing of the top with the eight tile netlists included. Flat timing
-counts the port budgets from the same reference register as sign-off
-(*Feijoa-OIT Specification*, section 9.2), and its worst hold equals
-sign-off's at FF. Hold margins are small: +2.1 ps at the top's port register
-at FF and +4.2 ps inside the tile, so an integrator who drives the scan and
-fragment inputs with zero hold margin against the reference register of the
-hand-off SDC has little to spare. The worst tile scan pin slew is 78.6 ps
-(``g_lane[5].u_tile/scan_in[3]``, SS) against the tile views' 80 ps limit.
-The SRAMs' views are typical only, so every
-figure that involves them is an estimate.
-
-Release 1.1.1 (run 19) has release 1.1's patched layout: its patched
-database, DEF and netlist equal run 17's byte for byte. Its change list is
-committed (section 10), and two builds in folders of different path length,
-runs 19 and 20, derived the same list and gave the same patched layout, but
-for the time stamps in the GDS and the date line of the SPEF. Release 1.1's
-own build, at its commit, still derives the patch from files named by their
-full path and can wire the same gates in another order in another folder.
-The derivation still follows the lengths of the fixed names that it reads,
-so a later change or another Yosys version can give another list; the
-check of section 10 then stops the build.
+The metal-only change list of section 10 applies to release 1.1's layout
+alone. Its derivation follows the lengths of the fixed names that it reads,
+so a later change or another Yosys version can give another list; the check
+of section 10 then stops the build.

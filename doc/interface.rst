@@ -113,8 +113,8 @@ block.
 +----------------+-------+----------------------+--------------+----------------------------------+
 | ``test_mode``  | in    | 1                    | static       | test mode                        |
 +----------------+-------+----------------------+--------------+----------------------------------+
-| ``scan_en``    | in    | 1                    | static per   | scan enable                      |
-|                |       |                      | mode         |                                  |
+| ``scan_en``    | in    | 1                    | both clocks  | scan enable, 0 outside the shift |
+|                |       |                      |              | mode                             |
 +----------------+-------+----------------------+--------------+----------------------------------+
 | ``scan_in``    | in    | ``SCAN_CHAINS`` (48) | chain's      | scan chain inputs                |
 |                |       |                      | clock        |                                  |

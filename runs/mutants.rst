@@ -291,10 +291,57 @@ and passed::
     RESET X CHECK rtl PASS: every output known at 119 samples in 96 clk_core cycles after release
     RESET X CHECK netlist PASS: every output known at 119 samples in 96 clk_core cycles after release
 
+4.6 Draw of Commit 1cb3201
+--------------------------
+
+Commit 1cb3201 changed ``oit_register_port`` and ``oit_registers``, so the
+top's draw is new. The tile's RTL did not change, and neither did its draw.
+``signoff run signoff/oit_top.toml --only mutants`` on 1cb3201 caught 28 of
+30 (93.3%) and 16 of 20 (80%), as before. Five survivors are the mutants of
+the table of section 4.2 under new numbers, and one is new. They are listed
+below.
+
++-------------+---------------------------------------------------+------------------------------+
+| Survivor on | Mutant                                            | Before                       |
+| 1cb3201     |                                                   |                              |
++=============+===================================================+==============================+
+| 11 (all)    | in_reset stuck at 0 in the slot 1 clock gate of   | 10                           |
+|             | lane 1's tile                                     |                              |
++-------------+---------------------------------------------------+------------------------------+
+| 32 (all)    | propagate_low bit 23 stuck at 0 in the over unit  | 29                           |
++-------------+---------------------------------------------------+------------------------------+
+| 92          | ~reg_reset_sync stuck at 1 in the core            | 92                           |
+| (control)   | acknowledge                                       |                              |
++-------------+---------------------------------------------------+------------------------------+
+| 97          | lane 1's walker clock gate enable stuck at 1      | 96                           |
+| (control)   |                                                   |                              |
++-------------+---------------------------------------------------+------------------------------+
+| 103         | write select of bit 76 (bit 36 of entry 1) of     | 102                          |
+| (control)   | lane 3's FIFO                                     |                              |
++-------------+---------------------------------------------------+------------------------------+
+| 109         | load condition of ``read_data_q`` inverted        | not drawn                    |
+| (control)   |                                                   |                              |
++-------------+---------------------------------------------------+------------------------------+
+
+The reset condition of insert_empty in lane 0, survivor 109 before, is not
+in the new draw. The new survivor 109 is not equivalent. ``read_data_q`` then
+follows the addressed register in every cycle except the access, so the data
+that ``clk_reg`` captures come from a later cycle than the access and can
+change while they are sampled. The locked bench does not read a register
+while it changes, and sign-off's mutant check runs that bench alone, so the
+mutant still counts as a survivor there. The register port test catches it
+(``make register-port-test-fault``, fault ``read_late``)::
+
+    register_port_faults: read_late: the test failed, as it must: REGISTER PORT TEST FAIL read_data changed from 0x00000068 to 0x00000069 while acknowledge was high (seed 1, trial 11, 2990190 ps)
+
+The ``registers_ack`` proof was run again on the new ``oit_registers`` with
+its new input ``resumed`` left free, and passed, with its control failing.
+
 5 Not Checked
 =============
 
-Survivors 102 and 109 rest partly on simulation. The tile-level link of each,
+Survivors 102 and 109 of the earlier draw (103 and a mutant no longer drawn
+on 1cb3201) rest partly on simulation. The tile-level link of each,
 from the walker's token stream to the FIFO and the blender, is shown by the
 random streams of ``tile_stream_tb.sv`` and not by a proof. A two-copy proof
 of the insertion unit did not finish within 20 minutes and is not kept. The

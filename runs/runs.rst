@@ -257,6 +257,16 @@ tiles and tap cells. Each run with a record has its own file beside this one.
 |    | (release    |          | sign-off, |           |         |         |          |      |            | release_1_3\_        |
 |    | 1.3)        |          | release   |           |         |         |          |      |            | signoff.txt          |
 +----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 40 | f1a5abb     | oit_tile | whole     | +12.7     | 0       | +10.8   | 0        | 0    | 3,403.3    | register_port\_      |
+|    | (release    |          | sign-off, |           |         | FF      |          |      |            | reset.rst,           |
+|    | 1.3.1)      |          | release   |           |         |         |          |      |            | release_1_3_1\_      |
+|    |             |          |           |           |         |         |          |      |            | signoff.txt          |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
+| 40 | f1a5abb     | oit_top  | whole     | +12.2     | 0       | +8.2 FF | 0        | 0    | 3,414.6    | register_port\_      |
+|    | (release    |          | sign-off, |           |         |         |          |      |            | reset.rst,           |
+|    | 1.3.1)      |          | release   |           |         |         |          |      |            | release_1_3_1\_      |
+|    |             |          |           |           |         |         |          |      |            | signoff.txt          |
++----+-------------+----------+-----------+-----------+---------+---------+----------+------+------------+----------------------+
 
 The pictures ``oit_tile_units.png`` and ``oit_top_units.png`` show each
 level's final layout with the standard cells coloured by unit, and
@@ -265,4 +275,6 @@ whole sign-off run of each level read. ``make pictures`` and ``make
 ir-report`` generate them (``scripts/unit_picture.py`` and
 ``scripts/ir_report.py``), with the run numbers given as ``TILE_RUN`` and
 ``TOP_RUN``. From run 7 on, slack, hold and DRC are sign-off's own figures on
-the extracted layout, with the worst hold at any corner.
+the extracted layout, with the worst hold at any corner. Run 40 laid out
+both levels at commit 1cb3201; its tile was signed off at 5e789a9 and its
+top at f1a5abb, commits that change no input of the layout.
